@@ -1,0 +1,421 @@
+Kootenay-CE interface
+=====================
+
+This page gives what is seen at the ports and registers of ``kootenay_ce`` and of
+its partition ``ce_antenna``. Cycle numbers count rising edges of ``clk`` (or of
+``ring_clk`` in the ring domain). An input driven in cycle 0 is captured at the
+first rising edge that ends cycle 0, and an output "in cycle N" is the value that
+the Nth edge after that drives. A port is only sampled while its domain is out of
+reset, and no port accepts a transfer while the logic behind it is in reset.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1105.92 MHz (904.2 ps)
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, asserted asynchronously
+   * - ``fft_valid``
+     - in
+     - 4
+     - clk
+     - one RE valid per antenna stream (bit a for antenna a)
+   * - ``fft_data``
+     - in
+     - 128
+     - clk
+     - RE of antenna a in bits 32a+31 to 32a, as {imag, real}, 16-bit two's complement each
+   * - ``fft_sym_start``
+     - in
+     - 1
+     - clk
+     - symbol start, one cycle, with ``fft_seed``
+   * - ``fft_seed``
+     - in
+     - 31
+     - clk
+     - Gold sequence initialization c_init of the symbol
+   * - ``hreq_valid``, ``hreq_index``
+     - in
+     - 1, 10
+     - clk
+     - read request for one cover-pair index
+   * - ``hword_valid``
+     - out
+     - 1
+     - clk
+     - H word answers a request
+   * - ``hword_ready``
+     - out
+     - 1
+     - clk
+     - the current symbol's estimates are complete
+   * - ``hword_data``
+     - out
+     - 528
+     - clk
+     - H word
+   * - ``llr_in_valid``, ``llr_in_data``
+     - in
+     - 1, 160
+     - clk
+     - LLR bus from the decoder side
+   * - ``llr_out_valid``, ``llr_out_data``
+     - out
+     - 1, 160
+     - clk
+     - LLR bus, two cycles later
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 250 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low, asserted asynchronously
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 32
+     - ring_clk
+     - ring frame from the previous node
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 32
+     - ring_clk
+     - ring frame to the next node
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1, 1
+     -
+     - scan shift enable and test mode, 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 36, 36
+     - clk or ring_clk
+     - scan chains, see `Scan`_
+
+RE input
+--------
+
+Each antenna stream carries the REs of one OFDM symbol in subcarrier order,
+starting at subcarrier 0 of the allocation, one RE in each cycle in which its
+``fft_valid`` bit is high. A symbol of P PRBs has 12P REs on every stream. The
+streams are independent: gaps may differ between them, and they may be skewed
+by up to 24 REs against each other.
+
+``fft_sym_start`` announces the next symbol. It is high for one cycle, and
+``fft_seed`` is sampled with it. It must come after the last RE of the previous
+symbol on every stream, and at least 32 cycles before the first RE of the new
+symbol on any stream. The PRB count, port mask and regularization that apply to
+the symbol are the settings that the core holds when ``fft_sym_start`` is
+sampled (see `Settings`_).
+
+.. list-table:: RE cases
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - RE before the first symbol start after reset
+     - ignored
+   * - RE within 32 cycles of the symbol start
+     - processed; if its sequence value has not arrived it is descrambled with
+       c = 0 and the antenna's sequence error flag is set
+   * - RE after the 12P REs of the symbol (extra)
+     - ignored, extra flag of the antenna set
+   * - Symbol start before 12P REs on a stream (missing REs)
+     - the antenna's symbol is abandoned, its estimates are not completed,
+       ``hword_ready`` does not rise for that symbol, and the incomplete flag is set
+   * - Symbol start before the settings are valid after a core reset
+     - the symbol is skipped: no estimates, ``hword_ready`` stays low, skipped flag set
+   * - Second symbol start while REs of a symbol are still expected
+     - as missing REs; the new symbol starts normally
+
+Descrambling uses the Gold sequence c(n) of TS 38.211 section 5.2.1 with
+N_C = 1600 and c_init = ``fft_seed``. Sequence value m is the bit pair c(2m),
+c(2m+1), and REs 2m and 2m+1 of each stream use value m.
+
+Readout
+-------
+
+A request is a cycle with ``hreq_valid`` high. Every request accepted out of
+reset is answered exactly six cycles later with one cycle of ``hword_valid``,
+whatever the index or the state of the estimates: a request in cycle 0 gives its
+H word in cycle 6. Requests may come in every cycle. The answers come in request
+order.
+
+.. list-table:: H word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 32i+15 to 32i
+     - real part of estimate i, i = 4a + p, antenna a, port 1000+p
+   * - 32i+31 to 32i+16
+     - imaginary part of estimate i
+   * - 527 to 512
+     - combined noise variance, floor of the mean of the four antennas' values
+
+A request is served when ``hword_ready`` is high in the cycle of the request and
+the index is below 3P, where P is the PRB count of the symbol whose estimates are
+held. A served request returns the estimates of cover-pair index ``hreq_index``
+of both CDM groups. Any other request (estimates not ready, or an index of 3P or
+more, up to 1023) returns an H word of all zeros. Because reads are only made
+while ``hword_ready`` is high, a read and an estimate write never meet on one
+SRAM.
+
+``hword_ready`` rises once all four antennas have completed the current symbol,
+and falls in the cycle after ``fft_sym_start`` is sampled. From the first RE of a
+273-PRB symbol, sent at one RE a cycle with no skew, it rises within 3,400 cycles.
+
+Estimates
+---------
+
+Estimates are 16-bit two's complement {imag, real} in the scale of the REs. A
+port that the port mask leaves out reads exactly zero. A mask of 0000 completes
+each symbol normally: every index reads zero, the noise field keeps its previous
+value, and ``hword_ready`` rises. The noise variance is 16-bit unsigned, in units
+of 256 RE LSB squared, and saturates at 65535. The specification gives the
+arithmetic.
+
+LLR bus
+-------
+
+``llr_out_valid`` and ``llr_out_data`` repeat ``llr_in_valid`` and ``llr_in_data``
+exactly two cycles later. During a core reset no LLR beat is accepted and
+``llr_out_valid`` is low. The data of a cycle without valid is not specified.
+
+Settings
+--------
+
+The settings are held in the ring domain and sent to the core as one held bus
+with a four-phase handshake. Any write to a setting starts a transfer of all
+three, once any transfer in progress has ended. The core captures the bus only
+while the request is high, so a transfer that a reset cuts off leaves the old or
+the new settings, never a mix. The core applies the settings that it holds at
+each symbol start, so a change never takes effect within a symbol.
+
+Each side sends a level to the other through a synchronizer to say that it is
+out of reset. When the core's level rises, the ring side sends a full transfer
+of its settings. When the ring's level rises, the core sends a full status
+transfer. After a core reset the core holds no settings until a transfer
+completes. After a ring reset the ring registers hold their reset values, which
+then reach the core by a transfer.
+
+Ring
+----
+
+The ring carries one 32-bit frame in each cycle with ``ring_in_valid`` high. The
+node answers two cycles later on ``ring_out``, one frame for each frame in.
+
+.. list-table:: Frame
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31 to 30
+     - kind: 00 idle, 01 write, 10 read, 11 response
+   * - 29 to 24
+     - hop count
+   * - 23 to 16
+     - register address
+   * - 15 to 0
+     - data
+
+.. list-table:: Node behaviour
+   :header-rows: 1
+
+   * - Frame in
+     - Frame out
+   * - write or read, hop count 0
+     - response, hop count 0, same address, data = register value after the
+       write (a write to a read-only or unknown address changes nothing)
+   * - write or read, hop count above 0
+     - the same frame with the hop count less one
+   * - idle or response
+     - the same frame
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x00
+     - ``prb_count``
+     - RW, bits 8 to 0
+     - 273
+     - PRBs per symbol; a write of 0 stores 1 and a write above 273 stores 273
+   * - 0x01
+     - ``port_mask``
+     - RW, bits 3 to 0
+     - 1111
+     - bit p enables port 1000+p
+   * - 0x02
+     - ``regularization``
+     - RW, bits 15 to 0
+     - 0x0100
+     - unsigned, 8 integer and 8 fraction bits (0x0100 is 1.0)
+   * - 0x03
+     - ``status``
+     - RO
+     - 0
+     - last status sent by the core, see below
+   * - other
+     -
+     - RO
+     - 0
+     - reads 0
+
+Unused bits of a register read 0.
+
+.. list-table:: Status
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - the core holds settings
+   * - 1
+     - the last symbol start was skipped for lack of settings
+   * - 2
+     - the last symbol was incomplete on some antenna (missing REs)
+   * - 3
+     - the sequence generator dropped some antenna in the last symbol
+   * - 7 to 4
+     - antenna a had an error in its last symbol (bit 4+a): sequence error, extra REs,
+       missing REs or dropped sequence
+   * - 15 to 8
+     - count of completed symbols, modulo 256
+
+The core sends its status whenever it changes, after each symbol start and each
+completed symbol, and in full when the ring's out-of-reset level rises.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - 32 ``clk`` cycles
+     - clears the core: estimates and settings invalid, ``hword_valid``,
+       ``hword_ready`` and ``llr_out_valid`` low, no RE, request or LLR beat
+       accepted, the core's half of both handshakes cleared
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles
+     - clears the ring node and its registers, ``ring_out_valid`` low, no frame
+       accepted, the ring's half of both handshakes cleared
+
+Both resets assert asynchronously and release through two-stage synchronizers.
+A reset of one domain alone leaves the other running. The other domain then
+completes or abandons its transfer and resends its data when the reset domain
+is out of reset again. The first cycle after a reset ends accepts transfers
+normally. The specification derives the minimum lengths.
+
+Partition ``ce_antenna``
+-------------------------
+
+Every port of the partition is registered at its boundary, in both directions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - clock, synchronous reset (active low)
+   * - ``re_valid``, ``re_data``, ``re_sym_start``
+     - in
+     - 1, 32, 1
+     - RE stream of the antenna; symbol start
+   * - ``seq_valid``, ``seq_bits``
+     - in
+     - 1, 2
+     - one sequence value, {c(2m+1), c(2m)}
+   * - ``seq_credit``
+     - out
+     - 1
+     - one cycle for each sequence value consumed
+   * - ``cfg_prb_count``, ``cfg_port_mask``, ``cfg_regularization``
+     - in
+     - 9, 4, 16
+     - settings, held from ``re_sym_start`` to the end of the symbol
+   * - ``hreq_valid``, ``hreq_index``
+     - in
+     - 1, 10
+     - read request
+   * - ``hpart_data``
+     - out
+     - 128
+     - four estimates of the request, port p in bits 32p+31 to 32p
+   * - ``hpart_noise``
+     - out
+     - 16
+     - noise variance of the antenna
+   * - ``est_done``
+     - out
+     - 1
+     - the estimates of the last symbol are complete; falls after ``re_sym_start``
+   * - ``est_status``
+     - out
+     - 4
+     - flags of the last symbol: 0 sequence error, 1 extra REs, 2 an estimate
+       saturated, 3 the noise saturated
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1, 1
+     - scan shift enable and test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - scan chains
+
+The partition's request path has fixed timing: ``hreq_valid`` at the partition
+pin in cycle 0 gives ``hpart_data`` at its pin in cycle 3. ``hpart_data`` holds its
+value in cycles with no request.
+
+Sequence credits
+----------------
+
+Each partition holds a 24-entry sequence FIFO. At a symbol start the partition
+discards its FIFO and the spine sets the partition's credit count to 24 and
+ignores credits that arrive in the next 8 cycles, which covers every credit in
+flight from the previous symbol. The generator sends each value to all four
+partitions in one cycle when every partition that is still live has a credit.
+A partition whose credit count is 0 while another live partition's count is 20
+or more cannot be within the allowed skew. The generator drops that partition
+for the rest of the symbol, and the partition's symbol is flagged. The other
+antennas are not affected.
+
+Scan
+----
+
+Scan bits 8a+c, c = 0 to 7, are chain c of antenna a. Bits 32 to 34 are the
+spine's chains on ``clk`` and bit 35 its chain on ``ring_clk``. In shift mode
+(``scan_en`` and ``scan_mode`` high) every clock gate passes and each chain shifts
+one bit per clock.
