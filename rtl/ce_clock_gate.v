@@ -1,0 +1,16 @@
+// Kit clock gate, with the caller's reset ORed into enable
+module ce_clock_gate (
+  input  clk,
+  input  enable,
+  input  scan_en,
+  output gclk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .GCLK (gclk)
+  );
+
+endmodule

@@ -1,0 +1,265 @@
+// Request fan-out, capture of the partitions' reads, H word, hword_ready and status.
+// Only a request that arrives while hword_ready is high, with an index below
+// 3P, goes to the partitions, and any other gets an all-zero H word six
+// cycles later. hword_ready rises when all four partitions report the current
+// symbol done, and the status keeps the flags of the last symbol for the ring.
+module ce_readout (
+  input          clk,
+  input          rst_n,
+  input          scan_en,
+
+  input          hreq_valid,
+  input  [9:0]   hreq_index,
+  output         hword_valid,
+  output         hword_ready,
+  output [527:0] hword_data,
+
+  input          fft_sym_start,
+  input          sym_start_in,
+  input          sym_accept,
+  input          sym_skip,
+  input  [9:0]   pair_total,
+  input  [3:0]   stream_complete,
+  input  [3:0]   dropped,
+  input          settings_valid,
+
+  output [3:0]   part_hreq_valid,
+  output [39:0]  part_hreq_index,
+  input  [511:0] hpart_data,
+  input  [63:0]  hpart_noise,
+  input  [3:0]   est_done,
+  // Saturation flags (bits 3 and 2 of each antenna) are not status errors.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  [15:0]  est_status,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  output [15:0]  status,
+  output         status_changed
+);
+
+  reg  [5:1]   valid_pipe;
+  reg  [5:1]   served_pipe;
+  reg  [3:0]   request_valid;
+  reg  [39:0]  request_index;
+  reg  [63:0]  noise_q;
+  reg  [33:0]  noise_pairs;
+  reg  [15:0]  noise_mean;
+  reg          word_valid;
+  reg  [527:0] word;
+  reg  [3:0]   done_q;
+  reg  [7:0]   flags_q;
+  reg  [2:0]   holdoff;
+  reg          collecting;
+  reg          ready;
+  reg  [3:0]   run_error;
+  reg  [7:0]   completed;
+  reg          skipped;
+  reg          last_incomplete;
+  reg          last_dropped;
+  reg  [3:0]   last_error;
+  reg          holds_settings;
+  reg          changed_q;
+  wire         served;
+  wire         index_clk;
+  wire         word_clk;
+  wire [511:0] capture;
+  // The floor of the mean drops the two low bits of the sum.
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [17:0]  noise_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire         observe;
+  wire         complete_now;
+  wire         abandon;
+  wire [3:0]   flagged;
+  wire [3:0]   missing;
+  wire [3:0]   run_error_next;
+  wire [7:0]   completed_next;
+  wire         skipped_next;
+  wire         incomplete_next;
+  wire         dropped_next;
+  wire [3:0]   error_next;
+  wire         status_event;
+
+  // request registers
+  assign served = hreq_valid && ready && hreq_index < pair_total;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      valid_pipe <= 5'd0;
+      served_pipe <= 5'd0;
+      request_valid <= 4'd0;
+    end else begin
+      valid_pipe <= {valid_pipe[4:1], hreq_valid};
+      served_pipe <= {served_pipe[4:1], served};
+      request_valid <= {4{served}};
+    end
+  end
+
+  ce_clock_gate u_index_gate (
+    .clk     (clk),
+    .enable  (hreq_valid | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (index_clk)
+  );
+
+  always @(posedge index_clk) begin
+    request_index <= {4{hreq_index}};
+  end
+
+  // capture registers, one beside each partition
+  genvar a;
+  generate
+    for (a = 0; a < 4; a = a + 1) begin : gen_capture
+      reg  [127:0] data_q;
+      wire         capture_clk;
+
+      ce_clock_gate u_capture_gate (
+        .clk     (clk),
+        .enable  (valid_pipe[4] | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (capture_clk)
+      );
+
+      always @(posedge capture_clk) begin
+        data_q <= served_pipe[4] ? hpart_data[128*a +: 128] : 128'd0;
+      end
+
+      assign capture[128*a +: 128] = data_q;
+    end
+  endgenerate
+
+  // The noise only changes while hword_ready is low, so its mean runs through
+  // its own three registers every cycle and is settled before any served
+  // request reaches the H word register.
+  always @(posedge clk) begin
+    noise_q <= hpart_noise;
+    noise_pairs <= {{1'b0, noise_q[63:48]} + {1'b0, noise_q[47:32]}, {1'b0, noise_q[31:16]} + {1'b0, noise_q[15:0]}};
+    noise_mean <= noise_sum[17:2];
+  end
+
+  assign noise_sum = {1'b0, noise_pairs[33:17]} + {1'b0, noise_pairs[16:0]};
+
+  // H word register
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+    end else begin
+      word_valid <= valid_pipe[5];
+    end
+  end
+
+  ce_clock_gate u_word_gate (
+    .clk     (clk),
+    .enable  (valid_pipe[5] | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (word_clk)
+  );
+
+  always @(posedge word_clk) begin
+    word <= {served_pipe[5] ? noise_mean : 16'd0, capture};
+  end
+
+  // partition done and flags
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      done_q <= 4'd0;
+      flags_q <= 8'd0;
+    end else begin
+      done_q <= est_done;
+      flags_q <= {est_status[13:12], est_status[9:8], est_status[5:4], est_status[1:0]};
+    end
+  end
+
+  // The partitions lower est_done two register stages after re_sym_start, so
+  // done and flags are not looked at in the 8 cycles after it is sent.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      holdoff <= 3'd0;
+    end else if (sym_accept) begin
+      holdoff <= 3'd7;
+    end else if (holdoff != 3'd0) begin
+      holdoff <= holdoff - 3'd1;
+    end
+  end
+
+  assign observe = holdoff == 3'd0 && !sym_start_in && !sym_accept && !sym_skip;
+  assign complete_now = collecting && observe && &done_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      collecting <= 1'b0;
+    end else if (sym_accept || sym_skip) begin
+      collecting <= sym_accept;
+    end else if (complete_now) begin
+      collecting <= 1'b0;
+    end
+  end
+
+  // hword_ready falls straight from the pin, in the cycle after the start is sampled.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+    end else if (fft_sym_start) begin
+      ready <= 1'b0;
+    end else if (complete_now) begin
+      ready <= 1'b1;
+    end
+  end
+
+  // status of the last symbol
+  assign flagged = {|flags_q[7:6], |flags_q[5:4], |flags_q[3:2], |flags_q[1:0]};
+  assign missing = ~stream_complete;
+  assign abandon = collecting && (sym_accept || sym_skip);
+  assign run_error_next = sym_accept ? 4'd0 : run_error | dropped | ({4{observe}} & flagged);
+
+  assign completed_next = completed + {7'd0, complete_now};
+  assign skipped_next = sym_skip || (skipped && !sym_accept);
+  assign incomplete_next = abandon ? |missing : (ready || complete_now) ? 1'b0 : last_incomplete;
+  assign dropped_next = (abandon || ready || complete_now) ? |dropped : last_dropped;
+  assign error_next = abandon ? run_error | dropped | missing :
+                      (ready || complete_now) ? run_error_next : last_error;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      run_error <= 4'd0;
+      completed <= 8'd0;
+      skipped <= 1'b0;
+      last_incomplete <= 1'b0;
+      last_dropped <= 1'b0;
+      last_error <= 4'd0;
+    end else begin
+      run_error <= run_error_next;
+      completed <= completed_next;
+      skipped <= skipped_next;
+      last_incomplete <= incomplete_next;
+      last_dropped <= dropped_next;
+      last_error <= error_next;
+    end
+  end
+
+  // Every symbol start and completion is sent, even when the status is unchanged.
+  // While hword_ready is high no start is pending, so the flags are compared
+  // without the start terms of error_next.
+  assign status_event = sym_accept || sym_skip || complete_now || settings_valid != holds_settings ||
+                        (ready && ((run_error | dropped | flagged) != last_error || |dropped != last_dropped));
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      holds_settings <= 1'b0;
+      changed_q <= 1'b0;
+    end else begin
+      holds_settings <= settings_valid;
+      changed_q <= status_event;
+    end
+  end
+
+  assign status = {completed, last_error, last_dropped, last_incomplete, skipped, holds_settings};
+
+  assign hword_valid = word_valid;
+  assign hword_ready = ready;
+  assign hword_data = word;
+  assign part_hreq_valid = request_valid;
+  assign part_hreq_index = request_index;
+  assign status_changed = changed_q;
+
+endmodule
