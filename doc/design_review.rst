@@ -1,0 +1,200 @@
+Kootenay-CE design review
+=========================
+
+The plan was reviewed before any design work by working concrete cases through
+it: area and pins against the floorplan, budgets across boundaries and corners,
+the clock and power plans, and the design's own hazards. Each fault below was
+shown with a failing case, and all but one are fixed in the plan. The cases
+named under "Covered by" are in ``tests/cases``, and the sign-off checks are
+those of the sign-off command.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - Descrambling by sign changes and an I/Q swap can only multiply by 1, j,
+       -1 or -j. For c(2m) = c(2m+1) = 0 the sequence value is (1+j)/sqrt 2, so a
+       flat channel h = 1 arrives as 0.707 + 0.707j and every estimate is turned
+       by 45 degrees.
+     - Descramble by the conjugate, (aI + bQ) + j(aQ - bI), and remove the
+       factor sqrt 2 when the estimate is formed.
+     - Case ``dr1_flat``: a known flat channel per port, every estimate within
+       3% and 2 degrees, sequence values with c(2m) = c(2m+1) = 0 included.
+   * - DR-2
+     - high
+     - A partition needs 12 reciprocals per pair time (four pivots in each of
+       two solvers, four port powers). One shared unit gives 4, so a pair takes
+       12 cycles, a 273-PRB symbol about 9,800, and REs are lost because the FFT
+       cannot be stalled.
+     - Three reciprocal units per partition at one result a cycle, one in each
+       solver and one in the tracker, counted in the cell estimate.
+     - Case ``workload`` at one RE a cycle on all four streams: no RE lost and
+       ``hword_ready`` within 3,400 cycles of the first RE.
+   * - DR-3
+     - medium
+     - The tracker had no source of residual energy, as neither the RE energy
+       nor the slopes were kept. With 1 us of delay spread a noise-free symbol
+       reads as about 14.5 dB SNR, about 10 dB of noise too much in the H word.
+     - The window statistics add the RE energy, the solver solves all four
+       unknowns and passes the explained energy, and the residual is exact for
+       the level-and-slope model.
+     - Case ``dr3_spread``: noise within 1.5 dB of the truth where the plain
+       cover reads 17 dB high.
+   * - DR-4
+     - high
+     - A reset of one clock domain alone loses or tears the settings. After a
+       core reset the core runs on reset values while the ring still reads back
+       the programmed ones. A ring reset one cycle after the request rises
+       clears the held bus while the core captures it.
+     - Each side signals that it is out of reset through a synchronizer, and
+       the other side then sends a full transfer. The transfer register loads
+       only at the start of a transfer and is not reset, and the core captures
+       only while the request is high. A symbol that starts before the first
+       settings is skipped and flagged.
+     - Testbench reset runs: each reset alone in mid-traffic and in every cycle
+       of a transfer, at minimum length, both together from a random start, and
+       an access in the first cycle after each reset.
+   * - DR-5
+     - high
+     - With port mask 0011, group 1 may carry PDSCH data at DMRS power, and all
+       of its energy counts as residual. At 20 dB SNR the noise reads about
+       17 dB high, in the H word and in every regularization term.
+     - Only groups with an enabled port feed the noise. With no port enabled a
+       symbol leaves the noise as it was.
+     - Case ``dr5_mask``: noise within 1 dB of the truth where counting the data
+       group would read over 21 dB high, then a symbol with mask 0000.
+   * - DR-6
+     - medium
+     - A port masked for a symbol has a tracked power of 0. When it is enabled
+       again its regularization, noise over power, saturates and its estimate
+       stays near zero.
+     - The power is floored at the noise, and every symbol starts each port
+       afresh (from the first window, see R2-1).
+     - Case ``dr6_remask``: port 1001 masked for one symbol, then within 8% of
+       the port amplitude from the first pair on.
+   * - DR-7
+     - medium
+     - Registers behind a clock gate whose enable comes from a valid see no edge
+       during a synchronous reset. From an all-ones start ``llr_out_valid`` or
+       ``hword_valid`` stays high during and after reset.
+     - Every clock gate passes while its domain is in reset, as it does in
+       scan shift.
+     - Sign-off check ``gatesim`` from all ones and random starts, and the
+       four-state simulation in which no control output is unknown after reset.
+   * - DR-8
+     - medium
+     - With 16 sequence FIFO entries and 24 REs of skew between streams, the
+       leading partition has 7 cycles to get a freed entry refilled, and the
+       credit loop takes 5 to 7. One more register stage and an RE meets an
+       empty FIFO.
+     - 24 entries, with the depth derived in the specification from the skew,
+       the credit loop and a margin.
+     - Testbench run with the four streams skewed by 24 REs and random gaps,
+       with an assertion that no RE meets an empty FIFO.
+   * - DR-9
+     - high
+     - The middle band of the die holds 16 SRAMs, 32 mW in 240 x 92 um. With
+       one feed point per bump on a 50 um grid, the SRAMs alone drop about
+       2.4%, above the 1.8% then planned for the top.
+     - The 2.5% is split as 0.5% in the partition and 2.0% at the top, with VDD
+       and VSS bumps each on a 50 um grid, each feeding the M9 straps under its
+       16 um pad.
+     - Sign-off check ``ir`` at both levels, with the feed points stated in the
+       top's configuration.
+   * - DR-10
+     - medium
+     - M6 and M8 are both horizontal. With a 5.4 um M6 strap pitch and the
+       partitions 180 um apart north to south, one M8 pattern lands on one
+       row's supply pins and misses the other row's by 1.8 um, and neither
+       level's run sees it.
+     - The north-south pitch of the partitions is a multiple of their M6 strap
+       pitch.
+     - The floorplan check in CI tests the offset, and sign-off check ``grid``
+       at the top finds every partition supply pin joined.
+   * - DR-11
+     - medium
+     - A 4 um SRAM pin channel loses all its rows to the 2 um macro halo, so the
+       hold buffers that the SRAM inputs need (50 ps hold, 10% derate) cannot sit
+       next to the pins.
+     - Pin channels of at least 6 um, and the hold buffers counted in the cell
+       estimate.
+     - Partition placement and hold at the fast corner after the clock tree,
+       in a run record, and sign-off check ``slack``.
+
+The tail from the last RE of a 273-PRB symbol to ``hword_ready`` has 124
+cycles under the throughput goal and is budgeted at 120. This was noted as
+tight rather than shown as a fault.
+
+The fix of DR-3 reaches only as far as a level and a slope describe the channel
+over seven pairs. At 30 kHz subcarrier spacing that is about 100 ns of delay
+against the FFT timing, and at the 1 us of the failing case the noise still
+reads about 29 dB high (specification, section Limits of the model).
+
+Second review
+-------------
+
+The revised plan was reviewed again in the same way, and five more cases were
+settled as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Settled by
+     - Covered by
+   * - R2-1
+     - medium
+     - Every symbol started a port's power at the noise floor, so the first
+       20 solves of each symbol ran with the full regularization. At a setting
+       of 8.0, a port enabled again read with -9 dB rms error in its first 20
+       pairs.
+     - The start value comes from the sums of the symbol's first window
+       (``start_power``), before any regularized solve.
+     - Case ``dr6_remask``, where the port reads with -39 dB rms error in its
+       first 20 pairs.
+   * - R2-2
+     - medium
+     - The noise came from the regularized fit. Under a large setting one noisy
+       symbol raised the noise, the next solves shrank the estimates, the shrunk
+       fit left a large residual, and the noise stayed high.
+     - The residual is computed with the unregularized normal matrix, whose LDL
+       factors are a constant table per window cut and mask.
+     - Case ``noise_recovery``: setting 0xffff, and the noise is back at the
+       truth one symbol after a 0 dB symbol.
+   * - R2-3
+     - high
+     - A stalled antenna starved the other three of sequence values, and left
+       the credit counts ambiguous at the next symbol start.
+     - The generator drops an antenna whose credit count is 0 while another's
+       is 20 or more, and flags it. At a symbol start both sides discard old
+       values and credits and restart with 24 (Kootenay-CE interface, section
+       Sequence credits).
+     - Testbench run with one stream stalled in mid-symbol: the other antennas
+       complete, the stalled one is flagged, and the next symbol is estimated
+       on all four.
+   * - R2-4
+     - low
+     - A port mask of 0000 had two possible outcomes in the plan.
+     - The symbol completes normally, every estimate reads zero, the noise keeps
+       its value, and ``hword_ready`` rises.
+     - Case ``dr5_mask``, its third symbol.
+   * - R2-5
+     - high
+     - The top-level drop check counted no power for the partitions.
+     - Open. The top's drop check must carry each partition's current (2 mW per
+       SRAM plus its cells) at the partition's supply pins, in the top's power
+       configuration.
+     - Sign-off check ``ir`` at the top, once that configuration is in place.

@@ -1,0 +1,542 @@
+Kootenay-CE specification
+=========================
+
+Kootenay-CE estimates the downlink channel from the PDSCH DMRS of one OFDM
+symbol: DMRS type 1, single symbol, ports 1000 to 1003, four receive antennas.
+Each antenna is served by one partition, ``ce_antenna``, which descrambles its
+REs, forms cover pairs, solves a small regularized least-squares problem for
+every pair, tracks the power of each port and the noise, and stores one
+estimate per port and pair. This page gives the arithmetic of that path to the
+bit. The reference model (``model/ce_model.py``) is the executable form of it,
+and where the two disagree the model is right and this page gets fixed. What is
+seen at the ports, including the H word and the readout timing, is in the
+Kootenay-CE interface.
+
+Signal model
+------------
+
+Ports 1000 and 1001 form CDM group 0 on the even subcarriers of the allocation,
+and ports 1002 and 1003 form group 1 on the odd ones (TS 38.211, section
+7.4.1.1.2). We call the two ports of group :math:`g` port A (1000 or 1002) and
+port B (1001 or 1003). With :math:`P` PRBs there are :math:`12P` REs per antenna,
+numbered :math:`k = 0 \ldots 12P-1` from the first subcarrier of the allocation,
+and :math:`3P` cover pairs per group. Pair :math:`n` of group :math:`g` holds the
+REs :math:`4n+g` and :math:`4n+2+g`. Port A carries the cover :math:`(+1, +1)`
+on them and port B carries :math:`(+1, -1)`.
+
+RE :math:`k` carries the QPSK value :math:`r(m)`, :math:`m = \lfloor k/2
+\rfloor`, built from the Gold sequence :math:`c` of TS 38.211, section 5.2.1,
+with :math:`c_{init}` taken from ``fft_seed``:
+
+.. math::
+
+   r(m) = \tfrac{1}{\sqrt 2}\bigl((1 - 2c(2m)) + j\,(1 - 2c(2m+1))\bigr)
+
+The estimate of a port at pair :math:`n` is its channel at the centre of the
+pair, subcarrier :math:`4n+1+g`, in the scale of the REs. Ports that the port
+mask leaves out get exactly zero.
+
+Descrambling
+------------
+
+RE :math:`k` with parts :math:`(I, Q)` and sequence value :math:`(c_0, c_1) =
+(c(2m), c(2m+1))` gives, with :math:`a = 1 - 2c_0` and :math:`b = 1 - 2c_1`,
+
+.. math::
+
+   d_k = (aI + bQ) + j\,(aQ - bI)
+
+This is :math:`\sqrt 2\, r^*(m)\, y_k`, so a port with channel :math:`h` appears
+in :math:`d` as :math:`\sqrt 2\, h`. We keep that factor until the estimate is
+formed, where one multiplication removes it. The parts of :math:`d` are 18-bit
+signed (:math:`|d| \le 2^{16}`).
+
+Cover pairs
+-----------
+
+For pair :math:`n` of group :math:`g` let :math:`d_0 = d_{4n+g}` and :math:`d_1 =
+d_{4n+2+g}`. The pair is passed on as its sum and difference,
+
+.. math::
+
+   s_n = d_0 + d_1, \qquad t_n = d_0 - d_1
+
+both 19-bit signed per part. On a flat channel :math:`s` carries
+:math:`2\sqrt 2\, h_A` and :math:`t` carries :math:`2\sqrt 2\, h_B`. A slope across
+the pair leaks from one into the other, which is why the ports are solved
+jointly with a slope each.
+
+Window statistics
+-----------------
+
+The window of pair :math:`n` covers the pairs :math:`n+m` for :math:`m = -L
+\ldots R` with
+
+.. math::
+
+   L = \min(n, 3), \qquad R = \min(3P - 1 - n, 3)
+
+so it is cut at both edges of the allocation. Since :math:`P \ge 1`, :math:`L+R
+\ge 2` always. The window gives four complex sums and one energy, all exact
+integers:
+
+.. math::
+
+   b_0 = \sum_m s_{n+m}, \quad
+   b_1 = \sum_m (4m\, s_{n+m} - t_{n+m}), \quad
+   b_2 = \sum_m t_{n+m}, \quad
+   b_3 = \sum_m (4m\, t_{n+m} - s_{n+m})
+
+.. math::
+
+   E = \sum_m \bigl(|d_0|^2 + |d_1|^2\bigr) = \tfrac12 \sum_m \bigl(|s_{n+m}|^2 + |t_{n+m}|^2\bigr)
+
+Measured from the centre of pair :math:`n`, the two REs of pair :math:`n+m` lie
+at :math:`u = 4m-1` and :math:`u = 4m+1` subcarriers. Each port is modelled over
+the window as a level plus a slope per subcarrier, with the unknowns ordered
+(level A, slope A, level B, slope B). The sums above are then exactly the
+right-hand side of the normal equations, and the normal matrix depends only on
+the cut. With :math:`c = L+R+1`, :math:`S_1 = \sum m` and :math:`S_2 = \sum m^2`:
+
+.. math::
+
+   G(L,R) = \left(\begin{matrix}
+   2c & 8S_1 & 0 & -2c \\
+   8S_1 & 32S_2 + 2c & -2c & -16S_1 \\
+   0 & -2c & 2c & 8S_1 \\
+   -2c & -16S_1 & 8S_1 & 32S_2 + 2c
+   \end{matrix}\right)
+
+For the full window, :math:`G(3,3)` has 14 on the level diagonal, 910 on the
+slope diagonal, :math:`-14` between each level and the other port's slope, and
+zeros elsewhere. There are 13 cuts, and with the three group masks (A only, B
+only, both) 39 cases.
+
+Regularized solve
+-----------------
+
+The solver works on the normal matrix scaled by 64, with the regularization
+:math:`\lambda` of each enabled port (Q.6, 0 to 16383) added to its level and
+slope diagonal:
+
+.. math::
+
+   M = 64\, G(L,R) + \operatorname{diag}(\lambda_A, \lambda_A, \lambda_B, \lambda_B)
+
+A port that the mask leaves out has its row and column replaced by 64 on the
+diagonal and zeros elsewhere, and its sums set to zero, so its unknowns come
+out as zero and do not disturb the other port. Its estimate is then forced to
+exactly zero.
+
+The unknowns are reordered to (slope A, slope B, level A, level B), so that the
+two levels come last and only they need back substitution. Write :math:`a_{ij}`
+for the reordered :math:`M` and :math:`\beta = (b_1, b_3, b_0, b_2)` for the
+reordered sums. All shifts below are arithmetic, which floors, and
+``recip`` is the reciprocal of the next section. The factors :math:`l_{ij}` are
+Q.16.
+
+.. math::
+
+   & d_0 = a_{00}, \quad (r_0, e_0) = \mathrm{recip}(d_0), \quad
+     l_{i0} = (a_{i0}\, r_0) \gg (e_0 - 1), \; i = 1,2,3 \\
+   & d_1 = a_{11} - ((l_{10} a_{10}) \gg 16), \quad
+     a'_{21} = a_{21} - ((l_{20} a_{10}) \gg 16), \quad
+     a'_{31} = a_{31} - ((l_{30} a_{10}) \gg 16) \\
+   & (r_1, e_1) = \mathrm{recip}(d_1), \quad
+     l_{21} = (a'_{21}\, r_1) \gg (e_1 - 1), \quad
+     l_{31} = (a'_{31}\, r_1) \gg (e_1 - 1) \\
+   & d_2 = a_{22} - ((l_{20} a_{20}) \gg 16) - ((l_{21} a'_{21}) \gg 16) \\
+   & a'_{32} = a_{32} - ((l_{30} a_{20}) \gg 16) - ((l_{31} a'_{21}) \gg 16) \\
+   & (r_2, e_2) = \mathrm{recip}(d_2), \quad l_{32} = (a'_{32}\, r_2) \gg (e_2 - 1) \\
+   & d_3 = a_{33} - ((l_{30} a_{30}) \gg 16) - ((l_{31} a'_{31}) \gg 16) - ((l_{32} a'_{32}) \gg 16) \\
+   & (r_3, e_3) = \mathrm{recip}(d_3)
+
+Note that each product in a pivot is floored on its own. Forward substitution
+runs on the real and the imaginary parts alike, and there each row floors the
+sum of its products once:
+
+.. math::
+
+   z_0 &= \beta_0 \\
+   z_1 &= \beta_1 - ((l_{10} z_0) \gg 16) \\
+   z_2 &= \beta_2 - ((l_{20} z_0 + l_{21} z_1) \gg 16) \\
+   z_3 &= \beta_3 - ((l_{30} z_0 + l_{31} z_1 + l_{32} z_2) \gg 16)
+
+The last two are scaled by their pivots and back-substituted into the levels,
+which come out in Q.8 of :math:`d` units (the 64 of :math:`M` and the 8 fraction
+bits give the shift :math:`15 + e - 6 - 8`):
+
+.. math::
+
+   y_3 = (z_3\, r_3) \gg (e_3 + 1), \quad
+   y_2 = (z_2\, r_2) \gg (e_2 + 1), \quad
+   x_B = y_3, \quad x_A = y_2 - ((l_{32}\, y_3) \gg 16)
+
+Estimates
+~~~~~~~~~
+
+A level becomes an estimate by removing the :math:`\sqrt 2` and the 8 fraction
+bits, with rounding, and saturation to 16 bits:
+
+.. math::
+
+   \hat h = \mathrm{sat}_{16}\bigl((x \cdot 23170 + 2^{22}) \gg 23\bigr)
+
+Each part is treated alone. If either part of any estimate of the symbol is
+clipped, the antenna's estimate-saturated flag is set for the symbol.
+
+Reciprocal
+----------
+
+``recip(v)`` for :math:`v > 0` returns a mantissa :math:`\mu` (Q1.15, 16384 to
+32767) and an exponent :math:`e` with :math:`1/v \approx \mu \cdot 2^{-(15+e)}`.
+
+#. :math:`e` is the position of the leading one of :math:`v`.
+#. The value is normalized to 16 bits: :math:`w = v \ll (15 - e)` for :math:`e
+   \le 15`, else :math:`w = v \gg (e - 15)`, which truncates.
+#. Bits 14 to 8 of :math:`w` address a 128-entry table, :math:`T_i =
+   \mathrm{round}(2^{15} / (1 + (2i+1)/256))`, so :math:`T_0 = 32640` and
+   :math:`T_{127} = 16416`.
+#. One Newton step: :math:`p = (w\, T_i) \gg 15`, :math:`\mu = (T_i\, (2^{16}
+   - p)) \gg 15`.
+
+The result is within :math:`2^{-14}` of :math:`1/v` relative for inputs below
+:math:`2^{16}`, and within :math:`2^{-13}` for wider ones, whose normalization
+truncates. Its inputs are the pivots (17 bits), the floored power of the
+tracker (27 bits) and the symbol's dof sum (15 bits).
+
+Residual and explained energy
+-----------------------------
+
+The noise needs the energy that the level-and-slope fit leaves unexplained. We
+take it from the unregularized fit, so that a large regularization cannot hold
+the noise high. The unregularized normal matrix of a cut and mask is a constant,
+so its factors come from a table with one entry per cut and group mask (39
+entries). An entry holds the LDL factors of the masked, reordered :math:`G` (the
+masked rows and columns are identity here), with the lower entries in Q.16,
+rounded, and each inverse pivot as a 16-bit mantissa :math:`\nu_i` (32768 to
+65535) with a shift :math:`\sigma_i`, so that :math:`1/d_i \approx \nu_i
+2^{-\sigma_i}`. The table is generated from the model's ``residual_table()``.
+
+With :math:`\beta` as above (zero for masked ports), forward substitution runs
+as in the solve, on both parts, with the table's :math:`l_{ij}`, and
+
+.. math::
+
+   X = \sum_{i=0}^{3} \Bigl( \bigl((z_{i,re}^2 + z_{i,im}^2) \gg 8\bigr)\, \nu_i
+       \gg (\sigma_i - 8) \Bigr)
+
+is the explained energy, :math:`b^H G^{-1} b` in units of :math:`d^2`. Then
+
+.. math::
+
+   \mathrm{residual} = \max(E - X, 0), \qquad
+   \mathrm{dof} = 2(L+R+1) - 2\,(\text{enabled ports of the group})
+
+The dof counts complex REs less complex unknowns, so the residual over the dof
+is the noise variance of :math:`d`, which is twice that of the REs.
+
+Power tracker and regularization
+--------------------------------
+
+The tracker keeps one power per port, in units of 256 LSB squared of the
+estimates, and derives each port's regularization from it. The two groups are
+tracked independently.
+
+Start value
+   Before the first solve of a symbol, each port's power is taken from the window
+   of pair 0, which holds the :math:`c_0 = R + 1` pairs 0 to :math:`R` (4 pairs,
+   or 3 when :math:`P = 1`). Port A uses :math:`b_0` and port B uses :math:`b_2`
+   of that window:
+
+   .. math::
+
+      P_{start} = \Bigl( \bigl((b_{re} \gg 6)^2 + (b_{im} \gg 6)^2\bigr)\, K \Bigr) \gg 16,
+      \qquad K = \mathrm{round}\bigl(2^{19} / (2c_0)^2\bigr)
+
+   :math:`K` is 8192 for four pairs and 14564 for three. On a flat channel this
+   is :math:`|h|^2/256`.
+
+Update
+   After the solve of pair :math:`n`, each enabled port takes in its new
+   estimate, and a masked port's power stays as it is:
+
+   .. math::
+
+      S = (\hat h_{re}^2 + \hat h_{im}^2) \gg 8, \qquad
+      P \leftarrow P + ((S - P) \gg 3)
+
+Regularization term
+   From the setting :math:`\rho` (``regularization``, UQ8.8), the noise
+   :math:`N` and a power :math:`P`: if :math:`N = 0`, :math:`\lambda = 0`.
+   Otherwise, with :math:`(\mu, e) = \mathrm{recip}(\max(P, N))`,
+
+   .. math::
+
+      \lambda = \min\bigl( (\rho\, N\, \mu) \gg (17 + e),\; \rho \gg 2 \bigr)
+
+   This is :math:`64 \rho N / \max(P, N)` in Q.6, so the floor at the noise
+   keeps :math:`\lambda` at or below the setting.
+
+Delay
+   The solve of pair :math:`n` uses :math:`\lambda(n - D)`, the term computed
+   from the power after the update of pair :math:`n - D`, with :math:`D = 20`.
+   The first 20 solves of the symbol use the term from the start value. At one
+   RE per cycle a group gets a pair every four cycles, so the solver and the
+   tracker have 80 cycles to close the loop.
+
+The noise :math:`N` used in every term of a symbol is the noise as it stood
+before the symbol's first solve, described next.
+
+Noise
+-----
+
+Over a symbol, the tracker adds up the residual and the dof of every window of
+every group that has at least one enabled port. A group without an enabled port
+contributes nothing, because its REs may carry PDSCH data. When the symbol is
+complete and the dof sum is above 0, with :math:`(\mu, e) =
+\mathrm{recip}(\mathrm{dof\ sum})`,
+
+.. math::
+
+   N = \min\bigl( ((\mathrm{residual\ sum} \gg 9)\, \mu) \gg (15 + e),\; 65535 \bigr)
+
+which is the variance :math:`E|n|^2` of the RE noise in units of 256 LSB squared
+(the shift by 9 takes the factor 2 of :math:`d` and the 256). If it reaches
+65535, the antenna's noise-saturated flag is set for the symbol. With no enabled
+port the dof sum is 0 and the noise keeps its value. The noise is 0 after reset,
+so the first symbol after a reset is solved without regularization.
+
+The noise after symbol :math:`s` (or after the last earlier symbol with an
+enabled port) is used by every solve of symbol :math:`s+1`. The
+next symbol's first RE can follow the last RE of the previous one by 33 cycles,
+so the residual path must finish and the new noise must be final before the
+first solve of the next symbol is issued. A short wait at the solver's input is
+allowed for that, while the RE input never stalls. The H word carries the floor
+of the mean of the four antennas' noise.
+
+Widths
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Range
+   * - RE parts
+     - s16
+     - :math:`-2^{15}` to :math:`2^{15}-1`
+   * - :math:`d` parts
+     - s18
+     - :math:`|d| \le 2^{16}`
+   * - :math:`s`, :math:`t` parts
+     - s19
+     - :math:`\le 2^{17}`
+   * - :math:`b_0`, :math:`b_2` parts
+     - s21
+     - :math:`\le 7 \cdot 2^{17}`
+   * - :math:`b_1`, :math:`b_3` parts
+     - s24
+     - :math:`\le 55 \cdot 2^{17}`
+   * - :math:`E`
+     - u37
+     - :math:`< 7 \cdot 2^{34}`
+   * - :math:`M` diagonal, pivots :math:`d_i`
+     - u17
+     - 64 to 74623
+   * - :math:`M` off the diagonal
+     - s14
+     - :math:`\le 6144`
+   * - :math:`\lambda`
+     - u14, Q.6
+     - 0 to 16383
+   * - :math:`l_{ij}` of the solve and the table
+     - s17, Q.16
+     - :math:`< 0.33`
+   * - reciprocal
+     - u16 Q1.15 and u6
+     - 16384 to 32767, exponent 0 to 47
+   * - :math:`z` of the solve
+     - s25
+     -
+   * - levels :math:`x_A`, :math:`x_B`
+     - s28, Q.8
+     -
+   * - estimates
+     - s16
+     - saturated
+   * - explained energy :math:`X`
+     - u40
+     - above :math:`E` only by rounding
+   * - residual of a window
+     - u37
+     - 0 to :math:`E`
+   * - power :math:`P`
+     - u27
+     - samples below :math:`2^{23}`, start value below :math:`2^{27}`
+   * - residual sum, dof sum of a symbol
+     - u48, u15
+     - :math:`\le 2 \cdot 819` windows
+   * - noise :math:`N`
+     - u16
+     - 0 to 65535
+
+The widths of :math:`z` and of the levels hold for any sums within their
+ranges, not only for sums that real REs can produce.
+
+Worked example
+--------------
+
+Take a flat channel with :math:`h_A = 1200 + 400j` and :math:`h_B = -300 +
+900j` on group 0, no noise, and a pair in the middle of a long allocation. RE
+:math:`4n` carries :math:`(h_A + h_B)\, r`. With :math:`c_0 = c_1 = 0` the
+sequence value is :math:`(1+j)/\sqrt 2`, the RE is :math:`(-283, 1556)`, and
+descrambling with :math:`a = b = 1` gives :math:`d_0 = (1273, 1839)`, which is
+:math:`\sqrt 2\,(900 + 1300j)` to within the rounding of the RE. In the same
+way, whatever its sequence value, RE :math:`4n+2` gives :math:`d_1 = (2121,
+-707)`, which is :math:`\sqrt 2\,(h_A - h_B)`. Every pair of the window carries
+these values, so :math:`s = (3394, 1132)` and :math:`t = (-848, 2546)`.
+
+The full window (:math:`L = R = 3`) gives
+
+.. math::
+
+   b_0 = (23758, 7924), \quad b_1 = (5936, -17822), \quad
+   b_2 = (-5936, 17822), \quad b_3 = (-23758, -7924)
+
+and :math:`E = 70006580`. Note that :math:`b_1 = -b_2` and :math:`b_3 = -b_0`
+here, because :math:`\sum m = 0`.
+
+Without regularization (the first symbol after a reset), the reordered
+:math:`M` has 58240 on the slope diagonal and 896 on the level diagonal. The
+pivots are 58240, 58240, 883 and 883, with reciprocals (18437, 15) and (19000, 9).
+The levels come out as :math:`x_A = (434049, 144782)` and :math:`x_B = (-108434,
+325597)` in Q.8, and the estimates as :math:`(1199, 400)` and :math:`(-300,
+899)`. With :math:`\lambda = 40` on both ports (0.625 against a level diagonal
+of 14), the level pivots grow to 923 and the estimates shrink to :math:`(1147,
+383)` and :math:`(-287, 860)`.
+
+The same window explains :math:`X = 70008689`, slightly more than :math:`E`
+because of rounding, so its residual is 0. For the tracker, the window of pair
+0 (:math:`L = 0`, :math:`R = 3`) has :math:`b_0 = (13576, 4528)` and
+:math:`b_2 = (-3392, 10184)`, which give start powers of 6230 and 3511 against
+the true :math:`|h_A|^2/256 = 6250` and :math:`|h_B|^2/256 = 3516`.
+
+Accuracy of the arithmetic
+--------------------------
+
+``model/check_model.py`` compares the model with floating-point least squares
+fitted to the individual REs, on random windows, channels and settings, and
+fails if any error exceeds the bounds below. These are the bounds of the
+arithmetic above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Error allowed
+   * - reciprocal
+     - :math:`2^{-13}` relative
+   * - estimate, full window
+     - 2 LSB plus 0.4% of the window's rms RE amplitude
+   * - estimate, window cut at an edge
+     - 2 LSB plus 3% of the window's rms RE amplitude
+   * - explained energy
+     - :math:`64 + 2\sqrt{E} + E/8192`
+   * - regularization term
+     - 1 LSB plus :math:`2^{-13}` relative
+   * - start power
+     - 1 plus :math:`182/|b| + 2^{-13}` relative
+   * - noise, SNR up to 20 dB
+     - 1 unit plus 5%
+   * - noise, SNR 20 to 30 dB
+     - 1 unit plus 50%
+   * - noise, SNR 30 to 40 dB
+     - 1 unit plus 150%
+
+The weak points are the windows cut at the allocation edges and the noise at
+high SNR. The level pivots of a cut window are small (150 to 190 in
+:math:`M`, against 883 in a full window), and flooring them to integers costs up to about 2% of the window's
+amplitude in its estimates. The residual of a window at high SNR is small
+against the rounding of :math:`X`, most of all in the three-pair windows of one
+or two PRBs. Below 20 dB, and for three PRBs or more up to 30 dB, the noise is
+within a few percent.
+
+Limits of the model
+-------------------
+
+A level and a slope describe the channel well only while it bends little over a
+window of 28 subcarriers. The table gives the error of the noise reading and of
+the estimates for a single path per port, delayed against the FFT timing, at 30 dB SNR
+and 30 kHz subcarrier spacing. The plain length-2 cover, which fits a level
+only, is shown for comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Delay
+     - Phase across a pair
+     - Noise error
+     - Noise error of the plain cover
+     - Estimate error (rms)
+   * - 0 ns
+     - 0.0 deg
+     - -0.2 dB
+     - 0.0 dB
+     - -39.2 dB
+   * - 50 ns
+     - 1.1 deg
+     - -0.2 dB
+     - +10.1 dB
+     - -39.3 dB
+   * - 100 ns
+     - 2.2 deg
+     - +0.4 dB
+     - +15.7 dB
+     - -37.6 dB
+   * - 200 ns
+     - 4.3 deg
+     - +5.2 dB
+     - +21.6 dB
+     - -29.6 dB
+   * - 300 ns
+     - 6.5 deg
+     - +11.1 dB
+     - +24.9 dB
+     - -23.0 dB
+   * - 1000 ns
+     - 21.6 deg
+     - +29.0 dB
+     - +32.7 dB
+     - -4.5 dB
+
+So the joint fit removes the cover's failure up to about 100 ns of delay, or an
+rms delay spread of about 60 ns, and degrades beyond. A larger spread reads as
+noise and raises the regularization with it.
+
+The sequence starts at the first subcarrier of the allocation with the given
+:math:`c_{init}`. An allocation that does not start at common resource block 0,
+and the per-group scrambling identity of TS 38.211, section 7.4.1.1.1, when
+``dmrs-Downlink-r16`` is configured, are not covered.
+
+Floorplan
+---------
+
+The floorplan of the partition and the top level is to be written here.
+
+Clocking and resets
+-------------------
+
+The clocks, resets and their minimum lengths are to be derived here.
+
+Power
+-----
+
+The supply network and the static drop budget of both levels are to be given
+here.
+
+Sizes and margins
+-----------------
+
+The main sizes, depths and timing margins of the design are to be derived here.
