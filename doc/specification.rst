@@ -520,23 +520,197 @@ The sequence starts at the first subcarrier of the allocation with the given
 and the per-group scrambling identity of TS 38.211, section 7.4.1.1.1, when
 ``dmrs-Downlink-r16`` is configured, are not covered.
 
-Floorplan
----------
-
-The floorplan of the partition and the top level is to be written here.
-
 Clocking and resets
 -------------------
 
-The clocks, resets and their minimum lengths are to be derived here.
+The design has two clocks. ``clk`` runs the whole datapath at 1105.92 MHz
+(904.2 ps), nine times the 122.88 MHz sample rate. ``ring_clk`` runs the ring
+node at 250 MHz and is asynchronous to ``clk``. Only two things cross between
+them: the settings bus (29 bits, ring to core) and the status word (16 bits,
+core to ring), each as a held bus with a four-phase handshake, plus one
+out-of-reset level in each direction. Every crossing bit goes through a
+two-stage ``ce_sync``, and the held buses are sampled only while the
+synchronized request is high, so they need no synchronizer of their own.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - ``clk``
+     - 904.2 ps
+     - 10 ns
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 4.0 ns
+     - 10 ns
+
+The clock enters on the south edge under the spine and is carried to the die
+centre before it branches to the four partitions, the north and south bands
+and the east channel. The partitions' insertion delay is taken from their
+timing views, and the top's tree is built to arrive at its own port registers
+within 30 ps of the mean arrival at the partitions' port registers.
+
+Registers use synchronous resets taken from ``ce_reset_sync``, because no
+ASAP7 scan flip-flop has an asynchronous reset. ``rst_n`` and ``ring_rst_n``
+assert the synchronizer outputs at once and release them after two edges of
+their clock. In ``shift`` the synchronizers are bypassed, so the resets stay
+controllable from the pins. Every clock gate passes while its domain is in
+reset and in ``shift``, so gated registers see their reset (DR-7).
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+The core reset must clear every pipeline and must be seen by the ring side.
+The spine's reset reaches the partitions through one spine register and one
+partition port register, and every valid register of the pipelines is cleared
+by one edge after that, so four ``clk`` cycles clear the core. The ring side
+sees the core's out-of-reset level fall only through its two-stage
+synchronizer, and must sample it low on at least one edge to start a full
+transfer afterwards. That takes up to three ``ring_clk`` cycles (12 ns, or
+13.3 ``clk`` cycles) after the level falls. We set the minimum at 32 ``clk``
+cycles (28.9 ns), more than twice what is needed.
+
+The ring reset must let the core drop its acknowledge of a transfer cut off
+by the reset before the ring side can start a new one. The ring side's request
+falls at the first ``ring_clk`` edge of the reset, and the core answers within
+four ``clk`` cycles (3.6 ns), well inside one ``ring_clk`` cycle. The core
+also needs to see the ring's out-of-reset level low, which takes three ``clk``
+cycles. We set the minimum at 8 ``ring_clk`` cycles (32 ns), which also covers
+the two-stage synchronizer release of the ring side.
+
+Readout latency
+~~~~~~~~~~~~~~~
+
+A request at the pin in cycle 0 gives its H word at the pin in cycle 6, one
+cycle inside the limit of 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Place
+   * - 1
+     - request register (``ce_readout``)
+     - north band, above the spine
+   * - 2
+     - partition request register
+     - partition port
+   * - 3
+     - SRAM read
+     - partition, north or south row
+   * - 4
+     - partition read register
+     - partition port
+   * - 5
+     - capture register (``ce_readout``)
+     - spine, beside each partition's H ports
+   * - 6
+     - H word register
+     - north band, under its pins
+
+The LLR bus has exactly two register stages (``ce_llr_pipe``), both in the
+east channel. Each leg is about 180 um of M7, about 130 ps.
+
+Sequence FIFO depth
+~~~~~~~~~~~~~~~~~~~
+
+The generator sends a value to all live partitions in one cycle, and only when
+every one of them has a credit, so the lagging stream's FIFO fills first. With
+the streams skewed by up to 24 REs (12 sequence values), the leading partition
+then holds 12 values fewer than the lagging one. It must not run dry while a
+credit travels around the loop: one credit register in the partition, one
+input register in the spine, the credit count, the send register in the spine
+and the partition's input register, about seven cycles, in which the leading
+stream uses 3.5 values. A depth of 24 leaves 12 values in the leading FIFO,
+three times the loop. A depth of 16 would leave 4, which one more register in
+the loop would use up (DR-8).
+
+The generator drops a partition whose credit count is 0 while another live
+partition's count is 20 or more. At the allowed skew the counts differ by at
+most 12 plus the credits in flight (4), so a healthy partition is never
+dropped.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+``ce_antenna`` is a 3:5 rectangle, wide to tall, at 53% utilization counting
+cells and SRAMs. At the planned 26,000 cells of about 0.14 um2 (3,640 um2) and
+eight SRAMs of 16.72 x 42.0 um (5,618 um2) the core is 17,470 um2, or about
+103 x 171 um. The floorplan script derives the outline from the synthesized
+area, so the figure follows the netlist.
+
+The SRAMs stand in two rows of four, group 0 along the north edge and group 1
+along the south edge, each row next to the solver of its group. Every SRAM
+pin lies on the macro's west edge (M4), and each pin edge faces a channel of
+at least 6 um: the 2 um halo leaves 4 um of rows beside the pins for the hold
+buffers that their 50 ps hold time needs (DR-11). A row of four is then
+4 x (16.72 + 6) = 91 um wide. The two rows take 84 um of the height, and the
+logic fills the 88 um between them and the strip beside the rows.
+
+All ports lie on the west edge of the R0 view: the H read ports near the north
+end, the RE and sequence ports near the south end, and the settings, status,
+reset and scan ports between. The pin order is the same in every instance, and
+the west copies are mirrored (MY), so their pins face the spine too. The
+partition routes signals on M1 to M6, with rails on M1 and M2, straps on M5
+and M6 at a 5.4 um pitch, and supply pins on M6.
+
+Top
+~~~
+
+.. list-table:: Top regions (at the planned 26,000 cells a partition)
+   :header-rows: 1
+
+   * - Region
+     - Size
+     - Contents
+   * - NW, NE, SW, SE
+     - 103 x 171 um each
+     - ``u_ant0`` (NW), ``u_ant1`` (NE), ``u_ant2`` (SW), ``u_ant3`` (SE); west copies in MY, east copies in R0
+   * - spine
+     - 30 um wide, 2 um from each partition
+     - RE fan-out, sequence generator, readout capture registers
+   * - channels between north and south partitions
+     - at most 10 um
+     - LLR stages (east), ring node and ring ports (east)
+   * - north and south bands
+     - 10 um each
+     - H word and request registers (north), FFT input registers (south)
+   * - die
+     - about 240 x 372 um
+     -
+
+The north-south pitch of the partitions is a multiple of their 5.4 um M6
+strap pitch, so that one M8 strap pattern lands on the M6 supply pins of both
+rows of partitions (DR-10). The channel is chosen as the smallest width of at
+least 6 um that makes the pitch such a multiple, and the floorplan check holds
+the placed design to it.
+
+At the middle of the spine about 390 signals run north and south: the H reads
+of the south partitions (2 x 144), the RE and sequence streams of the north
+ones (2 x 37) and the requests. A 30 um spine has 833 M3, 625 M5 and 468 M7
+tracks, about 1,900 in all, so the spine is about a fifth full at its
+narrowest place. Only M7 crosses a partition, so the LLR bus runs on M7 over
+NE and SE and keeps out of the spine.
 
 Power
 -----
 
-The supply network and the static drop budget of both levels are to be given
-here.
+The supply is 0.63 V at the slow corner. The static drop limit of 2.5% is
+shared out as 0.5% (3.2 mV) inside the partition and 2.0% (12.6 mV) at the
+top, because the two levels' drops add. Each SRAM is counted at 2 mW.
 
-Sizes and margins
------------------
-
-The main sizes, depths and timing margins of the design are to be derived here.
+The partition's grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, and
+supply pins on M6. The top carries its mesh on M8 and M9 and joins the
+partitions' M6 pins by via stacks. The supply comes from bumps, VDD and VSS
+each on a 50 um grid, and each bump feeds the M9 straps under its 16 um pad.
+The middle band of the die holds 16 SRAMs within 92 um (32 mW), so the top
+mesh is sized for that band. The top's drop check carries each partition's
+current at its supply pins.
