@@ -1,0 +1,64 @@
+# Layout settings of the partition, by stage
+
+set ::flow(top) ce_antenna
+set ::flow(partition_views) {}
+set ::flow(macro_lefs) $::kit(macro_lefs)
+set ::flow(macro_gds) {}
+
+# floorplan
+set ::flow(utilization) 0.53
+# placed, with port buffers and repair
+set ::flow(utilization_max) 0.60
+set ::flow(aspect) [expr {5.0 / 3.0}]
+set ::flow(core_margin) 1.08
+set ::flow(sram_master) fakeram_256x64
+# SRAM rows: edge, instances, orientation
+set ::flow(sram_rows) {
+    north *_g0_* MX
+    south *_g1_* R0
+}
+set ::flow(sram_halo) 2.0
+set ::flow(sram_channel) 6.0
+set ::flow(pin_edge) west
+set ::flow(pin_layer) M4
+set ::flow(pin_pitch) 0.384
+set ::flow(pin_length) 0.240
+set ::flow(pin_corner_space) 2.0
+set ::flow(tap_distance) 25
+
+# power grid
+set ::flow(supply_pin_layer) M6
+set ::flow(rail_pitch) 0.54
+set ::flow(m5_strap) {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
+# The M6 pitch is a whole number of M4 and M6 tracks (112 and 84), so a
+# partition moved by a multiple of it keeps its pins on the top's tracks.
+set ::flow(m6_strap) {width 0.288 spacing 0.096 pitch 5.376 offset 0.513}
+
+# placement
+set ::flow(place_density) 0.62
+set ::flow(port_buffer) BUFx4_ASAP7_75t_R
+
+# scan
+set ::flow(scan_chain_bits) {clk {0 1 2 3 4 5 6 7}}
+set ::flow(scan_band) 10.0
+set ::flow(scan_out_buffer) BUFx2_ASAP7_75t_R
+set ::flow(scan_in) {scan_in[%d]}
+set ::flow(scan_out) {scan_out[%d]}
+set ::flow(scan_enable) scan_en
+set ::flow(scan_exclude) {}
+
+# clock tree
+set ::flow(clock_port) clk
+set ::flow(sram_clock_pin) clk
+set ::flow(tree_buffers) {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set ::flow(tree_root) BUFx24_ASAP7_75t_L
+set ::flow(tree_max_skew) 30
+
+# timing repair, in ps
+set ::flow(setup_margin) 0
+set ::flow(hold_margin) 15
+
+# routing
+set ::flow(signal_layers) M2-M6
+set ::flow(clock_layers) M4-M6
+set ::flow(layer_adjustment) 0.25

@@ -1,0 +1,49 @@
+# Clock tree, then the constraints again on the built tree and timing repair
+
+source [file join [file dirname [info script]] procs.tcl]
+source [file join [file dirname [info script]] cts_procs.tcl]
+source [file join [file dirname [info script]] scan_procs.tcl]
+
+open_stage place {SS FF}
+run_hook cts
+
+set_routing_layers -signal $::flow(signal_layers) -clock $::flow(clock_layers)
+estimate_parasitics -placement
+
+set detached [detach_sram_clocks $::flow(sram_master) $::flow(sram_clock_pin)]
+
+# Where the clock port lies far from the registers, a fixed trunk brings it
+# to the middle of the die and the tree is built below it. Naming the trunk's
+# last net to the tree builder instead left the gated branches unbuilt.
+if {[info exists ::flow(clock_trunk_buffer)]} {
+    build_clock_trunk $::flow(clock_port) $::flow(clock_trunk_buffer) $::flow(clock_trunk_step)
+    detailed_placement
+}
+
+clock_tree_synthesis -buf_list $::flow(tree_buffers) -root_buf $::flow(tree_root) \
+    -sink_clustering_enable -repair_clock_nets -max_skew $::flow(tree_max_skew)
+
+attach_sram_clocks $detached $::flow(sram_clock_pin)
+
+# Port delays count from the mean arrival at the registers, which the SDC
+# finds only once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::sdc_file
+set_propagated_clock [all_clocks]
+
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+estimate_parasitics -placement
+report_stage cts_before_repair
+
+repair_timing -setup -setup_margin $::flow(setup_margin)
+repair_hold
+
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+save_stage cts
+report_stage cts
+report_clock_skew
+report_clock_latency

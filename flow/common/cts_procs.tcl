@@ -1,0 +1,157 @@
+# Clock tree procedures: SRAM clock pins off the tree and back on its leaves
+
+# Take the SRAMs' clock pins off their nets, so the tree builder does not
+# give them a macro tree of their own, which ran far ahead of the registers.
+proc detach_sram_clocks {master pin} {
+    set detached {}
+    foreach inst [macro_instances] {
+        if {[[$inst getMaster] getName] ne $master} {
+            continue
+        }
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        lappend detached [list $inst [$iterm getNet]]
+        $iterm disconnect
+    }
+    puts "clock: [llength $detached] macro clock pins taken off the tree"
+    return $detached
+}
+
+proc distance {a b} {
+    lassign $a ax ay
+    lassign $b bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# A leaf is gated when a clock gate lies between it and the clock port.
+proc gated {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        if {[[$driver getMaster] isSequential]} {
+            return 1
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 0
+}
+
+# Ungated nets of the tree that clock registers directly, with the place of
+# their driver
+proc leaf_nets {} {
+    set leaves {}
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set registers 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$master isSequential] && ![$master isBlock]} {
+                incr registers
+            }
+        }
+        if {$driver ne "" && $registers && ![[$driver getMaster] isSequential] && ![gated $net]} {
+            lappend leaves [list $net [instance_centre $driver]]
+        }
+    }
+    return $leaves
+}
+
+# Give each SRAM clock pin a leaf buffer of its own beside the pin, fed from
+# the net that feeds the nearest ungated leaf buffer. The SRAM then sees the
+# registers' latency without a long leaf wire.
+proc attach_sram_clocks {detached pin} {
+    set leaves [leaf_nets]
+    foreach entry $detached {
+        lassign $entry inst old_net
+        set iterm [$inst findITerm $pin]
+        set box [$iterm getBBox]
+        set at [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set best ""
+        set best_distance 0
+        foreach leaf $leaves {
+            lassign $leaf net centre
+            set gap [distance $at $centre]
+            if {$best eq "" || $gap < $best_distance} {
+                set best $net
+                set best_distance $gap
+            }
+        }
+        if {$best eq ""} {
+            error "clock: no leaf of the tree for [$inst getName]"
+        }
+        set leaf_driver ""
+        foreach other [$best getITerms] {
+            if {[$other isOutputSignal]} {
+                set leaf_driver [$other getInst]
+            }
+        }
+        set feed [[$leaf_driver findITerm A] getNet]
+        set name "[$inst getName]_clock"
+        set buffer [odb::dbInst_create [block] [$leaf_driver getMaster] "${name}_buffer"]
+        set net [odb::dbNet_create [block] $name]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        $iterm connect $net
+        lassign $at x y
+        set x [expr {$x - [to_dbu [expr {$::flow(sram_halo) + 1.0}]]}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts [format "clock: %s from %s, %.1f um from the nearest leaf buffer" \
+            [$inst getName] [$feed getName] [to_microns $best_distance]]
+    }
+}
+
+# A fixed trunk of buffers from a clock port to the middle of the die, whose
+# last net takes every load of the port. The tree is then built below it.
+proc build_clock_trunk {port master_name step} {
+    set master [find_master $master_name]
+    set bterm [[block] findBTerm $port]
+    set port_net [$bterm getNet]
+    set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set die [[block] getDieArea]
+    set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+    set count [expr {max(1, int(ceil(abs($centre_y - $y) / double([to_dbu $step]))))}]
+
+    # the port's loads move to the trunk's last net
+    set loads [$port_net getITerms]
+    set net $port_net
+    for {set index 1} {$index <= $count} {incr index} {
+        set buffer [odb::dbInst_create [block] $master "${port}_trunk_$index"]
+        set next [odb::dbNet_create [block] "${port}_trunk_$index"]
+        $next setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $next
+        set at [expr {$y + ($centre_y - $y) * $index / $count}]
+        $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$at - [$master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
+        set net $next
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    puts [format "clock: trunk of %d buffers from %s to y %.1f um" $count $port [to_microns $centre_y]]
+    return $net
+}

@@ -1,0 +1,93 @@
+# Layout settings of the top, by stage
+
+set ::flow(top) kootenay_ce
+set partition_build [env_or PARTITION_DIR [file join $::flow_root build ce_antenna]]
+set ::flow(partition_master) ce_antenna
+set ::flow(partition_lef) [file join $partition_build ce_antenna.lef]
+set ::flow(partition_gds) [file join $partition_build final.gds]
+set ::flow(partition_views) [list [file join $partition_build ce_antenna_%s.lib]]
+set ::flow(macro_lefs) [list $::flow(partition_lef)]
+set ::flow(macro_gds) [list $::flow(partition_gds)]
+
+# floorplan
+# The partitions, in name order (u_ant0 to u_ant3), take these places. West
+# instances are mirrored so that every pin edge faces the spine.
+set ::flow(partition_places) {
+    north west MY
+    north east R0
+    south west MY
+    south east R0
+}
+set ::flow(core_margin) 1.08
+set ::flow(spine_width) 30.0
+set ::flow(spine_gap) 2.0
+set ::flow(band_height) 10.0
+set ::flow(channel_min) 4.6
+set ::flow(channel_max) 10.0
+set ::flow(partition_halo) {2.0 0.5}
+set ::flow(tap_distance) 25
+set ::flow(sram_master) fakeram_256x64
+
+# The LLR pipeline fills the east channel, and the ring master sits in the
+# spine at the channel's mouth: name, instances, place. In the channel the
+# ring master and its wires crowded the mouth, at either end of it.
+set ::flow(ring_master_height) 30.0
+set ::flow(regions) {
+    llr_pipe u_llr_pipe* east_channel
+    ring_master u_ring_master* spine_at_channel
+}
+
+# ports: edge, layers, pitch, anchor, direction from the anchor, names
+# The wide groups take two layers in turn, which halves their spread along
+# the bands.
+set ::flow(pin_groups) {
+    north {M5 M7} 0.192 spine_east_edge down {hreq_valid hreq_index[*] hword_valid hword_ready hword_data[*]}
+    north M7 0.320 llr_column centre {llr_in_valid llr_in_data[*]}
+    south M5 0.192 spine centre {clk}
+    south {M5 M7} 0.192 spine_west down {fft_sym_start fft_seed[*] fft_valid[*] fft_data[*]}
+    south {M5 M7} 0.192 spine_east up {rst_n scan_en scan_mode scan_in[*] scan_out[*]}
+    south M7 0.320 llr_column centre {llr_out_valid llr_out_data[*]}
+    east {M4 M6} 0.096 east_channel centre {ring_clk ring_rst_n ring_in_valid ring_in_data[*] ring_out_valid ring_out_data[*]}
+}
+set ::flow(pin_length) 0.240
+
+# power grid
+set ::flow(supply_pin_layer) M9
+set ::flow(rail_pitch) 0.54
+set ::flow(m5_strap) {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
+set ::flow(m7_strap) {width 0.544 spacing 2.0 pitch 16.0 offset 4.0}
+set ::flow(m8_strap) {width 0.288 spacing 0.096}
+set ::flow(m9_strap) {width 1.6 spacing 2.4 pitch 8.0 offset 2.0}
+
+# placement
+set ::flow(place_density) 0.55
+# The LLR legs cross a partition on M7 and get no repair buffers.
+set ::flow(held_ports) {llr_in_* llr_out_*}
+set ::flow(port_buffer) BUFx4_ASAP7_75t_R
+
+# scan
+set ::flow(scan_chain_bits) {clk {32 33 34} ring_clk {35}}
+set ::flow(scan_band) 10.0
+set ::flow(scan_out_buffer) BUFx2_ASAP7_75t_R
+set ::flow(scan_in) {scan_in[%d]}
+set ::flow(scan_out) {scan_out[%d]}
+set ::flow(scan_enable) scan_en
+set ::flow(scan_exclude) {}
+
+# clock tree
+set ::flow(clock_port) clk
+set ::flow(sram_clock_pin) clk
+set ::flow(clock_trunk_buffer) BUFx16f_ASAP7_75t_L
+set ::flow(clock_trunk_step) 60.0
+set ::flow(tree_buffers) {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set ::flow(tree_root) BUFx24_ASAP7_75t_L
+set ::flow(tree_max_skew) 30
+
+# timing repair, in ps
+set ::flow(setup_margin) 0
+set ::flow(hold_margin) 15
+
+# routing
+set ::flow(signal_layers) M2-M7
+set ::flow(clock_layers) M4-M7
+set ::flow(layer_adjustment) 0.15
