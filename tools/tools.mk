@@ -1,0 +1,23 @@
+# Tool commands and their options. Every other make file calls the tools
+# through these variables.
+
+THREADS ?= 4
+
+# synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+
+# place and route, which takes OpenROAD's commands and scripts
+PNR := laypnr -no_splash -exit -threads $(THREADS)
+
+# simulator, four-state and Verilator-compatible
+SIM := poppy sim --threads $(THREADS)
+
+# equivalence, with the reference and job written by EQUIV_JOB
+EQUIV := eqcheck
+EQUIV_JOB := tools/equiv_job.py
+
+# open tools
+OPENROAD := openroad -no_splash -exit -threads $(THREADS)
+KLAYOUT := klayout -zz
+SIGNOFF := signoff
