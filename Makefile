@@ -1,0 +1,193 @@
+# Kootenay-CE: synthesis, layout, checks and sign-off of both levels
+
+include tools/tools.mk
+
+BUILD := build
+LEVELS := ce_antenna kootenay_ce
+PYTHON := python3
+
+.DELETE_ON_ERROR:
+.PHONY: all synth layout handoff ci ci-function ci-equiv ci-early ci-floorplan ci-report \
+        signoff own-checks clean FORCE
+
+all: handoff
+
+# content stamps
+# A stage lists its inputs through 'hashed'. The stamp of an input is
+# rewritten only when the file's content changes, so a new date alone
+# (a fresh checkout, a touch) redoes nothing.
+HASHES := $(BUILD)/hashes
+hashed = $(patsubst %,$(HASHES)/%.sha256,$(1))
+
+$(HASHES)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
+FORCE:
+
+# design files, as the sign-off configurations name them
+DESIGN_ce_antenna := designs/ce_antenna.json
+DESIGN_kootenay_ce := design.json
+design_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]] or []))' $(1) $(2))
+design_files = $(call design_list,$(1),files)
+design_includes = $(call design_list,$(1),inc)
+
+# synthesis
+# The top is built with the partition as a black box, since its layout takes
+# the partition's abstract.
+BLACK_BOXES_ce_antenna :=
+BLACK_BOXES_kootenay_ce := ce_antenna
+
+# Include files are taken from the source folders and the include folders.
+design_headers = $(wildcard $(foreach dir,$(sort $(dir $(call design_files,$(1))) $(addsuffix /,$(call design_includes,$(1)))),$(dir)*.vh $(dir)*.svh))
+synth_inputs = $(SYNTH_SCRIPT) tools/tools.mk constraints/$(1).func.sdc $(DESIGN_$(1)) \
+               $(call design_files,$(DESIGN_$(1))) $(call design_headers,$(DESIGN_$(1)))
+
+define synth_rule
+$(BUILD)/$(1)/synth.v: $(call hashed,$(call synth_inputs,$(1)))
+	@mkdir -p $(BUILD)/$(1)
+	@printf '%s\n' $(call design_files,$(DESIGN_$(1))) > $(BUILD)/$(1)/files.txt
+	$(SYNTH) $(SYNTH_SCRIPT) $(1) $(BUILD)/$(1) $(THREADS) $(BUILD)/$(1)/files.txt "$(BLACK_BOXES_$(1))" \
+	  "$(call design_includes,$(DESIGN_$(1)))" \
+	  > $(BUILD)/$(1)/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(BUILD)/$(1)/synth.log
+	@cat $(BUILD)/$(1)/units.txt
+
+synth-$(1): $(BUILD)/$(1)/synth.v
+.PHONY: synth-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
+
+synth: $(foreach level,$(LEVELS),synth-$(level))
+
+# layout
+# flow/flow.mk gets BUILD, THREADS, LEVELS, the tool variables and 'hashed'.
+# It gives a rule for $(BUILD)/LEVEL/STAGE.def of each stage below, for
+# final.gds, final.v and LEVEL.spef, and for the partition's LEF and Liberty
+# views of each corner.
+STAGES := floorplan scan grid global_place stitch place cts global_route route fill final
+-include flow/flow.mk
+
+define stage_rule
+$(1)-$(2): $(BUILD)/$(1)/$(2).def
+.PHONY: $(1)-$(2)
+endef
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(level),$(stage)))))
+
+PARTITION_VIEWS := $(BUILD)/ce_antenna/ce_antenna.lef \
+                   $(foreach corner,ss tt ff,$(BUILD)/ce_antenna/ce_antenna_$(corner).lib)
+
+layout: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(PARTITION_VIEWS)
+
+# hand-off views
+HANDOFF := $(BUILD)/handoff
+
+handoff: layout
+	@mkdir -p $(HANDOFF)
+	cp $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(HANDOFF)/
+	cp $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v $(BUILD)/$(level)/$(level).spef) $(HANDOFF)/
+	cp $(PARTITION_VIEWS) $(HANDOFF)/
+	cp $(foreach level,$(LEVELS),constraints/$(level).func.sdc constraints/$(level).shift.sdc) $(HANDOFF)/
+
+# equivalence
+# The check proves a layout netlist against the RTL in functional mode, with
+# scan held off and the rewired scan outputs left out.
+define equiv_rule
+$(BUILD)/$(1)/$(2).equiv: $(call hashed,$(BUILD)/$(1)/$(2).def $(BUILD)/$(1)/synth.v $(call design_files,$(DESIGN_$(1))) \
+                            $(call design_headers,$(DESIGN_$(1))) $(EQUIV_JOB))
+	DB=$(BUILD)/$(1)/$(2).odb NETLIST=$(BUILD)/$(1)/$(2).v $(PNR) tools/equiv_netlist.tcl > $(BUILD)/$(1)/$(2).netlist.log 2>&1
+	$(PYTHON) $(EQUIV_JOB) --top $(1) --netlist $(BUILD)/$(1)/$(2).v --stages $(BUILD)/$(1)/stages \
+	  --files $(BUILD)/$(1)/files.txt --work $(BUILD)/$(1)/equiv_$(2) --threads $(THREADS) \
+	  $(addprefix --include ,$(call design_includes,$(DESIGN_$(1)))) $(EQUIV_OPTIONS_$(1))
+	cd $(BUILD)/$(1)/equiv_$(2) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$$$?; \
+	  grep -h "Verdict" run.log; exit $$$$status
+	@touch $$@
+endef
+
+EQUIV_OPTIONS_ce_antenna := --clock clk --hold scan_en=0 --hold scan_mode=0 --remove-port scan_out
+EQUIV_OPTIONS_kootenay_ce := --clock clk --clock ring_clk --hold scan_en=0 --hold scan_mode=0 \
+                             --remove-port scan_out --blackbox ce_antenna
+$(foreach level,$(LEVELS),$(eval $(call equiv_rule,$(level),stitch)))
+$(foreach level,$(LEVELS),$(eval $(call equiv_rule,$(level),final)))
+
+# continuous integration
+# Each step leaves a result line, so that ci-report can count them after a
+# run with -k.
+CI := $(BUILD)/ci
+CI_CHECKS := lock,design,bench,mutants
+ci_result = mkdir -p $(CI) && echo "$(1)" > $(CI)/$(2).result
+
+ci: ci-function ci-equiv ci-early ci-floorplan
+
+ci-function: $(foreach level,$(LEVELS),ci-function-$(level))
+
+define ci_bench_rule
+ci-function-$(1):
+	@rm -f $(CI)/function-$(1).result
+	$(SIGNOFF) run signoff/$(1).toml --only $(CI_CHECKS) --out $(CI)/function-$(1) -j $(THREADS) \
+	  && $$(call ci_result,PASS,function-$(1)) || { $$(call ci_result,FAIL,function-$(1)); exit 1; }
+.PHONY: ci-function-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call ci_bench_rule,$(level))))
+
+ci-equiv: $(BUILD)/ce_antenna/stitch.def
+	@rm -f $(CI)/equiv.result
+	$(MAKE) --no-print-directory $(BUILD)/ce_antenna/stitch.equiv \
+	  && $(call ci_result,PASS,equiv) || { $(call ci_result,FAIL,equiv); exit 1; }
+
+# The partition is judged on its placed DEF and the top on its netlist, since
+# CI does not place the top.
+ci-early: ci-early-ce_antenna ci-early-kootenay_ce
+
+ci-early-ce_antenna: $(BUILD)/ce_antenna/stitch.def
+	@rm -f $(CI)/early-ce_antenna.result
+	$(SIGNOFF) run signoff/ce_antenna.toml --early $< --out $(CI)/early-ce_antenna -j $(THREADS) \
+	  && $(call ci_result,PASS,early-ce_antenna) || { $(call ci_result,FAIL,early-ce_antenna); exit 1; }
+
+ci-early-kootenay_ce: $(BUILD)/kootenay_ce/synth.v
+	@rm -f $(CI)/early-kootenay_ce.result
+	$(SIGNOFF) run signoff/kootenay_ce.toml --early $< --out $(CI)/early-kootenay_ce -j $(THREADS) \
+	  && $(call ci_result,PASS,early-kootenay_ce) || { $(call ci_result,FAIL,early-kootenay_ce); exit 1; }
+
+ci-floorplan: $(BUILD)/ce_antenna/stitch.def
+	@rm -f $(CI)/floorplan.result
+	$(MAKE) --no-print-directory ce_antenna-check-floorplan \
+	  && $(call ci_result,PASS,floorplan) || { $(call ci_result,FAIL,floorplan); exit 1; }
+
+.PHONY: ci-early-ce_antenna ci-early-kootenay_ce
+
+CI_STEPS := function-ce_antenna function-kootenay_ce equiv early-ce_antenna early-kootenay_ce floorplan
+
+ci-report:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  result=$$(cat $(CI)/$$step.result 2>/dev/null || echo "NOT RUN"); \
+	  printf '%-22s %s\n' $$step "$$result"; \
+	  if [ "$$result" = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# sign-off
+# The partition runs first, because the top's run reads its verdict. Every
+# step runs, and the target fails if any of them failed.
+OWN_CHECKS := $(foreach level,$(LEVELS),vt-share-$(level) $(level)-check-floorplan)
+
+signoff: layout
+	@status=0; \
+	$(SIGNOFF) run signoff/ce_antenna.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/kootenay_ce.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
+
+define vt_share_rule
+vt-share-$(1): $(BUILD)/$(1)/final.def
+	$(PYTHON) scripts/vt_share.py $$<
+.PHONY: vt-share-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call vt_share_rule,$(level))))
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(HASHES) $(CI) $(HANDOFF)

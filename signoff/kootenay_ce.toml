@@ -1,0 +1,107 @@
+# Top level, four partitions and the spine
+include = "signoff/kootenay_ce.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/kootenay_ce/synth.v"
+def = "build/kootenay_ce/final.def"
+gds = "build/kootenay_ce/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "ce_antenna"
+lef = "build/ce_antenna/ce_antenna.lef"
+gds = "build/ce_antenna/final.gds"
+lib = { slow = "build/ce_antenna/ce_antenna_ss.lib", typical = "build/ce_antenna/ce_antenna_tt.lib", fast = "build/ce_antenna/ce_antenna_ff.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kootenay_ce.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kootenay_ce.shift.sdc"]
+
+# Budgets that the specification leaves open: the chains in functional mode
+# take those of the other south-edge ports, and in shift every functional port
+# keeps its functional budget.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "fft_*"
+modes = ["shift"]
+input_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = "hreq_*"
+modes = ["shift"]
+input_ns = [0.0, 0.405]
+
+[[timing.port]]
+name = "llr_in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.490]
+
+[[timing.port]]
+name = "hword_*"
+modes = ["shift"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "llr_out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 1.6]
+
+# resets
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "ring_rst_n"]
+reason = "asynchronous reset pins, released through the two-stage reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "ring_rst_n"]
+reason = "in scan mode the reset pins bypass the synchronizers, so that the tester controls every reset"
+
+# settings and status handshakes between ring_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_ring_master.core_alive",
+  "u_ring_master.settings_ack",
+  "u_ring_master.status_request",
+  "u_ring_master.ring_alive",
+  "u_ring_master.settings_request",
+  "u_ring_master.status_ack",
+]
+reason = "out-of-reset levels and four-phase request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_master.settings_transfer", "u_ring_master.status_transfer"]
+reason = "held transfer registers, loaded one cycle before the request rises and captured only while the synchronized request is high"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
