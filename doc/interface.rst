@@ -180,7 +180,10 @@ while ``hword_ready`` is high, a read and an estimate write never meet on one
 SRAM.
 
 ``hword_ready`` rises once all four antennas have completed the current symbol,
-and falls in the cycle after ``fft_sym_start`` is sampled. From the first RE of a
+and falls in the cycle after ``fft_sym_start`` is sampled. A symbol whose REs
+have all arrived is still processed in full when the next symbol starts before
+its estimates are complete, so its noise reaches the next symbol, but it is not
+counted as completed and ``hword_ready`` does not rise for it. From the first RE of a
 273-PRB symbol, sent at one RE a cycle with no skew, it rises within 3,400 cycles.
 
 Estimates
@@ -262,7 +265,8 @@ node answers two cycles later on ``ring_out``, one frame for each frame in.
      - ``prb_count``
      - RW, bits 8 to 0
      - 273
-     - PRBs per symbol; a write of 0 stores 1 and a write above 273 stores 273
+     - PRBs per symbol; a write of 0 stores 1, and a write whose 16-bit data is
+       above 273 stores 273
    * - 0x01
      - ``port_mask``
      - RW, bits 3 to 0
