@@ -11,8 +11,7 @@ TRACKER_DELAY = 20
 SEQ_NC = 1600
 INV_SQRT2_Q15 = 23170
 FX = 8
-FL = 16
-MQ = 6
+LAMBDA_Q = 6
 NOISE_MAX = 0xFFFF
 EST_MIN = -32768
 EST_MAX = 32767
@@ -116,100 +115,94 @@ def geometry(left, right):
     ]
 
 
-# solver order: slope A, slope B, level A, level B
-SOLVE_ORDER = (1, 3, 0, 2)
+# window constants
 
-
-def masked_matrix(matrix, enable_a, enable_b, scale):
-    keep = [enable_a, enable_a, enable_b, enable_b]
-    out = [[0] * 4 for _ in range(4)]
-    for row in range(4):
-        for col in range(4):
-            if keep[row] and keep[col]:
-                out[row][col] = matrix[row][col] * scale
-            elif row == col:
-                out[row][col] = scale
-    return out, keep
-
-
-def reorder(matrix):
-    return [[matrix[r][c] for c in SOLVE_ORDER] for r in SOLVE_ORDER]
-
-
-# unregularized residual tables
-
-def _ldl_float(matrix):
-    size = len(matrix)
-    lower = [[0.0] * size for _ in range(size)]
-    diag = [0.0] * size
-    for j in range(size):
-        acc = matrix[j][j] - sum(lower[j][k] ** 2 * diag[k] for k in range(j))
-        diag[j] = acc
-        lower[j][j] = 1.0
-        for i in range(j + 1, size):
-            acc = matrix[i][j] - sum(lower[i][k] * lower[j][k] * diag[k] for k in range(j))
-            lower[i][j] = acc / diag[j]
-    return lower, diag
+DELTA_Q = 16
+EXPLAINED_PRE_SHIFT = 20
 
 
 @dataclass
-class ResidualEntry:
-    lower: list
-    mantissa: list
-    shift: list
+class CutConstants:
+    count: int
+    res: int
+    offset_sum: int
+    spread: int
+    delta: int
+    inverse: dict
 
 
-def residual_entry(left, right, enable_a, enable_b):
-    matrix, keep = masked_matrix(geometry(left, right), enable_a, enable_b, 1)
-    ordered = reorder(matrix)
-    lower, diag = _ldl_float([[float(v) for v in row] for row in ordered])
-    lower_q = [[int(round(lower[i][j] * (1 << FL))) if i > j else 0 for j in range(4)] for i in range(4)]
-    mantissa = []
-    shift = []
-    for value in diag:
-        inverse = 1.0 / value
-        exponent = 0
-        while inverse * (1 << exponent) < 32768.0:
-            exponent += 1
-        mantissa.append(int(round(inverse * (1 << exponent))))
-        shift.append(exponent)
-    return ResidualEntry(lower_q, mantissa, shift)
+def _inverse_constant(value):
+    """1/value as a 24-bit mantissa and a shift: 1/value ~ mantissa * 2**-shift."""
+    shift = 0
+    while (1 << shift) / value < (1 << 23):
+        shift += 1
+    return int(round((1 << shift) / value)), shift
 
 
-def residual_table():
-    table = {}
-    for left in range(WINDOW_HALF + 1):
-        for right in range(WINDOW_HALF + 1):
-            if left + right < 2:
-                continue
-            for mask in range(1, 4):
-                table[(left, right, mask)] = residual_entry(left, right, mask & 1, mask >> 1)
-    return table
+def cut_constants(left, right):
+    """Constants of a window cut.
+
+    count is the pair count c, res the RE count N = 2c, offset_sum the sum of
+    the pair offsets, spread c times the centred slope spread S, delta the
+    step from the window's middle back to pair n in Q.DELTA_Q, and inverse the
+    residual denominators' inverses for each group mask.
+    """
+    offsets = range(-left, right + 1)
+    count = left + right + 1
+    res = 2 * count
+    offset_sum = sum(offsets)
+    square_sum = sum(m * m for m in offsets)
+    spread = 32 * (count * square_sum - offset_sum * offset_sum) + 2 * count * count
+    delta = -int(round(4 * offset_sum * (1 << DELTA_Q) / count))
+    inverse = {
+        3: _inverse_constant(count * res * (spread - count * res)),
+        1: _inverse_constant(res * count * spread),
+        2: _inverse_constant(res * count * spread),
+    }
+    return CutConstants(count, res, offset_sum, spread, delta, inverse)
 
 
-RESIDUAL_TABLE = residual_table()
-RESIDUAL_PRE_SHIFT = 8
+CUT_TABLE = {(left, right): cut_constants(left, right)
+             for left in range(WINDOW_HALF + 1) for right in range(WINDOW_HALF + 1)
+             if left + right >= 2}
 
+
+def centred_sums(sums, constants, enable_a, enable_b):
+    """b0, c*b1', b2, c*b3' of the window with the slope centred on its middle.
+
+    A masked port's sums are set to zero.
+    """
+    zero = (0, 0)
+    b0 = sums[0] if enable_a else zero
+    b1 = sums[1] if enable_a else zero
+    b2 = sums[2] if enable_b else zero
+    b3 = sums[3] if enable_b else zero
+    step = 4 * constants.offset_sum
+    big1 = tuple(constants.count * b1[part] - step * b0[part] for part in range(2))
+    big3 = tuple(constants.count * b3[part] - step * b2[part] for part in range(2))
+    return b0, big1, b2, big3
+
+
+# unregularized explained energy
 
 def explained_energy(sums, left, right, mask):
-    """Energy explained by the unregularized fit, b^H G^-1 b, in RE units squared."""
-    entry = RESIDUAL_TABLE[(left, right, mask)]
-    keep = [mask & 1, mask & 1, mask >> 1, mask >> 1]
-    beta = [sums[k] if keep[k] else (0, 0) for k in SOLVE_ORDER]
-    z = []
-    for i in range(4):
-        acc_re = 0
-        acc_im = 0
-        for j in range(i):
-            acc_re += entry.lower[i][j] * z[j][0]
-            acc_im += entry.lower[i][j] * z[j][1]
-        z.append((beta[i][0] - (acc_re >> FL), beta[i][1] - (acc_im >> FL)))
-    total = 0
-    for i in range(4):
-        energy = z[i][0] * z[i][0] + z[i][1] * z[i][1]
-        energy = energy >> RESIDUAL_PRE_SHIFT
-        total += (energy * entry.mantissa[i]) >> (entry.shift[i] - RESIDUAL_PRE_SHIFT)
-    return total
+    """Energy explained by the unregularized fit, b^H G^-1 b, in RE units squared.
+
+    With the slope centred the normal matrix splits into two 2x2 blocks, so
+    the quadratic form has a closed form over one constant denominator.
+    """
+    if mask == 0:
+        return 0
+    constants = CUT_TABLE[(left, right)]
+    b0, big1, b2, big3 = centred_sums(sums, constants, mask & 1, mask >> 1)
+    count = constants.count
+    res = constants.res
+    levels = b0[0] * b0[0] + b0[1] * b0[1] + b2[0] * b2[0] + b2[1] * b2[1]
+    cross = b0[0] * big3[0] + b0[1] * big3[1] + big1[0] * b2[0] + big1[1] * b2[1]
+    slopes = big1[0] * big1[0] + big1[1] * big1[1] + big3[0] * big3[0] + big3[1] * big3[1]
+    numerator = count * constants.spread * levels + 2 * res * count * cross + res * slopes
+    mantissa, shift = constants.inverse[mask]
+    return ((numerator >> EXPLAINED_PRE_SHIFT) * mantissa) >> (shift - EXPLAINED_PRE_SHIFT)
 
 
 # regularized solve
@@ -220,60 +213,60 @@ class SolveResult:
     level_b: tuple
 
 
+def block_solve(diag_x, diag_y, cross_x, cross_y, rhs_x, rhs_y):
+    """Closed-form solve of [[diag_x, -cross_x], [-cross_y, diag_y]] [x; y] = [rhs_x; rhs_y].
+
+    The matrix carries the regularization in Q.LAMBDA_Q, the right-hand sides
+    are complex integers, and both solutions come out in Q.FX.
+    """
+    det = diag_x * diag_y - cross_x * cross_y
+    mantissa, exponent = recip(det)
+    shift = 15 + exponent - LAMBDA_Q - FX
+    xs = []
+    ys = []
+    for part in range(2):
+        num_x = diag_y * rhs_x[part] + cross_x * rhs_y[part]
+        num_y = diag_x * rhs_y[part] + cross_y * rhs_x[part]
+        xs.append(rshift_floor(num_x * mantissa, shift))
+        ys.append(rshift_floor(num_y * mantissa, shift))
+    return tuple(xs), tuple(ys)
+
+
 def solve(sums, left, right, enable_a, enable_b, lambda_a, lambda_b):
-    """Regularized joint solve of one group's window, levels in Q.FX of RE units."""
-    base, keep = masked_matrix(geometry(left, right), enable_a, enable_b, 1 << MQ)
-    if enable_a:
-        base[0][0] += lambda_a
-        base[1][1] += lambda_a
-    if enable_b:
-        base[2][2] += lambda_b
-        base[3][3] += lambda_b
-    a = reorder(base)
-    beta = [sums[k] if keep[k] else (0, 0) for k in SOLVE_ORDER]
+    """Regularized joint solve of one group's window, levels in Q.FX of RE units.
 
-    # factor
-    d0 = a[0][0]
-    r0, e0 = recip(d0)
-    l10 = rshift_floor(a[1][0] * r0, e0 - 1)
-    l20 = rshift_floor(a[2][0] * r0, e0 - 1)
-    l30 = rshift_floor(a[3][0] * r0, e0 - 1)
+    The slope of each port is centred on the window's middle, which splits the
+    normal matrix into the blocks (level A, slope B) and (slope A, level B).
+    Each block is solved in closed form over its determinant, and the levels
+    are then moved from the window's middle back to pair n.
+    """
+    constants = CUT_TABLE[(left, right)]
+    b0, big1, b2, big3 = centred_sums(sums, constants, enable_a, enable_b)
+    count = constants.count
+    unit = 1 << LAMBDA_Q
+    level_diag = unit * constants.res
+    slope_diag = unit * constants.spread
+    cross = unit * constants.res if (enable_a and enable_b) else 0
 
-    d1 = a[1][1] - ((l10 * a[1][0]) >> FL)
-    a21 = a[2][1] - ((l20 * a[1][0]) >> FL)
-    a31 = a[3][1] - ((l30 * a[1][0]) >> FL)
-    r1, e1 = recip(d1)
-    l21 = rshift_floor(a21 * r1, e1 - 1)
-    l31 = rshift_floor(a31 * r1, e1 - 1)
+    # block 1: level A, slope B (second row scaled by c)
+    diag_la = level_diag + lambda_a if enable_a else unit
+    diag_sb = slope_diag + count * lambda_b if enable_b else unit
+    level_a_mid, slope_b = block_solve(diag_la, diag_sb, cross, count * cross, b0, big3)
 
-    d2 = a[2][2] - ((l20 * a[2][0]) >> FL) - ((l21 * a21) >> FL)
-    a32 = a[3][2] - ((l30 * a[2][0]) >> FL) - ((l31 * a21) >> FL)
-    r2, e2 = recip(d2)
-    l32 = rshift_floor(a32 * r2, e2 - 1)
+    # block 2: slope A (first row scaled by c), level B
+    diag_sa = slope_diag + count * lambda_a if enable_a else unit
+    diag_lb = level_diag + lambda_b if enable_b else unit
+    slope_a, level_b_mid = block_solve(diag_sa, diag_lb, count * cross, cross, big1, b2)
 
-    d3 = a[3][3] - ((l30 * a[3][0]) >> FL) - ((l31 * a31) >> FL) - ((l32 * a32) >> FL)
-    r3, e3 = recip(d3)
-
-    # forward substitution, both parts
-    z = []
-    for part in range(2):
-        z0 = beta[0][part]
-        z1 = beta[1][part] - ((l10 * z0) >> FL)
-        z2 = beta[2][part] - ((l20 * z0 + l21 * z1) >> FL)
-        z3 = beta[3][part] - ((l30 * z0 + l31 * z1 + l32 * z2) >> FL)
-        z.append((z0, z1, z2, z3))
-
-    # scale and back substitution for the two levels
-    levels_b = []
+    # levels back at pair n
     levels_a = []
+    levels_b = []
     for part in range(2):
-        y3 = rshift_floor(z[part][3] * r3, 15 + e3 - MQ - FX)
-        y2 = rshift_floor(z[part][2] * r2, 15 + e2 - MQ - FX)
-        x_b = y3
-        x_a = y2 - ((l32 * y3) >> FL)
-        levels_b.append(x_b if enable_b else 0)
-        levels_a.append(x_a if enable_a else 0)
-    return SolveResult((levels_a[0], levels_a[1]), (levels_b[0], levels_b[1])), (d0, d1, d2, d3)
+        level_a = level_a_mid[part] + ((constants.delta * slope_a[part]) >> DELTA_Q)
+        level_b = level_b_mid[part] + ((constants.delta * slope_b[part]) >> DELTA_Q)
+        levels_a.append(level_a if enable_a else 0)
+        levels_b.append(level_b if enable_b else 0)
+    return SolveResult(tuple(levels_a), tuple(levels_b)), None
 
 
 def to_estimate(level):
@@ -297,7 +290,7 @@ def start_power(b0, pairs_first):
 
 
 def regularization_term(setting, noise, power):
-    """lambda in Q.MQ: setting * noise / max(power, noise), setting in UQ8.8."""
+    """lambda in Q.LAMBDA_Q: setting * noise / max(power, noise), setting in UQ8.8."""
     if noise == 0:
         return 0
     floored = max(power, noise)
@@ -309,7 +302,7 @@ def regularization_term(setting, noise, power):
 def noise_value(residual_sum, dof_sum):
     """Noise variance in units of 256 LSB squared, from d-domain residuals."""
     mantissa, exponent = recip(dof_sum)
-    value = ((residual_sum >> 9) * mantissa) >> (15 + exponent)
+    value = rshift_round((residual_sum >> 9) * mantissa, 15 + exponent)
     return min(value, NOISE_MAX)
 
 
@@ -380,9 +373,12 @@ def process_symbol(state, res, seed, prb_count, port_mask, setting):
 
         for n in range(pairs):
             sums, energy, left, right = windows[n]
-            explained = explained_energy(sums, left, right, mask)
-            residual_sum += max(energy - explained, 0)
-            dof_sum += 2 * (left + right + 1) - 2 * (enable_a + enable_b)
+            # residual on even pairs only: neighbouring windows share five of
+            # their seven pairs, so the odd ones add little to the estimate
+            if n % 2 == 0:
+                explained = explained_energy(sums, left, right, mask)
+                residual_sum += max(energy - explained, 0)
+                dof_sum += 2 * (left + right + 1) - 2 * (enable_a + enable_b)
 
             terms = history[n - TRACKER_DELAY] if n >= TRACKER_DELAY else start_terms
             result, _ = solve(sums, left, right, enable_a, enable_b, terms[0], terms[1])

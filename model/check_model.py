@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the fixed-point reference model against floating-point arithmetic.
-
-Random windows of random channels are built as 16-bit REs and descrambled by the
-model. The model's solve, explained energy, reciprocal, noise, regularization
-term and start power are then compared with the same quantities computed in
-floating point, where the least-squares fit is built from the individual REs
-rather than from the model's geometry and window sums. The worst errors are
-printed, and the script exits 1 if any exceeds its bound below.
+"""Hold the fixed-point reference model against floating-point least squares.
 
     python3 model/check_model.py [--windows N] [--symbols N] [--seed N]
 """
@@ -26,34 +19,35 @@ import ce_model as model  # noqa: E402
 
 # bounds
 # Each figure is the error divided by its allowed error, so 1.0 is the limit.
-# The allowed errors are those of the present arithmetic, with some margin.
+# The allowed errors follow from the model's arithmetic, whose sums, products
+# and numerators are exact integers, so only the reciprocal, the inverse
+# constants and the shifts that floor or round can move a result.
 
 # The reciprocal is one Newton step from a 7-bit table, about 2^-14 of the value,
 # and inputs wider than 16 bits are truncated to 16, which adds up to 2^-15.
 RECIP_RELATIVE = 2.0 ** -13
 
-# Estimates against the rounded floating-point value: 2 LSB plus a share of the
-# window's rms RE amplitude. The pivots of the regularized solve are integers in
-# units of 1/64, so a window cut at the allocation edge, whose level pivot is
-# 150 to 190, loses up to about 2 % there.
-ESTIMATE_LSB = 2
-ESTIMATE_RELATIVE_FULL = 0.004
-ESTIMATE_RELATIVE_CUT = 0.03
+# Levels are compared before they are scaled and rounded to an estimate. The
+# window's middle level and the slope each carry their own block's reciprocal
+# error and a floor of 1/256 of a d unit, and the step back to pair n multiplies
+# the slope's error by the distance u_c.
+LEVEL_FLOOR = 1.0 / 256.0
 
-# Explained energy: 64 + 2 sqrt(E) + E / 8192. Flooring each forward-substitution
-# value moves |z|^2 / d by about 2 |z| / d, and the Q.16 factors add a part
-# that grows with the energy.
-EXPLAINED_CONSTANT = 64
-EXPLAINED_SQRT = 2.0
-EXPLAINED_RELATIVE = 2.0 ** -13
+# Explained energy: the pre-shift of the numerator loses up to 2^20 / D, with D
+# the denominator of the cut and mask, the 24-bit inverse of D is within 2^-24
+# of itself, and the final shift floors.
+EXPLAINED_FLOOR = 1.0
+EXPLAINED_PRE_SHIFT = 2.0 ** 20
+EXPLAINED_RELATIVE = 2.0 ** -24
 
-# Noise per symbol in units of 256 LSB squared: 1 unit plus a share, for port
-# levels typical of an FFT output. Above 20 dB SNR the residual of a window
-# becomes small against the errors of the explained energy, most of all in the
-# three-pair windows of one or two PRBs.
+# Noise per symbol in units of 256 LSB squared: the explained-energy errors of
+# the counted windows over 512 times the dof sum, the floor of the residual sum
+# by 9 bits, the reciprocal of the dof sum and the final rounding. The SNR bands
+# share the bound and are reported apart, because above 20 dB the residual of a
+# window becomes small against the errors of its explained energy.
 SYMBOL_LEVELS = (1000.0, 4000.0)
-NOISE_UNITS = 1
-NOISE_RELATIVE = {(0.0, 20.0): 0.05, (20.0, 30.0): 0.5, (30.0, 40.0): 1.5}
+NOISE_ROUNDING = 0.5
+NOISE_BANDS = ((0.0, 20.0), (20.0, 30.0), (30.0, 40.0))
 
 # Regularization term in its Q.6 LSB: 1 LSB plus 2^-13.
 LAMBDA_LSB = 1
@@ -109,22 +103,30 @@ def float_solve(rows, observations, ridge):
     return solution
 
 
-def window_design(pair_values, pair, left, right, enable_a, enable_b):
+def window_centre(left, right):
+    """Mean position of the window's REs, in subcarriers from the centre of pair n."""
+    positions = [4 * m + side for m in range(-left, right + 1) for side in (-1, 1)]
+    return sum(positions) / len(positions)
+
+
+def window_design(pair_values, pair, left, right, enable_a, enable_b, centre=0.0):
     """Regressor rows and observations of a window, one row per RE.
 
     Pair n + m holds its two REs at 4m - 1 and 4m + 1 subcarriers from the
-    centre of pair n. Port B carries the cover -1 on the second RE.
+    centre of pair n, and each slope is measured from centre. Port B carries
+    the cover -1 on the second RE.
     """
     rows = []
     observations = []
     for m in range(-left, right + 1):
         d0, d1 = pair_values[pair + m]
         for position, sign, value in ((4 * m - 1, 1, d0), (4 * m + 1, -1, d1)):
+            offset = float(position) - centre
             row = []
             if enable_a:
-                row += [1.0, float(position)]
+                row += [1.0, offset]
             if enable_b:
-                row += [float(sign), float(sign * position)]
+                row += [float(sign), sign * offset]
             rows.append(row)
             observations.append(complex(value[0], value[1]))
     return rows, observations
@@ -141,11 +143,14 @@ def residual_float(rows, observations):
 
 # random inputs
 
-def random_channel(rng, level_range):
-    """Level, slope and bend of one port, the level log-uniform in level_range (LSB)."""
+def random_channel(rng, level_range, slope_range=(0.0, 0.05)):
+    """Level, slope and bend of one port, the level log-uniform in level_range (LSB).
+
+    The slope per subcarrier is a share of the level drawn from slope_range.
+    """
     level = math.exp(rng.uniform(math.log(level_range[0]), math.log(level_range[1])))
     phase = rng.uniform(-math.pi, math.pi)
-    slope = level * rng.uniform(0.0, 0.05) * complex(math.cos(phase), math.sin(phase))
+    slope = level * rng.uniform(*slope_range) * complex(math.cos(phase), math.sin(phase))
     bend = level * rng.uniform(0.0, 0.002)
     start = complex(level * math.cos(phase), level * math.sin(phase))
     return lambda k: start + slope * k + bend * k * k
@@ -194,56 +199,80 @@ def check_recip(rng, figures):
         figures["recip"].add(error, RECIP_RELATIVE, f"value {value} error {error:.2e}")
 
 
+def explained_allowance(left, right, mask, explained):
+    mantissa, shift = model.CUT_TABLE[(left, right)].inverse[mask]
+    return EXPLAINED_FLOOR + EXPLAINED_PRE_SHIFT * mantissa / 2.0 ** shift + EXPLAINED_RELATIVE * explained
+
+
+def steep_channel(rng, level_range):
+    return random_channel(rng, level_range, (0.03, 0.05))
+
+
 def check_windows(rng, count, figures):
     cuts = [(left, right) for left in range(4) for right in range(4) if left + right >= 2]
+    edges = [(left, right) for left, right in cuts if left == 0 or right == 0]
     for trial in range(count):
-        left, right = cuts[trial % len(cuts)] if trial < 4 * len(cuts) else rng.choice(cuts + [(3, 3)] * 8)
+        # Every eighth window is cut at the allocation edge, under a steep channel and a strong
+        # regularization, where the step back to pair n multiplies the slope's error most.
+        steep = trial % 8 == 7
+        if steep:
+            left, right = rng.choice(edges)
+        elif trial < 4 * len(cuts):
+            left, right = cuts[trial % len(cuts)]
+        else:
+            left, right = rng.choice(cuts + [(3, 3)] * 8)
         pairs = left + right + 1
         mask = rng.randint(1, 3)
         enable_a = mask & 1
         enable_b = mask >> 1
         group = rng.getrandbits(1)
         values = [(rng.getrandbits(1), rng.getrandbits(1)) for _ in range(2 * pairs)]
-        res = random_symbol(rng, pairs, values)
+        res = random_symbol(rng, pairs, values, make=steep_channel if steep else random_channel)
         pair_values = descrambled_pairs(res, values, group)
         sums, energy, cut_left, cut_right = model.window_sums(pair_values, left, pairs)
         assert (cut_left, cut_right) == (left, right)
-        rows, observations = window_design(pair_values, left, left, right, enable_a, enable_b)
         where = f"cut {left},{right} mask {mask:02b}"
 
-        # regularized solve
-        lambdas = [0 if rng.random() < 0.25 else int(math.exp(rng.uniform(0.0, math.log(16383.0))))
-                   for _ in range(2)]
+        # regularized solve, slopes from the window's middle
+        if steep:
+            lambdas = [rng.randrange(8192, 16384) for _ in range(2)]
+        else:
+            lambdas = [0 if rng.random() < 0.25 else int(math.exp(rng.uniform(0.0, math.log(16383.0))))
+                       for _ in range(2)]
         result, _ = model.solve(sums, left, right, enable_a, enable_b, lambdas[0], lambdas[1])
+        centre = window_centre(left, right)
+        rows, observations = window_design(pair_values, left, left, right, enable_a, enable_b, centre)
         ridge = []
         if enable_a:
             ridge += [lambdas[0] / 64.0] * 2
         if enable_b:
             ridge += [lambdas[1] / 64.0] * 2
         solution = float_solve(rows, observations, ridge)
-        levels = []
+        fits = []
         if enable_a:
-            levels.append((result.level_a, solution[0]))
+            fits.append((result.level_a, solution[0], solution[1]))
         if enable_b:
-            levels.append((result.level_b, solution[2 if enable_a else 0]))
-        amplitude = math.sqrt(energy / (4.0 * pairs))
-        full = (left, right) == (3, 3)
-        figure = figures["estimate full" if full else "estimate cut"]
-        allowed = ESTIMATE_LSB + (ESTIMATE_RELATIVE_FULL if full else ESTIMATE_RELATIVE_CUT) * amplitude
-        for fixed, exact in levels:
-            exact_estimate = exact / math.sqrt(2.0)
-            for part, exact_part in ((0, exact_estimate.real), (1, exact_estimate.imag)):
-                if abs(exact_part) > 32767:
-                    continue
-                error = abs(model.to_estimate(fixed[part]) - round(exact_part))
-                figure.add(error, allowed, f"{where} lambda {lambdas}, {error} LSB at amplitude {amplitude:.0f}")
+            column = 2 if enable_a else 0
+            fits.append((result.level_b, solution[column], solution[column + 1]))
+        if steep:
+            figure = figures["estimate steep"]
+        else:
+            figure = figures["estimate full" if (left, right) == (3, 3) else "estimate cut"]
+        for fixed, middle, slope in fits:
+            exact = middle - centre * slope
+            for part, take in ((0, lambda z: z.real), (1, lambda z: z.imag)):
+                allowed = (LEVEL_FLOOR * (1.0 + abs(centre))
+                           + RECIP_RELATIVE * (abs(take(middle)) + abs(centre * take(slope)))) / math.sqrt(2.0)
+                error = abs(fixed[part] / 256.0 - take(exact)) / math.sqrt(2.0)
+                figure.add(error, allowed, f"{where} lambda {lambdas}, {error:.4f} of {allowed:.4f} LSB")
 
         # unregularized explained energy
+        rows, observations = window_design(pair_values, left, left, right, enable_a, enable_b)
         explained = model.explained_energy(sums, left, right, mask)
         exact_explained = energy - residual_float(rows, observations)
         error = abs(explained - exact_explained)
-        allowed = EXPLAINED_CONSTANT + EXPLAINED_SQRT * math.sqrt(energy) + EXPLAINED_RELATIVE * energy
-        figures["explained"].add(error, allowed, f"{where}, {error:.0f} of {energy}")
+        figures["explained"].add(error, explained_allowance(left, right, mask, exact_explained),
+                                 f"{where}, {error:.0f} of {energy}")
 
         # regularization term
         setting = rng.randrange(0, 1 << 16)
@@ -266,8 +295,10 @@ def check_windows(rng, count, figures):
 
 
 def float_noise(res, values, prb_count, mask):
+    """Noise of the even windows of the enabled groups, and the error its arithmetic allows."""
     residual = 0.0
     dof = 0
+    allowance = 0.0
     for group in range(2):
         enable_a = (mask >> (2 * group)) & 1
         enable_b = (mask >> (2 * group + 1)) & 1
@@ -275,29 +306,34 @@ def float_noise(res, values, prb_count, mask):
             continue
         pair_values = descrambled_pairs(res, values, group)
         pairs = 3 * prb_count
-        for n in range(pairs):
+        for n in range(0, pairs, 2):
             left, right = model.cut(n, pairs)
             rows, observations = window_design(pair_values, n, left, right, enable_a, enable_b)
-            residual += residual_float(rows, observations)
+            window_residual = residual_float(rows, observations)
+            energy = sum(abs(value) ** 2 for value in observations)
+            residual += window_residual
             dof += 2 * (left + right + 1) - 2 * (enable_a + enable_b)
-    return residual / dof / 512.0
+            allowance += explained_allowance(left, right, enable_a | (enable_b << 1), energy - window_residual)
+    exact = residual / dof / 512.0
+    allowed = NOISE_ROUNDING + RECIP_RELATIVE * exact + (1.0 + RECIP_RELATIVE) * (allowance / 512.0 + 1.0) / dof
+    return exact, allowed
 
 
 def check_symbols(rng, count, figures):
     for trial in range(count):
-        (low, high), share = list(NOISE_RELATIVE.items())[trial % len(NOISE_RELATIVE)]
+        low, high = NOISE_BANDS[trial % len(NOISE_BANDS)]
         prb_count = rng.choice((1, 2, 3, 4, 6, 8))
         mask = rng.randint(1, 15)
         seed = rng.getrandbits(31)
         values = model.sequence_values(seed, 6 * prb_count)
         res = random_symbol(rng, 3 * prb_count, values, SYMBOL_LEVELS, (low, high), random_paths, mask)
         result = model.process_symbol(model.AntennaState(), res, seed, prb_count, mask, 0x100)
-        exact = float_noise(res, values, prb_count, mask)
+        exact, allowed = float_noise(res, values, prb_count, mask)
         if exact >= model.NOISE_MAX:
             continue
         figures[f"noise {low:.0f} to {high:.0f} dB"].add(
-            abs(result.noise - exact), NOISE_UNITS + share * exact,
-            f"P {prb_count} mask {mask:04b}, {result.noise} for {exact:.2f}")
+            abs(result.noise - exact), allowed,
+            f"P {prb_count} mask {mask:04b}, {result.noise} for {exact:.2f} in {allowed:.2f}")
 
 
 def main():
@@ -312,11 +348,12 @@ def main():
         "recip": Worst("reciprocal"),
         "estimate full": Worst("estimate, full window"),
         "estimate cut": Worst("estimate, cut window"),
+        "estimate steep": Worst("estimate, steep edge window"),
         "explained": Worst("explained energy"),
         "lambda": Worst("regularization term"),
         "start": Worst("start power"),
     }
-    for low, high in NOISE_RELATIVE:
+    for low, high in NOISE_BANDS:
         figures[f"noise {low:.0f} to {high:.0f} dB"] = Worst(f"symbol noise, SNR {low:.0f} to {high:.0f} dB")
     check_recip(rng, figures)
     check_windows(rng, arguments.windows, figures)

@@ -46,7 +46,7 @@ TRACK_VECTOR_ERROR = 0.08
 NOISE_TOLERANCE_DB = 1.0
 NOISE_TOLERANCE_UNITS = 1
 # The paths of dr3_spread bend the channel within the seven-pair window, and the
-# straight-line fit leaves that curvature in the residual (about +0.9 dB).
+# straight-line fit leaves that curvature in the residual (about +1.1 dB).
 SPREAD_NOISE_TOLERANCE_DB = 1.5
 COVER_EXCESS_DB = 10.0
 RECOVERY_GAIN_DB = 15.0
@@ -287,7 +287,10 @@ def plain_cover_noise(outcome):
 
 
 def all_groups_noise(outcome):
-    """Noise that would be read if groups without enabled ports counted as residual."""
+    """Noise that would be read if groups without enabled ports counted as residual.
+
+    Like the estimator, it counts the windows of even pair index only.
+    """
     readings = []
     for antenna in range(ANTENNAS):
         residual = 0.0
@@ -296,7 +299,7 @@ def all_groups_noise(outcome):
             enable_a = (outcome.symbol.port_mask >> (2 * group)) & 1
             enable_b = (outcome.symbol.port_mask >> (2 * group + 1)) & 1
             mask = enable_a | (enable_b << 1)
-            for sums, energy, left, right in group_windows(outcome, antenna, group):
+            for sums, energy, left, right in group_windows(outcome, antenna, group)[::2]:
                 explained = model.explained_energy(sums, left, right, mask) if mask else 0
                 residual += max(energy - explained, 0)
                 dof += 2 * (left + right + 1) - 2 * (enable_a + enable_b)

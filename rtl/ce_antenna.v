@@ -226,6 +226,7 @@ module ce_antenna (
   ce_solver u_solver_g0 (
     .clk           (clk),
     .rst_n         (rst_n_q),
+    .scan_en       (scan_en),
     .in_valid      (window_valid[0] & lambda_ready[0]),
     .in_ready      (solver_ready[0]),
     .in_pair       (window_pair[0]),
@@ -262,6 +263,7 @@ module ce_antenna (
   ce_solver u_solver_g1 (
     .clk           (clk),
     .rst_n         (rst_n_q),
+    .scan_en       (scan_en),
     .in_valid      (window_valid[1] & lambda_ready[1]),
     .in_ready      (solver_ready[1]),
     .in_pair       (window_pair[1]),

@@ -97,20 +97,22 @@ module ce_descramble (
   reg [1:0]         seq_entry [0:SEQ_DEPTH-1];
   reg [SEQ_DEPTH:0] seq_tail;
   reg [10:0]        seq_owed;
+  reg               seq_owing;
 
   wire       seq_present = ~seq_tail[0];
   wire [1:0] seq_head = seq_entry[0];
   wire       seq_pop = accept & odd_re & seq_present;
   wire       seq_miss = accept & odd_re & ~seq_present;
-  wire       seq_drop = seq_valid & ~re_sym_start & ((seq_owed != 11'd0) | seq_miss);
+  wire       seq_drop = seq_valid & ~re_sym_start & (seq_owing | seq_miss);
 
   assign seq_credit = seq_pop | seq_drop;
 
   // The FIFO state is cleared at a symbol start, so its own updates can
   // ignore the start and stay off that wide fan-out. Only the credit must not
-  // count a value that arrives with the start.
+  // count a value that arrives with the start. seq_owing is kept beside the
+  // count, so that no wide compare sits before the FIFO's selects.
   wire       owe_more = re_valid & expecting & odd_re & ~seq_present;
-  wire       owe_less = seq_valid & ((seq_owed != 11'd0) | owe_more);
+  wire       owe_less = seq_valid & (seq_owing | owe_more);
   wire       seq_store = seq_valid & ~owe_less;
   wire       seq_remove = re_valid & expecting & odd_re & seq_present;
 
@@ -129,6 +131,7 @@ module ce_descramble (
     if (!rst_n || re_sym_start) begin
       seq_tail <= {{SEQ_DEPTH{1'b0}}, 1'b1};
       seq_owed <= 11'd0;
+      seq_owing <= 1'b0;
     end else begin
       if (seq_store & ~seq_remove) begin
         seq_tail <= {seq_tail[SEQ_DEPTH-1:0], 1'b0};
@@ -137,8 +140,10 @@ module ce_descramble (
       end
       if (owe_more & ~owe_less) begin
         seq_owed <= seq_owed + 11'd1;
+        seq_owing <= 1'b1;
       end else if (owe_less & ~owe_more) begin
         seq_owed <= seq_owed - 11'd1;
+        seq_owing <= (seq_owed != 11'd1);
       end
     end
   end
@@ -158,24 +163,26 @@ module ce_descramble (
     end
   end
 
-  // descrambling
+  // stage 1
+  // I + Q and I - Q are formed here without the sequence value, which only
+  // picks and negates them in stage 2, to keep the FIFO head off the adders.
+  //   c(2m) c(2m+1)   d re      d im
+  //   0     0         I + Q     -(I - Q)
+  //   0     1         I - Q     I + Q
+  //   1     0         -(I - Q)  -(I + Q)
+  //   1     1         -(I + Q)  I - Q
   wire [1:0]         code = seq_present ? seq_head : 2'b00;
   wire signed [17:0] in_re = {{2{re_data[15]}}, re_data[15:0]};
   wire signed [17:0] in_im = {{2{re_data[31]}}, re_data[31:16]};
-  wire signed [17:0] re_by_a = code[0] ? -in_re : in_re;
-  wire signed [17:0] im_by_a = code[0] ? -in_im : in_im;
-  wire signed [17:0] re_by_b = code[1] ? -in_re : in_re;
-  wire signed [17:0] im_by_b = code[1] ? -in_im : in_im;
-  wire signed [17:0] d_re = re_by_a + im_by_b;
-  wire signed [17:0] d_im = im_by_a - re_by_b;
-
-  // stage 1
   reg        s1_valid;
   reg        s1_first;
   reg        s1_last;
   reg [1:0]  s1_slot;
-  reg [17:0] s1_d_re;
-  reg [17:0] s1_d_im;
+  reg        s1_swap;
+  reg        s1_negate_re;
+  reg        s1_negate_im;
+  reg [17:0] s1_sum;
+  reg [17:0] s1_difference;
   reg [15:0] s1_mag_re;
   reg [15:0] s1_mag_im;
   wire       s1_clk;
@@ -199,14 +206,17 @@ module ce_descramble (
     s1_first <= first_re;
     s1_last <= (re_count >= re_total - 12'd2);
     s1_slot <= re_count[1:0];
-    s1_d_re <= d_re;
-    s1_d_im <= d_im;
+    s1_swap <= code[0] ^ code[1];
+    s1_negate_re <= code[0];
+    s1_negate_im <= ~code[1];
+    s1_sum <= in_re + in_im;
+    s1_difference <= in_re - in_im;
     s1_mag_re <= re_data[15] ? -re_data[15:0] : re_data[15:0];
     s1_mag_im <= re_data[31] ? -re_data[31:16] : re_data[31:16];
   end
 
-  // stage 2: energy |d|^2 = 2 (I^2 + Q^2), from 8 x 4 products of the
-  // magnitudes' bytes and nibbles
+  // stage 2: descrambling, and the energy |d|^2 = 2 (I^2 + Q^2) from 8 x 4
+  // products of the magnitudes' bytes and nibbles
   // With a = high byte and b = low byte of a magnitude, its square is the sum
   // of a*a[7:4] << 20, a*a[3:0] << 16, a*b[7:4] << 13, a*b[3:0] << 9,
   // b*b[7:4] << 4 and b*b[3:0].
@@ -220,6 +230,11 @@ module ce_descramble (
   wire       s2_clk;
 
   wire [7:0] byte_value [0:3];
+
+  wire [17:0] pick_re = s1_swap ? s1_difference : s1_sum;
+  wire [17:0] pick_im = s1_swap ? s1_sum : s1_difference;
+  wire [17:0] d_re = s1_negate_re ? -pick_re : pick_re;
+  wire [17:0] d_im = s1_negate_im ? -pick_im : pick_im;
 
   assign byte_value[0] = s1_mag_re[15:8];
   assign byte_value[1] = s1_mag_re[7:0];
@@ -246,8 +261,8 @@ module ce_descramble (
     s2_first <= s1_first;
     s2_last <= s1_last;
     s2_slot <= s1_slot;
-    s2_d_re <= s1_d_re;
-    s2_d_im <= s1_d_im;
+    s2_d_re <= d_re;
+    s2_d_im <= d_im;
     for (component = 0; component < 2; component = component + 1) begin
       s2_part[6*component] <= byte_value[2*component] * byte_value[2*component][7:4];
       s2_part[6*component+1] <= byte_value[2*component] * byte_value[2*component][3:0];

@@ -1,14 +1,16 @@
 // Regularized joint solve of one CDM group's window
 //
-// Each window gives the four unknowns (slope A, slope B, level A, level B) of
-// an LDL solve of the regularized normal matrix, and the energy that the
-// unregularized fit explains. A window is taken every four cycles at most, and
-// every multiplier serves four operations of each window on a fixed schedule
-// of the phase counter. The estimates leave 48 cycles after the window is
-// taken and the residual 17 cycles after it.
+// With the slopes centred on the window's middle, the normal matrix splits into
+// the blocks (level A, slope B) and (slope A, level B). Each block is solved in
+// closed form over its determinant, which goes through the reciprocal unit, and
+// the levels are then moved back to pair n. A window is taken every four cycles
+// at most, and each multiplier serves four operations of a window on a fixed
+// schedule of the phase counter. Windows of even pair index also get the energy
+// that the unregularized fit explains, one every eight cycles at most.
 module ce_solver (
   input             clk,
   input             rst_n,
+  input             scan_en,
 
   input             in_valid,
   output            in_ready,
@@ -45,18 +47,29 @@ module ce_solver (
   output reg [3:0]  res_dof
 );
 
-  `include "ce_residual_table.vh"
+  `include "ce_solver_constants.vh"
 
-  integer slot;
+  // Schedule of a window taken in cycle 0, which is always phase 3, by the
+  // cycle t in which each register shows its value. Slot k holds the window in
+  // cycles 4k-3 to 4k. Block 1 is (level A, slope B), block 2 is (slope A,
+  // level B), and the imaginary parts follow the real ones two cycles later.
+  //
+  //   t       solve                                   explained energy
+  //   2..5    diagonals, block 1, 2, 1, 2             squarer takes b0, b2
+  //   3..6    determinants into the reciprocal
+  //   5..8    operands, block 1 re, 2 re, 1 im, 2 im
+  //   6..9    numerators and mantissas                squarer takes cu, cv
+  //   7..10   products                                L at 7, L Q at 8
+  //   9, 11   levels re, im                           Y at 11, A at 12
+  //   10..13  estimates a re, b re, a im, b im        A M at 13..15
+  //   13      est_valid
+  //   16                                              res_valid
+
   integer part;
-  integer unit;
 
-  // Part 0 is the real part and part 1 the imaginary part of a complex value.
-  // The two parts have multipliers of their own on the same schedule.
+  wire in_reset = ~rst_n;
 
   // phase counter
-  // A window enters as the phase turns from 3 to 0, so cycle t after its input
-  // registers load has phase t mod 4. The comments give t for each operation.
   reg [1:0] phase;
   reg       ready;
 
@@ -70,870 +83,831 @@ module ce_solver (
     end
   end
 
-  // A window is never taken while the reset is on, also in its first cycle.
-  assign in_ready = ready & rst_n;
+  wire phase_0 = phase == 2'd0;
+  wire phase_1 = phase == 2'd1;
+  wire phase_2 = phase == 2'd2;
+  wire phase_3 = phase == 2'd3;
 
-  wire accept = in_valid & ready;
+  // window control
+  // Only a window of even pair index with a port on has residual work. Two of
+  // them must be eight cycles apart, so a second one waits a slot. Within a
+  // symbol the pairs alternate, so that happens only across symbols. Note that
+  // in_ready then depends on the window on offer, not on registers alone.
+  reg valid_1;
+  reg valid_2;
+  reg valid_3;
+  reg valid_4;
+  reg work_1;
+  reg work_2;
+  reg work_3;
+  reg work_4;
 
-  // Each multiplier selects its operands by a copy of the phase of its own,
-  // so that no select net fans out to the whole solver ahead of a product.
-  reg [1:0] phase_factor [0:3];
-  reg [1:0] phase_solve [0:2];
-  reg [1:0] phase_chain;
-  reg [1:0] phase_shared;
-  reg [1:0] phase_square;
+  wire in_work = ~in_pair[0] & (in_enable != 2'b00);
 
-  always @(posedge clk) begin
+  assign in_ready = ready & rst_n & ~(work_1 & in_valid & in_work);
+
+  wire accept = in_valid & in_ready;
+
+  wire gclk_step;
+
+  ce_clock_gate u_gate_step (
+    .clk     (clk),
+    .enable  (phase_3 | in_reset),
+    .scan_en (scan_en),
+    .gclk    (gclk_step)
+  );
+
+  always @(posedge gclk_step) begin
     if (!rst_n) begin
-      for (unit = 0; unit < 4; unit = unit + 1) begin
-        phase_factor[unit] <= 2'd0;
-      end
-      for (unit = 0; unit < 3; unit = unit + 1) begin
-        phase_solve[unit] <= 2'd0;
-      end
-      phase_chain <= 2'd0;
-      phase_shared <= 2'd0;
-      phase_square <= 2'd0;
+      valid_1 <= 1'b0;
+      valid_2 <= 1'b0;
+      valid_3 <= 1'b0;
+      valid_4 <= 1'b0;
+      work_1 <= 1'b0;
+      work_2 <= 1'b0;
+      work_3 <= 1'b0;
+      work_4 <= 1'b0;
     end else begin
-      for (unit = 0; unit < 4; unit = unit + 1) begin
-        phase_factor[unit] <= phase + 2'd1;
-      end
-      for (unit = 0; unit < 3; unit = unit + 1) begin
-        phase_solve[unit] <= phase + 2'd1;
-      end
-      phase_chain <= phase + 2'd1;
-      phase_shared <= phase + 2'd1;
-      phase_square <= phase + 2'd1;
+      valid_1 <= accept;
+      valid_2 <= valid_1;
+      valid_3 <= valid_2;
+      valid_4 <= valid_3;
+      work_1 <= accept & in_work;
+      work_2 <= work_1;
+      work_3 <= work_2;
+      work_4 <= work_3;
     end
   end
 
-  // operand of the operation placed in each phase
-  function signed [15:0] by_phase_16;
-    input        [1:0]  now;
-    input signed [15:0] at_0;
-    input signed [15:0] at_1;
-    input signed [15:0] at_2;
-    input signed [15:0] at_3;
+  // slots
+  wire gclk_slot_1;
+  wire gclk_slot_2;
+  wire gclk_slot_3;
+  wire gclk_slot_4;
+
+  ce_clock_gate u_gate_slot_1 (
+    .clk     (clk),
+    .enable  (accept | in_reset),
+    .scan_en (scan_en),
+    .gclk    (gclk_slot_1)
+  );
+
+  ce_clock_gate u_gate_slot_2 (
+    .clk     (clk),
+    .enable  ((phase_3 & valid_1) | in_reset),
+    .scan_en (scan_en),
+    .gclk    (gclk_slot_2)
+  );
+
+  ce_clock_gate u_gate_slot_3 (
+    .clk     (clk),
+    .enable  ((phase_3 & valid_2) | in_reset),
+    .scan_en (scan_en),
+    .gclk    (gclk_slot_3)
+  );
+
+  ce_clock_gate u_gate_slot_4 (
+    .clk     (clk),
+    .enable  ((phase_3 & valid_3) | in_reset),
+    .scan_en (scan_en),
+    .gclk    (gclk_slot_4)
+  );
+
+  // slot 1
+  // The sums of a port that is off are held as zero.
+  reg signed [20:0] sum0_1 [0:1];
+  reg signed [23:0] sum1_1 [0:1];
+  reg signed [20:0] sum2_1 [0:1];
+  reg signed [23:0] sum3_1 [0:1];
+  reg        [13:0] lambda_a_1;
+  reg        [13:0] lambda_b_1;
+  reg        [3:0]  key_1;
+  reg        [1:0]  enable_1;
+  reg        [9:0]  pair_1;
+  reg               last_1;
+
+  always @(posedge gclk_slot_1) begin
+    sum0_1[0] <= in_enable[0] ? in_sum0_re : 21'd0;
+    sum0_1[1] <= in_enable[0] ? in_sum0_im : 21'd0;
+    sum1_1[0] <= in_enable[0] ? in_sum1_re : 24'd0;
+    sum1_1[1] <= in_enable[0] ? in_sum1_im : 24'd0;
+    sum2_1[0] <= in_enable[1] ? in_sum2_re : 21'd0;
+    sum2_1[1] <= in_enable[1] ? in_sum2_im : 21'd0;
+    sum3_1[0] <= in_enable[1] ? in_sum3_re : 24'd0;
+    sum3_1[1] <= in_enable[1] ? in_sum3_im : 24'd0;
+    lambda_a_1 <= in_lambda_a;
+    lambda_b_1 <= in_lambda_b;
+    key_1 <= {in_left, in_right};
+    enable_1 <= in_enable;
+    pair_1 <= in_pair;
+    last_1 <= in_last;
+  end
+
+  // slot 2, without b3 re, which is read in slot 1
+  reg signed [20:0] sum0_2 [0:1];
+  reg signed [23:0] sum1_2 [0:1];
+  reg signed [20:0] sum2_2 [0:1];
+  reg signed [23:0] sum3_2;
+  reg        [3:0]  key_2;
+  reg        [1:0]  enable_2;
+  reg        [9:0]  pair_2;
+  reg               last_2;
+
+  always @(posedge gclk_slot_2) begin
+    for (part = 0; part < 2; part = part + 1) begin
+      sum0_2[part] <= sum0_1[part];
+      sum1_2[part] <= sum1_1[part];
+      sum2_2[part] <= sum2_1[part];
+    end
+    sum3_2 <= sum3_1[1];
+    key_2 <= key_1;
+    enable_2 <= enable_1;
+    pair_2 <= pair_1;
+    last_2 <= last_1;
+  end
+
+  // slots 3 and 4
+  reg [3:0] key_3;
+  reg [1:0] enable_3;
+  reg [9:0] pair_3;
+  reg       last_3;
+  reg [3:0] key_4;
+  reg [1:0] enable_4;
+  reg       last_4;
+
+  always @(posedge gclk_slot_3) begin
+    key_3 <= key_2;
+    enable_3 <= enable_2;
+    pair_3 <= pair_2;
+    last_3 <= last_2;
+  end
+
+  always @(posedge gclk_slot_4) begin
+    key_4 <= key_3;
+    enable_4 <= enable_3;
+    last_4 <= last_3;
+  end
+
+  // small constants of the cut
+  // Each product is a sum of two shifted copies of the value. A
+  // negative copy is complemented, and the carry completes it.
+  function signed [3:0] cut_step;
+    input [3:0] key;
+    reg signed [19:0] delta;
     begin
-      case (now)
-        2'd0: by_phase_16 = at_0;
-        2'd1: by_phase_16 = at_1;
-        2'd2: by_phase_16 = at_2;
-        default: by_phase_16 = at_3;
-      endcase
+      delta = cut_delta(key);
+      cut_step = delta[19:16];
     end
   endfunction
 
-  function signed [24:0] by_phase_25;
-    input        [1:0]  now;
-    input signed [24:0] at_0;
-    input signed [24:0] at_1;
-    input signed [24:0] at_2;
-    input signed [24:0] at_3;
+  // c x, c in 3..7
+  function signed [39:0] times_count;
+    input signed [39:0] value;
+    input        [2:0]  count;
+    reg signed   [39:0] major;
+    reg signed   [39:0] minor;
+    reg                 carry;
     begin
-      case (now)
-        2'd0: by_phase_25 = at_0;
-        2'd1: by_phase_25 = at_1;
-        2'd2: by_phase_25 = at_2;
-        default: by_phase_25 = at_3;
+      carry = 1'b0;
+      case (count)
+        3'd3: begin
+          major = value <<< 1;
+          minor = value;
+        end
+        3'd4: begin
+          major = value <<< 2;
+          minor = 40'sd0;
+        end
+        3'd5: begin
+          major = value <<< 2;
+          minor = value;
+        end
+        3'd6: begin
+          major = value <<< 2;
+          minor = value <<< 1;
+        end
+        default: begin
+          major = value <<< 3;
+          minor = ~value;
+          carry = 1'b1;
+        end
       endcase
+      times_count = major + minor + {39'd0, carry};
     end
   endfunction
 
-  function signed [29:0] by_phase_30;
-    input        [1:0]  now;
-    input signed [29:0] at_0;
-    input signed [29:0] at_1;
-    input signed [29:0] at_2;
-    input signed [29:0] at_3;
+  // step x, step = delta / 2^16 in -6..6
+  function signed [39:0] times_step;
+    input signed [39:0] value;
+    input signed [3:0]  step;
+    reg signed   [39:0] major;
+    reg signed   [39:0] minor;
+    reg          [1:0]  carry;
     begin
-      case (now)
-        2'd0: by_phase_30 = at_0;
-        2'd1: by_phase_30 = at_1;
-        2'd2: by_phase_30 = at_2;
-        default: by_phase_30 = at_3;
+      case (step)
+        4'sd2: begin
+          major = value <<< 1;
+          minor = 40'sd0;
+          carry = 2'd0;
+        end
+        4'sd4: begin
+          major = value <<< 2;
+          minor = 40'sd0;
+          carry = 2'd0;
+        end
+        4'sd6: begin
+          major = value <<< 2;
+          minor = value <<< 1;
+          carry = 2'd0;
+        end
+        -4'sd2: begin
+          major = ~(value <<< 1);
+          minor = 40'sd0;
+          carry = 2'd1;
+        end
+        -4'sd4: begin
+          major = ~(value <<< 2);
+          minor = 40'sd0;
+          carry = 2'd1;
+        end
+        -4'sd6: begin
+          major = ~(value <<< 2);
+          minor = ~(value <<< 1);
+          carry = 2'd2;
+        end
+        default: begin
+          major = 40'sd0;
+          minor = 40'sd0;
+          carry = 2'd0;
+        end
       endcase
+      times_step = major + minor + {38'd0, carry};
     end
   endfunction
 
-  // window slots
-  // Slot k holds the window in cycles 4k to 4k+3. A field stays only as long
-  // as an operation reads it. The sums are held with the ports that the mask
-  // leaves out set to zero.
-  reg               slot_valid [0:11];
-  reg        [9:0]  slot_pair [0:11];
-  reg               slot_last [0:11];
-  reg        [1:0]  slot_enable [0:11];
-  reg        [1:0]  slot_left [0:4];
-  reg        [1:0]  slot_right [0:4];
-  reg        [13:0] slot_lambda_a [0:4];
-  reg        [13:0] slot_lambda_b [0:4];
-  reg signed [20:0] slot_sum0 [0:4][0:1];
-  reg signed [23:0] slot_sum1 [0:4][0:1];
-  reg signed [20:0] slot_sum2 [0:4][0:1];
-  reg signed [23:0] slot_sum3 [0:3][0:1];
-  reg        [38:0] slot_energy [0:3];
+  // c step x, in 0, +-8, +-12, +-20, +-24
+  function signed [39:0] times_count_step;
+    input signed [39:0] value;
+    input        [3:0]  key;
+    reg signed   [6:0]  factor;
+    reg signed   [39:0] major;
+    reg signed   [39:0] minor;
+    reg          [1:0]  carry;
+    begin
+      factor = $signed({4'd0, cut_count(key)}) * cut_step(key);
+      major = 40'sd0;
+      minor = 40'sd0;
+      case (factor[6] ? -factor : factor)
+        7'sd8: begin
+          major = value <<< 3;
+        end
+        7'sd12: begin
+          major = value <<< 3;
+          minor = value <<< 2;
+        end
+        7'sd20: begin
+          major = value <<< 4;
+          minor = value <<< 2;
+        end
+        7'sd24: begin
+          major = value <<< 4;
+          minor = value <<< 3;
+        end
+        default: begin
+          major = 40'sd0;
+        end
+      endcase
+      carry = 2'd0;
+      if (factor[6]) begin
+        major = ~major;
+        minor = ~minor;
+        carry = 2'd2;
+      end
+      times_count_step = major + minor + {38'd0, carry};
+    end
+  endfunction
 
-  wire signed [20:0] sum0_in [0:1];
-  wire signed [23:0] sum1_in [0:1];
-  wire signed [20:0] sum2_in [0:1];
-  wire signed [23:0] sum3_in [0:1];
+  // diagonals
+  // block 1: (64 N + lambda_a, 64 S + c lambda_b)
+  // block 2: (64 N + lambda_b, 64 S + c lambda_a)
+  // A port that is off gets 64. The unit builds block 1 in phases 0 and 2 and
+  // block 2 in phases 1 and 3, always from slot 1, so the determinant reads
+  // block 1, 2, 1, 2 at t = 2..5.
+  wire        diag_block_2 = phase[0];
+  wire [2:0]  diag_count = cut_count(key_1);
+  wire [13:0] level_lambda = diag_block_2 ? lambda_b_1 : lambda_a_1;
+  wire [13:0] slope_lambda = diag_block_2 ? lambda_a_1 : lambda_b_1;
+  wire        level_on = diag_block_2 ? enable_1[1] : enable_1[0];
+  wire        slope_on = diag_block_2 ? enable_1[0] : enable_1[1];
+  wire [39:0] slope_lambda_scaled = times_count($signed({26'd0, slope_lambda}), diag_count);
 
-  assign sum0_in[0] = in_enable[0] ? in_sum0_re : 21'd0;
-  assign sum0_in[1] = in_enable[0] ? in_sum0_im : 21'd0;
-  assign sum1_in[0] = in_enable[0] ? in_sum1_re : 24'd0;
-  assign sum1_in[1] = in_enable[0] ? in_sum1_im : 24'd0;
-  assign sum2_in[0] = in_enable[1] ? in_sum2_re : 21'd0;
-  assign sum2_in[1] = in_enable[1] ? in_sum2_im : 21'd0;
-  assign sum3_in[0] = in_enable[1] ? in_sum3_re : 24'd0;
-  assign sum3_in[1] = in_enable[1] ? in_sum3_im : 24'd0;
+  wire [14:0] diag_level = level_on ? {5'd0, diag_count, 7'd0} + {1'b0, level_lambda} : 15'd64;
+  wire [18:0] diag_slope = slope_on ? {cut_spread(key_1), 6'd0} + slope_lambda_scaled[18:0] : 19'd64;
+
+  // The numerators take both pairs over at the end of t = 4 and read them at
+  // t = 5..8 from one register, which shows block 1, 2, 1, 2 while a second
+  // one hands the other block back, so no select sits before the multiplier.
+  reg [14:0] det_level;
+  reg [18:0] det_slope;
+  reg [14:0] num_level_diag;
+  reg [18:0] num_slope_diag;
+  reg [14:0] num_level_diag_next;
+  reg [18:0] num_slope_diag_next;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      for (slot = 0; slot < 12; slot = slot + 1) begin
-        slot_valid[slot] <= 1'b0;
-      end
-    end else if (phase == 2'd3) begin
-      slot_valid[0] <= accept;
-      for (slot = 1; slot < 12; slot = slot + 1) begin
-        slot_valid[slot] <= slot_valid[slot - 1];
-      end
+    det_level <= diag_level;
+    det_slope <= diag_slope;
+    if (phase_3) begin
+      num_level_diag <= det_level;
+      num_slope_diag <= det_slope;
+      num_level_diag_next <= diag_level;
+      num_slope_diag_next <= diag_slope;
+    end else begin
+      num_level_diag <= num_level_diag_next;
+      num_slope_diag <= num_slope_diag_next;
+      num_level_diag_next <= num_level_diag;
+      num_slope_diag_next <= num_slope_diag;
     end
   end
+
+  // determinants
+  // det = level * slope - c (64 N)^2 with both ports on, below 2^33.1
+  wire       gclk_cube;
+  reg  [8:0] cube;
+
+  ce_clock_gate u_gate_cube (
+    .clk     (clk),
+    .enable  ((phase_0 & valid_1) | in_reset),
+    .scan_en (scan_en),
+    .gclk    (gclk_cube)
+  );
+
+  always @(posedge gclk_cube) begin
+    cube <= (enable_1 == 2'b11) ? diag_count * diag_count * diag_count : 9'd0;
+  end
+
+  reg [33:0] det;
 
   always @(posedge clk) begin
-    if (phase == 2'd3) begin
-      slot_pair[0] <= in_pair;
-      slot_last[0] <= in_last;
-      slot_enable[0] <= in_enable;
-      for (slot = 1; slot < 12; slot = slot + 1) begin
-        slot_pair[slot] <= slot_pair[slot - 1];
-        slot_last[slot] <= slot_last[slot - 1];
-        slot_enable[slot] <= slot_enable[slot - 1];
-      end
-
-      slot_left[0] <= in_left;
-      slot_right[0] <= in_right;
-      slot_lambda_a[0] <= in_lambda_a;
-      slot_lambda_b[0] <= in_lambda_b;
-      for (slot = 1; slot < 5; slot = slot + 1) begin
-        slot_left[slot] <= slot_left[slot - 1];
-        slot_right[slot] <= slot_right[slot - 1];
-        slot_lambda_a[slot] <= slot_lambda_a[slot - 1];
-        slot_lambda_b[slot] <= slot_lambda_b[slot - 1];
-      end
-
-      for (part = 0; part < 2; part = part + 1) begin
-        slot_sum0[0][part] <= sum0_in[part];
-        slot_sum1[0][part] <= sum1_in[part];
-        slot_sum2[0][part] <= sum2_in[part];
-        slot_sum3[0][part] <= sum3_in[part];
-        for (slot = 1; slot < 5; slot = slot + 1) begin
-          slot_sum0[slot][part] <= slot_sum0[slot - 1][part];
-          slot_sum1[slot][part] <= slot_sum1[slot - 1][part];
-          slot_sum2[slot][part] <= slot_sum2[slot - 1][part];
-        end
-        for (slot = 1; slot < 4; slot = slot + 1) begin
-          slot_sum3[slot][part] <= slot_sum3[slot - 1][part];
-        end
-      end
-
-      slot_energy[0] <= in_energy;
-      for (slot = 1; slot < 4; slot = slot + 1) begin
-        slot_energy[slot] <= slot_energy[slot - 1];
-      end
-    end
+    det <= det_level * det_slope - {11'd0, cube, 14'd0};
   end
 
-  // window geometry
-  // With offsets m from -left to right: res = 2 (left + right + 1), su = 8 sum m
-  // and suu = 32 sum m^2 + res.
-  function [3:0] triangle;
-    input [1:0] count;
-    begin
-      case (count)
-        2'd0: triangle = 4'd0;
-        2'd1: triangle = 4'd1;
-        2'd2: triangle = 4'd3;
-        default: triangle = 4'd6;
-      endcase
-    end
-  endfunction
-
-  function [4:0] square_sum;
-    input [1:0] count;
-    begin
-      case (count)
-        2'd0: square_sum = 5'd0;
-        2'd1: square_sum = 5'd1;
-        2'd2: square_sum = 5'd5;
-        default: square_sum = 5'd14;
-      endcase
-    end
-  endfunction
-
-  function [3:0] geometry_res;
-    input [1:0] left;
-    input [1:0] right;
-    begin
-      geometry_res = 4'd2 * ({2'd0, left} + {2'd0, right} + 4'd1);
-    end
-  endfunction
-
-  function signed [6:0] geometry_su;
-    input [1:0] left;
-    input [1:0] right;
-    begin
-      geometry_su = 7'sd8 * ($signed({3'd0, triangle(right)}) - $signed({3'd0, triangle(left)}));
-    end
-  endfunction
-
-  function [9:0] geometry_suu;
-    input [1:0] left;
-    input [1:0] right;
-    begin
-      geometry_suu = 10'd32 * ({5'd0, square_sum(left)} + {5'd0, square_sum(right)}) + {6'd0, geometry_res(left, right)};
-    end
-  endfunction
-
-  // matrix entries
-  // 64 G plus lambda on the diagonal, in the solve order (slope A, slope B,
-  // level A, level B). A port that is off leaves 64 on its diagonal and zero
-  // in its rows and columns.
-  function [16:0] slope_pivot;
-    input [1:0]  left;
-    input [1:0]  right;
-    input        enabled;
-    input [13:0] lambda;
-    begin
-      slope_pivot = enabled ? {1'b0, geometry_suu(left, right), 6'd0} + {3'd0, lambda} : 17'd64;
-    end
-  endfunction
-
-  function [14:0] level_pivot;
-    input [1:0]  left;
-    input [1:0]  right;
-    input        enabled;
-    input [13:0] lambda;
-    begin
-      level_pivot = enabled ? {5'd0, geometry_res(left, right), 6'd0} + {1'b0, lambda} : 15'd64;
-    end
-  endfunction
-
-  // -128 su, between the two slopes
-  function signed [15:0] slope_coupling;
-    input [1:0] left;
-    input [1:0] right;
-    input       enabled;
-    reg signed  [6:0] su;
-    begin
-      su = geometry_su(left, right);
-      slope_coupling = enabled ? 16'sd0 - $signed({{2{su[6]}}, su, 7'd0}) : 16'sd0;
-    end
-  endfunction
-
-  // 64 su, between the level and slope of one port
-  function signed [15:0] level_coupling;
-    input [1:0] left;
-    input [1:0] right;
-    input       enabled;
-    reg signed  [6:0] su;
-    begin
-      su = geometry_su(left, right);
-      level_coupling = enabled ? $signed({{3{su[6]}}, su, 6'd0}) : 16'sd0;
-    end
-  endfunction
-
-  // -64 res, between a level or slope of one port and the other port
-  function signed [15:0] cross_coupling;
-    input [1:0] left;
-    input [1:0] right;
-    input       enabled;
-    begin
-      cross_coupling = enabled ? 16'sd0 - $signed({6'd0, geometry_res(left, right), 6'd0}) : 16'sd0;
-    end
-  endfunction
-
-  wire both_1 = slot_enable[1][0] & slot_enable[1][1];
-  wire both_2 = slot_enable[2][0] & slot_enable[2][1];
-  wire both_3 = slot_enable[3][0] & slot_enable[3][1];
-  wire both_4 = slot_enable[4][0] & slot_enable[4][1];
-
-  // a21 starts equal to a30
-  wire signed [15:0] a10_1 = slope_coupling(slot_left[1], slot_right[1], both_1);
-  wire signed [15:0] a10_2 = slope_coupling(slot_left[2], slot_right[2], both_2);
-  wire signed [15:0] a10_3 = slope_coupling(slot_left[3], slot_right[3], both_3);
-  wire signed [15:0] a20_2 = level_coupling(slot_left[2], slot_right[2], slot_enable[2][0]);
-  wire signed [15:0] a20_4 = level_coupling(slot_left[4], slot_right[4], slot_enable[4][0]);
-  wire signed [15:0] a30_2 = cross_coupling(slot_left[2], slot_right[2], both_2);
-  wire signed [15:0] a30_4 = cross_coupling(slot_left[4], slot_right[4], both_4);
-  wire signed [15:0] a31_4 = level_coupling(slot_left[4], slot_right[4], slot_enable[4][1]);
-  wire        [16:0] a11_2 = slope_pivot(slot_left[2], slot_right[2], slot_enable[2][1], slot_lambda_b[2]);
-  wire        [14:0] a22_4 = level_pivot(slot_left[4], slot_right[4], slot_enable[4][0], slot_lambda_a[4]);
-  wire        [14:0] a33_4 = level_pivot(slot_left[4], slot_right[4], slot_enable[4][1], slot_lambda_b[4]);
-
-  // reciprocal of the pivots
-  // The four pivots of a window enter the reciprocal unit at t = 1, 11, 22 and
-  // 32, one in each phase, and leave six cycles later. The pivot register
-  // loads in every cycle with the pivot that falls due in the next one.
-  reg        [16:0] pivot;
-  reg               pivot_valid;
-  wire              recip_valid;
-  wire       [15:0] recip_mantissa;
-  wire       [5:0]  recip_exponent;
+  wire [15:0] recip_mantissa;
+  wire [5:0]  recip_exponent;
 
   ce_recip #(
-    .W (17)
+    .W      (34),
+    .STAGES (3)
   ) u_recip (
     .clk          (clk),
-    .in_valid     (pivot_valid),
-    .in_value     (pivot),
-    .out_valid    (recip_valid),
+    .in_valid     (1'b0),
+    .in_value     (det),
+    .out_valid    (),
     .out_mantissa (recip_mantissa),
     .out_exponent (recip_exponent)
   );
 
-  // The mantissa is below 2^15, so it is also a positive signed operand.
-  wire signed [15:0] recip_operand = recip_mantissa;
-
-  // Each reciprocal is read straight from the unit in its own cycle and kept
-  // for the operations after it.
-  reg signed [15:0] r0;
-  reg signed [15:0] r2;
-  reg        [5:0]  e0;
-  reg        [5:0]  e1;
-  reg        [5:0]  e2;
-  reg        [5:0]  e3;
-
-  always @(posedge clk) begin
-    case (phase)
-      2'd0: begin
-        r2 <= recip_operand;
-        e2 <= recip_exponent;
-      end
-      2'd1: begin
-        e1 <= recip_exponent;
-      end
-      2'd2: begin
-        e3 <= recip_exponent;
-      end
-      default: begin
-        r0 <= recip_operand;
-        e0 <= recip_exponent;
-      end
-    endcase
-  end
-
-  // factor values
-  // Ranges over every cut, mask and lambda: l10 within +-18951, l20 +-9476,
-  // l30 [-5618, 0], l21 [-5618, 410], l31 +-9597, l32 [-20632, 21440],
-  // a21 [-896, 135], a31 +-3072, a32 [-69, 72], t32 [-55, 56], and the pivots,
-  // t22, t33 and t33p in [64, 74623].
-  reg signed [15:0] l10;
-  reg signed [15:0] l20;
-  reg signed [15:0] l20_d;
-  reg signed [15:0] l20_dd;
-  reg signed [15:0] l30;
-  reg signed [15:0] l30_d;
-  reg signed [15:0] l21;
-  reg signed [15:0] l31;
-  reg signed [15:0] l32;
-  reg signed [15:0] l32_d;
-  reg signed [15:0] l32_dd;
-  reg signed [15:0] a21;
-  reg signed [15:0] a31;
-  reg signed [15:0] a32;
-  reg signed [15:0] a32_d;
-  reg signed [15:0] a32_dd;
-  reg signed [15:0] t22;
-  reg signed [15:0] t32;
-  reg signed [15:0] t33;
-  reg signed [15:0] t33p;
-  reg signed [15:0] t33p_d;
-  reg signed [15:0] t33p_dd;
-
-  // factor multipliers
-  // Four 16 x 16 multipliers of two stages, split on the low and high byte of
-  // y. The second stage adds the halves and finishes the operation.
+  // operands
+  // Block 1 pairs b0 with B3 = c (b3 + step b2), block 2 pairs b2 with
+  // B1 = c (b1 + step b0). The operands show at t = 5..8 and are read from the
+  // slots in the cycle before.
   //
-  //   unit  phase 0          phase 1          phase 2          phase 3
-  //   0     l21 a21  t=20    l10 a10  t=9     l32 a32  t=30    a10 r0   t=7
-  //   1     a32 r2   t=28    a21 r1   t=17    l30 a30  t=18    l31 a31  t=19
-  //   2     a20 r0   t=8     a30 r0   t=9     l20 a20  t=18    l20 a10  t=15
-  //   3     l31 a21  t=20    a31 r1   t=17    l30 a20  t=18    l30 a10  t=15
-  wire signed [15:0] factor_x [0:3];
-  wire signed [15:0] factor_y [0:3];
-  reg signed  [24:0] factor_low [0:3];
-  reg signed  [23:0] factor_high [0:3];
+  //   t   read from  part  level  slope  other
+  //   5   slot 1     re    b0     b3     b2
+  //   6   slot 2     re    b2     b1     b0
+  //   7   slot 2     im    b0     b3     b2
+  //   8   slot 2     im    b2     b1     b0
+  wire               operand_block_2 = ~phase[0];
+  wire               operand_real = phase_3 | phase_0;
+  wire signed [20:0] sum0_now = phase_3 ? sum0_1[0] : sum0_2[operand_real ? 0 : 1];
+  wire signed [23:0] sum1_now = sum1_2[operand_real ? 0 : 1];
+  wire signed [20:0] sum2_now = phase_3 ? sum2_1[0] : sum2_2[operand_real ? 0 : 1];
+  wire signed [23:0] sum3_now = phase_3 ? sum3_1[0] : sum3_2;
+  wire        [3:0]  operand_key = phase_3 ? key_1 : key_2;
+  wire        [1:0]  operand_enable = phase_3 ? enable_1 : enable_2;
+  wire        [2:0]  operand_count = cut_count(operand_key);
+  wire signed [20:0] operand_level = operand_block_2 ? sum2_now : sum0_now;
+  wire signed [23:0] operand_slope = operand_block_2 ? sum1_now : sum3_now;
+  wire signed [20:0] operand_other = operand_block_2 ? sum0_now : sum2_now;
 
-  assign factor_x[0] = by_phase_16(phase_factor[0], l21, l10, l32, a10_1);
-  assign factor_y[0] = by_phase_16(phase_factor[0], a21, a10_2, a32_dd, recip_operand);
-  assign factor_x[1] = by_phase_16(phase_factor[1], a32_d, a21, l30_d, l31);
-  assign factor_y[1] = by_phase_16(phase_factor[1], recip_operand, recip_operand, a30_4, a31);
-  assign factor_x[2] = by_phase_16(phase_factor[2], a20_2, a30_2, l20_dd, l20_d);
-  assign factor_y[2] = by_phase_16(phase_factor[2], r0, r0, a20_4, a10_3);
-  assign factor_x[3] = by_phase_16(phase_factor[3], l31, a31, l30_d, l30_d);
-  assign factor_y[3] = by_phase_16(phase_factor[3], a21, recip_operand, a20_4, a10_3);
+  // B = c b_slope + c step b_other, below 2^25.9 in magnitude
+  wire signed [39:0] slope_wide = {{16{operand_slope[23]}}, operand_slope};
+  wire signed [39:0] other_wide = {{19{operand_other[20]}}, operand_other};
+  wire signed [39:0] big_next = times_count(slope_wide, operand_count) + times_count_step(other_wide, operand_key);
 
-  always @(posedge clk) begin
-    for (unit = 0; unit < 4; unit = unit + 1) begin
-      factor_low[unit] <= factor_x[unit] * $signed({1'b0, factor_y[unit][7:0]});
-      factor_high[unit] <= factor_x[unit] * $signed(factor_y[unit][15:8]);
-    end
-  end
-
-  // Products stay below 2^28 in magnitude.
-  wire signed [31:0] factor_product_0 = $signed({factor_high[0], 8'd0}) + $signed({{7{factor_low[0][24]}}, factor_low[0]});
-  wire signed [31:0] factor_product_1 = $signed({factor_high[1], 8'd0}) + $signed({{7{factor_low[1][24]}}, factor_low[1]});
-  wire signed [31:0] factor_product_2 = $signed({factor_high[2], 8'd0}) + $signed({{7{factor_low[2][24]}}, factor_low[2]});
-  wire signed [31:0] factor_product_3 = $signed({factor_high[3], 8'd0}) + $signed({{7{factor_low[3][24]}}, factor_low[3]});
-
-  // Row i of L is (a_i * r) >> (e - 1), and an update is a - ((l a) >> 16).
-  // Every pivot is 64 or more, so the shift e - 1 is at least 5, and every
-  // update is below 2^11.
-  wire signed [31:0] l10_next = factor_product_0 >>> (e0 - 6'd1);
-  wire signed [31:0] l21_next = factor_product_1 >>> (e1 - 6'd1);
-  wire signed [31:0] l32_next = factor_product_1 >>> (e2 - 6'd1);
-  wire signed [31:0] l20_l30_next = factor_product_2 >>> (e0 - 6'd1);
-  wire signed [31:0] l31_next = factor_product_3 >>> (e1 - 6'd1);
-
-  wire signed [16:0] factor_update_0 = {factor_product_0[31], factor_product_0[31:16]};
-  wire signed [15:0] factor_update_1 = factor_product_1[31:16];
-  wire signed [15:0] factor_update_2 = factor_product_2[31:16];
-  wire signed [15:0] factor_update_3 = factor_product_3[31:16];
-
-  wire [16:0] d1_next = a11_2 - factor_update_0;
-  wire [16:0] d2_next = {t22[15], t22} - factor_update_0;
-  wire [16:0] d3_next = {t33p_dd[15], t33p_dd} - factor_update_0;
+  reg signed [20:0] op_level;
+  reg signed [26:0] op_big;
+  reg        [2:0]  op_count;
+  reg        [2:0]  op_count_both;
+  reg        [5:0]  op_kappa;
 
   always @(posedge clk) begin
-    case (phase)
-      2'd0: begin
-        l10 <= l10_next[15:0];
-        t33p <= t33 - factor_update_1;
-        a21 <= a30_4 - factor_update_2;
-        a31 <= a31_4 - factor_update_3;
-        t33p_d <= t33p;
-        t33p_dd <= t33p_d;
-      end
-      2'd1: begin
-        l32 <= l32_next[15:0];
-        l20 <= l20_l30_next[15:0];
-        a32 <= t32 - factor_update_3;
-        l20_d <= l20;
-        l20_dd <= l20_d;
-        a32_d <= a32;
-        a32_dd <= a32_d;
-        l32_d <= l32;
-        l32_dd <= l32_d;
-      end
-      2'd2: begin
-        l21 <= l21_next[15:0];
-        l30 <= l20_l30_next[15:0];
-        l31 <= l31_next[15:0];
-        l30_d <= l30;
-      end
-      default: begin
-        t33 <= $signed({1'b0, a33_4}) - factor_update_1;
-        t22 <= $signed({1'b0, a22_4}) - factor_update_2;
-        t32 <= 16'sd0 - factor_update_3;
-      end
-    endcase
+    op_level <= operand_level;
+    op_big <= big_next[26:0];
+    op_count <= operand_count;
+    op_count_both <= (operand_enable == 2'b11) ? operand_count : 3'd0;
+    op_kappa <= (operand_enable == 2'b11) ? operand_count * operand_count : 6'd0;
   end
+
+  // numerators
+  // The level unit gives LA and LB at the window's middle, the slope unit SB
+  // and SA. With both ports on, the cross terms are 128 c B and 128 c^2 b:
+  //   level = diag_s b + 128 c B        slope = diag_l B + 128 c^2 b
+  // Every numerator is below 2^40 in magnitude.
+  reg signed [40:0] num_level;
+  reg signed [40:0] num_slope;
+
+  wire signed [3:0] count_both = {1'b0, op_count_both};
+  wire signed [6:0] kappa = {1'b0, op_kappa};
 
   always @(posedge clk) begin
-    case (phase)
-      2'd0: pivot <= slope_pivot(slot_left[0], slot_right[0], slot_enable[0][0], slot_lambda_a[0]);
-      2'd1: pivot <= d2_next;
-      2'd2: pivot <= d1_next;
-      default: pivot <= d3_next;
-    endcase
+    num_level <= $signed({1'b0, num_slope_diag}) * op_level + ((count_both * op_big) <<< 7);
+    num_slope <= $signed({1'b0, num_level_diag}) * op_big + ((kappa * op_level) <<< 7);
   end
+
+  // times the mantissa
+  // The shift 15 + e - 6 - 8 is at least 13, so the product keeps bits 13 and
+  // up, with the rest of the shift, e - 12, beside it. The mantissa lies in
+  // [16384, 32767], so bit 14 is tied to 1.
+  wire signed [15:0] mantissa = {2'b01, recip_mantissa[13:0]};
+  wire signed [56:0] level_product = num_level * mantissa;
+  wire signed [56:0] slope_product = num_slope * mantissa;
+
+  reg signed [42:0] level_scaled;
+  reg signed [42:0] slope_scaled;
+  reg        [4:0]  scale_shift;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      pivot_valid <= 1'b0;
-    end else begin
-      case (phase)
-        2'd0: pivot_valid <= slot_valid[0];
-        2'd1: pivot_valid <= slot_valid[5];
-        2'd2: pivot_valid <= slot_valid[2];
-        default: pivot_valid <= slot_valid[7];
-      endcase
-    end
+    level_scaled <= level_product[55:13];
+    slope_scaled <= slope_product[55:13];
+    scale_shift <= recip_exponent[4:0] - 5'd12;
   end
 
-  // substitution values
-  // Ranges for every legal window: z1 below 2^23.4 in magnitude, z2 and z3
-  // below 2^21.5, y2 2^27.8, y3 and xa 2^28.3. The accumulators fold the sum in
-  // as -(b << 16), which keeps them below 2^37.2, so z = -((acc + p) >> 16) at
-  // the end.
-  reg signed [24:0] z1 [0:1];
-  reg signed [24:0] z1_d [0:1];
-  reg signed [38:0] acc2 [0:1];
-  reg signed [22:0] z2 [0:1];
-  reg signed [22:0] z2_d [0:1];
-  reg signed [22:0] z2_dd [0:1];
-  reg signed [38:0] acc3a [0:1];
-  reg signed [38:0] acc3 [0:1];
-  reg signed [38:0] acc3_d [0:1];
-  reg signed [38:0] acc3_dd [0:1];
-  reg signed [28:0] y2 [0:1];
-  reg signed [28:0] y2_d [0:1];
-  reg signed [28:0] y2_dd [0:1];
-  reg signed [22:0] z3 [0:1];
-  reg signed [22:0] z3_d [0:1];
-  reg signed [29:0] y3 [0:1];
-  reg signed [29:0] xa [0:1];
+  // Bounds over every cut, mask and lambda: levels at the middle below
+  // 2^26.6, slopes below 2^25.7 and levels at pair n below 2^28.3.
+  wire signed [42:0] level_shifted = level_scaled >>> scale_shift;
+  wire signed [42:0] slope_shifted = slope_scaled >>> scale_shift;
+  wire signed [27:0] level_middle = level_shifted[27:0];
+  wire signed [26:0] slope_value = slope_shifted[26:0];
 
-  // substitution multipliers
-  // Three units for each part, 25 x 16 (units 0 and 1) and 30 x 16 (unit 2),
-  // in three stages: byte products, their sum, then the operation.
-  //
-  //   unit  phase 0          phase 1          phase 2          phase 3
-  //   0     z0 l10   t=12    z0 l20   t=17    z2 r2    t=30    z1 l21   t=19
-  //   1     z0 l30   t=16    idle             z2 l32   t=30    z1 l31   t=19
-  //   2     xa 23170 t=44    y3 l32   t=41    z3 r3    t=38    y3 23170 t=43
-  wire signed [24:0] solve0_x [0:1];
-  wire signed [24:0] solve1_x [0:1];
-  wire signed [29:0] solve2_x [0:1];
+  // levels at pair n
+  // Block 1 leaves its values at t = 7 (re) and 9 (im), one cycle ahead of
+  // block 2, whose values finish the levels. delta is a whole multiple of
+  // 2^16, so delta * slope >> 16 is step * slope.
+  wire gclk_first;
+  wire gclk_level;
 
-  assign solve0_x[0] = by_phase_25(phase_solve[0], {slot_sum1[3][0][23], slot_sum1[3][0]}, {slot_sum1[4][0][23], slot_sum1[4][0]}, {{2{z2_dd[0][22]}}, z2_dd[0]}, z1_d[0]);
-  assign solve0_x[1] = by_phase_25(phase_solve[0], {slot_sum1[3][1][23], slot_sum1[3][1]}, {slot_sum1[4][1][23], slot_sum1[4][1]}, {{2{z2_dd[1][22]}}, z2_dd[1]}, z1_d[1]);
-  assign solve1_x[0] = by_phase_25(phase_solve[1], {slot_sum1[4][0][23], slot_sum1[4][0]}, z1_d[0], {{2{z2_dd[0][22]}}, z2_dd[0]}, z1_d[0]);
-  assign solve1_x[1] = by_phase_25(phase_solve[1], {slot_sum1[4][1][23], slot_sum1[4][1]}, z1_d[1], {{2{z2_dd[1][22]}}, z2_dd[1]}, z1_d[1]);
-  assign solve2_x[0] = by_phase_30(phase_solve[2], xa[0], y3[0], {{7{z3_d[0][22]}}, z3_d[0]}, y3[0]);
-  assign solve2_x[1] = by_phase_30(phase_solve[2], xa[1], y3[1], {{7{z3_d[1][22]}}, z3_d[1]}, y3[1]);
+  ce_clock_gate u_gate_first (
+    .clk     (clk),
+    .enable  ((phase_2 & valid_2) | (phase_0 & valid_3) | in_reset),
+    .scan_en (scan_en),
+    .gclk    (gclk_first)
+  );
 
-  wire signed [15:0] solve0_y = by_phase_16(phase_solve[0], l10, l20_d, r2, l21);
-  wire signed [15:0] solve1_y = by_phase_16(phase_solve[1], l30_d, l31, l32, l31);
-  wire signed [15:0] solve2_y = by_phase_16(phase_solve[2], 16'sd23170, l32_dd, recip_operand, 16'sd23170);
+  ce_clock_gate u_gate_level (
+    .clk     (clk),
+    .enable  ((phase_3 & valid_2) | (phase_1 & valid_3) | in_reset),
+    .scan_en (scan_en),
+    .gclk    (gclk_level)
+  );
 
-  reg signed [33:0] solve0_low [0:1];
-  reg signed [32:0] solve0_high [0:1];
-  reg signed [33:0] solve1_low [0:1];
-  reg signed [32:0] solve1_high [0:1];
-  reg signed [38:0] solve2_low [0:1];
-  reg signed [37:0] solve2_high [0:1];
-  reg signed [40:0] solve0_product [0:1];
-  reg signed [40:0] solve1_product [0:1];
-  reg signed [45:0] solve2_product [0:1];
+  reg signed [27:0] first_level;
+  reg signed [26:0] first_slope;
 
-  always @(posedge clk) begin
-    for (part = 0; part < 2; part = part + 1) begin
-      solve0_low[part] <= solve0_x[part] * $signed({1'b0, solve0_y[7:0]});
-      solve0_high[part] <= solve0_x[part] * $signed(solve0_y[15:8]);
-      solve1_low[part] <= solve1_x[part] * $signed({1'b0, solve1_y[7:0]});
-      solve1_high[part] <= solve1_x[part] * $signed(solve1_y[15:8]);
-      solve2_low[part] <= solve2_x[part] * $signed({1'b0, solve2_y[7:0]});
-      solve2_high[part] <= solve2_x[part] * $signed(solve2_y[15:8]);
-
-      solve0_product[part] <= $signed({solve0_high[part], 8'd0}) + $signed({{7{solve0_low[part][33]}}, solve0_low[part]});
-      solve1_product[part] <= $signed({solve1_high[part], 8'd0}) + $signed({{7{solve1_low[part][33]}}, solve1_low[part]});
-      solve2_product[part] <= $signed({solve2_high[part], 8'd0}) + $signed({{7{solve2_low[part][38]}}, solve2_low[part]});
-    end
+  always @(posedge gclk_first) begin
+    first_level <= level_middle;
+    first_slope <= slope_value;
   end
 
-  // level to estimate
+  wire signed [3:0]  level_step = cut_step(phase_3 ? key_2 : key_3);
+  wire signed [39:0] level_a_next = {{12{first_level[27]}}, first_level} + times_step({{13{slope_value[26]}}, slope_value}, level_step);
+  wire signed [39:0] level_b_next = {{12{level_middle[27]}}, level_middle} + times_step({{13{first_slope[26]}}, first_slope}, level_step);
+
+  reg signed [29:0] level_a;
+  reg signed [29:0] level_b;
+
+  always @(posedge gclk_level) begin
+    level_a <= level_a_next[29:0];
+    level_b <= level_b_next[29:0];
+  end
+
+  // estimates
+  // One unit rounds the four levels in turn: a re at t = 9, b re at 10, a im
+  // at 11 and b im at 12. Each level register still holds its value then.
   // round(level * 23170 / 2^23), saturated to 16 bits, with the flag in bit 16
   function [16:0] round_estimate;
-    input signed [45:0] product;
-    reg signed   [45:0] biased;
+    input signed [29:0] level;
+    reg signed   [44:0] biased;
     begin
-      biased = product + 46'sd4194304;
-      if (biased[45:38] != {8{biased[38]}}) begin
-        round_estimate = {1'b1, biased[45], {15{~biased[45]}}};
+      biased = level * 45'sd23170 + 45'sd4194304;
+      if (biased[44:38] != {7{biased[38]}}) begin
+        round_estimate = {1'b1, biased[44], {15{~biased[44]}}};
       end else begin
         round_estimate = {1'b0, biased[38:23]};
       end
     end
   endfunction
 
-  wire [16:0] rounded [0:1];
+  wire [16:0] rounded = round_estimate(phase[0] ? level_b : level_a);
 
-  assign rounded[0] = round_estimate(solve2_product[0]);
-  assign rounded[1] = round_estimate(solve2_product[1]);
+  // A port that is off reads exactly zero and never counts as saturated.
+  wire        estimate_on = phase[0] ? enable_3[1] : enable_3[0];
+  wire [15:0] estimate = estimate_on ? rounded[15:0] : 16'd0;
+  wire        estimate_saturated = estimate_on & rounded[16];
 
-  reg [16:0] rounded_b [0:1];
+  wire gclk_estimate_0;
+  wire gclk_estimate_1;
+  wire gclk_estimate_2;
+  wire gclk_estimate_3;
 
-  // operations after the products
-  // The sums below are exact in the widths taken, because of the ranges above.
-  wire signed [40:0] z2_sum [0:1];
-  wire signed [40:0] z3_sum [0:1];
-  wire signed [40:0] y2_next [0:1];
-  wire signed [45:0] y3_next [0:1];
+  ce_clock_gate u_gate_estimate_0 (
+    .clk     (clk),
+    .enable  ((phase_0 & valid_3) | in_reset),
+    .scan_en (scan_en),
+    .gclk    (gclk_estimate_0)
+  );
 
-  assign z2_sum[0] = $signed({{2{acc2[0][38]}}, acc2[0]}) + solve0_product[0];
-  assign z2_sum[1] = $signed({{2{acc2[1][38]}}, acc2[1]}) + solve0_product[1];
-  assign z3_sum[0] = $signed({{2{acc3_dd[0][38]}}, acc3_dd[0]}) + solve1_product[0];
-  assign z3_sum[1] = $signed({{2{acc3_dd[1][38]}}, acc3_dd[1]}) + solve1_product[1];
-  assign y2_next[0] = solve0_product[0] >>> (e2 + 6'd1);
-  assign y2_next[1] = solve0_product[1] >>> (e2 + 6'd1);
-  assign y3_next[0] = solve2_product[0] >>> (e3 + 6'd1);
-  assign y3_next[1] = solve2_product[1] >>> (e3 + 6'd1);
+  ce_clock_gate u_gate_estimate_1 (
+    .clk     (clk),
+    .enable  ((phase_1 & valid_3) | in_reset),
+    .scan_en (scan_en),
+    .gclk    (gclk_estimate_1)
+  );
 
-  always @(posedge clk) begin
-    for (part = 0; part < 2; part = part + 1) begin
-      case (phase)
-        2'd0: begin
-          y2[part] <= y2_next[part][28:0];
-          z3[part] <= 23'sd0 - z3_sum[part][38:16];
-          y3[part] <= y3_next[part][29:0];
-          y2_d[part] <= y2[part];
-          y2_dd[part] <= y2_d[part];
-          z3_d[part] <= z3[part];
-        end
-        2'd1: begin
-          z2[part] <= 23'sd0 - z2_sum[part][38:16];
-          acc3[part] <= acc3a[part] + solve1_product[part][38:0];
-          rounded_b[part] <= rounded[part];
-          z2_d[part] <= z2[part];
-          z2_dd[part] <= z2_d[part];
-          acc3_d[part] <= acc3[part];
-          acc3_dd[part] <= acc3_d[part];
-        end
-        2'd2: begin
-          z1[part] <= {slot_sum3[3][part][23], slot_sum3[3][part]} - solve0_product[part][40:16];
-          acc3a[part] <= solve1_product[part][38:0] - $signed({{2{slot_sum2[4][part][20]}}, slot_sum2[4][part], 16'd0});
-          z1_d[part] <= z1[part];
-        end
-        default: begin
-          acc2[part] <= solve0_product[part][38:0] - $signed({{2{slot_sum0[4][part][20]}}, slot_sum0[4][part], 16'd0});
-          xa[part] <= {y2_dd[part][28], y2_dd[part]} - solve2_product[part][45:16];
-        end
-      endcase
-    end
+  ce_clock_gate u_gate_estimate_2 (
+    .clk     (clk),
+    .enable  ((phase_2 & valid_3) | in_reset),
+    .scan_en (scan_en),
+    .gclk    (gclk_estimate_2)
+  );
+
+  ce_clock_gate u_gate_estimate_3 (
+    .clk     (clk),
+    .enable  ((phase_3 & valid_3) | in_reset),
+    .scan_en (scan_en),
+    .gclk    (gclk_estimate_3)
+  );
+
+  reg saturated_0;
+  reg saturated_1;
+  reg saturated_2;
+
+  always @(posedge gclk_estimate_0) begin
+    est_a_re <= estimate;
+    saturated_0 <= estimate_saturated;
   end
 
-  // estimates
-  // A port that is off reads exactly zero and never counts as saturated.
-  wire enable_a = slot_enable[11][0];
-  wire enable_b = slot_enable[11][1];
+  always @(posedge gclk_estimate_1) begin
+    est_b_re <= estimate;
+    saturated_1 <= saturated_0 | estimate_saturated;
+  end
+
+  always @(posedge gclk_estimate_2) begin
+    est_a_im <= estimate;
+    saturated_2 <= saturated_1 | estimate_saturated;
+  end
+
+  always @(posedge gclk_estimate_3) begin
+    if (!rst_n) begin
+      est_last <= 1'b0;
+      est_saturated <= 1'b0;
+    end else begin
+      est_last <= last_3;
+      est_saturated <= saturated_2 | estimate_saturated;
+    end
+    est_b_im <= estimate;
+    est_pair <= pair_3;
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
       est_valid <= 1'b0;
     end else begin
-      est_valid <= slot_valid[11] & (phase == 2'd2);
-    end
-  end
-
-  always @(posedge clk) begin
-    if (slot_valid[11] && phase == 2'd2) begin
-      est_pair <= slot_pair[11];
-      est_last <= slot_last[11];
-      est_a_re <= enable_a ? rounded[0][15:0] : 16'd0;
-      est_a_im <= enable_a ? rounded[1][15:0] : 16'd0;
-      est_b_re <= enable_b ? rounded_b[0][15:0] : 16'd0;
-      est_b_im <= enable_b ? rounded_b[1][15:0] : 16'd0;
-      est_saturated <= (enable_a & (rounded[0][16] | rounded[1][16])) | (enable_b & (rounded_b[0][16] | rounded_b[1][16]));
+      est_valid <= phase_3 & valid_3;
     end
   end
 
   // explained energy
-  // z = L^-1 b with the constant factors of the unregularized geometry, then
-  // the sum of ((|z_i|^2 >> 8) * mantissa_i) >> (shift_i - 8). The chain of
-  // each part runs on its own multiplier, and a third one serves both parts.
-  // Table values are looked up a cycle ahead into coefficient registers, so
-  // this path starts at t = 1.
+  // numerator = c S L + 2 N c cross + N slopes = 2c (16 Q L + |cu|^2 + |cv|^2)
+  // with L = |b0|^2 + |b2|^2, Q = (S - 2c^2) / 32, cu = B3 + c b0 and
+  // cv = B1 + c b2. The explained energy is ((numerator >> 20) M) >> (shift - 20)
+  // with (M, shift) the inverse of the cut and mask.
   //
-  //   unit       phase 0          phase 1          phase 2          phase 3
-  //   chain      z1 l21   t=4     z0 l10   t=1     z0 l20   t=2     z2 l32   t=7
-  //   shared     z0im l30 t=4     z1re l31 t=5     z1im l31 t=6     z0re l30 t=3
-  //   square     z1       t=4     z0       t=1     z3       t=10    z2       t=7
-  //   pivot      en3 m3   t=12    en2 m2   t=9     en1 m1   t=6     en0 m0   t=3
-  wire [5:0] key_0 = {slot_left[0], slot_right[0], slot_enable[0]};
-  wire [5:0] key_1 = {slot_left[1], slot_right[1], slot_enable[1]};
-  wire [5:0] key_2 = {slot_left[2], slot_right[2], slot_enable[2]};
+  //   t       squarer in          sum of squares      above   product
+  //   2..5    b0, b2 re and im
+  //   4..7                        L
+  //   6..9    cu, cv re and im                        L 7
+  //   8..11                       16 L Q + squares            L Q 8
+  //   12                                              A
+  //   13..15                                                  A M
+  //
+  // The squarer and the sum are busy for eight cycles of each window with work,
+  // which never clash because such windows are two slots apart.
+  wire signed [20:0] square_level = phase[1] ? sum2_1[phase[0]] : sum0_1[phase[0]];
+  wire signed [39:0] centred_square = {{13{op_big[26]}}, op_big} + times_count({{19{op_level[20]}}, op_level}, op_count);
 
-  wire [95:0] lower_0 = residual_lower(key_0);
-  wire [95:0] lower_1 = residual_lower(key_1);
-  wire [63:0] mantissa_0 = residual_mantissa(key_0);
-  wire [63:0] mantissa_1 = residual_mantissa(key_1);
-  wire [63:0] mantissa_2 = residual_mantissa(key_2);
-  wire [19:0] shift_0 = residual_shift(key_0);
-  wire [19:0] shift_1 = residual_shift(key_1);
-  wire [19:0] shift_2 = residual_shift(key_2);
-
-  reg signed [15:0] chain_y;
-  reg signed [15:0] shared_y;
-  reg        [15:0] pivot_mantissa;
-  reg        [4:0]  pivot_shift;
+  reg signed [27:0] square_in;
 
   always @(posedge clk) begin
-    case (phase)
-      2'd0: begin
-        chain_y <= lower_0[15:0];
-        shared_y <= lower_1[79:64];
-        pivot_mantissa <= mantissa_2[47:32];
-        pivot_shift <= shift_2[14:10] - 5'd8;
-      end
-      2'd1: begin
-        chain_y <= lower_0[31:16];
-        shared_y <= lower_1[79:64];
-        pivot_mantissa <= mantissa_1[31:16];
-        pivot_shift <= shift_1[9:5] - 5'd8;
-      end
-      2'd2: begin
-        chain_y <= lower_1[95:80];
-        shared_y <= lower_0[63:48];
-        pivot_mantissa <= mantissa_0[15:0];
-        pivot_shift <= shift_0[4:0] - 5'd8;
-      end
-      default: begin
-        chain_y <= lower_0[47:32];
-        shared_y <= lower_0[63:48];
-        pivot_mantissa <= mantissa_2[63:48];
-        pivot_shift <= shift_2[19:15] - 5'd8;
-      end
-    endcase
+    square_in <= work_1 ? {{7{square_level[20]}}, square_level} : centred_square[27:0];
   end
 
-  // Ranges for every legal window: z1 below 2^23.4, z2 and z3 below 2^21.5,
-  // the accumulators below 2^37.2, |z|^2 >> 8 below 2^39.8 and a term of the
-  // sum below 2^42.7.
-  reg signed [24:0] fixed_z1 [0:1];
-  reg signed [38:0] fixed_acc2 [0:1];
-  reg signed [22:0] fixed_z2 [0:1];
-  reg signed [38:0] fixed_acc3a [0:1];
-  reg signed [38:0] fixed_acc3 [0:1];
-  reg signed [22:0] fixed_z3 [0:1];
+  // squarer, in three parts that the sum below adds up
+  wire signed [13:0] square_high = square_in[27:14];
+  wire        [13:0] square_low = square_in[13:0];
 
-  wire signed [24:0] chain_x [0:1];
-  wire signed [24:0] shared_x;
-
-  assign chain_x[0] = by_phase_25(phase_chain, fixed_z1[0], {slot_sum1[0][0][23], slot_sum1[0][0]}, {slot_sum1[0][0][23], slot_sum1[0][0]}, {{2{fixed_z2[0][22]}}, fixed_z2[0]});
-  assign chain_x[1] = by_phase_25(phase_chain, fixed_z1[1], {slot_sum1[0][1][23], slot_sum1[0][1]}, {slot_sum1[0][1][23], slot_sum1[0][1]}, {{2{fixed_z2[1][22]}}, fixed_z2[1]});
-  assign shared_x = by_phase_25(phase_shared, {slot_sum1[1][1][23], slot_sum1[1][1]}, fixed_z1[0], fixed_z1[1], {slot_sum1[0][0][23], slot_sum1[0][0]});
-
-  reg signed [33:0] chain_low [0:1];
-  reg signed [32:0] chain_high [0:1];
-  reg signed [40:0] chain_product [0:1];
-  reg signed [33:0] shared_low;
-  reg signed [32:0] shared_high;
-  reg signed [40:0] shared_product;
+  reg        [27:0] square_low_low;
+  reg signed [27:0] square_high_low;
+  reg        [26:0] square_high_high;
 
   always @(posedge clk) begin
-    for (part = 0; part < 2; part = part + 1) begin
-      chain_low[part] <= chain_x[part] * $signed({1'b0, chain_y[7:0]});
-      chain_high[part] <= chain_x[part] * $signed(chain_y[15:8]);
-      chain_product[part] <= $signed({chain_high[part], 8'd0}) + $signed({{7{chain_low[part][33]}}, chain_low[part]});
-    end
-    shared_low <= shared_x * $signed({1'b0, shared_y[7:0]});
-    shared_high <= shared_x * $signed(shared_y[15:8]);
-    shared_product <= $signed({shared_high, 8'd0}) + $signed({{7{shared_low[33]}}, shared_low});
+    square_low_low <= square_low * square_low;
+    square_high_low <= square_high * $signed({1'b0, square_low});
+    square_high_high <= square_high * square_high;
   end
 
-  wire signed [40:0] fixed_z2_sum [0:1];
-  wire signed [40:0] fixed_z3_sum [0:1];
+  // sum of squares
+  // Bounds: L at most 2^42, 16 L Q below 2^53.7 and Y below 2^54.8.
+  wire gclk_sum;
+  wire sum_on = ((phase_2 | phase_3) & work_1) | work_2 | ((phase_0 | phase_1) & work_3);
 
-  assign fixed_z2_sum[0] = $signed({{2{fixed_acc2[0][38]}}, fixed_acc2[0]}) + chain_product[0];
-  assign fixed_z2_sum[1] = $signed({{2{fixed_acc2[1][38]}}, fixed_acc2[1]}) + chain_product[1];
-  assign fixed_z3_sum[0] = $signed({{2{fixed_acc3[0][38]}}, fixed_acc3[0]}) + chain_product[0];
-  assign fixed_z3_sum[1] = $signed({{2{fixed_acc3[1][38]}}, fixed_acc3[1]}) + chain_product[1];
+  ce_clock_gate u_gate_sum (
+    .clk     (clk),
+    .enable  (sum_on | in_reset),
+    .scan_en (scan_en),
+    .gclk    (gclk_sum)
+  );
 
-  always @(posedge clk) begin
-    for (part = 0; part < 2; part = part + 1) begin
-      case (phase)
-        2'd0: begin
-          fixed_acc2[part] <= chain_product[part][38:0];
+  reg [55:0] square_sum;
+  reg [49:0] res_product;
+
+  wire [55:0] square_base = phase_2 ? 56'd0 : square_sum;
+  wire [55:0] square_fold = (phase_3 & work_2) ? {2'd0, res_product, 4'd0} : 56'd0;
+  wire [55:0] square_next = square_base + {square_high_high, 28'd0} + {{13{square_high_low[27]}}, square_high_low, 15'd0} + {28'd0, square_low_low} + square_fold;
+
+  always @(posedge gclk_sum) begin
+    square_sum <= square_next;
+  end
+
+  // A = 2c Y >> 20, below 2^38.7
+  // The register first takes L, at the end of t = 6, for the product L Q.
+  wire gclk_above;
+  reg  [42:0] above;
+
+  ce_clock_gate u_gate_above (
+    .clk     (clk),
+    .enable  ((phase_1 & work_2) | (phase_2 & work_3) | in_reset),
+    .scan_en (scan_en),
+    .gclk    (gclk_above)
+  );
+
+  // 2c x
+  function [59:0] times_twice_count;
+    input [55:0] value;
+    input [2:0]  count;
+    reg   [59:0] wide;
+    reg   [59:0] major;
+    reg   [59:0] minor;
+    reg          carry;
+    begin
+      wide = {4'd0, value};
+      carry = 1'b0;
+      case (count)
+        3'd3: begin
+          major = wide << 2;
+          minor = wide << 1;
         end
-        2'd1: begin
-          fixed_z3[part] <= {{2{slot_sum2[2][part][20]}}, slot_sum2[2][part]} - fixed_z3_sum[part][38:16];
+        3'd4: begin
+          major = wide << 3;
+          minor = 60'd0;
         end
-        2'd2: begin
-          fixed_z2[part] <= {{2{slot_sum0[1][part][20]}}, slot_sum0[1][part]} - fixed_z2_sum[part][38:16];
+        3'd5: begin
+          major = wide << 3;
+          minor = wide << 1;
+        end
+        3'd6: begin
+          major = wide << 3;
+          minor = wide << 2;
         end
         default: begin
-          fixed_z1[part] <= {slot_sum3[0][part][23], slot_sum3[0][part]} - chain_product[part][40:16];
+          major = wide << 4;
+          minor = ~(wide << 1);
+          carry = 1'b1;
         end
       endcase
+      times_twice_count = major + minor + {59'd0, carry};
     end
+  endfunction
 
-    case (phase)
-      2'd0: fixed_acc3[1] <= fixed_acc3a[1] + shared_product[38:0];
-      2'd1: fixed_acc3a[0] <= shared_product[38:0];
-      2'd2: fixed_acc3a[1] <= shared_product[38:0];
-      default: fixed_acc3[0] <= fixed_acc3a[0] + shared_product[38:0];
-    endcase
+  wire [59:0] numerator = times_twice_count(square_sum, cut_count(key_3));
+
+  always @(posedge gclk_above) begin
+    above <= phase_1 ? square_next[42:0] : {4'd0, numerator[58:20]};
   end
 
-  // squares of both parts, |z_i|^2 >> 8
-  wire signed [24:0] square_x [0:1];
-  reg signed  [37:0] square_low [0:1];
-  reg signed  [37:0] square_high [0:1];
-  reg         [39:0] energy_term;
+  // products
+  // One 43 x 9 multiplier: L Q at t = 7, then A times the mantissa from its
+  // low digit up, each sum dropping the bits below the next digit. That keeps
+  // floor(A M / 2^15), the smallest shift of any cut. The digit for each step
+  // is looked up a cycle ahead.
+  wire [23:0] inverse_3 = cut_inverse_mantissa({key_3, enable_3});
+  wire [23:0] inverse_4 = cut_inverse_mantissa({key_4, enable_4});
+  wire [12:0] excess_2 = cut_spread(key_2) - {6'd0, cut_count(key_2), 1'b0} * {10'd0, cut_count(key_2)};
+  wire [7:0]  weight_2 = excess_2[12:5];
 
-  assign square_x[0] = by_phase_25(phase_square, fixed_z1[0], {slot_sum1[0][0][23], slot_sum1[0][0]}, {{2{fixed_z3[0][22]}}, fixed_z3[0]}, {{2{fixed_z2[0][22]}}, fixed_z2[0]});
-  assign square_x[1] = by_phase_25(phase_square, fixed_z1[1], {slot_sum1[0][1][23], slot_sum1[0][1]}, {{2{fixed_z3[1][22]}}, fixed_z3[1]}, {{2{fixed_z2[1][22]}}, fixed_z2[1]});
-
-  // The sum of both squares is below 2^47.8, so 48 bits hold it.
-  wire [47:0] square_both = {square_high[0][35:0], 12'd0} + {{10{square_low[0][37]}}, square_low[0]} + {square_high[1][35:0], 12'd0} + {{10{square_low[1][37]}}, square_low[1]};
-
-  always @(posedge clk) begin
-    for (part = 0; part < 2; part = part + 1) begin
-      square_low[part] <= square_x[part] * $signed({1'b0, square_x[part][11:0]});
-      square_high[part] <= square_x[part] * $signed(square_x[part][24:12]);
-    end
-    energy_term <= square_both[47:8];
-  end
-
-  // inverse pivots
-  // The shift of each term travels with its product.
-  reg [47:0] pivot_low;
-  reg [47:0] pivot_high;
-  reg [4:0]  pivot_low_shift;
-  reg [55:0] pivot_product;
-  reg [4:0]  pivot_product_shift;
-
-  always @(posedge clk) begin
-    pivot_low <= energy_term * pivot_mantissa[7:0];
-    pivot_high <= energy_term * pivot_mantissa[15:8];
-    pivot_low_shift <= pivot_shift;
-    pivot_product <= {pivot_high, 8'd0} + {8'd0, pivot_low};
-    pivot_product_shift <= pivot_low_shift;
-  end
-
-  reg [42:0] explained0;
-  reg [43:0] explained1;
-  reg [43:0] explained2;
-  reg [43:0] explained3;
-
-  wire [55:0] explained_term = pivot_product >> pivot_product_shift;
+  reg [8:0] digit;
 
   always @(posedge clk) begin
     case (phase)
-      2'd0: explained1 <= {1'b0, explained0} + {1'b0, explained_term[42:0]};
-      2'd1: explained0 <= explained_term[42:0];
-      2'd2: explained3 <= explained2 + {1'b0, explained_term[42:0]};
-      default: explained2 <= explained1 + {1'b0, explained_term[42:0]};
+      2'd1: digit <= {1'b0, weight_2};
+      2'd2: digit <= {2'd0, inverse_3[6:0]};
+      2'd3: digit <= {1'b0, inverse_3[14:7]};
+      default: digit <= inverse_4[23:15];
     endcase
+  end
+
+  wire gclk_product;
+
+  ce_clock_gate u_gate_product (
+    .clk     (clk),
+    .enable  ((phase_2 & work_2) | (phase_3 & work_3) | ((phase_0 | phase_1) & work_4) | in_reset),
+    .scan_en (scan_en),
+    .gclk    (gclk_product)
+  );
+
+  wire [49:0] product_base = phase_0 ? res_product >> 7 : (phase_1 ? res_product >> 8 : 50'd0);
+
+  always @(posedge gclk_product) begin
+    res_product <= above * digit + product_base;
+  end
+
+  // energy of the window
+  // It is taken at acceptance and moved on at t = 8, ahead of the next window
+  // with work.
+  wire gclk_energy_1;
+  wire gclk_energy_2;
+
+  ce_clock_gate u_gate_energy_1 (
+    .clk     (clk),
+    .enable  ((accept & in_work) | in_reset),
+    .scan_en (scan_en),
+    .gclk    (gclk_energy_1)
+  );
+
+  ce_clock_gate u_gate_energy_2 (
+    .clk     (clk),
+    .enable  ((phase_3 & work_2) | in_reset),
+    .scan_en (scan_en),
+    .gclk    (gclk_energy_2)
+  );
+
+  reg [38:0] energy_1;
+  reg [38:0] energy_2;
+
+  always @(posedge gclk_energy_1) begin
+    energy_1 <= in_energy;
+  end
+
+  always @(posedge gclk_energy_2) begin
+    energy_2 <= energy_1;
   end
 
   // residual
-  // A group with no port on gives no residual and no degrees of freedom.
-  wire        [1:0]  residual_ports = {1'b0, slot_enable[3][0]} + {1'b0, slot_enable[3][1]};
-  wire        [3:0]  residual_dof = geometry_res(slot_left[3], slot_right[3]) - {1'b0, residual_ports, 1'b0};
-  wire signed [44:0] residual_left = $signed({6'd0, slot_energy[3]}) - $signed({1'b0, explained3});
+  // A group with no port on, or a window of odd pair index, gives zero.
+  wire [5:0]  explained_shift = cut_inverse_shift({key_4, enable_4}) - 6'd35;
+  wire [49:0] explained = res_product >> explained_shift;
+  wire [50:0] residual_left = {12'd0, energy_2} - {1'b0, explained};
+  wire [3:0]  residual_dof = cut_res(key_4) - {1'b0, {1'b0, enable_4[0]} + {1'b0, enable_4[1]}, 1'b0};
+
+  wire gclk_residual;
+
+  ce_clock_gate u_gate_residual (
+    .clk     (clk),
+    .enable  ((phase_2 & valid_4) | in_reset),
+    .scan_en (scan_en),
+    .gclk    (gclk_residual)
+  );
+
+  always @(posedge gclk_residual) begin
+    if (!rst_n) begin
+      res_last <= 1'b0;
+    end else begin
+      res_last <= last_4;
+    end
+    if (!work_4) begin
+      res_residual <= 39'd0;
+      res_dof <= 4'd0;
+    end else begin
+      res_residual <= residual_left[50] ? 39'd0 : residual_left[38:0];
+      res_dof <= residual_dof;
+    end
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
     end else begin
-      res_valid <= slot_valid[3] & (phase == 2'd3);
-    end
-  end
-
-  always @(posedge clk) begin
-    if (slot_valid[3] && phase == 2'd3) begin
-      res_last <= slot_last[3];
-      if (slot_enable[3] == 2'd0) begin
-        res_residual <= 39'd0;
-        res_dof <= 4'd0;
-      end else begin
-        res_residual <= residual_left[44] ? 39'd0 : residual_left[38:0];
-        res_dof <= residual_dof;
-      end
+      res_valid <= phase_2 & valid_4;
     end
   end
 

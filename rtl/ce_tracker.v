@@ -107,6 +107,16 @@ module ce_tracker (
 
   wire [1:0] saturation = est_valid & est_saturated & store_write & {|store_enable_g1, |store_enable_g0};
 
+  // A saturated estimate is marked in the table a cycle later, which is
+  // still a cycle before its symbol can complete.
+  reg [1:0] saturation_q;
+  reg [2:0] saturation_symbol [0:1];
+
+  always @(posedge clk) begin
+    saturation_symbol[0] <= est_symbol[0];
+    saturation_symbol[1] <= est_symbol[1];
+  end
+
   always @(posedge clk) begin
     if (token_push) begin
       table_mask[token_symbol] <= token_mask;
@@ -117,6 +127,7 @@ module ce_tracker (
     if (!rst_n) begin
       table_aborted <= 8'd0;
       table_saturated <= 8'd0;
+      saturation_q <= 2'b00;
       token_symbol <= 3'd0;
       current_symbol <= 3'd0;
       current_open <= 1'b0;
@@ -134,11 +145,12 @@ module ce_tracker (
       if (sym_start) begin
         current_open <= 1'b0;
       end
-      if (saturation[0]) begin
-        table_saturated[est_symbol[0]] <= 1'b1;
+      saturation_q <= saturation;
+      if (saturation_q[0]) begin
+        table_saturated[saturation_symbol[0]] <= 1'b1;
       end
-      if (saturation[1]) begin
-        table_saturated[est_symbol[1]] <= 1'b1;
+      if (saturation_q[1]) begin
+        table_saturated[saturation_symbol[1]] <= 1'b1;
       end
     end
   end
@@ -217,7 +229,6 @@ module ce_tracker (
   reg [1:0]  start_valid;
   reg [1:0]  start_pending;
   reg [4:0]  history_read [0:1];
-  reg [4:0]  history_count [0:1];
   reg [15:0] setting;
   reg        single_prb;
   reg [9:0]  pairs_total;
@@ -229,6 +240,7 @@ module ce_tracker (
   reg        special;
   reg        m1_valid;
   reg        m2_valid;
+  reg        m3_valid;
   reg [47:0] m2_product;
 
   genvar h;
@@ -262,15 +274,22 @@ module ce_tracker (
     end
   end
 
-  // dof sum of the symbol, 2 (7N - 12) - 2 N ports over the enabled groups
-  wire [13:0] pairs_by_10 = {1'b0, trigger_pairs, 3'b000} + {3'd0, trigger_pairs, 1'b0};
-  wire [13:0] pairs_by_12 = {1'b0, trigger_pairs, 3'b000} + {2'd0, trigger_pairs, 2'b00};
+  // dof sum of the symbol
+  // Only windows of even pair index count. Over the E = (N + 1) / 2 of them
+  // a group gives (14 - 2 ports) E, less 12 for the cut windows at the two
+  // edges, or less 16 when N is odd and the last window is cut to four pairs.
+  // It is formed in the cycle after the trigger, from the registered count.
+  wire [8:0]  even_windows = pairs_total[9:1] + {8'd0, pairs_total[0]};
+  wire [12:0] even_by_10 = {1'b0, even_windows, 3'b000} + {3'd0, even_windows, 1'b0};
+  wire [12:0] even_by_12 = {1'b0, even_windows, 3'b000} + {2'd0, even_windows, 2'b00};
+  wire [12:0] dof_edges = pairs_total[0] ? 13'd16 : 13'd12;
   wire [1:0]  mask_g0 = symbol_mask_g0[1:0];
   wire [1:0]  mask_g1 = symbol_mask_g0[3:2];
-  wire [13:0] dof_g0 = (mask_g0 == 2'b00) ? 14'd0 : ((&mask_g0) ? pairs_by_10 : pairs_by_12) - 14'd24;
-  wire [13:0] dof_g1 = (mask_g1 == 2'b00) ? 14'd0 : ((&mask_g1) ? pairs_by_10 : pairs_by_12) - 14'd24;
-  wire [14:0] dof_sum = {1'b0, dof_g0} + {1'b0, dof_g1};
+  wire [12:0] dof_g0 = (mask_g0 == 2'b00) ? 13'd0 : ((&mask_g0) ? even_by_10 : even_by_12) - dof_edges;
+  wire [12:0] dof_g1 = (mask_g1 == 2'b00) ? 13'd0 : ((&mask_g1) ? even_by_10 : even_by_12) - dof_edges;
+  wire [14:0] dof_sum = {2'b00, dof_g0} + {2'b00, dof_g1};
 
+  reg        dof_load;
   reg        dof_pending;
   reg        dof_ready;
   reg [14:0] dof_value;
@@ -280,19 +299,23 @@ module ce_tracker (
   wire       dof_result;
 
   always @(posedge clk) begin
-    if (trigger[0]) begin
+    if (dof_load) begin
       dof_value <= dof_sum;
     end
   end
 
   always @(posedge clk) begin
     if (!rst_n) begin
+      dof_load <= 1'b0;
       dof_pending <= 1'b0;
       dof_ready <= 1'b0;
     end else begin
+      dof_load <= trigger[0];
       if (trigger[0]) begin
-        dof_pending <= (dof_sum != 15'd0);
         dof_ready <= 1'b0;
+      end
+      if (dof_load) begin
+        dof_pending <= (dof_sum != 15'd0);
       end else if (dof_issue) begin
         dof_pending <= 1'b0;
       end
@@ -489,10 +512,10 @@ module ce_tracker (
                            + {6'd0, q2_square[28:0], 8'd0} - {9'd0, q2_square[28:0], 5'd0}
                            + {12'd0, q2_square[28:0], 2'd0};
   wire [26:0] start_power = single_prb ? start_scaled[42:16] : {1'b0, q2_square[28:3]};
+  // P + ((S - P) >> 3) is (7 P + S) >> 3, which takes one carry chain.
   wire [26:0] old_power = power[q2_port];
-  wire signed [27:0] power_step = $signed({4'd0, q2_square[31:8]}) - $signed({1'b0, old_power});
-  wire signed [27:0] power_shift = power_step >>> 3;
-  wire [26:0] next_power = old_power + power_shift[26:0];
+  wire [30:0] power_sum = {old_power, 3'b000} - {4'd0, old_power} + {7'd0, q2_square[31:8]};
+  wire [26:0] next_power = power_sum[30:3];
   wire [26:0] stage_power = q2_start ? start_power : next_power;
 
   always @(posedge clk) begin
@@ -617,8 +640,16 @@ module ce_tracker (
   // noise step
   // It may begin in the cycle of the last residual, which joins the sum.
   wire [46:0] residual_total = residual_sum + res_add_g0 + res_add_g1;
-  wire        finished_g0 = (res_symbol[0] != noise_next) | (res_valid[0] & res_last[0]);
-  wire        finished_g1 = (res_symbol[1] != noise_next) | (res_valid[1] & res_last[1]);
+  // A group's residual stream can lag the noise order, once the order has
+  // passed an abandoned or portless symbol whose last residual is still in
+  // the solver. A distance of 1 to 3 means the stream has finished the noise
+  // symbol, and 4 to 7 that it lags.
+  wire [2:0]  res_ahead_g0 = res_symbol[0] - noise_next;
+  wire [2:0]  res_ahead_g1 = res_symbol[1] - noise_next;
+  wire        finished_g0 = ((res_ahead_g0 != 3'd0) & ~res_ahead_g0[2])
+                            | (res_valid[0] & res_last[0] & (res_ahead_g0 == 3'd0));
+  wire        finished_g1 = ((res_ahead_g1 != 3'd0) & ~res_ahead_g1[2])
+                            | (res_valid[1] & res_last[1] & (res_ahead_g1 == 3'd0));
   // A symbol that was abandoned, or that has no port, leaves the noise as it
   // is, so the order passes it as soon as its token is in.
   wire        noise_pass = ~noise_busy & (noise_next != token_symbol)
@@ -655,7 +686,7 @@ module ce_tracker (
 
   // scaling multiplier
   // term = min((setting * noise * mantissa) >> (17 + exponent), setting / 4)
-  // noise = min((residual_sum / 2^9 * mantissa) >> (15 + exponent), 65535)
+  // noise = min(round((residual_sum / 2^9 * mantissa) / 2^(15 + exponent)), 65535)
   // The multiplicand register follows setting * noise, and holds the residual
   // sum instead for the one cycle in which the noise step takes the
   // multiplier. The noise step begins only while the reciprocal unit is empty,
@@ -694,6 +725,7 @@ module ce_tracker (
   reg  [6:0]  m1_shift;
   reg  [15:0] m1_limit;
   reg         m1_zero;
+  reg  [28:0] m1_round;
   reg  [19:0] m1_product [0:7];
 
   always @(posedge clk) begin
@@ -713,6 +745,8 @@ module ce_tracker (
     m1_shift <= special ? 7'd15 + {1'b0, special_exponent} : 7'd17 + {1'b0, recip_exponent};
     m1_limit <= special ? 16'hFFFF : {2'd0, setting[15:2]};
     m1_zero <= ~special & (noise == 16'd0);
+    // The dof sum stays below 2^14, so its exponent fits four bits.
+    m1_round <= special ? 29'd1 << (5'd14 + special_exponent[3:0]) : 29'd0;
     for (part = 0; part < 8; part = part + 1) begin
       m1_product[part] <= multiplicand[16*(part/4) +: 16] * factor[4*(part%4) +: 4];
     end
@@ -744,7 +778,8 @@ module ce_tracker (
     m2_product <= {28'd0, m1_product[0]} + {24'd0, m1_product[1], 4'd0}
                 + {20'd0, m1_product[2], 8'd0} + {16'd0, m1_product[3], 12'd0}
                 + {12'd0, m1_product[4], 16'd0} + {8'd0, m1_product[5], 20'd0}
-                + {4'd0, m1_product[6], 24'd0} + {m1_product[7], 28'd0};
+                + {4'd0, m1_product[6], 24'd0} + {m1_product[7], 28'd0}
+                + {19'd0, m1_round};
   end
 
   wire [47:0] m2_shifted = m2_product >> m2_shift;
@@ -752,7 +787,6 @@ module ce_tracker (
                         : ({16'd0, m2_product} >= m2_bound) ? m2_limit : m2_shifted[15:0];
 
   // result register, ahead of the fan-out to the term registers
-  reg         m3_valid;
   reg         m3_special;
   reg  [8:0]  m3_tag;
   reg  [15:0] m3_result;
@@ -841,7 +875,28 @@ module ce_tracker (
     end
   end
 
+  // history read
+  // The pointer's unused codes read zero, so the select stays inside the
+  // history in every state.
+  reg [27:0] history_term [0:1];
+  integer    read_group;
+  integer    read_entry;
+
+  always @(*) begin
+    for (read_group = 0; read_group < 2; read_group = read_group + 1) begin
+      history_term[read_group] = 28'd0;
+      for (read_entry = 0; read_entry < DELAY; read_entry = read_entry + 1) begin
+        if (history_read[read_group] == read_entry) begin
+          history_term[read_group] = history_entries[(read_group*DELAY+read_entry)*28 +: 28];
+        end
+      end
+    end
+  end
+
   // start phase and history pointers per group
+  // A window waits only for its symbol's start terms. The term of pair n is
+  // written about 30 cycles after its window is taken, and the window of pair
+  // n + 20 follows at least 80 cycles later, so the history is always ahead.
   wire [1:0] window_late;
   wire [1:0] history_taken;
   wire [27:0] window_terms [0:1];
@@ -850,10 +905,8 @@ module ce_tracker (
     for (h = 0; h < 2; h = h + 1) begin : g_group
       assign window_late[h] = (window_pair[h] >= DELAY);
       assign history_taken[h] = window_accept[h] & ~window_terminator[h] & window_late[h];
-      assign lambda_ready[h] = window_terminator[h]
-                               | (window_late[h] ? (history_count[h] != 5'd0)
-                                                 : (start_valid[h] & (active_symbol[h] == window_symbol[h])));
-      assign window_terms[h] = window_late[h] ? history_entries[(h*DELAY+history_read[h])*28 +: 28] : start_terms[h];
+      assign lambda_ready[h] = window_terminator[h] | (start_valid[h] & (active_symbol[h] == window_symbol[h]));
+      assign window_terms[h] = window_late[h] ? history_term[h] : start_terms[h];
     end
   endgenerate
 
@@ -865,7 +918,6 @@ module ce_tracker (
       for (g = 0; g < 2; g = g + 1) begin
         active_symbol[g] <= 3'd7;
         history_read[g] <= 5'd0;
-        history_count[g] <= 5'd0;
       end
     end else begin
       for (g = 0; g < 2; g = g + 1) begin
@@ -875,7 +927,6 @@ module ce_tracker (
           start_pending[g] <= 1'b1;
           active_symbol[g] <= window_symbol[g];
           history_read[g] <= 5'd0;
-          history_count[g] <= 5'd0;
         end else begin
           if (start_now[g]) begin
             start_pending[g] <= 1'b0;
@@ -887,7 +938,6 @@ module ce_tracker (
           if (history_taken[g]) begin
             history_read[g] <= (history_read[g] == DELAY - 1) ? 5'd0 : history_read[g] + 5'd1;
           end
-          history_count[g] <= history_count[g] + {4'd0, history_written[g]} - {4'd0, history_taken[g]};
         end
       end
     end

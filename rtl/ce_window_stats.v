@@ -50,9 +50,12 @@ module ce_window_stats #(
 
   localparam ENTRY = 2 + 4 * 19 + 34;
   localparam POINTER = $clog2(DEPTH);
+  localparam CODES = 1 << POINTER;
 
   // pair FIFO
-  wire [ENTRY*DEPTH-1:0] fifo_entries;
+  // The read select covers every code of its pointer, with zeros beyond the
+  // last entry, so it stays inside the array in any state.
+  wire [ENTRY*CODES-1:0] fifo_entries;
   reg [POINTER-1:0] fifo_read;
   reg [POINTER-1:0] fifo_write;
   reg [POINTER:0]   fifo_count;
@@ -78,6 +81,10 @@ module ce_window_stats #(
       end
 
       assign fifo_entries[slot*ENTRY +: ENTRY] = entry;
+    end
+
+    if (CODES > DEPTH) begin : g_unused
+      assign fifo_entries[ENTRY*CODES-1:ENTRY*DEPTH] = {ENTRY*(CODES-DEPTH){1'b0}};
     end
   endgenerate
 
@@ -151,9 +158,9 @@ module ce_window_stats #(
   reg        held;
   reg [2:0]  engine_symbol;
 
-  // The sums after a step are offered to the solver as they stand, and the
-  // engine waits until they are taken. It steps again in the next cycle, so
-  // that this cycle's accept stays off the wide enables.
+  // The sums after a step are offered to the solver once the slope sums are
+  // in, and the engine waits until they are taken. It steps again in the next
+  // cycle, so that this cycle's accept stays off the wide enables.
   wire zero_step = active & closing & ~held;
   wire pair_step = ~zero_step & stage_valid & ~head_token & ~held;
   wire token_now = ~zero_step & stage_valid & head_token & ~held;
@@ -278,6 +285,11 @@ module ce_window_stats #(
   reg signed [21:0] slope_s_im;
   reg signed [21:0] slope_t_re;
   reg signed [21:0] slope_t_im;
+  reg signed [21:0] slope_step_s_re;
+  reg signed [21:0] slope_step_s_im;
+  reg signed [21:0] slope_step_t_re;
+  reg signed [21:0] slope_step_t_im;
+  reg               slope_pending;
   reg [35:0]        energy;
 
   wire signed [20:0] in_s_re = {{2{new_s_re[18]}}, new_s_re};
@@ -295,10 +307,10 @@ module ce_window_stats #(
   wire signed [20:0] in3_s_im = zero_step ? 21'sd0 : stage_s3_im;
   wire signed [20:0] in3_t_re = zero_step ? 21'sd0 : stage_t3_re;
   wire signed [20:0] in3_t_im = zero_step ? 21'sd0 : stage_t3_im;
-  wire signed [23:0] next_slope_s_re = slope_s_re - level_s_re + 4 * out_s_re + in3_s_re;
-  wire signed [23:0] next_slope_s_im = slope_s_im - level_s_im + 4 * out_s_im + in3_s_im;
-  wire signed [23:0] next_slope_t_re = slope_t_re - level_t_re + 4 * out_t_re + in3_t_re;
-  wire signed [23:0] next_slope_t_im = slope_t_im - level_t_im + 4 * out_t_im + in3_t_im;
+  wire signed [21:0] step_s_re = 4 * out_s_re - level_s_re + in3_s_re;
+  wire signed [21:0] step_s_im = 4 * out_s_im - level_s_im + in3_s_im;
+  wire signed [21:0] step_t_re = 4 * out_t_re - level_t_re + in3_t_re;
+  wire signed [21:0] step_t_im = 4 * out_t_im - level_t_im + in3_t_im;
   wire               sums_clk;
 
   ce_clock_gate u_sums_gate (
@@ -314,21 +326,52 @@ module ce_window_stats #(
       level_s_im <= 21'sd0;
       level_t_re <= 21'sd0;
       level_t_im <= 21'sd0;
-      slope_s_re <= 22'sd0;
-      slope_s_im <= 22'sd0;
-      slope_t_re <= 22'sd0;
-      slope_t_im <= 22'sd0;
       energy <= 36'd0;
     end else begin
       level_s_re <= level_s_re + in_s_re - out_s_re;
       level_s_im <= level_s_im + in_s_im - out_s_im;
       level_t_re <= level_t_re + in_t_re - out_t_re;
       level_t_im <= level_t_im + in_t_im - out_t_im;
-      slope_s_re <= next_slope_s_re[21:0];
-      slope_s_im <= next_slope_s_im[21:0];
-      slope_t_re <= next_slope_t_re[21:0];
-      slope_t_im <= next_slope_t_im[21:0];
       energy <= energy + {2'd0, new_energy} - {2'd0, old_energy};
+    end
+    slope_step_s_re <= step_s_re;
+    slope_step_s_im <= step_s_im;
+    slope_step_t_re <= step_t_re;
+    slope_step_t_im <= step_t_im;
+  end
+
+  // slope sums, one cycle behind
+  // Four operands do not fit one cycle, so a step's slope term is formed
+  // with the level sums and added in the next cycle. The window is offered
+  // only once it is in.
+  wire slope_clk;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      slope_pending <= 1'b0;
+    end else begin
+      slope_pending <= advance;
+    end
+  end
+
+  ce_clock_gate u_slope_gate (
+    .clk     (clk),
+    .enable  (slope_pending | token_now | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (slope_clk)
+  );
+
+  always @(posedge slope_clk) begin
+    if (token_now) begin
+      slope_s_re <= 22'sd0;
+      slope_s_im <= 22'sd0;
+      slope_t_re <= 22'sd0;
+      slope_t_im <= 22'sd0;
+    end else begin
+      slope_s_re <= slope_s_re + slope_step_s_re;
+      slope_s_im <= slope_s_im + slope_step_s_im;
+      slope_t_re <= slope_t_re + slope_step_t_re;
+      slope_t_im <= slope_t_im + slope_step_t_im;
     end
   end
 
@@ -363,7 +406,7 @@ module ce_window_stats #(
   end
 
   // window offered to the solver
-  assign window_valid = held;
+  assign window_valid = held & ~slope_pending;
   assign window_pair = held_pair;
   assign window_first = held_first;
   assign window_last = held_last;
