@@ -4,9 +4,10 @@ Kootenay-CE design review
 The plan was reviewed before any design work by working concrete cases through
 it: area and pins against the floorplan, budgets across boundaries and corners,
 the clock and power plans, and the design's own hazards. Each fault below was
-shown with a failing case, and all but one are fixed in the plan. The cases
-named under "Covered by" are in ``tests/cases``, and the sign-off checks are
-those of the sign-off command.
+shown with a failing case and is fixed in the plan, and R2-5 waits for the
+first drop check of the top to confirm it. The cases named under "Covered by"
+are in ``tests/cases``, and the sign-off checks are those of the sign-off
+command.
 
 Review of the plan
 ------------------
@@ -138,7 +139,7 @@ tight rather than shown as a fault.
 The fix of DR-3 reaches only as far as a level and a slope describe the channel
 over seven pairs. At 30 kHz subcarrier spacing that is about 100 ns of delay
 against the FFT timing, and at the 1 us of the failing case the noise still
-reads about 29 dB high (specification, section Limits of the model).
+reads about 31 dB high (specification, section Limits of the model).
 
 Second review
 -------------
@@ -163,15 +164,16 @@ settled as follows.
        pairs.
      - The start value comes from the sums of the symbol's first window
        (``start_power``), before any regularized solve.
-     - Case ``dr6_remask``, where the port reads with -39 dB rms error in its
-       first 20 pairs.
+     - Case ``dr6_remask``, where the port reads with about -40 dB rms error
+       in its first 20 pairs.
    * - R2-2
      - medium
      - The noise came from the regularized fit. Under a large setting one noisy
        symbol raised the noise, the next solves shrank the estimates, the shrunk
        fit left a large residual, and the noise stayed high.
-     - The residual is computed with the unregularized normal matrix, whose LDL
-       factors are a constant table per window cut and mask.
+     - The residual is computed from the unregularized fit, whose explained
+       energy is a closed-form quadratic form in the window sums over one
+       constant denominator per window cut and mask.
      - Case ``noise_recovery``: setting 0xffff, and the noise is back at the
        truth one symbol after a 0 dB symbol.
    * - R2-3
@@ -194,7 +196,53 @@ settled as follows.
    * - R2-5
      - high
      - The top-level drop check counted no power for the partitions.
-     - Open. The top's drop check must carry each partition's current (2 mW per
-       SRAM plus its cells) at the partition's supply pins, in the top's power
-       configuration.
-     - Sign-off check ``ir`` at the top, once that configuration is in place.
+     - Handled by the top's power configuration. By default the sign-off
+       command's drop check counts each hardened block at the power of that
+       block's own run, which includes its SRAMs at 2 mW each, and the top
+       keeps that default, so each partition's current is carried at its
+       supply pins.
+     - Sign-off check ``ir`` at the top. Its first run is to confirm that the
+       partitions' power is counted.
+
+Solver change
+-------------
+
+The first synthesis of the partition showed that the planned solver could not
+fit, and the solver was redesigned. The change was reviewed in the same way,
+with the case that failed and the case that the change itself could break.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R3-1
+     - high
+     - The planned solver factors the 4x4 normal matrix (LDL) with four pivot
+       reciprocals, each waiting for the one before. It synthesized to about
+       38,000 cells per solver with a latency of 48 cycles, and the partition
+       to about 106,000 cells, above the 78,000 that its ceiling of 52,000
+       allows in the synthesized netlist.
+     - Each port's slope is measured from the window's middle, which splits
+       the normal matrix into two 2x2 blocks, each solved in closed form over
+       its determinant. A window needs two independent reciprocals, the
+       explained energy is a closed form over a constant denominator, and only
+       windows of even pair index feed the residual. A solver is then about
+       15,500 cells with a latency of 13 cycles.
+     - The model check against floating-point least squares with the same
+       centred regularization. The change could break a window cut at the
+       allocation edge under a strong slope and a high regularization, where
+       the step back to pair n multiplies the slope's error by up to six. The
+       check's steep edge windows (slope 3 to 5% of the level per subcarrier,
+       regularization 8,192 to 16,383) stay within their bound. Cases
+       ``dr3_spread`` and ``small_prb``.
+
+In a cut window the regularization now weighs the level at the window's middle
+instead of at pair n. Under a regularization several times the level diagonal
+and a strong slope, this gives a worse estimate at the edge pair than the plan
+did (specification, section Limits of the model). Only ports well below the
+noise are regularized that strongly.

@@ -115,62 +115,105 @@ only, both) 39 cases.
 Regularized solve
 -----------------
 
-The solver works on the normal matrix scaled by 64, with the regularization
-:math:`\lambda` of each enabled port (Q.6, 0 to 16383) added to its level and
-slope diagonal:
+The solver measures the slope of each port from the middle of the window
+rather than from pair :math:`n`. The middle lies at
 
 .. math::
 
-   M = 64\, G(L,R) + \operatorname{diag}(\lambda_A, \lambda_A, \lambda_B, \lambda_B)
+   u_c = 4 S_1 / c = 2(R - L)
 
-A port that the mask leaves out has its row and column replaced by 64 on the
-diagonal and zeros elsewhere, and its sums set to zero, so its unknowns come
-out as zero and do not disturb the other port. Its estimate is then forced to
-exactly zero.
-
-The unknowns are reordered to (slope A, slope B, level A, level B), so that the
-two levels come last and only they need back substitution. Write :math:`a_{ij}`
-for the reordered :math:`M` and :math:`\beta = (b_1, b_3, b_0, b_2)` for the
-reordered sums. All shifts below are arithmetic, which floors, and
-``recip`` is the reciprocal of the next section. The factors :math:`l_{ij}` are
-Q.16.
+subcarriers from the centre of pair :math:`n`. Let :math:`\kappa` be the cover
+of port B (+1 on the first RE of a pair, -1 on the second). With :math:`u - u_c`
+in place of :math:`u`, the sums :math:`\sum (u - u_c)`, :math:`\sum \kappa` and
+:math:`\sum \kappa (u - u_c)^2` over the window vanish, and :math:`\sum \kappa (u
+- u_c) = -2c`. The normal matrix then splits exactly into two 2x2 blocks, (level
+A, slope B) and (slope A, level B):
 
 .. math::
 
-   & d_0 = a_{00}, \quad (r_0, e_0) = \mathrm{recip}(d_0), \quad
-     l_{i0} = (a_{i0}\, r_0) \gg (e_0 - 1), \; i = 1,2,3 \\
-   & d_1 = a_{11} - ((l_{10} a_{10}) \gg 16), \quad
-     a'_{21} = a_{21} - ((l_{20} a_{10}) \gg 16), \quad
-     a'_{31} = a_{31} - ((l_{30} a_{10}) \gg 16) \\
-   & (r_1, e_1) = \mathrm{recip}(d_1), \quad
-     l_{21} = (a'_{21}\, r_1) \gg (e_1 - 1), \quad
-     l_{31} = (a'_{31}\, r_1) \gg (e_1 - 1) \\
-   & d_2 = a_{22} - ((l_{20} a_{20}) \gg 16) - ((l_{21} a'_{21}) \gg 16) \\
-   & a'_{32} = a_{32} - ((l_{30} a_{20}) \gg 16) - ((l_{31} a'_{21}) \gg 16) \\
-   & (r_2, e_2) = \mathrm{recip}(d_2), \quad l_{32} = (a'_{32}\, r_2) \gg (e_2 - 1) \\
-   & d_3 = a_{33} - ((l_{30} a_{30}) \gg 16) - ((l_{31} a'_{31}) \gg 16) - ((l_{32} a'_{32}) \gg 16) \\
-   & (r_3, e_3) = \mathrm{recip}(d_3)
+   \left(\begin{matrix} 2c + \lambda_A/64 & -2c \\ -2c & V + \lambda_B/64 \end{matrix}\right)
+   \left(\begin{matrix} \ell_A \\ \gamma_B \end{matrix}\right) =
+   \left(\begin{matrix} b_0 \\ b'_3 \end{matrix}\right), \qquad
+   \left(\begin{matrix} V + \lambda_A/64 & -2c \\ -2c & 2c + \lambda_B/64 \end{matrix}\right)
+   \left(\begin{matrix} \gamma_A \\ \ell_B \end{matrix}\right) =
+   \left(\begin{matrix} b'_1 \\ b_2 \end{matrix}\right)
 
-Note that each product in a pivot is floored on its own. Forward substitution
-runs on the real and the imaginary parts alike, and there each row floors the
-sum of its products once:
+Here :math:`\ell` is a port's level at the window's middle, :math:`\gamma` its
+slope, :math:`V = \sum (u - u_c)^2` the centred spread, :math:`b'_1 = b_1 - u_c
+b_0` and :math:`b'_3 = b_3 - u_c b_2`. The regularization :math:`\lambda` of each
+enabled port (Q.6, 0 to 16383) is added to the diagonal of its level and of its
+slope. It therefore weighs the level at the window's middle. In the full window
+that is pair :math:`n` itself, while in a cut window it is a different prior
+from one on the level at pair :math:`n`. Without regularization the two give
+the same fit.
 
-.. math::
-
-   z_0 &= \beta_0 \\
-   z_1 &= \beta_1 - ((l_{10} z_0) \gg 16) \\
-   z_2 &= \beta_2 - ((l_{20} z_0 + l_{21} z_1) \gg 16) \\
-   z_3 &= \beta_3 - ((l_{30} z_0 + l_{31} z_1 + l_{32} z_2) \gg 16)
-
-The last two are scaled by their pivots and back-substituted into the levels,
-which come out in Q.8 of :math:`d` units (the 64 of :math:`M` and the 8 fraction
-bits give the shift :math:`15 + e - 6 - 8`):
+To stay in integers, the slope rows are scaled by :math:`c`:
 
 .. math::
 
-   y_3 = (z_3\, r_3) \gg (e_3 + 1), \quad
-   y_2 = (z_2\, r_2) \gg (e_2 + 1), \quad
-   x_B = y_3, \quad x_A = y_2 - ((l_{32}\, y_3) \gg 16)
+   B_1 = c\, b_1 - 4 S_1 b_0, \qquad B_3 = c\, b_3 - 4 S_1 b_2, \qquad
+   V_c = c V = 32\,(c S_2 - S_1^2) + 2c^2
+
+:math:`V_c` depends only on :math:`c`:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pairs :math:`c`
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - :math:`V_c`
+     - 210
+     - 672
+     - 1650
+     - 3432
+     - 6370
+
+Each block is solved in closed form on the matrix scaled by 64. Block 1 has
+
+.. math::
+
+   p = 128 c + \lambda_A, \quad q = 64 V_c + c\,\lambda_B, \quad
+   k_x = 128 c, \quad k_y = 128 c^2, \quad r = b_0, \quad s = B_3
+
+and block 2 has :math:`p = 64 V_c + c\,\lambda_A`, :math:`q = 128 c + \lambda_B`,
+:math:`k_x = 128 c^2`, :math:`k_y = 128 c`, :math:`r = B_1` and :math:`s = b_2`.
+A port that the mask leaves out has its sums set to zero before the centring and
+its diagonal entries replaced by 64, and both cross terms :math:`k_x`,
+:math:`k_y` of each block are zero. Its unknowns then come out as zero and the
+other port is solved alone, and its estimate is forced to exactly zero. With
+``recip`` of the next section,
+
+.. math::
+
+   \det = p\,q - k_x k_y, \qquad (\mu, e) = \mathrm{recip}(\det)
+
+.. math::
+
+   x = \bigl((q\, r + k_x s)\, \mu\bigr) \gg (e + 1), \qquad
+   y = \bigl((p\, s + k_y r)\, \mu\bigr) \gg (e + 1)
+
+on the real and the imaginary parts alike. The shifts are arithmetic, which
+floors, and :math:`e + 1 = 15 + e - 6 - 8` takes out the reciprocal's scale, the
+64 and the 8 fraction bits of the result. Block 1 gives :math:`x = \ell_A` and
+:math:`y = \gamma_B`, block 2 gives :math:`x = \gamma_A` and :math:`y = \ell_B`,
+all in Q.8 of :math:`d` units. The levels then go back to pair :math:`n` with
+the constant :math:`\delta = \mathrm{round}(-4 S_1 2^{16} / c)`:
+
+.. math::
+
+   x_A = \ell_A + ((\delta\, \gamma_A) \gg 16), \qquad
+   x_B = \ell_B + ((\delta\, \gamma_B) \gg 16)
+
+Because :math:`u_c` is a whole number, :math:`\delta = 2(L-R) \cdot 2^{16}`
+exactly, and the step is exactly :math:`2(L-R)` times the slope.
+
+The two determinants of a window do not depend on each other, so a window needs
+two reciprocals and no chain of them. At one window every four cycles the
+solver's reciprocal unit is busy half the time.
 
 Estimates
 ~~~~~~~~~
@@ -202,39 +245,50 @@ Reciprocal
 
 The result is within :math:`2^{-14}` of :math:`1/v` relative for inputs below
 :math:`2^{16}`, and within :math:`2^{-13}` for wider ones, whose normalization
-truncates. Its inputs are the pivots (17 bits), the floored power of the
-tracker (27 bits) and the symbol's dof sum (15 bits).
+truncates. Its inputs are the two determinants of each window (up to 34 bits),
+the floored power of the tracker (27 bits) and the symbol's dof sum (14 bits).
 
 Residual and explained energy
 -----------------------------
 
 The noise needs the energy that the level-and-slope fit leaves unexplained. We
 take it from the unregularized fit, so that a large regularization cannot hold
-the noise high. The unregularized normal matrix of a cut and mask is a constant,
-so its factors come from a table with one entry per cut and group mask (39
-entries). An entry holds the LDL factors of the masked, reordered :math:`G` (the
-masked rows and columns are identity here), with the lower entries in Q.16,
-rounded, and each inverse pivot as a 16-bit mantissa :math:`\nu_i` (32768 to
-65535) with a shift :math:`\sigma_i`, so that :math:`1/d_i \approx \nu_i
-2^{-\sigma_i}`. The table is generated from the model's ``residual_table()``.
-
-With :math:`\beta` as above (zero for masked ports), forward substitution runs
-as in the solve, on both parts, with the table's :math:`l_{ij}`, and
+the noise high. With the slope centred, the explained energy :math:`b^H G^{-1}
+b` of that fit is a quadratic form in the centred sums over one constant
+denominator per cut and mask:
 
 .. math::
 
-   X = \sum_{i=0}^{3} \Bigl( \bigl((z_{i,re}^2 + z_{i,im}^2) \gg 8\bigr)\, \nu_i
-       \gg (\sigma_i - 8) \Bigr)
+   Q = c V_c \bigl(|b_0|^2 + |b_2|^2\bigr)
+       + 4c^2 \,\mathrm{Re}\bigl(b_0^* B_3 + B_1^* b_2\bigr)
+       + 2c \bigl(|B_1|^2 + |B_3|^2\bigr)
 
-is the explained energy, :math:`b^H G^{-1} b` in units of :math:`d^2`. Then
+with the sums of a masked port set to zero as in the solve. The denominator is
+:math:`F = 2c^2 (V_c - 2c^2)` with both ports of the group enabled and
+:math:`F = 2c^2 V_c` with one. Each :math:`1/F` is
+held as a 24-bit mantissa :math:`\nu = \mathrm{round}(2^\sigma / F)` and a
+shift :math:`\sigma` (35 to 43), the smallest for which :math:`2^\sigma / F \ge
+2^{23}`, and
+
+.. math::
+
+   X = \bigl((Q \gg 20)\, \nu\bigr) \gg (\sigma - 20)
+
+is the explained energy in units of :math:`d^2`. The constants of the 13 cuts
+are those of the model's ``CUT_TABLE``. Then
 
 .. math::
 
    \mathrm{residual} = \max(E - X, 0), \qquad
-   \mathrm{dof} = 2(L+R+1) - 2\,(\text{enabled ports of the group})
+   \mathrm{dof} = 2c - 2\,(\text{enabled ports of the group})
 
 The dof counts complex REs less complex unknowns, so the residual over the dof
 is the noise variance of :math:`d`, which is twice that of the REs.
+
+Only the windows of even pair index (:math:`n = 0, 2, 4, \ldots`) are counted
+towards the noise, and an odd window adds nothing to either sum. Neighbouring
+windows share five of their seven pairs, so the odd ones add little, and the
+residual path can run at half the rate of the solve.
 
 Power tracker and regularization
 --------------------------------
@@ -292,20 +346,21 @@ Noise
 -----
 
 Over a symbol, the tracker adds up the residual and the dof of every window of
-every group that has at least one enabled port. A group without an enabled port
-contributes nothing, because its REs may carry PDSCH data. When the symbol is
-complete and the dof sum is above 0, with :math:`(\mu, e) =
-\mathrm{recip}(\mathrm{dof\ sum})`,
+even pair index in every group that has at least one enabled port. A group
+without an enabled port contributes nothing, because its REs may carry PDSCH
+data. When the symbol is complete and the dof sum is above 0, with :math:`(\mu,
+e) = \mathrm{recip}(\mathrm{dof\ sum})`,
 
 .. math::
 
-   N = \min\bigl( ((\mathrm{residual\ sum} \gg 9)\, \mu) \gg (15 + e),\; 65535 \bigr)
+   N = \min\bigl( \bigl((\mathrm{residual\ sum} \gg 9)\, \mu + 2^{14+e}\bigr) \gg (15 + e),\; 65535 \bigr)
 
-which is the variance :math:`E|n|^2` of the RE noise in units of 256 LSB squared
-(the shift by 9 takes the factor 2 of :math:`d` and the 256). If it reaches
-65535, the antenna's noise-saturated flag is set for the symbol. With no enabled
-port the dof sum is 0 and the noise keeps its value. The noise is 0 after reset,
-so the first symbol after a reset is solved without regularization.
+which is the variance :math:`E|n|^2` of the RE noise in units of 256 LSB squared,
+rounded to the nearest unit (the shift by 9 takes the factor 2 of :math:`d` and
+the 256). If it reaches 65535, the antenna's noise-saturated flag is set for the
+symbol. With no enabled port the dof sum is 0 and the noise keeps its value. The
+noise is 0 after reset, so the first symbol after a reset is solved without
+regularization.
 
 The noise after symbol :math:`s` (or after the last earlier symbol with an
 enabled port) is used by every solve of symbol :math:`s+1`. The
@@ -339,36 +394,51 @@ Widths
    * - :math:`b_1`, :math:`b_3` parts
      - s24
      - :math:`\le 55 \cdot 2^{17}`
+   * - :math:`B_1`, :math:`B_3` parts
+     - s27
+     - :math:`\le 415 \cdot 2^{17}`
    * - :math:`E`
      - u37
      - :math:`< 7 \cdot 2^{34}`
-   * - :math:`M` diagonal, pivots :math:`d_i`
-     - u17
-     - 64 to 74623
-   * - :math:`M` off the diagonal
-     - s14
-     - :math:`\le 6144`
    * - :math:`\lambda`
      - u14, Q.6
      - 0 to 16383
-   * - :math:`l_{ij}` of the solve and the table
-     - s17, Q.16
-     - :math:`< 0.33`
+   * - level diagonal (:math:`128c + \lambda`)
+     - u15
+     - 64 to 17279
+   * - slope diagonal (:math:`64 V_c + c\lambda`)
+     - u19
+     - 64 to 522361
+   * - cross terms :math:`k_x`, :math:`k_y`
+     - u13
+     - 0 to 6272
+   * - determinant
+     - u34
+     - 24576 to 9020256007
+   * - numerators :math:`q r + k_x s`, :math:`p s + k_y r`
+     - s41
+     - :math:`< 2^{39.8}`
    * - reciprocal
      - u16 Q1.15 and u6
-     - 16384 to 32767, exponent 0 to 47
-   * - :math:`z` of the solve
-     - s25
-     -
-   * - levels :math:`x_A`, :math:`x_B`
+     - 16384 to 32767, exponent 0 to 33
+   * - levels :math:`\ell` and slopes :math:`\gamma`
      - s28, Q.8
-     -
+     - :math:`< 2^{26.4}` and :math:`< 2^{25.5}`
+   * - levels :math:`x_A`, :math:`x_B`
+     - s30, Q.8
+     - :math:`< 2^{28.1}`
    * - estimates
      - s16
      - saturated
+   * - numerator :math:`Q`
+     - u59
+     - :math:`< 2^{58.2}`
+   * - inverse of :math:`F`
+     - u24 and u6
+     - :math:`2^{23}` to :math:`2^{24}-1`, shift 35 to 43
    * - explained energy :math:`X`
-     - u40
-     - above :math:`E` only by rounding
+     - u44
+     - above :math:`E` only by rounding for real REs
    * - residual of a window
      - u37
      - 0 to :math:`E`
@@ -376,14 +446,16 @@ Widths
      - u27
      - samples below :math:`2^{23}`, start value below :math:`2^{27}`
    * - residual sum, dof sum of a symbol
-     - u48, u15
-     - :math:`\le 2 \cdot 819` windows
+     - u47, u14
+     - :math:`\le 2 \cdot 410` windows
    * - noise :math:`N`
      - u16
      - 0 to 65535
 
-The widths of :math:`z` and of the levels hold for any sums within their
-ranges, not only for sums that real REs can produce.
+The widths from :math:`B_1` to :math:`X` hold for any sums within their ranges,
+not only for sums that real REs can produce. The largest levels come from the
+three-pair windows at the edge of a one-PRB allocation, where the step back to
+pair :math:`n` is four subcarriers.
 
 Worked example
 --------------
@@ -406,30 +478,36 @@ The full window (:math:`L = R = 3`) gives
    b_2 = (-5936, 17822), \quad b_3 = (-23758, -7924)
 
 and :math:`E = 70006580`. Note that :math:`b_1 = -b_2` and :math:`b_3 = -b_0`
-here, because :math:`\sum m = 0`.
+here, because :math:`\sum m = 0`. For the same reason :math:`u_c = 0`, so
+:math:`B_1 = 7 b_1 = (41552, -124754)` and :math:`B_3 = 7 b_3 = (-166306,
+-55468)`.
 
-Without regularization (the first symbol after a reset), the reordered
-:math:`M` has 58240 on the slope diagonal and 896 on the level diagonal. The
-pivots are 58240, 58240, 883 and 883, with reciprocals (18437, 15) and (19000, 9).
-The levels come out as :math:`x_A = (434049, 144782)` and :math:`x_B = (-108434,
-325597)` in Q.8, and the estimates as :math:`(1199, 400)` and :math:`(-300,
-899)`. With :math:`\lambda = 40` on both ports (0.625 against a level diagonal
-of 14), the level pivots grow to 923 and the estimates shrink to :math:`(1147,
-383)` and :math:`(-287, 860)`.
+Without regularization (the first symbol after a reset), each block has 896 on
+its level diagonal and 407680 on its slope diagonal, cross terms of 896 and
+6272, and the determinant 359661568, whose reciprocal is (24457, 28). The slopes
+come out as exactly zero, the levels as :math:`x_A = (434439, 144898)` and
+:math:`x_B = (-108546, 325893)` in Q.8, and the estimates as :math:`(1200, 400)`
+and :math:`(-300, 900)`. With :math:`\lambda = 40` on both ports (0.625 against
+a level diagonal of 14), the determinants grow to 376230848 and the estimates
+shrink to :math:`(1148, 383)` and :math:`(-287, 861)`.
 
-The same window explains :math:`X = 70008689`, slightly more than :math:`E`
-because of rounding, so its residual is 0. For the tracker, the window of pair
-0 (:math:`L = 0`, :math:`R = 3`) has :math:`b_0 = (13576, 4528)` and
-:math:`b_2 = (-3392, 10184)`, which give start powers of 6230 and 3511 against
-the true :math:`|h_A|^2/256 = 6250` and :math:`|h_B|^2/256 = 3516`.
+The same window has :math:`Q = 43029964436480` over :math:`F = 614656`, which
+is exactly :math:`E`. The floors give :math:`X = 70006578`, so its residual is
+2. For the tracker, the window of pair 0 (:math:`L = 0`, :math:`R = 3`) has
+:math:`b_0 = (13576, 4528)` and :math:`b_2 = (-3392, 10184)`, which give start
+powers of 6230 and 3511 against the true :math:`|h_A|^2/256 = 6250` and
+:math:`|h_B|^2/256 = 3516`.
 
 Accuracy of the arithmetic
 --------------------------
 
-``model/check_model.py`` compares the model with floating-point least squares
-fitted to the individual REs, on random windows, channels and settings, and
-fails if any error exceeds the bounds below. These are the bounds of the
-arithmetic above.
+Every sum, product and numerator above is an exact integer, so only the
+reciprocals, the inverses of :math:`F` and the shifts that floor or round move
+a result away from exact arithmetic. ``model/check_model.py`` compares the model
+with floating-point least squares fitted to the individual REs, with the slope
+measured from the window's middle and the same regularization, on random
+windows, channels, masks and settings. It fails if any error exceeds the bounds
+below, which follow from the arithmetic.
 
 .. list-table::
    :header-rows: 1
@@ -438,39 +516,39 @@ arithmetic above.
      - Error allowed
    * - reciprocal
      - :math:`2^{-13}` relative
-   * - estimate, full window
-     - 2 LSB plus 0.4% of the window's rms RE amplitude
-   * - estimate, window cut at an edge
-     - 2 LSB plus 3% of the window's rms RE amplitude
+   * - levels :math:`x_A`, :math:`x_B`, per part in :math:`d` units
+     - :math:`(1 + |u_c|)/256`, plus :math:`2^{-13}` of :math:`|\ell|` and of
+       :math:`|u_c \gamma|`
    * - explained energy
-     - :math:`64 + 2\sqrt{E} + E/8192`
+     - :math:`1 + 2^{20}/F + 2^{-24} X`
    * - regularization term
      - 1 LSB plus :math:`2^{-13}` relative
    * - start power
      - 1 plus :math:`182/|b| + 2^{-13}` relative
-   * - noise, SNR up to 20 dB
-     - 1 unit plus 5%
-   * - noise, SNR 20 to 30 dB
-     - 1 unit plus 50%
-   * - noise, SNR 30 to 40 dB
-     - 1 unit plus 150%
+   * - noise
+     - 0.5 unit plus :math:`2^{-13}` relative, plus the explained-energy
+       errors of the counted windows over 512 times the dof sum, plus one unit
+       over the dof sum
 
-The weak points are the windows cut at the allocation edges and the noise at
-high SNR. The level pivots of a cut window are small (150 to 190 in
-:math:`M`, against 883 in a full window), and flooring them to integers costs up to about 2% of the window's
-amplitude in its estimates. The residual of a window at high SNR is small
-against the rounding of :math:`X`, most of all in the three-pair windows of one
-or two PRBs. Below 20 dB, and for three PRBs or more up to 30 dB, the noise is
-within a few percent.
+A level in a cut window is nearly as accurate as in the full one, because
+only the slope's own small error is multiplied by the step :math:`u_c`. The weak
+point is the pre-shift of :math:`Q`, which can lose up to :math:`2^{20}/F` of the
+explained energy. That is about 300 :math:`d^2` in a three-pair window, 50 in a
+four-pair window and less than 2 in the full window. Only allocations of one
+PRB count three-pair windows, and at 40 dB SNR (about 1,600 :math:`d^2` of
+residual in such a window) the loss can move their noise by about 0.3 units,
+less than the final rounding of the noise.
 
 Limits of the model
 -------------------
 
 A level and a slope describe the channel well only while it bends little over a
 window of 28 subcarriers. The table gives the error of the noise reading and of
-the estimates for a single path per port, delayed against the FFT timing, at 30 dB SNR
-and 30 kHz subcarrier spacing. The plain length-2 cover, which fits a level
-only, is shown for comparison.
+the estimates for a single path per port, delayed against the FFT timing, at 30
+dB SNR and 30 kHz subcarrier spacing. Each figure is the mean over three
+symbols after a reset and over four draws of phases and noise, with 50 PRBs,
+four antennas, four ports of equal power and a regularization of 1.0. The plain
+length-2 cover, which fits a level only, is shown for comparison.
 
 .. list-table::
    :header-rows: 1
@@ -482,38 +560,48 @@ only, is shown for comparison.
      - Estimate error (rms)
    * - 0 ns
      - 0.0 deg
-     - -0.2 dB
+     - -0.1 dB
      - 0.0 dB
-     - -39.2 dB
+     - -41.2 dB
    * - 50 ns
      - 1.1 deg
-     - -0.2 dB
-     - +10.1 dB
-     - -39.3 dB
+     - 0.0 dB
+     - +11.5 dB
+     - -40.8 dB
    * - 100 ns
      - 2.2 deg
-     - +0.4 dB
-     - +15.7 dB
-     - -37.6 dB
+     - +0.9 dB
+     - +17.3 dB
+     - -37.1 dB
    * - 200 ns
      - 4.3 deg
-     - +5.2 dB
-     - +21.6 dB
-     - -29.6 dB
+     - +7.1 dB
+     - +23.1 dB
+     - -27.1 dB
    * - 300 ns
      - 6.5 deg
-     - +11.1 dB
-     - +24.9 dB
-     - -23.0 dB
+     - +13.3 dB
+     - +26.4 dB
+     - -20.2 dB
    * - 1000 ns
      - 21.6 deg
-     - +29.0 dB
-     - +32.7 dB
-     - -4.5 dB
+     - +31.0 dB
+     - +33.5 dB
+     - -2.0 dB
 
 So the joint fit removes the cover's failure up to about 100 ns of delay, or an
 rms delay spread of about 60 ns, and degrades beyond. A larger spread reads as
 noise and raises the regularization with it.
+
+In a window cut at the allocation edge, a strong regularization shrinks the
+level at the window's middle much sooner than the slope, so the estimate of the
+edge pair loses the middle's level rather than its own. Under a strong slope
+that error can exceed the edge pair's level. For example, in a four-pair edge
+window with a slope of 5% of the level per subcarrier and :math:`\lambda =
+4096` on both ports, the estimate is off by 108% of the level, where a
+regularization of the level at pair :math:`n` would leave 94%. This matters
+only when the regularization is several times the level diagonal, that is for
+a port well below the noise, whose estimate is mostly lost either way.
 
 The sequence starts at the first subcarrier of the allocation with the given
 :math:`c_{init}`. An allocation that does not start at common resource block 0,
