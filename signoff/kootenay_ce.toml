@@ -25,15 +25,9 @@ sdc = ["constraints/kootenay_ce.func.sdc"]
 name = "shift"
 sdc = ["constraints/kootenay_ce.shift.sdc"]
 
-# Budgets that the specification leaves open: the chains in functional mode
-# take those of the other south-edge ports, and in shift every functional port
-# keeps its functional budget.
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.360]
-output_ns = [0.0, 0.450]
-
+# Budgets that the specification leaves open: in shift every functional port
+# keeps its functional budget. In functional mode the chains carry no data and
+# take the whole period.
 [[timing.port]]
 name = "fft_*"
 modes = ["shift"]
