@@ -60,8 +60,8 @@ set_output_delay {*}$ring -max 1600 [get_ports ring_out_*]
 
 # scan chains, south edge
 # Chains 0 to 34 are on clk and chain 35 on ring_clk. In this mode they carry
-# no data and nothing samples them, so they are given the whole period, with
-# no delay outside. The shift mode holds them to their budgets.
+# no data and nothing samples them, so they keep only 100 ps outside. The
+# shift mode holds them to their budgets.
 set core_chains_in {}
 set core_chains_out {}
 for {set chain 0} {$chain < 35} {incr chain} {
@@ -69,13 +69,13 @@ for {set chain 0} {$chain < 35} {incr chain} {
   lappend core_chains_out "scan_out\[$chain\]"
 }
 set_input_delay {*}$core -min 0 [get_ports $core_chains_in]
-set_input_delay {*}$core -max 0 [get_ports $core_chains_in]
+set_input_delay {*}$core -max 100 [get_ports $core_chains_in]
 set_output_delay {*}$core -min 0 [get_ports $core_chains_out]
-set_output_delay {*}$core -max 0 [get_ports $core_chains_out]
+set_output_delay {*}$core -max 100 [get_ports $core_chains_out]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[35]}]
-set_input_delay {*}$ring -max 0 [get_ports {scan_in[35]}]
+set_input_delay {*}$ring -max 100 [get_ports {scan_in[35]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[35]}]
-set_output_delay {*}$ring -max 0 [get_ports {scan_out[35]}]
+set_output_delay {*}$ring -max 100 [get_ports {scan_out[35]}]
 
 # resets
 # rst_n and ring_rst_n assert asynchronously and release through the reset

@@ -27,7 +27,14 @@ sdc = ["constraints/kootenay_ce.shift.sdc"]
 
 # Budgets that the specification leaves open: in shift every functional port
 # keeps its functional budget. In functional mode the chains carry no data and
-# take the whole period.
+# nothing samples them, so they keep 100 ps outside and the rest of the period
+# for the chip.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
 [[timing.port]]
 name = "fft_*"
 modes = ["shift"]

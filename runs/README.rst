@@ -1,0 +1,78 @@
+Runs
+====
+
+Each row is one run of the flow from a clean build folder, at the commit
+named. Timing is at SS with 5% OCV and 30 ps uncertainty for setup, hold at FF,
+as the layout flow reports it after the stage reached; sign-off figures are in
+the run's record. Area is the standard-cell and macro area of the level. Runs
+that decided something have a record beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 1
+     - 3bb463e
+     - ``ce_antenna``
+     - synthesis
+     - -274
+     -
+     -
+     -
+     -
+     - 20,394
+     - `First synthesis <2026-12-22-synth-first.rst>`_
+   * - 1
+     - 3bb463e
+     - ``kootenay_ce``
+     - synthesis
+     - +2
+     -
+     -
+     -
+     -
+     -
+     - `First synthesis <2026-12-22-synth-first.rst>`_
+   * - 2
+     - a650436
+     - ``ce_antenna``
+     - GDS
+     - +18.7
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 15,843
+     - `First layout <2026-12-23-layout-first.rst>`_
+   * - 2
+     - a650436
+     - ``kootenay_ce``
+     - GDS
+     - -22.2
+     - -70.0
+     - +1.1
+     - 0
+     - 0
+     - 112,563
+     - `First layout <2026-12-23-layout-first.rst>`_
+   * - 3
+     - see record
+     - ``kootenay_ce``
+     - GDS
+     - +13.3
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 112,536
+     - `First layout <2026-12-23-layout-first.rst>`_
