@@ -44,6 +44,7 @@ FLAT_MAGNITUDE_ERROR = 0.03
 FLAT_PHASE_ERROR_DEG = 2.0
 TRACK_VECTOR_ERROR = 0.08
 NOISE_TOLERANCE_DB = 1.0
+SMALL_NOISE_TOLERANCE_DB = 2.5
 NOISE_TOLERANCE_UNITS = 1
 # The paths of dr3_spread bend the channel within the seven-pair window, and the
 # straight-line fit leaves that curvature in the residual (about +1.1 dB).
@@ -487,26 +488,45 @@ def check_noise_recovery(outcomes):
 
 
 def case_small_prb():
-    case = Case("small_prb", "PRB counts 1, 2 and 3", 108)
+    case = Case("small_prb", "PRB counts 1, 2 and 3, the one-PRB symbol after a noisy one", 108)
     rng = random.Random(1081)
     channels = multipath_set(rng, 30.0)
     for index, count in enumerate((1, 2, 3)):
         case.symbols.append(Symbol(count, 0xF, 0x0100, dmrs_c_init(13, 2 + index, 55), 25.0, channels))
+
+    # A one-PRB symbol under a large regularization right after a 0 dB symbol
+    # solves with its start terms alone, which come from the three-pair start
+    # value.
+    case.symbols.append(Symbol(3, 0xF, 0x0800, dmrs_c_init(13, 5, 55), 0.0, channels))
+    case.symbols.append(Symbol(1, 0xF, 0x0800, dmrs_c_init(13, 6, 55), 30.0, channels))
     return case
 
 
 def case_snr():
-    case = Case("snr", "SNR 0, 10, 20, 30 and 40 dB", 109)
+    case = Case("snr", "SNR 0, 10, 20, 30 and 40 dB, then 60 PRBs at 20 dB", 109)
     rng = random.Random(1091)
     channels = multipath_set(rng, 20.0)
     for index, snr in enumerate((0.0, 10.0, 20.0, 30.0, 40.0)):
         case.symbols.append(Symbol(6, 0xF, 0x0100, dmrs_c_init(15, 2 + index, 700), snr, channels))
+
+    # 60 PRBs give each group a dof sum above 512, whose upper bits the short
+    # symbols leave at zero
+    case.symbols.append(Symbol(60, 0xF, 0x0100, dmrs_c_init(15, 7, 700), 20.0, channels))
     return case
 
 
 def check_noise_all(outcomes):
     for index, outcome in enumerate(outcomes):
         check_noise(index, outcome)
+    return []
+
+
+def check_noise_small(outcomes):
+    # A one-PRB symbol counts two even windows a group, eight degrees of
+    # freedom in all, so its noise reading scatters by about 35% rms.
+    for index, outcome in enumerate(outcomes):
+        tolerance = SMALL_NOISE_TOLERANCE_DB if outcome.symbol.prb_count == 1 else NOISE_TOLERANCE_DB
+        check_noise(index, outcome, tolerance)
     return []
 
 
@@ -548,7 +568,7 @@ CASES = [
     (case_dr5_mask, check_dr5_mask),
     (case_dr6_remask, check_dr6_remask),
     (case_noise_recovery, check_noise_recovery),
-    (case_small_prb, check_noise_all),
+    (case_small_prb, check_noise_small),
     (case_snr, check_noise_all),
     (case_workload, check_noise_all),
     (case_saturation, check_saturation),
