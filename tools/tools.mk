@@ -12,6 +12,10 @@ PNR := laypnr -no_splash -exit -threads $(THREADS)
 
 # simulator, four-state and Verilator-compatible
 SIM := poppy sim --threads $(THREADS)
+# Gate-level netlists run without the cells' delays and timing checks, with
+# a timescale for the netlist files, which set none. The checks that run them
+# fill in their file list and bench for {files} and {top}.
+SIM_NETLIST_OPTIONS := -nospecify --timescale 1ns/1ps -f {files} --top {top}
 
 # equivalence, with the reference and job written by EQUIV_JOB
 EQUIV := eqcheck
