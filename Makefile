@@ -171,7 +171,8 @@ ci-report:
 # sign-off
 # The partition runs first, because the top's run reads its verdict. Every
 # step runs, and the target fails if any of them failed.
-OWN_CHECKS := $(foreach level,$(LEVELS),vt-share-$(level) $(level)-check-floorplan)
+OWN_CHECKS := $(foreach level,$(LEVELS),vt-share-$(level) $(level)-check-floorplan scan-shift-$(level)) \
+              reset-xprop flat-timing port-clocks
 
 signoff: layout
 	@status=0; \
@@ -188,6 +189,48 @@ vt-share-$(1): $(BUILD)/$(1)/final.def
 .PHONY: vt-share-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call vt_share_rule,$(level))))
+
+# simulations of the final netlists
+CHECKS := $(BUILD)/checks
+NETLIST_SIM := $(SIM) $(SIM_NETLIST_OPTIONS)
+
+define scan_shift_rule
+scan-shift-$(1): $(BUILD)/$(1)/final.v $(BUILD)/ce_antenna/final.v
+	$(PYTHON) scripts/scan_shift.py $(BUILD) --level $(1) --simulator "$(NETLIST_SIM)"
+.PHONY: scan-shift-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_shift_rule,$(level))))
+
+reset-xprop: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v)
+	$(PYTHON) scripts/reset_xprop.py $(BUILD) --simulator "$(NETLIST_SIM)"
+
+# timing across the levels
+# One session of the router's timer for each pair in the list, with the first
+# word in the named variable and the corner in CORNER. A session passes only
+# with exit code 0 and its own PASS line, so a log left from an earlier run is
+# removed first.
+define timing_sessions
+	@mkdir -p $(CHECKS); failed=0; \
+	for session in $(4); do \
+	  first=$${session%:*}; corner=$${session#*:}; log=$(CHECKS)/$(1)_$${first}_$$corner.log; \
+	  rm -f $$log; \
+	  $(3)=$$first CORNER=$$corner BUILD_DIR=$(BUILD) $(PNR) -log $$log $(2) > /dev/null 2>&1 \
+	    && grep -q '^PASS' $$log || failed=$$((failed + 1)); \
+	  grep -hE '^(PASS|FAIL)| (MISS|UNTIMED)' $$log 2>/dev/null || echo "FAIL $(1) $$first $$corner: no log"; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "PASS $(1): $(words $(4)) sessions"; \
+	else echo "FAIL $(1): $$failed of $(words $(4)) sessions failed, logs in $(CHECKS)"; exit 1; fi
+endef
+
+LEVEL_TIMING := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v $(BUILD)/$(level)/$(level).spef)
+
+flat-timing: $(LEVEL_TIMING) $(BUILD)/kootenay_ce/final.def
+	$(call timing_sessions,flat-timing,scripts/flat_timing.tcl,MODE,func:ss shift:ss func:ff shift:ff)
+
+port-clocks: $(LEVEL_TIMING) $(PARTITION_VIEWS)
+	$(call timing_sessions,port-clocks,scripts/port_clocks.tcl,CONTEXT,$(foreach context,$(LEVELS) flat,$(context):ss $(context):ff))
+
+.PHONY: reset-xprop flat-timing port-clocks
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(HASHES) $(CI) $(HANDOFF)
