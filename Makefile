@@ -234,3 +234,15 @@ port-clocks: $(LEVEL_TIMING) $(PARTITION_VIEWS)
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(HASHES) $(CI) $(HANDOFF)
+
+# small layout pictures for the README, made from the flow's pictures
+doc/images/%.png: $(BUILD)/%/final.png
+	convert $< -resize 300x -colors 64 $@
+
+pictures: $(foreach level,$(LEVELS),doc/images/$(level).png)
+.PHONY: pictures
+
+# testbench cases from the reference model
+cases:
+	$(PYTHON) model/gen_cases.py
+.PHONY: cases

@@ -1,0 +1,85 @@
+# Kootenay-CE
+
+Kootenay-CE is the joint multi-layer DMRS channel estimator of an NR handset
+modem, in ASAP7 at 1105.92 MHz. It takes PDSCH DMRS type 1, single symbol,
+ports 1000 to 1003, on four receive antennas, solves each CDM group's two ports
+jointly by regularized least squares over a sliding window of cover pairs, and
+gives the MIMO detector one 528-bit H word per cover-pair index. The top level
+`kootenay_ce` holds four instances of the hardened partition `ce_antenna` (one
+per antenna, eight 256x64 SRAMs each) around a spine with the Gold sequence
+generator, the ring node and the readout.
+
+<img src="doc/images/kootenay_ce.png" width="200"> <img src="doc/images/ce_antenna.png" width="120">
+
+**Status: not signed off.** Both levels reach GDS; the open items are listed in
+`signoff/pending` and under [Open items](#open-items).
+
+## Targets and results
+
+Figures are from run 3 of [the run table](runs/README.rst) (layout flow) and
+the whole sign-off run of the partition on that layout, at commit ffa2db1 and
+later, unless a row says otherwise.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 904.2 ps | partition setup +24.0 ps (sign-off); top +13.3 ps (flow) | run 2, run 3 |
+| Hold at FF, 10 ps uncertainty | >= 0 | partition func met, shift -3.9 ps (sign-off); top +13.6 ps (flow) | run 2, run 3 |
+| Readout latency, request pin to H word pin | <= 7 cycles | 6, every request | testbench |
+| LLR bus latency | exactly 2 cycles | 2, every beat | testbench |
+| 273-PRB symbol, first RE to `hword_ready` | <= 3,400 cycles | 3,342 | testbench workload |
+| 819 back-to-back requests | <= 826 cycles | 825 | testbench workload |
+| SLVT share | <= 25% of cells | partition 21.3%, top 3.7% | run 2, run 3 |
+| Partition outline | 3:5, 53% start | 129.3 x 214.4 um, 56.6% placed, 58.7% final | run 2 |
+| Top channels between partitions | <= 10 um | 6.0 um, north-south pitch 41 M6 strap pitches | run 3 |
+| Static IR drop | 0.5% partition, 2.0% top | partition 0.589% (miss); top not run | partition sign-off |
+| Cells | 52,000 partition, 26,000 spine (ceilings) | 59,946 partition and 6,093 spine synthesized (1.5 times the ceiling is allowed there) | first layout |
+| Mutants | 26 of 30, 14 of 20 control | partition 26 of 30, top 29 of 30 | CI |
+| Coverage | 90% lines and branches | pass | partition sign-off |
+
+## Running
+
+The tools the project needs are on the design machine: the sign-off command
+`signoff`, which is the project's sign-off, and the synthesis, layout,
+simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
+with OpenROAD, Yosys, Verilator and KLayout. The test command, which CI runs:
+
+    make ci
+
+It runs the function checks of both levels with mutants, the partition's flow
+through scan stitching, the equivalence of that netlist with the RTL, the early
+sign-off of both levels and the floorplan check, in about 14 minutes.
+`make signoff` rebuilds both levels from the RTL to GDS and the hand-off views,
+runs the whole sign-off of the partition and then of the top, and then the
+project's own checks (SLVT share, floorplan, scan shift through every chain,
+reset from unknown state, flat timing against the partition budgets, and
+clocks at the port registers). `make cases` regenerates the testbench's cases
+from the reference model, `make pictures` the pictures above.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | Verilog, one module per file |
+| `tb/`, `tests/cases/` | testbench and the cases that the model writes |
+| `model/` | bit-exact reference model, case generator and model check |
+| `constraints/` | SDC by level and mode |
+| `flow/` | floorplan, scan, power grid, placement, clock tree, routing and abstract stages |
+| `tools/` | the tool layer: make include, synthesis script, equivalence job |
+| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `scripts/` | the project's own checks and generators |
+| `doc/` | specification, interface, budgets, review table, verification plan |
+| `runs/` | run table and run records |
+
+## Open items
+
+- The partition's static drop is 0.589% against its 0.5% share, at the NE end
+  of the north SRAM row.
+- Hold in shift mode at FF misses by 3.9 ps on one scan input of the partition,
+  because the flow repaired hold with the functional constraints only.
+- The top level has not had a whole sign-off run; its drop check needs the bump
+  feed points.
+- The partition's scan inputs in flat timing: chains 0 to 31 run from the top's
+  pins straight to the partitions, and the partition's shift window equals the
+  top's, so the flat report misses it (see doc/budgets.rst).
+- The partition is 2.3 times its planned size of 26,000 cells; the record of
+  the first synthesis gives the breakdown.
