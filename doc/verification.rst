@@ -269,3 +269,25 @@ Not covered
 checked. The partition's saturation flags (``est_status`` bits 2 and 3) do not
 reach the status register, so only the estimates of the ``saturation`` case
 cover them. Scan shift is left to the scan simulation.
+
+Surviving mutants
+-----------------
+
+The partition's draw leaves four survivors, each on a behaviour that only the
+partition's own ports show, while the partition is tested where it stands,
+through the top:
+
+- ``hreq_valid_q`` stuck at 1 in ``ce_antenna``: ``hpart_data`` then changes in
+  cycles with no request, but the spine captures it only six cycles after a
+  request, so the H words are unchanged.
+- ``seq_present`` stuck at 1 in ``ce_descramble``: a late sequence value
+  returns one credit too many. The spine's credit count then runs ahead, which
+  no legal stream turns into a wrong estimate within a symbol.
+- ``noise_saturated`` kept at 1 in ``ce_tracker``: ``est_status`` bit 3 stays
+  set after a saturated symbol, and the spine does not forward bit 3.
+- ``seq_owed[3]`` stuck at 0 in ``ce_descramble`` (control): only more than
+  eight owed values reach bit 3, which needs a stream more than 16 REs ahead
+  of its sequence.
+
+A partition-level bench would see the first three at the partition's pins.
+The score is 26 of 30 and 17 of 20 in control logic, at the bars of 26 and 14.
