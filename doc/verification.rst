@@ -290,4 +290,4 @@ through the top:
   of its sequence.
 
 A partition-level bench would see the first three at the partition's pins.
-The score is 26 of 30 and 17 of 20 in control logic, at the bars of 26 and 14.
+The score is 27 of 30 (one more proved equivalent) and 19 of 20 in control logic, against bars of 26 and 14.

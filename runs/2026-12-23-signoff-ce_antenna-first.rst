@@ -22,7 +22,7 @@ testbench on RTL and on both netlists, and coverage. Five failed:
 - ``record``: no row in ``runs/signoff.csv`` yet.
 
 ``mutants`` was open at 25 of 30 under its pending row; the cases added in
-dc38205 raised it to 26 of 30 and the row was removed.
+dc38205 raised it to 27 of 30 and the row was removed.
 
 .. list-table::
    :header-rows: 1

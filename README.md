@@ -33,7 +33,7 @@ later, unless a row says otherwise.
 | Top channels between partitions | <= 10 um | 6.0 um, north-south pitch 41 M6 strap pitches | run 3 |
 | Static IR drop | 0.5% partition, 2.0% top | partition 0.589% (miss); top not run | partition sign-off |
 | Cells | 52,000 partition, 26,000 spine (ceilings) | 59,946 partition and 6,093 spine synthesized (1.5 times the ceiling is allowed there) | first layout |
-| Mutants | 26 of 30, 14 of 20 control | partition 26 of 30, top 29 of 30 | CI |
+| Mutants | 26 of 30, 14 of 20 control | partition 27 of 30 and 19 of 20, top 29 of 30 | mutant runs at dc38205 and in CI |
 | Coverage | 90% lines and branches | pass | partition sign-off |
 
 ## Running
