@@ -20,7 +20,8 @@ flow_env = LEVEL=$(1) THREADS=$(THREADS) BUILD_DIR=$(BUILD)/$(1) PARTITION_DIR=$
 
 # the partition's views, which the top reads as a block
 PARTITION_VIEWS_FLOW := $(BUILD)/$(PARTITION)/$(PARTITION).lef \
-                        $(foreach corner,ss tt ff,$(BUILD)/$(PARTITION)/$(PARTITION)_$(corner).lib)
+                        $(foreach corner,ss tt ff,$(BUILD)/$(PARTITION)/$(PARTITION)_$(corner).lib \
+                                                  $(BUILD)/$(PARTITION)/$(PARTITION)_$(corner).latency)
 level_inputs = $(if $(filter $(PARTITION),$(1)),,$(PARTITION_VIEWS_FLOW))
 
 # stage rules
@@ -63,7 +64,8 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call layout_level,$(level))))
 
 # Abstract of the partition: the LEF comes with the slow view, and every
-# corner's view is written in a session of its own.
+# corner's view, with the mean latency of its registers, is written in a
+# session of its own.
 $(BUILD)/$(PARTITION)/$(PARTITION)_%.lib: $(call hashed,$(BUILD)/$(PARTITION)/$(ABSTRACT_FROM).def \
                                             flow/$(PARTITION)/abstract.tcl $(FLOW_COMMON) \
                                             flow/$(PARTITION)/settings.tcl constraints/$(PARTITION).func.sdc)
@@ -72,6 +74,9 @@ $(BUILD)/$(PARTITION)/$(PARTITION)_%.lib: $(call hashed,$(BUILD)/$(PARTITION)/$(
 	  > /dev/null 2>&1 || { tail -20 $(BUILD)/$(PARTITION)/abstract_$*.log; exit 1; }
 
 $(BUILD)/$(PARTITION)/$(PARTITION).lef: $(BUILD)/$(PARTITION)/$(PARTITION)_ss.lib
+	@test -s $@
+
+$(BUILD)/$(PARTITION)/$(PARTITION)_%.latency: $(BUILD)/$(PARTITION)/$(PARTITION)_%.lib
 	@test -s $@
 
 $(PARTITION)-abstract: $(PARTITION_VIEWS_FLOW)

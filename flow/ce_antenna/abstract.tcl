@@ -39,6 +39,11 @@ switch $source {
     default { estimate_parasitics -placement }
 }
 
+# mean latency of the registers, which the top's tree is balanced against
+set out [open [file join $::build $::flow(top)_$lower.latency] w]
+puts $out [format %.2f [mean_clock_arrival clk]]
+close $out
+
 write_timing_model -library_name $::flow(top)_$lower -cell_name $::flow(top) \
     [file join $::build $::flow(top)_$lower.lib]
 if {$corner eq "SS"} {

@@ -29,7 +29,9 @@ set ::flow(tap_distance) 25
 # power grid
 set ::flow(supply_pin_layer) M6
 set ::flow(rail_pitch) 0.54
-set ::flow(m5_strap) {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
+# M5 straps at half the M6 pitch. At 5.4 um the rails that end at an SRAM
+# halo were fed from up to 5 um away, and a clock buffer there dropped 0.59%.
+set ::flow(m5_strap) {width 0.12 spacing 0.072 pitch 2.7 offset 0.300}
 # The M6 pitch is a whole number of M4 and M6 tracks (112 and 84), so a
 # partition moved by a multiple of it keeps its pins on the top's tracks.
 set ::flow(m6_strap) {width 0.288 spacing 0.096 pitch 5.376 offset 0.513}
@@ -45,6 +47,8 @@ set ::flow(scan_out_buffer) BUFx2_ASAP7_75t_R
 set ::flow(scan_in) {scan_in[%d]}
 set ::flow(scan_out) {scan_out[%d]}
 set ::flow(scan_enable) scan_en
+# ports that the modes hold by case analysis
+set ::flow(mode_ports) {scan_en scan_mode}
 set ::flow(scan_exclude) {}
 
 # clock tree
@@ -56,7 +60,10 @@ set ::flow(tree_max_skew) 30
 
 # timing repair, in ps
 set ::flow(setup_margin) 0
-set ::flow(hold_margin) 15
+# The SRAM write data lose up to 8 ps of hold from the global route to the
+# routed wires, and flat timing reads hold inside a block a few ps worse
+# than the block alone, so the repair aims well past zero.
+set ::flow(hold_margin) 20
 
 # routing
 set ::flow(signal_layers) M2-M6

@@ -1,6 +1,7 @@
 # Clock tree, then the constraints again on the built tree and timing repair
 
 source [file join [file dirname [info script]] procs.tcl]
+source [file join [file dirname [info script]] floorplan_procs.tcl]
 source [file join [file dirname [info script]] cts_procs.tcl]
 source [file join [file dirname [info script]] scan_procs.tcl]
 
@@ -28,8 +29,9 @@ attach_sram_clocks $detached $::flow(sram_clock_pin)
 # Port delays count from the mean arrival at the registers, which the SDC
 # finds only once the tree is built.
 set ::clock_tree_built 1
-read_sdc $::sdc_file
+read_sdc -mode func $::sdc_file
 set_propagated_clock [all_clocks]
+read_shift_mode {SS FF}
 
 set_placement_padding -global -left 0 -right 0
 detailed_placement
@@ -44,6 +46,14 @@ check_placement
 estimate_parasitics -placement
 
 save_stage cts
-report_stage cts
+
+# The tree builder balances the partitions by the insertion delay in their
+# views. How much later their registers are clocked than the top's own goes
+# into the run table.
+set extra {}
+if {[info exists ::flow(partition_latency)]} {
+    lappend extra partition_lag [format %.1f [partition_lag $::flow(clock_port) ss]]
+}
+report_stage cts $extra
 report_clock_skew
 report_clock_latency

@@ -137,7 +137,7 @@ proc build_clock_trunk {port master_name step} {
     set loads [$port_net getITerms]
     set net $port_net
     for {set index 1} {$index <= $count} {incr index} {
-        set buffer [odb::dbInst_create [block] $master "${port}_trunk_$index"]
+        set buffer [odb::dbInst_create [block] $master "${port}_trunk_buffer_$index"]
         set next [odb::dbNet_create [block] "${port}_trunk_$index"]
         $next setSigType CLOCK
         [$buffer findITerm A] connect $net
@@ -154,4 +154,31 @@ proc build_clock_trunk {port master_name step} {
     }
     puts [format "clock: trunk of %d buffers from %s to y %.1f um" $count $port [to_microns $centre_y]]
     return $net
+}
+
+# Arrival in ps at a clock pin at one scene, midway between early and late
+proc pin_arrival {pin clock scene} {
+    with_output_to_variable text {
+        report_arrival -scene $scene [get_pins $pin]
+    }
+    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+        error "clock: no arrival of $clock at $pin"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+# How much later than the top's own registers the partitions' registers are
+# clocked at one scene, in ps. A partition's registers come the latency
+# inside it after its clock pin, as the abstract stage measured it.
+proc partition_lag {clock scene} {
+    set file [format $::flow(partition_latency) $scene]
+    set inside [string trim [read [set in [open $file]]]]
+    close $in
+    set partitions [partition_instances $::flow(partition_master)]
+    set total 0.0
+    foreach inst $partitions {
+        set pin "[$inst getName]/$::flow(clock_port)"
+        set total [expr {$total + [pin_arrival $pin $clock $scene] + $inside}]
+    }
+    return [expr {$total / [llength $partitions] - [mean_clock_arrival $clock $scene]}]
 }

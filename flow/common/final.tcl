@@ -1,6 +1,8 @@
 # Extraction, final timing, netlist, parasitics and the hand-off DEF
 
 source [file join [file dirname [info script]] procs.tcl]
+source [file join [file dirname [info script]] floorplan_procs.tcl]
+source [file join [file dirname [info script]] cts_procs.tcl]
 
 open_stage fill {SS FF} 1
 run_hook final
@@ -23,6 +25,10 @@ foreach gds [concat $::kit(cell_gds) $::flow(macro_gds)] {
 puts $out "empty $::kit(empty_gds)"
 close $out
 
-report_stage final
+set extra {}
+if {[info exists ::flow(partition_latency)]} {
+    lappend extra partition_lag [format %.1f [partition_lag $::flow(clock_port) ss]]
+}
+report_stage final $extra
 report_clock_skew
 report_check_types -max_slew -max_capacitance -max_fanout

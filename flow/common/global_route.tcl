@@ -18,6 +18,10 @@ global_route -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 report_stage global_route_before_repair
 
+# Setup is closed behind the tree, which spends most of the SLVT budget. The
+# repair here keeps to LVT and RVT, because on a block that already met it
+# still swapped thousands of cells to SLVT and took the share over a quarter.
+set_dont_use $::kit(slvt_cells)
 repair_timing -setup -setup_margin $::flow(setup_margin)
 repair_hold
 detailed_placement

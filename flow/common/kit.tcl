@@ -53,6 +53,7 @@ foreach flavour {R L SL} {
 # freed for hold repair alone, which the SRAM inputs need in numbers.
 set ::kit(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 set ::kit(hold_cells) {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set ::kit(slvt_cells) {*_ASAP7_75t_SL}
 
 # Scan flop of each plain flop, by regular expression on the master name.
 # SDFH keeps the pins D, CLK and QN and adds SI and SE.

@@ -58,7 +58,22 @@ proc read_constraints {} {
         error "no constraints at $sdc"
     }
     set ::sdc_file $sdc
-    read_sdc $sdc
+    read_sdc -mode func $sdc
+}
+
+# Shift mode as a second set of scenes beside the functional ones, so that
+# every repair behind the tree sees both. Scan inputs have no minimum delay
+# in shift, where the functional SDC gives them 20 ps, and hold repaired in
+# functional mode alone left their first flops short at the fast corner.
+proc read_shift_mode {corners} {
+    set sdc [file join $::flow_root constraints $::level.shift.sdc]
+    if {![file exists $sdc]} {
+        error "no constraints at $sdc"
+    }
+    read_sdc -mode shift $sdc
+    foreach corner $corners {
+        define_scene [string tolower $corner]_shift -mode shift -liberty [corner_libraries $corner]
+    }
 }
 
 proc set_wire_values {} {
@@ -92,6 +107,7 @@ proc open_stage {previous {corners SS} {tree_built 0}} {
     read_constraints
     if {$tree_built} {
         set_propagated_clock [all_clocks]
+        read_shift_mode $corners
     }
     set_wire_values
     apply_dont_use
@@ -278,6 +294,21 @@ proc hold_port_nets {patterns hold} {
     return $count
 }
 
+# Fences keep units in their places through global placement, and are lifted
+# for the later steps. The tree and the repairs add cells that join no group,
+# and with the fences standing these were legalized outside them, so that the
+# LLR pipeline's clock leaves ran 125 um from the spine to their registers.
+proc release_fences {} {
+    set count [llength [[block] getRegions]]
+    foreach group [[block] getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    foreach region [[block] getRegions] {
+        odb::dbRegion_destroy $region
+    }
+    return $count
+}
+
 # Hold repair, with held port nets freed so that their registers can be
 # padded too
 proc repair_hold {} {
@@ -286,7 +317,7 @@ proc repair_hold {} {
         hold_port_nets $::flow(held_ports) 0
     }
     allow_hold_cells
-    repair_timing -hold -hold_margin $::flow(hold_margin)
+    repair_timing -hold -hold_margin $::flow(hold_margin) -setup_margin $::flow(setup_margin)
     apply_dont_use
     if {$held} {
         hold_port_nets $::flow(held_ports) 1

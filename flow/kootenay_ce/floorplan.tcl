@@ -87,9 +87,10 @@ set anchors [dict create \
 # regions
 set spine_centre [expr {($spine_left + $spine_right) / 2}]
 set channel_middle [expr {($channel_bottom + $channel_top) / 2}]
+set llr_left [expr {[dict get $anchors llr_column] - $::flow(llr_region_width) / 2}]
+set llr_right [expr {$llr_left + $::flow(llr_region_width)}]
 set boxes [dict create \
-    east_channel [list $east_x [expr {$channel_bottom + $halo_y}] \
-        [expr {$east_x + $width}] [expr {$channel_top - $halo_y}]] \
+    llr_column [list $llr_left [expr {$channel_bottom + $halo_y}] $llr_right [expr {$channel_top - $halo_y}]] \
     spine_at_channel [list $spine_centre [expr {$channel_middle - $::flow(ring_master_height) / 2}] \
         $spine_right [expr {$channel_middle + $::flow(ring_master_height) / 2}]]]
 foreach {name pattern where} $::flow(regions) {

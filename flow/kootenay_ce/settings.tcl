@@ -6,6 +6,7 @@ set ::flow(partition_master) ce_antenna
 set ::flow(partition_lef) [file join $partition_build ce_antenna.lef]
 set ::flow(partition_gds) [file join $partition_build final.gds]
 set ::flow(partition_views) [list [file join $partition_build ce_antenna_%s.lib]]
+set ::flow(partition_latency) [file join $partition_build ce_antenna_%s.latency]
 set ::flow(macro_lefs) [list $::flow(partition_lef)]
 set ::flow(macro_gds) [list $::flow(partition_gds)]
 
@@ -28,12 +29,16 @@ set ::flow(partition_halo) {2.0 0.5}
 set ::flow(tap_distance) 25
 set ::flow(sram_master) fakeram_256x64
 
-# The LLR pipeline fills the east channel, and the ring master sits in the
-# spine at the channel's mouth: name, instances, place. In the channel the
-# ring master and its wires crowded the mouth, at either end of it.
+# The LLR pipeline takes the east channel under the LLR column, and the ring
+# master sits in the spine at the channel's mouth: name, instances, place.
+# In the channel the ring master and its wires crowded the mouth, at either
+# end of it. Over the whole channel the LLR pipeline's gate enable from
+# llr_in_valid went to the spine end, 60 um from its clock gate, and that
+# path met setup by half a picosecond.
 set ::flow(ring_master_height) 30.0
+set ::flow(llr_region_width) 80.0
 set ::flow(regions) {
-    llr_pipe u_llr_pipe* east_channel
+    llr_pipe u_llr_pipe* llr_column
     ring_master u_ring_master* spine_at_channel
 }
 
@@ -55,9 +60,23 @@ set ::flow(pin_length) 0.240
 set ::flow(supply_pin_layer) M9
 set ::flow(rail_pitch) 0.54
 set ::flow(m5_strap) {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
-set ::flow(m7_strap) {width 0.544 spacing 2.0 pitch 16.0 offset 4.0}
+set ::flow(m7_strap) {width 0.544 spacing 0.4 pitch 16.0}
 set ::flow(m8_strap) {width 0.288 spacing 0.096}
-set ::flow(m9_strap) {width 1.6 spacing 2.4 pitch 8.0 offset 2.0}
+# Wide M8 wires need 1 um to their neighbours, which leaves 0.8 um for each
+# strap of the pair between the pin pairs.
+set ::flow(m8_wide) {width 0.8 spacing 1.0}
+set ::flow(m9_width) 1.6
+# Seven pairs of M9 straps to a bump pitch, so that every pad lies over
+# three straps of its own net.
+set ::flow(m9_pairs) 7
+
+# bumps
+# VDD and VSS each on a 50 um grid, the VSS grid half a pitch off in x and y.
+# Each bump feeds its net's M9 straps under its pad, at these heights from
+# the pad's centre.
+set ::flow(bump_pitch) 50.0
+set ::flow(bump_pad) 16.0
+set ::flow(bump_feeds) {-6.0 0.0 6.0}
 
 # placement
 set ::flow(place_density) 0.55
@@ -72,6 +91,8 @@ set ::flow(scan_out_buffer) BUFx2_ASAP7_75t_R
 set ::flow(scan_in) {scan_in[%d]}
 set ::flow(scan_out) {scan_out[%d]}
 set ::flow(scan_enable) scan_en
+# ports that the modes hold by case analysis
+set ::flow(mode_ports) {scan_en scan_mode}
 set ::flow(scan_exclude) {}
 
 # clock tree
@@ -84,7 +105,7 @@ set ::flow(tree_root) BUFx24_ASAP7_75t_L
 set ::flow(tree_max_skew) 30
 
 # timing repair, in ps
-set ::flow(setup_margin) 0
+set ::flow(setup_margin) 20
 set ::flow(hold_margin) 15
 
 # routing
