@@ -76,3 +76,25 @@ that decided something have a record beside this table.
      - 0
      - 112,536
      - `First layout <2026-12-23-layout-first.rst>`_
+   * - 4
+     - 39be836
+     - ``ce_antenna``
+     - GDS, sign-off
+     - +17.2
+     - 0
+     - +16.7
+     - 0
+     - 0
+     - 16,103
+     - `Layout closure <2026-12-23-layout-closure.rst>`_
+   * - 4
+     - 39be836
+     - ``kootenay_ce``
+     - GDS, sign-off
+     - +30.2
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 112,541
+     - `Layout closure <2026-12-23-layout-closure.rst>`_

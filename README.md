@@ -16,25 +16,27 @@ generator, the ring node and the readout.
 
 ## Targets and results
 
-Figures are from run 3 of [the run table](runs/README.rst) (layout flow) and
-the whole sign-off run of the partition on that layout, at commit ffa2db1 and
-later, unless a row says otherwise.
+Figures are from the last whole sign-off runs of both levels on the layout of
+run 4 of [the run table](runs/README.rst) (commit 39be836), unless a row says
+otherwise. The SRAM's timing and power views are typical only, so figures
+that touch the SRAMs are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 904.2 ps | partition setup +24.0 ps (sign-off); top +13.3 ps (flow) | run 2, run 3 |
-| Hold at FF, 10 ps uncertainty | >= 0 | partition func met, shift -3.9 ps (sign-off); top +13.6 ps (flow) | run 2, run 3 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 904.2 ps | setup slack: partition +20.6 ps, top +19.4 ps (top timed on the partition's views) | sign-off, run 4 |
+| Hold at FF, both modes, 10 ps uncertainty | >= 0 | partition +15.3 ps, top +13.0 ps | sign-off, run 4 |
+| Partition clock: skew, latency, slew | 5% or 30 ps at port registers | skew 22.7 ps, port skew 8.6 ps, latency 254 ps, slew 22.7 ps | partition sign-off, run 4 |
 | Readout latency, request pin to H word pin | <= 7 cycles | 6, every request | testbench |
 | LLR bus latency | exactly 2 cycles | 2, every beat | testbench |
 | 273-PRB symbol, first RE to `hword_ready` | <= 3,400 cycles | 3,342 | testbench workload |
 | 819 back-to-back requests | <= 826 cycles | 825 | testbench workload |
-| SLVT share | <= 25% of cells | partition 21.3%, top 3.7% | run 2, run 3 |
-| Partition outline | 3:5, 53% start | 129.3 x 214.4 um, 56.6% placed, 58.7% final | run 2 |
-| Top channels between partitions | <= 10 um | 6.0 um, north-south pitch 41 M6 strap pitches | run 3 |
-| Static IR drop | 0.5% partition, 2.0% top | partition 0.589% (miss); top not run | partition sign-off |
-| Cells | 52,000 partition, 26,000 spine (ceilings) | 59,946 partition and 6,093 spine synthesized (1.5 times the ceiling is allowed there) | first layout |
-| Mutants | 26 of 30, 14 of 20 control | partition 27 of 30 and 19 of 20, top 29 of 30 | mutant runs at dc38205 and in CI |
-| Coverage | 90% lines and branches | pass | partition sign-off |
+| SLVT share | <= 25% of cells | partition 16.9%, top 5.8% | run 4 |
+| Partition outline | 3:5, 53% start | 129.3 x 214.4 um (1.658), 60.2% final | run 4 |
+| Top die and channels | channels <= 10 um | 294.8 x 457.4 um, channel 6.0 um, pitch 41 M6 strap pitches | run 4 |
+| Static IR drop | 0.5% partition, 2.0% top | partition 0.31%, top 1.35% with the partitions at their own power (265 mW) and the bump feeds | sign-off, run 4 |
+| Cells | 52,000 partition, 26,000 spine (planned ceilings; 1.5 times in synthesis) | 59,946 partition and 6,093 spine synthesized; 73,392 partition cells placed | run 4 |
+| Mutants | 26 of 30, 14 of 20 control | partition 27 of 30 and 19 of 20, top 29 of 30 | dc38205, CI |
+| Coverage | 90% lines and branches | pass at both levels | sign-off, run 4 |
 
 ## Running
 
@@ -72,14 +74,15 @@ from the reference model, `make pictures` the pictures above.
 
 ## Open items
 
-- The partition's static drop is 0.589% against its 0.5% share, at the NE end
-  of the north SRAM row.
-- Hold in shift mode at FF misses by 3.9 ps on one scan input of the partition,
-  because the flow repaired hold with the functional constraints only.
-- The top level has not had a whole sign-off run; its drop check needs the bump
-  feed points.
-- The partition's scan inputs in flat timing: chains 0 to 31 run from the top's
-  pins straight to the partitions, and the partition's shift window equals the
-  top's, so the flat report misses it (see doc/budgets.rst).
+- Sign-off verdicts: the partition's whole run passes every check but
+  `record`, since `runs/signoff.csv` has not been written by a recording run
+  yet. The top's whole run is listed in `signoff/pending` with what it still
+  fails. Neither level is signed off.
+- Flat timing across both levels (`make flat-timing`) and the port clocks in
+  flat context have only been run on an earlier layout; the partition's scan
+  inputs cannot hold their budget there, because chains 0 to 31 run from the
+  top's pins straight into the partitions and the partition's shift window
+  equals the top's (see doc/budgets.rst).
 - The partition is 2.3 times its planned size of 26,000 cells; the record of
-  the first synthesis gives the breakdown.
+  the first synthesis gives the breakdown and the change of solver that
+  brought it under its limit.
