@@ -78,11 +78,14 @@ from the reference model, `make pictures` the pictures above.
   `record`, since `runs/signoff.csv` has not been written by a recording run
   yet. The top's whole run is listed in `signoff/pending` with what it still
   fails. Neither level is signed off.
-- Flat timing across both levels (`make flat-timing`) and the port clocks in
-  flat context have only been run on an earlier layout; the partition's scan
-  inputs cannot hold their budget there, because chains 0 to 31 run from the
-  top's pins straight into the partitions and the partition's shift window
-  equals the top's (see doc/budgets.rst).
+- Flat timing of run 4 meets setup (+17.2 ps) and hold (+13.5 ps) across both
+  levels, but seven partition input buses reach their pins up to 9.1 ps before
+  the 20 ps early edge of their budget at FF, and the scan inputs cannot meet
+  their shift window: chains 0 to 31 run from the top's pins straight into the
+  partitions and the partition's window equals the top's (see
+  doc/budgets.rst). Scan shift through every chain, the reset check from
+  unknown state and the port clocks (within 10.5 ps of the mean arrival, flat)
+  pass on run 4.
 - The partition is 2.3 times its planned size of 26,000 cells; the record of
   the first synthesis gives the breakdown and the change of solver that
   brought it under its limit.
