@@ -38,6 +38,12 @@ that touch the SRAMs are estimates.
 | Mutants | 26 of 30, 14 of 20 control | partition 27 of 30 and 19 of 20, top 29 of 30 | dc38205, CI |
 | Coverage | 90% lines and branches | pass at both levels | sign-off, run 4 |
 
+## RTL freeze
+
+The RTL is frozen at commit a650436, the last change to `rtl/`. From there on
+an RTL change needs a reason from a report, a review or a failing test, given
+in its commit and in a run record.
+
 ## Running
 
 The tools the project needs are on the design machine: the sign-off command
