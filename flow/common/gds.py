@@ -4,17 +4,28 @@
 # The final stage writes the inputs file: lines of "lyt PATH", "lef PATH",
 # "gds PATH" and "empty REGEX".
 
+import os
 import re
 import sys
 
 import pya
 
+# KLayout looks for a relative LEF path from the DEF's folder, and a LEF
+# that it cannot find only warns. Its macros then become empty cells without
+# a size, so that mirrored ones are placed off by their width. Every input
+# is therefore taken by its full path and must exist.
 given = {"lyt": [], "lef": [], "gds": [], "empty": []}
 with open(inputs) as listing:
     for line in listing:
         if line.strip():
             kind, value = line.split(None, 1)
-            given[kind].append(value.strip())
+            value = value.strip()
+            given[kind].append(value if kind == "empty" else os.path.abspath(value))
+
+missing = [path for path in given["lyt"] + given["lef"] + given["gds"] if not os.path.isfile(path)]
+if missing:
+    print(f"error: missing inputs {' '.join(missing)}")
+    sys.exit(1)
 
 technology = pya.Technology()
 technology.load(given["lyt"][0])
