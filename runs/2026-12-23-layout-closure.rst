@@ -48,3 +48,17 @@ database, because the GDS merge handled their orientation wrongly.
            u_ant0 (ce_antenna) is not at its place in the GDS, u_ant2 ...
 
 Flat timing and the port clocks in flat context were not run on this layout.
+
+The GDS merge had taken the partition's LEF by a path relative to the DEF's
+folder, found nothing and only warned, so the partition became an empty cell
+without a size and both mirrored copies landed a partition width off. With
+every input taken by its full path, and a missing one failing the merge, the
+top's second whole run passed LVS and every other check that had finished
+when this record was written (DRC and mutants were still running):
+
+::
+
+   PASS  lvs          7 of 7 items passed, 713 s
+   PASS  ir           2 of 2 items passed, 527 s
+   PASS  crossings    6 of 6 items passed, 448 s
+   PASS  slack        42 of 42 items passed, 42 s

@@ -82,8 +82,9 @@ from the reference model, `make pictures` the pictures above.
 
 - Sign-off verdicts: the partition's whole run passes every check but
   `record`, since `runs/signoff.csv` has not been written by a recording run
-  yet. The top's whole run is listed in `signoff/pending` with what it still
-  fails. Neither level is signed off.
+  yet. The top's second whole run passed every check that had finished
+  (DRC and mutants had not) but cannot pass `levels` and `record` until the
+  partition's run records its row. Neither level is signed off.
 - Flat timing of run 4 meets setup (+17.2 ps) and hold (+13.5 ps) across both
   levels, but seven partition input buses reach their pins up to 9.1 ps before
   the 20 ps early edge of their budget at FF, and the scan inputs cannot meet
