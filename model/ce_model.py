@@ -17,7 +17,7 @@ EST_MIN = -32768
 EST_MAX = 32767
 
 
-# helpers
+# rounding and saturation
 
 def sat(value, bits):
     low = -(1 << (bits - 1))
