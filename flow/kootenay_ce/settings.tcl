@@ -62,9 +62,10 @@ set ::flow(rail_pitch) 0.54
 set ::flow(m5_strap) {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
 set ::flow(m7_strap) {width 0.544 spacing 0.4 pitch 16.0}
 set ::flow(m8_strap) {width 0.288 spacing 0.096}
-# Wide M8 wires need 1 um to their neighbours, which leaves 0.8 um for each
-# strap of the pair between the pin pairs.
-set ::flow(m8_wide) {width 0.8 spacing 1.0}
+# The stacks from the M5 straps lay M6 pads as tall as a wide M8 strap, and
+# the deck allows M6 at most 0.64 um across, so these straps are 0.6 um.
+# Wide M8 wires keep 1 um from their neighbours.
+set ::flow(m8_wide) {width 0.6 spacing 1.0}
 set ::flow(m9_width) 1.6
 # Seven pairs of M9 straps to a bump pitch, so that every pad lies over
 # three straps of its own net.
