@@ -33,7 +33,7 @@ that touch the SRAMs are estimates.
 | SLVT share | <= 25% of cells | partition 16.9%, top 5.8% | run 4 |
 | Partition outline | 3:5, 53% start | 129.3 x 214.4 um (1.658), 60.2% final | run 4 |
 | Top die and channels | channels <= 10 um | 294.8 x 457.4 um, channel 6.0 um, pitch 41 M6 strap pitches | run 4 |
-| Static IR drop | 0.5% partition, 2.0% top | partition 0.31%, top 1.35% with the partitions at their own power (265 mW) and the bump feeds | sign-off, run 4 |
+| Static IR drop | 0.5% partition, 2.0% top | partition 0.31%; top 1.46% (VDD) and 1.49% (VSS) with each partition at 66.3 mW and the bump feeds, from a configuration outside the repository (the committed one counts the partitions only once their run passes, and reads 0.73% until then) | sign-off, run 4 |
 | Cells | 52,000 partition, 26,000 spine (planned ceilings; 1.5 times in synthesis) | 59,946 partition and 6,093 spine synthesized; 73,392 partition cells placed | run 4 |
 | Mutants | 26 of 30, 14 of 20 control | partition 27 of 30 and 19 of 20, top 29 of 30 | dc38205, CI |
 | Coverage | 90% lines and branches | pass at both levels | sign-off, run 4 |
