@@ -74,6 +74,7 @@ module ce_antenna (
   wire        abandon;
   wire        seq_error;
   wire        extra_res;
+  wire        rate_error;
 
   ce_descramble u_descramble (
     .clk                (clk),
@@ -100,10 +101,11 @@ module ce_antenna (
     .token_mask         (token_mask),
     .abandon            (abandon),
     .seq_error          (seq_error),
-    .extra_res          (extra_res)
+    .extra_res          (extra_res),
+    .rate_error         (rate_error)
   );
 
-  // windows, solvers and tracker, one set of buses per group
+  // windows and tracker, one set of buses per group
   wire [1:0]  window_valid;
   wire [1:0]  window_accept;
   wire [1:0]  window_first;
@@ -131,6 +133,7 @@ module ce_antenna (
   wire [13:0] lambda_a [0:1];
   wire [13:0] lambda_b [0:1];
   wire [1:0]  solver_ready;
+  wire [1:0]  offer;
 
   wire [1:0]  est_valid;
   wire [1:0]  est_last;
@@ -145,7 +148,7 @@ module ce_antenna (
   wire [38:0] res_residual [0:1];
   wire [3:0]  res_dof [0:1];
 
-  assign window_accept = window_valid & lambda_ready & solver_ready;
+  assign window_accept = offer & solver_ready;
 
   ce_window_stats #(
     .GROUP (0)
@@ -223,79 +226,111 @@ module ce_antenna (
     .symbol_mask       (symbol_mask[1])
   );
 
-  ce_solver u_solver_g0 (
+  // solver arbitration
+  // The one solver takes the groups in turn. A window with residual work is
+  // passed over while the solver's residual slot is taken, and the other
+  // group's window goes first, so that no slot is lost at the fastest RE rate.
+  assign offer = window_valid & lambda_ready;
+  wire [1:0] work;
+  wire [1:0] eligible;
+  wire       work_free;
+  wire       solver_ready_any;
+  reg        last_group;
+
+  assign work[0] = ~window_pair[0][0] & (window_enable[0] != 2'b00);
+  assign work[1] = ~window_pair[1][0] & (window_enable[1] != 2'b00);
+  assign eligible = offer & (~work | {2{work_free}});
+
+  wire other_group = ~last_group;
+  wire pick = eligible[other_group] ? other_group : (eligible[last_group] ? last_group : other_group);
+  wire solver_take = offer[pick] & solver_ready_any;
+
+  assign solver_ready[0] = ~pick & solver_ready_any;
+  assign solver_ready[1] = pick & solver_ready_any;
+
+  always @(posedge clk) begin
+    if (!rst_n_q) begin
+      last_group <= 1'b1;
+    end else if (solver_take) begin
+      last_group <= pick;
+    end
+  end
+
+  // solver
+  wire        solver_est_valid;
+  wire        solver_est_group;
+  wire        solver_est_last;
+  wire        solver_est_saturated;
+  wire [9:0]  solver_est_pair;
+  wire [15:0] solver_est_a_re;
+  wire [15:0] solver_est_a_im;
+  wire [15:0] solver_est_b_re;
+  wire [15:0] solver_est_b_im;
+  wire        solver_res_valid;
+  wire        solver_res_group;
+  wire        solver_res_last;
+  wire [38:0] solver_res_residual;
+  wire [3:0]  solver_res_dof;
+
+  ce_solver u_solver (
     .clk           (clk),
     .rst_n         (rst_n_q),
     .scan_en       (scan_en),
-    .in_valid      (window_valid[0] & lambda_ready[0]),
-    .in_ready      (solver_ready[0]),
-    .in_pair       (window_pair[0]),
-    .in_first      (window_first[0]),
-    .in_last       (window_last[0]),
-    .in_left       (window_left[0]),
-    .in_right      (window_right[0]),
-    .in_enable     (window_enable[0]),
-    .in_sum0_re    (window_sum0_re[0]),
-    .in_sum0_im    (window_sum0_im[0]),
-    .in_sum1_re    (window_sum1_re[0]),
-    .in_sum1_im    (window_sum1_im[0]),
-    .in_sum2_re    (window_sum2_re[0]),
-    .in_sum2_im    (window_sum2_im[0]),
-    .in_sum3_re    (window_sum3_re[0]),
-    .in_sum3_im    (window_sum3_im[0]),
-    .in_energy     (window_energy[0]),
-    .in_lambda_a   (lambda_a[0]),
-    .in_lambda_b   (lambda_b[0]),
-    .est_valid     (est_valid[0]),
-    .est_pair      (est_pair[0]),
-    .est_last      (est_last[0]),
-    .est_a_re      (est_a_re[0]),
-    .est_a_im      (est_a_im[0]),
-    .est_b_re      (est_b_re[0]),
-    .est_b_im      (est_b_im[0]),
-    .est_saturated (est_saturated[0]),
-    .res_valid     (res_valid[0]),
-    .res_last      (res_last[0]),
-    .res_residual  (res_residual[0]),
-    .res_dof       (res_dof[0])
+    .in_valid      (offer[pick]),
+    .in_ready      (solver_ready_any),
+    .work_free     (work_free),
+    .in_pair       (window_pair[pick]),
+    .in_group      (pick),
+    .in_first      (window_first[pick]),
+    .in_last       (window_last[pick]),
+    .in_left       (window_left[pick]),
+    .in_right      (window_right[pick]),
+    .in_enable     (window_enable[pick]),
+    .in_sum0_re    (window_sum0_re[pick]),
+    .in_sum0_im    (window_sum0_im[pick]),
+    .in_sum1_re    (window_sum1_re[pick]),
+    .in_sum1_im    (window_sum1_im[pick]),
+    .in_sum2_re    (window_sum2_re[pick]),
+    .in_sum2_im    (window_sum2_im[pick]),
+    .in_sum3_re    (window_sum3_re[pick]),
+    .in_sum3_im    (window_sum3_im[pick]),
+    .in_energy     (window_energy[pick]),
+    .in_lambda_a   (lambda_a[pick]),
+    .in_lambda_b   (lambda_b[pick]),
+    .est_valid     (solver_est_valid),
+    .est_pair      (solver_est_pair),
+    .est_group     (solver_est_group),
+    .est_last      (solver_est_last),
+    .est_a_re      (solver_est_a_re),
+    .est_a_im      (solver_est_a_im),
+    .est_b_re      (solver_est_b_re),
+    .est_b_im      (solver_est_b_im),
+    .est_saturated (solver_est_saturated),
+    .res_valid     (solver_res_valid),
+    .res_group     (solver_res_group),
+    .res_last      (solver_res_last),
+    .res_residual  (solver_res_residual),
+    .res_dof       (solver_res_dof)
   );
 
-  ce_solver u_solver_g1 (
-    .clk           (clk),
-    .rst_n         (rst_n_q),
-    .scan_en       (scan_en),
-    .in_valid      (window_valid[1] & lambda_ready[1]),
-    .in_ready      (solver_ready[1]),
-    .in_pair       (window_pair[1]),
-    .in_first      (window_first[1]),
-    .in_last       (window_last[1]),
-    .in_left       (window_left[1]),
-    .in_right      (window_right[1]),
-    .in_enable     (window_enable[1]),
-    .in_sum0_re    (window_sum0_re[1]),
-    .in_sum0_im    (window_sum0_im[1]),
-    .in_sum1_re    (window_sum1_re[1]),
-    .in_sum1_im    (window_sum1_im[1]),
-    .in_sum2_re    (window_sum2_re[1]),
-    .in_sum2_im    (window_sum2_im[1]),
-    .in_sum3_re    (window_sum3_re[1]),
-    .in_sum3_im    (window_sum3_im[1]),
-    .in_energy     (window_energy[1]),
-    .in_lambda_a   (lambda_a[1]),
-    .in_lambda_b   (lambda_b[1]),
-    .est_valid     (est_valid[1]),
-    .est_pair      (est_pair[1]),
-    .est_last      (est_last[1]),
-    .est_a_re      (est_a_re[1]),
-    .est_a_im      (est_a_im[1]),
-    .est_b_re      (est_b_re[1]),
-    .est_b_im      (est_b_im[1]),
-    .est_saturated (est_saturated[1]),
-    .res_valid     (res_valid[1]),
-    .res_last      (res_last[1]),
-    .res_residual  (res_residual[1]),
-    .res_dof       (res_dof[1])
-  );
+  // result streams by group
+  genvar group;
+  generate
+    for (group = 0; group < 2; group = group + 1) begin : g_results
+      assign est_valid[group] = solver_est_valid & (solver_est_group == group);
+      assign est_last[group] = solver_est_last;
+      assign est_saturated[group] = solver_est_saturated;
+      assign est_pair[group] = solver_est_pair;
+      assign est_a_re[group] = solver_est_a_re;
+      assign est_a_im[group] = solver_est_a_im;
+      assign est_b_re[group] = solver_est_b_re;
+      assign est_b_im[group] = solver_est_b_im;
+      assign res_valid[group] = solver_res_valid & (solver_res_group == group);
+      assign res_last[group] = solver_res_last;
+      assign res_residual[group] = solver_res_residual;
+      assign res_dof[group] = solver_res_dof;
+    end
+  endgenerate
 
   // tracker
   wire [1:0]  store_enable [0:1];
@@ -408,7 +443,7 @@ module ce_antenna (
       seq_credit_q <= credit;
       hpart_noise_q <= noise_out;
       read_pending <= hreq_valid_q;
-      est_status_q[1:0] <= {extra_res, seq_error};
+      est_status_q[1:0] <= {extra_res | rate_error, seq_error};
       if (re_sym_start_q) begin
         est_done_q <= 1'b0;
         est_status_q[3:2] <= 2'b00;

@@ -34,7 +34,8 @@ module ce_descramble (
   output     [3:0]  token_mask,
   output            abandon,
   output reg        seq_error,
-  output reg        extra_res
+  output reg        extra_res,
+  output reg        rate_error
 );
 
   localparam SEQ_DEPTH = 24;
@@ -48,14 +49,29 @@ module ce_descramble (
   reg [3:0]  symbol_mask;
   reg [15:0] symbol_setting;
 
-  wire accept = re_valid & expecting & ~re_sym_start;
+  // rate rule
+  // An RE in the cycle after a taken RE is ignored and flagged. The symbol is
+  // then one RE short and is abandoned at the next start, and the windows and
+  // the solver never see more than one RE in two cycles.
+  reg  re_taken;
+  wire re_legal = re_valid & ~re_taken;
+  wire accept = re_legal & expecting & ~re_sym_start;
   wire extra = re_valid & seen_start & ~expecting & ~re_sym_start;
+  wire too_fast = re_valid & re_taken & expecting & ~re_sym_start;
   wire first_re = accept & (re_count == 12'd0);
   wire odd_re = re_count[0];
 
   assign abandon = re_sym_start & expecting & (re_count != 12'd0);
   assign token_push = first_re;
   assign token_mask = symbol_mask;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      re_taken <= 1'b0;
+    end else begin
+      re_taken <= accept;
+    end
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -111,10 +127,10 @@ module ce_descramble (
   // ignore the start and stay off that wide fan-out. Only the credit must not
   // count a value that arrives with the start. seq_owing is kept beside the
   // count, so that no wide compare sits before the FIFO's selects.
-  wire       owe_more = re_valid & expecting & odd_re & ~seq_present;
+  wire       owe_more = re_legal & expecting & odd_re & ~seq_present;
   wire       owe_less = seq_valid & (seq_owing | owe_more);
   wire       seq_store = seq_valid & ~owe_less;
-  wire       seq_remove = re_valid & expecting & odd_re & seq_present;
+  wire       seq_remove = re_legal & expecting & odd_re & seq_present;
 
   integer slot;
   always @(posedge clk) begin
@@ -153,7 +169,11 @@ module ce_descramble (
     if (!rst_n || re_sym_start) begin
       seq_error <= 1'b0;
       extra_res <= 1'b0;
+      rate_error <= 1'b0;
     end else begin
+      if (too_fast) begin
+        rate_error <= 1'b1;
+      end
       if (accept & ~seq_present) begin
         seq_error <= 1'b1;
       end

@@ -1,12 +1,13 @@
-// Regularized joint solve of one CDM group's window
+// Regularized joint solve of the windows of both CDM groups
 //
 // With the slopes centred on the window's middle, the normal matrix splits into
 // the blocks (level A, slope B) and (slope A, level B). Each block is solved in
 // closed form over its determinant, which goes through the reciprocal unit, and
-// the levels are then moved back to pair n. A window is taken every four cycles
-// at most, and each multiplier serves four operations of a window on a fixed
-// schedule of the phase counter. Windows of even pair index also get the energy
-// that the unregularized fit explains, one every eight cycles at most.
+// the levels are then moved back to pair n. The group travels with the window
+// as a tag. A window is taken every four cycles at most, and each multiplier
+// serves four operations of a window on a fixed schedule of the phase counter.
+// Windows of even pair index also get the energy that the unregularized fit
+// explains, one every eight cycles at most.
 module ce_solver (
   input             clk,
   input             rst_n,
@@ -14,7 +15,9 @@ module ce_solver (
 
   input             in_valid,
   output            in_ready,
+  output            work_free,
   input      [9:0]  in_pair,
+  input             in_group,
   input             in_first,
   input             in_last,
   input      [1:0]  in_left,
@@ -34,6 +37,7 @@ module ce_solver (
 
   output reg        est_valid,
   output reg [9:0]  est_pair,
+  output reg        est_group,
   output reg        est_last,
   output reg [15:0] est_a_re,
   output reg [15:0] est_a_im,
@@ -42,6 +46,7 @@ module ce_solver (
   output reg        est_saturated,
 
   output reg        res_valid,
+  output reg        res_group,
   output reg        res_last,
   output reg [38:0] res_residual,
   output reg [3:0]  res_dof
@@ -90,9 +95,9 @@ module ce_solver (
 
   // window control
   // Only a window of even pair index with a port on has residual work. Two of
-  // them must be eight cycles apart, so a second one waits a slot. Within a
-  // symbol the pairs alternate, so that happens only across symbols. Note that
-  // in_ready then depends on the window on offer, not on registers alone.
+  // them must be eight cycles apart, so a second one waits a slot. work_free
+  // tells the arbiter in front, which then offers the other group's window.
+  // Note that in_ready depends on the window on offer, not on registers alone.
   reg valid_1;
   reg valid_2;
   reg valid_3;
@@ -105,6 +110,7 @@ module ce_solver (
   wire in_work = ~in_pair[0] & (in_enable != 2'b00);
 
   assign in_ready = ready & rst_n & ~(work_1 & in_valid & in_work);
+  assign work_free = ~work_1;
 
   wire accept = in_valid & in_ready;
 
@@ -184,6 +190,7 @@ module ce_solver (
   reg        [3:0]  key_1;
   reg        [1:0]  enable_1;
   reg        [9:0]  pair_1;
+  reg               group_1;
   reg               last_1;
 
   always @(posedge gclk_slot_1) begin
@@ -200,6 +207,7 @@ module ce_solver (
     key_1 <= {in_left, in_right};
     enable_1 <= in_enable;
     pair_1 <= in_pair;
+    group_1 <= in_group;
     last_1 <= in_last;
   end
 
@@ -211,6 +219,7 @@ module ce_solver (
   reg        [3:0]  key_2;
   reg        [1:0]  enable_2;
   reg        [9:0]  pair_2;
+  reg               group_2;
   reg               last_2;
 
   always @(posedge gclk_slot_2) begin
@@ -223,6 +232,7 @@ module ce_solver (
     key_2 <= key_1;
     enable_2 <= enable_1;
     pair_2 <= pair_1;
+    group_2 <= group_1;
     last_2 <= last_1;
   end
 
@@ -230,21 +240,25 @@ module ce_solver (
   reg [3:0] key_3;
   reg [1:0] enable_3;
   reg [9:0] pair_3;
+  reg       group_3;
   reg       last_3;
   reg [3:0] key_4;
   reg [1:0] enable_4;
+  reg       group_4;
   reg       last_4;
 
   always @(posedge gclk_slot_3) begin
     key_3 <= key_2;
     enable_3 <= enable_2;
     pair_3 <= pair_2;
+    group_3 <= group_2;
     last_3 <= last_2;
   end
 
   always @(posedge gclk_slot_4) begin
     key_4 <= key_3;
     enable_4 <= enable_3;
+    group_4 <= group_3;
     last_4 <= last_3;
   end
 
@@ -677,6 +691,7 @@ module ce_solver (
     end
     est_b_im <= estimate;
     est_pair <= pair_3;
+    est_group <= group_3;
   end
 
   always @(posedge clk) begin
@@ -894,6 +909,7 @@ module ce_solver (
     end else begin
       res_last <= last_4;
     end
+    res_group <= group_4;
     if (!work_4) begin
       res_residual <= 39'd0;
       res_dof <= 4'd0;
