@@ -50,7 +50,7 @@ $(BUILD)/$(1)/synth.v: $(call hashed,$(call synth_inputs,$(1)))
 	$(SYNTH) $(SYNTH_SCRIPT) $(1) $(BUILD)/$(1) $(THREADS) $(BUILD)/$(1)/files.txt "$(BLACK_BOXES_$(1))" \
 	  "$(call design_includes,$(DESIGN_$(1)))" \
 	  > $(BUILD)/$(1)/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(BUILD)/$(1)/synth.log
+	@$(SYNTH_SUMMARY) $(BUILD)/$(1)/synth.log
 	@cat $(BUILD)/$(1)/units.txt
 
 synth-$(1): $(BUILD)/$(1)/synth.v
@@ -99,8 +99,7 @@ $(BUILD)/$(1)/$(2).equiv: $(call hashed,$(BUILD)/$(1)/$(2).def $(BUILD)/$(1)/syn
 	$(PYTHON) $(EQUIV_JOB) --top $(1) --netlist $(BUILD)/$(1)/$(2).v --stages $(BUILD)/$(1)/stages \
 	  --files $(BUILD)/$(1)/files.txt --work $(BUILD)/$(1)/equiv_$(2) --threads $(THREADS) \
 	  $(addprefix --include ,$(call design_includes,$(DESIGN_$(1)))) $(EQUIV_OPTIONS_$(1))
-	cd $(BUILD)/$(1)/equiv_$(2) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$$$?; \
-	  grep -h "Verdict" run.log; exit $$$$status
+	$(EQUIV) $(BUILD)/$(1)/equiv_$(2)
 	@touch $$@
 endef
 

@@ -6,6 +6,9 @@ THREADS ?= 4
 # synthesis
 SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
+# The summary of a synthesis log: cells, registers, area and the estimated
+# miss of the clock after layout
+SYNTH_SUMMARY := grep -h "FLOW-040"
 
 # place and route, which takes OpenROAD's commands and scripts
 PNR := laypnr -no_splash -exit -threads $(THREADS)
@@ -17,8 +20,9 @@ SIM := poppy sim --threads $(THREADS)
 # fill in their file list and bench for {files} and {top}.
 SIM_NETLIST_OPTIONS := -nospecify --timescale 1ns/1ps -f {files} --top {top}
 
-# equivalence, with the reference and job written by EQUIV_JOB
-EQUIV := eqcheck
+# equivalence, with the reference and job written by EQUIV_JOB, and the
+# checker run on that job's folder
+EQUIV := tools/equiv_run.sh
 EQUIV_JOB := tools/equiv_job.py
 
 # open tools
