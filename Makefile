@@ -80,14 +80,90 @@ PARTITION_VIEWS := $(BUILD)/ce_antenna/ce_antenna.lef \
 layout: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(PARTITION_VIEWS)
 
 # hand-off views
+# The chip team gets one folder a level: GDS, netlist, abstract LEF, Liberty
+# and SPEF of each corner, and the constraints of both modes as read on the
+# final layout. Each level's abstract script writes its own views, in one
+# session a corner and one a mode.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+TOP := kootenay_ce
 
-handoff: layout
-	@mkdir -p $(HANDOFF)
-	cp $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(HANDOFF)/
-	cp $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v $(BUILD)/$(level)/$(level).spef) $(HANDOFF)/
-	cp $(PARTITION_VIEWS) $(HANDOFF)/
-	cp $(foreach level,$(LEVELS),constraints/$(level).func.sdc constraints/$(level).shift.sdc) $(HANDOFF)/
+handoff: layout $(HANDOFF)/SHA256SUMS
+
+# A stale SPEF of an earlier final layout would pass for the views of an early one.
+ifneq ($(filter handoff $(HANDOFF)/%,$(MAKECMDGOALS)),)
+ifneq ($(ABSTRACT_FROM),final)
+$(error the hand-off takes the views of the final layout, not of ABSTRACT_FROM=$(ABSTRACT_FROM))
+endif
+endif
+
+# the top's abstract for the chip
+$(BUILD)/$(TOP)/$(TOP)_%.lib: $(call hashed,$(BUILD)/$(TOP)/final.def flow/$(TOP)/abstract.tcl $(FLOW_COMMON) \
+                                flow/$(TOP)/settings.tcl constraints/$(TOP).func.sdc) \
+                              $(BUILD)/$(PARTITION)/$(PARTITION)_%.lib
+	$(call flow_env,$(TOP)) CORNER=$(shell echo $* | tr a-z A-Z) \
+	  $(PNR) -log $(BUILD)/$(TOP)/abstract_$*.log flow/$(TOP)/abstract.tcl \
+	  > /dev/null 2>&1 || { tail -20 $(BUILD)/$(TOP)/abstract_$*.log; exit 1; }
+
+$(BUILD)/$(TOP)/$(TOP).lef: $(BUILD)/$(TOP)/$(TOP)_ss.lib
+	@test -s $@
+
+# The session of each corner writes that corner's SPEF beside its Liberty, and
+# the session of each mode writes that mode's constraints.
+define handoff_level
+$(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).spef): $(BUILD)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/$(1)_%.lib
+	@test -s $$@ || { echo "$$@ is missing: the views are not of the final layout"; exit 1; }
+
+$(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/$(1).$(mode).sdc): $(BUILD)/$(1)/$(1).%.sdc: \
+    $(call hashed,constraints/$(1).%.sdc) $(BUILD)/$(1)/$(1)_ss.spef
+	$(call flow_env,$(1)) MODE=$$* $(PNR) -log $(BUILD)/$(1)/constraints_$$*.log flow/$(1)/abstract.tcl \
+	  > /dev/null 2>&1 || { tail -20 $(BUILD)/$(1)/constraints_$$*.log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+
+# the folder, one sub-folder a level
+HANDOFF_FILES :=
+
+define handoff_copy
+$(HANDOFF)/$(1): $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+HANDOFF_FILES += $(1)
+endef
+
+handoff_views = $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+                $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc)
+$(foreach level,$(LEVELS), \
+  $(eval $(call handoff_copy,$(level)/$(level).gds,$(BUILD)/$(level)/final.gds)) \
+  $(eval $(call handoff_copy,$(level)/$(level).v,$(BUILD)/$(level)/final.v)) \
+  $(foreach view,$(call handoff_views,$(level)),$(eval $(call handoff_copy,$(level)/$(view),$(BUILD)/$(level)/$(view)))))
+
+# Checksums and the commit go with the files, and nothing of an earlier
+# hand-off stays in the folder.
+$(HANDOFF)/SHA256SUMS: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+	@cd $(HANDOFF) && for file in $$(find . -type f | sed 's|^\./||'); do \
+	  case " $(HANDOFF_FILES) SHA256SUMS COMMIT " in *" $$file "*) ;; *) echo "removing $$file"; rm -f "$$file";; esac; \
+	done
+	cd $(HANDOFF) && sha256sum $(HANDOFF_FILES) > SHA256SUMS
+	{ git describe --always --dirty --abbrev=12 2>/dev/null || echo unknown; } > $(HANDOFF)/COMMIT
+
+# pin order table
+# The table is written from the pin lists that the floorplans read, and the
+# check fails where the committed one differs from them.
+TCLSH := tclsh
+PIN_TABLE := scripts/pin_table.tcl
+
+pin-order:
+	$(TCLSH) $(PIN_TABLE) doc/pin_order.rst
+
+check-pin-order:
+	@table=$$(mktemp) && trap 'rm -f $$table' EXIT && $(TCLSH) $(PIN_TABLE) $$table \
+	  && { diff -u doc/pin_order.rst $$table \
+	       || { echo "FAIL doc/pin_order.rst differs from the floorplans' pin lists: make pin-order"; exit 1; }; } \
+	  && echo "PASS doc/pin_order.rst matches the floorplans' pin lists"
+
+.PHONY: pin-order check-pin-order
 
 # equivalence
 # The check proves a layout netlist against the RTL in functional mode, with

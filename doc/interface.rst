@@ -119,6 +119,13 @@ starting at subcarrier 0 of the allocation, one RE in each cycle in which its
 streams are independent: gaps may differ between them, and they may be skewed
 by up to 24 REs against each other.
 
+Each stream carries at most one RE in any two consecutive cycles, because one
+solver in each partition takes the windows of both CDM groups in turn. The
+fastest legal stream therefore has ``fft_valid`` high in every second cycle.
+An RE in the cycle after a taken RE of its stream breaks the rule and is
+ignored, as the RE cases below give. An RE that was itself ignored does not
+count, so the RE after it is taken.
+
 ``fft_sym_start`` announces the next symbol. It is high for one cycle, and
 ``fft_seed`` is sampled with it. It must come after the last RE of the previous
 symbol on every stream, and at least 32 cycles before the first RE of the new
@@ -138,6 +145,20 @@ sampled (see `Settings`_).
        c = 0 and the antenna's sequence error flag is set
    * - RE after the 12P REs of the symbol (extra)
      - ignored, extra flag of the antenna set
+   * - RE in the cycle after a taken RE of its stream (above the legal rate)
+     - ignored, and the partition flags it in ``est_status`` bit 1 (extra REs
+       or an RE above the legal rate). A stream of 12P REs is then one RE
+       short, so the antenna's symbol is abandoned at the next
+       ``fft_sym_start``: ``est_done`` does not rise for it, ``hword_ready``
+       does not rise for that symbol, and status bit 4+a is set for antenna a.
+       Status bit 2 stays clear, because the spine counts 12P REs on the
+       stream. The next symbol at the legal rate is estimated normally. If
+       the stream also carries extra REs, the partition can reach 12P taken
+       REs and complete the symbol on REs shifted by one; bit 4+a is still
+       set, and that antenna's estimates of the symbol are not valid.
+   * - RE in the cycle in which ``fft_sym_start`` is sampled
+     - ignored and not flagged. It counts for neither symbol, so a symbol that
+       still expected it is abandoned as missing REs
    * - Symbol start before 12P REs on a stream (missing REs)
      - the antenna's symbol is abandoned, its estimates are not completed,
        ``hword_ready`` does not rise for that symbol, and the incomplete flag is set
@@ -155,9 +176,9 @@ Readout
 
 A request is a cycle with ``hreq_valid`` high. Every request accepted out of
 reset is answered exactly six cycles later with one cycle of ``hword_valid``,
-whatever the index or the state of the estimates: a request in cycle 0 gives its
-H word in cycle 6. Requests may come in every cycle. The answers come in request
-order.
+whatever the index or the state of the estimates, unless a core reset comes
+first: a request in cycle 0 gives its H word in cycle 6. Requests may come in
+every cycle. The answers come in request order.
 
 .. list-table:: H word
    :header-rows: 1
@@ -184,7 +205,8 @@ and falls in the cycle after ``fft_sym_start`` is sampled. A symbol whose REs
 have all arrived is still processed in full when the next symbol starts before
 its estimates are complete, so its noise reaches the next symbol, but it is not
 counted as completed and ``hword_ready`` does not rise for it. From the first RE of a
-273-PRB symbol, sent at one RE a cycle with no skew, it rises within 3,400 cycles.
+273-PRB symbol, with every stream at one RE every second cycle and the streams
+skewed by up to 24 REs, it rises within 6,800 cycles.
 
 Estimates
 ---------
@@ -211,7 +233,17 @@ with a four-phase handshake. Any write to a setting starts a transfer of all
 three, once any transfer in progress has ended. The core captures the bus only
 while the request is high, so a transfer that a reset cuts off leaves the old or
 the new settings, never a mix. The core applies the settings that it holds at
-each symbol start, so a change never takes effect within a symbol.
+each symbol start, so a change never takes effect within a symbol. A symbol
+takes the settings that the core has captured by the edge that samples its
+``fft_sym_start``.
+
+While both domains are out of reset, a write reaches the core within 16
+``ring_clk`` cycles (64 ns) of the cycle in which its frame is at
+``ring_in_*``, even when it has to wait for a transfer in progress. Writes of
+several registers that should apply to one symbol must therefore all enter
+the ring at least 16 ``ring_clk`` cycles before its ``fft_sym_start``. Each
+transfer carries the three registers as they stand when it starts, so writes
+in quick succession can reach the core in two transfers.
 
 Each side sends a level to the other through a synchronizer to say that it is
 out of reset. When the core's level rises, the ring side sends a full transfer
@@ -304,8 +336,8 @@ Unused bits of a register read 0.
    * - 3
      - the sequence generator dropped some antenna in the last symbol
    * - 7 to 4
-     - antenna a had an error in its last symbol (bit 4+a): sequence error, extra REs,
-       missing REs or dropped sequence
+     - antenna a had an error in its last symbol (bit 4+a): sequence error, extra
+       REs, an RE above the legal rate, missing REs or dropped sequence
    * - 15 to 8
      - count of completed symbols, modulo 256
 
@@ -334,8 +366,82 @@ Resets
 Both resets assert asynchronously and release through two-stage synchronizers.
 A reset of one domain alone leaves the other running. The other domain then
 completes or abandons its transfer and resends its data when the reset domain
-is out of reset again. The first cycle after a reset ends accepts transfers
-normally. The specification derives the minimum lengths.
+is out of reset again. A domain leaves reset at the second rising edge of its
+clock at which its reset pin is high, and accepts transfers normally from the
+cycle after that edge. The specification derives the minimum lengths.
+
+Requests that meet
+------------------
+
+Where two requests or events can meet on one register, bus or memory, the
+table gives the outcome, or says that their order is free and what either
+order gives. Cases of a single RE stream are in the RE cases above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - request in the cycle in which ``fft_sym_start`` is sampled
+     - served from the estimates held, with the PRB count of their symbol, if
+       ``hword_ready`` is high in that cycle, because it falls only in the
+       next one
+   * - request and an estimate write on one SRAM
+     - cannot meet: reads are made only while ``hword_ready`` is high, and the
+       first estimate of the next symbol is written more than 32 cycles after
+       the ``fft_sym_start`` that lowers it
+   * - settings transfer and ``fft_sym_start`` in one cycle
+     - as `Settings`_ gives, by the edge at which the core captures the
+       transfer
+   * - settings write during a symbol
+     - the symbol keeps its settings, and the write applies from the first
+       symbol start after its transfer
+   * - settings write less than 16 ``ring_clk`` cycles before
+       ``fft_sym_start``
+     - order free: the symbol gets the old or the new value of each register,
+       never a mix within one register, and several such writes may apply in
+       part
+   * - status change during a status transfer
+     - a full transfer of the status as it then stands follows the current
+       one, so the ring may skip a status between two of its reads, while
+       bits 15 to 8 still count every completed symbol
+   * - status read while a new status arrives
+     - order free: the read returns the old or the new status, whole
+   * - ring write and read of one register
+     - frames act one a cycle in the order of arrival: a write's response
+       carries the value after the write, and every later read returns it
+   * - ring write to ``status`` or to an address without a register
+     - changes nothing, and the response carries the register's value (0 for
+       an address without a register)
+   * - core reset with requests or LLR beats in flight
+     - they are dropped: ``hword_valid`` and ``llr_out_valid`` are low from the
+       first ``clk`` edge of the reset, and no answer or beat follows
+   * - core reset during a symbol
+     - the symbol is lost, and every symbol start after the reset is skipped
+       (status bit 1) until a settings transfer has reached the core
+   * - core reset during a settings transfer
+     - the core holds no settings after the reset. The ring finishes the
+       transfer that the reset cut off, if any, and sends a full transfer
+       when the core's out-of-reset level reaches it
+   * - core reset during a status transfer
+     - the ring keeps the last status that it received whole, until the core,
+       out of reset, sends a full status (bit 0 clear and a count of 0)
+   * - ring reset during a settings transfer
+     - the core keeps the old or the new settings, whole. Out of reset, the
+       ring sends its reset values in a full transfer, and they apply from the
+       next symbol start after they arrive
+   * - ring reset during a status transfer
+     - ``status`` reads 0 until the core's full status transfer arrives, which
+       the ring's out-of-reset level starts
+   * - ring reset with frames in the node
+     - the frames in flight are lost, and ``ring_out_valid`` is low during the
+       reset
+   * - both resets together
+     - as each alone. Once both domains are out of reset, the core receives
+       the ring's reset values and the ring receives the core's status
+   * - ``fft_sym_start``, request or LLR beat during a core reset, frame
+       during a ring reset
+     - ignored
 
 Partition ``ce_antenna``
 -------------------------
@@ -356,7 +462,8 @@ Every port of the partition is registered at its boundary, in both directions.
    * - ``re_valid``, ``re_data``, ``re_sym_start``
      - in
      - 1, 32, 1
-     - RE stream of the antenna; symbol start
+     - RE stream of the antenna, at most one RE in two consecutive cycles;
+       symbol start
    * - ``seq_valid``, ``seq_bits``
      - in
      - 1, 2
@@ -388,8 +495,8 @@ Every port of the partition is registered at its boundary, in both directions.
    * - ``est_status``
      - out
      - 4
-     - flags of the last symbol: 0 sequence error, 1 extra REs, 2 an estimate
-       saturated, 3 the noise saturated
+     - flags of the last symbol: 0 sequence error, 1 extra REs or an RE above
+       the legal rate, 2 an estimate saturated, 3 the noise saturated
    * - ``scan_en``, ``scan_mode``
      - in
      - 1, 1
@@ -402,6 +509,18 @@ Every port of the partition is registered at its boundary, in both directions.
 The partition's request path has fixed timing: ``hreq_valid`` at the partition
 pin in cycle 0 gives ``hpart_data`` at its pin in cycle 3. ``hpart_data`` holds its
 value in cycles with no request.
+
+Bits 0 and 1 of ``est_status`` rise during the symbol, as their events occur,
+and bits 2 and 3 rise with ``est_done``. With ``re_sym_start`` at the pin in
+cycle 0, ``est_done`` and bits 2 and 3 are low from cycle 2 and bits 0 and 1
+from cycle 3.
+
+An RE in the cycle of ``re_sym_start`` is ignored and not flagged. A sequence
+value that arrives with ``re_sym_start`` belongs to the old symbol and is
+discarded with the FIFO, without a credit. A request in a cycle in which the
+partition writes an estimate into the bank that the request reads returns a
+word that is not specified. The spine never sends one, because it passes
+requests on only while ``hword_ready`` is high.
 
 Sequence credits
 ----------------

@@ -1,4 +1,4 @@
-# Abstract of the partition for the top: LEF, and Liberty of one corner
+# Abstract of the partition for the top: LEF, and Liberty and SPEF of one corner
 #
 # Each corner runs in a session of its own, because with several corners
 # loaded every view took the slow corner's clock-to-output. The SDC is read
@@ -9,11 +9,25 @@ source [file join [file dirname [info script]] .. common procs.tcl]
 
 set corner [env_or CORNER SS]
 set source [env_or ABSTRACT_FROM final]
+set mode [env_or MODE {}]
 set lower [string tolower $corner]
 
 read_db [file join $::build $source.odb]
 read_libraries $corner
 run_hook abstract
+
+# constraints of one mode for the hand-off
+# The SDC counts its budgets from the mean clock arrival through the sign-off
+# helper. Written out on the final layout they name a reference pin instead,
+# so the file reads without the helper.
+if {$mode ne ""} {
+    set_wire_values
+    read_spef [file join $::build $::flow(top)_$lower.spef]
+    set ::clock_tree_built 1
+    read_sdc [file join $::flow_root constraints $::level.$mode.sdc]
+    write_sdc [file join $::build $::flow(top).$mode.sdc]
+    exit
+}
 
 # The SDC leaves out its driving cells while ::writing_views is set.
 set sdc [env_or SDC_FILE [file join $::flow_root constraints $::level.func.sdc]]
@@ -33,8 +47,11 @@ if {[info exists ::clock_tree_built]} {
 }
 set_wire_values
 
+# The final layout is extracted again in each corner's session, as sign-off
+# extracts it, and that corner's SPEF goes to the hand-off. ASAP7's rules hold
+# one model, so the three files carry the same parasitics.
 switch $source {
-    final   { read_spef [file join $::build $::flow(top).spef] }
+    final   { extract_for_timing [file join $::build $::flow(top)_$lower.spef] }
     route   { read_spef [file join $::build route.spef] }
     default { estimate_parasitics -placement }
 }

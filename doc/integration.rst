@@ -1,0 +1,418 @@
+Kootenay-CE integration
+=======================
+
+Kootenay-CE reaches the chip as one hard macro, ``kootenay_ce``. It holds four
+copies of the hardened partition ``ce_antenna``, one per receive antenna, around
+a spine of top-level logic, with 32 SRAMs inside the partitions. The FFT feeds
+it from the south, the MIMO detector reads it from the north, the LDPC
+decoder's LLR bus passes through it from north to south, and the register ring
+enters from the east. What is seen at the ports is specified in the
+Kootenay-CE interface, and the order of every pin is in Pin order.
+
+Outline and orientation
+-----------------------
+
+The subsystem is a rectangle of |fig-die-size|, laid out in R0 with the
+detector side to the north. Its four partitions stand in two columns
+beside a vertical spine 30 um wide, with 2 um between the spine and each
+partition and a band of 10 um along the north and south edges. The channel
+between the north and south partitions is |fig-channel| wide, the least width
+that puts both rows of partitions on one pattern of M8 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Place
+     - Orientation
+     - Lower-left corner (um)
+   * - ``u_ant0``
+     - north-west
+     - MY
+     - (|fig-west-x|, |fig-north-y|)
+   * - ``u_ant1``
+     - north-east
+     - R0
+     - (|fig-east-x|, |fig-north-y|)
+   * - ``u_ant2``
+     - south-west
+     - MY
+     - (|fig-west-x|, |fig-south-y|)
+   * - ``u_ant3``
+     - south-east
+     - R0
+     - (|fig-east-x|, |fig-south-y|)
+
+The partition is a 3:5 rectangle of |fig-partition-size|. One abstract serves
+all four copies. Its pins lie on the west edge of its R0 view, so the mirrored
+west copies face the spine with the same pin order.
+
+Pins and layers
+---------------
+
+Every signal pin of the subsystem lies on the north, south or east edge, each
+group facing its partner. Pin order gives the order, pitch and offset of
+every pin, written from the lists that the floorplan places them by.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+   * - north
+     - ``hreq_*``, ``hword_*``, from the spine's east edge westward
+     - M5 and M7
+   * - north
+     - ``llr_in_*``, over the east partitions
+     - M7
+   * - south
+     - ``clk``, at the spine's centre line
+     - M5
+   * - south
+     - ``fft_*`` west of the spine's centre line, and ``rst_n`` and ``scan_*``
+       east of it
+     - M5 and M7
+   * - south
+     - ``llr_out_*``, under the east partitions
+     - M7
+   * - east
+     - ``ring_*``, at the middle of the channel
+     - M4 and M6
+
+Signals are routed on M2 to M7, and the supply mesh uses M8 and M9. The
+abstract therefore blocks M1 to M9 over the whole outline, and the chip routes
+no wire across the subsystem. The partition routes on M1 to M6 and has its
+pins on M4 and its supply pins on M6. At the top, only M7 crosses a partition.
+
+Supply and bumps
+----------------
+
+The subsystem has one supply, VDD and VSS, at 0.63 V at the slow corner. Its
+supply pins in the abstract are the M9 straps, 1.6 um wide, with seven pairs
+of straps to each 50 um of width. The chip must feed them from bumps in the
+pattern that the mesh was designed and checked for:
+
+- VDD and VSS bumps each on a 50 um grid, with the VSS grid half a pitch off
+  in x and in y
+- a 16 um pad on each bump, lying over three M9 straps of its own net, at its
+  centre and one strap pair to either side
+- the first VDD pad centred at |fig-vdd-bump| and the first VSS pad at
+  |fig-vss-bump|, from the lower-left corner of the outline, with
+  |fig-bump-count| pads of each net
+
+The static drop limit of 2.5% of the supply is shared between the two levels,
+because their drops add. The partition may lose 0.5% between its M6 supply
+pins and its cells, and the top 2.0% between the bumps and the partitions'
+pins or the spine's cells. Each SRAM is counted at 2 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured
+     - What the figure counts
+   * - ``ce_antenna``
+     - 0.5%
+     - |fig-ir-partition|
+     - the partition alone, at its own power of |fig-power-partition|, fed at
+       its M6 supply pins
+   * - ``kootenay_ce``
+     - 2.0%
+     - |fig-ir-top|
+     - the top's mesh from the bumps, carrying the spine's cells at
+       |fig-power-spine| and each partition's own power drawn at its supply
+       pins, without the drop inside the partitions
+
+Sign-off takes both figures at the power of the testbench's sustained
+workload, at the typical corner. The chip adds its own drop ahead of the
+bumps.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period in ``func``
+     - Period in ``shift``
+     - Uncertainty (setup, hold)
+   * - ``clk``
+     - south edge, at the spine's centre line
+     - 904.2 ps (1105.92 MHz)
+     - 10 ns
+     - 30 ps, 10 ps
+   * - ``ring_clk``
+     - east edge, first pin of the ring group
+     - 4.0 ns (250 MHz)
+     - 10 ns
+     - 30 ps, 10 ps
+
+The two clocks are asynchronous, and the subsystem needs no phase relation
+between them. ``clk`` runs from its pin up a trunk of buffers under the spine
+to the middle of the die, where it branches to the four partitions, the bands
+and the east channel. We built the top's tree so that its own port registers
+and the spine's registers on the partition legs are clocked within 30 ps of
+the mean arrival at the partitions' port registers. ``ring_clk`` clocks only
+the ring side of the ring node, in the spine at the mouth of the east channel,
+and its reset synchronizer.
+
+.. list-table:: Insertion delay, from the pin to the mean arrival at the registers
+   :header-rows: 1
+
+   * - Registers
+     - SS
+     - FF
+   * - spine on ``clk``
+     - |fig-clk-insertion-ss|
+     - |fig-clk-insertion-ff|
+   * - partition on ``clk``, from the partition's own clock pin
+     - |fig-partition-latency-ss|
+     - |fig-partition-latency-ff|
+   * - spine on ``ring_clk``
+     - |fig-ring-clk-insertion-ss|
+     - |fig-ring-clk-insertion-ff|
+
+The Liberty views carry the insertion delay as clock tree paths, so a chip
+that times the subsystem by its views needs no figure from this table.
+
+Resets
+------
+
+``rst_n`` resets the core domain (``clk``) and ``ring_rst_n`` the ring domain
+(``ring_clk``). Both are active low, assert asynchronously and release through
+a two-stage synchronizer, so a domain leaves reset at the second rising edge
+of its clock at which its pin is high. In ``shift`` the synchronizers are
+bypassed and the pins drive the domains' resets directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it does
+   * - ``rst_n``
+     - 32 ``clk`` cycles
+     - clears the spine's core logic and, two cycles later, the partitions.
+       Estimates and settings are lost, ``hword_valid``, ``hword_ready`` and
+       ``llr_out_valid`` are low, and no RE, request or LLR beat is taken.
+       Out of reset, the core waits for the ring to resend the settings and
+       skips every symbol that starts before they arrive.
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles
+     - clears the ring node and its registers, and ``ring_out_valid`` is low.
+       Out of reset, the ring sends the registers' reset values to the core,
+       which applies them from the next symbol start, and reads ``status`` as
+       0 until the core has resent it.
+
+Either domain can be reset alone while the other runs. The Kootenay-CE
+interface gives the outcome of a reset in each cycle of a transfer between the
+domains.
+
+Port timing
+-----------
+
+Every port meets a register inside the subsystem, and its budget counts from
+the mean clock arrival at the subsystem's own registers on the port's clock. An input window of 0 to 360 ps means that the pin may change no
+earlier than that mean arrival and must be settled 360 ps after it. An output
+window of 0 to 450 ps means that the chip's register needs the value 450 ps
+before the next edge, and the subsystem keeps the old value until the mean
+arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Clock
+     - ``func``
+     - ``shift``
+   * - ``fft_*``
+     - in
+     - ``clk``
+     - 0 to 360 ps
+     - as in ``func``
+   * - ``hreq_*``
+     - in
+     - ``clk``
+     - 0 to 405 ps
+     - as in ``func``
+   * - ``llr_in_*``
+     - in
+     - ``clk``
+     - 0 to 490 ps
+     - as in ``func``
+   * - ``hword_*``, ``llr_out_*``
+     - out
+     - ``clk``
+     - 0 to 450 ps
+     - as in ``func``
+   * - ``ring_in_*``
+     - in
+     - ``ring_clk``
+     - 0 to 1.6 ns
+     - as in ``func``
+   * - ``ring_out_*``
+     - out
+     - ``ring_clk``
+     - 0 to 1.6 ns
+     - as in ``func``
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - ``clk`` (bit 35 ``ring_clk``)
+     - 0 to 100 ps, unused
+     - 0 to 2.0 ns
+   * - ``rst_n``, ``ring_rst_n``
+     - in
+     - asynchronous
+     - at most one period of the own clock
+     - at most one shift period
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - none
+     - held at 0
+     - held at 1
+
+The budgets assume that a BUFx2 of the kit (``BUFx2_ASAP7_75t_R``) drives each
+input and that each output sees 5 fF.
+
+Scan
+----
+
+The subsystem has 36 scan chains, each on one clock, brought out on
+``scan_in`` and ``scan_out`` at the south edge. Bits 8a+c, c = 0 to 7, are
+chain c of antenna a, which runs straight from the pins into that partition
+and back. Bits 32 to 34 are the spine's chains on ``clk``, and bit 35 its
+chain on ``ring_clk``. No chain ends on the first stage of a synchronizer.
+
+To shift, the tester sets ``scan_mode`` and ``scan_en`` to 1 and runs both
+clocks at 10 ns. Every clock gate then passes and both resets come straight
+from their pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops per chain
+   * - 0 to 31, in the partitions
+     - |fig-chain-length-partition|
+   * - 32 to 34, spine on ``clk``
+     - |fig-chain-length-spine|
+   * - 35, spine on ``ring_clk``
+     - |fig-chain-length-ring|
+
+The kit's scan flops pass the chain through an inverting output, so a chain
+may hand its data out inverted. |fig-chain-inverted|
+
+Data interfaces
+---------------
+
+Each partition has one solver for both CDM groups, so each FFT stream may
+carry at most one RE in any two consecutive cycles. An RE in the cycle after
+a taken RE of its stream is ignored and flagged, and its symbol on that
+antenna is abandoned at the next ``fft_sym_start``. The next symbol at the
+legal rate is estimated normally. At one RE every second cycle a 273-PRB
+symbol gives ``hword_ready`` within 6,800 cycles of its first RE, and the
+testbench's workload measured |fig-symbol-cycles|.
+
+The readout latency is fixed. A request at the ``hreq_*`` pins in cycle 0 gives
+its H word at the ``hword_*`` pins in cycle 6, whatever the index, against the
+limit of 7. Inside it, the partition's own request path takes 3 cycles from
+its ``hreq_valid`` pin to its ``hpart_data`` pin. There is no back-pressure, so
+the detector may request in every cycle and takes its answers in order.
+
+The LLR bus passes through exactly two register stages on ``clk``, both in the
+east channel, so ``llr_out_*`` repeats ``llr_in_*`` two cycles later. The bus
+runs on M7 over the east partitions and has no flow control of its own.
+
+Using the views
+---------------
+
+``make handoff`` builds one folder a level under ``handoff/`` in the build
+folder, from the final layout of the checkout. ``SHA256SUMS`` holds the
+checksum of every file, and ``COMMIT`` names the commit that the folder was
+built from (with ``-dirty`` when the checkout had changes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - layout. The top's is merged with the partition's, and the SRAMs are
+       empty cells, because the kit has no SRAM layout
+   * - ``LEVEL.lef``
+     - abstract: outline, pins and supply pins, with every routing layer
+       blocked over the outline
+   * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - timing of ``func`` at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C), one cell each
+   * - ``LEVEL.v``
+     - netlist of the final layout, without fill. The top's holds the four
+       partitions as instances of ``ce_antenna``
+   * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - parasitics of the final layout at each corner
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - constraints of each mode as read on the final layout
+   * - ``ce_antenna.*``
+     - the same views of the partition, for flat timing
+
+For placement and routing the chip needs the top's LEF and GDS. To time the
+subsystem as a block it uses the Liberty of each corner. The views are written
+without a driving cell on the inputs, so the chip's own drivers and wires
+count once. They cover the functional mode only. The exceptions between
+``clk`` and ``ring_clk`` lie inside the subsystem and touch no port path.
+
+For flat timing the chip reads both netlists and links ``kootenay_ce``, then
+reads the top's SPEF and the partition's SPEF once for each copy, with
+``read_spef -path u_antN``. The three SPEF files of a level carry the same
+parasitics, because the kit's extraction rules have one model, and sign-off
+extracts them the same way. The constraint files place each budget at a
+register of the level that lies at the mean clock arrival (``-reference_pin``),
+and the committed constraints in the repository give the reasons for every
+exception. Times are in ps and capacitances in fF, the units of the kit's
+Liberty.
+
+Estimates
+---------
+
+The kit's SRAM, ``fakeram_256x64``, has one timing view, at the typical corner,
+and no layout. The flow and sign-off use that view at every corner and derate
+the SRAM's delays by 10% either way. Figures that rest on it are estimates:
+the partition's slack on paths into and out of the SRAMs, its power and drop
+with 2 mW counted in each SRAM, and the top's drop, which carries the
+partitions' power. The port timing of both levels does not pass through an
+SRAM, since every port is registered, so the Liberty views' port arcs are not
+estimates. The chip team must merge the memory's own layout into the empty
+SRAM cells and time it by its own views.
+
+.. Figures of the release run. Each is filled in from that run's reports.
+
+.. |fig-die-size| replace:: [release run: die, W x H um]
+.. |fig-channel| replace:: [release run: channel, um]
+.. |fig-west-x| replace:: [release run: x of the west column]
+.. |fig-east-x| replace:: [release run: x of the east column]
+.. |fig-north-y| replace:: [release run: y of the north row]
+.. |fig-south-y| replace:: [release run: y of the south row]
+.. |fig-partition-size| replace:: [release run: partition, W x H um]
+.. |fig-vdd-bump| replace:: [release run: (x, y) um]
+.. |fig-vss-bump| replace:: [release run: (x, y) um]
+.. |fig-bump-count| replace:: [release run: pads of each net]
+.. |fig-ir-partition| replace:: [release run: partition drop, %]
+.. |fig-ir-top| replace:: [release run: top drop of VDD and VSS, %]
+.. |fig-power-partition| replace:: [release run: mW]
+.. |fig-power-spine| replace:: [release run: mW]
+.. |fig-clk-insertion-ss| replace:: [release run: ps]
+.. |fig-clk-insertion-ff| replace:: [release run: ps]
+.. |fig-partition-latency-ss| replace:: [release run: ps]
+.. |fig-partition-latency-ff| replace:: [release run: ps]
+.. |fig-ring-clk-insertion-ss| replace:: [release run: ps]
+.. |fig-ring-clk-insertion-ff| replace:: [release run: ps]
+.. |fig-chain-length-partition| replace:: [release run: flops]
+.. |fig-chain-length-spine| replace:: [release run: flops]
+.. |fig-chain-length-ring| replace:: [release run: flops]
+.. |fig-chain-inverted| replace:: [release run: which chains invert]
+.. |fig-symbol-cycles| replace:: [release run: cycles]
