@@ -335,9 +335,13 @@ Regularization term
 Delay
    The solve of pair :math:`n` uses :math:`\lambda(n - D)`, the term computed
    from the power after the update of pair :math:`n - D`, with :math:`D = 20`.
-   The first 20 solves of the symbol use the term from the start value. At one
-   RE per cycle a group gets a pair every four cycles, so the solver and the
-   tracker have 80 cycles to close the loop.
+   The first 20 solves of the symbol use the term from the start value. D is
+   counted in pairs: the term of pair :math:`n` goes into entry :math:`n \bmod
+   20` of a ring in the tracker, and the solve of pair :math:`n + 20` reads
+   that entry by its index, so no estimate depends on when the REs arrived.
+   The solver takes a group's windows at most every four cycles, so the loop
+   has at least 80 cycles, and a term is written about 30 cycles after its
+   window is taken.
 
 The noise :math:`N` used in every term of a symbol is the noise as it stood
 before the symbol's first solve, described next.
@@ -538,6 +542,35 @@ four-pair window and less than 2 in the full window. Only allocations of one
 PRB count three-pair windows, and at 40 dB SNR (about 1,600 :math:`d^2` of
 residual in such a window) the loss can move their noise by about 0.3 units,
 less than the final rounding of the noise.
+
+Throughput
+----------
+
+The partition has one solver, which serves both groups. Each RE stream may
+carry at most one RE in any two consecutive cycles, so a group completes a
+pair, and with it a window, at most every eight cycles. The solver takes a
+window every four cycles, from the two groups in turn, which is exactly the
+rate at which the groups complete windows at the fastest legal input. A window
+of even pair index with an enabled port also needs the residual path, which
+takes one such window every eight cycles. While that path is taken, the window
+of the other group goes first, so no slot of the solver is lost.
+
+A window unit hands its window over only when the solver takes it, and keeps
+the pairs that arrive meanwhile in a FIFO of six pairs. At the end of a symbol
+of two PRBs or more, the four windows cut at the allocation edge close
+together in each group, and the eight solves take 32 cycles. The tail from
+the last RE of a symbol to ``est_done`` counts that burst, the 13 cycles from
+the last window to its estimate and 16 to its residual, the noise step and the
+SRAM write. We budget 120 cycles for it. A 273-PRB symbol spends 6,552 cycles
+on its REs, so with the 48 cycles of the largest stream skew (24 REs) it
+completes within 6,720 cycles of its first RE. The testbench measures the
+figure at the fastest legal rate with the streams at the skew limit.
+
+An RE in the cycle after an RE that its stream's partition has taken breaks
+the rate rule. The partition ignores it and flags the antenna, so the symbol
+is one RE short on that antenna and is abandoned at the next symbol start, and
+the windows and the solver never see the faster input. The interface gives the
+outcome at the ports.
 
 Limits of the model
 -------------------
