@@ -65,7 +65,7 @@ synth: $(foreach level,$(LEVELS),synth-$(level))
 # It gives a rule for $(BUILD)/LEVEL/STAGE.def of each stage below, for
 # final.gds, final.v and LEVEL.spef, and for the partition's LEF and Liberty
 # views of each corner.
-STAGES := floorplan scan grid global_place stitch place cts global_route route fill final
+STAGES := floorplan scan grid global_place stitch place cts global_route route eco fill final
 -include flow/flow.mk
 
 define stage_rule
@@ -291,7 +291,7 @@ define timing_sessions
 	  rm -f $$log; \
 	  $(3)=$$first CORNER=$$corner BUILD_DIR=$(BUILD) $(PNR) -log $$log $(2) > /dev/null 2>&1 \
 	    && grep -q '^PASS' $$log || failed=$$((failed + 1)); \
-	  grep -hE '^(PASS|FAIL)| (MISS|UNTIMED)' $$log 2>/dev/null || echo "FAIL $(1) $$first $$corner: no log"; \
+	  grep -hE '^(PASS|FAIL|hword_ready)| (MISS|UNTIMED)' $$log 2>/dev/null || echo "FAIL $(1) $$first $$corner: no log"; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "PASS $(1): $(words $(4)) sessions"; \
 	else echo "FAIL $(1): $$failed of $(words $(4)) sessions failed, logs in $(CHECKS)"; exit 1; fi

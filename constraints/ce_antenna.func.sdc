@@ -33,10 +33,20 @@ if {![info exists ::writing_views] || !$::writing_views} {
 set_load 5 [all_outputs]
 
 # boundary budgets against the mean clock arrival
-set inputs [get_ports {rst_n re_* seq_valid seq_bits* cfg_* hreq_* scan_en scan_mode scan_in*}]
-set outputs [get_ports {seq_credit hpart_* est_* scan_out*}]
+# The early input edge lies before the mean because a spine register may be
+# clocked up to 30 ps ahead of it, so the partition pads its own input hold.
+set inputs [get_ports {rst_n re_* seq_valid seq_bits* cfg_* hreq_*}]
+set outputs [get_ports {seq_credit hpart_* est_*}]
 set reference [at_mean_arrival clk]
-set_input_delay {*}$reference -min 20 $inputs
+set_input_delay {*}$reference -min -10 $inputs
 set_input_delay {*}$reference -max 450 $inputs
 set_output_delay {*}$reference -min 0 $outputs
 set_output_delay {*}$reference -max 450 $outputs
+
+# scan chains
+# Chains 0 to 31 run from the top's pins to these ports through the spine's
+# buffers alone, so the windows are the top's 100 ps plus 400 ps of leg.
+set_input_delay {*}$reference -min -30 [get_ports {scan_en scan_mode scan_in*}]
+set_input_delay {*}$reference -max 500 [get_ports {scan_en scan_mode scan_in*}]
+set_output_delay {*}$reference -min 0 [get_ports scan_out*]
+set_output_delay {*}$reference -max 500 [get_ports scan_out*]

@@ -36,13 +36,14 @@ set_load 5 [all_outputs]
 set inputs [get_ports {rst_n re_* seq_valid seq_bits* cfg_* hreq_*}]
 set outputs [get_ports {seq_credit hpart_* est_*}]
 set reference [at_mean_arrival clk]
-set_input_delay {*}$reference -min 20 $inputs
+set_input_delay {*}$reference -min -10 $inputs
 set_input_delay {*}$reference -max 450 $inputs
 set_output_delay {*}$reference -min 0 $outputs
 set_output_delay {*}$reference -max 450 $outputs
 
 # scan chains
-set_input_delay {*}$reference -min 0 [get_ports {scan_en scan_mode scan_in*}]
-set_input_delay {*}$reference -max 2000 [get_ports {scan_en scan_mode scan_in*}]
+# The top's 2.0 ns outside its pins plus 400 ps for the spine's leg
+set_input_delay {*}$reference -min -30 [get_ports {scan_en scan_mode scan_in*}]
+set_input_delay {*}$reference -max 2400 [get_ports {scan_en scan_mode scan_in*}]
 set_output_delay {*}$reference -min 0 [get_ports scan_out*]
-set_output_delay {*}$reference -max 2000 [get_ports scan_out*]
+set_output_delay {*}$reference -max 2400 [get_ports scan_out*]

@@ -763,10 +763,10 @@ Partition
 ~~~~~~~~~
 
 ``ce_antenna`` is a 3:5 rectangle, wide to tall, at 53% utilization counting
-cells and SRAMs. At the planned 26,000 cells of about 0.14 um2 (3,640 um2) and
-eight SRAMs of 16.72 x 42.0 um (5,618 um2) the core is 17,470 um2, or about
-103 x 171 um. The floorplan script derives the outline from the synthesized
-area, so the figure follows the netlist.
+cells and SRAMs. The partition synthesizes to 44,706 cells (6,623 um2) and
+eight SRAMs (5,504 um2 by their Liberty area), so the core is about 23,150
+um2 and the die 119.9 x 198.7 um (23,833 um2). The floorplan script derives
+the outline from the synthesized area, so the figure follows the netlist.
 
 The SRAMs stand in two rows of four, group 0 along the north edge and group 1
 along the south edge, each row next to the solver of its group. Every SRAM
@@ -774,45 +774,48 @@ pin lies on the macro's west edge (M4), and each pin edge faces a channel of
 at least 6 um: the 2 um halo leaves 4 um of rows beside the pins for the hold
 buffers that their 50 ps hold time needs (DR-11). A row of four is then
 4 x (16.72 + 6) = 91 um wide. The two rows take 84 um of the height, and the
-logic fills the 88 um between them and the strip beside the rows.
+logic fills the 115 um between them and the strip beside the rows.
 
 All ports lie on the west edge of the R0 view: the H read ports near the north
 end, the RE and sequence ports near the south end, and the settings, status,
 reset and scan ports between. The pin order is the same in every instance, and
 the west copies are mirrored (MY), so their pins face the spine too. The
 partition routes signals on M1 to M6, with rails on M1 and M2, straps on M5
-and M6 at a 5.4 um pitch, and supply pins on M6.
+and M6, M6 at a pitch of 5.376 um, and supply pins on M6.
 
 Top
 ~~~
 
-.. list-table:: Top regions (at the planned 26,000 cells a partition)
+.. list-table:: Top regions
    :header-rows: 1
 
    * - Region
      - Size
      - Contents
    * - NW, NE, SW, SE
-     - 103 x 171 um each
+     - 119.9 x 198.7 um each
      - ``u_ant0`` (NW), ``u_ant1`` (NE), ``u_ant2`` (SW), ``u_ant3`` (SE); west copies in MY, east copies in R0
    * - spine
      - 30 um wide, 2 um from each partition
-     - RE fan-out, sequence generator, readout capture registers
-   * - channels between north and south partitions
-     - at most 10 um
-     - LLR stages (east), ring node and ring ports (east)
+     - RE fan-out, sequence generator, readout capture registers, ring node at the channel's mouth
+   * - channel between north and south partitions
+     - 5.568 um (at most 10 um)
+     - LLR stages (east), ring wires to the ring ports on the east edge
    * - north and south bands
      - 10 um each
      - H word and request registers (north), FFT input registers (south)
    * - die
-     - about 240 x 372 um
+     - 276.0 x 425.5 um
      -
 
-The north-south pitch of the partitions is a multiple of their 5.4 um M6
+The north-south pitch of the partitions is a multiple of their 5.376 um M6
 strap pitch, so that one M8 strap pattern lands on the M6 supply pins of both
 rows of partitions (DR-10). The channel is chosen as the smallest width of at
-least 6 um that makes the pitch such a multiple, and the floorplan check holds
-the placed design to it.
+least 4.6 um that makes the pitch such a multiple, and the floorplan check
+holds the placed design to it. With the partition 198.72 um tall that gives
+5.568 um, and the next multiple (10.944 um) would break the limit of 10 um.
+The channel carries the LLR stages at its east end and the LLR and ring wires
+above them, and the ring node stands in the spine at the channel's mouth.
 
 At the middle of the spine about 390 signals run north and south: the H reads
 of the south partitions (2 x 144), the RE and sequence streams of the north
@@ -828,8 +831,8 @@ The supply is 0.63 V at the slow corner. The static drop limit of 2.5% is
 shared out as 0.5% (3.2 mV) inside the partition and 2.0% (12.6 mV) at the
 top, because the two levels' drops add. Each SRAM is counted at 2 mW.
 
-The partition's grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, and
-supply pins on M6. The top carries its mesh on M8 and M9 and joins the
+The partition's grid has M1 and M2 rails, M5 straps at 2.7 um, M6 straps at
+5.376 um and supply pins on M6. The top carries its mesh on M8 and M9 and joins the
 partitions' M6 pins by via stacks. The supply comes from bumps, VDD and VSS
 each on a 50 um grid, and each bump feeds the M9 straps under its 16 um pad.
 The middle band of the die holds 16 SRAMs within 92 um (32 mW), so the top

@@ -122,6 +122,9 @@ close $handle
 if {![regexp {DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)} $text -> x1 y1 x2 y2]} {
     give_up "$top_def has no DIEAREA"
 }
+if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> def_units]} {
+    give_up "$top_def gives no distance units"
+}
 foreach copy $copies {
     set pattern [regsub -all {[][\\.*+?(){}^$|]} $copy {\\&}]
     if {![regexp "\n\\s*- $pattern $partition \\+ (?:FIXED|PLACED) \\( (-?\\d+) (-?\\d+) \\) (\\w+)" $text -> x y orient]} {
@@ -131,6 +134,21 @@ foreach copy $copies {
     set side_ew [expr {$x < ($x1 + $x2) / 2 ? "W" : "E"}]
     set context($copy) "$side_ns$side_ew [dict get {N R0 FN MY S R180 FS MX} $orient]"
 }
+
+# The hword_ready clear path runs from the south pin fft_sym_start to the
+# ready register and on to the north pin hword_ready, a cycle each leg.
+proc def_port_place {text port units} {
+    if {![regexp "\n\\s*- $port \\+ NET $port \[^;\]*\\+ (?:FIXED|PLACED) \\( (-?\\d+) (-?\\d+) \\)" $text -> x y]} {
+        give_up "the top's DEF does not place the port $port"
+    }
+    return [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+}
+set clear_from [def_port_place $text fft_sym_start $def_units]
+set clear_to [def_port_place $text hword_ready $def_units]
+if {![regexp "\n\\s*- (u_readout\\.ready\\$\\S*) \\S+ \\+ (?:FIXED|PLACED) \\( (-?\\d+) (-?\\d+) \\)" $text -> clear_register x y]} {
+    give_up "$top_def does not place the hword_ready register"
+}
+set clear_at [list [expr {double($x) / $def_units}] [expr {double($y) / $def_units}]]
 unset text
 
 # parasitics
@@ -191,6 +209,30 @@ puts [format "%s %s %s: worst slack %.1f ps, total negative slack %.1f ps" $mode
 proc number {value} {
     return [string is double -strict $value]
 }
+
+# hword_ready clear path, both legs
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+proc leg_slack {from to side} {
+    set ends [find_timing_paths -from $from -to $to -path_delay $side]
+    if {![llength $ends]} {
+        give_up "no timed path from [get_full_name $from] to [get_full_name $to]"
+    }
+    return [get_property [lindex $ends 0] slack]
+}
+set register [get_cells -quiet $clear_register]
+if {$register eq ""} {
+    give_up "the netlist has no $clear_register"
+}
+set into [leg_slack [get_ports fft_sym_start] [get_pins -of_objects $register -filter "lib_pin_name == D"] $side]
+set onward [leg_slack $register [get_ports hword_ready] $side]
+set clear_line [format "hword_ready clear path: fft_sym_start to %s %.0f um, %s slack %.1f ps; on to hword_ready %.0f um, %s slack %.1f ps" \
+                    $clear_register [distance $clear_from $clear_at] $check $into \
+                    [distance $clear_at $clear_to] $check $onward]
+puts $clear_line
+report_checks -path_delay $side -from [get_ports fft_sym_start] -to $register -format full -fields {cap slew fanout} -digits 1
+report_checks -path_delay $side -from $register -to [get_ports hword_ready] -format full -fields {cap slew fanout} -digits 1
 
 # Mean clock arrival at each copy's registers, midway between early and late
 # at the clock pin, as the budgets count from it. SRAMs and clock gates are
@@ -351,6 +393,43 @@ foreach entry $rows {
 }
 puts ""
 
+# one line for each placed context
+foreach copy $copies {
+    set buses 0
+    set missed 0
+    set nearest ""
+    set worst_pin ""
+    foreach entry $rows {
+        lassign $entry owner bus row
+        if {$owner ne $copy} continue
+        incr buses
+        if {[dict get $row untimed]} {
+            incr missed
+        }
+        if {![dict get $row timed] || [dict get $row untimed]} continue
+        set margin [dict get $row margin]
+        if {$margin < 0} {
+            incr missed
+        }
+        if {$nearest eq "" || $margin < [lindex $nearest 0]} {
+            set nearest [list $margin [dict get $row bit]]
+        }
+        set slack [dict get $row slack]
+        if {[number $slack] && ($worst_pin eq "" || $slack < $worst_pin)} {
+            set worst_pin $slack
+        }
+    }
+    set summary [format "%d port buses, %d missed" $buses $missed]
+    if {$nearest ne ""} {
+        append summary [format ", least %s margin %.1f ps (%s)" $edge {*}$nearest]
+    }
+    if {$worst_pin ne ""} {
+        append summary [format ", worst %s slack through its pins %.1f ps" $check $worst_pin]
+    }
+    set verdict [expr {$missed || $nearest eq "" ? "FAIL" : "PASS"}]
+    puts "$verdict flat timing $mode $corner $copy ($context($copy)): $summary"
+}
+
 set figures [format "%s worst slack %.1f ps, total %.1f ps, %d port buses of %d copies, %d missed" \
                  $check $worst $total [llength $rows] [llength $copies] $failures]
 if {$least ne ""} {
@@ -359,6 +438,7 @@ if {$least ne ""} {
 if {$open} {
     append figures ", $open open"
 }
+append figures [format ", clear path %.1f and %.1f ps" $into $onward]
 if {$worst < 0 || $failures || $least eq ""} {
     puts "FAIL flat timing $mode $corner: $figures"
     exit 1

@@ -576,7 +576,8 @@ endmodule
 # simulator
 
 def run_simulator(command, files, top, work, log_path, timeout):
-    listing = os.path.join(work, "files.f")
+    # The simulator runs in the work folder, so the list is named by its full path.
+    listing = os.path.abspath(os.path.join(work, "files.f"))
     with open(listing, "w") as handle:
         handle.write("\n".join(os.path.abspath(file) for file in files) + "\n")
     if "{files}" not in command or "{top}" not in command:

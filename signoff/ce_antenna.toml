@@ -19,19 +19,27 @@ sdc = ["constraints/ce_antenna.func.sdc"]
 name = "shift"
 sdc = ["constraints/ce_antenna.shift.sdc"]
 
-# Boundary budgets. Every port is registered at the boundary, so an input
-# arrives between 20 and 450 ps after the mean clock arrival and an output is
-# valid 450 ps before the next edge, which leaves each top-level leg its wire.
-# The chains shift at the top's scan budget.
+# Boundary budgets, derived leg by leg in Partition port budgets. Every port
+# is registered at the boundary. An input arrives between -10 and 450 ps
+# after the mean clock arrival, the early edge set by a spine register
+# clocked up to 30 ps before the mean, and an output is valid 450 ps before
+# the next edge. The chains reach the top's pins through the spine's buffers
+# alone, so their windows are the top's scan budget plus 400 ps of leg.
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+input_ns = [-0.030, 2.4]
+output_ns = [0.0, 2.4]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [-0.030, 0.5]
+output_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "*"
-input_ns = [0.020, 0.450]
+input_ns = [-0.010, 0.450]
 output_ns = [0.0, 0.450]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0

@@ -113,114 +113,86 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # writes these points to reports/bumps.toml from the straps as laid.
 [power]
 sources.VDD = [
-  ["M9", 27.778, 10.190], ["M9", 27.778, 16.190], ["M9", 27.778, 22.190], ["M9", 34.921, 10.190], ["M9", 34.921, 16.190], ["M9", 34.921, 22.190], ["M9", 42.064, 10.190], ["M9", 42.064, 16.190], ["M9", 42.064, 22.190],
-  ["M9", 27.778, 60.190], ["M9", 27.778, 66.190], ["M9", 27.778, 72.190], ["M9", 34.921, 60.190], ["M9", 34.921, 66.190], ["M9", 34.921, 72.190], ["M9", 42.064, 60.190], ["M9", 42.064, 66.190], ["M9", 42.064, 72.190],
-  ["M9", 27.778, 110.190], ["M9", 27.778, 116.190], ["M9", 27.778, 122.190], ["M9", 34.921, 110.190], ["M9", 34.921, 116.190], ["M9", 34.921, 122.190], ["M9", 42.064, 110.190], ["M9", 42.064, 116.190], ["M9", 42.064, 122.190],
-  ["M9", 27.778, 160.190], ["M9", 27.778, 166.190], ["M9", 27.778, 172.190], ["M9", 34.921, 160.190], ["M9", 34.921, 166.190], ["M9", 34.921, 172.190], ["M9", 42.064, 160.190], ["M9", 42.064, 166.190], ["M9", 42.064, 172.190],
-  ["M9", 27.778, 210.190], ["M9", 27.778, 216.190], ["M9", 27.778, 222.190], ["M9", 34.921, 210.190], ["M9", 34.921, 216.190], ["M9", 34.921, 222.190], ["M9", 42.064, 210.190], ["M9", 42.064, 216.190], ["M9", 42.064, 222.190],
-  ["M9", 27.778, 260.190], ["M9", 27.778, 266.190], ["M9", 27.778, 272.190], ["M9", 34.921, 260.190], ["M9", 34.921, 266.190], ["M9", 34.921, 272.190], ["M9", 42.064, 260.190], ["M9", 42.064, 266.190], ["M9", 42.064, 272.190],
-  ["M9", 27.778, 310.190], ["M9", 27.778, 316.190], ["M9", 27.778, 322.190], ["M9", 34.921, 310.190], ["M9", 34.921, 316.190], ["M9", 34.921, 322.190], ["M9", 42.064, 310.190], ["M9", 42.064, 316.190], ["M9", 42.064, 322.190],
-  ["M9", 27.778, 360.190], ["M9", 27.778, 366.190], ["M9", 27.778, 372.190], ["M9", 34.921, 360.190], ["M9", 34.921, 366.190], ["M9", 34.921, 372.190], ["M9", 42.064, 360.190], ["M9", 42.064, 366.190], ["M9", 42.064, 372.190],
-  ["M9", 27.778, 410.190], ["M9", 27.778, 416.190], ["M9", 27.778, 422.190], ["M9", 34.921, 410.190], ["M9", 34.921, 416.190], ["M9", 34.921, 422.190], ["M9", 42.064, 410.190], ["M9", 42.064, 416.190], ["M9", 42.064, 422.190],
-  ["M9", 77.779, 10.190], ["M9", 77.779, 16.190], ["M9", 77.779, 22.190], ["M9", 84.922, 10.190], ["M9", 84.922, 16.190], ["M9", 84.922, 22.190], ["M9", 92.065, 10.190], ["M9", 92.065, 16.190], ["M9", 92.065, 22.190],
-  ["M9", 77.779, 60.190], ["M9", 77.779, 66.190], ["M9", 77.779, 72.190], ["M9", 84.922, 60.190], ["M9", 84.922, 66.190], ["M9", 84.922, 72.190], ["M9", 92.065, 60.190], ["M9", 92.065, 66.190], ["M9", 92.065, 72.190],
-  ["M9", 77.779, 110.190], ["M9", 77.779, 116.190], ["M9", 77.779, 122.190], ["M9", 84.922, 110.190], ["M9", 84.922, 116.190], ["M9", 84.922, 122.190], ["M9", 92.065, 110.190], ["M9", 92.065, 116.190], ["M9", 92.065, 122.190],
-  ["M9", 77.779, 160.190], ["M9", 77.779, 166.190], ["M9", 77.779, 172.190], ["M9", 84.922, 160.190], ["M9", 84.922, 166.190], ["M9", 84.922, 172.190], ["M9", 92.065, 160.190], ["M9", 92.065, 166.190], ["M9", 92.065, 172.190],
-  ["M9", 77.779, 210.190], ["M9", 77.779, 216.190], ["M9", 77.779, 222.190], ["M9", 84.922, 210.190], ["M9", 84.922, 216.190], ["M9", 84.922, 222.190], ["M9", 92.065, 210.190], ["M9", 92.065, 216.190], ["M9", 92.065, 222.190],
-  ["M9", 77.779, 260.190], ["M9", 77.779, 266.190], ["M9", 77.779, 272.190], ["M9", 84.922, 260.190], ["M9", 84.922, 266.190], ["M9", 84.922, 272.190], ["M9", 92.065, 260.190], ["M9", 92.065, 266.190], ["M9", 92.065, 272.190],
-  ["M9", 77.779, 310.190], ["M9", 77.779, 316.190], ["M9", 77.779, 322.190], ["M9", 84.922, 310.190], ["M9", 84.922, 316.190], ["M9", 84.922, 322.190], ["M9", 92.065, 310.190], ["M9", 92.065, 316.190], ["M9", 92.065, 322.190],
-  ["M9", 77.779, 360.190], ["M9", 77.779, 366.190], ["M9", 77.779, 372.190], ["M9", 84.922, 360.190], ["M9", 84.922, 366.190], ["M9", 84.922, 372.190], ["M9", 92.065, 360.190], ["M9", 92.065, 366.190], ["M9", 92.065, 372.190],
-  ["M9", 77.779, 410.190], ["M9", 77.779, 416.190], ["M9", 77.779, 422.190], ["M9", 84.922, 410.190], ["M9", 84.922, 416.190], ["M9", 84.922, 422.190], ["M9", 92.065, 410.190], ["M9", 92.065, 416.190], ["M9", 92.065, 422.190],
-  ["M9", 127.780, 10.190], ["M9", 127.780, 16.190], ["M9", 127.780, 22.190], ["M9", 134.923, 10.190], ["M9", 134.923, 16.190], ["M9", 134.923, 22.190], ["M9", 142.066, 10.190], ["M9", 142.066, 16.190], ["M9", 142.066, 22.190],
-  ["M9", 127.780, 60.190], ["M9", 127.780, 66.190], ["M9", 127.780, 72.190], ["M9", 134.923, 60.190], ["M9", 134.923, 66.190], ["M9", 134.923, 72.190], ["M9", 142.066, 60.190], ["M9", 142.066, 66.190], ["M9", 142.066, 72.190],
-  ["M9", 127.780, 110.190], ["M9", 127.780, 116.190], ["M9", 127.780, 122.190], ["M9", 134.923, 110.190], ["M9", 134.923, 116.190], ["M9", 134.923, 122.190], ["M9", 142.066, 110.190], ["M9", 142.066, 116.190], ["M9", 142.066, 122.190],
-  ["M9", 127.780, 160.190], ["M9", 127.780, 166.190], ["M9", 127.780, 172.190], ["M9", 134.923, 160.190], ["M9", 134.923, 166.190], ["M9", 134.923, 172.190], ["M9", 142.066, 160.190], ["M9", 142.066, 166.190], ["M9", 142.066, 172.190],
-  ["M9", 127.780, 210.190], ["M9", 127.780, 216.190], ["M9", 127.780, 222.190], ["M9", 134.923, 210.190], ["M9", 134.923, 216.190], ["M9", 134.923, 222.190], ["M9", 142.066, 210.190], ["M9", 142.066, 216.190], ["M9", 142.066, 222.190],
-  ["M9", 127.780, 260.190], ["M9", 127.780, 266.190], ["M9", 127.780, 272.190], ["M9", 134.923, 260.190], ["M9", 134.923, 266.190], ["M9", 134.923, 272.190], ["M9", 142.066, 260.190], ["M9", 142.066, 266.190], ["M9", 142.066, 272.190],
-  ["M9", 127.780, 310.190], ["M9", 127.780, 316.190], ["M9", 127.780, 322.190], ["M9", 134.923, 310.190], ["M9", 134.923, 316.190], ["M9", 134.923, 322.190], ["M9", 142.066, 310.190], ["M9", 142.066, 316.190], ["M9", 142.066, 322.190],
-  ["M9", 127.780, 360.190], ["M9", 127.780, 366.190], ["M9", 127.780, 372.190], ["M9", 134.923, 360.190], ["M9", 134.923, 366.190], ["M9", 134.923, 372.190], ["M9", 142.066, 360.190], ["M9", 142.066, 366.190], ["M9", 142.066, 372.190],
-  ["M9", 127.780, 410.190], ["M9", 127.780, 416.190], ["M9", 127.780, 422.190], ["M9", 134.923, 410.190], ["M9", 134.923, 416.190], ["M9", 134.923, 422.190], ["M9", 142.066, 410.190], ["M9", 142.066, 416.190], ["M9", 142.066, 422.190],
-  ["M9", 177.781, 10.190], ["M9", 177.781, 16.190], ["M9", 177.781, 22.190], ["M9", 184.924, 10.190], ["M9", 184.924, 16.190], ["M9", 184.924, 22.190], ["M9", 192.067, 10.190], ["M9", 192.067, 16.190], ["M9", 192.067, 22.190],
-  ["M9", 177.781, 60.190], ["M9", 177.781, 66.190], ["M9", 177.781, 72.190], ["M9", 184.924, 60.190], ["M9", 184.924, 66.190], ["M9", 184.924, 72.190], ["M9", 192.067, 60.190], ["M9", 192.067, 66.190], ["M9", 192.067, 72.190],
-  ["M9", 177.781, 110.190], ["M9", 177.781, 116.190], ["M9", 177.781, 122.190], ["M9", 184.924, 110.190], ["M9", 184.924, 116.190], ["M9", 184.924, 122.190], ["M9", 192.067, 110.190], ["M9", 192.067, 116.190], ["M9", 192.067, 122.190],
-  ["M9", 177.781, 160.190], ["M9", 177.781, 166.190], ["M9", 177.781, 172.190], ["M9", 184.924, 160.190], ["M9", 184.924, 166.190], ["M9", 184.924, 172.190], ["M9", 192.067, 160.190], ["M9", 192.067, 166.190], ["M9", 192.067, 172.190],
-  ["M9", 177.781, 210.190], ["M9", 177.781, 216.190], ["M9", 177.781, 222.190], ["M9", 184.924, 210.190], ["M9", 184.924, 216.190], ["M9", 184.924, 222.190], ["M9", 192.067, 210.190], ["M9", 192.067, 216.190], ["M9", 192.067, 222.190],
-  ["M9", 177.781, 260.190], ["M9", 177.781, 266.190], ["M9", 177.781, 272.190], ["M9", 184.924, 260.190], ["M9", 184.924, 266.190], ["M9", 184.924, 272.190], ["M9", 192.067, 260.190], ["M9", 192.067, 266.190], ["M9", 192.067, 272.190],
-  ["M9", 177.781, 310.190], ["M9", 177.781, 316.190], ["M9", 177.781, 322.190], ["M9", 184.924, 310.190], ["M9", 184.924, 316.190], ["M9", 184.924, 322.190], ["M9", 192.067, 310.190], ["M9", 192.067, 316.190], ["M9", 192.067, 322.190],
-  ["M9", 177.781, 360.190], ["M9", 177.781, 366.190], ["M9", 177.781, 372.190], ["M9", 184.924, 360.190], ["M9", 184.924, 366.190], ["M9", 184.924, 372.190], ["M9", 192.067, 360.190], ["M9", 192.067, 366.190], ["M9", 192.067, 372.190],
-  ["M9", 177.781, 410.190], ["M9", 177.781, 416.190], ["M9", 177.781, 422.190], ["M9", 184.924, 410.190], ["M9", 184.924, 416.190], ["M9", 184.924, 422.190], ["M9", 192.067, 410.190], ["M9", 192.067, 416.190], ["M9", 192.067, 422.190],
-  ["M9", 227.782, 10.190], ["M9", 227.782, 16.190], ["M9", 227.782, 22.190], ["M9", 234.925, 10.190], ["M9", 234.925, 16.190], ["M9", 234.925, 22.190], ["M9", 242.068, 10.190], ["M9", 242.068, 16.190], ["M9", 242.068, 22.190],
-  ["M9", 227.782, 60.190], ["M9", 227.782, 66.190], ["M9", 227.782, 72.190], ["M9", 234.925, 60.190], ["M9", 234.925, 66.190], ["M9", 234.925, 72.190], ["M9", 242.068, 60.190], ["M9", 242.068, 66.190], ["M9", 242.068, 72.190],
-  ["M9", 227.782, 110.190], ["M9", 227.782, 116.190], ["M9", 227.782, 122.190], ["M9", 234.925, 110.190], ["M9", 234.925, 116.190], ["M9", 234.925, 122.190], ["M9", 242.068, 110.190], ["M9", 242.068, 116.190], ["M9", 242.068, 122.190],
-  ["M9", 227.782, 160.190], ["M9", 227.782, 166.190], ["M9", 227.782, 172.190], ["M9", 234.925, 160.190], ["M9", 234.925, 166.190], ["M9", 234.925, 172.190], ["M9", 242.068, 160.190], ["M9", 242.068, 166.190], ["M9", 242.068, 172.190],
-  ["M9", 227.782, 210.190], ["M9", 227.782, 216.190], ["M9", 227.782, 222.190], ["M9", 234.925, 210.190], ["M9", 234.925, 216.190], ["M9", 234.925, 222.190], ["M9", 242.068, 210.190], ["M9", 242.068, 216.190], ["M9", 242.068, 222.190],
-  ["M9", 227.782, 260.190], ["M9", 227.782, 266.190], ["M9", 227.782, 272.190], ["M9", 234.925, 260.190], ["M9", 234.925, 266.190], ["M9", 234.925, 272.190], ["M9", 242.068, 260.190], ["M9", 242.068, 266.190], ["M9", 242.068, 272.190],
-  ["M9", 227.782, 310.190], ["M9", 227.782, 316.190], ["M9", 227.782, 322.190], ["M9", 234.925, 310.190], ["M9", 234.925, 316.190], ["M9", 234.925, 322.190], ["M9", 242.068, 310.190], ["M9", 242.068, 316.190], ["M9", 242.068, 322.190],
-  ["M9", 227.782, 360.190], ["M9", 227.782, 366.190], ["M9", 227.782, 372.190], ["M9", 234.925, 360.190], ["M9", 234.925, 366.190], ["M9", 234.925, 372.190], ["M9", 242.068, 360.190], ["M9", 242.068, 366.190], ["M9", 242.068, 372.190],
-  ["M9", 227.782, 410.190], ["M9", 227.782, 416.190], ["M9", 227.782, 422.190], ["M9", 234.925, 410.190], ["M9", 234.925, 416.190], ["M9", 234.925, 422.190], ["M9", 242.068, 410.190], ["M9", 242.068, 416.190], ["M9", 242.068, 422.190],
-  ["M9", 277.783, 10.190], ["M9", 277.783, 16.190], ["M9", 277.783, 22.190], ["M9", 284.926, 10.190], ["M9", 284.926, 16.190], ["M9", 284.926, 22.190], ["M9", 292.069, 10.190], ["M9", 292.069, 16.190], ["M9", 292.069, 22.190],
-  ["M9", 277.783, 60.190], ["M9", 277.783, 66.190], ["M9", 277.783, 72.190], ["M9", 284.926, 60.190], ["M9", 284.926, 66.190], ["M9", 284.926, 72.190], ["M9", 292.069, 60.190], ["M9", 292.069, 66.190], ["M9", 292.069, 72.190],
-  ["M9", 277.783, 110.190], ["M9", 277.783, 116.190], ["M9", 277.783, 122.190], ["M9", 284.926, 110.190], ["M9", 284.926, 116.190], ["M9", 284.926, 122.190], ["M9", 292.069, 110.190], ["M9", 292.069, 116.190], ["M9", 292.069, 122.190],
-  ["M9", 277.783, 160.190], ["M9", 277.783, 166.190], ["M9", 277.783, 172.190], ["M9", 284.926, 160.190], ["M9", 284.926, 166.190], ["M9", 284.926, 172.190], ["M9", 292.069, 160.190], ["M9", 292.069, 166.190], ["M9", 292.069, 172.190],
-  ["M9", 277.783, 210.190], ["M9", 277.783, 216.190], ["M9", 277.783, 222.190], ["M9", 284.926, 210.190], ["M9", 284.926, 216.190], ["M9", 284.926, 222.190], ["M9", 292.069, 210.190], ["M9", 292.069, 216.190], ["M9", 292.069, 222.190],
-  ["M9", 277.783, 260.190], ["M9", 277.783, 266.190], ["M9", 277.783, 272.190], ["M9", 284.926, 260.190], ["M9", 284.926, 266.190], ["M9", 284.926, 272.190], ["M9", 292.069, 260.190], ["M9", 292.069, 266.190], ["M9", 292.069, 272.190],
-  ["M9", 277.783, 310.190], ["M9", 277.783, 316.190], ["M9", 277.783, 322.190], ["M9", 284.926, 310.190], ["M9", 284.926, 316.190], ["M9", 284.926, 322.190], ["M9", 292.069, 310.190], ["M9", 292.069, 316.190], ["M9", 292.069, 322.190],
-  ["M9", 277.783, 360.190], ["M9", 277.783, 366.190], ["M9", 277.783, 372.190], ["M9", 284.926, 360.190], ["M9", 284.926, 366.190], ["M9", 284.926, 372.190], ["M9", 292.069, 360.190], ["M9", 292.069, 366.190], ["M9", 292.069, 372.190],
-  ["M9", 277.783, 410.190], ["M9", 277.783, 416.190], ["M9", 277.783, 422.190], ["M9", 284.926, 410.190], ["M9", 284.926, 416.190], ["M9", 284.926, 422.190], ["M9", 292.069, 410.190], ["M9", 292.069, 416.190], ["M9", 292.069, 422.190],
+  ["M9", 18.381, 44.260], ["M9", 18.381, 50.260], ["M9", 18.381, 56.260], ["M9", 25.524, 44.260], ["M9", 25.524, 50.260], ["M9", 25.524, 56.260], ["M9", 32.667, 44.260], ["M9", 32.667, 50.260], ["M9", 32.667, 56.260],
+  ["M9", 18.381, 94.260], ["M9", 18.381, 100.260], ["M9", 18.381, 106.260], ["M9", 25.524, 94.260], ["M9", 25.524, 100.260], ["M9", 25.524, 106.260], ["M9", 32.667, 94.260], ["M9", 32.667, 100.260], ["M9", 32.667, 106.260],
+  ["M9", 18.381, 144.260], ["M9", 18.381, 150.260], ["M9", 18.381, 156.260], ["M9", 25.524, 144.260], ["M9", 25.524, 150.260], ["M9", 25.524, 156.260], ["M9", 32.667, 144.260], ["M9", 32.667, 150.260], ["M9", 32.667, 156.260],
+  ["M9", 18.381, 194.260], ["M9", 18.381, 200.260], ["M9", 18.381, 206.260], ["M9", 25.524, 194.260], ["M9", 25.524, 200.260], ["M9", 25.524, 206.260], ["M9", 32.667, 194.260], ["M9", 32.667, 200.260], ["M9", 32.667, 206.260],
+  ["M9", 18.381, 244.260], ["M9", 18.381, 250.260], ["M9", 18.381, 256.260], ["M9", 25.524, 244.260], ["M9", 25.524, 250.260], ["M9", 25.524, 256.260], ["M9", 32.667, 244.260], ["M9", 32.667, 250.260], ["M9", 32.667, 256.260],
+  ["M9", 18.381, 294.260], ["M9", 18.381, 300.260], ["M9", 18.381, 306.260], ["M9", 25.524, 294.260], ["M9", 25.524, 300.260], ["M9", 25.524, 306.260], ["M9", 32.667, 294.260], ["M9", 32.667, 300.260], ["M9", 32.667, 306.260],
+  ["M9", 18.381, 344.260], ["M9", 18.381, 350.260], ["M9", 18.381, 356.260], ["M9", 25.524, 344.260], ["M9", 25.524, 350.260], ["M9", 25.524, 356.260], ["M9", 32.667, 344.260], ["M9", 32.667, 350.260], ["M9", 32.667, 356.260],
+  ["M9", 18.381, 394.260], ["M9", 18.381, 400.260], ["M9", 18.381, 406.260], ["M9", 25.524, 394.260], ["M9", 25.524, 400.260], ["M9", 25.524, 406.260], ["M9", 32.667, 394.260], ["M9", 32.667, 400.260], ["M9", 32.667, 406.260],
+  ["M9", 68.382, 44.260], ["M9", 68.382, 50.260], ["M9", 68.382, 56.260], ["M9", 75.525, 44.260], ["M9", 75.525, 50.260], ["M9", 75.525, 56.260], ["M9", 82.668, 44.260], ["M9", 82.668, 50.260], ["M9", 82.668, 56.260],
+  ["M9", 68.382, 94.260], ["M9", 68.382, 100.260], ["M9", 68.382, 106.260], ["M9", 75.525, 94.260], ["M9", 75.525, 100.260], ["M9", 75.525, 106.260], ["M9", 82.668, 94.260], ["M9", 82.668, 100.260], ["M9", 82.668, 106.260],
+  ["M9", 68.382, 144.260], ["M9", 68.382, 150.260], ["M9", 68.382, 156.260], ["M9", 75.525, 144.260], ["M9", 75.525, 150.260], ["M9", 75.525, 156.260], ["M9", 82.668, 144.260], ["M9", 82.668, 150.260], ["M9", 82.668, 156.260],
+  ["M9", 68.382, 194.260], ["M9", 68.382, 200.260], ["M9", 68.382, 206.260], ["M9", 75.525, 194.260], ["M9", 75.525, 200.260], ["M9", 75.525, 206.260], ["M9", 82.668, 194.260], ["M9", 82.668, 200.260], ["M9", 82.668, 206.260],
+  ["M9", 68.382, 244.260], ["M9", 68.382, 250.260], ["M9", 68.382, 256.260], ["M9", 75.525, 244.260], ["M9", 75.525, 250.260], ["M9", 75.525, 256.260], ["M9", 82.668, 244.260], ["M9", 82.668, 250.260], ["M9", 82.668, 256.260],
+  ["M9", 68.382, 294.260], ["M9", 68.382, 300.260], ["M9", 68.382, 306.260], ["M9", 75.525, 294.260], ["M9", 75.525, 300.260], ["M9", 75.525, 306.260], ["M9", 82.668, 294.260], ["M9", 82.668, 300.260], ["M9", 82.668, 306.260],
+  ["M9", 68.382, 344.260], ["M9", 68.382, 350.260], ["M9", 68.382, 356.260], ["M9", 75.525, 344.260], ["M9", 75.525, 350.260], ["M9", 75.525, 356.260], ["M9", 82.668, 344.260], ["M9", 82.668, 350.260], ["M9", 82.668, 356.260],
+  ["M9", 68.382, 394.260], ["M9", 68.382, 400.260], ["M9", 68.382, 406.260], ["M9", 75.525, 394.260], ["M9", 75.525, 400.260], ["M9", 75.525, 406.260], ["M9", 82.668, 394.260], ["M9", 82.668, 400.260], ["M9", 82.668, 406.260],
+  ["M9", 118.383, 44.260], ["M9", 118.383, 50.260], ["M9", 118.383, 56.260], ["M9", 125.526, 44.260], ["M9", 125.526, 50.260], ["M9", 125.526, 56.260], ["M9", 132.669, 44.260], ["M9", 132.669, 50.260], ["M9", 132.669, 56.260],
+  ["M9", 118.383, 94.260], ["M9", 118.383, 100.260], ["M9", 118.383, 106.260], ["M9", 125.526, 94.260], ["M9", 125.526, 100.260], ["M9", 125.526, 106.260], ["M9", 132.669, 94.260], ["M9", 132.669, 100.260], ["M9", 132.669, 106.260],
+  ["M9", 118.383, 144.260], ["M9", 118.383, 150.260], ["M9", 118.383, 156.260], ["M9", 125.526, 144.260], ["M9", 125.526, 150.260], ["M9", 125.526, 156.260], ["M9", 132.669, 144.260], ["M9", 132.669, 150.260], ["M9", 132.669, 156.260],
+  ["M9", 118.383, 194.260], ["M9", 118.383, 200.260], ["M9", 118.383, 206.260], ["M9", 125.526, 194.260], ["M9", 125.526, 200.260], ["M9", 125.526, 206.260], ["M9", 132.669, 194.260], ["M9", 132.669, 200.260], ["M9", 132.669, 206.260],
+  ["M9", 118.383, 244.260], ["M9", 118.383, 250.260], ["M9", 118.383, 256.260], ["M9", 125.526, 244.260], ["M9", 125.526, 250.260], ["M9", 125.526, 256.260], ["M9", 132.669, 244.260], ["M9", 132.669, 250.260], ["M9", 132.669, 256.260],
+  ["M9", 118.383, 294.260], ["M9", 118.383, 300.260], ["M9", 118.383, 306.260], ["M9", 125.526, 294.260], ["M9", 125.526, 300.260], ["M9", 125.526, 306.260], ["M9", 132.669, 294.260], ["M9", 132.669, 300.260], ["M9", 132.669, 306.260],
+  ["M9", 118.383, 344.260], ["M9", 118.383, 350.260], ["M9", 118.383, 356.260], ["M9", 125.526, 344.260], ["M9", 125.526, 350.260], ["M9", 125.526, 356.260], ["M9", 132.669, 344.260], ["M9", 132.669, 350.260], ["M9", 132.669, 356.260],
+  ["M9", 118.383, 394.260], ["M9", 118.383, 400.260], ["M9", 118.383, 406.260], ["M9", 125.526, 394.260], ["M9", 125.526, 400.260], ["M9", 125.526, 406.260], ["M9", 132.669, 394.260], ["M9", 132.669, 400.260], ["M9", 132.669, 406.260],
+  ["M9", 168.384, 44.260], ["M9", 168.384, 50.260], ["M9", 168.384, 56.260], ["M9", 175.527, 44.260], ["M9", 175.527, 50.260], ["M9", 175.527, 56.260], ["M9", 182.670, 44.260], ["M9", 182.670, 50.260], ["M9", 182.670, 56.260],
+  ["M9", 168.384, 94.260], ["M9", 168.384, 100.260], ["M9", 168.384, 106.260], ["M9", 175.527, 94.260], ["M9", 175.527, 100.260], ["M9", 175.527, 106.260], ["M9", 182.670, 94.260], ["M9", 182.670, 100.260], ["M9", 182.670, 106.260],
+  ["M9", 168.384, 144.260], ["M9", 168.384, 150.260], ["M9", 168.384, 156.260], ["M9", 175.527, 144.260], ["M9", 175.527, 150.260], ["M9", 175.527, 156.260], ["M9", 182.670, 144.260], ["M9", 182.670, 150.260], ["M9", 182.670, 156.260],
+  ["M9", 168.384, 194.260], ["M9", 168.384, 200.260], ["M9", 168.384, 206.260], ["M9", 175.527, 194.260], ["M9", 175.527, 200.260], ["M9", 175.527, 206.260], ["M9", 182.670, 194.260], ["M9", 182.670, 200.260], ["M9", 182.670, 206.260],
+  ["M9", 168.384, 244.260], ["M9", 168.384, 250.260], ["M9", 168.384, 256.260], ["M9", 175.527, 244.260], ["M9", 175.527, 250.260], ["M9", 175.527, 256.260], ["M9", 182.670, 244.260], ["M9", 182.670, 250.260], ["M9", 182.670, 256.260],
+  ["M9", 168.384, 294.260], ["M9", 168.384, 300.260], ["M9", 168.384, 306.260], ["M9", 175.527, 294.260], ["M9", 175.527, 300.260], ["M9", 175.527, 306.260], ["M9", 182.670, 294.260], ["M9", 182.670, 300.260], ["M9", 182.670, 306.260],
+  ["M9", 168.384, 344.260], ["M9", 168.384, 350.260], ["M9", 168.384, 356.260], ["M9", 175.527, 344.260], ["M9", 175.527, 350.260], ["M9", 175.527, 356.260], ["M9", 182.670, 344.260], ["M9", 182.670, 350.260], ["M9", 182.670, 356.260],
+  ["M9", 168.384, 394.260], ["M9", 168.384, 400.260], ["M9", 168.384, 406.260], ["M9", 175.527, 394.260], ["M9", 175.527, 400.260], ["M9", 175.527, 406.260], ["M9", 182.670, 394.260], ["M9", 182.670, 400.260], ["M9", 182.670, 406.260],
+  ["M9", 218.385, 44.260], ["M9", 218.385, 50.260], ["M9", 218.385, 56.260], ["M9", 225.528, 44.260], ["M9", 225.528, 50.260], ["M9", 225.528, 56.260], ["M9", 232.671, 44.260], ["M9", 232.671, 50.260], ["M9", 232.671, 56.260],
+  ["M9", 218.385, 94.260], ["M9", 218.385, 100.260], ["M9", 218.385, 106.260], ["M9", 225.528, 94.260], ["M9", 225.528, 100.260], ["M9", 225.528, 106.260], ["M9", 232.671, 94.260], ["M9", 232.671, 100.260], ["M9", 232.671, 106.260],
+  ["M9", 218.385, 144.260], ["M9", 218.385, 150.260], ["M9", 218.385, 156.260], ["M9", 225.528, 144.260], ["M9", 225.528, 150.260], ["M9", 225.528, 156.260], ["M9", 232.671, 144.260], ["M9", 232.671, 150.260], ["M9", 232.671, 156.260],
+  ["M9", 218.385, 194.260], ["M9", 218.385, 200.260], ["M9", 218.385, 206.260], ["M9", 225.528, 194.260], ["M9", 225.528, 200.260], ["M9", 225.528, 206.260], ["M9", 232.671, 194.260], ["M9", 232.671, 200.260], ["M9", 232.671, 206.260],
+  ["M9", 218.385, 244.260], ["M9", 218.385, 250.260], ["M9", 218.385, 256.260], ["M9", 225.528, 244.260], ["M9", 225.528, 250.260], ["M9", 225.528, 256.260], ["M9", 232.671, 244.260], ["M9", 232.671, 250.260], ["M9", 232.671, 256.260],
+  ["M9", 218.385, 294.260], ["M9", 218.385, 300.260], ["M9", 218.385, 306.260], ["M9", 225.528, 294.260], ["M9", 225.528, 300.260], ["M9", 225.528, 306.260], ["M9", 232.671, 294.260], ["M9", 232.671, 300.260], ["M9", 232.671, 306.260],
+  ["M9", 218.385, 344.260], ["M9", 218.385, 350.260], ["M9", 218.385, 356.260], ["M9", 225.528, 344.260], ["M9", 225.528, 350.260], ["M9", 225.528, 356.260], ["M9", 232.671, 344.260], ["M9", 232.671, 350.260], ["M9", 232.671, 356.260],
+  ["M9", 218.385, 394.260], ["M9", 218.385, 400.260], ["M9", 218.385, 406.260], ["M9", 225.528, 394.260], ["M9", 225.528, 400.260], ["M9", 225.528, 406.260], ["M9", 232.671, 394.260], ["M9", 232.671, 400.260], ["M9", 232.671, 406.260],
 ]
 sources.VSS = [
-  ["M9", 9.920, 35.190], ["M9", 9.920, 41.190], ["M9", 9.920, 47.190], ["M9", 17.063, 35.190], ["M9", 17.063, 41.190], ["M9", 17.063, 47.190],
-  ["M9", 9.920, 85.190], ["M9", 9.920, 91.190], ["M9", 9.920, 97.190], ["M9", 17.063, 85.190], ["M9", 17.063, 91.190], ["M9", 17.063, 97.190],
-  ["M9", 9.920, 135.190], ["M9", 9.920, 141.190], ["M9", 9.920, 147.190], ["M9", 17.063, 135.190], ["M9", 17.063, 141.190], ["M9", 17.063, 147.190],
-  ["M9", 9.920, 185.190], ["M9", 9.920, 191.190], ["M9", 9.920, 197.190], ["M9", 17.063, 185.190], ["M9", 17.063, 191.190], ["M9", 17.063, 197.190],
-  ["M9", 9.920, 235.190], ["M9", 9.920, 241.190], ["M9", 9.920, 247.190], ["M9", 17.063, 235.190], ["M9", 17.063, 241.190], ["M9", 17.063, 247.190],
-  ["M9", 9.920, 285.190], ["M9", 9.920, 291.190], ["M9", 9.920, 297.190], ["M9", 17.063, 285.190], ["M9", 17.063, 291.190], ["M9", 17.063, 297.190],
-  ["M9", 9.920, 335.190], ["M9", 9.920, 341.190], ["M9", 9.920, 347.190], ["M9", 17.063, 335.190], ["M9", 17.063, 341.190], ["M9", 17.063, 347.190],
-  ["M9", 9.920, 385.190], ["M9", 9.920, 391.190], ["M9", 9.920, 397.190], ["M9", 17.063, 385.190], ["M9", 17.063, 391.190], ["M9", 17.063, 397.190],
-  ["M9", 9.920, 435.190], ["M9", 9.920, 441.190], ["M9", 9.920, 447.190], ["M9", 17.063, 435.190], ["M9", 17.063, 441.190], ["M9", 17.063, 447.190],
-  ["M9", 52.778, 35.190], ["M9", 52.778, 41.190], ["M9", 52.778, 47.190], ["M9", 59.921, 35.190], ["M9", 59.921, 41.190], ["M9", 59.921, 47.190], ["M9", 67.064, 35.190], ["M9", 67.064, 41.190], ["M9", 67.064, 47.190],
-  ["M9", 52.778, 85.190], ["M9", 52.778, 91.190], ["M9", 52.778, 97.190], ["M9", 59.921, 85.190], ["M9", 59.921, 91.190], ["M9", 59.921, 97.190], ["M9", 67.064, 85.190], ["M9", 67.064, 91.190], ["M9", 67.064, 97.190],
-  ["M9", 52.778, 135.190], ["M9", 52.778, 141.190], ["M9", 52.778, 147.190], ["M9", 59.921, 135.190], ["M9", 59.921, 141.190], ["M9", 59.921, 147.190], ["M9", 67.064, 135.190], ["M9", 67.064, 141.190], ["M9", 67.064, 147.190],
-  ["M9", 52.778, 185.190], ["M9", 52.778, 191.190], ["M9", 52.778, 197.190], ["M9", 59.921, 185.190], ["M9", 59.921, 191.190], ["M9", 59.921, 197.190], ["M9", 67.064, 185.190], ["M9", 67.064, 191.190], ["M9", 67.064, 197.190],
-  ["M9", 52.778, 235.190], ["M9", 52.778, 241.190], ["M9", 52.778, 247.190], ["M9", 59.921, 235.190], ["M9", 59.921, 241.190], ["M9", 59.921, 247.190], ["M9", 67.064, 235.190], ["M9", 67.064, 241.190], ["M9", 67.064, 247.190],
-  ["M9", 52.778, 285.190], ["M9", 52.778, 291.190], ["M9", 52.778, 297.190], ["M9", 59.921, 285.190], ["M9", 59.921, 291.190], ["M9", 59.921, 297.190], ["M9", 67.064, 285.190], ["M9", 67.064, 291.190], ["M9", 67.064, 297.190],
-  ["M9", 52.778, 335.190], ["M9", 52.778, 341.190], ["M9", 52.778, 347.190], ["M9", 59.921, 335.190], ["M9", 59.921, 341.190], ["M9", 59.921, 347.190], ["M9", 67.064, 335.190], ["M9", 67.064, 341.190], ["M9", 67.064, 347.190],
-  ["M9", 52.778, 385.190], ["M9", 52.778, 391.190], ["M9", 52.778, 397.190], ["M9", 59.921, 385.190], ["M9", 59.921, 391.190], ["M9", 59.921, 397.190], ["M9", 67.064, 385.190], ["M9", 67.064, 391.190], ["M9", 67.064, 397.190],
-  ["M9", 52.778, 435.190], ["M9", 52.778, 441.190], ["M9", 52.778, 447.190], ["M9", 59.921, 435.190], ["M9", 59.921, 441.190], ["M9", 59.921, 447.190], ["M9", 67.064, 435.190], ["M9", 67.064, 441.190], ["M9", 67.064, 447.190],
-  ["M9", 102.779, 35.190], ["M9", 102.779, 41.190], ["M9", 102.779, 47.190], ["M9", 109.922, 35.190], ["M9", 109.922, 41.190], ["M9", 109.922, 47.190], ["M9", 117.065, 35.190], ["M9", 117.065, 41.190], ["M9", 117.065, 47.190],
-  ["M9", 102.779, 85.190], ["M9", 102.779, 91.190], ["M9", 102.779, 97.190], ["M9", 109.922, 85.190], ["M9", 109.922, 91.190], ["M9", 109.922, 97.190], ["M9", 117.065, 85.190], ["M9", 117.065, 91.190], ["M9", 117.065, 97.190],
-  ["M9", 102.779, 135.190], ["M9", 102.779, 141.190], ["M9", 102.779, 147.190], ["M9", 109.922, 135.190], ["M9", 109.922, 141.190], ["M9", 109.922, 147.190], ["M9", 117.065, 135.190], ["M9", 117.065, 141.190], ["M9", 117.065, 147.190],
-  ["M9", 102.779, 185.190], ["M9", 102.779, 191.190], ["M9", 102.779, 197.190], ["M9", 109.922, 185.190], ["M9", 109.922, 191.190], ["M9", 109.922, 197.190], ["M9", 117.065, 185.190], ["M9", 117.065, 191.190], ["M9", 117.065, 197.190],
-  ["M9", 102.779, 235.190], ["M9", 102.779, 241.190], ["M9", 102.779, 247.190], ["M9", 109.922, 235.190], ["M9", 109.922, 241.190], ["M9", 109.922, 247.190], ["M9", 117.065, 235.190], ["M9", 117.065, 241.190], ["M9", 117.065, 247.190],
-  ["M9", 102.779, 285.190], ["M9", 102.779, 291.190], ["M9", 102.779, 297.190], ["M9", 109.922, 285.190], ["M9", 109.922, 291.190], ["M9", 109.922, 297.190], ["M9", 117.065, 285.190], ["M9", 117.065, 291.190], ["M9", 117.065, 297.190],
-  ["M9", 102.779, 335.190], ["M9", 102.779, 341.190], ["M9", 102.779, 347.190], ["M9", 109.922, 335.190], ["M9", 109.922, 341.190], ["M9", 109.922, 347.190], ["M9", 117.065, 335.190], ["M9", 117.065, 341.190], ["M9", 117.065, 347.190],
-  ["M9", 102.779, 385.190], ["M9", 102.779, 391.190], ["M9", 102.779, 397.190], ["M9", 109.922, 385.190], ["M9", 109.922, 391.190], ["M9", 109.922, 397.190], ["M9", 117.065, 385.190], ["M9", 117.065, 391.190], ["M9", 117.065, 397.190],
-  ["M9", 102.779, 435.190], ["M9", 102.779, 441.190], ["M9", 102.779, 447.190], ["M9", 109.922, 435.190], ["M9", 109.922, 441.190], ["M9", 109.922, 447.190], ["M9", 117.065, 435.190], ["M9", 117.065, 441.190], ["M9", 117.065, 447.190],
-  ["M9", 152.780, 35.190], ["M9", 152.780, 41.190], ["M9", 152.780, 47.190], ["M9", 159.923, 35.190], ["M9", 159.923, 41.190], ["M9", 159.923, 47.190], ["M9", 167.066, 35.190], ["M9", 167.066, 41.190], ["M9", 167.066, 47.190],
-  ["M9", 152.780, 85.190], ["M9", 152.780, 91.190], ["M9", 152.780, 97.190], ["M9", 159.923, 85.190], ["M9", 159.923, 91.190], ["M9", 159.923, 97.190], ["M9", 167.066, 85.190], ["M9", 167.066, 91.190], ["M9", 167.066, 97.190],
-  ["M9", 152.780, 135.190], ["M9", 152.780, 141.190], ["M9", 152.780, 147.190], ["M9", 159.923, 135.190], ["M9", 159.923, 141.190], ["M9", 159.923, 147.190], ["M9", 167.066, 135.190], ["M9", 167.066, 141.190], ["M9", 167.066, 147.190],
-  ["M9", 152.780, 185.190], ["M9", 152.780, 191.190], ["M9", 152.780, 197.190], ["M9", 159.923, 185.190], ["M9", 159.923, 191.190], ["M9", 159.923, 197.190], ["M9", 167.066, 185.190], ["M9", 167.066, 191.190], ["M9", 167.066, 197.190],
-  ["M9", 152.780, 235.190], ["M9", 152.780, 241.190], ["M9", 152.780, 247.190], ["M9", 159.923, 235.190], ["M9", 159.923, 241.190], ["M9", 159.923, 247.190], ["M9", 167.066, 235.190], ["M9", 167.066, 241.190], ["M9", 167.066, 247.190],
-  ["M9", 152.780, 285.190], ["M9", 152.780, 291.190], ["M9", 152.780, 297.190], ["M9", 159.923, 285.190], ["M9", 159.923, 291.190], ["M9", 159.923, 297.190], ["M9", 167.066, 285.190], ["M9", 167.066, 291.190], ["M9", 167.066, 297.190],
-  ["M9", 152.780, 335.190], ["M9", 152.780, 341.190], ["M9", 152.780, 347.190], ["M9", 159.923, 335.190], ["M9", 159.923, 341.190], ["M9", 159.923, 347.190], ["M9", 167.066, 335.190], ["M9", 167.066, 341.190], ["M9", 167.066, 347.190],
-  ["M9", 152.780, 385.190], ["M9", 152.780, 391.190], ["M9", 152.780, 397.190], ["M9", 159.923, 385.190], ["M9", 159.923, 391.190], ["M9", 159.923, 397.190], ["M9", 167.066, 385.190], ["M9", 167.066, 391.190], ["M9", 167.066, 397.190],
-  ["M9", 152.780, 435.190], ["M9", 152.780, 441.190], ["M9", 152.780, 447.190], ["M9", 159.923, 435.190], ["M9", 159.923, 441.190], ["M9", 159.923, 447.190], ["M9", 167.066, 435.190], ["M9", 167.066, 441.190], ["M9", 167.066, 447.190],
-  ["M9", 202.781, 35.190], ["M9", 202.781, 41.190], ["M9", 202.781, 47.190], ["M9", 209.924, 35.190], ["M9", 209.924, 41.190], ["M9", 209.924, 47.190], ["M9", 217.067, 35.190], ["M9", 217.067, 41.190], ["M9", 217.067, 47.190],
-  ["M9", 202.781, 85.190], ["M9", 202.781, 91.190], ["M9", 202.781, 97.190], ["M9", 209.924, 85.190], ["M9", 209.924, 91.190], ["M9", 209.924, 97.190], ["M9", 217.067, 85.190], ["M9", 217.067, 91.190], ["M9", 217.067, 97.190],
-  ["M9", 202.781, 135.190], ["M9", 202.781, 141.190], ["M9", 202.781, 147.190], ["M9", 209.924, 135.190], ["M9", 209.924, 141.190], ["M9", 209.924, 147.190], ["M9", 217.067, 135.190], ["M9", 217.067, 141.190], ["M9", 217.067, 147.190],
-  ["M9", 202.781, 185.190], ["M9", 202.781, 191.190], ["M9", 202.781, 197.190], ["M9", 209.924, 185.190], ["M9", 209.924, 191.190], ["M9", 209.924, 197.190], ["M9", 217.067, 185.190], ["M9", 217.067, 191.190], ["M9", 217.067, 197.190],
-  ["M9", 202.781, 235.190], ["M9", 202.781, 241.190], ["M9", 202.781, 247.190], ["M9", 209.924, 235.190], ["M9", 209.924, 241.190], ["M9", 209.924, 247.190], ["M9", 217.067, 235.190], ["M9", 217.067, 241.190], ["M9", 217.067, 247.190],
-  ["M9", 202.781, 285.190], ["M9", 202.781, 291.190], ["M9", 202.781, 297.190], ["M9", 209.924, 285.190], ["M9", 209.924, 291.190], ["M9", 209.924, 297.190], ["M9", 217.067, 285.190], ["M9", 217.067, 291.190], ["M9", 217.067, 297.190],
-  ["M9", 202.781, 335.190], ["M9", 202.781, 341.190], ["M9", 202.781, 347.190], ["M9", 209.924, 335.190], ["M9", 209.924, 341.190], ["M9", 209.924, 347.190], ["M9", 217.067, 335.190], ["M9", 217.067, 341.190], ["M9", 217.067, 347.190],
-  ["M9", 202.781, 385.190], ["M9", 202.781, 391.190], ["M9", 202.781, 397.190], ["M9", 209.924, 385.190], ["M9", 209.924, 391.190], ["M9", 209.924, 397.190], ["M9", 217.067, 385.190], ["M9", 217.067, 391.190], ["M9", 217.067, 397.190],
-  ["M9", 202.781, 435.190], ["M9", 202.781, 441.190], ["M9", 202.781, 447.190], ["M9", 209.924, 435.190], ["M9", 209.924, 441.190], ["M9", 209.924, 447.190], ["M9", 217.067, 435.190], ["M9", 217.067, 441.190], ["M9", 217.067, 447.190],
-  ["M9", 252.782, 35.190], ["M9", 252.782, 41.190], ["M9", 252.782, 47.190], ["M9", 259.925, 35.190], ["M9", 259.925, 41.190], ["M9", 259.925, 47.190], ["M9", 267.068, 35.190], ["M9", 267.068, 41.190], ["M9", 267.068, 47.190],
-  ["M9", 252.782, 85.190], ["M9", 252.782, 91.190], ["M9", 252.782, 97.190], ["M9", 259.925, 85.190], ["M9", 259.925, 91.190], ["M9", 259.925, 97.190], ["M9", 267.068, 85.190], ["M9", 267.068, 91.190], ["M9", 267.068, 97.190],
-  ["M9", 252.782, 135.190], ["M9", 252.782, 141.190], ["M9", 252.782, 147.190], ["M9", 259.925, 135.190], ["M9", 259.925, 141.190], ["M9", 259.925, 147.190], ["M9", 267.068, 135.190], ["M9", 267.068, 141.190], ["M9", 267.068, 147.190],
-  ["M9", 252.782, 185.190], ["M9", 252.782, 191.190], ["M9", 252.782, 197.190], ["M9", 259.925, 185.190], ["M9", 259.925, 191.190], ["M9", 259.925, 197.190], ["M9", 267.068, 185.190], ["M9", 267.068, 191.190], ["M9", 267.068, 197.190],
-  ["M9", 252.782, 235.190], ["M9", 252.782, 241.190], ["M9", 252.782, 247.190], ["M9", 259.925, 235.190], ["M9", 259.925, 241.190], ["M9", 259.925, 247.190], ["M9", 267.068, 235.190], ["M9", 267.068, 241.190], ["M9", 267.068, 247.190],
-  ["M9", 252.782, 285.190], ["M9", 252.782, 291.190], ["M9", 252.782, 297.190], ["M9", 259.925, 285.190], ["M9", 259.925, 291.190], ["M9", 259.925, 297.190], ["M9", 267.068, 285.190], ["M9", 267.068, 291.190], ["M9", 267.068, 297.190],
-  ["M9", 252.782, 335.190], ["M9", 252.782, 341.190], ["M9", 252.782, 347.190], ["M9", 259.925, 335.190], ["M9", 259.925, 341.190], ["M9", 259.925, 347.190], ["M9", 267.068, 335.190], ["M9", 267.068, 341.190], ["M9", 267.068, 347.190],
-  ["M9", 252.782, 385.190], ["M9", 252.782, 391.190], ["M9", 252.782, 397.190], ["M9", 259.925, 385.190], ["M9", 259.925, 391.190], ["M9", 259.925, 397.190], ["M9", 267.068, 385.190], ["M9", 267.068, 391.190], ["M9", 267.068, 397.190],
-  ["M9", 252.782, 435.190], ["M9", 252.782, 441.190], ["M9", 252.782, 447.190], ["M9", 259.925, 435.190], ["M9", 259.925, 441.190], ["M9", 259.925, 447.190], ["M9", 267.068, 435.190], ["M9", 267.068, 441.190], ["M9", 267.068, 447.190],
+  ["M9", 43.381, 19.260], ["M9", 43.381, 25.260], ["M9", 43.381, 31.260], ["M9", 50.524, 19.260], ["M9", 50.524, 25.260], ["M9", 50.524, 31.260], ["M9", 57.667, 19.260], ["M9", 57.667, 25.260], ["M9", 57.667, 31.260],
+  ["M9", 43.381, 69.260], ["M9", 43.381, 75.260], ["M9", 43.381, 81.260], ["M9", 50.524, 69.260], ["M9", 50.524, 75.260], ["M9", 50.524, 81.260], ["M9", 57.667, 69.260], ["M9", 57.667, 75.260], ["M9", 57.667, 81.260],
+  ["M9", 43.381, 119.260], ["M9", 43.381, 125.260], ["M9", 43.381, 131.260], ["M9", 50.524, 119.260], ["M9", 50.524, 125.260], ["M9", 50.524, 131.260], ["M9", 57.667, 119.260], ["M9", 57.667, 125.260], ["M9", 57.667, 131.260],
+  ["M9", 43.381, 169.260], ["M9", 43.381, 175.260], ["M9", 43.381, 181.260], ["M9", 50.524, 169.260], ["M9", 50.524, 175.260], ["M9", 50.524, 181.260], ["M9", 57.667, 169.260], ["M9", 57.667, 175.260], ["M9", 57.667, 181.260],
+  ["M9", 43.381, 219.260], ["M9", 43.381, 225.260], ["M9", 43.381, 231.260], ["M9", 50.524, 219.260], ["M9", 50.524, 225.260], ["M9", 50.524, 231.260], ["M9", 57.667, 219.260], ["M9", 57.667, 225.260], ["M9", 57.667, 231.260],
+  ["M9", 43.381, 269.260], ["M9", 43.381, 275.260], ["M9", 43.381, 281.260], ["M9", 50.524, 269.260], ["M9", 50.524, 275.260], ["M9", 50.524, 281.260], ["M9", 57.667, 269.260], ["M9", 57.667, 275.260], ["M9", 57.667, 281.260],
+  ["M9", 43.381, 319.260], ["M9", 43.381, 325.260], ["M9", 43.381, 331.260], ["M9", 50.524, 319.260], ["M9", 50.524, 325.260], ["M9", 50.524, 331.260], ["M9", 57.667, 319.260], ["M9", 57.667, 325.260], ["M9", 57.667, 331.260],
+  ["M9", 43.381, 369.260], ["M9", 43.381, 375.260], ["M9", 43.381, 381.260], ["M9", 50.524, 369.260], ["M9", 50.524, 375.260], ["M9", 50.524, 381.260], ["M9", 57.667, 369.260], ["M9", 57.667, 375.260], ["M9", 57.667, 381.260],
+  ["M9", 93.382, 19.260], ["M9", 93.382, 25.260], ["M9", 93.382, 31.260], ["M9", 100.525, 19.260], ["M9", 100.525, 25.260], ["M9", 100.525, 31.260], ["M9", 107.668, 19.260], ["M9", 107.668, 25.260], ["M9", 107.668, 31.260],
+  ["M9", 93.382, 69.260], ["M9", 93.382, 75.260], ["M9", 93.382, 81.260], ["M9", 100.525, 69.260], ["M9", 100.525, 75.260], ["M9", 100.525, 81.260], ["M9", 107.668, 69.260], ["M9", 107.668, 75.260], ["M9", 107.668, 81.260],
+  ["M9", 93.382, 119.260], ["M9", 93.382, 125.260], ["M9", 93.382, 131.260], ["M9", 100.525, 119.260], ["M9", 100.525, 125.260], ["M9", 100.525, 131.260], ["M9", 107.668, 119.260], ["M9", 107.668, 125.260], ["M9", 107.668, 131.260],
+  ["M9", 93.382, 169.260], ["M9", 93.382, 175.260], ["M9", 93.382, 181.260], ["M9", 100.525, 169.260], ["M9", 100.525, 175.260], ["M9", 100.525, 181.260], ["M9", 107.668, 169.260], ["M9", 107.668, 175.260], ["M9", 107.668, 181.260],
+  ["M9", 93.382, 219.260], ["M9", 93.382, 225.260], ["M9", 93.382, 231.260], ["M9", 100.525, 219.260], ["M9", 100.525, 225.260], ["M9", 100.525, 231.260], ["M9", 107.668, 219.260], ["M9", 107.668, 225.260], ["M9", 107.668, 231.260],
+  ["M9", 93.382, 269.260], ["M9", 93.382, 275.260], ["M9", 93.382, 281.260], ["M9", 100.525, 269.260], ["M9", 100.525, 275.260], ["M9", 100.525, 281.260], ["M9", 107.668, 269.260], ["M9", 107.668, 275.260], ["M9", 107.668, 281.260],
+  ["M9", 93.382, 319.260], ["M9", 93.382, 325.260], ["M9", 93.382, 331.260], ["M9", 100.525, 319.260], ["M9", 100.525, 325.260], ["M9", 100.525, 331.260], ["M9", 107.668, 319.260], ["M9", 107.668, 325.260], ["M9", 107.668, 331.260],
+  ["M9", 93.382, 369.260], ["M9", 93.382, 375.260], ["M9", 93.382, 381.260], ["M9", 100.525, 369.260], ["M9", 100.525, 375.260], ["M9", 100.525, 381.260], ["M9", 107.668, 369.260], ["M9", 107.668, 375.260], ["M9", 107.668, 381.260],
+  ["M9", 143.383, 19.260], ["M9", 143.383, 25.260], ["M9", 143.383, 31.260], ["M9", 150.526, 19.260], ["M9", 150.526, 25.260], ["M9", 150.526, 31.260], ["M9", 157.669, 19.260], ["M9", 157.669, 25.260], ["M9", 157.669, 31.260],
+  ["M9", 143.383, 69.260], ["M9", 143.383, 75.260], ["M9", 143.383, 81.260], ["M9", 150.526, 69.260], ["M9", 150.526, 75.260], ["M9", 150.526, 81.260], ["M9", 157.669, 69.260], ["M9", 157.669, 75.260], ["M9", 157.669, 81.260],
+  ["M9", 143.383, 119.260], ["M9", 143.383, 125.260], ["M9", 143.383, 131.260], ["M9", 150.526, 119.260], ["M9", 150.526, 125.260], ["M9", 150.526, 131.260], ["M9", 157.669, 119.260], ["M9", 157.669, 125.260], ["M9", 157.669, 131.260],
+  ["M9", 143.383, 169.260], ["M9", 143.383, 175.260], ["M9", 143.383, 181.260], ["M9", 150.526, 169.260], ["M9", 150.526, 175.260], ["M9", 150.526, 181.260], ["M9", 157.669, 169.260], ["M9", 157.669, 175.260], ["M9", 157.669, 181.260],
+  ["M9", 143.383, 219.260], ["M9", 143.383, 225.260], ["M9", 143.383, 231.260], ["M9", 150.526, 219.260], ["M9", 150.526, 225.260], ["M9", 150.526, 231.260], ["M9", 157.669, 219.260], ["M9", 157.669, 225.260], ["M9", 157.669, 231.260],
+  ["M9", 143.383, 269.260], ["M9", 143.383, 275.260], ["M9", 143.383, 281.260], ["M9", 150.526, 269.260], ["M9", 150.526, 275.260], ["M9", 150.526, 281.260], ["M9", 157.669, 269.260], ["M9", 157.669, 275.260], ["M9", 157.669, 281.260],
+  ["M9", 143.383, 319.260], ["M9", 143.383, 325.260], ["M9", 143.383, 331.260], ["M9", 150.526, 319.260], ["M9", 150.526, 325.260], ["M9", 150.526, 331.260], ["M9", 157.669, 319.260], ["M9", 157.669, 325.260], ["M9", 157.669, 331.260],
+  ["M9", 143.383, 369.260], ["M9", 143.383, 375.260], ["M9", 143.383, 381.260], ["M9", 150.526, 369.260], ["M9", 150.526, 375.260], ["M9", 150.526, 381.260], ["M9", 157.669, 369.260], ["M9", 157.669, 375.260], ["M9", 157.669, 381.260],
+  ["M9", 193.384, 19.260], ["M9", 193.384, 25.260], ["M9", 193.384, 31.260], ["M9", 200.527, 19.260], ["M9", 200.527, 25.260], ["M9", 200.527, 31.260], ["M9", 207.670, 19.260], ["M9", 207.670, 25.260], ["M9", 207.670, 31.260],
+  ["M9", 193.384, 69.260], ["M9", 193.384, 75.260], ["M9", 193.384, 81.260], ["M9", 200.527, 69.260], ["M9", 200.527, 75.260], ["M9", 200.527, 81.260], ["M9", 207.670, 69.260], ["M9", 207.670, 75.260], ["M9", 207.670, 81.260],
+  ["M9", 193.384, 119.260], ["M9", 193.384, 125.260], ["M9", 193.384, 131.260], ["M9", 200.527, 119.260], ["M9", 200.527, 125.260], ["M9", 200.527, 131.260], ["M9", 207.670, 119.260], ["M9", 207.670, 125.260], ["M9", 207.670, 131.260],
+  ["M9", 193.384, 169.260], ["M9", 193.384, 175.260], ["M9", 193.384, 181.260], ["M9", 200.527, 169.260], ["M9", 200.527, 175.260], ["M9", 200.527, 181.260], ["M9", 207.670, 169.260], ["M9", 207.670, 175.260], ["M9", 207.670, 181.260],
+  ["M9", 193.384, 219.260], ["M9", 193.384, 225.260], ["M9", 193.384, 231.260], ["M9", 200.527, 219.260], ["M9", 200.527, 225.260], ["M9", 200.527, 231.260], ["M9", 207.670, 219.260], ["M9", 207.670, 225.260], ["M9", 207.670, 231.260],
+  ["M9", 193.384, 269.260], ["M9", 193.384, 275.260], ["M9", 193.384, 281.260], ["M9", 200.527, 269.260], ["M9", 200.527, 275.260], ["M9", 200.527, 281.260], ["M9", 207.670, 269.260], ["M9", 207.670, 275.260], ["M9", 207.670, 281.260],
+  ["M9", 193.384, 319.260], ["M9", 193.384, 325.260], ["M9", 193.384, 331.260], ["M9", 200.527, 319.260], ["M9", 200.527, 325.260], ["M9", 200.527, 331.260], ["M9", 207.670, 319.260], ["M9", 207.670, 325.260], ["M9", 207.670, 331.260],
+  ["M9", 193.384, 369.260], ["M9", 193.384, 375.260], ["M9", 193.384, 381.260], ["M9", 200.527, 369.260], ["M9", 200.527, 375.260], ["M9", 200.527, 381.260], ["M9", 207.670, 369.260], ["M9", 207.670, 375.260], ["M9", 207.670, 381.260],
+  ["M9", 243.385, 19.260], ["M9", 243.385, 25.260], ["M9", 243.385, 31.260], ["M9", 250.528, 19.260], ["M9", 250.528, 25.260], ["M9", 250.528, 31.260], ["M9", 257.671, 19.260], ["M9", 257.671, 25.260], ["M9", 257.671, 31.260],
+  ["M9", 243.385, 69.260], ["M9", 243.385, 75.260], ["M9", 243.385, 81.260], ["M9", 250.528, 69.260], ["M9", 250.528, 75.260], ["M9", 250.528, 81.260], ["M9", 257.671, 69.260], ["M9", 257.671, 75.260], ["M9", 257.671, 81.260],
+  ["M9", 243.385, 119.260], ["M9", 243.385, 125.260], ["M9", 243.385, 131.260], ["M9", 250.528, 119.260], ["M9", 250.528, 125.260], ["M9", 250.528, 131.260], ["M9", 257.671, 119.260], ["M9", 257.671, 125.260], ["M9", 257.671, 131.260],
+  ["M9", 243.385, 169.260], ["M9", 243.385, 175.260], ["M9", 243.385, 181.260], ["M9", 250.528, 169.260], ["M9", 250.528, 175.260], ["M9", 250.528, 181.260], ["M9", 257.671, 169.260], ["M9", 257.671, 175.260], ["M9", 257.671, 181.260],
+  ["M9", 243.385, 219.260], ["M9", 243.385, 225.260], ["M9", 243.385, 231.260], ["M9", 250.528, 219.260], ["M9", 250.528, 225.260], ["M9", 250.528, 231.260], ["M9", 257.671, 219.260], ["M9", 257.671, 225.260], ["M9", 257.671, 231.260],
+  ["M9", 243.385, 269.260], ["M9", 243.385, 275.260], ["M9", 243.385, 281.260], ["M9", 250.528, 269.260], ["M9", 250.528, 275.260], ["M9", 250.528, 281.260], ["M9", 257.671, 269.260], ["M9", 257.671, 275.260], ["M9", 257.671, 281.260],
+  ["M9", 243.385, 319.260], ["M9", 243.385, 325.260], ["M9", 243.385, 331.260], ["M9", 250.528, 319.260], ["M9", 250.528, 325.260], ["M9", 250.528, 331.260], ["M9", 257.671, 319.260], ["M9", 257.671, 325.260], ["M9", 257.671, 331.260],
+  ["M9", 243.385, 369.260], ["M9", 243.385, 375.260], ["M9", 243.385, 381.260], ["M9", 250.528, 369.260], ["M9", 250.528, 375.260], ["M9", 250.528, 381.260], ["M9", 257.671, 369.260], ["M9", 257.671, 375.260], ["M9", 257.671, 381.260],
 ]

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] procs.tcl]
 
-open_stage route {SS FF} 1
+open_stage eco {SS FF} 1
 run_hook fill
 
 filler_placement $::kit(fill_cells)

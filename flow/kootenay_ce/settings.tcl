@@ -113,3 +113,8 @@ set ::flow(hold_margin) 15
 set ::flow(signal_layers) M2-M7
 set ::flow(clock_layers) M4-M7
 set ::flow(layer_adjustment) 0.15
+
+# ECO after routing, in ps: it runs only where the extracted wires leave
+# less than this, and repairs to it.
+set ::flow(eco_setup_margin) 5
+set ::flow(eco_hold_margin) 5
