@@ -56,12 +56,12 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 4,
+    "seconds": 8,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=cases +seed=2",
       "+test=cases +seed=3",
-      "+test=masks +seed=4",
+      "+test=rate +seed=4",
       "+test=skew +seed=5",
       "+test=skew +seed=6",
       "+test=re_errors +seed=7",

@@ -246,3 +246,63 @@ instead of at pair n. Under a regularization several times the level diagonal
 and a strong slope, this gives a worse estimate at the edge pair than the plan
 did (specification, section Limits of the model). Only ports well below the
 noise are regularized that strongly.
+
+One solver
+----------
+
+The first layout put the partition at 59,946 cells synthesized against a plan
+of 26,000, with the two solvers its largest units, and the partition was
+rebuilt with one solver for both groups at half the RE rate. The change was
+reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R4-1
+     - medium
+     - At the end of every symbol of two PRBs or more, the four windows cut at
+       the allocation edge close together in each group, and eight solves
+       need 32 cycles. A window unit that kept its old pace of one window
+       every four cycles would hand all eight over within 12 cycles, when only
+       four have started, and windows 817 and 818 of both groups would be lost.
+     - Each window unit hands a window over only when the solver takes it,
+       and the tail budget of 120 cycles counts the 32-cycle burst.
+     - Run ``test=rate``: case ``back_to_back`` (three symbols in a row of each
+       of 1, 2 and 3 PRBs) and three 273-PRB symbols at the fastest legal
+       rate against the model, with the assertions ``fifo_room`` and
+       ``window_kept`` of every window unit in every run. The highest FIFO
+       fill seen is 3 of 6 pairs.
+   * - R4-2
+     - medium
+     - A tracker that handed over its latest state in step with the full rate
+       would give the term of pair n-3 instead of n-D at one RE every two
+       cycles, and of n-2 at one RE every three. Every later estimate would
+       then differ from the model and depend on the RE timing.
+     - D is counted in pairs, and the term of pair n-D is read from the
+       tracker's ring by its index, so no estimate depends on the RE timing
+       within the legal rate.
+     - Run ``test=rate``: case ``rate_gaps`` (273 PRBs after a noisy short
+       symbol) at the fastest legal rate and at random legal timings gives the
+       model's H words each time. The generator fails unless a delay of 19, 3
+       or 2 pairs would change at least 700 of the 819 words.
+   * - R4-3
+     - low
+     - Kept as a second setting at one RE a cycle, two solvers would miss
+       their own goal (3,276 + 24 + 120 = 3,420 cycles against 3,400), and a
+       setting that is synthesized and tested but never laid out is a second
+       design.
+     - Only the one-solver structure is built, tested and signed off. The
+       two-solver design stays in the history. With one solver a symbol takes
+       6,552 + 48 + 120 = 6,720 cycles against 6,800.
+     - Run ``test=workload``: 6,682 cycles at the fastest legal rate with the
+       streams 24 REs apart.
+
+Also checked and held: the sequence credits (24 REs of skew are 12 values of
+the 24-entry FIFO at either rate), the SRAM writes alternating between the
+rows, the readout at six cycles, and the LLR legs at the smaller outline.

@@ -367,7 +367,8 @@ noise is 0 after reset, so the first symbol after a reset is solved without
 regularization.
 
 The noise after symbol :math:`s` (or after the last earlier symbol with an
-enabled port) is used by every solve of symbol :math:`s+1`. The
+enabled port) is used by every solve of symbol :math:`s+1`. A symbol that is
+abandoned leaves the noise as it was. The
 next symbol's first RE can follow the last RE of the previous one by 33 cycles,
 so the residual path must finish and the new noise must be final before the
 first solve of the next symbol is issued. A short wait at the solver's input is

@@ -4,12 +4,14 @@ Kootenay-CE verification
 One self-checking testbench, ``tb/kootenay_ce_tb.sv``, checks ``kootenay_ce``
 from its ports. It plays the FFT, the MIMO detector, the LLR decoder side and
 the master of the register ring, and it tests the partition ``ce_antenna``
-where it stands, in all four instances. The bench is written from the
-Kootenay-CE interface and takes every expected H word from outside the
-design: either from the reference model's cases in ``tests/cases/``, or, for
-the error and reset cases that the model does not describe, from reference
-symbols that the bench runs itself from a clean core reset earlier in the same
-run.
+where it stands, in all four instances. Because a bench that sign-off builds
+may not look inside the design, it also drives a fifth copy of
+``ce_antenna`` of its own, as the spine drives its partitions, and judges
+that copy at the partition's pins. The bench is written from the Kootenay-CE
+interface and takes every expected value from outside the design: either
+from the reference model's cases in ``tests/cases/``, or, for the error and
+reset cases that the model does not describe, from reference symbols that
+the bench runs itself from a clean core reset earlier in the same run.
 
 How the bench judges
 --------------------
@@ -55,6 +57,44 @@ so the bench also runs from a random start state. Any error fails the run,
 which stops after 20 errors, and a watchdog ends it after 400 us of simulated
 time.
 
+The bench's own partition is judged in every cycle after its reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Rule
+   * - ``hpart_data``
+     - three cycles after each request at the pin, the request's four
+       estimates (all 128 bits of the model's word for that antenna) while
+       ``est_done`` is high and the index is below 3P, and unchanged in every
+       cycle with no request three cycles before
+   * - ``est_done``
+     - low from the second cycle after ``re_sym_start``, rises only once every
+       RE of a symbol that can complete has been sent, within 1,000 cycles,
+       and never for a symbol with an RE above the legal rate
+   * - ``est_status``
+     - while ``est_done`` is high, the model's two saturation flags of that
+       antenna and symbol in bits 3 and 2, and bit 0 only for a symbol whose
+       sequence came late. Bit 1 must be set once an RE above the legal rate
+       has come
+   * - ``hpart_noise``
+     - while ``est_done`` is high, the model's noise of that antenna
+   * - ``seq_credit``
+     - never more credits than values sent since the symbol start, and
+       exactly 6P once ``est_done`` rises, where credits in the 8 cycles after
+       the start belong to the symbol before
+
+Built with ``+define+CE_WINDOW_MONITOR``, the bench also watches the pair FIFO
+of all eight window units inside the design (R4-1). A pair pushed while its
+FIFO holds six pairs fails the run, and so does a window that changes while
+it is offered and not yet taken. The monitor prints ``FIGURE
+window_fifo_fill``, the highest fill of the run, and the highest fill of each
+part of ``test=rate``. The sign-off builds leave it out, since they may not
+name anything inside the design. Built against a netlist without the window
+units the bench does not compile, and a run in which the monitor sees no pair
+fails, so the monitor can never pass without having looked.
+
 Stimulus
 --------
 
@@ -67,22 +107,38 @@ and an RE on all four streams, and after each ring reset a read frame.
 Symbols are sent with the settings programmed through ring frames. The bench
 writes all three registers back to back and allows 48 ``ring_clk`` cycles for
 them to reach the core. The symbol start carries the case's seed, and the
-first RE follows 32 cycles later. The streams are either aligned at one RE per
-cycle, or each stream has random single-cycle gaps and pauses of up to 30
-cycles while no stream leads the slowest by more than 24 REs. Requests come as
-bursts of every index in order, as random patterns that mix indices in range,
-at the edge 3P, and up to 1023, and in the cycle of each symbol start and the
-one after it. During the REs of a symbol, random requests test the zero words
-while the estimates are not ready. From the last RE until a few cycles after
+first RE follows 32 cycles later. No stream carries more than one RE in any
+two cycles, except for the single RE that ``test=re_errors`` sends above the
+legal rate. The streams are either aligned at the fastest legal rate (one RE
+every second cycle), or each stream has random single-cycle gaps and pauses of
+up to 30 cycles while no stream leads the slowest by more than 24 REs, or
+every stream sends one RE every third cycle. Requests come as bursts of every
+index in order, as random patterns that mix indices in range, at the edge 3P,
+and up to 1023, and in the cycle of each symbol start and the one after it.
+During the REs of a symbol, random requests test the zero words while the
+estimates are not ready. From the last RE until a few cycles after
 ``hword_ready`` rises a request comes in every cycle, half of them for the
 four pairs written last, so that the first cycles of ``hword_ready`` are read
 too. LLR beats come at random in 30% to 75% of all cycles.
 
+The bench's own partition gets the REs of one antenna of a model case, drawn
+per case, at the fastest legal rate with up to 40% random gaps. Its sequence
+values come from the bench's own Gold generator (TS 38.211 section 5.2.1), one
+a cycle against credits, as the spine sends them: 24 credits at the start and
+none sent in the start cycle. A paced sequence sends value m+1 with RE 2m+1,
+which pops value m, so that the FIFO is written and read in the same cycle
+while it holds one value. A late sequence holds every value back until 20 to
+24 REs have been sent, so that more than eight values are owed. Once
+``est_done`` rises, the bench requests every index in order with random
+pauses and then random indices, some at 3P and above, and it drives a random
+index in every cycle without a request.
+
 Test plan
 ---------
 
-The sign-off command runs the twelve runs of ``design.json``. Each run is
-named by its plusargs and can be repeated alone with them.
+The sign-off command runs the twelve runs of ``design.json``, which is as many
+as it takes, so the mask cases run in ``test=cases``. Each run is named by its
+plusargs and can be repeated alone with them.
 
 .. list-table::
    :header-rows: 1
@@ -90,22 +146,40 @@ named by its plusargs and can be repeated alone with them.
    * - Run
      - What it covers
    * - ``test=workload``
-     - case ``workload``: three 273-PRB symbols, aligned streams, a burst of
-       819 requests after each, LLR traffic in 75% of cycles; prints
-       ``FIGURE symbol_cycles`` (first RE to ``hword_ready``, worst symbol)
-       and ``FIGURE readout_cycles`` (first request to last H word,
-       inclusive) and fails above 3,400 and 826; gives the activity for power
+     - R4-3: case ``workload``, three 273-PRB symbols with every stream at the
+       fastest legal rate and the streams at the skew limit (one starts 48
+       cycles, 24 REs, after another, and the last one is a different antenna
+       in each symbol), a burst of 819 requests after each, LLR traffic in 75%
+       of cycles; prints ``FIGURE symbol_cycles`` (first RE on any stream to
+       ``hword_ready``, worst symbol) and ``FIGURE readout_cycles`` (first
+       request to last H word, inclusive) and fails above 6,800 and 826, or
+       unless the streams were 24 REs apart; gives the activity for power
    * - ``test=cases`` (two seeds)
      - cases ``dr1_flat`` (DR-1), ``dr3_spread`` (DR-3), ``small_prb`` (1, 2
-       and 3 PRBs), ``snr``, ``noise_recovery`` and ``saturation``, each from
-       a core reset; the seed decides per case whether the streams have gaps
-       and whether the next symbol's settings are written during the current
-       symbol, which must not change it, and per symbol whether the next
-       symbol starts right after its last RE, before it completes
-   * - ``test=masks``
-     - ``dr5_mask`` (mask 0011 with data on the odd subcarriers, then 0000,
-       DR-5) and ``dr6_remask`` (DR-6), with the status read after every
-       symbol
+       and 3 PRBs), ``snr``, ``noise_recovery``, ``saturation`` and
+       ``noise_kept`` (a saturated noise kept by a symbol with mask 0000),
+       each from a core reset; the seed decides per case whether the streams
+       have gaps and whether the next symbol's settings are written during
+       the current symbol, which must not change it, and per symbol whether
+       the next symbol starts right after its last RE, before it completes.
+       Then ``dr5_mask`` (mask 0011 with data on the odd subcarriers, then
+       0000, DR-5), ``dr6_remask`` (DR-6) and ``mask_b`` (port B alone in a
+       group), with the status read after every symbol. Last, the bench's
+       own partition runs ``small_prb`` with a paced sequence,
+       ``saturation`` and ``noise_kept``, ``seq_late`` with a late sequence
+       and ``rate_error`` with an RE above the legal rate
+   * - ``test=rate``
+     - R4-2: case ``rate_gaps`` (20 PRBs at 15 dB, then 273 PRBs at a
+       regularization of 8.0) three times from a core reset, at the fastest
+       legal rate, with random gaps and skew, and at one RE every third
+       cycle; every H word must equal the model's, so all three give the same
+       words. 799 pairs of the long symbol read the terms of pair n-20, and
+       the case generator fails unless a delay of 19, 3 or 2 pairs would
+       change at least 700 of its 819 words. R4-1: ``small_prb`` at the
+       fastest legal rate, then ``back_to_back`` (three symbols in a row of
+       each of 1, 2 and 3 PRBs) and ``workload``, in which each symbol after
+       the first of a row starts in the cycle after the last RE of the one
+       before; the last symbol of each row must give the model's H words
    * - ``test=skew`` (two seeds)
      - DR-8: ``small_prb``, ``dr1_flat`` and ``dr3_spread`` with skewed
        streams and gaps; every estimate must match the model and the status
@@ -118,7 +192,12 @@ named by its plusargs and can be repeated alone with them.
        the symbol start (each antenna with every delay in turn), a second
        start while all streams still owe REs, and antenna 3 held back until
        the others are done, so that the sequence generator drops it; each
-       against reference symbols and the status flags
+       against reference symbols and the status flags. Then, each from a core
+       reset, RE 25 of antenna 1 and RE 30 of antenna 3 follow the RE before
+       in the next cycle (case ``rate_error``): ``hword_ready`` must not rise
+       for that symbol, the status after the next start must flag that
+       antenna alone (bit 4+a, not bit 2, count unchanged), and the next two
+       symbols must give the model's H words and count as completed
    * - ``test=resets``
      - the node's registers, limits, hop counts and passing frames; a core
        reset alone at a random point of a symbol while the ring is polled; a
@@ -173,13 +252,29 @@ Rules taken where the interface leaves timing open
   accepts either flag, and every later RE must find its own value.
 * Extra REs after ``hword_ready`` has risen set the antenna's error bit.
 * A dropped antenna still completes its symbol with the REs it gets.
+* The interface does not say what a symbol abandoned for an RE above the
+  legal rate leaves in that antenna's tracker. The first symbol after it is
+  therefore solved with a regularization of 0, whose estimates do not depend
+  on the noise held, and the second one uses the noise of the first.
+* At the partition's pins ``est_done`` falls in the second cycle after
+  ``re_sym_start`` (its port register and the flag register), and
+  ``est_status`` and ``hpart_noise`` hold the last symbol's values while
+  ``est_done`` is high.
+* The partition gets requests only while ``est_done`` is high, as the spine
+  sends them, and a sequence value that comes with ``re_sym_start`` belongs
+  to the symbol before, so the bench's partition gets its first value in the
+  cycle after the start.
 
 Results
 -------
 
-All twelve runs pass on the RTL, and again in the project's four-state
-simulator, both from the normal start and from random start states. The
-runs take 4.0 s in all under the sign-off command.
+All twelve runs pass on the RTL under the sign-off command, which takes
+7.5 s for them, and again in the project's four-state simulator with the
+window FIFO monitor built in, both from the normal start and from random start
+states. The sign-off command's gate-level check passes too, at both levels, on
+the synthesized and final netlists in the build folder, from three random
+starts and from all ones. In the partition's check the bench's own partition
+is a netlist too.
 
 .. list-table::
    :header-rows: 1
@@ -187,47 +282,87 @@ runs take 4.0 s in all under the sign-off command.
    * - Run
      - Cycles
    * - ``test=workload``
-     - 13,469
-   * - ``test=cases``
-     - 10,358 and 10,690
-   * - ``test=masks``
-     - 5,898
-   * - ``test=skew``
-     - 5,628 and 5,668
-   * - ``test=re_errors``
-     - 10,154
-   * - ``test=resets``
-     - 7,973
-   * - ``test=sweep_ring_settings``
-     - 22,809
-   * - ``test=sweep_core_settings``
-     - 64,407
-   * - ``test=sweep_ring_status``
-     - 13,123
-   * - ``test=sweep_core_status``
      - 23,407
+   * - ``test=cases``
+     - 30,184 and 31,449
+   * - ``test=rate``
+     - 61,610
+   * - ``test=skew``
+     - 7,522 and 7,548
+   * - ``test=re_errors``
+     - 15,641
+   * - ``test=resets``
+     - 10,530
+   * - ``test=sweep_ring_settings``
+     - 22,849
+   * - ``test=sweep_core_settings``
+     - 64,721
+   * - ``test=sweep_ring_status``
+     - 13,035
+   * - ``test=sweep_core_status``
+     - 23,177
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - Run
      - Goal
      - Measured
    * - cycles from the first RE of a 273-PRB symbol to ``hword_ready``
-     - 3,400
-     - 3,370
+     - ``test=workload``
+     - 6,800
+     - 6,682
    * - cycles from the first of 819 back-to-back requests to the last H word
+     - ``test=workload``
      - 826
      - 825
+   * - highest window FIFO fill, of 6 pairs, three 273-PRB symbols at the
+       skew limit
+     - ``test=workload``
+     -
+     - 2
+   * - highest window FIFO fill, ``rate_gaps`` at each timing and
+       ``small_prb``
+     - ``test=rate``
+     -
+     - 2
+   * - highest window FIFO fill, ``back_to_back`` and three 273-PRB symbols
+       back to back
+     - ``test=rate``
+     -
+     - 3
 
-The mutant check of the top's configuration catches 29 of 30 drawn mutants,
-and 17 of 20 in control logic (bars 26 and 14). A second draw catches 26 of 30
-and 16 of 20. Most survivors change the design only where no legal input
-leads: the scan-mode bypass of the reset synchronizers, a reset of solver
-slots that drain before the next symbol's data can arrive, the late-value
-path of the sequence FIFO, which the sequence generator is fast enough never
-to need, and the write of one entry of that FIFO. A few sit in datapath bits
-whose effect the rounding of the noise hides.
+No run pushed a pair into a full window FIFO, and no window changed before
+the solver took it. The fill of 3 came at the start of a symbol that follows
+the one before at once, whose first pairs arrive while the solver still takes
+the windows cut at the end of the one before (the third 3-PRB symbol of
+``back_to_back``). The two simulators start such a symbol in the first or the
+second cycle after the last RE, and the 273-PRB row reached 3 in the
+four-state simulator and 2 under the sign-off command.
+
+The mutant check catches these mutants. Without the bench's own partition
+the partition's draw gave 26 of 30 and 19 of 20, and the top's the same
+figures as now.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Over all modules
+     - In control logic
+     - Bars
+   * - ``ce_antenna``
+     - 30 of 30, one more proved equivalent
+     - 20 of 20
+     - 26 and 14
+   * - ``kootenay_ce``
+     - 28 of 30, two more proved equivalent
+     - 18 of 20, one more proved equivalent
+     - 26 and 14
+
+The runs cover 96.5% of the partition's lines and 92.9% of its branches, and
+97.2% and 94.1% at the top, against 90%.
 
 Each check of the bench was seen to fail on a broken copy of the bench, of
 its inputs or of the RTL.
@@ -261,33 +396,82 @@ its inputs or of the RTL.
      - ``H word of index 10 ... differs``
    * - streams of the DR-8 run skewed by up to 60 REs
      - ``H word of index 21 ... differs``
+   * - workload streams 20 REs apart instead of 24
+     - ``the streams of the workload were not 24 REs apart``
+   * - symbol goal taken as 6,650
+     - ``symbol 0 took 6681 cycles, goal 6650``
+   * - ``rate_gaps`` generated with a delay of 19 pairs
+     - ``H word of index 816 ... differs``
+   * - no RE above the legal rate in ``test=re_errors``
+     - ``hword_ready rose although no symbol can be complete``
+   * - status after that symbol expected with bit 2
+     - ``status 0021, expected flags 25 and count 0``
+   * - the partition's request register stuck at 1
+     - ``partition: hpart_data changed without a request three cycles before``
+   * - a credit for every odd RE, with or without a value
+     - ``partition: 1 credits for 0 sequence values sent``
+   * - bit 3 of the count of owed values lost
+     - ``partition: 40 credits for the 48 sequence values of the symbol``
+   * - entry 0 of the sequence FIFO not written while it is read with one
+       value in it
+     - ``partition: hpart_noise 46447, expected 39``
+   * - the solver's port A enable stuck at 1 in the residual
+     - ``H word of index 14 ... differs`` (``mask_b``)
+   * - the noise flag kept after a symbol with mask 0000
+     - ``partition: est_status 1000, expected 0000``
+   * - the sequence generator enabled in the cycle after a start
+     - ``H word of index 1 ... differs`` (``test=rate``, start right after
+       the last RE)
+   * - expected ``hpart_data`` taken from the next antenna
+     - ``partition: hpart_data of index 0 differs``
+   * - expected sequence flag inverted
+     - ``partition: est_status 0000, expected 0001``
+   * - ``est_done`` expected to fall three cycles after the start
+     - ``partition: est_done fell other than two cycles after a start``
+   * - a window FIFO taken as full at two pairs
+     - ``window unit 1 (antenna 0, group 1): a pair pushed while its FIFO
+       holds 2``
+   * - a window unit that takes its next pair while its window waits
+     - ``window unit 0: window of pair 0 changed before the solver took it``
+   * - the monitor built against the partition's synthesized netlist
+     - the build stops at ``Can't find definition of 'u_window_g0'``
+   * - the monitor given no push
+     - ``window FIFO monitor saw no pair in a run with symbols``
 
 Not covered
 -----------
 
 ``hword_data`` in cycles without ``hword_valid`` is not specified and not
-checked. The partition's saturation flags (``est_status`` bits 2 and 3) do not
-reach the status register, so only the estimates of the ``saturation`` case
-cover them. Scan shift is left to the scan simulation.
+checked. The partition's saturation flags (``est_status`` bits 2 and 3) do
+not reach the status register, so they are checked at the bench's own
+partition only. The window FIFO monitor runs only in builds with
+``+define+CE_WINDOW_MONITOR``, which sign-off does not make. Scan shift is
+left to the scan simulation.
 
 Surviving mutants
 -----------------
 
-The partition's draw leaves four survivors, each on a behaviour that only the
-partition's own ports show, while the partition is tested where it stands,
-through the top:
+The partition's draw leaves no survivor. The four survivors of the top's
+draw change nothing that a legal input can show at the top's pins:
 
-- ``hreq_valid_q`` stuck at 1 in ``ce_antenna``: ``hpart_data`` then changes in
-  cycles with no request, but the spine captures it only six cycles after a
-  request, so the H words are unchanged.
-- ``seq_present`` stuck at 1 in ``ce_descramble``: a late sequence value
-  returns one credit too many. The spine's credit count then runs ahead, which
-  no legal stream turns into a wrong estimate within a symbol.
-- ``noise_saturated`` kept at 1 in ``ce_tracker``: ``est_status`` bit 3 stays
-  set after a saturated symbol, and the spine does not forward bit 3.
-- ``seq_owed[3]`` stuck at 0 in ``ce_descramble`` (control): only more than
-  eight owed values reach bit 3, which needs a stream more than 16 REs ahead
-  of its sequence.
-
-A partition-level bench would see the first three at the partition's pins.
-The score is 27 of 30 (one more proved equivalent) and 19 of 20 in control logic, against bars of 26 and 14.
+- ``scan_mode`` stuck at 0 at the inverter of the core reset synchronizer.
+  The bypass then ORs the pin with the second stage in scan mode, but the
+  second stage is cleared at once while the pin is low, so the output is
+  still the pin in scan mode and the second stage otherwise.
+- ``state_valid`` of the sequence generator toggling instead of holding. The
+  generator then sends a value at most every second cycle, while a stream at
+  the fastest legal rate uses one every four cycles, so every RE still finds
+  its value.
+- ``written_symbol[0] != done_next`` stuck at 1 in the tracker of antenna 0
+  (control). Completion then stops waiting for group 0's last estimate write.
+  Group 1's pairs close one RE after group 0's and the solver takes the
+  groups in turn, so group 0's last write always comes first. A probe over
+  all twelve runs found no completed symbol that waited for group 0 alone.
+- The write of entry 0 of antenna 3's sequence FIFO stuck off while the FIFO
+  is read in the same cycle (control). That needs a FIFO that holds one value
+  when the next one comes. The spine sends values faster than a stream uses
+  them, so at the top this happens only at the first read after a start, on
+  a stream that starts within a few cycles of the start, and the interface
+  lets those REs go without their values. The bench's own partition meets it
+  at every odd RE of its paced sequence, and fails on the fault in the table
+  above.

@@ -104,6 +104,13 @@ module ce_window_stats #(
     end
   end
 
+  // A pair must never find the FIFO full, since the RE input cannot stall.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      fifo_room: assert (!(pair_valid && fifo_count == DEPTH && !fifo_pop));
+    end
+  end
+
   // staging register in front of the engine
   reg              stage_valid;
   reg  [ENTRY-1:0] stage;
@@ -402,6 +409,13 @@ module ce_window_stats #(
       held_last <= zero_step & (zero_steps == 2'd2);
       held_terminator <= 1'b0;
       held_symbol <= engine_symbol;
+    end
+  end
+
+  // A window on offer stays as it is until the solver takes it.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      window_kept: assert (!(held && !window_accept && (advance || token_now)));
     end
   end
 
