@@ -4,8 +4,7 @@ Kootenay-CE design review
 The plan was reviewed before any design work by working concrete cases through
 it: area and pins against the floorplan, budgets across boundaries and corners,
 the clock and power plans, and the design's own hazards. Each fault below was
-shown with a failing case and is fixed in the plan, and R2-5 waits for the
-first drop check of the top to confirm it. The cases named under "Covered by"
+shown with a failing case and is fixed in the plan. The cases named under "Covered by"
 are in ``tests/cases``, and the sign-off checks are those of the sign-off
 command.
 
@@ -201,8 +200,9 @@ settled as follows.
        block's own run, which includes its SRAMs at 2 mW each, and the top
        keeps that default, so each partition's current is carried at its
        supply pins.
-     - Sign-off check ``ir`` at the top. Its first run is to confirm that the
-       partitions' power is counted.
+     - Sign-off check ``ir`` at the top, from the committed configuration on
+       the layout of run 5: each partition counted at its own run's 57.5 mW,
+       1.259% of drop against the top's 2.0%.
 
 Solver change
 -------------

@@ -98,3 +98,25 @@ that decided something have a record beside this table.
      - 0
      - 112,541
      - `Layout closure <2026-12-23-layout-closure.rst>`_
+   * - 5
+     - b8a1802
+     - ``ce_antenna``
+     - GDS, sign-off
+     - +14.4
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 13,809
+     - `One-solver synthesis <2026-12-23-synth-one-solver.rst>`_, `layout <2026-12-23-layout-one-solver.rst>`_
+   * - 5
+     - b8a1802
+     - ``kootenay_ce``
+     - GDS, sign-off
+     - +55.0
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 97,003
+     - `Layout <2026-12-23-layout-one-solver.rst>`_

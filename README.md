@@ -9,40 +9,51 @@ gives the MIMO detector one 528-bit H word per cover-pair index. The top level
 per antenna, eight 256x64 SRAMs each) around a spine with the Gold sequence
 generator, the ring node and the readout.
 
-<img src="doc/images/kootenay_ce.png" width="200"> <img src="doc/images/ce_antenna.png" width="120">
+<img src="doc/images/kootenay_ce.png" width="200">
 
-**Status: not signed off.** Both levels reach GDS; the open items are listed in
-`signoff/pending` and under [Open items](#open-items).
+**Status: both levels pass their whole sign-off** (SIGNOFF PASS, recorded in
+`runs/signoff.csv`), the project's own checks pass, and flat timing holds every
+partition budget in all four placed contexts. The release run from a clean
+checkout is described in [the run table](runs/README.rst).
 
 ## Targets and results
 
-Figures are from the last whole sign-off runs of both levels on the layout of
-run 4 of [the run table](runs/README.rst) (commit 39be836), unless a row says
+Figures are from the recording sign-off runs of both levels on the layout of
+run 5 of [the run table](runs/README.rst) (commit b8a1802), unless a row says
 otherwise. The SRAM's timing and power views are typical only, so figures
 that touch the SRAMs are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 904.2 ps | setup slack: partition +20.6 ps, top +19.4 ps (top timed on the partition's views) | sign-off, run 4 |
-| Hold at FF, both modes, 10 ps uncertainty | >= 0 | partition +15.3 ps, top +13.0 ps | sign-off, run 4 |
-| Partition clock: skew, latency, slew | 5% or 30 ps at port registers | skew 22.7 ps, port skew 8.6 ps, latency 254 ps, slew 22.7 ps | partition sign-off, run 4 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 904.2 ps | setup slack: partition +22.3 ps, top +46.3 ps (on the partition's views), flat +14.0 ps | sign-off and flat timing, run 5 |
+| Hold at FF, both modes, 10 ps uncertainty | >= 0 | partition +8.2 ps, top +11.2 ps, flat +9.1 ps | sign-off and flat timing, run 5 |
+| Partition port budgets in all four contexts, func and shift, SS and FF | every budget | 0 misses; least margins 112.0 ps late, 25.1 ps early | flat timing, run 5 |
+| Clocks: skew, latency, slew | 30 ps at port registers | partition skew 23.2 ps, port skew 9.1 ps, latency 275 ps; top skew 23.0 ps, port skew 11.2 ps; spine against partitions within 21.0 ps | sign-off and port clocks, run 5 |
 | Readout latency, request pin to H word pin | <= 7 cycles | 6, every request | testbench |
 | LLR bus latency | exactly 2 cycles | 2, every beat | testbench |
-| 273-PRB symbol, first RE to `hword_ready` | <= 3,400 cycles | 3,342 | testbench workload |
+| 273-PRB symbol at one RE every second cycle, streams 24 REs apart, first RE to `hword_ready` | <= 6,800 cycles | 6,682 | testbench workload |
 | 819 back-to-back requests | <= 826 cycles | 825 | testbench workload |
-| SLVT share | <= 25% of cells | partition 16.9%, top 5.8% | run 4 |
-| Partition outline | 3:5, 53% start | 129.3 x 214.4 um (1.658), 60.2% final | run 4 |
-| Top die and channels | channels <= 10 um | 294.8 x 457.4 um, channel 6.0 um, pitch 41 M6 strap pitches | run 4 |
-| Static IR drop | 0.5% partition, 2.0% top | partition 0.31%; top 1.46% (VDD) and 1.49% (VSS) with each partition at 66.3 mW and the bump feeds, from a configuration outside the repository (the committed one counts the partitions only once their run passes, and reads 0.73% until then) | sign-off, run 4 |
-| Cells | 52,000 partition, 26,000 spine (planned ceilings; 1.5 times in synthesis) | 59,946 partition and 6,093 spine synthesized; 73,392 partition cells placed | run 4 |
-| Mutants | 26 of 30, 14 of 20 control | partition 27 of 30 and 19 of 20, top 29 of 30 | dc38205, CI |
-| Coverage | 90% lines and branches | pass at both levels | sign-off, run 4 |
+| SLVT share | <= 25% of cells | partition 13.1%, top 2.7% | run 5 |
+| Partition outline | 3:5, 53% start, die <= 25,500 um2 | 119.9 x 198.7 um (23,833 um2), 60.2% final | run 5 |
+| Top die and channels | channels <= 10 um, die <= 128,000 um2 | 276.0 x 425.5 um (117,464 um2), channel 5.568 um | run 5 |
+| Static IR drop | 0.5% partition, 2.0% top | partition 0.252%; top 1.259% with each partition counted at its own 57.5 mW | sign-off, run 5 |
+| Cells | 117,000 placed (estimate of the requirements) | 44,698 partition and 6,230 spine synthesized; 56,564 a partition and 11,792 at the top placed, 238,048 in all | run 5 |
+| Mutants | 26 of 30, 14 of 20 control | partition 30 of 30 and 20 of 20, top 28 of 30 and 18 of 20 | sign-off, run 5 |
+| Coverage | 90% lines and branches | partition 96.5% and 93.0%, top 97.2% and 94.1% | sign-off, run 5 |
+
+The placed count is twice the requirements' estimate. The partition is built
+with one solver for both CDM groups, which the requirements accept at half the
+RE rate, and its record gives the size by unit against the two solvers of
+the first layout.
 
 ## RTL freeze
 
-The RTL is frozen at commit a650436, the last change to `rtl/`. From there on
-an RTL change needs a reason from a report, a review or a failing test, given
-in its commit and in a run record.
+The RTL is frozen at commit b8a1802, the last change to `rtl/`: the partition
+with one solver (`SOLVERS` = 1 in the plan's terms) and the window units'
+assertions. From there on an RTL change needs a reason from a report, a
+review or a failing test, given in its commit and in a run record. The
+earlier freeze at a650436 held the two-solver partition, which stays in the
+history only.
 
 ## Running
 
@@ -56,12 +67,15 @@ with OpenROAD, Yosys, Verilator and KLayout. The test command, which CI runs:
 It runs the function checks of both levels with mutants, the partition's flow
 through scan stitching, the equivalence of that netlist with the RTL, the early
 sign-off of both levels and the floorplan check, in about 14 minutes.
-`make signoff` rebuilds both levels from the RTL to GDS and the hand-off views,
-runs the whole sign-off of the partition and then of the top, and then the
-project's own checks (SLVT share, floorplan, scan shift through every chain,
-reset from unknown state, flat timing against the partition budgets, and
-clocks at the port registers). `make cases` regenerates the testbench's cases
-from the reference model, `make pictures` the pictures above.
+`make signoff` rebuilds both levels from the RTL to GDS, the ECO stage after
+routing included, runs the whole sign-off of the partition and then of the
+top, and then the project's own checks (SLVT share, floorplan, scan shift
+through every chain, reset from unknown state, flat timing against the
+partition budgets, and clocks at the port registers). `make handoff` writes the
+views for the chip team into `build/handoff` (see doc/integration.rst), and
+`make check-pin-order` compares doc/pin_order.rst with the floorplans' pin
+lists. `make cases` regenerates the testbench's cases from the reference
+model, `make pictures` the pictures above.
 
 ## Layout of the repository
 
@@ -71,28 +85,19 @@ from the reference model, `make pictures` the pictures above.
 | `tb/`, `tests/cases/` | testbench and the cases that the model writes |
 | `model/` | bit-exact reference model, case generator and model check |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, scan, power grid, placement, clock tree, routing and abstract stages |
-| `tools/` | the tool layer: make include, synthesis script, equivalence job |
+| `flow/` | floorplan, scan, power grid, placement, clock tree, routing, ECO and abstract stages |
+| `tools/` | the tool layer: make include, synthesis script, equivalence job, tool check |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `scripts/` | the project's own checks and generators |
-| `doc/` | specification, interface, budgets, review table, verification plan |
+| `doc/` | specification, interface, integration notes, pin order, budgets, review table, verification plan |
 | `runs/` | run table and run records |
 
 ## Open items
 
-- Sign-off verdicts: the partition's whole run passes every check but
-  `record`, since `runs/signoff.csv` has not been written by a recording run
-  yet. The top's second whole run passed every check that had finished
-  (DRC and mutants had not) but cannot pass `levels` and `record` until the
-  partition's run records its row. Neither level is signed off.
-- Flat timing of run 4 meets setup (+17.2 ps) and hold (+13.5 ps) across both
-  levels, but seven partition input buses reach their pins up to 9.1 ps before
-  the 20 ps early edge of their budget at FF, and the scan inputs cannot meet
-  their shift window: chains 0 to 31 run from the top's pins straight into the
-  partitions and the partition's window equals the top's (see
-  doc/budgets.rst). Scan shift through every chain, the reset check from
-  unknown state and the port clocks (within 10.5 ps of the mean arrival, flat)
-  pass on run 4.
-- The partition is 2.3 times its planned size of 26,000 cells; the record of
-  the first synthesis gives the breakdown and the change of solver that
-  brought it under its limit.
+- Four mutants of the top survive, each shown to be invisible at the top's
+  pins under legal input (doc/verification.rst gives the reason for each).
+  The score meets the limit.
+- The sign-off tool times the top on the partition's Liberty views, and the
+  flat run across both levels is the project's own check (`make flat-timing`).
+- The SRAM has a typical timing view and no layout, so the partition's paths
+  through it, its power and both drops are estimates.
