@@ -198,10 +198,46 @@ through buffers and inverters alone.
 Measured
 --------
 
-The figures come from the flat report of the routed layout of both levels on
-the one-solver partition (die 119.934 x 198.720 um, top 276.048 x 425.520 um).
-The late margins are from the SS sessions and the early margins from the FF
-sessions, each the worst over both modes and all four copies.
+The figures come from the flat report of run 5 in the run table, the layout
+of release 1.0 (partition 119.934 x 198.720 um, top 276.048 x 425.520 um).
+Every budget holds in every copy, in both modes and at both corners.
+
+.. list-table:: Least margin to the budgets by placed context (ps)
+   :header-rows: 1
+
+   * - Copy
+     - Context
+     - Late, ``func`` SS
+     - Late, ``shift`` SS
+     - Early, ``func`` and ``shift`` FF
+     - Flat setup and hold slack through its pins
+   * - ``u_ant0``
+     - NW, MY
+     - 112.0
+     - 116.4
+     - 30.0
+     - 238.4 and 71.5
+   * - ``u_ant1``
+     - NE, R0
+     - 115.5
+     - 115.5
+     - 29.8
+     - 232.0 and 69.3
+   * - ``u_ant2``
+     - SW, MY
+     - 120.2
+     - 120.8
+     - 25.1
+     - 292.1 and 68.5
+   * - ``u_ant3``
+     - SE, R0
+     - 119.8
+     - 120.7
+     - 30.7
+     - 315.5 and 75.4
+
+By port group, the late margins are from the SS sessions and the early margins
+from the FF sessions, each the worst over both modes and all four copies.
 
 .. list-table::
    :header-rows: 1

@@ -7,16 +7,18 @@ a spine of top-level logic, with 32 SRAMs inside the partitions. The FFT feeds
 it from the south, the MIMO detector reads it from the north, the LDPC
 decoder's LLR bus passes through it from north to south, and the register ring
 enters from the east. What is seen at the ports is specified in the
-Kootenay-CE interface, and the order of every pin is in Pin order.
+Kootenay-CE interface, and the order of every pin is in Pin order. The
+measured figures on this page are those of run 5 in the run table, the layout
+of release 1.0.
 
 Outline and orientation
 -----------------------
 
-The subsystem is a rectangle of |fig-die-size|, laid out in R0 with the
+The subsystem is a rectangle of 276.048 x 425.520 um, laid out in R0 with the
 detector side to the north. Its four partitions stand in two columns
 beside a vertical spine 30 um wide, with 2 um between the spine and each
 partition and a band of 10 um along the north and south edges. The channel
-between the north and south partitions is |fig-channel| wide, the least width
+between the north and south partitions is 5.568 um wide, the least width
 that puts both rows of partitions on one pattern of M8 straps.
 
 .. list-table::
@@ -29,21 +31,21 @@ that puts both rows of partitions on one pattern of M8 straps.
    * - ``u_ant0``
      - north-west
      - MY
-     - (|fig-west-x|, |fig-north-y|)
+     - (1.080, 215.376)
    * - ``u_ant1``
      - north-east
      - R0
-     - (|fig-east-x|, |fig-north-y|)
+     - (155.034, 215.376)
    * - ``u_ant2``
      - south-west
      - MY
-     - (|fig-west-x|, |fig-south-y|)
+     - (1.080, 11.088)
    * - ``u_ant3``
      - south-east
      - R0
-     - (|fig-east-x|, |fig-south-y|)
+     - (155.034, 11.088)
 
-The partition is a 3:5 rectangle of |fig-partition-size|. One abstract serves
+The partition is a 3:5 rectangle of 119.934 x 198.720 um. One abstract serves
 all four copies. Its pins lie on the west edge of its R0 view, so the mirrored
 west copies face the spine with the same pin order.
 
@@ -97,9 +99,9 @@ pattern that the mesh was designed and checked for:
   in x and in y
 - a 16 um pad on each bump, lying over three M9 straps of its own net, at its
   centre and one strap pair to either side
-- the first VDD pad centred at |fig-vdd-bump| and the first VSS pad at
-  |fig-vss-bump|, from the lower-left corner of the outline, with
-  |fig-bump-count| pads of each net
+- the first VDD pad centred at (25.524, 50.260) um and the first VSS pad at
+  (50.524, 25.260) um, from the lower-left corner of the outline, with
+  40 pads of each net
 
 The static drop limit of 2.5% of the supply is shared between the two levels,
 because their drops add. The partition may lose 0.5% between its M6 supply
@@ -115,14 +117,14 @@ pins or the spine's cells. Each SRAM is counted at 2 mW.
      - What the figure counts
    * - ``ce_antenna``
      - 0.5%
-     - |fig-ir-partition|
-     - the partition alone, at its own power of |fig-power-partition|, fed at
+     - 0.236% (VDD) and 0.252% (VSS)
+     - the partition alone, at its own power of 57.5 mW, fed at
        its M6 supply pins
    * - ``kootenay_ce``
      - 2.0%
-     - |fig-ir-top|
+     - 1.237% (VDD) and 1.259% (VSS)
      - the top's mesh from the bumps, carrying the spine's cells at
-       |fig-power-spine| and each partition's own power drawn at its supply
+       5.7 mW and each partition's own power drawn at its supply
        pins, without the drop inside the partitions
 
 Sign-off takes both figures at the power of the testbench's sustained
@@ -167,14 +169,14 @@ and its reset synchronizer.
      - SS
      - FF
    * - spine on ``clk``
-     - |fig-clk-insertion-ss|
-     - |fig-clk-insertion-ff|
+     - 453 ps
+     - 277 ps
    * - partition on ``clk``, from the partition's own clock pin
-     - |fig-partition-latency-ss|
-     - |fig-partition-latency-ff|
+     - 252 ps
+     - 149 ps
    * - spine on ``ring_clk``
-     - |fig-ring-clk-insertion-ss|
-     - |fig-ring-clk-insertion-ff|
+     - 105 ps
+     - 70 ps
 
 The Liberty views carry the insertion delay as clock tree paths, so a chip
 that times the subsystem by its views needs no figure from this table.
@@ -298,14 +300,14 @@ from their pins.
    * - Chains
      - Flops per chain
    * - 0 to 31, in the partitions
-     - |fig-chain-length-partition|
+     - 1,191 (1,185 in chain 7 of each partition)
    * - 32 to 34, spine on ``clk``
-     - |fig-chain-length-spine|
+     - 733, 733 and 731
    * - 35, spine on ``ring_clk``
-     - |fig-chain-length-ring|
+     - 153
 
 The kit's scan flops pass the chain through an inverting output, so a chain
-may hand its data out inverted. |fig-chain-inverted|
+may hand its data out inverted. The test program must take each chain's polarity from the netlist, as the project's scan shift check does for every chain.
 
 Data interfaces
 ---------------
@@ -316,7 +318,7 @@ a taken RE of its stream is ignored and flagged, and its symbol on that
 antenna is abandoned at the next ``fft_sym_start``. The next symbol at the
 legal rate is estimated normally. At one RE every second cycle a 273-PRB
 symbol gives ``hword_ready`` within 6,800 cycles of its first RE, and the
-testbench's workload measured |fig-symbol-cycles|.
+testbench's workload measured 6,682 cycles.
 
 The readout latency is fixed. A request at the ``hreq_*`` pins in cycle 0 gives
 its H word at the ``hword_*`` pins in cycle 6, whatever the index, against the
@@ -388,31 +390,3 @@ partitions' power. The port timing of both levels does not pass through an
 SRAM, since every port is registered, so the Liberty views' port arcs are not
 estimates. The chip team must merge the memory's own layout into the empty
 SRAM cells and time it by its own views.
-
-.. Figures of the release run. Each is filled in from that run's reports.
-
-.. |fig-die-size| replace:: [release run: die, W x H um]
-.. |fig-channel| replace:: [release run: channel, um]
-.. |fig-west-x| replace:: [release run: x of the west column]
-.. |fig-east-x| replace:: [release run: x of the east column]
-.. |fig-north-y| replace:: [release run: y of the north row]
-.. |fig-south-y| replace:: [release run: y of the south row]
-.. |fig-partition-size| replace:: [release run: partition, W x H um]
-.. |fig-vdd-bump| replace:: [release run: (x, y) um]
-.. |fig-vss-bump| replace:: [release run: (x, y) um]
-.. |fig-bump-count| replace:: [release run: pads of each net]
-.. |fig-ir-partition| replace:: [release run: partition drop, %]
-.. |fig-ir-top| replace:: [release run: top drop of VDD and VSS, %]
-.. |fig-power-partition| replace:: [release run: mW]
-.. |fig-power-spine| replace:: [release run: mW]
-.. |fig-clk-insertion-ss| replace:: [release run: ps]
-.. |fig-clk-insertion-ff| replace:: [release run: ps]
-.. |fig-partition-latency-ss| replace:: [release run: ps]
-.. |fig-partition-latency-ff| replace:: [release run: ps]
-.. |fig-ring-clk-insertion-ss| replace:: [release run: ps]
-.. |fig-ring-clk-insertion-ff| replace:: [release run: ps]
-.. |fig-chain-length-partition| replace:: [release run: flops]
-.. |fig-chain-length-spine| replace:: [release run: flops]
-.. |fig-chain-length-ring| replace:: [release run: flops]
-.. |fig-chain-inverted| replace:: [release run: which chains invert]
-.. |fig-symbol-cycles| replace:: [release run: cycles]
