@@ -444,7 +444,10 @@ Not covered
 ``hword_data`` in cycles without ``hword_valid`` is not specified and not
 checked. The partition's saturation flags (``est_status`` bits 2 and 3) do
 not reach the status register, so they are checked at the bench's own
-partition only. The window FIFO monitor runs only in builds with
+partition only. Each window unit asserts in every run that no pair finds its FIFO full
+(``fifo_room``) and that a window on offer stays until the solver takes it
+(``window_kept``). The bench's window monitor, which also reports the
+highest FIFO fill, reaches inside the design and so runs only in builds with
 ``+define+CE_WINDOW_MONITOR``, which sign-off does not make. Scan shift is
 left to the scan simulation.
 
