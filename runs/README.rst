@@ -120,3 +120,14 @@ that decided something have a record beside this table.
      - 0
      - 97,003
      - `Layout <2026-12-23-layout-one-solver.rst>`_
+   * - 6
+     - 68c39d1
+     - both levels
+     - GDS, sign-off, release
+     - +14.4 and +55.0
+     - 0
+     - +9.5 and +12.4
+     - 0
+     - 0
+     - 13,809 and 97,003
+     - `Release 1.0 <2026-12-23-release-1.0.rst>`_

@@ -11,35 +11,36 @@ generator, the ring node and the readout.
 
 <img src="doc/images/kootenay_ce.png" width="200">
 
-**Status: both levels pass their whole sign-off** (SIGNOFF PASS, recorded in
-`runs/signoff.csv`), the project's own checks pass, and flat timing holds every
-partition budget in all four placed contexts. The release run from a clean
-checkout is described in [the run table](runs/README.rst).
+**Status: release 1.0, signed off.** Both levels pass their whole sign-off
+(SIGNOFF PASS, recorded in `runs/signoff.csv`), the project's own checks
+pass, and flat timing holds every partition budget in all four placed
+contexts. See [Release 1.0](#release-10).
 
 ## Targets and results
 
-Figures are from the recording sign-off runs of both levels on the layout of
-run 5 of [the run table](runs/README.rst) (commit b8a1802), unless a row says
-otherwise. The SRAM's timing and power views are typical only, so figures
+Figures are from the release run, run 6 of [the run table](runs/README.rst):
+`make signoff` from a clean checkout of commit 68c39d1, which rebuilt the
+layout of run 5 exactly and passed the whole sign-off of both levels and the
+project's own checks, unless a row says otherwise. The SRAM's timing and power views are typical only, so figures
 that touch the SRAMs are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 904.2 ps | setup slack: partition +22.3 ps, top +46.3 ps (on the partition's views), flat +14.0 ps | sign-off and flat timing, run 5 |
-| Hold at FF, both modes, 10 ps uncertainty | >= 0 | partition +8.2 ps, top +11.2 ps, flat +9.1 ps | sign-off and flat timing, run 5 |
-| Partition port budgets in all four contexts, func and shift, SS and FF | every budget | 0 misses; least margins 112.0 ps late, 25.1 ps early | flat timing, run 5 |
-| Clocks: skew, latency, slew | 30 ps at port registers | partition skew 23.2 ps, port skew 9.1 ps, latency 275 ps; top skew 23.0 ps, port skew 11.2 ps; spine against partitions within 21.0 ps | sign-off and port clocks, run 5 |
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 904.2 ps | setup slack: partition +22.3 ps, top +46.3 ps (on the partition's views), flat +14.0 ps | sign-off and flat timing, run 6 |
+| Hold at FF, both modes, 10 ps uncertainty | >= 0 | partition +8.2 ps, top +11.2 ps, flat +9.1 ps | sign-off and flat timing, run 6 |
+| Partition port budgets in all four contexts, func and shift, SS and FF | every budget | 0 misses; least margins 112.0 ps late, 25.1 ps early | flat timing, run 6 |
+| Clocks: skew, latency, slew | 30 ps at port registers | partition skew 23.2 ps, port skew 9.1 ps, latency 275 ps; top skew 23.0 ps, port skew 11.2 ps; spine against partitions within 21.0 ps | sign-off and port clocks, run 6 |
 | Readout latency, request pin to H word pin | <= 7 cycles | 6, every request | testbench |
 | LLR bus latency | exactly 2 cycles | 2, every beat | testbench |
 | 273-PRB symbol at one RE every second cycle, streams 24 REs apart, first RE to `hword_ready` | <= 6,800 cycles | 6,682 | testbench workload |
 | 819 back-to-back requests | <= 826 cycles | 825 | testbench workload |
-| SLVT share | <= 25% of cells | partition 13.1%, top 2.7% | run 5 |
-| Partition outline | 3:5, 53% start, die <= 25,500 um2 | 119.9 x 198.7 um (23,833 um2), 60.2% final | run 5 |
-| Top die and channels | channels <= 10 um, die <= 128,000 um2 | 276.0 x 425.5 um (117,464 um2), channel 5.568 um | run 5 |
-| Static IR drop | 0.5% partition, 2.0% top | partition 0.252%; top 1.259% with each partition counted at its own 57.5 mW | sign-off, run 5 |
-| Cells | 117,000 placed (estimate of the requirements) | 44,698 partition and 6,230 spine synthesized; 56,564 a partition and 11,792 at the top placed, 238,048 in all | run 5 |
-| Mutants | 26 of 30, 14 of 20 control | partition 30 of 30 and 20 of 20, top 28 of 30 and 18 of 20 | sign-off, run 5 |
-| Coverage | 90% lines and branches | partition 96.5% and 93.0%, top 97.2% and 94.1% | sign-off, run 5 |
+| SLVT share | <= 25% of cells | partition 13.1%, top 2.7% | run 6 |
+| Partition outline | 3:5, 53% start, die <= 25,500 um2 | 119.9 x 198.7 um (23,833 um2), 60.2% final | run 6 |
+| Top die and channels | channels <= 10 um, die <= 128,000 um2 | 276.0 x 425.5 um (117,464 um2), channel 5.568 um | run 6 |
+| Static IR drop | 0.5% partition, 2.0% top | partition 0.252%; top 1.259% with each partition counted at its own 57.5 mW | sign-off, run 6 |
+| Cells | 117,000 placed (estimate of the requirements) | 44,698 partition and 6,230 spine synthesized; 56,564 a partition and 11,792 at the top placed, 238,048 in all | run 6 |
+| Mutants | 26 of 30, 14 of 20 control | partition 30 of 30 and 20 of 20, top 28 of 30 and 18 of 20 | sign-off, run 6 |
+| Coverage | 90% lines and branches | partition 96.5% and 93.0%, top 97.2% and 94.1% | sign-off, run 6 |
 
 The placed count is twice the requirements' estimate. The partition is built
 with one solver for both CDM groups, which the requirements accept at half the
@@ -91,6 +92,19 @@ model, `make pictures` the pictures above.
 | `scripts/` | the project's own checks and generators |
 | `doc/` | specification, interface, integration notes, pin order, budgets, review table, verification plan |
 | `runs/` | run table and run records |
+
+## Release 1.0
+
+Release 1.0 is commit 68c39d1. `make signoff THREADS=8` from a clean checkout
+of it gave SIGNOFF PASS for `ce_antenna` (29 checks) and `kootenay_ce` (30
+checks, `levels` and `goals` among them) and passed every own check, and
+`signoff run signoff/NAME.toml --release` passed at both levels on that
+layout ([record](runs/2026-12-23-release-1.0.rst)). The figures are those of
+the table above: setup +22.3 ps (partition), +46.3 ps (top) and +14.0 ps
+flat, hold +8.2, +11.2 and +9.1 ps, 0 budget misses, drops of 0.252% and
+1.259%, 6,682 cycles a symbol, and readout and LLR latencies of 6 and 2
+cycles. What stays open is listed below. `make handoff` writes the views
+that go to the chip team.
 
 ## Open items
 
