@@ -59,11 +59,16 @@ set ::flow(tree_root) BUFx24_ASAP7_75t_L
 set ::flow(tree_max_skew) 30
 
 # timing repair, in ps
+set ::flow(slvt_share) 0.25
 set ::flow(setup_margin) 0
 # The SRAM write data lose up to 8 ps of hold from the global route to the
 # routed wires, and flat timing reads hold inside a block a few ps worse
 # than the block alone, so the repair aims well past zero.
 set ::flow(hold_margin) 20
+# Shift paths, from QN to the next SI under one clock leaf, change by a few
+# ps from the estimate to the routed wires, and the ECO after routing
+# mends the rest.
+set ::flow(hold_margin_shift) 8
 
 # routing
 set ::flow(signal_layers) M2-M6

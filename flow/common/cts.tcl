@@ -26,6 +26,9 @@ clock_tree_synthesis -buf_list $::flow(tree_buffers) -root_buf $::flow(tree_root
 
 attach_sram_clocks $detached $::flow(sram_clock_pin)
 
+# chains by clock leaf
+restitch_scan_chains $::flow(scan_chain_bits) $::flow(scan_band)
+
 # Port delays count from the mean arrival at the registers, which the SDC
 # finds only once the tree is built.
 set ::clock_tree_built 1
@@ -37,9 +40,11 @@ set_placement_padding -global -left 0 -right 0
 detailed_placement
 estimate_parasitics -placement
 report_stage cts_before_repair
+write_db [file join $::build cts_before_repair.odb]
 
 repair_timing -setup -setup_margin $::flow(setup_margin)
 repair_hold
+check_slvt_share cts
 
 detailed_placement
 check_placement

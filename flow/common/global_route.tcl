@@ -24,6 +24,7 @@ report_stage global_route_before_repair
 set_dont_use $::kit(slvt_cells)
 repair_timing -setup -setup_margin $::flow(setup_margin)
 repair_hold
+check_slvt_share global_route
 detailed_placement
 check_placement
 

@@ -254,6 +254,28 @@ proc report_stage {stage {extra {}}} {
     append_metrics $line
 }
 
+# The repair may spend SLVT cells up to a share of the placed cells, and a
+# stage that goes past it stops.
+proc check_slvt_share {stage} {
+    set cells 0
+    set slvt 0
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [physical_only $master]} {
+            continue
+        }
+        incr cells
+        if {[string match *_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+    set cap [expr {int(floor($::flow(slvt_share) * $cells))}]
+    puts "slvt: $slvt of $cells placed cells after $stage, cap $cap"
+    if {$slvt > $cap} {
+        error "slvt: $slvt SLVT cells after $stage, over the cap of $cap"
+    }
+}
+
 proc append_metrics {line} {
     puts $line
     set out [open [file join $::reports metrics.tsv] a]
@@ -309,15 +331,30 @@ proc release_fences {} {
     return $count
 }
 
-# Hold repair, with held port nets freed so that their registers can be
-# padded too
+# Hold repair by path class, with held port nets freed so that their
+# registers can be padded too. A shift path runs from one flop's QN straight
+# to the next flop's SI, and with the chains stitched by clock leaf it meets
+# hold by 11 ps or more before repair. Under the margin of the other classes
+# nearly every one took a hold buffer, so the shift paths are repaired apart,
+# to a margin of their own: their SI checks are off in the first round.
 proc repair_hold {} {
     set held [info exists ::flow(held_ports)]
     if {$held} {
         hold_port_nets $::flow(held_ports) 0
     }
     allow_hold_cells
+    set scan_flops [get_cells -filter "ref_name =~ SDFH*" *]
+    foreach mode {func shift} {
+        sta::set_cmd_mode $mode
+        set_disable_timing -from CLK -to SI $scan_flops
+    }
     repair_timing -hold -hold_margin $::flow(hold_margin) -setup_margin $::flow(setup_margin)
+    foreach mode {func shift} {
+        sta::set_cmd_mode $mode
+        unset_disable_timing -from CLK -to SI $scan_flops
+    }
+    sta::set_cmd_mode func
+    repair_timing -hold -hold_margin $::flow(hold_margin_shift) -setup_margin $::flow(setup_margin)
     apply_dont_use
     if {$held} {
         hold_port_nets $::flow(held_ports) 1

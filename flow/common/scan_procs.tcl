@@ -277,3 +277,93 @@ proc stitch_scan_chains {chains band buffer_cell} {
         error "scan: [expr {[llength $flops] - $total}] scan flops are in no chain"
     }
 }
+
+# Net that feeds a chain's first flop: the scan input port's net, or the net
+# behind the port's buffer
+proc chain_head_net {bit} {
+    set net [port_net [format $::flow(scan_in) $bit]]
+    for {set step 0} {$step < 4} {incr step} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return $net
+            }
+            set output [[$iterm getInst] findITerm Y]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                set next [$output getNet]
+            }
+        }
+        if {$next eq ""} {
+            break
+        }
+        set net $next
+    }
+    error "scan: no chain starts behind [format $::flow(scan_in) $bit]"
+}
+
+# Stitch the chains again once the tree is built. The flops of one clock
+# leaf then follow each other, so a shift path seldom spans two leaves, whose
+# skew it would have to make up with hold buffers. Chain ends, lengths and
+# the scan-out buffers stay.
+proc restitch_scan_chains {chains band} {
+    set flops [scan_flops]
+    set domains {}
+    foreach inst $flops {
+        dict set domains $inst [clock_root [iterm_of $inst CLK]]
+    }
+    set total 0
+    set leaves 0
+    foreach {clock bits} $chains {
+        set members {}
+        foreach inst $flops {
+            if {[dict get $domains $inst] eq $clock} {
+                lappend members $inst
+            }
+        }
+        set ordered [chain_order $members [to_dbu $band]]
+        set count [llength $bits]
+        set size [expr {int(ceil(double([llength $ordered]) / $count))}]
+        set heads {}
+        foreach bit $bits {
+            dict set heads $bit [chain_head_net $bit]
+        }
+        set index 0
+        foreach bit $bits {
+            set chain [lrange $ordered [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+            incr index
+            if {[first_stage [lindex $chain end] $domains]} {
+                set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
+            }
+            set previous [dict get $heads $bit]
+            set previous_leaf ""
+            foreach inst $chain {
+                [iterm_of $inst SI] connect $previous
+                set leaf [[iterm_of $inst CLK] getNet]
+                if {$leaf ne $previous_leaf} {
+                    incr leaves
+                    set previous_leaf $leaf
+                }
+                set output [iterm_of $inst QN]
+                set previous [$output getNet]
+                if {$previous eq "NULL"} {
+                    set previous [odb::dbNet_create [block] "[$inst getName]_scan_qn"]
+                    $output connect $previous
+                }
+            }
+            set buffer [[block] findInst "scan_out_buffer_$bit"]
+            if {$buffer eq "NULL"} {
+                error "scan: chain $bit has no scan-out buffer"
+            }
+            [iterm_of $buffer A] connect $previous
+            $buffer setLocation {*}[instance_centre [lindex $chain end]]
+            incr total [llength $chain]
+        }
+    }
+    puts "scan: $total of [llength $flops] scan flops stitched again, in $leaves runs of one clock leaf"
+    if {$total != [llength $flops]} {
+        error "scan: [expr {[llength $flops] - $total}] scan flops are in no chain"
+    }
+}

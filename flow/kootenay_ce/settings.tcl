@@ -106,8 +106,13 @@ set ::flow(tree_root) BUFx24_ASAP7_75t_L
 set ::flow(tree_max_skew) 30
 
 # timing repair, in ps
+set ::flow(slvt_share) 0.25
 set ::flow(setup_margin) 20
 set ::flow(hold_margin) 15
+# Shift paths, from QN to the next SI under one clock leaf, change by a few
+# ps from the estimate to the routed wires, and the ECO after routing
+# mends the rest.
+set ::flow(hold_margin_shift) 8
 
 # routing
 set ::flow(signal_layers) M2-M7
