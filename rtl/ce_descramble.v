@@ -203,8 +203,7 @@ module ce_descramble (
   reg        s1_negate_im;
   reg [17:0] s1_sum;
   reg [17:0] s1_difference;
-  reg [15:0] s1_mag_re;
-  reg [15:0] s1_mag_im;
+  reg [15:0] s1_im;
   wire       s1_clk;
 
   always @(posedge clk) begin
@@ -231,35 +230,57 @@ module ce_descramble (
     s1_negate_im <= ~code[1];
     s1_sum <= in_re + in_im;
     s1_difference <= in_re - in_im;
-    s1_mag_re <= re_data[15] ? -re_data[15:0] : re_data[15:0];
-    s1_mag_im <= re_data[31] ? -re_data[31:16] : re_data[31:16];
+    s1_im <= re_data[31:16];
   end
 
-  // stage 2: descrambling, and the energy |d|^2 = 2 (I^2 + Q^2) from 8 x 4
-  // products of the magnitudes' bytes and nibbles
-  // With a = high byte and b = low byte of a magnitude, its square is the sum
-  // of a*a[7:4] << 20, a*a[3:0] << 16, a*b[7:4] << 13, a*b[3:0] << 9,
+  // one squarer for both parts
+  // The rate rule keeps an RE in s1 for two cycles, so I is squared from
+  // re_data in the cycle that accepts it and Q from s1 in the next. With a =
+  // high byte and b = low byte of a magnitude, its square is the sum of
+  // a*a[7:4] << 20, a*a[3:0] << 16, a*b[7:4] << 13, a*b[3:0] << 9,
   // b*b[7:4] << 4 and b*b[3:0].
+  wire [15:0] square_in = s1_valid ? s1_im : re_data[15:0];
+  wire [15:0] magnitude = square_in[15] ? -square_in : square_in;
+  wire [7:0]  high_byte = magnitude[15:8];
+  wire [7:0]  low_byte = magnitude[7:0];
+  reg  [11:0] square_part [0:5];
+  wire        part_clk;
+
+  ce_clock_gate u_part_gate (
+    .clk     (clk),
+    .enable  (accept | s1_valid | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (part_clk)
+  );
+
+  always @(posedge part_clk) begin
+    square_part[0] <= high_byte * high_byte[7:4];
+    square_part[1] <= high_byte * high_byte[3:0];
+    square_part[2] <= high_byte * low_byte[7:4];
+    square_part[3] <= high_byte * low_byte[3:0];
+    square_part[4] <= low_byte * low_byte[7:4];
+    square_part[5] <= low_byte * low_byte[3:0];
+  end
+
+  // Each square is at most 2^30. It is I^2 in the cycle after the accept and
+  // Q^2 in the one after that.
+  wire [31:0] square = {square_part[0], 20'd0} + {4'd0, square_part[1], 16'd0} + {7'd0, square_part[2], 13'd0}
+                     + {11'd0, square_part[3], 9'd0} + {16'd0, square_part[4], 4'd0} + {20'd0, square_part[5]};
+
+  // stage 2: descrambling, d re in the first cycle of the RE and d im in the
+  // second, which goes straight to stage 3
   reg        s2_valid;
   reg        s2_first;
   reg        s2_last;
   reg [1:0]  s2_slot;
   reg [17:0] s2_d_re;
-  reg [17:0] s2_d_im;
-  reg [11:0] s2_part [0:11];
+  reg [30:0] s2_square_re;
   wire       s2_clk;
 
-  wire [7:0] byte_value [0:3];
-
-  wire [17:0] pick_re = s1_swap ? s1_difference : s1_sum;
-  wire [17:0] pick_im = s1_swap ? s1_sum : s1_difference;
-  wire [17:0] d_re = s1_negate_re ? -pick_re : pick_re;
-  wire [17:0] d_im = s1_negate_im ? -pick_im : pick_im;
-
-  assign byte_value[0] = s1_mag_re[15:8];
-  assign byte_value[1] = s1_mag_re[7:0];
-  assign byte_value[2] = s1_mag_im[15:8];
-  assign byte_value[3] = s1_mag_im[7:0];
+  wire        second_part = s2_valid;
+  wire [17:0] pick = (s1_swap ^ second_part) ? s1_difference : s1_sum;
+  wire        negate = second_part ? s1_negate_im : s1_negate_re;
+  wire [17:0] d_part = negate ? -pick : pick;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -276,21 +297,12 @@ module ce_descramble (
     .gclk    (s2_clk)
   );
 
-  integer component;
   always @(posedge s2_clk) begin
     s2_first <= s1_first;
     s2_last <= s1_last;
     s2_slot <= s1_slot;
-    s2_d_re <= d_re;
-    s2_d_im <= d_im;
-    for (component = 0; component < 2; component = component + 1) begin
-      s2_part[6*component] <= byte_value[2*component] * byte_value[2*component][7:4];
-      s2_part[6*component+1] <= byte_value[2*component] * byte_value[2*component][3:0];
-      s2_part[6*component+2] <= byte_value[2*component] * byte_value[2*component+1][7:4];
-      s2_part[6*component+3] <= byte_value[2*component] * byte_value[2*component+1][3:0];
-      s2_part[6*component+4] <= byte_value[2*component+1] * byte_value[2*component+1][7:4];
-      s2_part[6*component+5] <= byte_value[2*component+1] * byte_value[2*component+1][3:0];
-    end
+    s2_d_re <= d_part;
+    s2_square_re <= square[30:0];
   end
 
   // stage 3
@@ -308,12 +320,6 @@ module ce_descramble (
   reg [30:0] s3_square_im;
   reg [33:0] s3_open_energy;
   wire       s3_clk;
-
-  // Each square is at most 2^30.
-  wire [31:0] square_re = {s2_part[0], 20'd0} + {4'd0, s2_part[1], 16'd0} + {7'd0, s2_part[2], 13'd0}
-                         + {11'd0, s2_part[3], 9'd0} + {16'd0, s2_part[4], 4'd0} + {20'd0, s2_part[5]};
-  wire [31:0] square_im = {s2_part[6], 20'd0} + {4'd0, s2_part[7], 16'd0} + {7'd0, s2_part[8], 13'd0}
-                         + {11'd0, s2_part[9], 9'd0} + {16'd0, s2_part[10], 4'd0} + {20'd0, s2_part[11]};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -335,9 +341,9 @@ module ce_descramble (
     s3_last <= s2_last;
     s3_slot <= s2_slot;
     s3_d_re <= s2_d_re;
-    s3_d_im <= s2_d_im;
-    s3_square_re <= square_re[30:0];
-    s3_square_im <= square_im[30:0];
+    s3_d_im <= d_part;
+    s3_square_re <= s2_square_re;
+    s3_square_im <= square[30:0];
     s3_open_energy <= s2_slot[0] ? half1_energy : half0_energy;
   end
 
