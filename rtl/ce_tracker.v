@@ -326,12 +326,32 @@ module ce_tracker (
   end
 
   // setting times noise, for every term of the symbol
+  // One 16 x 8 multiplier takes the low and the high byte of the noise in
+  // turn, so a product is up to three cycles old when the scaling multiplier
+  // reads it. The first term to read it after a new setting or noise is a
+  // start term, which reaches that multiplier at least seven cycles after the
+  // change.
+  reg        product_phase;
   reg [23:0] product_low;
   reg [23:0] product_high;
 
+  wire [7:0]  noise_byte = product_phase ? noise[15:8] : noise[7:0];
+  wire [23:0] product = setting * noise_byte;
+
   always @(posedge clk) begin
-    product_low <= setting * noise[7:0];
-    product_high <= setting * noise[15:8];
+    if (!rst_n) begin
+      product_phase <= 1'b0;
+    end else begin
+      product_phase <= ~product_phase;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (product_phase) begin
+      product_high <= product;
+    end else begin
+      product_low <= product;
+    end
   end
 
   // estimates waiting for the power pipeline
@@ -719,6 +739,13 @@ module ce_tracker (
 
   wire        lambda_result = recip_out_valid & (tag_head[8:7] != KIND_DOF);
   wire [15:0] factor = special ? special_factor : recip_mantissa;
+
+  // A term never reads a product older than its setting and noise.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      product_fresh: assert (!(lambda_result && !special) || multiplicand == setting * noise);
+    end
+  end
 
   reg         m1_special;
   reg  [8:0]  m1_tag;
