@@ -263,7 +263,7 @@ module ce_descramble (
   end
 
   // Each square is at most 2^30. It is I^2 in the cycle after the accept and
-  // Q^2 in the one after that.
+  // Q^2 in the one after that, where it is added to I^2 at once.
   wire [31:0] square = {square_part[0], 20'd0} + {4'd0, square_part[1], 16'd0} + {7'd0, square_part[2], 13'd0}
                      + {11'd0, square_part[3], 9'd0} + {16'd0, square_part[4], 4'd0} + {20'd0, square_part[5]};
 
@@ -316,8 +316,7 @@ module ce_descramble (
   reg [1:0]  s3_slot;
   reg [17:0] s3_d_re;
   reg [17:0] s3_d_im;
-  reg [30:0] s3_square_re;
-  reg [30:0] s3_square_im;
+  reg [31:0] s3_power;
   reg [33:0] s3_open_energy;
   wire       s3_clk;
 
@@ -342,8 +341,7 @@ module ce_descramble (
     s3_slot <= s2_slot;
     s3_d_re <= s2_d_re;
     s3_d_im <= d_part;
-    s3_square_re <= s2_square_re;
-    s3_square_im <= square[30:0];
+    s3_power <= {1'b0, s2_square_re} + square;
     s3_open_energy <= s2_slot[0] ? half1_energy : half0_energy;
   end
 
@@ -367,7 +365,7 @@ module ce_descramble (
     token_setting <= symbol_setting;
   end
 
-  wire [32:0] s3_energy = {1'b0, s3_square_re, 1'b0} + {1'b0, s3_square_im, 1'b0};
+  wire [32:0] s3_energy = {s3_power, 1'b0};
 
   // first halves of the pairs
   // REs 4n and 4n+1 open pair n of groups 0 and 1, REs 4n+2 and 4n+3 close it.
@@ -445,7 +443,7 @@ module ce_descramble (
       pair_s_im <= {open_im[17], open_im} + {s3_d_im[17], s3_d_im};
       pair_t_re <= {open_re[17], open_re} - {s3_d_re[17], s3_d_re};
       pair_t_im <= {open_im[17], open_im} - {s3_d_im[17], s3_d_im};
-      pair_energy <= s3_open_energy + {s3_square_re, 1'b0} + {s3_square_im, 1'b0};
+      pair_energy <= s3_open_energy + {1'b0, s3_energy};
     end
   end
 
