@@ -573,6 +573,18 @@ is one RE short on that antenna and is abandoned at the next symbol start, and
 the windows and the solver never see the faster input. The interface gives the
 outcome at the ports.
 
+The descrambler relies on the same rule. An accepted RE stays in its first
+stage for two cycles, so we square I in the cycle that accepts the RE and Q in
+the next on one squarer, and descramble the real part of :math:`d` in the
+first of the two cycles and the imaginary part in the second. The pairs leave
+the descrambler in the same cycles as with one RE a cycle, so the window FIFO
+depth and the wait for the start terms are unchanged. In the tracker, the
+product of the setting and the noise is formed over two cycles, one byte of
+the noise at a time. The first term that reads it after the setting or the
+noise changes is a start term, which reaches the multiplier at least seven
+cycles after the change, so the start terms and the noise keep their
+latency.
+
 Limits of the model
 -------------------
 
