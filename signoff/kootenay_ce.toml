@@ -113,86 +113,86 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # writes these points to reports/bumps.toml from the straps as laid.
 [power]
 sources.VDD = [
-  ["M9", 18.381, 44.260], ["M9", 18.381, 50.260], ["M9", 18.381, 56.260], ["M9", 25.524, 44.260], ["M9", 25.524, 50.260], ["M9", 25.524, 56.260], ["M9", 32.667, 44.260], ["M9", 32.667, 50.260], ["M9", 32.667, 56.260],
-  ["M9", 18.381, 94.260], ["M9", 18.381, 100.260], ["M9", 18.381, 106.260], ["M9", 25.524, 94.260], ["M9", 25.524, 100.260], ["M9", 25.524, 106.260], ["M9", 32.667, 94.260], ["M9", 32.667, 100.260], ["M9", 32.667, 106.260],
-  ["M9", 18.381, 144.260], ["M9", 18.381, 150.260], ["M9", 18.381, 156.260], ["M9", 25.524, 144.260], ["M9", 25.524, 150.260], ["M9", 25.524, 156.260], ["M9", 32.667, 144.260], ["M9", 32.667, 150.260], ["M9", 32.667, 156.260],
-  ["M9", 18.381, 194.260], ["M9", 18.381, 200.260], ["M9", 18.381, 206.260], ["M9", 25.524, 194.260], ["M9", 25.524, 200.260], ["M9", 25.524, 206.260], ["M9", 32.667, 194.260], ["M9", 32.667, 200.260], ["M9", 32.667, 206.260],
-  ["M9", 18.381, 244.260], ["M9", 18.381, 250.260], ["M9", 18.381, 256.260], ["M9", 25.524, 244.260], ["M9", 25.524, 250.260], ["M9", 25.524, 256.260], ["M9", 32.667, 244.260], ["M9", 32.667, 250.260], ["M9", 32.667, 256.260],
-  ["M9", 18.381, 294.260], ["M9", 18.381, 300.260], ["M9", 18.381, 306.260], ["M9", 25.524, 294.260], ["M9", 25.524, 300.260], ["M9", 25.524, 306.260], ["M9", 32.667, 294.260], ["M9", 32.667, 300.260], ["M9", 32.667, 306.260],
-  ["M9", 18.381, 344.260], ["M9", 18.381, 350.260], ["M9", 18.381, 356.260], ["M9", 25.524, 344.260], ["M9", 25.524, 350.260], ["M9", 25.524, 356.260], ["M9", 32.667, 344.260], ["M9", 32.667, 350.260], ["M9", 32.667, 356.260],
-  ["M9", 18.381, 394.260], ["M9", 18.381, 400.260], ["M9", 18.381, 406.260], ["M9", 25.524, 394.260], ["M9", 25.524, 400.260], ["M9", 25.524, 406.260], ["M9", 32.667, 394.260], ["M9", 32.667, 400.260], ["M9", 32.667, 406.260],
-  ["M9", 68.382, 44.260], ["M9", 68.382, 50.260], ["M9", 68.382, 56.260], ["M9", 75.525, 44.260], ["M9", 75.525, 50.260], ["M9", 75.525, 56.260], ["M9", 82.668, 44.260], ["M9", 82.668, 50.260], ["M9", 82.668, 56.260],
-  ["M9", 68.382, 94.260], ["M9", 68.382, 100.260], ["M9", 68.382, 106.260], ["M9", 75.525, 94.260], ["M9", 75.525, 100.260], ["M9", 75.525, 106.260], ["M9", 82.668, 94.260], ["M9", 82.668, 100.260], ["M9", 82.668, 106.260],
-  ["M9", 68.382, 144.260], ["M9", 68.382, 150.260], ["M9", 68.382, 156.260], ["M9", 75.525, 144.260], ["M9", 75.525, 150.260], ["M9", 75.525, 156.260], ["M9", 82.668, 144.260], ["M9", 82.668, 150.260], ["M9", 82.668, 156.260],
-  ["M9", 68.382, 194.260], ["M9", 68.382, 200.260], ["M9", 68.382, 206.260], ["M9", 75.525, 194.260], ["M9", 75.525, 200.260], ["M9", 75.525, 206.260], ["M9", 82.668, 194.260], ["M9", 82.668, 200.260], ["M9", 82.668, 206.260],
-  ["M9", 68.382, 244.260], ["M9", 68.382, 250.260], ["M9", 68.382, 256.260], ["M9", 75.525, 244.260], ["M9", 75.525, 250.260], ["M9", 75.525, 256.260], ["M9", 82.668, 244.260], ["M9", 82.668, 250.260], ["M9", 82.668, 256.260],
-  ["M9", 68.382, 294.260], ["M9", 68.382, 300.260], ["M9", 68.382, 306.260], ["M9", 75.525, 294.260], ["M9", 75.525, 300.260], ["M9", 75.525, 306.260], ["M9", 82.668, 294.260], ["M9", 82.668, 300.260], ["M9", 82.668, 306.260],
-  ["M9", 68.382, 344.260], ["M9", 68.382, 350.260], ["M9", 68.382, 356.260], ["M9", 75.525, 344.260], ["M9", 75.525, 350.260], ["M9", 75.525, 356.260], ["M9", 82.668, 344.260], ["M9", 82.668, 350.260], ["M9", 82.668, 356.260],
-  ["M9", 68.382, 394.260], ["M9", 68.382, 400.260], ["M9", 68.382, 406.260], ["M9", 75.525, 394.260], ["M9", 75.525, 400.260], ["M9", 75.525, 406.260], ["M9", 82.668, 394.260], ["M9", 82.668, 400.260], ["M9", 82.668, 406.260],
-  ["M9", 118.383, 44.260], ["M9", 118.383, 50.260], ["M9", 118.383, 56.260], ["M9", 125.526, 44.260], ["M9", 125.526, 50.260], ["M9", 125.526, 56.260], ["M9", 132.669, 44.260], ["M9", 132.669, 50.260], ["M9", 132.669, 56.260],
-  ["M9", 118.383, 94.260], ["M9", 118.383, 100.260], ["M9", 118.383, 106.260], ["M9", 125.526, 94.260], ["M9", 125.526, 100.260], ["M9", 125.526, 106.260], ["M9", 132.669, 94.260], ["M9", 132.669, 100.260], ["M9", 132.669, 106.260],
-  ["M9", 118.383, 144.260], ["M9", 118.383, 150.260], ["M9", 118.383, 156.260], ["M9", 125.526, 144.260], ["M9", 125.526, 150.260], ["M9", 125.526, 156.260], ["M9", 132.669, 144.260], ["M9", 132.669, 150.260], ["M9", 132.669, 156.260],
-  ["M9", 118.383, 194.260], ["M9", 118.383, 200.260], ["M9", 118.383, 206.260], ["M9", 125.526, 194.260], ["M9", 125.526, 200.260], ["M9", 125.526, 206.260], ["M9", 132.669, 194.260], ["M9", 132.669, 200.260], ["M9", 132.669, 206.260],
-  ["M9", 118.383, 244.260], ["M9", 118.383, 250.260], ["M9", 118.383, 256.260], ["M9", 125.526, 244.260], ["M9", 125.526, 250.260], ["M9", 125.526, 256.260], ["M9", 132.669, 244.260], ["M9", 132.669, 250.260], ["M9", 132.669, 256.260],
-  ["M9", 118.383, 294.260], ["M9", 118.383, 300.260], ["M9", 118.383, 306.260], ["M9", 125.526, 294.260], ["M9", 125.526, 300.260], ["M9", 125.526, 306.260], ["M9", 132.669, 294.260], ["M9", 132.669, 300.260], ["M9", 132.669, 306.260],
-  ["M9", 118.383, 344.260], ["M9", 118.383, 350.260], ["M9", 118.383, 356.260], ["M9", 125.526, 344.260], ["M9", 125.526, 350.260], ["M9", 125.526, 356.260], ["M9", 132.669, 344.260], ["M9", 132.669, 350.260], ["M9", 132.669, 356.260],
-  ["M9", 118.383, 394.260], ["M9", 118.383, 400.260], ["M9", 118.383, 406.260], ["M9", 125.526, 394.260], ["M9", 125.526, 400.260], ["M9", 125.526, 406.260], ["M9", 132.669, 394.260], ["M9", 132.669, 400.260], ["M9", 132.669, 406.260],
-  ["M9", 168.384, 44.260], ["M9", 168.384, 50.260], ["M9", 168.384, 56.260], ["M9", 175.527, 44.260], ["M9", 175.527, 50.260], ["M9", 175.527, 56.260], ["M9", 182.670, 44.260], ["M9", 182.670, 50.260], ["M9", 182.670, 56.260],
-  ["M9", 168.384, 94.260], ["M9", 168.384, 100.260], ["M9", 168.384, 106.260], ["M9", 175.527, 94.260], ["M9", 175.527, 100.260], ["M9", 175.527, 106.260], ["M9", 182.670, 94.260], ["M9", 182.670, 100.260], ["M9", 182.670, 106.260],
-  ["M9", 168.384, 144.260], ["M9", 168.384, 150.260], ["M9", 168.384, 156.260], ["M9", 175.527, 144.260], ["M9", 175.527, 150.260], ["M9", 175.527, 156.260], ["M9", 182.670, 144.260], ["M9", 182.670, 150.260], ["M9", 182.670, 156.260],
-  ["M9", 168.384, 194.260], ["M9", 168.384, 200.260], ["M9", 168.384, 206.260], ["M9", 175.527, 194.260], ["M9", 175.527, 200.260], ["M9", 175.527, 206.260], ["M9", 182.670, 194.260], ["M9", 182.670, 200.260], ["M9", 182.670, 206.260],
-  ["M9", 168.384, 244.260], ["M9", 168.384, 250.260], ["M9", 168.384, 256.260], ["M9", 175.527, 244.260], ["M9", 175.527, 250.260], ["M9", 175.527, 256.260], ["M9", 182.670, 244.260], ["M9", 182.670, 250.260], ["M9", 182.670, 256.260],
-  ["M9", 168.384, 294.260], ["M9", 168.384, 300.260], ["M9", 168.384, 306.260], ["M9", 175.527, 294.260], ["M9", 175.527, 300.260], ["M9", 175.527, 306.260], ["M9", 182.670, 294.260], ["M9", 182.670, 300.260], ["M9", 182.670, 306.260],
-  ["M9", 168.384, 344.260], ["M9", 168.384, 350.260], ["M9", 168.384, 356.260], ["M9", 175.527, 344.260], ["M9", 175.527, 350.260], ["M9", 175.527, 356.260], ["M9", 182.670, 344.260], ["M9", 182.670, 350.260], ["M9", 182.670, 356.260],
-  ["M9", 168.384, 394.260], ["M9", 168.384, 400.260], ["M9", 168.384, 406.260], ["M9", 175.527, 394.260], ["M9", 175.527, 400.260], ["M9", 175.527, 406.260], ["M9", 182.670, 394.260], ["M9", 182.670, 400.260], ["M9", 182.670, 406.260],
-  ["M9", 218.385, 44.260], ["M9", 218.385, 50.260], ["M9", 218.385, 56.260], ["M9", 225.528, 44.260], ["M9", 225.528, 50.260], ["M9", 225.528, 56.260], ["M9", 232.671, 44.260], ["M9", 232.671, 50.260], ["M9", 232.671, 56.260],
-  ["M9", 218.385, 94.260], ["M9", 218.385, 100.260], ["M9", 218.385, 106.260], ["M9", 225.528, 94.260], ["M9", 225.528, 100.260], ["M9", 225.528, 106.260], ["M9", 232.671, 94.260], ["M9", 232.671, 100.260], ["M9", 232.671, 106.260],
-  ["M9", 218.385, 144.260], ["M9", 218.385, 150.260], ["M9", 218.385, 156.260], ["M9", 225.528, 144.260], ["M9", 225.528, 150.260], ["M9", 225.528, 156.260], ["M9", 232.671, 144.260], ["M9", 232.671, 150.260], ["M9", 232.671, 156.260],
-  ["M9", 218.385, 194.260], ["M9", 218.385, 200.260], ["M9", 218.385, 206.260], ["M9", 225.528, 194.260], ["M9", 225.528, 200.260], ["M9", 225.528, 206.260], ["M9", 232.671, 194.260], ["M9", 232.671, 200.260], ["M9", 232.671, 206.260],
-  ["M9", 218.385, 244.260], ["M9", 218.385, 250.260], ["M9", 218.385, 256.260], ["M9", 225.528, 244.260], ["M9", 225.528, 250.260], ["M9", 225.528, 256.260], ["M9", 232.671, 244.260], ["M9", 232.671, 250.260], ["M9", 232.671, 256.260],
-  ["M9", 218.385, 294.260], ["M9", 218.385, 300.260], ["M9", 218.385, 306.260], ["M9", 225.528, 294.260], ["M9", 225.528, 300.260], ["M9", 225.528, 306.260], ["M9", 232.671, 294.260], ["M9", 232.671, 300.260], ["M9", 232.671, 306.260],
-  ["M9", 218.385, 344.260], ["M9", 218.385, 350.260], ["M9", 218.385, 356.260], ["M9", 225.528, 344.260], ["M9", 225.528, 350.260], ["M9", 225.528, 356.260], ["M9", 232.671, 344.260], ["M9", 232.671, 350.260], ["M9", 232.671, 356.260],
-  ["M9", 218.385, 394.260], ["M9", 218.385, 400.260], ["M9", 218.385, 406.260], ["M9", 225.528, 394.260], ["M9", 225.528, 400.260], ["M9", 225.528, 406.260], ["M9", 232.671, 394.260], ["M9", 232.671, 400.260], ["M9", 232.671, 406.260],
+  ["M9", 17.679, 43.720], ["M9", 17.679, 49.720], ["M9", 17.679, 55.720], ["M9", 24.822, 43.720], ["M9", 24.822, 49.720], ["M9", 24.822, 55.720], ["M9", 31.965, 43.720], ["M9", 31.965, 49.720], ["M9", 31.965, 55.720],
+  ["M9", 17.679, 93.720], ["M9", 17.679, 99.720], ["M9", 17.679, 105.720], ["M9", 24.822, 93.720], ["M9", 24.822, 99.720], ["M9", 24.822, 105.720], ["M9", 31.965, 93.720], ["M9", 31.965, 99.720], ["M9", 31.965, 105.720],
+  ["M9", 17.679, 143.720], ["M9", 17.679, 149.720], ["M9", 17.679, 155.720], ["M9", 24.822, 143.720], ["M9", 24.822, 149.720], ["M9", 24.822, 155.720], ["M9", 31.965, 143.720], ["M9", 31.965, 149.720], ["M9", 31.965, 155.720],
+  ["M9", 17.679, 193.720], ["M9", 17.679, 199.720], ["M9", 17.679, 205.720], ["M9", 24.822, 193.720], ["M9", 24.822, 199.720], ["M9", 24.822, 205.720], ["M9", 31.965, 193.720], ["M9", 31.965, 199.720], ["M9", 31.965, 205.720],
+  ["M9", 17.679, 243.720], ["M9", 17.679, 249.720], ["M9", 17.679, 255.720], ["M9", 24.822, 243.720], ["M9", 24.822, 249.720], ["M9", 24.822, 255.720], ["M9", 31.965, 243.720], ["M9", 31.965, 249.720], ["M9", 31.965, 255.720],
+  ["M9", 17.679, 293.720], ["M9", 17.679, 299.720], ["M9", 17.679, 305.720], ["M9", 24.822, 293.720], ["M9", 24.822, 299.720], ["M9", 24.822, 305.720], ["M9", 31.965, 293.720], ["M9", 31.965, 299.720], ["M9", 31.965, 305.720],
+  ["M9", 17.679, 343.720], ["M9", 17.679, 349.720], ["M9", 17.679, 355.720], ["M9", 24.822, 343.720], ["M9", 24.822, 349.720], ["M9", 24.822, 355.720], ["M9", 31.965, 343.720], ["M9", 31.965, 349.720], ["M9", 31.965, 355.720],
+  ["M9", 17.679, 393.720], ["M9", 17.679, 399.720], ["M9", 17.679, 405.720], ["M9", 24.822, 393.720], ["M9", 24.822, 399.720], ["M9", 24.822, 405.720], ["M9", 31.965, 393.720], ["M9", 31.965, 399.720], ["M9", 31.965, 405.720],
+  ["M9", 67.680, 43.720], ["M9", 67.680, 49.720], ["M9", 67.680, 55.720], ["M9", 74.823, 43.720], ["M9", 74.823, 49.720], ["M9", 74.823, 55.720], ["M9", 81.966, 43.720], ["M9", 81.966, 49.720], ["M9", 81.966, 55.720],
+  ["M9", 67.680, 93.720], ["M9", 67.680, 99.720], ["M9", 67.680, 105.720], ["M9", 74.823, 93.720], ["M9", 74.823, 99.720], ["M9", 74.823, 105.720], ["M9", 81.966, 93.720], ["M9", 81.966, 99.720], ["M9", 81.966, 105.720],
+  ["M9", 67.680, 143.720], ["M9", 67.680, 149.720], ["M9", 67.680, 155.720], ["M9", 74.823, 143.720], ["M9", 74.823, 149.720], ["M9", 74.823, 155.720], ["M9", 81.966, 143.720], ["M9", 81.966, 149.720], ["M9", 81.966, 155.720],
+  ["M9", 67.680, 193.720], ["M9", 67.680, 199.720], ["M9", 67.680, 205.720], ["M9", 74.823, 193.720], ["M9", 74.823, 199.720], ["M9", 74.823, 205.720], ["M9", 81.966, 193.720], ["M9", 81.966, 199.720], ["M9", 81.966, 205.720],
+  ["M9", 67.680, 243.720], ["M9", 67.680, 249.720], ["M9", 67.680, 255.720], ["M9", 74.823, 243.720], ["M9", 74.823, 249.720], ["M9", 74.823, 255.720], ["M9", 81.966, 243.720], ["M9", 81.966, 249.720], ["M9", 81.966, 255.720],
+  ["M9", 67.680, 293.720], ["M9", 67.680, 299.720], ["M9", 67.680, 305.720], ["M9", 74.823, 293.720], ["M9", 74.823, 299.720], ["M9", 74.823, 305.720], ["M9", 81.966, 293.720], ["M9", 81.966, 299.720], ["M9", 81.966, 305.720],
+  ["M9", 67.680, 343.720], ["M9", 67.680, 349.720], ["M9", 67.680, 355.720], ["M9", 74.823, 343.720], ["M9", 74.823, 349.720], ["M9", 74.823, 355.720], ["M9", 81.966, 343.720], ["M9", 81.966, 349.720], ["M9", 81.966, 355.720],
+  ["M9", 67.680, 393.720], ["M9", 67.680, 399.720], ["M9", 67.680, 405.720], ["M9", 74.823, 393.720], ["M9", 74.823, 399.720], ["M9", 74.823, 405.720], ["M9", 81.966, 393.720], ["M9", 81.966, 399.720], ["M9", 81.966, 405.720],
+  ["M9", 117.681, 43.720], ["M9", 117.681, 49.720], ["M9", 117.681, 55.720], ["M9", 124.824, 43.720], ["M9", 124.824, 49.720], ["M9", 124.824, 55.720], ["M9", 131.967, 43.720], ["M9", 131.967, 49.720], ["M9", 131.967, 55.720],
+  ["M9", 117.681, 93.720], ["M9", 117.681, 99.720], ["M9", 117.681, 105.720], ["M9", 124.824, 93.720], ["M9", 124.824, 99.720], ["M9", 124.824, 105.720], ["M9", 131.967, 93.720], ["M9", 131.967, 99.720], ["M9", 131.967, 105.720],
+  ["M9", 117.681, 143.720], ["M9", 117.681, 149.720], ["M9", 117.681, 155.720], ["M9", 124.824, 143.720], ["M9", 124.824, 149.720], ["M9", 124.824, 155.720], ["M9", 131.967, 143.720], ["M9", 131.967, 149.720], ["M9", 131.967, 155.720],
+  ["M9", 117.681, 193.720], ["M9", 117.681, 199.720], ["M9", 117.681, 205.720], ["M9", 124.824, 193.720], ["M9", 124.824, 199.720], ["M9", 124.824, 205.720], ["M9", 131.967, 193.720], ["M9", 131.967, 199.720], ["M9", 131.967, 205.720],
+  ["M9", 117.681, 243.720], ["M9", 117.681, 249.720], ["M9", 117.681, 255.720], ["M9", 124.824, 243.720], ["M9", 124.824, 249.720], ["M9", 124.824, 255.720], ["M9", 131.967, 243.720], ["M9", 131.967, 249.720], ["M9", 131.967, 255.720],
+  ["M9", 117.681, 293.720], ["M9", 117.681, 299.720], ["M9", 117.681, 305.720], ["M9", 124.824, 293.720], ["M9", 124.824, 299.720], ["M9", 124.824, 305.720], ["M9", 131.967, 293.720], ["M9", 131.967, 299.720], ["M9", 131.967, 305.720],
+  ["M9", 117.681, 343.720], ["M9", 117.681, 349.720], ["M9", 117.681, 355.720], ["M9", 124.824, 343.720], ["M9", 124.824, 349.720], ["M9", 124.824, 355.720], ["M9", 131.967, 343.720], ["M9", 131.967, 349.720], ["M9", 131.967, 355.720],
+  ["M9", 117.681, 393.720], ["M9", 117.681, 399.720], ["M9", 117.681, 405.720], ["M9", 124.824, 393.720], ["M9", 124.824, 399.720], ["M9", 124.824, 405.720], ["M9", 131.967, 393.720], ["M9", 131.967, 399.720], ["M9", 131.967, 405.720],
+  ["M9", 167.682, 43.720], ["M9", 167.682, 49.720], ["M9", 167.682, 55.720], ["M9", 174.825, 43.720], ["M9", 174.825, 49.720], ["M9", 174.825, 55.720], ["M9", 181.968, 43.720], ["M9", 181.968, 49.720], ["M9", 181.968, 55.720],
+  ["M9", 167.682, 93.720], ["M9", 167.682, 99.720], ["M9", 167.682, 105.720], ["M9", 174.825, 93.720], ["M9", 174.825, 99.720], ["M9", 174.825, 105.720], ["M9", 181.968, 93.720], ["M9", 181.968, 99.720], ["M9", 181.968, 105.720],
+  ["M9", 167.682, 143.720], ["M9", 167.682, 149.720], ["M9", 167.682, 155.720], ["M9", 174.825, 143.720], ["M9", 174.825, 149.720], ["M9", 174.825, 155.720], ["M9", 181.968, 143.720], ["M9", 181.968, 149.720], ["M9", 181.968, 155.720],
+  ["M9", 167.682, 193.720], ["M9", 167.682, 199.720], ["M9", 167.682, 205.720], ["M9", 174.825, 193.720], ["M9", 174.825, 199.720], ["M9", 174.825, 205.720], ["M9", 181.968, 193.720], ["M9", 181.968, 199.720], ["M9", 181.968, 205.720],
+  ["M9", 167.682, 243.720], ["M9", 167.682, 249.720], ["M9", 167.682, 255.720], ["M9", 174.825, 243.720], ["M9", 174.825, 249.720], ["M9", 174.825, 255.720], ["M9", 181.968, 243.720], ["M9", 181.968, 249.720], ["M9", 181.968, 255.720],
+  ["M9", 167.682, 293.720], ["M9", 167.682, 299.720], ["M9", 167.682, 305.720], ["M9", 174.825, 293.720], ["M9", 174.825, 299.720], ["M9", 174.825, 305.720], ["M9", 181.968, 293.720], ["M9", 181.968, 299.720], ["M9", 181.968, 305.720],
+  ["M9", 167.682, 343.720], ["M9", 167.682, 349.720], ["M9", 167.682, 355.720], ["M9", 174.825, 343.720], ["M9", 174.825, 349.720], ["M9", 174.825, 355.720], ["M9", 181.968, 343.720], ["M9", 181.968, 349.720], ["M9", 181.968, 355.720],
+  ["M9", 167.682, 393.720], ["M9", 167.682, 399.720], ["M9", 167.682, 405.720], ["M9", 174.825, 393.720], ["M9", 174.825, 399.720], ["M9", 174.825, 405.720], ["M9", 181.968, 393.720], ["M9", 181.968, 399.720], ["M9", 181.968, 405.720],
+  ["M9", 217.683, 43.720], ["M9", 217.683, 49.720], ["M9", 217.683, 55.720], ["M9", 224.826, 43.720], ["M9", 224.826, 49.720], ["M9", 224.826, 55.720], ["M9", 231.969, 43.720], ["M9", 231.969, 49.720], ["M9", 231.969, 55.720],
+  ["M9", 217.683, 93.720], ["M9", 217.683, 99.720], ["M9", 217.683, 105.720], ["M9", 224.826, 93.720], ["M9", 224.826, 99.720], ["M9", 224.826, 105.720], ["M9", 231.969, 93.720], ["M9", 231.969, 99.720], ["M9", 231.969, 105.720],
+  ["M9", 217.683, 143.720], ["M9", 217.683, 149.720], ["M9", 217.683, 155.720], ["M9", 224.826, 143.720], ["M9", 224.826, 149.720], ["M9", 224.826, 155.720], ["M9", 231.969, 143.720], ["M9", 231.969, 149.720], ["M9", 231.969, 155.720],
+  ["M9", 217.683, 193.720], ["M9", 217.683, 199.720], ["M9", 217.683, 205.720], ["M9", 224.826, 193.720], ["M9", 224.826, 199.720], ["M9", 224.826, 205.720], ["M9", 231.969, 193.720], ["M9", 231.969, 199.720], ["M9", 231.969, 205.720],
+  ["M9", 217.683, 243.720], ["M9", 217.683, 249.720], ["M9", 217.683, 255.720], ["M9", 224.826, 243.720], ["M9", 224.826, 249.720], ["M9", 224.826, 255.720], ["M9", 231.969, 243.720], ["M9", 231.969, 249.720], ["M9", 231.969, 255.720],
+  ["M9", 217.683, 293.720], ["M9", 217.683, 299.720], ["M9", 217.683, 305.720], ["M9", 224.826, 293.720], ["M9", 224.826, 299.720], ["M9", 224.826, 305.720], ["M9", 231.969, 293.720], ["M9", 231.969, 299.720], ["M9", 231.969, 305.720],
+  ["M9", 217.683, 343.720], ["M9", 217.683, 349.720], ["M9", 217.683, 355.720], ["M9", 224.826, 343.720], ["M9", 224.826, 349.720], ["M9", 224.826, 355.720], ["M9", 231.969, 343.720], ["M9", 231.969, 349.720], ["M9", 231.969, 355.720],
+  ["M9", 217.683, 393.720], ["M9", 217.683, 399.720], ["M9", 217.683, 405.720], ["M9", 224.826, 393.720], ["M9", 224.826, 399.720], ["M9", 224.826, 405.720], ["M9", 231.969, 393.720], ["M9", 231.969, 399.720], ["M9", 231.969, 405.720],
 ]
 sources.VSS = [
-  ["M9", 43.381, 19.260], ["M9", 43.381, 25.260], ["M9", 43.381, 31.260], ["M9", 50.524, 19.260], ["M9", 50.524, 25.260], ["M9", 50.524, 31.260], ["M9", 57.667, 19.260], ["M9", 57.667, 25.260], ["M9", 57.667, 31.260],
-  ["M9", 43.381, 69.260], ["M9", 43.381, 75.260], ["M9", 43.381, 81.260], ["M9", 50.524, 69.260], ["M9", 50.524, 75.260], ["M9", 50.524, 81.260], ["M9", 57.667, 69.260], ["M9", 57.667, 75.260], ["M9", 57.667, 81.260],
-  ["M9", 43.381, 119.260], ["M9", 43.381, 125.260], ["M9", 43.381, 131.260], ["M9", 50.524, 119.260], ["M9", 50.524, 125.260], ["M9", 50.524, 131.260], ["M9", 57.667, 119.260], ["M9", 57.667, 125.260], ["M9", 57.667, 131.260],
-  ["M9", 43.381, 169.260], ["M9", 43.381, 175.260], ["M9", 43.381, 181.260], ["M9", 50.524, 169.260], ["M9", 50.524, 175.260], ["M9", 50.524, 181.260], ["M9", 57.667, 169.260], ["M9", 57.667, 175.260], ["M9", 57.667, 181.260],
-  ["M9", 43.381, 219.260], ["M9", 43.381, 225.260], ["M9", 43.381, 231.260], ["M9", 50.524, 219.260], ["M9", 50.524, 225.260], ["M9", 50.524, 231.260], ["M9", 57.667, 219.260], ["M9", 57.667, 225.260], ["M9", 57.667, 231.260],
-  ["M9", 43.381, 269.260], ["M9", 43.381, 275.260], ["M9", 43.381, 281.260], ["M9", 50.524, 269.260], ["M9", 50.524, 275.260], ["M9", 50.524, 281.260], ["M9", 57.667, 269.260], ["M9", 57.667, 275.260], ["M9", 57.667, 281.260],
-  ["M9", 43.381, 319.260], ["M9", 43.381, 325.260], ["M9", 43.381, 331.260], ["M9", 50.524, 319.260], ["M9", 50.524, 325.260], ["M9", 50.524, 331.260], ["M9", 57.667, 319.260], ["M9", 57.667, 325.260], ["M9", 57.667, 331.260],
-  ["M9", 43.381, 369.260], ["M9", 43.381, 375.260], ["M9", 43.381, 381.260], ["M9", 50.524, 369.260], ["M9", 50.524, 375.260], ["M9", 50.524, 381.260], ["M9", 57.667, 369.260], ["M9", 57.667, 375.260], ["M9", 57.667, 381.260],
-  ["M9", 93.382, 19.260], ["M9", 93.382, 25.260], ["M9", 93.382, 31.260], ["M9", 100.525, 19.260], ["M9", 100.525, 25.260], ["M9", 100.525, 31.260], ["M9", 107.668, 19.260], ["M9", 107.668, 25.260], ["M9", 107.668, 31.260],
-  ["M9", 93.382, 69.260], ["M9", 93.382, 75.260], ["M9", 93.382, 81.260], ["M9", 100.525, 69.260], ["M9", 100.525, 75.260], ["M9", 100.525, 81.260], ["M9", 107.668, 69.260], ["M9", 107.668, 75.260], ["M9", 107.668, 81.260],
-  ["M9", 93.382, 119.260], ["M9", 93.382, 125.260], ["M9", 93.382, 131.260], ["M9", 100.525, 119.260], ["M9", 100.525, 125.260], ["M9", 100.525, 131.260], ["M9", 107.668, 119.260], ["M9", 107.668, 125.260], ["M9", 107.668, 131.260],
-  ["M9", 93.382, 169.260], ["M9", 93.382, 175.260], ["M9", 93.382, 181.260], ["M9", 100.525, 169.260], ["M9", 100.525, 175.260], ["M9", 100.525, 181.260], ["M9", 107.668, 169.260], ["M9", 107.668, 175.260], ["M9", 107.668, 181.260],
-  ["M9", 93.382, 219.260], ["M9", 93.382, 225.260], ["M9", 93.382, 231.260], ["M9", 100.525, 219.260], ["M9", 100.525, 225.260], ["M9", 100.525, 231.260], ["M9", 107.668, 219.260], ["M9", 107.668, 225.260], ["M9", 107.668, 231.260],
-  ["M9", 93.382, 269.260], ["M9", 93.382, 275.260], ["M9", 93.382, 281.260], ["M9", 100.525, 269.260], ["M9", 100.525, 275.260], ["M9", 100.525, 281.260], ["M9", 107.668, 269.260], ["M9", 107.668, 275.260], ["M9", 107.668, 281.260],
-  ["M9", 93.382, 319.260], ["M9", 93.382, 325.260], ["M9", 93.382, 331.260], ["M9", 100.525, 319.260], ["M9", 100.525, 325.260], ["M9", 100.525, 331.260], ["M9", 107.668, 319.260], ["M9", 107.668, 325.260], ["M9", 107.668, 331.260],
-  ["M9", 93.382, 369.260], ["M9", 93.382, 375.260], ["M9", 93.382, 381.260], ["M9", 100.525, 369.260], ["M9", 100.525, 375.260], ["M9", 100.525, 381.260], ["M9", 107.668, 369.260], ["M9", 107.668, 375.260], ["M9", 107.668, 381.260],
-  ["M9", 143.383, 19.260], ["M9", 143.383, 25.260], ["M9", 143.383, 31.260], ["M9", 150.526, 19.260], ["M9", 150.526, 25.260], ["M9", 150.526, 31.260], ["M9", 157.669, 19.260], ["M9", 157.669, 25.260], ["M9", 157.669, 31.260],
-  ["M9", 143.383, 69.260], ["M9", 143.383, 75.260], ["M9", 143.383, 81.260], ["M9", 150.526, 69.260], ["M9", 150.526, 75.260], ["M9", 150.526, 81.260], ["M9", 157.669, 69.260], ["M9", 157.669, 75.260], ["M9", 157.669, 81.260],
-  ["M9", 143.383, 119.260], ["M9", 143.383, 125.260], ["M9", 143.383, 131.260], ["M9", 150.526, 119.260], ["M9", 150.526, 125.260], ["M9", 150.526, 131.260], ["M9", 157.669, 119.260], ["M9", 157.669, 125.260], ["M9", 157.669, 131.260],
-  ["M9", 143.383, 169.260], ["M9", 143.383, 175.260], ["M9", 143.383, 181.260], ["M9", 150.526, 169.260], ["M9", 150.526, 175.260], ["M9", 150.526, 181.260], ["M9", 157.669, 169.260], ["M9", 157.669, 175.260], ["M9", 157.669, 181.260],
-  ["M9", 143.383, 219.260], ["M9", 143.383, 225.260], ["M9", 143.383, 231.260], ["M9", 150.526, 219.260], ["M9", 150.526, 225.260], ["M9", 150.526, 231.260], ["M9", 157.669, 219.260], ["M9", 157.669, 225.260], ["M9", 157.669, 231.260],
-  ["M9", 143.383, 269.260], ["M9", 143.383, 275.260], ["M9", 143.383, 281.260], ["M9", 150.526, 269.260], ["M9", 150.526, 275.260], ["M9", 150.526, 281.260], ["M9", 157.669, 269.260], ["M9", 157.669, 275.260], ["M9", 157.669, 281.260],
-  ["M9", 143.383, 319.260], ["M9", 143.383, 325.260], ["M9", 143.383, 331.260], ["M9", 150.526, 319.260], ["M9", 150.526, 325.260], ["M9", 150.526, 331.260], ["M9", 157.669, 319.260], ["M9", 157.669, 325.260], ["M9", 157.669, 331.260],
-  ["M9", 143.383, 369.260], ["M9", 143.383, 375.260], ["M9", 143.383, 381.260], ["M9", 150.526, 369.260], ["M9", 150.526, 375.260], ["M9", 150.526, 381.260], ["M9", 157.669, 369.260], ["M9", 157.669, 375.260], ["M9", 157.669, 381.260],
-  ["M9", 193.384, 19.260], ["M9", 193.384, 25.260], ["M9", 193.384, 31.260], ["M9", 200.527, 19.260], ["M9", 200.527, 25.260], ["M9", 200.527, 31.260], ["M9", 207.670, 19.260], ["M9", 207.670, 25.260], ["M9", 207.670, 31.260],
-  ["M9", 193.384, 69.260], ["M9", 193.384, 75.260], ["M9", 193.384, 81.260], ["M9", 200.527, 69.260], ["M9", 200.527, 75.260], ["M9", 200.527, 81.260], ["M9", 207.670, 69.260], ["M9", 207.670, 75.260], ["M9", 207.670, 81.260],
-  ["M9", 193.384, 119.260], ["M9", 193.384, 125.260], ["M9", 193.384, 131.260], ["M9", 200.527, 119.260], ["M9", 200.527, 125.260], ["M9", 200.527, 131.260], ["M9", 207.670, 119.260], ["M9", 207.670, 125.260], ["M9", 207.670, 131.260],
-  ["M9", 193.384, 169.260], ["M9", 193.384, 175.260], ["M9", 193.384, 181.260], ["M9", 200.527, 169.260], ["M9", 200.527, 175.260], ["M9", 200.527, 181.260], ["M9", 207.670, 169.260], ["M9", 207.670, 175.260], ["M9", 207.670, 181.260],
-  ["M9", 193.384, 219.260], ["M9", 193.384, 225.260], ["M9", 193.384, 231.260], ["M9", 200.527, 219.260], ["M9", 200.527, 225.260], ["M9", 200.527, 231.260], ["M9", 207.670, 219.260], ["M9", 207.670, 225.260], ["M9", 207.670, 231.260],
-  ["M9", 193.384, 269.260], ["M9", 193.384, 275.260], ["M9", 193.384, 281.260], ["M9", 200.527, 269.260], ["M9", 200.527, 275.260], ["M9", 200.527, 281.260], ["M9", 207.670, 269.260], ["M9", 207.670, 275.260], ["M9", 207.670, 281.260],
-  ["M9", 193.384, 319.260], ["M9", 193.384, 325.260], ["M9", 193.384, 331.260], ["M9", 200.527, 319.260], ["M9", 200.527, 325.260], ["M9", 200.527, 331.260], ["M9", 207.670, 319.260], ["M9", 207.670, 325.260], ["M9", 207.670, 331.260],
-  ["M9", 193.384, 369.260], ["M9", 193.384, 375.260], ["M9", 193.384, 381.260], ["M9", 200.527, 369.260], ["M9", 200.527, 375.260], ["M9", 200.527, 381.260], ["M9", 207.670, 369.260], ["M9", 207.670, 375.260], ["M9", 207.670, 381.260],
-  ["M9", 243.385, 19.260], ["M9", 243.385, 25.260], ["M9", 243.385, 31.260], ["M9", 250.528, 19.260], ["M9", 250.528, 25.260], ["M9", 250.528, 31.260], ["M9", 257.671, 19.260], ["M9", 257.671, 25.260], ["M9", 257.671, 31.260],
-  ["M9", 243.385, 69.260], ["M9", 243.385, 75.260], ["M9", 243.385, 81.260], ["M9", 250.528, 69.260], ["M9", 250.528, 75.260], ["M9", 250.528, 81.260], ["M9", 257.671, 69.260], ["M9", 257.671, 75.260], ["M9", 257.671, 81.260],
-  ["M9", 243.385, 119.260], ["M9", 243.385, 125.260], ["M9", 243.385, 131.260], ["M9", 250.528, 119.260], ["M9", 250.528, 125.260], ["M9", 250.528, 131.260], ["M9", 257.671, 119.260], ["M9", 257.671, 125.260], ["M9", 257.671, 131.260],
-  ["M9", 243.385, 169.260], ["M9", 243.385, 175.260], ["M9", 243.385, 181.260], ["M9", 250.528, 169.260], ["M9", 250.528, 175.260], ["M9", 250.528, 181.260], ["M9", 257.671, 169.260], ["M9", 257.671, 175.260], ["M9", 257.671, 181.260],
-  ["M9", 243.385, 219.260], ["M9", 243.385, 225.260], ["M9", 243.385, 231.260], ["M9", 250.528, 219.260], ["M9", 250.528, 225.260], ["M9", 250.528, 231.260], ["M9", 257.671, 219.260], ["M9", 257.671, 225.260], ["M9", 257.671, 231.260],
-  ["M9", 243.385, 269.260], ["M9", 243.385, 275.260], ["M9", 243.385, 281.260], ["M9", 250.528, 269.260], ["M9", 250.528, 275.260], ["M9", 250.528, 281.260], ["M9", 257.671, 269.260], ["M9", 257.671, 275.260], ["M9", 257.671, 281.260],
-  ["M9", 243.385, 319.260], ["M9", 243.385, 325.260], ["M9", 243.385, 331.260], ["M9", 250.528, 319.260], ["M9", 250.528, 325.260], ["M9", 250.528, 331.260], ["M9", 257.671, 319.260], ["M9", 257.671, 325.260], ["M9", 257.671, 331.260],
-  ["M9", 243.385, 369.260], ["M9", 243.385, 375.260], ["M9", 243.385, 381.260], ["M9", 250.528, 369.260], ["M9", 250.528, 375.260], ["M9", 250.528, 381.260], ["M9", 257.671, 369.260], ["M9", 257.671, 375.260], ["M9", 257.671, 381.260],
+  ["M9", 42.679, 18.720], ["M9", 42.679, 24.720], ["M9", 42.679, 30.720], ["M9", 49.822, 18.720], ["M9", 49.822, 24.720], ["M9", 49.822, 30.720], ["M9", 56.965, 18.720], ["M9", 56.965, 24.720], ["M9", 56.965, 30.720],
+  ["M9", 42.679, 68.720], ["M9", 42.679, 74.720], ["M9", 42.679, 80.720], ["M9", 49.822, 68.720], ["M9", 49.822, 74.720], ["M9", 49.822, 80.720], ["M9", 56.965, 68.720], ["M9", 56.965, 74.720], ["M9", 56.965, 80.720],
+  ["M9", 42.679, 118.720], ["M9", 42.679, 124.720], ["M9", 42.679, 130.720], ["M9", 49.822, 118.720], ["M9", 49.822, 124.720], ["M9", 49.822, 130.720], ["M9", 56.965, 118.720], ["M9", 56.965, 124.720], ["M9", 56.965, 130.720],
+  ["M9", 42.679, 168.720], ["M9", 42.679, 174.720], ["M9", 42.679, 180.720], ["M9", 49.822, 168.720], ["M9", 49.822, 174.720], ["M9", 49.822, 180.720], ["M9", 56.965, 168.720], ["M9", 56.965, 174.720], ["M9", 56.965, 180.720],
+  ["M9", 42.679, 218.720], ["M9", 42.679, 224.720], ["M9", 42.679, 230.720], ["M9", 49.822, 218.720], ["M9", 49.822, 224.720], ["M9", 49.822, 230.720], ["M9", 56.965, 218.720], ["M9", 56.965, 224.720], ["M9", 56.965, 230.720],
+  ["M9", 42.679, 268.720], ["M9", 42.679, 274.720], ["M9", 42.679, 280.720], ["M9", 49.822, 268.720], ["M9", 49.822, 274.720], ["M9", 49.822, 280.720], ["M9", 56.965, 268.720], ["M9", 56.965, 274.720], ["M9", 56.965, 280.720],
+  ["M9", 42.679, 318.720], ["M9", 42.679, 324.720], ["M9", 42.679, 330.720], ["M9", 49.822, 318.720], ["M9", 49.822, 324.720], ["M9", 49.822, 330.720], ["M9", 56.965, 318.720], ["M9", 56.965, 324.720], ["M9", 56.965, 330.720],
+  ["M9", 42.679, 368.720], ["M9", 42.679, 374.720], ["M9", 42.679, 380.720], ["M9", 49.822, 368.720], ["M9", 49.822, 374.720], ["M9", 49.822, 380.720], ["M9", 56.965, 368.720], ["M9", 56.965, 374.720], ["M9", 56.965, 380.720],
+  ["M9", 92.680, 18.720], ["M9", 92.680, 24.720], ["M9", 92.680, 30.720], ["M9", 99.823, 18.720], ["M9", 99.823, 24.720], ["M9", 99.823, 30.720], ["M9", 106.966, 18.720], ["M9", 106.966, 24.720], ["M9", 106.966, 30.720],
+  ["M9", 92.680, 68.720], ["M9", 92.680, 74.720], ["M9", 92.680, 80.720], ["M9", 99.823, 68.720], ["M9", 99.823, 74.720], ["M9", 99.823, 80.720], ["M9", 106.966, 68.720], ["M9", 106.966, 74.720], ["M9", 106.966, 80.720],
+  ["M9", 92.680, 118.720], ["M9", 92.680, 124.720], ["M9", 92.680, 130.720], ["M9", 99.823, 118.720], ["M9", 99.823, 124.720], ["M9", 99.823, 130.720], ["M9", 106.966, 118.720], ["M9", 106.966, 124.720], ["M9", 106.966, 130.720],
+  ["M9", 92.680, 168.720], ["M9", 92.680, 174.720], ["M9", 92.680, 180.720], ["M9", 99.823, 168.720], ["M9", 99.823, 174.720], ["M9", 99.823, 180.720], ["M9", 106.966, 168.720], ["M9", 106.966, 174.720], ["M9", 106.966, 180.720],
+  ["M9", 92.680, 218.720], ["M9", 92.680, 224.720], ["M9", 92.680, 230.720], ["M9", 99.823, 218.720], ["M9", 99.823, 224.720], ["M9", 99.823, 230.720], ["M9", 106.966, 218.720], ["M9", 106.966, 224.720], ["M9", 106.966, 230.720],
+  ["M9", 92.680, 268.720], ["M9", 92.680, 274.720], ["M9", 92.680, 280.720], ["M9", 99.823, 268.720], ["M9", 99.823, 274.720], ["M9", 99.823, 280.720], ["M9", 106.966, 268.720], ["M9", 106.966, 274.720], ["M9", 106.966, 280.720],
+  ["M9", 92.680, 318.720], ["M9", 92.680, 324.720], ["M9", 92.680, 330.720], ["M9", 99.823, 318.720], ["M9", 99.823, 324.720], ["M9", 99.823, 330.720], ["M9", 106.966, 318.720], ["M9", 106.966, 324.720], ["M9", 106.966, 330.720],
+  ["M9", 92.680, 368.720], ["M9", 92.680, 374.720], ["M9", 92.680, 380.720], ["M9", 99.823, 368.720], ["M9", 99.823, 374.720], ["M9", 99.823, 380.720], ["M9", 106.966, 368.720], ["M9", 106.966, 374.720], ["M9", 106.966, 380.720],
+  ["M9", 142.681, 18.720], ["M9", 142.681, 24.720], ["M9", 142.681, 30.720], ["M9", 149.824, 18.720], ["M9", 149.824, 24.720], ["M9", 149.824, 30.720], ["M9", 156.967, 18.720], ["M9", 156.967, 24.720], ["M9", 156.967, 30.720],
+  ["M9", 142.681, 68.720], ["M9", 142.681, 74.720], ["M9", 142.681, 80.720], ["M9", 149.824, 68.720], ["M9", 149.824, 74.720], ["M9", 149.824, 80.720], ["M9", 156.967, 68.720], ["M9", 156.967, 74.720], ["M9", 156.967, 80.720],
+  ["M9", 142.681, 118.720], ["M9", 142.681, 124.720], ["M9", 142.681, 130.720], ["M9", 149.824, 118.720], ["M9", 149.824, 124.720], ["M9", 149.824, 130.720], ["M9", 156.967, 118.720], ["M9", 156.967, 124.720], ["M9", 156.967, 130.720],
+  ["M9", 142.681, 168.720], ["M9", 142.681, 174.720], ["M9", 142.681, 180.720], ["M9", 149.824, 168.720], ["M9", 149.824, 174.720], ["M9", 149.824, 180.720], ["M9", 156.967, 168.720], ["M9", 156.967, 174.720], ["M9", 156.967, 180.720],
+  ["M9", 142.681, 218.720], ["M9", 142.681, 224.720], ["M9", 142.681, 230.720], ["M9", 149.824, 218.720], ["M9", 149.824, 224.720], ["M9", 149.824, 230.720], ["M9", 156.967, 218.720], ["M9", 156.967, 224.720], ["M9", 156.967, 230.720],
+  ["M9", 142.681, 268.720], ["M9", 142.681, 274.720], ["M9", 142.681, 280.720], ["M9", 149.824, 268.720], ["M9", 149.824, 274.720], ["M9", 149.824, 280.720], ["M9", 156.967, 268.720], ["M9", 156.967, 274.720], ["M9", 156.967, 280.720],
+  ["M9", 142.681, 318.720], ["M9", 142.681, 324.720], ["M9", 142.681, 330.720], ["M9", 149.824, 318.720], ["M9", 149.824, 324.720], ["M9", 149.824, 330.720], ["M9", 156.967, 318.720], ["M9", 156.967, 324.720], ["M9", 156.967, 330.720],
+  ["M9", 142.681, 368.720], ["M9", 142.681, 374.720], ["M9", 142.681, 380.720], ["M9", 149.824, 368.720], ["M9", 149.824, 374.720], ["M9", 149.824, 380.720], ["M9", 156.967, 368.720], ["M9", 156.967, 374.720], ["M9", 156.967, 380.720],
+  ["M9", 192.682, 18.720], ["M9", 192.682, 24.720], ["M9", 192.682, 30.720], ["M9", 199.825, 18.720], ["M9", 199.825, 24.720], ["M9", 199.825, 30.720], ["M9", 206.968, 18.720], ["M9", 206.968, 24.720], ["M9", 206.968, 30.720],
+  ["M9", 192.682, 68.720], ["M9", 192.682, 74.720], ["M9", 192.682, 80.720], ["M9", 199.825, 68.720], ["M9", 199.825, 74.720], ["M9", 199.825, 80.720], ["M9", 206.968, 68.720], ["M9", 206.968, 74.720], ["M9", 206.968, 80.720],
+  ["M9", 192.682, 118.720], ["M9", 192.682, 124.720], ["M9", 192.682, 130.720], ["M9", 199.825, 118.720], ["M9", 199.825, 124.720], ["M9", 199.825, 130.720], ["M9", 206.968, 118.720], ["M9", 206.968, 124.720], ["M9", 206.968, 130.720],
+  ["M9", 192.682, 168.720], ["M9", 192.682, 174.720], ["M9", 192.682, 180.720], ["M9", 199.825, 168.720], ["M9", 199.825, 174.720], ["M9", 199.825, 180.720], ["M9", 206.968, 168.720], ["M9", 206.968, 174.720], ["M9", 206.968, 180.720],
+  ["M9", 192.682, 218.720], ["M9", 192.682, 224.720], ["M9", 192.682, 230.720], ["M9", 199.825, 218.720], ["M9", 199.825, 224.720], ["M9", 199.825, 230.720], ["M9", 206.968, 218.720], ["M9", 206.968, 224.720], ["M9", 206.968, 230.720],
+  ["M9", 192.682, 268.720], ["M9", 192.682, 274.720], ["M9", 192.682, 280.720], ["M9", 199.825, 268.720], ["M9", 199.825, 274.720], ["M9", 199.825, 280.720], ["M9", 206.968, 268.720], ["M9", 206.968, 274.720], ["M9", 206.968, 280.720],
+  ["M9", 192.682, 318.720], ["M9", 192.682, 324.720], ["M9", 192.682, 330.720], ["M9", 199.825, 318.720], ["M9", 199.825, 324.720], ["M9", 199.825, 330.720], ["M9", 206.968, 318.720], ["M9", 206.968, 324.720], ["M9", 206.968, 330.720],
+  ["M9", 192.682, 368.720], ["M9", 192.682, 374.720], ["M9", 192.682, 380.720], ["M9", 199.825, 368.720], ["M9", 199.825, 374.720], ["M9", 199.825, 380.720], ["M9", 206.968, 368.720], ["M9", 206.968, 374.720], ["M9", 206.968, 380.720],
+  ["M9", 242.683, 18.720], ["M9", 242.683, 24.720], ["M9", 242.683, 30.720], ["M9", 249.826, 18.720], ["M9", 249.826, 24.720], ["M9", 249.826, 30.720], ["M9", 256.969, 18.720], ["M9", 256.969, 24.720], ["M9", 256.969, 30.720],
+  ["M9", 242.683, 68.720], ["M9", 242.683, 74.720], ["M9", 242.683, 80.720], ["M9", 249.826, 68.720], ["M9", 249.826, 74.720], ["M9", 249.826, 80.720], ["M9", 256.969, 68.720], ["M9", 256.969, 74.720], ["M9", 256.969, 80.720],
+  ["M9", 242.683, 118.720], ["M9", 242.683, 124.720], ["M9", 242.683, 130.720], ["M9", 249.826, 118.720], ["M9", 249.826, 124.720], ["M9", 249.826, 130.720], ["M9", 256.969, 118.720], ["M9", 256.969, 124.720], ["M9", 256.969, 130.720],
+  ["M9", 242.683, 168.720], ["M9", 242.683, 174.720], ["M9", 242.683, 180.720], ["M9", 249.826, 168.720], ["M9", 249.826, 174.720], ["M9", 249.826, 180.720], ["M9", 256.969, 168.720], ["M9", 256.969, 174.720], ["M9", 256.969, 180.720],
+  ["M9", 242.683, 218.720], ["M9", 242.683, 224.720], ["M9", 242.683, 230.720], ["M9", 249.826, 218.720], ["M9", 249.826, 224.720], ["M9", 249.826, 230.720], ["M9", 256.969, 218.720], ["M9", 256.969, 224.720], ["M9", 256.969, 230.720],
+  ["M9", 242.683, 268.720], ["M9", 242.683, 274.720], ["M9", 242.683, 280.720], ["M9", 249.826, 268.720], ["M9", 249.826, 274.720], ["M9", 249.826, 280.720], ["M9", 256.969, 268.720], ["M9", 256.969, 274.720], ["M9", 256.969, 280.720],
+  ["M9", 242.683, 318.720], ["M9", 242.683, 324.720], ["M9", 242.683, 330.720], ["M9", 249.826, 318.720], ["M9", 249.826, 324.720], ["M9", 249.826, 330.720], ["M9", 256.969, 318.720], ["M9", 256.969, 324.720], ["M9", 256.969, 330.720],
+  ["M9", 242.683, 368.720], ["M9", 242.683, 374.720], ["M9", 242.683, 380.720], ["M9", 249.826, 368.720], ["M9", 249.826, 374.720], ["M9", 249.826, 380.720], ["M9", 256.969, 368.720], ["M9", 256.969, 374.720], ["M9", 256.969, 380.720],
 ]
