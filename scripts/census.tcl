@@ -834,7 +834,7 @@ write_csv [file join $out_dir hold_classes.csv] \
 
 # summary
 set handle [open [file join $out_dir summary.txt] w]
-puts $handle "Census of $::level at $stage"
+puts $handle "Census of $::level at $stage, written by scripts/census.tcl"
 puts $handle ""
 puts $handle [format "%-15s %8s %11s %8s %7s" kind cells area_um2 placed slvt]
 foreach k $kind_order {
