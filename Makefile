@@ -7,7 +7,7 @@ LEVELS := ce_antenna kootenay_ce
 PYTHON := python3
 
 .DELETE_ON_ERROR:
-.PHONY: all synth layout handoff ci ci-function ci-equiv ci-early ci-floorplan ci-report \
+.PHONY: all synth layout handoff ci ci-function ci-equiv ci-early ci-floorplan ci-pin-order ci-report \
         signoff own-checks clean FORCE
 
 all: handoff
@@ -192,7 +192,7 @@ CI := $(BUILD)/ci
 CI_CHECKS := lock,design,bench,mutants
 ci_result = mkdir -p $(CI) && echo "$(1)" > $(CI)/$(2).result
 
-ci: ci-function ci-equiv ci-early ci-floorplan
+ci: ci-function ci-equiv ci-early ci-floorplan ci-pin-order
 
 ci-function: $(foreach level,$(LEVELS),ci-function-$(level))
 
@@ -231,7 +231,12 @@ ci-floorplan: $(BUILD)/ce_antenna/stitch.def
 
 .PHONY: ci-early-ce_antenna ci-early-kootenay_ce
 
-CI_STEPS := function-ce_antenna function-kootenay_ce equiv early-ce_antenna early-kootenay_ce floorplan
+ci-pin-order:
+	@rm -f $(CI)/pin-order.result
+	$(MAKE) --no-print-directory check-pin-order \
+	  && $(call ci_result,PASS,pin-order) || { $(call ci_result,FAIL,pin-order); exit 1; }
+
+CI_STEPS := function-ce_antenna function-kootenay_ce equiv early-ce_antenna early-kootenay_ce floorplan pin-order
 
 ci-report:
 	@passed=0; failed=0; \
