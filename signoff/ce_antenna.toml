@@ -54,3 +54,12 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "unread_input"
 names = ["scan_mode"]
 reason = "scan_mode belongs to the partition's test interface, but nothing inside needs it: the partition's reset arrives synchronous from the spine, whose reset synchronizers are the ones bypassed in scan mode"
+
+# The extra bench of the top, which holds the partition four times
+[[extra_bench]]
+top = "kootenay_ce_extra_tb"
+files = ["rtl/ce_sync.v", "rtl/ce_reset_sync.v", "rtl/ce_gold_gen.v", "rtl/ce_re_fanout.v", "rtl/ce_ring_master.v",
+         "rtl/ce_readout.v", "rtl/ce_llr_pipe.v", "rtl/kootenay_ce.v", "tb/kootenay_ce_extra_tb.sv"]
+inc = ["rtl"]
+timescale = "1ns/1ps"
+plusargs = ["+test=row +seed=1", "+test=row_read +seed=2", "+test=abandon +seed=3", "+test=abandon +seed=4"]

@@ -196,3 +196,11 @@ sources.VSS = [
   ["M9", 243.385, 319.260], ["M9", 243.385, 325.260], ["M9", 243.385, 331.260], ["M9", 250.528, 319.260], ["M9", 250.528, 325.260], ["M9", 250.528, 331.260], ["M9", 257.671, 319.260], ["M9", 257.671, 325.260], ["M9", 257.671, 331.260],
   ["M9", 243.385, 369.260], ["M9", 243.385, 375.260], ["M9", 243.385, 381.260], ["M9", 250.528, 369.260], ["M9", 250.528, 375.260], ["M9", 250.528, 381.260], ["M9", 257.671, 369.260], ["M9", 257.671, 375.260], ["M9", 257.671, 381.260],
 ]
+
+# Rows of 273-PRB symbols at the fastest legal rate, and the symbols after an
+# abandoned one under regularization, against the cases in tests/extra/
+[[extra_bench]]
+top = "kootenay_ce_extra_tb"
+files = ["tb/kootenay_ce_extra_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=row +seed=1", "+test=row_read +seed=2", "+test=abandon +seed=3", "+test=abandon +seed=4"]

@@ -1,0 +1,998 @@
+// Extra testbench of Kootenay-CE: rows of 273-PRB symbols and the symbols after an abandoned one
+module kootenay_ce_extra_tb;
+
+  // bench constants
+  localparam real RING_PERIOD_NS = 4.0;
+  localparam int RESET_CYCLES = 32;
+  localparam int RING_RESET_CYCLES = 8;
+  localparam int TRANSFER_RING_CYCLES = 48;
+  localparam int START_GAP = 32;
+  localparam int READ_LATENCY = 6;
+  localparam int RING_LATENCY = 2;
+  localparam int MAX_SKEW = 24;
+  localparam int TAIL_LIMIT = 1000;
+  localparam int SYM_MAX = 8;
+  localparam int RE_WORDS = SYM_MAX * 3276;
+  localparam int H_WORDS = SYM_MAX * 819;
+  localparam int JOB_MAX = 32;
+  localparam int BIG = 32'h3fff_ffff;
+
+  localparam logic [1:0] KIND_WRITE = 2'b01;
+  localparam logic [1:0] KIND_READ = 2'b10;
+  localparam logic [1:0] KIND_RESPONSE = 2'b11;
+  localparam logic [7:0] ADDR_PRB = 8'h00;
+  localparam logic [7:0] ADDR_MASK = 8'h01;
+  localparam logic [7:0] ADDR_REG = 8'h02;
+  localparam logic [7:0] ADDR_STATUS = 8'h03;
+
+  // clocks
+  real period_ns;
+  logic clk;
+  logic ring_clk;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.9042;
+    end
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    forever begin
+      #(RING_PERIOD_NS / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // design under test
+  logic rst_n;
+  logic [3:0] fft_valid;
+  logic [127:0] fft_data;
+  logic fft_sym_start;
+  logic [30:0] fft_seed;
+  logic hreq_valid;
+  logic [9:0] hreq_index;
+  wire hword_valid;
+  wire hword_ready;
+  wire [527:0] hword_data;
+  logic llr_in_valid;
+  logic [159:0] llr_in_data;
+  wire llr_out_valid;
+  wire [159:0] llr_out_data;
+  logic ring_rst_n;
+  logic ring_in_valid;
+  logic [31:0] ring_in_data;
+  wire ring_out_valid;
+  wire [31:0] ring_out_data;
+  logic scan_en;
+  logic scan_mode;
+  logic [35:0] scan_in;
+  wire [35:0] scan_out;
+
+  kootenay_ce dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .fft_valid(fft_valid),
+    .fft_data(fft_data),
+    .fft_sym_start(fft_sym_start),
+    .fft_seed(fft_seed),
+    .hreq_valid(hreq_valid),
+    .hreq_index(hreq_index),
+    .hword_valid(hword_valid),
+    .hword_ready(hword_ready),
+    .hword_data(hword_data),
+    .llr_in_valid(llr_in_valid),
+    .llr_in_data(llr_in_data),
+    .llr_out_valid(llr_out_valid),
+    .llr_out_data(llr_out_data),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // random numbers
+  logic [63:0] random_state;
+
+  function automatic logic [31:0] random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32] ^ random_state[31:0];
+  endfunction
+
+  function automatic int random_below(int limit);
+    if (limit <= 1) begin
+      return 0;
+    end
+    return int'(random32() % limit);
+  endfunction
+
+  // errors
+  int errors;
+  int cycle;
+  int ring_cycle;
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+    forever begin
+      #1000;
+    end
+  endtask
+
+  task automatic fail(input string message);
+    errors = errors + 1;
+    $error("cycle %0d: %s", cycle, message);
+    if (errors >= 20) begin
+      finish_run();
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Cases of the reference model
+  // ------------------------------------------------------------------
+
+  // Bits 7 to 4 of a symbol's mask line name the antennas whose symbol the
+  // bench abandons with an RE above the legal rate.
+  string case_dir;
+  logic [31:0] sym_mem [0:4*SYM_MAX];
+  logic [127:0] re_mem [0:RE_WORDS-1];
+  logic [527:0] h_mem [0:H_WORDS-1];
+
+  int case_symbols;
+  int case_prb [0:SYM_MAX-1];
+  logic [3:0] case_mask [0:SYM_MAX-1];
+  logic [3:0] case_abandoned [0:SYM_MAX-1];
+  logic [15:0] case_reg [0:SYM_MAX-1];
+  logic [30:0] case_seed [0:SYM_MAX-1];
+  int case_re_base [0:SYM_MAX-1];
+  int case_h_base [0:SYM_MAX-1];
+
+  localparam logic [127:0] RE_FILL = {4{32'hdead_beef}};
+  localparam logic [527:0] H_FILL = {16'hdead, {16{32'hdead_beef}}};
+
+  task automatic load_case(input string name);
+    int re_total;
+    int h_total;
+    for (int i = 0; i <= 4 * SYM_MAX; i++) begin
+      sym_mem[i] = 32'hffff_ffff;
+    end
+    $readmemh({case_dir, "/", name, ".sym.hex"}, sym_mem);
+    if ($isunknown(sym_mem[0]) || sym_mem[0] == 0 || sym_mem[0] > SYM_MAX) begin
+      fail($sformatf("case %s: symbol list missing, empty or longer than %0d symbols", name, SYM_MAX));
+      finish_run();
+    end
+    case_symbols = int'(sym_mem[0]);
+    re_total = 0;
+    h_total = 0;
+    for (int k = 0; k < case_symbols; k++) begin
+      case_prb[k] = int'(sym_mem[1 + 4 * k]);
+      case_mask[k] = sym_mem[2 + 4 * k][3:0];
+      case_abandoned[k] = sym_mem[2 + 4 * k][7:4];
+      case_reg[k] = sym_mem[3 + 4 * k][15:0];
+      case_seed[k] = sym_mem[4 + 4 * k][30:0];
+      if (case_prb[k] < 1 || case_prb[k] > 273 || sym_mem[2 + 4 * k] > 255 || sym_mem[3 + 4 * k] > 16'hffff || sym_mem[4 + 4 * k][31]) begin
+        fail($sformatf("case %s: symbol %0d has settings out of range", name, k));
+        finish_run();
+      end
+      case_re_base[k] = re_total;
+      case_h_base[k] = h_total;
+      re_total = re_total + 12 * case_prb[k];
+      h_total = h_total + 3 * case_prb[k];
+    end
+    if (re_total > RE_WORDS || h_total > H_WORDS) begin
+      fail($sformatf("case %s: too large for the bench", name));
+      finish_run();
+    end
+
+    // fill words at the last place and just past it show a short or long file
+    re_mem[re_total - 1] = RE_FILL;
+    h_mem[h_total - 1] = H_FILL;
+    if (re_total < RE_WORDS) begin
+      re_mem[re_total] = RE_FILL;
+    end
+    if (h_total < H_WORDS) begin
+      h_mem[h_total] = H_FILL;
+    end
+    $readmemh({case_dir, "/", name, ".re.hex"}, re_mem);
+    $readmemh({case_dir, "/", name, ".h.hex"}, h_mem);
+    if (re_mem[re_total - 1] === RE_FILL || $isunknown(re_mem[re_total - 1]) || (re_total < RE_WORDS && re_mem[re_total] !== RE_FILL)) begin
+      fail($sformatf("case %s: RE file does not hold %0d words", name, re_total));
+      finish_run();
+    end
+    if (h_mem[h_total - 1] === H_FILL || $isunknown(h_mem[h_total - 1]) || (h_total < H_WORDS && h_mem[h_total] !== H_FILL)) begin
+      fail($sformatf("case %s: H file does not hold %0d words", name, h_total));
+      finish_run();
+    end
+    $display("case %s from %s: %0d symbols, %0d REs and %0d H words a stream", name, case_dir, case_symbols, re_total, h_total);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Symbol jobs and the FFT side
+  // ------------------------------------------------------------------
+
+  // A job is one symbol of the loaded case. Jobs run in the order posted, and
+  // a job posted before the one ahead has ended starts in the cycle after
+  // that one's last RE.
+  int job_symbol [0:JOB_MAX-1];
+  int job_delay [0:JOB_MAX-1][0:3];
+  int job_fast_at [0:JOB_MAX-1][0:3];
+  bit job_completes [0:JOB_MAX-1];
+  int job_lead [0:JOB_MAX-1];
+  int job_last_re [0:JOB_MAX-1];
+  int job_posted;
+  int job_done;
+
+  // driver state
+  bit job_running;
+  int job_now;
+  int job_reference;
+  int job_count [0:3];
+  int job_wait [0:3];
+  bit ready_may_rise;
+  int started_job;
+
+  initial begin
+    job_posted = 0;
+    job_done = 0;
+    job_running = 1'b0;
+    job_now = 0;
+    ready_may_rise = 1'b0;
+    started_job = -1;
+  end
+
+  always @(posedge clk) begin : fft_driver
+    int next;
+    logic [3:0] valid;
+    logic [127:0] data;
+    bit start;
+    bit fast;
+    bit all_sent;
+    bit any_sent;
+    int lowest;
+    int highest;
+    int base;
+    next = cycle + 1;
+    valid = 4'h0;
+    data = {random32(), random32(), random32(), random32()};
+    start = 1'b0;
+
+    if (!job_running && job_now < job_posted) begin
+      start = 1'b1;
+      job_running = 1'b1;
+      job_reference = next;
+      job_lead[job_now] = 0;
+      for (int a = 0; a < 4; a++) begin
+        job_count[a] = 0;
+        job_wait[a] = 0;
+      end
+      started_job <= job_now;
+      ready_may_rise <= 1'b0;
+    end else if (job_running) begin
+      base = case_re_base[job_symbol[job_now]];
+      for (int a = 0; a < 4; a++) begin
+        if (job_count[a] < 12 * case_prb[job_symbol[job_now]] && next >= job_reference + job_delay[job_now][a]) begin
+          fast = job_count[a] == job_fast_at[job_now][a];
+          if (job_wait[a] > 0 && !fast) begin
+            job_wait[a] = job_wait[a] - 1;
+          end else begin
+            valid[a] = 1'b1;
+            data[32 * a +: 32] = re_mem[base + job_count[a]][32 * a +: 32];
+            job_count[a] = job_count[a] + 1;
+            job_wait[a] = 1;
+          end
+        end
+      end
+
+      // lead between the streams while none has finished
+      lowest = BIG;
+      highest = 0;
+      all_sent = 1'b1;
+      any_sent = 1'b0;
+      for (int a = 0; a < 4; a++) begin
+        lowest = job_count[a] < lowest ? job_count[a] : lowest;
+        highest = job_count[a] > highest ? job_count[a] : highest;
+        if (job_count[a] < 12 * case_prb[job_symbol[job_now]]) begin
+          all_sent = 1'b0;
+        end else begin
+          any_sent = 1'b1;
+        end
+      end
+      if (!any_sent && highest - lowest > job_lead[job_now]) begin
+        job_lead[job_now] = highest - lowest;
+      end
+      if (all_sent) begin
+        job_last_re[job_now] = next;
+        ready_may_rise <= job_completes[job_now];
+        job_running = 1'b0;
+        job_now = job_now + 1;
+        job_done <= job_now;
+      end
+    end
+
+    fft_valid <= valid;
+    fft_data <= data;
+    fft_sym_start <= start;
+    fft_seed <= start ? case_seed[job_symbol[job_now]] : 31'(random32());
+  end
+
+  // Posts symbol k of the case. The streams start at the given delays after
+  // the symbol start and send one RE every second cycle, except that RE
+  // fast_at[a] of stream a follows the one before in the next cycle.
+  task automatic post_symbol(input int k, input int delay [0:3], input int fast_at [0:3], input bit completes);
+    if (job_posted >= JOB_MAX) begin
+      fail("too many symbol jobs for the bench");
+      finish_run();
+    end
+    job_symbol[job_posted] = k;
+    for (int a = 0; a < 4; a++) begin
+      job_delay[job_posted][a] = delay[a];
+      job_fast_at[job_posted][a] = fast_at[a];
+    end
+    job_completes[job_posted] = completes;
+    job_posted = job_posted + 1;
+  endtask
+
+  task automatic wait_jobs();
+    wait (job_done == job_posted);
+    @(posedge clk);
+  endtask
+
+  // Delays that put the streams 24 REs apart, the last one a different
+  // antenna in each turn. The one that ends a symbol leads the next.
+  function automatic void skew_limit_delays(input int turn, output int delay [0:3]);
+    for (int a = 0; a < 4; a++) begin
+      delay[a] = START_GAP + 2 * MAX_SKEW * ((turn + 3 - a) % 4) / 3;
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Core domain monitor
+  // ------------------------------------------------------------------
+
+  // The estimates held are those of the last started job, and a request is
+  // served only once they are ready, for an index below 3P.
+  int held_job;
+  bit core_low;
+  int core_live_from;
+  logic ready_last;
+  bit start_last;
+  int ready_rise_cycle;
+  int ready_rise_count;
+
+  bit request_pending [0:7];
+  int request_cycle [0:7];
+  int request_index [0:7];
+  logic [527:0] request_expect [0:7];
+  int answer_count;
+  int served_count;
+
+  initial begin
+    held_job = -1;
+    core_low = 1'b1;
+    core_live_from = BIG;
+    ready_last = 1'b0;
+    start_last = 1'b0;
+    ready_rise_cycle = -1;
+    ready_rise_count = 0;
+    answer_count = 0;
+    served_count = 0;
+    for (int i = 0; i < 8; i++) begin
+      request_pending[i] = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin : core_monitor
+    int slot;
+    bit live;
+    int prb;
+    cycle <= cycle + 1;
+    live = !core_low && cycle >= core_live_from;
+
+    // answer of the request six cycles ago
+    slot = cycle % 8;
+    if (live && hword_valid !== 1'b0) begin
+      if (hword_valid !== 1'b1 || !request_pending[slot] || request_cycle[slot] + READ_LATENCY != cycle) begin
+        fail("hword_valid without a request six cycles before");
+      end else begin
+        answer_count <= answer_count + 1;
+        if (hword_data !== request_expect[slot]) begin
+          fail($sformatf("H word of index %0d (request in cycle %0d) differs\n  got      %h\n  expected %h", request_index[slot], request_cycle[slot], hword_data, request_expect[slot]));
+        end
+      end
+    end else if (live && request_pending[slot]) begin
+      fail($sformatf("request of index %0d in cycle %0d got no H word", request_index[slot], request_cycle[slot]));
+    end
+    request_pending[slot] = 1'b0;
+
+    // hword_ready rises only after the last RE of a symbol that can complete
+    if (live && hword_ready === 1'b1 && ready_last !== 1'b1) begin
+      ready_rise_cycle <= cycle;
+      ready_rise_count <= ready_rise_count + 1;
+      if (!ready_may_rise) begin
+        fail("hword_ready rose although no symbol can be complete");
+      end
+    end
+    if (live && hword_ready !== 1'b1 && ready_last === 1'b1 && !start_last) begin
+      fail("hword_ready fell without a symbol start in the cycle before");
+    end
+    if (live && start_last && hword_ready !== 1'b0) begin
+      fail("hword_ready not low in the cycle after the symbol start");
+    end
+
+    // new request
+    if (live && hreq_valid === 1'b1) begin
+      slot = (cycle + READ_LATENCY) % 8;
+      prb = held_job >= 0 ? case_prb[job_symbol[held_job]] : 0;
+      request_pending[slot] = 1'b1;
+      request_cycle[slot] = cycle;
+      request_index[slot] = int'(hreq_index);
+      request_expect[slot] = 528'd0;
+      if (hword_ready === 1'b1 && held_job >= 0 && int'(hreq_index) < 3 * prb) begin
+        request_expect[slot] = h_mem[case_h_base[job_symbol[held_job]] + int'(hreq_index)];
+        served_count <= served_count + 1;
+      end
+    end
+
+    start_last = 1'b0;
+    if (live && fft_sym_start === 1'b1) begin
+      start_last = 1'b1;
+      held_job = started_job;
+    end
+
+    if (rst_n !== 1'b1) begin
+      core_low = 1'b1;
+      held_job = -1;
+      core_live_from <= BIG;
+      for (int i = 0; i < 8; i++) begin
+        request_pending[i] = 1'b0;
+      end
+    end else if (core_low) begin
+      core_low = 1'b0;
+      core_live_from <= cycle + 2;
+    end
+    ready_last = hword_ready;
+  end
+
+  // ------------------------------------------------------------------
+  // Requests
+  // ------------------------------------------------------------------
+
+  int burst_first;
+  int burst_length;
+  int burst_left;
+  int burst_serial;
+  int burst_taken;
+
+  initial begin
+    burst_left = 0;
+    burst_serial = 0;
+    burst_taken = 0;
+  end
+
+  always @(posedge clk) begin : request_driver
+    bit valid;
+    int index;
+    valid = 1'b0;
+    index = random_below(1024);
+    if (burst_left == 0 && burst_serial != burst_taken) begin
+      burst_taken = burst_serial;
+      burst_left = burst_length;
+    end
+    if (burst_left > 0) begin
+      valid = 1'b1;
+      index = burst_first;
+      burst_first = burst_first + 1;
+      burst_left = burst_left - 1;
+    end
+    hreq_valid <= valid;
+    hreq_index <= 10'(index);
+  end
+
+  // requests first .. first+count-1 back to back, every answer judged by the monitor
+  task automatic requests(input int first, input int count);
+    int answers;
+    answers = answer_count;
+    burst_first = first;
+    burst_length = count;
+    burst_serial = burst_serial + 1;
+    repeat (count + READ_LATENCY + 4) @(posedge clk);
+    if (answer_count != answers + count) begin
+      fail($sformatf("%0d of %0d requests answered", answer_count - answers, count));
+    end
+  endtask
+
+  // Waits for the estimates of the last job, then reads every index and a
+  // few beyond 3P, which must read zero.
+  task automatic read_symbol(input int prb);
+    int waited;
+    int rises;
+    rises = ready_rise_count;
+    waited = 0;
+    while (ready_rise_count == rises && waited < TAIL_LIMIT) begin
+      @(posedge clk);
+      waited = waited + 1;
+    end
+    if (ready_rise_count == rises) begin
+      fail($sformatf("hword_ready did not rise within %0d cycles of the last RE", TAIL_LIMIT));
+      return;
+    end
+    @(posedge clk);
+    $display("symbol %0d: hword_ready %0d cycles after the last RE", job_symbol[job_posted - 1], ready_rise_cycle - job_last_re[job_posted - 1]);
+    requests(0, 3 * prb);
+    requests(3 * prb, 2);
+    requests(1022, 2);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Ring master
+  // ------------------------------------------------------------------
+
+  bit frame_pending [0:3];
+  logic [31:0] frame_expect [0:3];
+  logic [15:0] status_last;
+  int status_count;
+
+  initial begin
+    ring_in_valid = 1'b0;
+    ring_in_data = 32'd0;
+    status_count = 0;
+    for (int i = 0; i < 4; i++) begin
+      frame_pending[i] = 1'b0;
+    end
+  end
+
+  // A response comes exactly two ring cycles after its frame. The status
+  // value is taken as it comes, every other field is judged.
+  always @(posedge ring_clk) begin : ring_monitor
+    int slot;
+    ring_cycle <= ring_cycle + 1;
+    slot = ring_cycle % 4;
+    if (frame_pending[slot]) begin
+      if (ring_out_valid !== 1'b1) begin
+        fail("ring frame got no answer two ring cycles later");
+      end else if (frame_expect[slot][23:16] == ADDR_STATUS) begin
+        if (ring_out_data[31:16] !== frame_expect[slot][31:16] || $isunknown(ring_out_data)) begin
+          fail($sformatf("status response %h", ring_out_data));
+        end
+        status_last <= ring_out_data[15:0];
+        status_count <= status_count + 1;
+      end else if (ring_out_data !== frame_expect[slot]) begin
+        fail($sformatf("ring response %h, expected %h", ring_out_data, frame_expect[slot]));
+      end
+    end else if (ring_rst_n === 1'b1 && ring_out_valid === 1'b1) begin
+      fail("ring_out_valid without a frame two ring cycles before");
+    end
+    frame_pending[slot] = 1'b0;
+    if (ring_in_valid === 1'b1) begin
+      slot = (ring_cycle + RING_LATENCY) % 4;
+      frame_pending[slot] = 1'b1;
+      frame_expect[slot] = {KIND_RESPONSE, 6'd0, ring_in_data[23:0]};
+      if (ring_in_data[31:30] == KIND_READ || ring_in_data[23:16] == ADDR_STATUS) begin
+        frame_expect[slot][15:0] = 16'd0;
+      end
+    end
+  end
+
+  // frames from frame_buffer, one in each ring cycle
+  logic [31:0] frame_buffer [0:3];
+  int frames_length;
+  int frames_posted;
+  int frames_taken;
+  int frames_left;
+  int frames_next;
+  int frames_done;
+
+  initial begin
+    frames_posted = 0;
+    frames_taken = 0;
+    frames_left = 0;
+    frames_done = 0;
+  end
+
+  always @(posedge ring_clk) begin : ring_driver
+    if (frames_left == 0 && frames_posted != frames_taken) begin
+      frames_taken = frames_posted;
+      frames_left = frames_length;
+      frames_next = 0;
+    end
+    if (frames_left > 0) begin
+      ring_in_valid <= 1'b1;
+      ring_in_data <= frame_buffer[frames_next];
+      frames_next = frames_next + 1;
+      frames_left = frames_left - 1;
+      if (frames_left == 0) begin
+        frames_done <= frames_taken;
+      end
+    end else begin
+      ring_in_valid <= 1'b0;
+      ring_in_data <= random32();
+    end
+  end
+
+  task automatic send_frames(input int count);
+    frames_length = count;
+    frames_posted = frames_posted + 1;
+    wait (frames_done == frames_posted);
+    repeat (RING_LATENCY + 1) @(posedge ring_clk);
+  endtask
+
+  task automatic read_status(output logic [15:0] value);
+    int seen;
+    seen = status_count;
+    frame_buffer[0] = {KIND_READ, 6'd0, ADDR_STATUS, 16'd0};
+    send_frames(1);
+    repeat (2) @(posedge ring_clk);
+    if (status_count != seen + 1) begin
+      fail("no answer to a read of the status");
+    end
+    value = status_last;
+  endtask
+
+  task automatic check_status(input logic [7:0] flags, input int count, input string what);
+    logic [15:0] value;
+    read_status(value);
+    if (value[7:0] !== flags || value[15:8] !== 8'(count)) begin
+      fail($sformatf("%s: status %h, expected flags %h and count %0d", what, value, flags, count));
+    end
+  endtask
+
+  // The settings are written back to back and then given time to reach the core.
+  task automatic program_settings(input int prb, input logic [3:0] mask, input logic [15:0] regularization);
+    frame_buffer[0] = {KIND_WRITE, 6'd0, ADDR_PRB, 16'(prb)};
+    frame_buffer[1] = {KIND_WRITE, 6'd0, ADDR_MASK, 12'd0, mask};
+    frame_buffer[2] = {KIND_WRITE, 6'd0, ADDR_REG, regularization};
+    send_frames(3);
+    repeat (TRANSFER_RING_CYCLES) @(posedge ring_clk);
+  endtask
+
+  task automatic symbol_settings(input int k);
+    program_settings(case_prb[k], case_mask[k], case_reg[k]);
+  endtask
+
+  task automatic core_reset();
+    @(posedge clk);
+    #(period_ns * (0.15 + 0.7 * real'(random_below(1000)) / 1000.0));
+    rst_n = 1'b0;
+    #(real'(RESET_CYCLES) * period_ns);
+    rst_n = 1'b1;
+    repeat (2) @(posedge clk);
+    repeat (TRANSFER_RING_CYCLES) @(posedge ring_clk);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Pair FIFOs of the window units
+  // ------------------------------------------------------------------
+
+  // Unit 2a+g is group g of antenna a. The monitor names units inside the
+  // design, so sign-off builds leave it out, and a netlist without them does
+  // not build. A fill that reaches the FIFO depth fails, and so does a window
+  // that reaches the solver out of order or a symbol that closes short.
+`ifdef CE_WINDOW_MONITOR
+  localparam int WINDOW_UNITS = 8;
+
+  int window_fill [0:WINDOW_UNITS-1];
+  int window_fill_job [0:WINDOW_UNITS-1];
+  bit window_full [0:WINDOW_UNITS-1];
+  int window_depth [0:WINDOW_UNITS-1];
+  int window_next [0:WINDOW_UNITS-1];
+  int window_taken [0:WINDOW_UNITS-1];
+  int window_closed [0:WINDOW_UNITS-1];
+  int window_cut [0:WINDOW_UNITS-1];
+
+  initial begin
+    for (int unit = 0; unit < WINDOW_UNITS; unit++) begin
+      window_fill[unit] = 0;
+      window_fill_job[unit] = -1;
+      window_full[unit] = 1'b0;
+      window_next[unit] = 0;
+      window_taken[unit] = 0;
+      window_closed[unit] = 0;
+      window_cut[unit] = 0;
+    end
+  end
+
+  task automatic window_unit(input int unit, input int depth, input logic [3:0] count, input logic valid, input logic accept,
+                             input logic [9:0] pair, input logic last, input logic terminator, input logic [8:0] prb);
+    window_depth[unit] = depth;
+    if (int'(count) > window_fill[unit]) begin
+      window_fill[unit] = int'(count);
+      window_fill_job[unit] = started_job;
+    end
+    if (($isunknown(count) || int'(count) >= depth) && !window_full[unit]) begin
+      window_full[unit] = 1'b1;
+      fail($sformatf("window unit %0d (antenna %0d, group %0d): FIFO fill %0d reaches its depth of %0d", unit, unit / 2, unit % 2, count, depth));
+    end
+    if (valid === 1'b1 && accept === 1'b1) begin
+      if (terminator === 1'b1) begin
+        window_cut[unit] = window_cut[unit] + 1;
+        window_next[unit] = 0;
+      end else begin
+        if (int'(pair) != window_next[unit]) begin
+          fail($sformatf("window unit %0d: the solver took pair %0d where pair %0d was due, so a pair was lost", unit, pair, window_next[unit]));
+        end
+        window_taken[unit] = window_taken[unit] + 1;
+        window_next[unit] = int'(pair) + 1;
+        if (last === 1'b1) begin
+          if (int'(pair) + 1 != 3 * int'(prb)) begin
+            fail($sformatf("window unit %0d: symbol closed at pair %0d of %0d", unit, pair, 3 * prb));
+          end
+          window_closed[unit] = window_closed[unit] + 1;
+          window_next[unit] = 0;
+        end
+      end
+    end
+  endtask
+
+`define CE_WINDOW_UNIT(number, path) window_unit(number, path.DEPTH, path.fifo_count, path.window_valid, path.window_accept, path.window_pair, path.window_last, path.window_terminator, path.symbol_prb)
+
+  always @(posedge clk) begin : window_monitor
+    if (!core_low && cycle >= core_live_from) begin
+      `CE_WINDOW_UNIT(0, dut.u_ant0.u_window_g0);
+      `CE_WINDOW_UNIT(1, dut.u_ant0.u_window_g1);
+      `CE_WINDOW_UNIT(2, dut.u_ant1.u_window_g0);
+      `CE_WINDOW_UNIT(3, dut.u_ant1.u_window_g1);
+      `CE_WINDOW_UNIT(4, dut.u_ant2.u_window_g0);
+      `CE_WINDOW_UNIT(5, dut.u_ant2.u_window_g1);
+      `CE_WINDOW_UNIT(6, dut.u_ant3.u_window_g0);
+      `CE_WINDOW_UNIT(7, dut.u_ant3.u_window_g1);
+    end
+  end
+
+`undef CE_WINDOW_UNIT
+
+  // Every unit must have closed the symbols of the run in full and cut the
+  // abandoned ones, and the run's highest fills are printed per unit.
+  task automatic window_monitor_end(input int closed [0:7], input int cut [0:7]);
+    int highest;
+    highest = 0;
+    for (int unit = 0; unit < WINDOW_UNITS; unit++) begin
+      $display("window FIFO of antenna %0d group %0d: highest fill %0d of %0d (symbol job %0d), %0d windows, %0d symbols closed, %0d cut", unit / 2, unit % 2, window_fill[unit], window_depth[unit], window_fill_job[unit], window_taken[unit], window_closed[unit], window_cut[unit]);
+      if (window_closed[unit] != closed[unit] || window_cut[unit] != cut[unit]) begin
+        fail($sformatf("window unit %0d closed %0d and cut %0d symbols, expected %0d and %0d", unit, window_closed[unit], window_cut[unit], closed[unit], cut[unit]));
+      end
+      highest = window_fill[unit] > highest ? window_fill[unit] : highest;
+    end
+    $display("FIGURE window_fifo_fill %0d", highest);
+  endtask
+`else
+  task automatic window_monitor_end(input int closed [0:7], input int cut [0:7]);
+    $display("window FIFO monitor not built (+define+CE_WINDOW_MONITOR builds it)");
+  endtask
+`endif
+
+  // ------------------------------------------------------------------
+  // Tests
+  // ------------------------------------------------------------------
+
+  int no_fast [0:3] = '{-1, -1, -1, -1};
+  int closed_symbols [0:7];
+  int cut_symbols [0:7];
+
+  // A stream one RE short leaves group 1 without its last pair, so only that
+  // group's symbol is cut.
+  function automatic void count_job(input int fast_at [0:3]);
+    for (int unit = 0; unit < 8; unit++) begin
+      if (fast_at[unit / 2] >= 0 && unit % 2 == 1) begin
+        cut_symbols[unit] = cut_symbols[unit] + 1;
+      end else begin
+        closed_symbols[unit] = closed_symbols[unit] + 1;
+      end
+    end
+  endfunction
+
+  // every symbol of a row at the skew limit, and the settings of the row in the core
+  task automatic start_row(output int count);
+    logic [15:0] value;
+    for (int k = 1; k < case_symbols; k++) begin
+      if (case_prb[k] != case_prb[0] || case_mask[k] != case_mask[0] || case_reg[k] != case_reg[0] || case_abandoned[k] != 0) begin
+        fail($sformatf("symbol %0d has other settings than the row", k));
+        finish_run();
+      end
+    end
+    symbol_settings(0);
+    read_status(value);
+    if (value[7:0] !== 8'h01) begin
+      fail($sformatf("status %h before the row", value));
+    end
+    count = int'(value[15:8]);
+  endtask
+
+  task automatic check_leads(input int first, input int last);
+    for (int j = first; j <= last; j++) begin
+      if (job_lead[j] != MAX_SKEW) begin
+        fail($sformatf("the streams of symbol job %0d were %0d REs apart, not %0d", j, job_lead[j], MAX_SKEW));
+      end
+    end
+  endtask
+
+  // R5-2: every symbol of the case in one row, each started in the cycle
+  // after the last RE of the one before, with the streams 24 REs apart. Only
+  // the last one completes, and its words take the noise of the one before.
+  task automatic test_row();
+    int count;
+    int delay [0:3];
+    load_case("row");
+    start_row(count);
+    for (int k = 0; k < case_symbols; k++) begin
+      skew_limit_delays(k, delay);
+      post_symbol(k, delay, no_fast, k == case_symbols - 1);
+      count_job(no_fast);
+    end
+    wait_jobs();
+    read_symbol(case_prb[case_symbols - 1]);
+    check_leads(0, job_posted - 1);
+    repeat (TRANSFER_RING_CYCLES) @(posedge ring_clk);
+    check_status(8'h01, (count + 1) % 256, "after the row");
+  endtask
+
+  // R5-2: every symbol of the row read. Symbol k is sent right after symbol
+  // k-1, whose noise it takes, so each one starts as in the row and then
+  // completes.
+  task automatic test_row_read();
+    int count;
+    int delay [0:3];
+    load_case("row");
+    start_row(count);
+    for (int k = 0; k < case_symbols; k++) begin
+      if (k > 0) begin
+        skew_limit_delays(k + 3, delay);
+        post_symbol(k - 1, delay, no_fast, 1'b0);
+        count_job(no_fast);
+      end
+      skew_limit_delays(k, delay);
+      post_symbol(k, delay, no_fast, 1'b1);
+      count_job(no_fast);
+      wait_jobs();
+      read_symbol(case_prb[k]);
+    end
+    check_leads(0, job_posted - 1);
+    repeat (TRANSFER_RING_CYCLES) @(posedge ring_clk);
+    check_status(8'h01, (count + case_symbols) % 256, "after every symbol of the row was read");
+  endtask
+
+  // The symbols of the case one at a time with random skew. Those with
+  // antennas in their abandoned mask get an RE above the legal rate late in
+  // those streams and never complete. The next symbol, under a regularization
+  // other than 0, must give the model's words, which take the noise that the
+  // antenna held before the abandoned symbol and its own start powers.
+  task automatic test_abandon();
+    logic [15:0] value;
+    int count;
+    int delay [0:3];
+    int fast_at [0:3];
+    logic [7:0] flags;
+    load_case("abandon");
+    symbol_settings(0);
+    read_status(value);
+    count = int'(value[15:8]);
+    flags = 8'h01;
+    for (int k = 0; k < case_symbols; k++) begin
+      if (k > 0) begin
+        symbol_settings(k);
+      end
+      for (int a = 0; a < 4; a++) begin
+        delay[a] = START_GAP + 2 * random_below(MAX_SKEW + 1);
+        fast_at[a] = case_abandoned[k][a] ? 12 * case_prb[k] - 1 - random_below(6 * case_prb[k]) : -1;
+        if (fast_at[a] >= 0) begin
+          $display("symbol %0d: RE %0d of antenna %0d above the legal rate", k, fast_at[a], a);
+        end
+      end
+      post_symbol(k, delay, fast_at, case_abandoned[k] == 0);
+      count_job(fast_at);
+
+      // the status after the start shows the antennas of an abandoned symbol
+      wait (started_job == job_posted - 1);
+      repeat (TRANSFER_RING_CYCLES) @(posedge ring_clk);
+      check_status(flags, count % 256, $sformatf("after the start of symbol %0d", k));
+      wait_jobs();
+      if (case_abandoned[k] != 0) begin
+        repeat (300) @(posedge clk);
+        flags = {case_abandoned[k], 4'h1};
+      end else begin
+        read_symbol(case_prb[k]);
+        count = count + 1;
+        flags = 8'h01;
+        repeat (TRANSFER_RING_CYCLES) @(posedge ring_clk);
+        check_status(flags, count % 256, $sformatf("after symbol %0d", k));
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Main
+  // ------------------------------------------------------------------
+
+  string test;
+  int seed;
+
+  initial begin : main
+    errors = 0;
+    cycle = 0;
+    ring_cycle = 0;
+    closed_symbols = '{default: 0};
+    cut_symbols = '{default: 0};
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "row";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("cases=%s", case_dir)) begin
+      case_dir = "tests/extra";
+    end
+    random_state = 64'h6a09_e667_f3bc_c908 ^ 64'(seed);
+    void'(random32());
+
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    fft_valid = 4'h0;
+    fft_data = 128'd0;
+    fft_sym_start = 1'b0;
+    fft_seed = 31'd0;
+    hreq_valid = 1'b0;
+    hreq_index = 10'd0;
+    llr_in_valid = 1'b0;
+    llr_in_data = 160'd0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = 36'd0;
+
+    // Both resets fall after time zero, so that the synchronizers see an edge
+    // whatever state the simulator starts them in.
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    fork
+      begin
+        #(real'(RESET_CYCLES) * period_ns);
+        rst_n = 1'b1;
+      end
+      begin
+        #(real'(RING_RESET_CYCLES) * RING_PERIOD_NS);
+        ring_rst_n = 1'b1;
+      end
+    join
+    repeat (TRANSFER_RING_CYCLES) @(posedge ring_clk);
+
+    $display("test %s, seed %0d, clk period %0.4f ns", test, seed, period_ns);
+    case (test)
+      "row": test_row();
+      "row_read": test_row_read();
+      "abandon": test_abandon();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    repeat (16) @(posedge clk);
+    window_monitor_end(closed_symbols, cut_symbols);
+    $display("%0d cycles, %0d symbols, %0d H words served, %0d answers", cycle, job_posted, served_count, answer_count);
+    finish_run();
+  end
+
+  // watchdog
+  initial begin : watchdog
+    int limit_us;
+    if (!$value$plusargs("watchdog_us=%d", limit_us)) begin
+      limit_us = 400;
+    end
+    #(real'(limit_us) * 1000.0);
+    fail("watchdog expired");
+    finish_run();
+  end
+
+endmodule
