@@ -255,7 +255,9 @@ Rules taken where the interface leaves timing open
 * The interface does not say what a symbol abandoned for an RE above the
   legal rate leaves in that antenna's tracker. The first symbol after it is
   therefore solved with a regularization of 0, whose estimates do not depend
-  on the noise held, and the second one uses the noise of the first.
+  on the noise held, and the second one uses the noise of the first. The
+  extra bench checks the same case under regularization, with the outcome
+  taken from the specification (see `Extra bench`_).
 * At the partition's pins ``est_done`` falls in the second cycle after
   ``re_sym_start`` (its port register and the flag register), and
   ``est_status`` and ``hpart_noise`` hold the last symbol's values while
@@ -438,6 +440,159 @@ its inputs or of the RTL.
    * - the monitor given no push
      - ``window FIFO monitor saw no pair in a run with symbols``
 
+Extra bench
+-----------
+
+Release 1.1 keeps the testbench above and its cases locked, so the tests
+that the release adds stand in a second bench of the same top,
+``tb/kootenay_ce_extra_tb.sv`` (``kootenay_ce_extra_tb``). Both sign-off
+configurations list it under ``[[extra_bench]]``, so its runs count for
+coverage and mutants at both levels, but not at a release. It takes its cases
+from ``tests/extra/``, which ``model/gen_cases.py --extra`` writes (the
+model's README describes them), and it reads the design only at the top's
+ports.
+
+The bench sends each symbol as a job. A job's streams start 32 to 80 cycles
+after its symbol start and send one RE every second cycle, and a job that is
+posted while the one ahead is still sending starts in the cycle after that
+job's last RE, which is the earliest start that the interface allows. In a
+row the four streams start 32, 48, 64 and 80 cycles after the start, so the
+first and the last are 24 REs apart, and the antenna that ends one symbol
+leads the next. Its first RE then comes 33 cycles after its last RE of the
+symbol before, while the solver still takes the windows cut at the end of
+that symbol. A row run fails unless every symbol reached the full lead of 24
+REs.
+
+Every run judges the ports as follows:
+
+* ``hword_valid`` comes exactly 6 cycles after each request, and only then.
+* A request made while ``hword_ready`` is high with an index below 3P returns
+  the model's H word, all 528 bits, and any other request returns zero.
+* ``hword_ready`` rises only after the last RE of a symbol that can complete,
+  falls only in the cycle after a symbol start, and rises within 1,000 cycles
+  of the last RE of a symbol that is read.
+* Every ring frame is answered 2 ``ring_clk`` cycles later, and the status
+  after each symbol start and each completed symbol has the flags and count
+  that the test expects.
+
+Built with ``+define+CE_WINDOW_MONITOR``, the bench also follows all eight
+window units inside the design, as the locked bench does, and its monitor
+fails with ``$error`` when a FIFO fill reaches the depth of 6 pairs, when the
+solver takes a window other than the next pair in order, and when a symbol
+closes short of 3P windows. At the end of the run every unit must have closed
+and cut exactly the symbols that were sent. A stream that is one RE short
+leaves only group 1 of its antenna without its last pair, so only that unit
+cuts the symbol. The monitor prints the highest fill of every unit and
+``FIGURE window_fifo_fill``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``test=row``
+     - R5-2: the eight symbols of case ``row`` (273 PRBs, regularization 4.0,
+       SNR from 10 to 30 dB) in one row at the skew limit. Only the last one
+       can complete, and its 819 words must equal the model's, which take the
+       noise of the symbol before. The status must then count one more
+       completed symbol.
+   * - ``test=row_read``
+     - R5-2: every symbol of ``row`` read. Symbol 0 is sent alone, and then,
+       for each later symbol k, symbol k-1 and right after it symbol k, which
+       completes and is read. That is 15 symbols and 6,552 words, and the
+       status counts 8 completed symbols.
+   * - ``test=abandon`` (two seeds)
+     - case ``abandon``, six symbols of 20 PRBs with random skew. Symbol 1
+       gets an RE above the legal rate on antenna 1, and symbol 3 on antennas
+       0 and 3, each at a random place in the second half of the stream.
+       Symbols 2 and 4, at regularizations of 8.0 and 16.0, must give the
+       model's words, and the status after their start must flag those
+       antennas (bit 4+a) with the count unchanged. Every completed symbol is
+       read and counted.
+
+The interface does not say when a symbol that was started right after the
+one before can be read, because ``hword_ready`` falls in the cycle after the
+start. The words of the inner symbols of a row are therefore checked in
+``test=row_read``, after the same start, and in the row itself only through
+the noise that each symbol hands to the next and through the window monitor.
+
+The interface leaves open what an abandoned symbol leaves in the tracker, so
+we take the outcome from the Kootenay-CE specification. Under Noise, a
+symbol that is abandoned leaves the noise as it was, and under Power tracker
+and regularization, every symbol takes its start powers from the window of
+its own pair 0. Nothing of the abandoned symbol therefore reaches the next
+one on that antenna, which is solved with the noise of the last symbol that
+it completed. The other antennas complete the abandoned symbol and take its
+noise. The generator fails unless the words of symbols 2 and 4 would change
+in at least 40 of their 60 pairs if an abandoned antenna took the abandoned
+symbol's noise, or if it started from powers 4 or 16 times too high. Symbol 1
+is 12 dB stronger and far less noisy than its neighbours for that reason.
+
+Results of the extra bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All four runs pass on the RTL under the sign-off command, in its coverage and
+mutant checks of ``ce_antenna``, and in the project's four-state simulator
+with the window monitor built in. The times are those of one run under the
+sign-off command and in the four-state simulator with the monitor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Sign-off
+     - Four-state, monitor
+   * - ``test=row``
+     - 54,734
+     - 1.3 s
+     - 3.5 s
+   * - ``test=row_read``
+     - 107,721
+     - 2.4 s
+     - 6.4 s
+   * - ``test=abandon``
+     - 7,252 and 7,230
+     - 0.3 and 0.2 s
+     - 0.7 and 0.6 s
+
+The highest window FIFO fills, of 6 pairs, were these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Antenna
+     - ``test=row``, group 0 and 1
+     - ``test=row_read``, group 0 and 1
+     - ``test=abandon``, group 0 and 1
+   * - 0
+     - 2 and 3
+     - 2 and 2
+     - 1 and 2
+   * - 1
+     - 2 and 3
+     - 2 and 2
+     - 1 and 2
+   * - 2
+     - 2 and 3
+     - 2 and 2
+     - 1 and 2
+   * - 3
+     - 2 and 2
+     - 2 and 2
+     - 1 and 2
+
+In the row the fill of 3 came in group 1 of antennas 0, 1 and 2, each at the
+start of the symbol that the antenna leads after ending the one before
+(symbols 1, 2 and 3). Antenna 3 leads symbol 4 and reached 2 there. In
+``test=row_read`` the same starts reached 2. Every unit closed all 8 symbols
+of the row with 6,552 windows, and all 15 of ``test=row_read``. Every symbol
+took between 78 and 83 cycles from its last RE to ``hword_ready``.
+
+With the extra bench, the partition's draw catches 30 of 30 mutants and 20 of
+20 in control logic, and the runs cover 96.5% of its lines and 93.0% of its
+branches, the same figures as the locked bench alone.
+
 Not covered
 -----------
 
@@ -450,6 +605,13 @@ partition only. Each window unit asserts in every run that no pair finds its FIF
 highest FIFO fill, reaches inside the design and so runs only in builds with
 ``+define+CE_WINDOW_MONITOR``, which sign-off does not make. Scan shift is
 left to the scan simulation.
+
+In the locked bench the symbol after a rate error is tested only with a
+regularization of 0, so its independence from the tracker state of the
+abandoned symbol (the port powers) is seen there only through the noise. The
+extra bench now covers it in ``test=abandon`` of ``kootenay_ce_extra_tb``,
+under regularizations of 8.0 and 16.0. The words of the inner symbols of a
+row cannot be read at the ports, as described under `Extra bench`_.
 
 Surviving mutants
 -----------------
