@@ -531,9 +531,9 @@ is 12 dB stronger and far less noisy than its neighbours for that reason.
 Results of the extra bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-All four runs pass on the RTL under the sign-off command, in its coverage and
-mutant checks of ``ce_antenna``, and in the project's four-state simulator
-with the window monitor built in. The times are those of one run under the
+All four runs pass on the RTL under the sign-off command, in the coverage and
+mutant checks of both levels, and in the project's four-state simulator with
+the window monitor built in. The times are those of one run under the
 sign-off command and in the four-state simulator with the monitor.
 
 .. list-table::
@@ -589,9 +589,11 @@ start of the symbol that the antenna leads after ending the one before
 of the row with 6,552 windows, and all 15 of ``test=row_read``. Every symbol
 took between 78 and 83 cycles from its last RE to ``hword_ready``.
 
-With the extra bench, the partition's draw catches 30 of 30 mutants and 20 of
-20 in control logic, and the runs cover 96.5% of its lines and 93.0% of its
-branches, the same figures as the locked bench alone.
+The extra bench adds nothing to the coverage or to the mutants caught at
+either level. With it the partition's draw still catches 30 of 30 and 20 of
+20, and the top's 28 of 30 and 18 of 20, with the same four survivors as
+below. The runs still cover 96.5% of the partition's lines and 93.0% of its
+branches, and 97.2% and 94.1% at the top.
 
 Not covered
 -----------
