@@ -341,4 +341,5 @@ pictures: $(foreach level,$(LEVELS),doc/images/$(level).png doc/images/$(level)_
 # testbench cases from the reference model
 cases:
 	$(PYTHON) model/gen_cases.py
+	$(PYTHON) model/gen_cases.py --extra
 .PHONY: cases
