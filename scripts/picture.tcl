@@ -1,6 +1,9 @@
 # Layout picture of one level from its DEF, in OpenROAD
 #
 #   LEVEL=ce_antenna PICTURE_DEF=build/ce_antenna/place.def PICTURE=out.png openroad -exit scripts/picture.tcl
+#
+# PICTURE_VIEW=units colours the units and the clock tree, PICTURE_VIEW=hold
+# only the hold buffers; either wants PICTURE_WIDTH=2000 or so.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 source [file join $root flow common kit.tcl]
@@ -9,6 +12,11 @@ set level $::env(LEVEL)
 set def $::env(PICTURE_DEF)
 set picture $::env(PICTURE)
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 800}]
+set view [expr {[info exists ::env(PICTURE_VIEW)] ? $::env(PICTURE_VIEW) : "plain"}]
+if {$view ni {plain units hold}} {
+    puts "PICTURE_VIEW must be plain, units or hold, not $view"
+    exit 1
+}
 
 read_lef $::kit(tech_lef)
 foreach lef [concat $::kit(cell_lefs) $::kit(macro_lefs)] {
@@ -24,4 +32,73 @@ if {$level ne "ce_antenna"} {
 }
 read_def $def
 
-save_image -width $width $picture
+if {$view eq "plain"} {
+    save_image -width $width $picture
+    exit
+}
+
+# Units are the name prefixes before the first dot, and select takes
+# names as glob patterns. The largest take the
+# first highlight groups, and the last group is kept for the clock tree.
+set block [ord::get_db_block]
+set sizes [dict create]
+set hold_masters {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set dot [string first . $name]
+    if {$dot > 0} {
+        dict incr sizes [string range $name 0 [expr {$dot - 1}]]
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match HB* $master] && $master ni $hold_masters} {
+        lappend hold_masters $master
+    }
+}
+set units [lrange [lsort -stride 2 -index 1 -integer -decreasing $sizes] 0 13]
+
+# highlight groups 0 to 7 as the viewer draws them
+set colours {green yellow cyan magenta red {dark green} purple blue}
+
+set legend {}
+set draw {
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Misc/Regions" visible true
+    # The rows control is named by site once a design is loaded.
+    set ::rows_shown [expr {![catch {gui::set_display_controls "Rows/*" visible true}]
+                            || ![catch {gui::set_display_controls "Rows" visible true}]}]
+}
+if {$view eq "units"} {
+    set group 0
+    foreach {unit count} $units {
+        if {$group > 6} break
+        append draw \n[list select -type Inst -name $unit.* -highlight $group]
+        lappend legend "[lindex $colours $group] $unit ($count cells)"
+        incr group
+    }
+    append draw \n[list select -type Inst -name clkbuf_* -highlight 7]
+    lappend legend "[lindex $colours 7] clock tree buffers"
+} else {
+    # Hold repair names its buffers hold*, and also pads with plain buffers.
+    foreach master $hold_masters {
+        append draw \n[list select -type Inst -filter Master=$master -highlight 0]
+    }
+    append draw \n[list select -type Inst -name hold* -highlight 0]
+    lappend legend "[lindex $colours 0] hold buffers ([join $hold_masters {, }] and buffers named hold*)"
+}
+append draw "
+    gui::clear_selections
+    save_image -width $width [list $picture]
+    gui::hide
+"
+gui::show $draw false
+
+if {!$::rows_shown} {
+    lappend legend "rows not drawn: the viewer has no rows control"
+}
+set handle [open [file rootname $picture].txt w]
+puts $handle "[file tail $def], $view"
+puts $handle [join $legend \n]
+close $handle
+puts [join $legend \n]

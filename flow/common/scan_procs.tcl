@@ -279,10 +279,10 @@ proc stitch_scan_chains {chains band buffer_cell} {
 }
 
 # Net that feeds a chain's first flop: the scan input port's net, or the net
-# behind the port's buffer
+# behind the port's buffer and the slew buffers of a long wire
 proc chain_head_net {bit} {
     set net [port_net [format $::flow(scan_in) $bit]]
-    for {set step 0} {$step < 4} {incr step} {
+    for {set step 0} {$step < 16} {incr step} {
         set next ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
