@@ -262,6 +262,14 @@ module ce_descramble (
     square_part[5] <= low_byte * low_byte[3:0];
   end
 
+  // The squarer and the descrambling take the two cycles of an RE in turn,
+  // so an RE must never be accepted in the cycle after another.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      accept_spaced: assert (!(accept && s1_valid));
+    end
+  end
+
   // Each square is at most 2^30. It is I^2 in the cycle after the accept and
   // Q^2 in the one after that, where it is added to I^2 at once.
   wire [31:0] square = {square_part[0], 20'd0} + {4'd0, square_part[1], 16'd0} + {7'd0, square_part[2], 13'd0}
