@@ -306,3 +306,205 @@ reviewed in the same way.
 Also checked and held: the sequence credits (24 REs of skew are 12 values of
 the 24-entry FIFO at either rate), the SRAM writes alternating between the
 rows, the readout at six cycles, and the LLR legs at the smaller outline.
+
+Review of the release 1.1 sharing
+---------------------------------
+
+Release 1.1 lets the descrambler and the tracker use the spare cycle of the
+rate rule. The descrambler squares I in the cycle that accepts an RE and Q in
+the next on one squarer, adds the two squares as soon as Q is squared, and
+descrambles the real part of :math:`d` in the first of the RE's two cycles
+and the imaginary part in the second. The tracker forms setting times noise on
+one 16 x 8 multiplier, one noise byte per cycle. One reader who had no part in
+the changes worked the cases below against the RTL and checked them in the
+simulator.
+
+At the fastest legal rate, with RE k accepted in cycle 0, the descrambler's
+shared stage runs as follows. Stage 1 holds RE k through cycles 1 and 2,
+because ``accept`` is low in cycle 1 whatever the input does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - ``accept``
+     - ``s1_valid``
+     - ``s2_valid``
+     - Squarer input
+     - Sum of the partials
+     - ``d_part``
+   * - 0
+     - 1 (RE k)
+     - 0
+     - 1
+     - I of ``re_data``
+     - Q of RE k-1
+     - imaginary part of RE k-1
+   * - 1
+     - 0
+     - 1
+     - 0
+     - Q of ``s1_im``
+     - I of RE k, into ``s2_square_re``
+     - real part of RE k, into ``s2_d_re``
+   * - 2
+     - 1 (RE k+1)
+     - 0
+     - 1
+     - I of RE k+1
+     - Q of RE k, added into ``s3_power``
+     - imaginary part of RE k, into ``s3_d_im``
+   * - 3
+     - 0
+     - 1
+     - 0
+     - Q of RE k+1
+     - I of RE k+1
+     - real part of RE k+1
+
+``s3_power`` and ``s3_d_im`` of RE k are loaded at the end of cycle 2, where
+release 1.0 loaded its two squares and ``s3_d_im``, so the pairs leave in the
+same cycles as before. With a gap of three cycles, cycle 2 has neither
+``accept`` nor ``s1_valid``, so the partial registers keep Q of RE k and the
+sum still gives its square.
+
+In the tracker a product register is refreshed every second cycle, so the
+multiplicand read by a term in cycle X comes from the setting and noise of
+cycles X-3 and X-2. Release 1.0 read both from cycle X-2. The first term that
+reads the product after a change is a start term.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - New value from
+     - Multiplicand fresh from
+     - Earliest term read
+     - Margin
+     - Margin in 1.0
+   * - setting, trigger in cycle T
+     - T+1
+     - T+4
+     - T+11
+     - 7 cycles
+     - 8 cycles
+   * - noise, noise step begun in cycle N
+     - N+5
+     - N+8
+     - N+12
+     - 4 cycles
+     - 5 cycles
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R6-1
+     - low
+     - The shared squarer and the descrambling of the imaginary part need an
+       RE to stay in stage 1 for two cycles, which holds only because
+       ``re_taken`` keeps ``accept`` low in the cycle after an accept. No check
+       named that dependence. A copy whose ``re_legal`` drops ``~re_taken``
+       takes the RE above the rate in ``test=re_errors``. It descrambles the
+       earlier RE's imaginary part from the new RE's stage 1, and never
+       squares the new RE's I, whose power becomes the sum of the two Q
+       squares. The testbench then reports only the symptoms at the H words
+       and the status.
+     - Assertion ``accept_spaced`` in the descrambler (``accept`` never high
+       together with ``s1_valid``). On that copy it fires at antennas 1 and 3
+       in ``test=re_errors`` with seed 7.
+     - Every testbench run, and run ``test=re_errors`` with the one RE above
+       the legal rate.
+   * - R6-2
+     - medium
+     - The locked testbench never resets the partition while an RE is in the
+       descrambler's first two stages (0 of the 175,807 REs of the twelve
+       configurations), never starts a symbol in the cycle after an accept,
+       and so never accepts a symbol's first RE two cycles after the last RE
+       of the one before. It never raises ``abandon`` with an RE in flight
+       either. A fault of the sharing in these cases would pass sign-off.
+     - None in release 1.1, since the testbench is locked. The cases were
+       compared with release 1.0 in a differential run of the two
+       descramblers on random input (below), with no difference. They should
+       enter the testbench at its next release.
+     - Not by the locked testbench. The differential run is not part of the
+       project.
+   * - R6-3
+     - low
+     - The specification gives the seven cycles after which a start term
+       reads the product, but not the bound that they must exceed. A product
+       can be three cycles old, so a term read sooner than three cycles after
+       the first cycle of a new setting or noise would mix old and new bytes.
+     - The Kootenay-CE specification, section Throughput, should state the
+       three-cycle age next to the seven cycles.
+     - Assertion ``product_fresh`` at every term.
+   * - R6-4
+     - low
+     - The Kootenay-CE verification document names ``fifo_room`` and
+       ``window_kept`` as assertions of every run (section Not covered), but
+       not ``product_fresh`` or ``accept_spaced``. A reader cannot tell from it
+       that the sharing is checked in every run.
+     - Name both assertions there with the window units' ones.
+     - Document review.
+
+No fault was found in the following cases, each worked cycle by cycle:
+the fastest legal rate and a gap of three cycles as above, an RE above the
+rate in the cycle after a taken RE (``accept`` stays low, the shared stage
+takes Q from stage 1 as scheduled, and ``abandon`` follows at the next
+start), a symbol start in the first or the second cycle of an RE (the
+descrambling in cycle 2 uses only stage 1 values captured in cycle 0, and a
+first RE in cycle 2 takes the squarer while the sum tree serves the previous
+RE's Q), the next symbol's first RE two cycles after the last one, and a
+reset in either cycle of an RE (every valid bit is cleared at that edge and
+nothing is accepted before the next start). For the tracker, the first
+symbol after a reset runs on a noise of 0, for which ``m1_zero`` forces every
+term to 0 whatever the multiplicand. An abandoned symbol leaves the noise as
+it is, so only the setting changes at the next trigger, with the margin of
+the table. A change of regularization between symbols is the setting row of
+the table. In shift mode every clock gate passes, so in an RTL simulation
+stage 1 would reload in cycle 1. The flops shift in that mode and nothing
+functional is expected from them, and release 1.0 already relies on closed
+gates in the same way for the pair halves. The tracker's phase bit runs free
+and either phase order gives the same product, so scan cannot upset it.
+
+The following were run on the changed RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - All twelve testbench configurations of the partition in the
+       simulator, with a probe in every descrambler and tracker
+     - All pass. 175,807 REs, never two accepts in consecutive cycles, and
+       each RE's power and :math:`d` equal to the release 1.0 formulas. Gaps
+       of 2 and 3 cycles were seen 155,423 and 16,956 times, and 4 REs above
+       the rate, each followed by an abandon. Of 131,920 term reads, none
+       came sooner than 10 cycles after a new setting or 7 after a new noise,
+       375 of them within 40 cycles of a change of the setting's value at a
+       non-zero noise.
+   * - Release 1.0 and 1.1 descramblers side by side on random input, every
+       output compared each cycle, four runs of 400,000 cycles
+     - No difference in 198,052 pairs. The runs held 3,346 resets with an RE
+       in stage 1 or 2, 6,424 symbol starts in the cycle after an accept, 54
+       first REs two cycles after the previous symbol's last, and 14,989
+       abandons with an RE in flight.
+   * - The same with ``scan_en`` high in 5% of cycles
+     - Differences, as expected from the shift-mode case above.
+   * - ``accept_spaced`` on the copy of R6-1, and ``product_fresh`` on a copy
+       whose products are refreshed in two cycles of sixteen
+     - Both fire (``product_fresh`` 48 times in ``test=cases`` with seed 2).
+   * - The sign-off command's function checks on the partition (design,
+       bench, mutants), with ``accept_spaced`` in place
+     - All pass, the testbench's 15 items and 30 of 30 mutants caught. The
+       lock comparison was not applicable in this working copy.
+   * - Synthesis of the partition
+     - 43,616 cells and an estimated miss of 13 ps, as recorded for the
+       change. The descrambler's worst endpoint is ``square_part`` at
+       -75.5 ps by the timing of the unit alone. The layout was not run for
+       this review.
