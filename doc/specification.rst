@@ -580,10 +580,14 @@ first of the two cycles and the imaginary part in the second. The pairs leave
 the descrambler in the same cycles as with one RE a cycle, so the window FIFO
 depth and the wait for the start terms are unchanged. In the tracker, the
 product of the setting and the noise is formed over two cycles, one byte of
-the noise at a time. The first term that reads it after the setting or the
-noise changes is a start term, which reaches the multiplier at least seven
-cycles after the change, so the start terms and the noise keep their
-latency.
+the noise at a time. The product is complete three cycles after its
+operands change (the two bytes in turn, then the sum), and a term must not
+read it earlier. By the schedule the first term after a setting change reads
+it eleven cycles after the change, and the first after a noise step twelve
+cycles after the step begins, when the product has been complete for seven
+and four cycles. The start terms and the noise therefore keep their latency,
+and the assertion ``product_fresh`` checks at every term that the product is
+that of the current setting and noise.
 
 Limits of the model
 -------------------

@@ -603,10 +603,18 @@ checked. The partition's saturation flags (``est_status`` bits 2 and 3) do
 not reach the status register, so they are checked at the bench's own
 partition only. Each window unit asserts in every run that no pair finds its FIFO full
 (``fifo_room``) and that a window on offer stays until the solver takes it
-(``window_kept``). The bench's window monitor, which also reports the
+(``window_kept``), the tracker asserts that every term reads the product of
+the current setting and noise (``product_fresh``), and the descrambler that
+no RE is accepted in the cycle after another (``accept_spaced``), which its
+shared squarer relies on. The bench's window monitor, which also reports the
 highest FIFO fill, reaches inside the design and so runs only in builds with
 ``+define+CE_WINDOW_MONITOR``, which sign-off does not make. Scan shift is
 left to the scan simulation.
+
+The locked bench never resets the partition, starts a symbol or abandons one
+while an RE is in the second of its two cycles in the descrambler. These
+cases were compared only outside the project, against the descrambler of
+release 1.0 on random input, and no bench of the project drives them.
 
 In the locked bench the symbol after a rate error is tested only with a
 regularization of 0, so its independence from the tracker state of the
