@@ -780,9 +780,10 @@ Partition
 ~~~~~~~~~
 
 ``ce_antenna`` is a 3:5 rectangle, wide to tall, at 53% utilization counting
-cells and SRAMs. The partition synthesizes to 44,706 cells (6,623 um2) and
-eight SRAMs (5,504 um2 by their Liberty area), so the core is about 23,150
-um2 and the die 119.9 x 198.7 um (23,833 um2). The floorplan script derives
+cells and SRAMs. The partition synthesizes to 43,616 cells (6,488 um2) and
+eight SRAMs (5,504 um2 by their Liberty area). With scan flops in place of
+the plain ones that is 12,107 um2, so the core is 117.1 x 195.5 um (22,885
+um2) and the die 119.2 x 197.6 um (23,565 um2). The floorplan script derives
 the outline from the synthesized area, so the figure follows the netlist.
 
 The SRAMs stand in two rows of four, group 0 along the north edge and group 1
@@ -810,27 +811,27 @@ Top
      - Size
      - Contents
    * - NW, NE, SW, SE
-     - 119.9 x 198.7 um each
+     - 119.2 x 197.6 um each
      - ``u_ant0`` (NW), ``u_ant1`` (NE), ``u_ant2`` (SW), ``u_ant3`` (SE); west copies in MY, east copies in R0
    * - spine
      - 30 um wide, 2 um from each partition
      - RE fan-out, sequence generator, readout capture registers, ring node at the channel's mouth
    * - channel between north and south partitions
-     - 5.568 um (at most 10 um)
+     - 6.648 um (at most 10 um)
      - LLR stages (east), ring wires to the ring ports on the east edge
    * - north and south bands
      - 10 um each
      - H word and request registers (north), FFT input registers (south)
    * - die
-     - 276.0 x 425.5 um
+     - 274.6 x 424.4 um
      -
 
 The north-south pitch of the partitions is a multiple of their 5.376 um M6
 strap pitch, so that one M8 strap pattern lands on the M6 supply pins of both
 rows of partitions (DR-10). The channel is chosen as the smallest width of at
 least 4.6 um that makes the pitch such a multiple, and the floorplan check
-holds the placed design to it. With the partition 198.72 um tall that gives
-5.568 um, and the next multiple (10.944 um) would break the limit of 10 um.
+holds the placed design to it. With the partition 197.64 um tall that gives
+6.648 um, and the next multiple (12.024 um) would break the limit of 10 um.
 The channel carries the LLR stages at its east end and the LLR and ring wires
 above them, and the ring node stands in the spine at the channel's mouth.
 
