@@ -307,6 +307,73 @@ Also checked and held: the sequence credits (24 REs of skew are 12 values of
 the 24-entry FIFO at either rate), the SRAM writes alternating between the
 rows, the readout at six cycles, and the LLR legs at the smaller outline.
 
+Release 1.1 plan
+----------------
+
+Release 1.1 recovers area and power of release 1.0 at unchanged function.
+Its plan was reviewed in the same way before any change, and five faults were
+found. The measured census of release 1.0 then corrected the premise of R5-1:
+the layout's timer does credit clock reconvergence pessimism on hold checks
+(the message about derates without that credit comes from the skew report
+alone). The hold buffers came from the repair's 20 ps margin on shift paths
+that meet hold by 11 to 20 ps on their own, so the fix went to the chains and
+the margin of that one class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R5-1
+     - high
+     - A uniform hold margin lowered by the credit of the worst path would
+       leave paths with less shared clock path short at sign-off.
+     - The chains are stitched again by clock leaf once the tree is built,
+       and only the shift class (QN to the next SI) is repaired to a margin
+       of its own, 8 ps. Functional, port and SRAM paths keep 20 ps, so a
+       path with no shared clock path keeps a margin above zero.
+     - Sign-off hold at FF in both modes and flat hold in all four contexts
+       on the 1.1 layout, and the hold buffers by class before and after in
+       the run record "Hold by class".
+   * - R5-2
+     - high
+     - Sharing the tracker's start-term path over two cycles would double the
+       wait at a symbol's start and fill the six-pair window FIFOs of
+       back-to-back 273-PRB symbols.
+     - The start terms and the noise keep their latency. Only the setting
+       times noise product is shared, and it is complete at least four
+       cycles before its first read. The FIFO stays at six pairs.
+     - Extra bench, ``test=row``: eight back-to-back 273-PRB symbols at the
+       fastest legal rate, streams 24 REs apart, highest fill 3 of 6, no
+       pair lost. ``test=row_read`` reads every symbol of such rows.
+   * - R5-3
+     - medium
+     - With fewer cells the SLVT share rises toward the 25% cap.
+     - SLVT is recorded by unit, the repair stops a stage that passes a
+       quarter of the placed cells, and SLVT stays barred from the global
+       route on, as in 1.0.
+     - The SLVT share check of both levels on the 1.1 layout and the count by
+       unit in the run record.
+   * - R5-4
+     - medium
+     - Removing the inverters of copy paths would make bare flop-to-flop
+       paths that each need a hold buffer.
+     - Hold changed first. Synthesis was tried with each relevant setting,
+       and none absorbs the logic-only inverters, for want of smaller
+       inverting cells. The script is unchanged, and copy paths keep their
+       inverters.
+     - Run record "Flop inverters in synthesis".
+   * - R5-5
+     - low
+     - A sequence FIFO of 16 cannot hold the credit threshold at the skew
+       limit.
+     - The sequence FIFO stays at 24 entries.
+     - The locked skew and rate-error runs.
+
 Review of the release 1.1 sharing
 ---------------------------------
 
