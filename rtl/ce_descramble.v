@@ -263,12 +263,20 @@ module ce_descramble (
   end
 
   // The squarer and the descrambling take the two cycles of an RE in turn,
-  // so an RE must never be accepted in the cycle after another.
+  // so an RE must never be accepted in the cycle after another. The check
+  // starts at the first reset, because the state before it is arbitrary in a
+  // simulation from random registers.
+`ifndef SYNTHESIS
+  reg reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       accept_spaced: assert (!(accept && s1_valid));
     end
   end
+`endif
 
   // Each square is at most 2^30. It is I^2 in the cycle after the accept and
   // Q^2 in the one after that, where it is added to I^2 at once.

@@ -740,12 +740,26 @@ module ce_tracker (
   wire        lambda_result = recip_out_valid & (tag_head[8:7] != KIND_DOF);
   wire [15:0] factor = special ? special_factor : recip_mantissa;
 
-  // A term never reads a product older than its setting and noise.
+  // A term never reads a product older than its setting and noise. The check
+  // starts 64 cycles after a reset. Before the first reset the state is
+  // arbitrary in a simulation from random registers, and the reciprocal unit,
+  // which has no reset, may still deliver a result of that state just after
+  // one.
+`ifndef SYNTHESIS
+  reg       reset_seen = 1'b0;
+  reg [6:0] settle = 7'd0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+      settle <= 7'd0;
+    end else if (!settle[6]) begin
+      settle <= settle + 7'd1;
+    end else if (reset_seen) begin
       product_fresh: assert (!(lambda_result && !special) || multiplicand == setting * noise);
     end
   end
+`endif
 
   reg         m1_special;
   reg  [8:0]  m1_tag;

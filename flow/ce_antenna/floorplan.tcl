@@ -44,6 +44,22 @@ set core_right [to_microns [$core xMax]]
 set core_bottom [to_microns [$core yMin]]
 set core_top [to_microns [$core yMax]]
 
+# Whether a VDD or VSS strap on M5 has its centre within 0.4 um of an SRAM
+# edge at x. The straps' offset counts from the core's edge to a centre.
+proc strap_near_edge {x core_left} {
+    set strap [dict create {*}$::flow(m5_strap)]
+    set pitch [dict get $strap pitch]
+    set pair [expr {[dict get $strap width] + [dict get $strap spacing]}]
+    foreach shift [list 0.0 $pair] {
+        set from_centre [expr {$x - $core_left - [dict get $strap offset] - $shift}]
+        set phase [expr {$from_centre - $pitch * floor($from_centre / $pitch)}]
+        if {$phase < 0.4 || $phase > $pitch - 0.4} {
+            return 1
+        }
+    }
+    return 0
+}
+
 foreach {edge pattern orientation} $::flow(sram_rows) {
     set row [sram_instances $::flow(sram_master) $pattern]
     if {![llength $row]} {
@@ -72,6 +88,14 @@ foreach {edge pattern orientation} $::flow(sram_rows) {
         set from_east [expr {$count - $position}]
         set x [expr {$core_right - $from_east * $sram_width - ($from_east - 1) * $channel}]
         set x [expr {$core_left + [snap_down [expr {$x - $core_left}] $::kit(site_width)]}]
+
+        # The M5 straps drop vias on the SRAM's M4 supply pins wherever they
+        # cross it. At the pin edge such a via stood 37 nm from the end of a
+        # signal pin's wire, under the 40 nm that the deck asks, so the SRAM
+        # moves west until no strap centre lies within 0.4 um of that edge.
+        while {[strap_near_edge $x $core_left]} {
+            set x [expr {$x - $::kit(site_width)}]
+        }
         place_macro -macro_name [$inst getName] -location [list $x $y] \
             -orientation $orientation -exact
         $inst setPlacementStatus FIRM
