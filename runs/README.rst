@@ -131,3 +131,58 @@ that decided something have a record beside this table.
      - 0
      - 13,809 and 97,003
      - `Release 1.0 <2026-12-23-release-1.0.rst>`_
+   * - 6a
+     - 3a7ea40
+     - both levels
+     - GDS, census
+     - +14.4 and +55.0
+     - 0
+     - +9.5 and +12.4
+     - 0
+     - 0
+     - 13,809 and 97,003
+     - `Census of release 1.0 <2026-12-23-census-1.0.rst>`_
+   * - 7
+     - e6c5fde
+     - ``ce_antenna``
+     - GDS
+     - +16.4
+     - 0
+     - +9.1
+     - 1
+     - 0
+     - 13,452
+     - `Hold by class <2026-12-23-hold-by-class.rst>`_
+   * - 7
+     - 0fd9bbb
+     - ``kootenay_ce``
+     - GDS
+     - +38.8
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 96,960
+     - `Hold by class <2026-12-23-hold-by-class.rst>`_
+   * - 8
+     - 0fd9bbb
+     - ``ce_antenna``
+     - GDS, sign-off
+     - +16.1
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 13,214
+     - `Front-end sharing <2026-12-23-synth-sharing.rst>`_, `layout of 1.1 <2026-12-23-layout-1.1.rst>`_
+   * - 8
+     - 0fd9bbb
+     - ``kootenay_ce``
+     - GDS, sign-off
+     - +49.3
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 95,824
+     - `Layout of 1.1 <2026-12-23-layout-1.1.rst>`_

@@ -1,0 +1,115 @@
+Layout of release 1.1
+=====================
+
+Run 8: both levels laid out from commit 0fd9bbb, with the shared front end
+(43,616 cells synthesized) and the hold repair by class, at the outline that
+53% starting utilization gives for the smaller netlist. Run 9: the same from
+commit d6c34ea, which moves one SRAM of each row off an M5 strap (below). The
+census tables of run 8 are in `census/8-ce_antenna.txt
+<census/8-ce_antenna.txt>`_.
+
+Run 8
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition, 1.0
+     - Partition, run 8
+     - Top, 1.0
+     - Top, run 8
+   * - Synthesized cells
+     - 44,698
+     - 43,608
+     - 6,230
+     - 6,230
+   * - Placed cells
+     - 56,564
+     - 48,097
+     - 11,792
+     - 10,532
+   * - Flops / flop inverters
+     - 9,522 / 4,368
+     - 9,420 / 4,752
+     - 2,354 / 1,496
+     - 
+   * - Hold buffers
+     - 8,811
+     - 1,780
+     - 3,039
+     - 
+   * - Clock buffers and gates
+     - 694
+     - 619
+     - 240
+     - 
+   * - Standard-cell area (um2)
+     - 8,191.5
+     - 7,596.4
+     - 1,669.6
+     - 1,564.2
+   * - Die (um)
+     - 119.9 x 198.7 (23,833 um2)
+     - 119.2 x 197.6 (23,565 um2)
+     - 276.0 x 425.5 (117,464 um2)
+     - 274.6 x 424.4 (116,570 um2)
+   * - Power (mW)
+     - 57.51 (SRAMs 40.9, clock 3.1)
+     - 57.17 (SRAMs 40.86, clock 2.80)
+     - 5.69 (spine)
+     - 5.41 (spine)
+   * - Setup slack at SS (ps)
+     - +22.3
+     - +22.3
+     - +46.3
+     - +48.9
+   * - Hold slack at FF (ps)
+     - +8.2
+     - +10.3
+     - +11.2
+     - +5.5
+   * - Clock latency, skew, port skew (ps)
+     - 275, 23.2, 9.1
+     - 245, 22.8, 7.6
+     - 488, 23.0, 11.2
+     - 449, 20.2, 8.6
+   * - SLVT
+     - 7,430 (13.1%)
+     - 8,754 (18.2%)
+     - 317 (2.7%)
+     - 
+   * - Static drop
+     - 0.252%
+     - 0.212%
+     - 1.259%
+     - 1.256%
+
+The partition lost 8,467 placed cells (15%): 7,031 hold buffers, 1,090 cells
+of the shared front end, and the rest in the clock tree and the repairs of a
+smaller outline. Its logic and clock draw 16.3 mW against 16.6 mW, and the
+clock tree is 30 ps shorter. The SLVT cells rose by 1,324, mostly in the
+solver (34% of its cells), since the repair of the smaller netlist met the
+same paths with fewer other moves; the share stays under the cap of a
+quarter. The layout's repair does not price SLVT as synthesis does: it keeps
+SLVT out from global routing on and stops a stage past the cap.
+
+Sign-off passed the partition whole (SIGNOFF PASS, 28 checks). The top failed
+three checks. ``gatesim`` failed because the tracker's new assertion fired in
+the top's gate-level runs from random registers before the first reset and
+while the reciprocal unit, which has no reset, still flushed: the assertions
+now start 64 cycles after a reset, with the synthesized netlist unchanged.
+``levels`` failed because those RTL files had changed since the partition's
+run. ``drc`` found 22 M4 spacing markers (37 nm against 40 nm) at the pin
+edge of the fourth SRAM of each row in every partition. There an M5 strap
+crossed the SRAM's edge, and its via on the SRAM's M4 supply pin stood next
+to the end of a signal pin's wire. The partition's own run had drawn other
+windows of its die and did not see them. The floorplan now moves an SRAM west
+by whole sites until no strap centre lies within 0.4 um of its pin edge.
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1405 s
+           fail rule/M4.S.2: 22 of 'Min. horizontal spacing between M4 : 40nm'
+           at (255.81, 372.31) in kootenay_ce, (255.77, 372.31) in kootenay_ce,
+           (255.77, 231.51) in kootenay_ce and 19 more; stock blocks have none
