@@ -198,8 +198,8 @@ through buffers and inverters alone.
 Measured
 --------
 
-The figures come from the flat report of run 5 in the run table, the layout
-of release 1.0 (partition 119.934 x 198.720 um, top 276.048 x 425.520 um).
+The figures come from the flat report of run 9 in the run table, the layout
+of release 1.1 (partition 119.232 x 197.640 um, top 274.644 x 424.440 um).
 Every budget holds in every copy, in both modes and at both corners.
 
 .. list-table:: Least margin to the budgets by placed context (ps)
@@ -213,28 +213,28 @@ Every budget holds in every copy, in both modes and at both corners.
      - Flat setup and hold slack through its pins
    * - ``u_ant0``
      - NW, MY
-     - 112.0
-     - 116.4
-     - 30.0
-     - 238.4 and 71.5
+     - 102.2
+     - 102.2
+     - 35.8
+     - 199.4 and 56.1
    * - ``u_ant1``
      - NE, R0
-     - 115.5
-     - 115.5
-     - 29.8
-     - 232.0 and 69.3
+     - 102.0
+     - 102.0
+     - 31.6
+     - 225.7 and 60.3
    * - ``u_ant2``
      - SW, MY
-     - 120.2
-     - 120.8
-     - 25.1
-     - 292.1 and 68.5
+     - 117.4
+     - 117.4
+     - 33.5
+     - 305.3 and 65.0
    * - ``u_ant3``
      - SE, R0
-     - 119.8
-     - 120.7
-     - 30.7
-     - 315.5 and 75.4
+     - 113.0
+     - 113.0
+     - 36.7
+     - 313.2 and 65.6
 
 By port group, the late margins are from the SS sessions and the early margins
 from the FF sessions, each the worst over both modes and all four copies.
@@ -248,36 +248,36 @@ from the FF sessions, each the worst over both modes and all four copies.
      - Least early margin (ps)
      - Copy
    * - RE and sequence inputs
-     - 215.7
+     - 215.9
      - ``u_ant3`` (SE)
-     - 25.1
+     - 33.5
      - ``u_ant2`` (SW)
    * - settings inputs
-     - 115.5
+     - 102.0
      - ``u_ant1`` (NE)
-     - 73.8
-     - ``u_ant2`` (SW)
+     - 81.5
+     - ``u_ant0`` (NW)
    * - request inputs and ``rst_n``
-     - 124.0
-     - ``u_ant2`` (SW)
-     - 29.8
+     - 113.0
+     - ``u_ant3`` (SE)
+     - 31.6
      - ``u_ant1`` (NE)
    * - ``seq_credit``, ``est_done``, ``est_status``
-     - 236.9
+     - 212.7
      - ``u_ant3`` (SE)
-     - 37.2
+     - 41.8
      - ``u_ant2`` (SW)
    * - ``hpart_data``, ``hpart_noise``
-     - 148.6
-     - ``u_ant2`` (SW)
-     - 44.7
-     - ``u_ant2`` (SW)
-   * - scan ports
-     - 112.0
+     - 133.2
+     - ``u_ant3`` (SE)
+     - 40.2
      - ``u_ant0`` (NW)
-     - 43.1
+   * - scan ports
+     - 138.3
+     - ``u_ant1`` (NE)
+     - 43.9
      - ``u_ant3`` (SE)
 
-Flat setup is met by 14.0 ps and flat hold by 9.1 ps. The clear path of
-``hword_ready`` has 198 um from ``fft_sym_start`` to the ready register with
-243.0 ps of setup slack, and 242 um on to ``hword_ready`` with 129.0 ps.
+Flat setup is met by 12.6 ps and flat hold by 8.5 ps. The clear path of
+``hword_ready`` has 197 um from ``fft_sym_start`` to the ready register with
+219.5 ps of setup slack, and 242 um on to ``hword_ready`` with 135.6 ps.

@@ -8,17 +8,17 @@ it from the south, the MIMO detector reads it from the north, the LDPC
 decoder's LLR bus passes through it from north to south, and the register ring
 enters from the east. What is seen at the ports is specified in the
 Kootenay-CE interface, and the order of every pin is in Pin order. The
-measured figures on this page are those of run 5 in the run table, the layout
-of release 1.0.
+measured figures on this page are those of run 9 in the run table, the layout
+of release 1.1.
 
 Outline and orientation
 -----------------------
 
-The subsystem is a rectangle of 276.048 x 425.520 um, laid out in R0 with the
+The subsystem is a rectangle of 274.644 x 424.440 um, laid out in R0 with the
 detector side to the north. Its four partitions stand in two columns
 beside a vertical spine 30 um wide, with 2 um between the spine and each
 partition and a band of 10 um along the north and south edges. The channel
-between the north and south partitions is 5.568 um wide, the least width
+between the north and south partitions is 6.648 um wide, the least width
 that puts both rows of partitions on one pattern of M8 straps.
 
 .. list-table::
@@ -35,7 +35,7 @@ that puts both rows of partitions on one pattern of M8 straps.
    * - ``u_ant1``
      - north-east
      - R0
-     - (155.034, 215.376)
+     - (154.332, 215.376)
    * - ``u_ant2``
      - south-west
      - MY
@@ -43,9 +43,9 @@ that puts both rows of partitions on one pattern of M8 straps.
    * - ``u_ant3``
      - south-east
      - R0
-     - (155.034, 11.088)
+     - (154.332, 11.088)
 
-The partition is a 3:5 rectangle of 119.934 x 198.720 um. One abstract serves
+The partition is a 3:5 rectangle of 119.232 x 197.640 um. One abstract serves
 all four copies. Its pins lie on the west edge of its R0 view, so the mirrored
 west copies face the spine with the same pin order.
 
@@ -99,8 +99,8 @@ pattern that the mesh was designed and checked for:
   in x and in y
 - a 16 um pad on each bump, lying over three M9 straps of its own net, at its
   centre and one strap pair to either side
-- the first VDD pad centred at (25.524, 50.260) um and the first VSS pad at
-  (50.524, 25.260) um, from the lower-left corner of the outline, with
+- the first VDD pad centred at (24.822, 49.720) um and the first VSS pad at
+  (49.822, 24.720) um, from the lower-left corner of the outline, with
   40 pads of each net
 
 The static drop limit of 2.5% of the supply is shared between the two levels,
@@ -117,12 +117,12 @@ pins or the spine's cells. Each SRAM is counted at 2 mW.
      - What the figure counts
    * - ``ce_antenna``
      - 0.5%
-     - 0.236% (VDD) and 0.252% (VSS)
-     - the partition alone, at its own power of 57.5 mW, fed at
+     - 0.232% (VDD) and 0.218% (VSS)
+     - the partition alone, at its own power of 57.4 mW, fed at
        its M6 supply pins
    * - ``kootenay_ce``
      - 2.0%
-     - 1.237% (VDD) and 1.259% (VSS)
+     - 1.261% (VDD) and 1.325% (VSS)
      - the top's mesh from the bumps, carrying the spine's cells at
        5.7 mW and each partition's own power drawn at its supply
        pins, without the drop inside the partitions
@@ -169,14 +169,14 @@ and its reset synchronizer.
      - SS
      - FF
    * - spine on ``clk``
-     - 453 ps
-     - 277 ps
+     - 448 ps
+     - 275 ps
    * - partition on ``clk``, from the partition's own clock pin
-     - 252 ps
-     - 149 ps
+     - 233 ps
+     - 140 ps
    * - spine on ``ring_clk``
-     - 105 ps
-     - 70 ps
+     - 125 ps
+     - 82 ps
 
 The Liberty views carry the insertion delay as clock tree paths, so a chip
 that times the subsystem by its views needs no figure from this table.

@@ -5,8 +5,8 @@ Run 8: both levels laid out from commit 0fd9bbb, with the shared front end
 (43,616 cells synthesized) and the hold repair by class, at the outline that
 53% starting utilization gives for the smaller netlist. Run 9: the same from
 commit d6c34ea, which moves one SRAM of each row off an M5 strap (below). The
-census tables of run 8 are in `census/8-ce_antenna.txt
-<census/8-ce_antenna.txt>`_.
+census tables are in `census/8-ce_antenna.txt <census/8-ce_antenna.txt>`_
+and `census/9-ce_antenna.txt <census/9-ce_antenna.txt>`_.
 
 Run 8
 -----
@@ -113,3 +113,106 @@ by whole sites until no strap centre lies within 0.4 um of its pin edge.
            fail rule/M4.S.2: 22 of 'Min. horizontal spacing between M4 : 40nm'
            at (255.81, 372.31) in kootenay_ce, (255.77, 372.31) in kootenay_ce,
            (255.77, 231.51) in kootenay_ce and 19 more; stock blocks have none
+
+Run 9
+-----
+
+With the fourth SRAM of each row moved 0.54 um west, both levels pass their
+whole sign-off (SIGNOFF PASS: the partition 28 checks, the top 29 with
+``levels``, ``drc`` and ``gatesim``), and every own check passes: SLVT share,
+floorplan, scan shift through every chain, reset from unknown state, flat
+timing against the budgets in all four contexts, and port clocks. The
+figures were recorded in ``runs/signoff.csv`` from these runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition, 1.0
+     - Partition, run 9
+     - Top, 1.0
+     - Top, run 9
+   * - Placed cells
+     - 56,564
+     - 48,743
+     - 11,792
+     - 11,297
+   * - Flops / flop inverters
+     - 9,522 / 4,368
+     - 9,420 / 4,687
+     - 2,354 / 1,496
+     - 
+   * - Hold buffers
+     - 8,811
+     - 2,227
+     - 3,039
+     - 
+   * - Clock buffers and gates
+     - 694
+     - 816
+     - 240
+     - 
+   * - Standard-cell area (um2)
+     - 8,191.5
+     - 7,644.4
+     - 1,669.6
+     - 1,629.7
+   * - Power (mW)
+     - 57.51 (logic and clock 16.6, clock 3.1)
+     - 57.41 (logic and clock 16.5, clock 3.0)
+     - 5.69 (spine)
+     - 5.67 (spine)
+   * - Setup slack at SS (ps)
+     - +22.3
+     - +19.3
+     - +46.3
+     - +44.6
+   * - Hold slack at FF (ps)
+     - +8.2
+     - +8.2
+     - +11.2
+     - +9.8
+   * - Clock latency, skew, port skew (ps)
+     - 275, 23.2, 9.1
+     - 233, 28.6, 12.5
+     - 488, 23.0, 11.2
+     - 448, 12.5, 7.4
+   * - SLVT
+     - 7,430 (13.1%)
+     - 8,359 (17.1%)
+     - 317 (2.7%)
+     - 554 (4.9%)
+   * - Static drop
+     - 0.252%
+     - 0.232%
+     - 1.259%
+     - 1.325%
+
+Flat timing over both levels: setup +12.6 ps, hold +8.5 ps, 0 of 80 port
+buses missed in each of the four contexts, least margins 102.0 ps late and
+31.6 ps early (excerpt in ``excerpts/2026-12-23-flat-timing-1.1.txt``). Port
+clocks stay within 25.2 ps of the partitions' mean at SS and 9.8 ps at FF.
+
+In all, the four partitions and the top place 4 x 48,743 + 11,297 = 206,269
+cells against 238,048 in 1.0 (-13%) and the requirements' estimate of
+117,000. The partition's placed count stays above its derived floor of about
+48,000 by the layout's own variation (run 8 placed 48,097 from the same
+netlist), and above the estimate of 26,000 for the reasons in the census of
+release 1.0: the fully used solver (16,684 placed), the storage of the window
+units and the tracker, and a flop inverter for each flop that feeds logic.
+The hold change removed 6,584 hold buffers, the front end's sharing 1,090
+cells, and the flop inverters nothing (library-bound). Power fell by 0.1 mW at the partition
+and 0.02 mW at the spine, since the hold buffers drew little and the SRAMs
+draw 71% of the partition's power.
+
+Pictures of run 9 (``make pictures``): `partition by unit
+<../doc/images/ce_antenna_units.png>`_ (green solver, yellow tracker, cyan and
+magenta the window units, red the descrambler, dark green the SRAMs, blue the
+clock tree), `top by unit <../doc/images/kootenay_ce_units.png>`_, and the
+partition's hold buffers `in 1.0 <../doc/images/ce_antenna_hold_1.0.png>`_ and
+`in 1.1 <../doc/images/ce_antenna_hold.png>`_. The picture of 1.0's hold
+buffers was drawn by ``scripts/picture.tcl`` on the layout of the census run.
+
+Not checked on this layout: the one ``make signoff`` from a clean checkout
+with an empty build folder. The runs above are the sign-off command on the
+build folder of run 9, made by ``make layout`` from commit d6c34ea.

@@ -186,3 +186,25 @@ that decided something have a record beside this table.
      - 0
      - 95,824
      - `Layout of 1.1 <2026-12-23-layout-1.1.rst>`_
+   * - 9
+     - d6c34ea
+     - ``ce_antenna``
+     - GDS, sign-off
+     - +14.9
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 13,262
+     - `Layout of 1.1 <2026-12-23-layout-1.1.rst>`_
+   * - 9
+     - d6c34ea
+     - ``kootenay_ce``
+     - GDS, sign-off
+     - +41.8
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 95,890
+     - `Layout of 1.1 <2026-12-23-layout-1.1.rst>`_

@@ -11,50 +11,71 @@ generator, the ring node and the readout.
 
 <img src="doc/images/kootenay_ce.png" width="200">
 
-**Status: release 1.0, signed off.** Both levels pass their whole sign-off
-(SIGNOFF PASS, recorded in `runs/signoff.csv`), the project's own checks
-pass, and flat timing holds every partition budget in all four placed
-contexts. See [Release 1.0](#release-10).
+**Status: release 1.1 laid out and signed off at both levels; release 1.0
+stays the released commit.** The 1.1 layout (run 9, commit d6c34ea) passes
+the whole sign-off of both levels (SIGNOFF PASS, recorded in
+`runs/signoff.csv`) and every own check, and flat timing holds every
+partition budget in all four placed contexts. The one `make signoff` of 1.1
+from a clean checkout has not been made yet, so 1.1 is not released. See
+[Release 1.1](#release-11).
 
 ## Targets and results
 
-Figures are from the release run, run 6 of [the run table](runs/README.rst):
-`make signoff` from a clean checkout of commit 68c39d1, which rebuilt the
-layout of run 5 exactly and passed the whole sign-off of both levels and the
-project's own checks, unless a row says otherwise. The SRAM's timing and power views are typical only, so figures
-that touch the SRAMs are estimates.
+Figures of 1.1 are from run 9 of [the run table](runs/README.rst), the
+sign-off command on the build folder that `make layout` made from commit
+d6c34ea, and those of 1.0 from its release run (run 6, a clean checkout of
+commit 68c39d1). The SRAM's timing and power views are typical only, so
+figures that touch the SRAMs are estimates.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 904.2 ps | setup slack: partition +22.3 ps, top +46.3 ps (on the partition's views), flat +14.0 ps | sign-off and flat timing, run 6 |
-| Hold at FF, both modes, 10 ps uncertainty | >= 0 | partition +8.2 ps, top +11.2 ps, flat +9.1 ps | sign-off and flat timing, run 6 |
-| Partition port budgets in all four contexts, func and shift, SS and FF | every budget | 0 misses; least margins 112.0 ps late, 25.1 ps early | flat timing, run 6 |
-| Clocks: skew, latency, slew | 30 ps at port registers | partition skew 23.2 ps, port skew 9.1 ps, latency 275 ps; top skew 23.0 ps, port skew 11.2 ps; spine against partitions within 21.0 ps | sign-off and port clocks, run 6 |
-| Readout latency, request pin to H word pin | <= 7 cycles | 6, every request | testbench |
-| LLR bus latency | exactly 2 cycles | 2, every beat | testbench |
-| 273-PRB symbol at one RE every second cycle, streams 24 REs apart, first RE to `hword_ready` | <= 6,800 cycles | 6,682 | testbench workload |
-| 819 back-to-back requests | <= 826 cycles | 825 | testbench workload |
-| SLVT share | <= 25% of cells | partition 13.1%, top 2.7% | run 6 |
-| Partition outline | 3:5, 53% start, die <= 25,500 um2 | 119.9 x 198.7 um (23,833 um2), 60.2% final | run 6 |
-| Top die and channels | channels <= 10 um, die <= 128,000 um2 | 276.0 x 425.5 um (117,464 um2), channel 5.568 um | run 6 |
-| Static IR drop | 0.5% partition, 2.0% top | partition 0.252%; top 1.259% with each partition counted at its own 57.5 mW | sign-off, run 6 |
-| Cells | 117,000 placed (estimate of the requirements) | 44,698 partition and 6,230 spine synthesized; 56,564 a partition and 11,792 at the top placed, 238,048 in all | run 6 |
-| Mutants | 26 of 30, 14 of 20 control | partition 30 of 30 and 20 of 20, top 28 of 30 and 18 of 20 | sign-off, run 6 |
-| Coverage | 90% lines and branches | partition 96.5% and 93.0%, top 97.2% and 94.1% | sign-off, run 6 |
+| Target | Limit | 1.1 (run 9) | 1.0 (run 6) | Source |
+|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 904.2 ps | setup slack: partition +19.3 ps, top +44.6 ps, flat +12.6 ps | +22.3, +46.3, +14.0 ps | sign-off and flat timing |
+| Hold at FF, both modes, 10 ps uncertainty | >= 0 | partition +8.2 ps, top +9.8 ps, flat +8.5 ps | +8.2, +11.2, +9.1 ps | sign-off and flat timing |
+| Partition port budgets in all four contexts, func and shift, SS and FF | every budget | 0 misses; least margins 102.0 ps late, 31.6 ps early | 0 misses; 112.0 and 25.1 ps | flat timing |
+| Clocks: skew, latency | 30 ps at port registers | partition skew 28.6 ps, port skew 12.5 ps, latency 233 ps; top skew 12.5 ps, port skew 7.4 ps; spine against partitions within 25.2 ps | partition 23.2, 9.1, 275 ps; top 23.0, 11.2 ps; 21.0 ps | sign-off and port clocks |
+| Readout latency, request pin to H word pin | <= 7 cycles | 6, every request | 6 | testbench |
+| LLR bus latency | exactly 2 cycles | 2, every beat | 2 | testbench |
+| 273-PRB symbol at one RE every second cycle, streams 24 REs apart, first RE to `hword_ready` | <= 6,800 cycles | 6,682 | 6,682 | testbench workload |
+| 819 back-to-back requests | <= 826 cycles | 825 | 825 | testbench workload |
+| SLVT share | <= 25% of cells | partition 17.1%, top 4.9% | 13.1%, 2.7% | own check |
+| Partition outline | 3:5, 53% start, die <= 25,500 um2 | 119.2 x 197.6 um (23,565 um2) | 119.9 x 198.7 um (23,833 um2) | floorplan |
+| Top die and channels | channels <= 10 um, die <= 128,000 um2 | 274.6 x 424.4 um (116,570 um2), channel 6.648 um | 276.0 x 425.5 um (117,464 um2), 5.568 um | floorplan check |
+| Static IR drop | 0.5% partition, 2.0% top | partition 0.232%; top 1.325% | 0.252%, 1.259% | sign-off |
+| Power on the workload, TT | no higher than 1.0 | partition 57.41 mW (SRAMs 40.86, clock 3.02); spine 5.67 mW | 57.51 mW (40.9, 3.1); 5.69 mW | sign-off |
+| Mutants | 26 of 30, 14 of 20 control | partition 30 of 30 and 20 of 20, top 28 of 30 and 18 of 20 | the same | sign-off |
+| Coverage | 90% lines and branches | partition 96.6% and 92.8%, top 97.2% and 93.9% | 96.5/93.0%, 97.2/94.1% | sign-off |
 
-The placed count is twice the requirements' estimate. The partition is built
-with one solver for both CDM groups, which the requirements accept at half the
-RE rate, and its record gives the size by unit against the two solvers of
-the first layout.
+Cells and area by kind, partition and top:
+
+| Kind | Partition 1.1 | Partition 1.0 | Top 1.1 | Top 1.0 |
+|---|---|---|---|---|
+| Synthesized cells | 43,608 | 44,698 | 6,230 | 6,230 |
+| Placed cells | 48,743 | 56,564 | 11,297 | 11,792 |
+| Flops | 9,420 | 9,522 | 2,354 | 2,354 |
+| Flop inverters | 4,687 | 4,368 | | 1,496 |
+| Hold buffers | 2,227 | 8,811 | | 3,039 |
+| Clock buffers and gates | 816 | 694 | | 240 |
+| Standard-cell area (um2) | 7,644.4 | 8,191.5 | 1,629.7 | 1,669.6 |
+| In all, four partitions and the top | 206,269 placed | 238,048 placed | | |
+
+The requirements estimate 26,000 cells a partition, 13,000 in the spine and
+about 117,000 placed in all. At unchanged function the partition's floor is
+about 43,600 synthesized and 48,000 placed: the solver is fully used at the
+fastest legal rate (15,622 cells), the window units and the tracker are
+mostly storage, and a flop's inverted output needs an inverter wherever
+logic reads it, since the library has no smaller inverting gates. The unit
+by unit derivation is in the [census of 1.0](runs/2026-12-23-census-1.0.rst)
+and the [layout of 1.1](runs/2026-12-23-layout-1.1.rst).
 
 ## RTL freeze
 
-The RTL is frozen at commit b8a1802, the last change to `rtl/`: the partition
-with one solver (`SOLVERS` = 1 in the plan's terms) and the window units'
-assertions. From there on an RTL change needs a reason from a report, a
-review or a failing test, given in its commit and in a run record. The
-earlier freeze at a650436 held the two-solver partition, which stays in the
-history only.
+The RTL is frozen at commit d6c34ea, the last change to `rtl/`: the
+descrambler and the tracker share their arithmetic over the two cycles of
+the rate rule, with assertions on both, reopened for the reason in the
+[census of release 1.0](runs/2026-12-23-census-1.0.rst). From there on an RTL
+change needs a reason from a report, a review or a failing test, given in
+its commit and in a run record. The earlier freezes at b8a1802 (release 1.0)
+and a650436 (two solvers) stay in the history.
 
 ## Running
 
@@ -93,6 +114,28 @@ model, `make pictures` the pictures above.
 | `doc/` | specification, interface, integration notes, pin order, budgets, review table, verification plan |
 | `runs/` | run table and run records |
 
+## Release 1.1
+
+Release 1.1 recovers area and power of 1.0 at unchanged function, against
+the locked testbench. The layout's hold repair now works by path class: the
+scan chains are stitched again by clock leaf once the tree is built, and
+shift paths, which meet hold by 11 ps or more on their own, are repaired to
+8 ps while the other classes keep 20 ps ([record](runs/2026-12-23-hold-by-class.rst)).
+The descrambler and the tracker share a squarer and a multiplier over the two
+cycles that the rate rule gives each RE ([record](runs/2026-12-23-synth-sharing.rst),
+reviewed case by case in doc/design_review.rst). Synthesis was tried on the
+flop inverters and left unchanged ([record](runs/2026-12-23-synth-inverters.rst)).
+Both levels were laid out again at the smaller outline, with one SRAM of each
+row moved off an M5 strap after the top's DRC check found 37 nm gaps at its
+pin edge ([record](runs/2026-12-23-layout-1.1.rst)).
+
+What is not done for 1.1: the one `make signoff THREADS=8` from a clean
+checkout with an empty build folder. The sign-off runs of run 9 were made on
+a build folder that `make layout` made from commit d6c34ea, and
+`signoff run signoff/NAME.toml --release` was run on it (see the layout
+record). Until the clean run passes, release 1.0 (commit 68c39d1) is the
+released commit.
+
 ## Release 1.0
 
 Release 1.0 is commit 68c39d1. `make signoff THREADS=8` from a clean checkout
@@ -115,3 +158,22 @@ that go to the chip team.
   flat run across both levels is the project's own check (`make flat-timing`).
 - The SRAM has a typical timing view and no layout, so the partition's paths
   through it, its power and both drops are estimates.
+- Release 1.1 has not had its one `make signoff` from a clean checkout with
+  an empty build folder, so it is not released.
+- The layout's repair does not price SLVT as synthesis does. It keeps SLVT
+  out from global routing on and stops a stage whose SLVT cells pass a
+  quarter of the placed cells. The partition's SLVT share rose from 13.1% to
+  17.1%, most of it in the solver.
+- The placed count, 206,269 in all, stays above the requirements' estimate of
+  117,000. What limits each unit is in the census of release 1.0.
+- The locked testbench never resets the partition, starts a symbol or
+  abandons one while an RE is in the second of its two cycles in the
+  descrambler. Those cases were compared only outside the project, against
+  the descrambler of 1.0 (doc/verification.rst, Not covered).
+- The window FIFO fill is measured only in builds with
+  `+define+CE_WINDOW_MONITOR`, which sign-off does not make; the FIFO's own
+  assertions run in every sign-off run.
+- The partition keeps its hold repair margins of 20 ps (8 ps on shift
+  paths) for flat timing, which on this layout reads hold +8.5 ps against
+  +8.2 ps for the partition alone, so no in-block margin was needed for it
+  here.
