@@ -213,6 +213,5 @@ partition's hold buffers `in 1.0 <../doc/images/ce_antenna_hold_1.0.png>`_ and
 `in 1.1 <../doc/images/ce_antenna_hold.png>`_. The picture of 1.0's hold
 buffers was drawn by ``scripts/picture.tcl`` on the layout of the census run.
 
-Not checked on this layout: the one ``make signoff`` from a clean checkout
-with an empty build folder. The runs above are the sign-off command on the
-build folder of run 9, made by ``make layout`` from commit d6c34ea.
+The one ``make signoff`` from a clean checkout with an empty build folder,
+and the release runs of both levels, are in the record "Release 1.1".

@@ -208,3 +208,14 @@ that decided something have a record beside this table.
      - 0
      - 95,890
      - `Layout of 1.1 <2026-12-23-layout-1.1.rst>`_
+   * - 10
+     - 80d4c3d
+     - both levels
+     - GDS, sign-off, release
+     - +14.9 and +41.8
+     - 0
+     - +8.5 and +10.2
+     - 0
+     - 0
+     - 13,262 and 95,890
+     - `Release 1.1 <2026-12-23-release-1.1.rst>`_

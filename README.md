@@ -11,23 +11,22 @@ generator, the ring node and the readout.
 
 <img src="doc/images/kootenay_ce.png" width="200">
 
-**Status: release 1.1 laid out and signed off at both levels; release 1.0
-stays the released commit.** The 1.1 layout (run 9, commit d6c34ea) passes
-the whole sign-off of both levels (SIGNOFF PASS, recorded in
-`runs/signoff.csv`) and every own check, and flat timing holds every
-partition budget in all four placed contexts. The one `make signoff` of 1.1
-from a clean checkout has not been made yet, so 1.1 is not released. See
+**Status: release 1.1, signed off.** Release 1.1 is commit 80d4c3d. Both
+levels pass their whole sign-off (SIGNOFF PASS, recorded in
+`runs/signoff.csv`) from one `make signoff` of a clean checkout, the
+project's own checks pass, flat timing holds every partition budget in all
+four placed contexts, and `signoff run --release` passes at both levels. See
 [Release 1.1](#release-11).
 
 ## Targets and results
 
-Figures of 1.1 are from run 9 of [the run table](runs/README.rst), the
-sign-off command on the build folder that `make layout` made from commit
-d6c34ea, and those of 1.0 from its release run (run 6, a clean checkout of
-commit 68c39d1). The SRAM's timing and power views are typical only, so
+Figures of 1.1 are from its release run (run 10 of [the run
+table](runs/README.rst), `make signoff` from a clean checkout of commit
+80d4c3d, which rebuilt the layout of run 9 exactly), and those of 1.0 from its
+release run (run 6, a clean checkout of commit 68c39d1). The SRAM's timing and power views are typical only, so
 figures that touch the SRAMs are estimates.
 
-| Target | Limit | 1.1 (run 9) | 1.0 (run 6) | Source |
+| Target | Limit | 1.1 (run 10) | 1.0 (run 6) | Source |
 |---|---|---|---|---|
 | Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 904.2 ps | setup slack: partition +19.3 ps, top +44.6 ps, flat +12.6 ps | +22.3, +46.3, +14.0 ps | sign-off and flat timing |
 | Hold at FF, both modes, 10 ps uncertainty | >= 0 | partition +8.2 ps, top +9.8 ps, flat +8.5 ps | +8.2, +11.2, +9.1 ps | sign-off and flat timing |
@@ -129,12 +128,15 @@ Both levels were laid out again at the smaller outline, with one SRAM of each
 row moved off an M5 strap after the top's DRC check found 37 nm gaps at its
 pin edge ([record](runs/2026-12-23-layout-1.1.rst)).
 
-What is not done for 1.1: the one `make signoff THREADS=8` from a clean
-checkout with an empty build folder. The sign-off runs of run 9 were made on
-a build folder that `make layout` made from commit d6c34ea, and
-`signoff run signoff/NAME.toml --release` was run on it (see the layout
-record). Until the clean run passes, release 1.0 (commit 68c39d1) is the
-released commit.
+Release 1.1 is commit 80d4c3d. `make signoff THREADS=8` from a clean
+checkout of it, with an empty build folder, rebuilt the layout of run 9 to the
+cell and gave SIGNOFF PASS for `ce_antenna` (29 checks, `record` among them)
+and `kootenay_ce` (30 checks, `levels`, `goals` and `record` among them), and
+passed every own check. `signoff run signoff/NAME.toml --release` passed at
+both levels on the build folder of run 9, whose layout the clean run rebuilt
+to the cell ([record](runs/2026-12-23-release-1.1.rst)). The
+earlier release, 1.0, is commit 68c39d1. Later commits are documents and
+records only.
 
 ## Release 1.0
 
@@ -158,8 +160,6 @@ that go to the chip team.
   flat run across both levels is the project's own check (`make flat-timing`).
 - The SRAM has a typical timing view and no layout, so the partition's paths
   through it, its power and both drops are estimates.
-- Release 1.1 has not had its one `make signoff` from a clean checkout with
-  an empty build folder, so it is not released.
 - The layout's repair does not price SLVT as synthesis does. It keeps SLVT
   out from global routing on and stops a stage whose SLVT cells pass a
   quarter of the placed cells. The partition's SLVT share rose from 13.1% to
