@@ -408,6 +408,7 @@ module ce_antenna (
   ce_est_store u_est_store (
     .clk             (clk),
     .rst_n           (rst_n_q),
+    .scan_en         (scan_en),
     .est_valid       (est_valid),
     .est_last        (est_last),
     .est_pair_g0     (est_pair[0]),

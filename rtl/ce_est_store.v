@@ -8,6 +8,7 @@
 module ce_est_store (
   input          clk,
   input          rst_n,
+  input          scan_en,
 
   input  [1:0]   est_valid,
   input  [1:0]   est_last,
@@ -76,6 +77,7 @@ module ce_est_store (
 
   ce_sram_256x64 u_bank_g0_b0 (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (write_bank_g0[0] | read_bank_now[0]),
     .we_in   (write_bank_g0[0]),
     .addr_in (address_g0),
@@ -85,6 +87,7 @@ module ce_est_store (
 
   ce_sram_256x64 u_bank_g0_b1 (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (write_bank_g0[1] | read_bank_now[1]),
     .we_in   (write_bank_g0[1]),
     .addr_in (address_g0),
@@ -94,6 +97,7 @@ module ce_est_store (
 
   ce_sram_256x64 u_bank_g0_b2 (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (write_bank_g0[2] | read_bank_now[2]),
     .we_in   (write_bank_g0[2]),
     .addr_in (address_g0),
@@ -103,6 +107,7 @@ module ce_est_store (
 
   ce_sram_256x64 u_bank_g0_b3 (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (write_bank_g0[3] | read_bank_now[3]),
     .we_in   (write_bank_g0[3]),
     .addr_in (address_g0),
@@ -112,6 +117,7 @@ module ce_est_store (
 
   ce_sram_256x64 u_bank_g1_b0 (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (write_bank_g1[0] | read_bank_now[0]),
     .we_in   (write_bank_g1[0]),
     .addr_in (address_g1),
@@ -121,6 +127,7 @@ module ce_est_store (
 
   ce_sram_256x64 u_bank_g1_b1 (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (write_bank_g1[1] | read_bank_now[1]),
     .we_in   (write_bank_g1[1]),
     .addr_in (address_g1),
@@ -130,6 +137,7 @@ module ce_est_store (
 
   ce_sram_256x64 u_bank_g1_b2 (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (write_bank_g1[2] | read_bank_now[2]),
     .we_in   (write_bank_g1[2]),
     .addr_in (address_g1),
@@ -139,6 +147,7 @@ module ce_est_store (
 
   ce_sram_256x64 u_bank_g1_b3 (
     .clk     (clk),
+    .scan_en (scan_en),
     .ce_in   (write_bank_g1[3] | read_bank_now[3]),
     .we_in   (write_bank_g1[3]),
     .addr_in (address_g1),
