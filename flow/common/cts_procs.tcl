@@ -1,21 +1,43 @@
-# Clock tree procedures: SRAM clock pins off the tree and back on its leaves
+# Clock tree procedures: SRAM clock gates off the tree and back on its leaves
 
-# Take the SRAMs' clock pins off their nets, so the tree builder does not
-# give them a macro tree of their own, which ran far ahead of the registers.
+# Every SRAM clock pin is driven by a clock gate of its own. The gate's clock
+# input comes off the tree's net before the tree is built, so the tree
+# builder does not give the SRAMs a macro tree of their own, which ran far
+# ahead of the registers.
+proc sram_clock_gate {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return ""
+    }
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+            if {[string match ICG* [[$driver getMaster] getName]]} {
+                return $driver
+            }
+        }
+    }
+    return ""
+}
+
 proc detach_sram_clocks {master pin} {
     set detached {}
     foreach inst [macro_instances] {
         if {[[$inst getMaster] getName] ne $master} {
             continue
         }
-        set iterm [$inst findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            continue
+        set gate [sram_clock_gate $inst $pin]
+        if {$gate eq ""} {
+            error "clock: the clock pin of [$inst getName] is not driven by a clock gate"
         }
-        lappend detached [list $inst [$iterm getNet]]
-        $iterm disconnect
+        set input [$gate findITerm CLK]
+        if {[$input getNet] eq "NULL"} {
+            error "clock: the clock gate [$gate getName] has no clock"
+        }
+        lappend detached [list $inst $gate]
+        $input disconnect
     }
-    puts "clock: [llength $detached] macro clock pins taken off the tree"
+    puts "clock: [llength $detached] SRAM clock gates taken off the tree"
     return $detached
 }
 
@@ -74,13 +96,14 @@ proc leaf_nets {} {
     return $leaves
 }
 
-# Give each SRAM clock pin a leaf buffer of its own beside the pin, fed from
-# the net that feeds the nearest ungated leaf buffer. The SRAM then sees the
-# registers' latency without a long leaf wire.
+# Put each SRAM's clock gate beside its clock pin, with its clock input on
+# the net that feeds the nearest ungated leaf buffer, where 1.1 had a copy of
+# that buffer. The SRAM then sees the registers' latency without a long
+# leaf wire, and the gate still drives the pin alone.
 proc attach_sram_clocks {detached pin} {
     set leaves [leaf_nets]
     foreach entry $detached {
-        lassign $entry inst old_net
+        lassign $entry inst gate
         set iterm [$inst findITerm $pin]
         set box [$iterm getBBox]
         set at [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -104,19 +127,14 @@ proc attach_sram_clocks {detached pin} {
             }
         }
         set feed [[$leaf_driver findITerm A] getNet]
-        set name "[$inst getName]_clock"
-        set buffer [odb::dbInst_create [block] [$leaf_driver getMaster] "${name}_buffer"]
-        set net [odb::dbNet_create [block] $name]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $feed
-        [$buffer findITerm Y] connect $net
-        $iterm connect $net
+        [$gate findITerm CLK] connect $feed
         lassign $at x y
-        set x [expr {$x - [to_dbu [expr {$::flow(sram_halo) + 1.0}]]}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        puts [format "clock: %s from %s, %.1f um from the nearest leaf buffer" \
-            [$inst getName] [$feed getName] [to_microns $best_distance]]
+        set width [[$gate getMaster] getWidth]
+        set x [expr {$x - [to_dbu [expr {$::flow(sram_halo) + 0.5}]] - $width}]
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        puts [format "clock: %s gated by %s from %s, %.1f um from the nearest leaf buffer" \
+            [$inst getName] [$gate getName] [$feed getName] [to_microns $best_distance]]
     }
 }
 
