@@ -251,7 +251,7 @@ ci-report:
 # sign-off
 # The partition runs first, because the top's run reads its verdict. Every
 # step runs, and the target fails if any of them failed.
-OWN_CHECKS := $(foreach level,$(LEVELS),vt-share-$(level) $(level)-check-floorplan scan-shift-$(level)) \
+OWN_CHECKS := $(foreach level,$(LEVELS),vt-share-$(level) $(level)-check-floorplan $(level)-check-final scan-shift-$(level)) \
               reset-xprop flat-timing port-clocks
 
 signoff: layout

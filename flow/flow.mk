@@ -59,7 +59,12 @@ $(1)-picture: $(BUILD)/$(1)/final.png
 $(1)-check-floorplan: $(BUILD)/$(1)/stitch.def
 	LEVEL=$(1) PARTITION_DIR=$(BUILD)/$(PARTITION) DEF=$$< $(PNR) scripts/check_floorplan.tcl
 
-.PHONY: $(1)-gds $(1)-picture $(1)-check-floorplan
+# The same checks on the routed layout, where the clock tree and repair
+# could have undone the floorplan's SRAM clock gates or the chains.
+$(1)-check-final: $(BUILD)/$(1)/final.def
+	LEVEL=$(1) PARTITION_DIR=$(BUILD)/$(PARTITION) DEF=$$< $(PNR) scripts/check_floorplan.tcl
+
+.PHONY: $(1)-gds $(1)-picture $(1)-check-floorplan $(1)-check-final
 endef
 $(foreach level,$(LEVELS),$(eval $(call layout_level,$(level))))
 

@@ -216,6 +216,36 @@ if {$level eq "ce_antenna"} {
         }
     }
     verdict sram_rows [expr {![llength $misplaced]}] "[llength $macros] SRAMs, misplaced: [lrange $misplaced 0 3]"
+
+    # Each SRAM clock pin is driven by a clock gate of its own and nothing
+    # else, from synthesis through the clock tree and routing.
+    set ungated {}
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] ne $::flow(sram_master)} {
+            continue
+        }
+        set iterm [$inst findITerm $::flow(sram_clock_pin)]
+        set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+        set gate ""
+        set loads 0
+        if {$net ne "NULL"} {
+            foreach other [$net getITerms] {
+                set master [[$other getInst] getMaster]
+                if {[$other isOutputSignal]} {
+                    if {[string match ICG* [$master getName]]} {
+                        set gate [$other getInst]
+                    }
+                } else {
+                    incr loads
+                }
+            }
+        }
+        if {$gate eq "" || $loads != 1 || [[$gate findITerm CLK] getNet] eq "NULL"} {
+            lappend ungated [$inst getName]
+        }
+    }
+    verdict sram_clock_gates [expr {![llength $ungated] && [llength $macros]}] \
+        "[expr {[llength $macros] - [llength $ungated]}] of [llength $macros] SRAM clock pins driven by a clock gate of their own, not: [lrange $ungated 0 3]"
     set narrowest [tcl::mathfunc::min {*}$channels]
     verdict pin_channels [expr {$narrowest >= $::flow(sram_channel) - 1e-6}] \
         [format "narrowest SRAM pin channel %.2f um, least %.1f um" $narrowest $::flow(sram_channel)]
@@ -378,34 +408,39 @@ proc output_net {inst pin} {
 }
 
 # The next scan stage from a net: the SI of a scan flop, a block's scan
-# input, or a port, found through buffers and inverters.
+# input, or a port, found through buffers and inverters. Hold buffers and
+# repair buffers can share a flop's output between its logic and the next
+# SI, so every branch is followed, and a net that reaches more than one
+# stage is a broken chain.
 proc next_stage {net} {
-    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set found {}
+    set nets [list $net]
+    set visited 0
+    while {[llength $nets] && $visited < 256} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        incr visited
+        if {$net eq "NULL"} {
+            continue
+        }
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
-                return [list port [$bterm getName]]
+                lappend found [list port [$bterm getName]]
             }
         }
-        set through ""
         foreach iterm [loads $net] {
             set inst [$iterm getInst]
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SI"} {
-                return [list flop $inst]
-            }
-            if {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
-                return [list block $inst $pin]
-            }
-            if {[passes $inst]} {
-                set through $inst
+                lappend found [list flop $inst]
+            } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+                lappend found [list block $inst $pin]
+            } elseif {[passes $inst]} {
+                lappend nets [output_net $inst Y]
             }
         }
-        if {$through eq ""} {
-            return {}
-        }
-        set net [output_net $through Y]
     }
-    return {}
+    return [expr {[llength $found] == 1 ? [lindex $found 0] : {}}]
 }
 
 set chained {}
