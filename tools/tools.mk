@@ -19,6 +19,17 @@ SIM := poppy sim --threads $(THREADS)
 # a timescale for the netlist files, which set none. The checks that run them
 # fill in their file list and bench for {files} and {top}.
 SIM_NETLIST_OPTIONS := -nospecify --timescale 1ns/1ps -f {files} --top {top}
+# RTL runs take the same file list and top, and a timescale for the files
+# that set none.
+SIM_RTL_OPTIONS := --timescale 1ns/1ps -f {files} --top {top}
+
+# Flat RTL of a level for the activity census, in which every register is
+# written as a hold on its own enable and data. The libraries give the kit
+# cells that the RTL instantiates.
+ELAB_LIBS := $(foreach lib,SEQ_RVT_SS_nldm_220123.lib INVBUF_RVT_SS_nldm_220122.lib.gz AO_RVT_SS_nldm_211120.lib.gz, \
+               --lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(lib)) \
+             --lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+ELAB := gatesyn elab --plain-holds --names $(ELAB_LIBS) -I{include} --top {top} -o {out} {files}
 
 # equivalence, with the reference and job written by EQUIV_JOB, and the
 # checker run on that job's folder
