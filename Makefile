@@ -284,6 +284,17 @@ $(foreach level,$(LEVELS),$(eval $(call scan_shift_rule,$(level))))
 reset-xprop: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v)
 	$(PYTHON) scripts/reset_xprop.py $(BUILD) --simulator "$(NETLIST_SIM)"
 
+# activity census
+# The workload run of the bench drives the RTL and a flat copy of it, whose
+# registers show their enables. The synthesis netlists give the flops behind
+# each clock gate and on the free clock.
+RTL_SIM := $(SIM) $(SIM_RTL_OPTIONS)
+
+activity: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
+	$(PYTHON) scripts/activity.py $(BUILD) --simulator "$(RTL_SIM)" --elaborate "$(ELAB)"
+
+.PHONY: activity
+
 # timing across the levels
 # One session of the router's timer for each pair in the list, with the first
 # word in the named variable and the corner in CORNER. A session passes only
