@@ -15,9 +15,28 @@ set hold_margin [env_or ECO_HOLD_MARGIN $::flow(eco_hold_margin)]
 proc eco_misses {setup_margin hold_margin} {
     set setup [expr {[sta::worst_slack_cmd max] / 1e-12}]
     set hold [expr {[sta::worst_slack_cmd min] / 1e-12}]
-    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
-                          + [sta::max_fanout_violation_count]}]
-    return [list [expr {$setup < $setup_margin}] [expr {$hold < $hold_margin}] $electrical $setup $hold]
+    return [list [expr {$setup < $setup_margin}] [expr {$hold < $hold_margin}] [electrical_violations] $setup $hold]
+}
+
+# The timer takes nets under case analysis as constant, so the scan enable's
+# tree has no slew in either mode, and a routed INVx1 in it reached 338 ps
+# at sign-off. The case analysis is lifted while electrical violations are
+# counted and repaired, as at placement, and read again after.
+proc lift_case_analysis {} {
+    unset_case_analysis [get_ports $::flow(mode_ports)]
+}
+
+proc restore_case_analysis {} {
+    read_sdc -mode func $::sdc_file
+    read_sdc -mode shift [file join $::flow_root constraints $::level.shift.sdc]
+}
+
+proc electrical_violations {} {
+    lift_case_analysis
+    set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+                     + [sta::max_fanout_violation_count]}]
+    restore_case_analysis
+    return $count
 }
 
 lassign [eco_misses $setup_margin $hold_margin] setup_missed hold_missed electrical setup hold
@@ -65,7 +84,9 @@ global_route -start_incremental
 
 # Electrical repair first, since a slow edge also costs setup.
 if {$electrical} {
+    lift_case_analysis
     repair_design
+    restore_case_analysis
 }
 if {$setup_missed} {
     repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
