@@ -197,8 +197,7 @@ the index is below 3P, where P is the PRB count of the symbol whose estimates ar
 held. A served request returns the estimates of cover-pair index ``hreq_index``
 of both CDM groups. Any other request (estimates not ready, or an index of 3P or
 more, up to 1023) returns an H word of all zeros. Because reads are only made
-while ``hword_ready`` is high, a read and an estimate write never meet on one
-SRAM.
+while ``hword_ready`` is high, a read and an estimate write never meet.
 
 ``hword_ready`` rises once all four antennas have completed the current symbol,
 and falls in the cycle after ``fft_sym_start`` is sampled. A symbol whose REs
@@ -386,7 +385,7 @@ order gives. Cases of a single RE stream are in the RE cases above.
      - served from the estimates held, with the PRB count of their symbol, if
        ``hword_ready`` is high in that cycle, because it falls only in the
        next one
-   * - request and an estimate write on one SRAM
+   * - request and an estimate write
      - cannot meet: reads are made only while ``hword_ready`` is high, and the
        first estimate of the next symbol is written more than 32 cycles after
        the ``fft_sym_start`` that lowers it
@@ -518,9 +517,14 @@ from cycle 3.
 An RE in the cycle of ``re_sym_start`` is ignored and not flagged. A sequence
 value that arrives with ``re_sym_start`` belongs to the old symbol and is
 discarded with the FIFO, without a credit. A request in a cycle in which the
-partition writes an estimate into the bank that the request reads returns a
-word that is not specified. The spine never sends one, because it passes
-requests on only while ``hword_ready`` is high.
+partition writes an estimate returns a word that is not specified, whichever
+bank the write goes to. Each group's four banks share one address, and a
+write takes it, so the bank that the request reads returns the word at the
+write's address. For example, a request for index 5 while pair 8 is written
+returns pair 9 on ports 1000 and 1001. The spine never sends such a request,
+because it passes requests on only while ``hword_ready`` is high, and the
+first estimate of a symbol is written more than 32 cycles after the
+``fft_sym_start`` that lowers it.
 
 Sequence credits
 ----------------
