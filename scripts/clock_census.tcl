@@ -127,22 +127,33 @@ foreach inst [[block] getInsts] {
 if {![llength $registers]} {
     give_up "no registers in [file join $::build $stage.odb]"
 }
-set sum 0.0
-set low 1e9
-set high -1e9
+# arrivals by clock, the port clock's mean being the one that SRAMs are
+# compared against
 foreach inst $registers {
     set pin [pin_of $inst [[[clock_term $inst] getMTerm] getName]]
+    set clocks [lsort -unique [lmap clock [get_property $pin clocks] { get_full_name $clock }]]
+    if {[llength $clocks] != 1} {
+        give_up "[get_full_name $pin] is reached by clocks '$clocks', not one"
+    }
     set arrival [expr {([figure $pin arrival_max_rise] + [figure $pin arrival_min_rise]) / 2}]
-    set sum [expr {$sum + $arrival}]
-    set low [expr {min($low, $arrival)}]
-    set high [expr {max($high, $arrival)}]
+    lappend arrivals([lindex $clocks 0]) $arrival
 }
-set mean [expr {$sum / [llength $registers]}]
+if {![info exists arrivals($::flow(clock_port))]} {
+    give_up "no register is clocked by $::flow(clock_port)"
+}
 
 set lines {}
 lappend lines "Clock census of $::level at $stage, $corner, functional mode, written by scripts/clock_census.tcl"
 lappend lines ""
-lappend lines [format "registers: %d, clock arrival %.1f ps mean, %.1f to %.1f ps" [llength $registers] $mean $low $high]
+foreach clock [lsort [array names arrivals]] {
+    set values $arrivals($clock)
+    set average [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    if {$clock eq $::flow(clock_port)} {
+        set mean $average
+    }
+    lappend lines [format "registers on %s: %d, clock arrival %.1f ps mean, %.1f to %.1f ps" $clock [llength $values] \
+                       $average [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
 
 # SRAM clocks
 if {[llength $srams]} {
