@@ -61,6 +61,7 @@ RECOVERY_GAIN_DB = 15.0
 DELAY_CHANGED_WORDS = 700
 NOISE_CHANGED_WORDS = 600
 ABANDON_CHANGED_WORDS = 40
+CUT_CHANGED_WORDS = 40
 
 
 def db(ratio):
@@ -127,6 +128,7 @@ class Symbol:
     data_ports: int = 0
     zero_res: int = 0
     abandoned: int = 0
+    reset: bool = False
 
 
 @dataclass
@@ -215,6 +217,10 @@ def run_case(case):
                 state = copy.copy(state)
             results.append(model.process_symbol(state, res, symbol.seed, symbol.prb_count,
                                                 symbol.port_mask, symbol.regularization))
+        # A core reset during the symbol clears every tracker, so the next
+        # symbol starts from a noise of 0.
+        if symbol.reset:
+            states = [model.AntennaState() for _ in range(ANTENNAS)]
         truth = []
         for antenna in range(ANTENNAS):
             rows = []
@@ -771,9 +777,91 @@ def check_abandon(outcomes):
     return lines
 
 
+def require_changed(outcome, index, noises, what):
+    """Every antenna's words of the symbol change in at least CUT_CHANGED_WORDS
+    pairs under each of the given noises, one list of four per cause."""
+    lines = []
+    for cause, noise in zip(what, noises):
+        changed = min(changed_pairs(outcome, antenna, noise[antenna]) for antenna in range(ANTENNAS))
+        require(changed >= CUT_CHANGED_WORDS,
+                f"symbol {index}: {cause} changes only {changed} words on some antenna")
+        lines.append(f"symbol {index}: {cause} would change at least {changed} of "
+                     f"{3 * outcome.symbol.prb_count} words on every antenna")
+    return lines
+
+
+def noises(outcome):
+    return [result.noise for result in outcome.results]
+
+
+def case_mid_re_reset():
+    # A core reset cuts symbols 1 and 4 in mid-RE. Symbols 0 and 3 are noisy
+    # and the symbols after the resets are regularized, so that any noise kept
+    # through a reset shows in their words.
+    case = Case("mid_re_reset", "symbols after a core reset in mid-RE", 203)
+    rng = random.Random(2031)
+    channels = multipath_set(rng, 30.0)
+    plan = ((0x0100, 5.0, False),
+            (0x0800, 25.0, True),
+            (0x0800, 20.0, False),
+            (0x0400, 5.0, False),
+            (0x0800, 30.0, True),
+            (0x1000, 20.0, False))
+    for index, (setting, snr, reset) in enumerate(plan):
+        case.symbols.append(Symbol(20, 0xF, setting, dmrs_c_init(35, 2 + index, 717), snr, channels,
+                                   reset=reset))
+    return case
+
+
+def check_mid_re_reset(outcomes):
+    lines = []
+    for index, outcome in enumerate(outcomes):
+        if not outcome.symbol.reset:
+            check_noise(index, outcome)
+    for index in range(2, len(outcomes)):
+        if not outcomes[index - 1].symbol.reset:
+            continue
+        outcome = outcomes[index]
+        require(outcome.symbol.regularization != 0, f"symbol {index}: no regularization")
+        require(all(noise == 0 for noise in outcome.noise_before), f"symbol {index}: noise kept through the reset")
+        lines += require_changed(outcome, index, [noises(outcomes[index - 2]), noises(outcomes[index - 1])],
+                                 [f"the noise of symbol {index - 2} kept through the reset",
+                                  f"the noise of the cut symbol {index - 1}"])
+    return lines
+
+
+def case_mid_re_start():
+    # Symbol 2 starts in the cycle after the last RE of symbol 1, and symbol 3
+    # in mid-RE of symbol 2, which is abandoned on every antenna. The three
+    # noises before symbol 3 are far apart, so that symbol 3 shows which one
+    # it took.
+    case = Case("mid_re_start", "symbol starts in mid-RE", 204)
+    rng = random.Random(2041)
+    channels = multipath_set(rng, 30.0)
+    plan = ((0x0100, 0.0, 0x0),
+            (0x0800, 30.0, 0x0),
+            (0x0800, 10.0, 0xF),
+            (0x0800, 20.0, 0x0))
+    for index, (setting, snr, abandoned) in enumerate(plan):
+        case.symbols.append(Symbol(20, 0xF, setting, dmrs_c_init(37, 2 + index, 919), snr, channels,
+                                   abandoned=abandoned))
+    return case
+
+
+def check_mid_re_start(outcomes):
+    for index, outcome in enumerate(outcomes):
+        if not outcome.symbol.abandoned:
+            check_noise(index, outcome)
+    require(outcomes[3].noise_before == noises(outcomes[1]), "symbol 3 does not take the noise of symbol 1")
+    return require_changed(outcomes[3], 3, [noises(outcomes[0]), noises(outcomes[2])],
+                           ["the noise of symbol 0 (symbol 1 lost)", "the noise of the abandoned symbol 2"])
+
+
 EXTRA_CASES = [
     (case_row, check_row),
     (case_abandon, check_abandon),
+    (case_mid_re_reset, check_mid_re_reset),
+    (case_mid_re_start, check_mid_re_start),
 ]
 
 
@@ -819,7 +907,7 @@ def case_files(name, outcomes, header):
     antennas = list(header)
     for outcome in outcomes:
         symbol = outcome.symbol
-        symbols += [f"{symbol.prb_count:08x}", f"{symbol.port_mask | symbol.abandoned << 4:08x}",
+        symbols += [f"{symbol.prb_count:08x}", f"{symbol.port_mask | symbol.abandoned << 4 | symbol.reset << 8:08x}",
                     f"{symbol.regularization:08x}", f"{symbol.seed:08x}"]
         res += [f"{re_word(outcome, k):032x}" for k in range(12 * symbol.prb_count)]
         words += [f"{model.h_word(outcome.results, pair):0132x}" for pair in range(3 * symbol.prb_count)]
