@@ -62,4 +62,5 @@ files = ["rtl/ce_sync.v", "rtl/ce_reset_sync.v", "rtl/ce_gold_gen.v", "rtl/ce_re
          "rtl/ce_readout.v", "rtl/ce_llr_pipe.v", "rtl/kootenay_ce.v", "tb/kootenay_ce_extra_tb.sv"]
 inc = ["rtl"]
 timescale = "1ns/1ps"
-plusargs = ["+test=row +seed=1", "+test=row_read +seed=2", "+test=abandon +seed=3", "+test=abandon +seed=4"]
+plusargs = ["+test=row +seed=1", "+test=row_read +seed=2", "+test=abandon +seed=3", "+test=abandon +seed=4",
+            "+test=mid_re_reset +seed=5", "+test=mid_re_start +seed=6", "+test=mid_re_abandon +seed=7"]

@@ -197,10 +197,12 @@ sources.VSS = [
   ["M9", 242.683, 368.720], ["M9", 242.683, 374.720], ["M9", 242.683, 380.720], ["M9", 249.826, 368.720], ["M9", 249.826, 374.720], ["M9", 249.826, 380.720], ["M9", 256.969, 368.720], ["M9", 256.969, 374.720], ["M9", 256.969, 380.720],
 ]
 
-# Rows of 273-PRB symbols at the fastest legal rate, and the symbols after an
-# abandoned one under regularization, against the cases in tests/extra/
+# Rows of 273-PRB symbols at the fastest legal rate, the symbols after an
+# abandoned one under regularization, and core resets, symbol starts and
+# abandons in the second cycle of an RE, against the cases in tests/extra/
 [[extra_bench]]
 top = "kootenay_ce_extra_tb"
 files = ["tb/kootenay_ce_extra_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=row +seed=1", "+test=row_read +seed=2", "+test=abandon +seed=3", "+test=abandon +seed=4"]
+plusargs = ["+test=row +seed=1", "+test=row_read +seed=2", "+test=abandon +seed=3", "+test=abandon +seed=4",
+            "+test=mid_re_reset +seed=5", "+test=mid_re_start +seed=6", "+test=mid_re_abandon +seed=7"]

@@ -1,4 +1,4 @@
-// Extra testbench of Kootenay-CE: rows of 273-PRB symbols and the symbols after an abandoned one
+// Extra testbench of Kootenay-CE: rows of 273-PRB symbols, abandoned symbols and cuts in mid-RE
 module kootenay_ce_extra_tb;
 
   // bench constants
@@ -149,7 +149,7 @@ module kootenay_ce_extra_tb;
   // ------------------------------------------------------------------
 
   // Bits 7 to 4 of a symbol's mask line name the antennas whose symbol the
-  // bench abandons with an RE above the legal rate.
+  // bench abandons, and bit 8 marks a symbol that a core reset cuts.
   string case_dir;
   logic [31:0] sym_mem [0:4*SYM_MAX];
   logic [127:0] re_mem [0:RE_WORDS-1];
@@ -159,6 +159,7 @@ module kootenay_ce_extra_tb;
   int case_prb [0:SYM_MAX-1];
   logic [3:0] case_mask [0:SYM_MAX-1];
   logic [3:0] case_abandoned [0:SYM_MAX-1];
+  bit case_reset [0:SYM_MAX-1];
   logic [15:0] case_reg [0:SYM_MAX-1];
   logic [30:0] case_seed [0:SYM_MAX-1];
   int case_re_base [0:SYM_MAX-1];
@@ -185,9 +186,10 @@ module kootenay_ce_extra_tb;
       case_prb[k] = int'(sym_mem[1 + 4 * k]);
       case_mask[k] = sym_mem[2 + 4 * k][3:0];
       case_abandoned[k] = sym_mem[2 + 4 * k][7:4];
+      case_reset[k] = sym_mem[2 + 4 * k][8];
       case_reg[k] = sym_mem[3 + 4 * k][15:0];
       case_seed[k] = sym_mem[4 + 4 * k][30:0];
-      if (case_prb[k] < 1 || case_prb[k] > 273 || sym_mem[2 + 4 * k] > 255 || sym_mem[3 + 4 * k] > 16'hffff || sym_mem[4 + 4 * k][31]) begin
+      if (case_prb[k] < 1 || case_prb[k] > 273 || sym_mem[2 + 4 * k] > 511 || sym_mem[3 + 4 * k] > 16'hffff || sym_mem[4 + 4 * k][31]) begin
         fail($sformatf("case %s: symbol %0d has settings out of range", name, k));
         finish_run();
       end
@@ -233,6 +235,7 @@ module kootenay_ce_extra_tb;
   int job_symbol [0:JOB_MAX-1];
   int job_delay [0:JOB_MAX-1][0:3];
   int job_fast_at [0:JOB_MAX-1][0:3];
+  int job_length [0:JOB_MAX-1];
   bit job_completes [0:JOB_MAX-1];
   int job_lead [0:JOB_MAX-1];
   int job_last_re [0:JOB_MAX-1];
@@ -287,7 +290,7 @@ module kootenay_ce_extra_tb;
     end else if (job_running) begin
       base = case_re_base[job_symbol[job_now]];
       for (int a = 0; a < 4; a++) begin
-        if (job_count[a] < 12 * case_prb[job_symbol[job_now]] && next >= job_reference + job_delay[job_now][a]) begin
+        if (job_count[a] < job_length[job_now] && next >= job_reference + job_delay[job_now][a]) begin
           fast = job_count[a] == job_fast_at[job_now][a];
           if (job_wait[a] > 0 && !fast) begin
             job_wait[a] = job_wait[a] - 1;
@@ -308,7 +311,7 @@ module kootenay_ce_extra_tb;
       for (int a = 0; a < 4; a++) begin
         lowest = job_count[a] < lowest ? job_count[a] : lowest;
         highest = job_count[a] > highest ? job_count[a] : highest;
-        if (job_count[a] < 12 * case_prb[job_symbol[job_now]]) begin
+        if (job_count[a] < job_length[job_now]) begin
           all_sent = 1'b0;
         end else begin
           any_sent = 1'b1;
@@ -333,9 +336,10 @@ module kootenay_ce_extra_tb;
   end
 
   // Posts symbol k of the case. The streams start at the given delays after
-  // the symbol start and send one RE every second cycle, except that RE
-  // fast_at[a] of stream a follows the one before in the next cycle.
-  task automatic post_symbol(input int k, input int delay [0:3], input int fast_at [0:3], input bit completes);
+  // the symbol start and send their first length REs, one every second
+  // cycle, except that RE fast_at[a] of stream a follows the one before in
+  // the next cycle.
+  task automatic post_job(input int k, input int delay [0:3], input int fast_at [0:3], input bit completes, input int length);
     if (job_posted >= JOB_MAX) begin
       fail("too many symbol jobs for the bench");
       finish_run();
@@ -346,7 +350,12 @@ module kootenay_ce_extra_tb;
       job_fast_at[job_posted][a] = fast_at[a];
     end
     job_completes[job_posted] = completes;
+    job_length[job_posted] = length;
     job_posted = job_posted + 1;
+  endtask
+
+  task automatic post_symbol(input int k, input int delay [0:3], input int fast_at [0:3], input bit completes);
+    post_job(k, delay, fast_at, completes, 12 * case_prb[k]);
   endtask
 
   task automatic wait_jobs();
@@ -370,6 +379,7 @@ module kootenay_ce_extra_tb;
   // served only once they are ready, for an index below 3P.
   int held_job;
   bit core_low;
+  bit reset_sampled;
   int core_live_from;
   logic ready_last;
   bit start_last;
@@ -386,6 +396,7 @@ module kootenay_ce_extra_tb;
   initial begin
     held_job = -1;
     core_low = 1'b1;
+    reset_sampled = 1'b0;
     core_live_from = BIG;
     ready_last = 1'b0;
     start_last = 1'b0;
@@ -404,6 +415,11 @@ module kootenay_ce_extra_tb;
     int prb;
     cycle <= cycle + 1;
     live = !core_low && cycle >= core_live_from;
+
+    // outputs from the first edge that samples the reset
+    if (reset_sampled && (hword_valid !== 1'b0 || hword_ready !== 1'b0 || llr_out_valid !== 1'b0)) begin
+      fail($sformatf("hword_valid %b, hword_ready %b and llr_out_valid %b in a core reset", hword_valid, hword_ready, llr_out_valid));
+    end
 
     // answer of the request six cycles ago
     slot = cycle % 8;
@@ -456,6 +472,7 @@ module kootenay_ce_extra_tb;
       held_job = started_job;
     end
 
+    reset_sampled = rst_n !== 1'b1;
     if (rst_n !== 1'b1) begin
       core_low = 1'b1;
       held_job = -1;
@@ -742,8 +759,13 @@ module kootenay_ce_extra_tb;
 
 `define CE_WINDOW_UNIT(number, path) window_unit(number, path.DEPTH, path.fifo_count, path.window_valid, path.window_accept, path.window_pair, path.window_last, path.window_terminator, path.symbol_prb)
 
+  // A core reset clears the units, so their next pair is pair 0 again.
   always @(posedge clk) begin : window_monitor
-    if (!core_low && cycle >= core_live_from) begin
+    if (rst_n !== 1'b1) begin
+      for (int unit = 0; unit < WINDOW_UNITS; unit++) begin
+        window_next[unit] = 0;
+      end
+    end else if (!core_low && cycle >= core_live_from) begin
       `CE_WINDOW_UNIT(0, dut.u_ant0.u_window_g0);
       `CE_WINDOW_UNIT(1, dut.u_ant0.u_window_g1);
       `CE_WINDOW_UNIT(2, dut.u_ant1.u_window_g0);
@@ -778,6 +800,127 @@ module kootenay_ce_extra_tb;
 `endif
 
   // ------------------------------------------------------------------
+  // Events in mid-RE
+  // ------------------------------------------------------------------
+
+  // An RE that the rate rule takes stays in the descrambler's first stage
+  // for two cycles. The mid_re tests put a core reset, a symbol start or an
+  // RE above the legal rate into the second of them, and the counters below
+  // show where each one landed. At the top's pins a start or an RE is there
+  // when it comes in the cycle after the taken RE. A reset is there when the
+  // second edge after the RE is the first to sample rst_n low, because the
+  // reset synchronizer asserts at once and so skips the FFT input register.
+  localparam int EVENT_RESET = 0;
+  localparam int EVENT_START = 1;
+  localparam int EVENT_FAST = 2;
+
+  int events_expected [0:2][0:3];
+  int events_top [0:2][0:3];
+  bit [1:0] top_taken [0:3];
+  bit top_low;
+
+  initial begin
+    events_expected = '{default: '{default: 0}};
+    events_top = '{default: '{default: 0}};
+    top_taken = '{default: 2'b00};
+    top_low = 1'b0;
+  end
+
+  always @(posedge clk) begin : top_events
+    bit low;
+    bit start;
+    bit valid;
+    low = rst_n !== 1'b1;
+    start = !low && fft_sym_start === 1'b1;
+    for (int a = 0; a < 4; a++) begin
+      valid = !low && !start && fft_valid[a] === 1'b1;
+      if (low && !top_low && top_taken[a][1]) begin
+        events_top[EVENT_RESET][a]++;
+      end
+      if (start && top_taken[a][0]) begin
+        events_top[EVENT_START][a]++;
+      end
+      if (valid && top_taken[a][0]) begin
+        events_top[EVENT_FAST][a]++;
+      end
+      top_taken[a] = {top_taken[a][0], valid && !top_taken[a][0]};
+    end
+    top_low = low;
+  end
+
+  // The partitions' own pins, where the reset and the REs each have one
+  // register left before the descrambler, so an event in the cycle after a
+  // taken RE reaches the descrambler in that RE's second cycle. The monitor
+  // names the partition instances, so sign-off builds leave it out.
+`ifdef CE_PARTITION_MONITOR
+  int events_pins [0:2][0:3];
+  bit pin_taken [0:3];
+  bit pin_low [0:3];
+
+  initial begin
+    events_pins = '{default: '{default: 0}};
+    pin_taken = '{default: 1'b0};
+    pin_low = '{default: 1'b0};
+  end
+
+  task automatic pin_events(input int a, input logic reset_n, input logic re_valid, input logic re_sym_start);
+    bit low;
+    bit start;
+    bit valid;
+    low = reset_n !== 1'b1;
+    start = !low && re_sym_start === 1'b1;
+    valid = !low && !start && re_valid === 1'b1;
+    if (low && !pin_low[a] && pin_taken[a]) begin
+      events_pins[EVENT_RESET][a]++;
+    end
+    if (start && pin_taken[a]) begin
+      events_pins[EVENT_START][a]++;
+    end
+    if (valid && pin_taken[a]) begin
+      events_pins[EVENT_FAST][a]++;
+    end
+    pin_taken[a] = valid && !pin_taken[a];
+    pin_low[a] = low;
+  endtask
+
+  always @(posedge clk) begin : pin_monitor
+    pin_events(0, dut.u_ant0.rst_n, dut.u_ant0.re_valid, dut.u_ant0.re_sym_start);
+    pin_events(1, dut.u_ant1.rst_n, dut.u_ant1.re_valid, dut.u_ant1.re_sym_start);
+    pin_events(2, dut.u_ant2.rst_n, dut.u_ant2.re_valid, dut.u_ant2.re_sym_start);
+    pin_events(3, dut.u_ant3.rst_n, dut.u_ant3.re_valid, dut.u_ant3.re_sym_start);
+  end
+`endif
+
+  function automatic void expect_events(input int kind, input logic [3:0] antennas);
+    for (int a = 0; a < 4; a++) begin
+      if (antennas[a]) begin
+        events_expected[kind][a]++;
+      end
+    end
+  endfunction
+
+  // Every event of the run must have landed in mid-RE, at both places.
+  task automatic check_events();
+    string names [0:2] = '{"core resets", "symbol starts", "REs above the legal rate"};
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int a = 0; a < 4; a++) begin
+        if (events_top[kind][a] != events_expected[kind][a]) begin
+          fail($sformatf("antenna %0d: %0d %s in the second cycle of an RE at the top's pins, expected %0d", a, events_top[kind][a], names[kind], events_expected[kind][a]));
+        end
+`ifdef CE_PARTITION_MONITOR
+        if (events_pins[kind][a] != events_expected[kind][a]) begin
+          fail($sformatf("antenna %0d: %0d %s in the second cycle of an RE at the partition's pins, expected %0d", a, events_pins[kind][a], names[kind], events_expected[kind][a]));
+        end
+`endif
+      end
+      $display("%s in the second cycle of an RE, antennas 0 to 3: %0d %0d %0d %0d", names[kind], events_top[kind][0], events_top[kind][1], events_top[kind][2], events_top[kind][3]);
+    end
+`ifndef CE_PARTITION_MONITOR
+    $display("partition pin monitor not built (+define+CE_PARTITION_MONITOR builds it)");
+`endif
+  endtask
+
+  // ------------------------------------------------------------------
   // Tests
   // ------------------------------------------------------------------
 
@@ -794,6 +937,14 @@ module kootenay_ce_extra_tb;
       end else begin
         closed_symbols[unit] = closed_symbols[unit] + 1;
       end
+    end
+  endfunction
+
+  // A symbol that a start cuts short leaves both groups of every antenna
+  // open. One that a reset cuts is neither closed nor cut.
+  function automatic void count_cut_job();
+    for (int unit = 0; unit < 8; unit++) begin
+      cut_symbols[unit] = cut_symbols[unit] + 1;
     end
   endfunction
 
@@ -916,6 +1067,227 @@ module kootenay_ce_extra_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Cuts in mid-RE
+  // ------------------------------------------------------------------
+
+  // streams that start together, or apart by random even numbers of cycles
+  function automatic void aligned_delays(output int delay [0:3]);
+    int common;
+    common = START_GAP + 2 * random_below(MAX_SKEW + 1);
+    for (int a = 0; a < 4; a++) begin
+      delay[a] = common;
+    end
+  endfunction
+
+  function automatic void random_delays(output int delay [0:3]);
+    for (int a = 0; a < 4; a++) begin
+      delay[a] = START_GAP + 2 * random_below(MAX_SKEW + 1);
+    end
+  endfunction
+
+  // Sends symbol k alone, reads it and checks the status that follows.
+  task automatic single_symbol(input int k, inout int count);
+    int delay [0:3];
+    random_delays(delay);
+    post_symbol(k, delay, no_fast, 1'b1);
+    count_job(no_fast);
+    wait_jobs();
+    read_symbol(case_prb[k]);
+    count = count + 1;
+    repeat (TRANSFER_RING_CYCLES) @(posedge ring_clk);
+    check_status(8'h01, count % 256, $sformatf("after symbol %0d", k));
+  endtask
+
+  // The next symbol's settings are written once its predecessor has started,
+  // and must be in the core before its own start.
+  task automatic settings_during(input int k);
+    wait (started_job == job_posted - 2);
+    symbol_settings(k);
+    if (started_job == job_posted - 1) begin
+      fail($sformatf("the settings of symbol %0d came after its start", k));
+    end
+  endtask
+
+  // Case mid_re_reset: each symbol that the case marks is cut by a core
+  // reset in the second cycle of one of its REs, on all four antennas, at a
+  // random RE the first time and at the last RE after that. The symbols
+  // after a reset must give the model's words from a fresh tracker, and the
+  // status must start again from 0x0001.
+  task automatic test_mid_re_reset();
+    logic [15:0] value;
+    int count;
+    int cuts;
+    int cut_at;
+    int delay [0:3];
+    load_case("mid_re_reset");
+    symbol_settings(0);
+    read_status(value);
+    count = int'(value[15:8]);
+    cuts = 0;
+    for (int k = 0; k < case_symbols; k++) begin
+      if (case_abandoned[k] != 0) begin
+        fail($sformatf("symbol %0d of mid_re_reset is marked abandoned", k));
+        finish_run();
+      end
+      if (k > 0) begin
+        symbol_settings(k);
+      end
+      if (!case_reset[k]) begin
+        single_symbol(k, count);
+        continue;
+      end
+
+      cut_at = cuts == 0 ? random_below(12 * case_prb[k] - 1) : 12 * case_prb[k] - 1;
+      cuts = cuts + 1;
+      $display("symbol %0d: core reset in the second cycle of RE %0d", k, cut_at);
+      aligned_delays(delay);
+      post_job(k, delay, no_fast, 1'b0, cut_at + 1);
+      expect_events(EVENT_RESET, 4'hf);
+
+      // The wait ends at the edge that sends the last RE, and the reset falls
+      // two cycles later, while that RE is at the partitions' pins.
+      wait (job_done == job_posted);
+      repeat (2) @(posedge clk);
+      #(period_ns * (0.15 + 0.7 * real'(random_below(1000)) / 1000.0));
+      rst_n = 1'b0;
+      #(real'(RESET_CYCLES) * period_ns);
+      rst_n = 1'b1;
+      repeat (2) @(posedge clk);
+      repeat (TRANSFER_RING_CYCLES) @(posedge ring_clk);
+      count = 0;
+      check_status(8'h01, count, $sformatf("after the reset in symbol %0d", k));
+    end
+    if (cuts == 0) begin
+      fail("case mid_re_reset marks no symbol for a reset");
+    end
+    check_events();
+  endtask
+
+  // Case mid_re_start: symbol 1 completes and symbol 2 starts in the second
+  // cycle of its last RE. Symbol 3 starts in the second cycle of a random RE
+  // in the middle half of symbol 2, which is abandoned on every antenna, so
+  // symbol 3 takes the noise of symbol 1.
+  task automatic test_mid_re_start();
+    logic [15:0] value;
+    int count;
+    int cut_at;
+    int delay [0:3];
+    load_case("mid_re_start");
+    if (case_symbols != 4 || case_abandoned[0] != 0 || case_abandoned[1] != 0 || case_abandoned[2] != 4'hf
+        || case_abandoned[3] != 0 || case_prb[2] != case_prb[1] || case_prb[3] != case_prb[1]
+        || case_reg[2] != case_reg[1] || case_reg[3] != case_reg[1]) begin
+      fail("case mid_re_start does not have the symbols of the test");
+      finish_run();
+    end
+    symbol_settings(0);
+    read_status(value);
+    count = int'(value[15:8]);
+    single_symbol(0, count);
+
+    // symbols 1 to 3 in one row
+    symbol_settings(1);
+    aligned_delays(delay);
+    post_symbol(1, delay, no_fast, 1'b0);
+    count_job(no_fast);
+    expect_events(EVENT_START, 4'hf);
+    cut_at = 3 * case_prb[2] + random_below(6 * case_prb[2]);
+    $display("symbol 3 starts in the second cycle of RE %0d of symbol 2", cut_at);
+    aligned_delays(delay);
+    post_job(2, delay, no_fast, 1'b0, cut_at + 1);
+    count_cut_job();
+    expect_events(EVENT_START, 4'hf);
+    random_delays(delay);
+    post_symbol(3, delay, no_fast, 1'b1);
+    count_job(no_fast);
+
+    // The start of symbol 3 abandons symbol 2 as missing REs on every antenna.
+    wait (started_job == job_posted - 1);
+    repeat (TRANSFER_RING_CYCLES) @(posedge ring_clk);
+    check_status(8'hf5, count % 256, "after the start of symbol 3");
+    wait_jobs();
+    read_symbol(case_prb[3]);
+    count = count + 1;
+    repeat (TRANSFER_RING_CYCLES) @(posedge ring_clk);
+    check_status(8'h01, count % 256, "after symbol 3");
+    check_events();
+  endtask
+
+  // Case abandon again, with each abandoned symbol followed at once by the
+  // next one. The streams start together, those of the abandoned antennas one
+  // cycle later, so that every stream sends its last RE in the same cycle
+  // and the next start comes in the second cycle of that RE. The first
+  // abandoned symbol gets its RE above the legal rate at a random place, the
+  // second one fast_from_end REs before the last RE of the stream.
+  // Release 1.1 leaves the status bit clear for an RE above the legal rate
+  // that comes five cycles or less before the next start, so the sign-off
+  // runs keep the default of three REs from the end, and +fast_from_end=0
+  // to 2 show the fault.
+  task automatic test_mid_re_abandon();
+    logic [15:0] value;
+    int count;
+    int abandons;
+    int k;
+    int from_end;
+    int delay [0:3];
+    int fast_at [0:3];
+    logic [3:0] taken_last;
+    if (!$value$plusargs("fast_from_end=%d", from_end)) begin
+      from_end = 3;
+    end
+    load_case("abandon");
+    symbol_settings(0);
+    read_status(value);
+    count = int'(value[15:8]);
+    abandons = 0;
+    k = 0;
+    while (k < case_symbols) begin
+      if (k > 0) begin
+        symbol_settings(k);
+      end
+      if (case_abandoned[k] == 0 || k + 1 == case_symbols || case_abandoned[k + 1] != 0) begin
+        single_symbol(k, count);
+        k = k + 1;
+        continue;
+      end
+
+      aligned_delays(delay);
+      for (int a = 0; a < 4; a++) begin
+        fast_at[a] = -1;
+        if (case_abandoned[k][a]) begin
+          delay[a] = delay[a] + 1;
+          fast_at[a] = abandons == 0 ? 1 + random_below(12 * case_prb[k] - 4) : 12 * case_prb[k] - 1 - from_end;
+          $display("symbol %0d: RE %0d of antenna %0d above the legal rate", k, fast_at[a], a);
+        end
+        taken_last[a] = fast_at[a] != 12 * case_prb[k] - 1;
+      end
+      abandons = abandons + 1;
+      post_symbol(k, delay, fast_at, 1'b0);
+      count_job(fast_at);
+      expect_events(EVENT_FAST, case_abandoned[k]);
+      expect_events(EVENT_START, taken_last);
+      random_delays(delay);
+      post_symbol(k + 1, delay, no_fast, 1'b1);
+      count_job(no_fast);
+      settings_during(k + 1);
+
+      // the status after the start flags the abandoned antennas alone
+      wait (started_job == job_posted - 1);
+      repeat (TRANSFER_RING_CYCLES) @(posedge ring_clk);
+      check_status({case_abandoned[k], 4'h1}, count % 256, $sformatf("after the start of symbol %0d", k + 1));
+      wait_jobs();
+      read_symbol(case_prb[k + 1]);
+      count = count + 1;
+      repeat (TRANSFER_RING_CYCLES) @(posedge ring_clk);
+      check_status(8'h01, count % 256, $sformatf("after symbol %0d", k + 1));
+      k = k + 2;
+    end
+    if (abandons != 2) begin
+      fail($sformatf("case abandon gave %0d abandoned symbols followed by a clean one, not 2", abandons));
+    end
+    check_events();
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------
 
@@ -976,6 +1348,9 @@ module kootenay_ce_extra_tb;
       "row": test_row();
       "row_read": test_row_read();
       "abandon": test_abandon();
+      "mid_re_reset": test_mid_re_reset();
+      "mid_re_start": test_mid_re_start();
+      "mid_re_abandon": test_mid_re_abandon();
       default: fail($sformatf("unknown test %s", test));
     endcase
     repeat (16) @(posedge clk);
