@@ -449,8 +449,8 @@ that the release adds stand in a second bench of the same top,
 configurations list it under ``[[extra_bench]]``, so its runs count for
 coverage and mutants at both levels, but not at a release. It takes its cases
 from ``tests/extra/``, which ``model/gen_cases.py --extra`` writes (the
-model's README describes them), and it reads the design only at the top's
-ports.
+model's README describes them), and apart from its two monitor builds it
+reads the design only at the top's ports.
 
 The bench sends each symbol as a job. A job's streams start 32 to 80 cycles
 after its symbol start and send one RE every second cycle, and a job that is
@@ -474,6 +474,8 @@ Every run judges the ports as follows:
 * Every ring frame is answered 2 ``ring_clk`` cycles later, and the status
   after each symbol start and each completed symbol has the flags and count
   that the test expects.
+* ``hword_valid``, ``hword_ready`` and ``llr_out_valid`` are low from the
+  first edge that samples ``rst_n`` low until it rises.
 
 Built with ``+define+CE_WINDOW_MONITOR``, the bench also follows all eight
 window units inside the design, as the locked bench does, and its monitor
@@ -484,6 +486,23 @@ and cut exactly the symbols that were sent. A stream that is one RE short
 leaves only group 1 of its antenna without its last pair, so only that unit
 cuts the symbol. The monitor prints the highest fill of every unit and
 ``FIGURE window_fifo_fill``.
+
+An RE that the rate rule takes stays in the descrambler's first stage for two
+cycles, the accept cycle and the one after it. The ``mid_re`` runs aim a core
+reset, a symbol start or an RE above the legal rate at the second of these
+cycles, with the streams of the cut symbol started together so that all four
+antennas are in that cycle at once. The bench counts, per antenna and kind,
+the events that landed there, and at the end of the run every count must
+equal the number of events that the test aimed. At the top's pins a start or
+an RE has landed when it comes in the cycle after the taken RE. A reset has
+landed when the second edge after the RE is the first to sample ``rst_n``
+low, because the synchronizer asserts the core reset at once and it then
+reaches the partitions through one spine register, where the REs pass two.
+Built with ``+define+CE_PARTITION_MONITOR``, the bench counts the same events
+at the pins of the four partitions, which register their reset and REs once
+more, so that an event in the cycle after a taken RE at those pins meets the
+RE in its second cycle in the descrambler. Sign-off builds leave this monitor
+out, like the window monitor, since it names the partition instances.
 
 .. list-table::
    :header-rows: 1
@@ -509,6 +528,33 @@ cuts the symbol. The monitor prints the highest fill of every unit and
        model's words, and the status after their start must flag those
        antennas (bit 4+a) with the count unchanged. Every completed symbol is
        read and counted.
+   * - ``test=mid_re_reset``
+     - case ``mid_re_reset``, six symbols of 20 PRBs. A core reset of 32
+       cycles, asserted at a random point of its cycle, cuts symbol 1 in the
+       second cycle of a random RE and symbol 4 in that of its last RE. After
+       each reset the status must read 0x0001 with a count of 0 once the
+       settings are back, symbols 2 and 5 (regularizations 8.0 and 16.0) must
+       give the model's words from a noise of 0, and symbol 3 must take the
+       noise of symbol 2.
+   * - ``test=mid_re_start``
+     - case ``mid_re_start``, four symbols of 20 PRBs at one setting from
+       symbol 1 on. Symbol 2 starts in the second cycle of the last RE of
+       symbol 1, and symbol 3 in the second cycle of a random RE of the middle
+       half of symbol 2, which is then abandoned as missing REs on every
+       antenna. The status after the start of symbol 3 must have the flags
+       f5 (bits 7 to 4, missing REs and settings held) with the count
+       unchanged, since neither symbol 1 nor symbol 2 completes, and
+       symbol 3 must give the model's words, which take the noise of symbol
+       1.
+   * - ``test=mid_re_abandon``
+     - case ``abandon``, with symbols 1 and 3 each followed at once by the
+       next one. The streams start together, those of the abandoned antennas
+       one cycle later, so that every stream sends its last RE in the same
+       cycle and the next start comes in the second cycle of that RE. Symbol
+       1 gets its RE above the legal rate at a random RE from 1 to 236, and
+       symbol 3 at RE 236, four REs before the end (``+fast_from_end=3``).
+       The status after the start of symbols 2 and 4 must flag the abandoned
+       antennas alone, and both must give the model's words.
 
 The interface does not say when a symbol that was started right after the
 one before can be read, because ``hword_ready`` falls in the cycle after the
@@ -595,6 +641,104 @@ either level. With it the partition's draw still catches 30 of 30 and 20 of
 below. The runs still cover 96.5% of the partition's lines and 93.0% of its
 branches, and 97.2% and 94.1% at the top.
 
+Runs in mid-RE
+~~~~~~~~~~~~~~
+
+The three ``mid_re`` runs pass on the RTL in the sign-off command's coverage
+and mutant checks of both levels, in Verilator built as sign-off builds the
+bench, and in the four-state simulator with both monitors built in. Every aimed event
+landed in the second cycle of its RE at the top's pins and at the
+partitions' pins. The times are those of one run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Events on each antenna
+     - Cycles, Verilator and four-state
+     - Verilator
+     - Four-state, both monitors
+   * - ``test=mid_re_reset``
+     - 2 resets
+     - 6,986 and 6,933
+     - 0.2 s
+     - 1.1 s
+   * - ``test=mid_re_start``
+     - 2 starts
+     - 3,623 and 3,448
+     - 0.1 s
+     - 1.0 s
+   * - ``test=mid_re_abandon``
+     - 2 starts on antennas 1 and 2, 1 start on antennas 0 and 3, and one RE
+       above the legal rate on antennas 0, 1 and 3
+     - 6,154 and 6,106
+     - 0.2 s
+     - 1.1 s
+
+No window FIFO held more than 2 pairs, and every unit closed and cut the
+symbols that were sent. A symbol cut by a reset is neither closed nor cut,
+and one cut by a start is cut in both groups. With the three runs the
+partition's draw still catches 30 of 30 and 20 of 20 mutants, and the top's
+28 of 30 and 18 of 20 with the same four survivors. The runs cover 96.6% of
+the partition's lines and 92.9% of its branches, and 97.2% and 94.1% at the
+top.
+
+Each new check was seen to fail once on a broken copy of the RTL, of the
+bench or of the case generator, which was put back afterwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - Result
+   * - the tracker's noise kept through a core reset (from a start of zeros,
+       so that the first reset still finds a known noise)
+     - ``test=mid_re_reset``
+     - ``H word of index 0 (request in cycle 3159) differs``, in symbol 2
+   * - a descrambler that raises ``abandon`` only while no RE is in its
+       second cycle
+     - ``test=mid_re_start`` and ``test=mid_re_abandon``
+     - ``H word of index 0 ... differs`` in both, while ``test=abandon``
+       still passes
+   * - the reset asserted one cycle early
+     - ``test=mid_re_reset``
+     - ``antenna 0: 0 core resets in the second cycle of an RE at the top's
+       pins, expected 2``, and the same at the partition's pins
+   * - the streams of the abandoned antennas not held back by a cycle
+     - ``test=mid_re_abandon``
+     - ``antenna 0: 1 symbol starts in the second cycle of an RE at the
+       top's pins, expected 2``
+   * - the spine's reset to the partitions without its register
+     - ``test=mid_re_reset``
+     - ``antenna 0: 0 core resets in the second cycle of an RE at the
+       partition's pins, expected 2``, while the top's pins count 2
+   * - symbol 2 of ``mid_re_reset`` generated at a regularization of 0x0001
+     - the case generator
+     - ``FAIL symbol 2: the noise of symbol 0 kept through the reset changes
+       only 0 words on some antenna``
+   * - the generator's trackers not cleared after a cut symbol
+     - the case generator
+     - ``FAIL symbol 2: noise kept through the reset``
+   * - symbol 2 of ``mid_re_start`` generated at 30 dB, as symbol 1
+     - the case generator
+     - ``FAIL symbol 3: the noise of the abandoned symbol 2 changes only 0
+       words on some antenna``
+
+Release 1.1 fails the interface in one case that these runs reach. An RE
+above the legal rate that comes five cycles or less before the next
+``fft_sym_start`` at the top's pins abandons the antenna's symbol as it
+should, but status bit 4+a stays clear. With ``+test=mid_re_abandon +seed=7
++fast_from_end=0`` (and likewise 1 and 2) both simulators report ``after the
+start of symbol 4: status 0201, expected flags 91 and count 2``, while the
+words of symbol 4 equal the model's. The partition does flag the RE, with
+its ``est_status`` bit 1 high in the second cycle after ``re_sym_start``, as
+the partition's timing allows. The spine's status logic (``ce_readout``)
+closes the old symbol's flags when the start arrives and then ignores the
+flags for 8 cycles, so a flag that arrives later is lost. With the RE 7
+cycles before the start (``+fast_from_end=3``, the default) the bit is set.
+The sign-off runs keep that default until the RTL is mended.
+
 Not covered
 -----------
 
@@ -612,9 +756,26 @@ highest FIFO fill, reaches inside the design and so runs only in builds with
 left to the scan simulation.
 
 The locked bench never resets the partition, starts a symbol or abandons one
-while an RE is in the second of its two cycles in the descrambler. These
-cases were compared only outside the project, against the descrambler of
-release 1.0 on random input, and no bench of the project drives them.
+while an RE is in the second of its two cycles in the descrambler. The extra
+bench now drives all three against the model in its ``mid_re`` runs (see
+`Runs in mid-RE`_). These still stay out of the runs:
+
+- A reset in another cycle of an RE than the second, such as its accept
+  cycle or one in which only stages 2 and 3 hold it, and streams that are in
+  different cycles of their REs at the moment of a cut. The runs start the
+  streams of a cut symbol together.
+- A reset that reaches the partitions other than from the top's ``rst_n``,
+  such as the pin itself through the synchronizer's bypass in scan mode, and
+  a ring reset during the cut.
+- A first RE sooner than 32 cycles after a start that itself comes right
+  after the last RE of the symbol before. That is outside the interface's
+  timing, although the RE cases give its outcome. In a trial with the first
+  RE two cycles after the last one, the words equalled the model's and no
+  assertion fired, but the window FIFO of group 1 reached its depth of 6
+  pairs on every antenna, which the window monitor fails.
+- An RE above the legal rate five cycles or less before the next start, in
+  the sign-off runs, because release 1.1 then leaves the status bit clear
+  (see `Runs in mid-RE`_).
 
 In the locked bench the symbol after a rate error is tested only with a
 regularization of 0, so its independence from the tracker state of the
