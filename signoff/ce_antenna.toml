@@ -64,3 +64,10 @@ inc = ["rtl"]
 timescale = "1ns/1ps"
 plusargs = ["+test=row +seed=1", "+test=row_read +seed=2", "+test=abandon +seed=3", "+test=abandon +seed=4",
             "+test=mid_re_reset +seed=5", "+test=mid_re_start +seed=6", "+test=mid_re_abandon +seed=7"]
+
+# Power on the sign-off workload, with 2 mW a SRAM. The SRAMs' figures are
+# estimates, since their timing view is typical only and charges the clock
+# pin whatever the enable.
+[[goal]]
+figure = "power_mw"
+max = 36.0

@@ -206,3 +206,9 @@ files = ["tb/kootenay_ce_extra_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=row +seed=1", "+test=row_read +seed=2", "+test=abandon +seed=3", "+test=abandon +seed=4",
             "+test=mid_re_reset +seed=5", "+test=mid_re_start +seed=6", "+test=mid_re_abandon +seed=7"]
+
+# Power on the sign-off workload, the four partitions at their own runs'
+# figures and the spine. The SRAMs' figures in them are estimates.
+[[goal]]
+figure = "power_mw"
+max = 150.0
