@@ -337,6 +337,36 @@ proc release_fences {} {
 # hold by 11 ps or more before repair. Under the margin of the other classes
 # nearly every one took a hold buffer, so the shift paths are repaired apart,
 # to a margin of their own: their SI checks are off in the first round.
+# Where the level sets hold_margin_internal, the first round of hold repair
+# leaves out the paths that the level's own registers launch, which then
+# get the smaller margin of the second round. Their hold hardly moves from
+# the estimate to the routed wires, while paths from the ports do.
+proc launch_arcs {} {
+    if {![info exists ::flow(hold_margin_internal)]} {
+        return {}
+    }
+    if {$::flow(hold_margin_internal) != $::flow(hold_margin_shift)} {
+        error "hold_margin_internal must equal hold_margin_shift, the margin of the second round"
+    }
+    set arcs {}
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+            continue
+        }
+        foreach pin {Q QN} {
+            if {[$master findMTerm $pin] ne "NULL"} {
+                dict lappend arcs $pin [string map {\\ {}} [$inst getName]]
+            }
+        }
+    }
+    set result {}
+    dict for {pin names} $arcs {
+        lappend result $pin [get_cells $names]
+    }
+    return $result
+}
+
 proc repair_hold {} {
     set held [info exists ::flow(held_ports)]
     if {$held} {
@@ -344,14 +374,21 @@ proc repair_hold {} {
     }
     allow_hold_cells
     set scan_flops [get_cells -filter "ref_name =~ SDFH*" *]
+    set launches [launch_arcs]
     foreach mode {func shift} {
         sta::set_cmd_mode $mode
         set_disable_timing -from CLK -to SI $scan_flops
+        foreach {pin cells} $launches {
+            set_disable_timing -from CLK -to $pin $cells
+        }
     }
     repair_timing -hold -hold_margin $::flow(hold_margin) -setup_margin $::flow(setup_margin)
     foreach mode {func shift} {
         sta::set_cmd_mode $mode
         unset_disable_timing -from CLK -to SI $scan_flops
+        foreach {pin cells} $launches {
+            unset_disable_timing -from CLK -to $pin $cells
+        }
     }
     sta::set_cmd_mode func
     repair_timing -hold -hold_margin $::flow(hold_margin_shift) -setup_margin $::flow(setup_margin)

@@ -113,6 +113,10 @@ set ::flow(hold_margin) 15
 # ps from the estimate to the routed wires, and the ECO after routing
 # mends the rest.
 set ::flow(hold_margin_shift) 8
+# Paths that the top's own registers launch moved by -0.5 ps from the
+# estimate to the routed wires in release 1.1, and those from the ports
+# by -7.3 ps, so only the ports keep the larger margin.
+set ::flow(hold_margin_internal) 8
 
 # routing
 set ::flow(signal_layers) M2-M7
