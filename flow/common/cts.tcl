@@ -36,6 +36,15 @@ read_sdc -mode func $::sdc_file
 set_propagated_clock [all_clocks]
 read_shift_mode {SS FF}
 
+# The tree builder balances each partition at the latest register of its
+# timing model, which left the partitions' registers about 40 ps ahead of
+# the top's. Buffers before the partitions' clock pins bring their mean
+# back to the top's.
+if {[info exists ::flow(partition_clock_delay)]} {
+    estimate_parasitics -placement
+    balance_partitions $::flow(clock_port) ss {*}$::flow(partition_clock_delay)
+}
+
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 estimate_parasitics -placement

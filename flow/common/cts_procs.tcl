@@ -200,3 +200,24 @@ proc partition_lag {clock scene} {
     }
     return [expr {$total / [llength $partitions] - [mean_clock_arrival $clock $scene]}]
 }
+
+# Delay every partition's clock pin by one more buffer of the given cell
+# while the partitions' registers come more than the given time (ps) ahead
+# of the top's own, at most a given number of times.
+proc balance_partitions {clock scene cell ahead limit} {
+    set lag [partition_lag $clock $scene]
+    set steps 0
+    while {$lag < -$ahead && $steps < $limit} {
+        incr steps
+        foreach inst [partition_instances $::flow(partition_master)] {
+            set name "[$inst getName]_clock_delay_$steps"
+            insert_buffer -buffer_cell $cell -load_pins [get_pins "[$inst getName]/$::flow(clock_port)"] \
+                -buffer_name $name -net_name $name
+            [[$inst findITerm $::flow(clock_port)] getNet] setSigType CLOCK
+        }
+        estimate_parasitics -placement
+        set lag [partition_lag $clock $scene]
+        puts [format "clock: partitions delayed by %d %s, their registers now %.1f ps after the top's" $steps $cell $lag]
+    }
+    return $lag
+}
