@@ -48,6 +48,7 @@ module ce_re_fanout (
   reg  [9:0]   pairs;
   reg  [3:0]   complete_q;
   wire         seed_clk;
+  wire         settings_clk;
   wire [3:0]   count_full;
 
   // input registers
@@ -81,6 +82,7 @@ module ce_re_fanout (
       reg  [11:0] re_count;
       wire        in_clk;
       wire        leg_clk;
+      wire        count_clk;
 
       ce_clock_gate u_in_gate (
         .clk     (clk),
@@ -109,7 +111,16 @@ module ce_re_fanout (
       // RE count of the symbol, held at 12P
       assign count_full[a] = re_count == {pairs, 2'd0};
 
-      always @(posedge clk) begin
+      // The enable leaves out count_full, which keeps the compare off the
+      // gate's path, so the hold at 12P stays in the branch below.
+      ce_clock_gate u_count_gate (
+        .clk     (clk),
+        .enable  (in_sym_start | in_valid[a] | ~rst_n),
+        .scan_en (scan_en),
+        .gclk    (count_clk)
+      );
+
+      always @(posedge count_clk) begin
         if (!rst_n) begin
           re_count <= 12'd0;
         end else if (in_sym_start) begin
@@ -143,12 +154,19 @@ module ce_re_fanout (
   end
 
   // settings of the symbol
-  always @(posedge clk) begin
+  ce_clock_gate u_settings_gate (
+    .clk     (clk),
+    .enable  ((in_sym_start & settings_valid) | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (settings_clk)
+  );
+
+  always @(posedge settings_clk) begin
     if (!rst_n) begin
       active_prb_count <= 9'd0;
       active_port_mask <= 4'd0;
       active_regularization <= 16'd0;
-    end else if (in_sym_start && settings_valid) begin
+    end else begin
       active_prb_count <= settings_prb_count;
       active_port_mask <= settings_port_mask;
       active_regularization <= settings_regularization;

@@ -62,6 +62,7 @@ module ce_readout (
   wire         served;
   wire         index_clk;
   wire         word_clk;
+  wire         completed_clk;
   wire [511:0] capture;
   // The floor of the mean drops the two low bits of the sum.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -73,7 +74,6 @@ module ce_readout (
   wire [3:0]   flagged;
   wire [3:0]   missing;
   wire [3:0]   run_error_next;
-  wire [7:0]   completed_next;
   wire         skipped_next;
   wire         incomplete_next;
   wire         dropped_next;
@@ -212,7 +212,6 @@ module ce_readout (
   assign abandon = collecting && (sym_accept || sym_skip);
   assign run_error_next = sym_accept ? 4'd0 : run_error | dropped | ({4{observe}} & flagged);
 
-  assign completed_next = completed + {7'd0, complete_now};
   assign skipped_next = sym_skip || (skipped && !sym_accept);
   assign incomplete_next = abandon ? |missing : (ready || complete_now) ? 1'b0 : last_incomplete;
   assign dropped_next = (abandon || ready || complete_now) ? |dropped : last_dropped;
@@ -222,18 +221,32 @@ module ce_readout (
   always @(posedge clk) begin
     if (!rst_n) begin
       run_error <= 4'd0;
-      completed <= 8'd0;
       skipped <= 1'b0;
       last_incomplete <= 1'b0;
       last_dropped <= 1'b0;
       last_error <= 4'd0;
     end else begin
       run_error <= run_error_next;
-      completed <= completed_next;
       skipped <= skipped_next;
       last_incomplete <= incomplete_next;
       last_dropped <= dropped_next;
       last_error <= error_next;
+    end
+  end
+
+  // completed symbols
+  ce_clock_gate u_completed_gate (
+    .clk     (clk),
+    .enable  (complete_now | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (completed_clk)
+  );
+
+  always @(posedge completed_clk) begin
+    if (!rst_n) begin
+      completed <= 8'd0;
+    end else begin
+      completed <= completed + 8'd1;
     end
   end
 
