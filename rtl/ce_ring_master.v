@@ -14,6 +14,7 @@ module ce_ring_master (
 
   input         clk,
   input         rst_n,
+  input         scan_en,
   input  [15:0] status,
   input         status_changed,
   output        settings_valid,
@@ -67,6 +68,10 @@ module ce_ring_master (
   wire        settings_ack_ring;
   wire        status_request_ring;
   wire        settings_start;
+  wire        prb_clk;
+  wire        regularization_clk;
+  wire        settings_transfer_clk;
+  wire        status_copy_clk;
 
   reg         core_alive;
   reg         ring_alive_seen;
@@ -81,6 +86,8 @@ module ce_ring_master (
   wire        settings_request_core;
   wire        status_ack_core;
   wire        status_start;
+  wire        pending_clk;
+  wire        status_transfer_clk;
 
   // ring_clk side: frame registers
   always @(posedge ring_clk) begin
@@ -116,15 +123,41 @@ module ce_ring_master (
   assign mask_next = write_mask ? value[3:0] : port_mask;
   assign regularization_next = write_regularization ? value : regularization;
 
-  always @(posedge ring_clk) begin
+  ce_clock_gate u_prb_gate (
+    .clk     (ring_clk),
+    .enable  (write_prb | ~ring_rst_n),
+    .scan_en (scan_en),
+    .gclk    (prb_clk)
+  );
+
+  always @(posedge prb_clk) begin
     if (!ring_rst_n) begin
       prb_count <= PRB_MAX;
+    end else begin
+      prb_count <= prb_written;
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
       port_mask <= 4'b1111;
+    end else begin
+      port_mask <= mask_next;
+    end
+  end
+
+  ce_clock_gate u_regularization_gate (
+    .clk     (ring_clk),
+    .enable  (write_regularization | ~ring_rst_n),
+    .scan_en (scan_en),
+    .gclk    (regularization_clk)
+  );
+
+  always @(posedge regularization_clk) begin
+    if (!ring_rst_n) begin
       regularization <= 16'h0100;
     end else begin
-      prb_count <= prb_next;
-      port_mask <= mask_next;
-      regularization <= regularization_next;
+      regularization <= value;
     end
   end
 
@@ -196,23 +229,40 @@ module ce_ring_master (
     end
   end
 
-  // Loaded only at a start and never reset, so that a reset can't tear a transfer.
-  always @(posedge ring_clk) begin
-    if (settings_start) begin
-      settings_transfer <= {prb_count, port_mask, regularization};
-    end
+  // Loaded only at a start and never reset, so that a reset can't tear a
+  // transfer. The gate must not take the reset into its enable for the same reason.
+  ce_clock_gate u_settings_transfer_gate (
+    .clk     (ring_clk),
+    .enable  (settings_start),
+    .scan_en (scan_en),
+    .gclk    (settings_transfer_clk)
+  );
+
+  always @(posedge settings_transfer_clk) begin
+    settings_transfer <= {prb_count, port_mask, regularization};
   end
 
   // status receiver
   always @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       status_ack <= 1'b0;
-      status_copy <= 16'd0;
     end else begin
       status_ack <= status_request_ring;
-      if (status_request_ring) begin
-        status_copy <= status_transfer;
-      end
+    end
+  end
+
+  ce_clock_gate u_status_copy_gate (
+    .clk     (ring_clk),
+    .enable  (status_request_ring | ~ring_rst_n),
+    .scan_en (scan_en),
+    .gclk    (status_copy_clk)
+  );
+
+  always @(posedge status_copy_clk) begin
+    if (!ring_rst_n) begin
+      status_copy <= 16'd0;
+    end else begin
+      status_copy <= status_transfer;
     end
   end
 
@@ -284,10 +334,15 @@ module ce_ring_master (
     end
   end
 
-  always @(posedge clk) begin
-    if (settings_request_core) begin
-      pending <= settings_transfer;
-    end
+  ce_clock_gate u_pending_gate (
+    .clk     (clk),
+    .enable  (settings_request_core),
+    .scan_en (scan_en),
+    .gclk    (pending_clk)
+  );
+
+  always @(posedge pending_clk) begin
+    pending <= settings_transfer;
   end
 
   // status sender
@@ -332,10 +387,16 @@ module ce_ring_master (
     end
   end
 
-  always @(posedge clk) begin
-    if (status_start) begin
-      status_transfer <= status;
-    end
+  // Like settings_transfer, loaded only at a start and never in reset
+  ce_clock_gate u_status_transfer_gate (
+    .clk     (clk),
+    .enable  (status_start),
+    .scan_en (scan_en),
+    .gclk    (status_transfer_clk)
+  );
+
+  always @(posedge status_transfer_clk) begin
+    status_transfer <= status;
   end
 
   assign settings_valid = holds_settings;

@@ -232,6 +232,7 @@ module kootenay_ce (
     .ring_out_data           (ring_out_data),
     .clk                     (clk),
     .rst_n                   (core_rst_n),
+    .scan_en                 (scan_en),
     .status                  (status),
     .status_changed          (status_changed),
     .settings_valid          (settings_valid),
