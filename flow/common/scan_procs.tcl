@@ -183,20 +183,48 @@ proc chain_order {flops band} {
     return $ordered
 }
 
-# A flop whose data comes straight from a flop of another clock is the first
-# stage of a synchronizer, on which no chain may end.
+# A flop whose data comes from a flop of another clock, straight or through
+# a few gates (a synchronizer's reset, say), is the first stage of a
+# synchronizer, on which no chain may end.
 proc first_stage {inst domains} {
-    set net [[iterm_of $inst D] getNet]
-    if {$net eq "NULL"} {
-        return 0
-    }
-    foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} {
-            set driver [$other getInst]
-            if {[dict exists $domains $driver] && [dict get $domains $driver] ne [dict get $domains $inst]} {
-                return 1
+    set own [dict get $domains $inst]
+    set nets [list [[iterm_of $inst D] getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                if {![$other isOutputSignal]} {
+                    continue
+                }
+                set driver [$other getInst]
+                set master [$driver getMaster]
+                if {[$master isBlock]} {
+                    continue
+                }
+                if {[$master isSequential]} {
+                    if {[dict exists $domains $driver]} {
+                        set domain [dict get $domains $driver]
+                    } elseif {[$driver findITerm CLK] ne "NULL"} {
+                        set domain [clock_root [$driver findITerm CLK]]
+                    } else {
+                        continue
+                    }
+                    if {$domain ne "" && $domain ne $own} {
+                        return 1
+                    }
+                    continue
+                }
+                foreach input [$driver getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        lappend next [$input getNet]
+                    }
+                }
             }
         }
+        set nets $next
     }
     return 0
 }
@@ -248,9 +276,16 @@ proc stitch_scan_chains {chains band buffer_cell} {
             if {![llength $chain]} {
                 error "scan: chain $bit on $clock is empty"
             }
-            if {[first_stage [lindex $chain end] $domains]} {
-                set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
+            # The last flop that is no first stage ends the chain.
+            for {set last [expr {[llength $chain] - 1}]} {$last >= 0} {incr last -1} {
+                if {![first_stage [lindex $chain $last] $domains]} {
+                    break
+                }
             }
+            if {$last < 0} {
+                error "scan: every flop of chain $bit on $clock is the first stage of a synchronizer"
+            }
+            set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
             set previous [port_net [format $::flow(scan_in) $bit]]
             foreach inst $chain {
                 [iterm_of $inst SI] connect $previous
@@ -334,9 +369,16 @@ proc restitch_scan_chains {chains band} {
         foreach bit $bits {
             set chain [lrange $ordered [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
             incr index
-            if {[first_stage [lindex $chain end] $domains]} {
-                set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
+            # The last flop that is no first stage ends the chain.
+            for {set last [expr {[llength $chain] - 1}]} {$last >= 0} {incr last -1} {
+                if {![first_stage [lindex $chain $last] $domains]} {
+                    break
+                }
             }
+            if {$last < 0} {
+                error "scan: every flop of chain $bit on $clock is the first stage of a synchronizer"
+            }
+            set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
             set previous [dict get $heads $bit]
             set previous_leaf ""
             foreach inst $chain {
