@@ -27,13 +27,21 @@ module ce_est_store (
 );
 
   // write registers
-  reg [1:0]  write_valid;
-  reg [1:0]  write_last;
-  reg [9:0]  write_pair [0:1];
-  reg [63:0] write_word [0:1];
+  reg [1:0]   write_valid;
+  reg [1:0]   write_last;
+  wire [9:0]  write_pair [0:1];
+  wire [63:0] write_word [0:1];
 
-  wire [63:0] port_mask_g0 = {{32{store_enable_g0[1]}}, {32{store_enable_g0[0]}}};
-  wire [63:0] port_mask_g1 = {{32{store_enable_g1[1]}}, {32{store_enable_g1[0]}}};
+  wire [9:0]  est_pair [0:1];
+  wire [63:0] est_word [0:1];
+  wire [63:0] port_mask [0:1];
+
+  assign est_pair[0] = est_pair_g0;
+  assign est_pair[1] = est_pair_g1;
+  assign est_word[0] = est_word_g0;
+  assign est_word[1] = est_word_g1;
+  assign port_mask[0] = {{32{store_enable_g0[1]}}, {32{store_enable_g0[0]}}};
+  assign port_mask[1] = {{32{store_enable_g1[1]}}, {32{store_enable_g1[0]}}};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -45,16 +53,31 @@ module ce_est_store (
     end
   end
 
-  always @(posedge clk) begin
-    if (est_valid[0]) begin
-      write_pair[0] <= est_pair_g0;
-      write_word[0] <= est_word_g0 & port_mask_g0;
+  // A group's pair and word load only with its estimate. They have no reset,
+  // so the gate takes the valid alone.
+  genvar group;
+  generate
+    for (group = 0; group < 2; group = group + 1) begin : g_write
+      reg  [9:0]  pair;
+      reg  [63:0] word;
+      wire        write_clk;
+
+      ce_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (est_valid[group]),
+        .scan_en (scan_en),
+        .gclk    (write_clk)
+      );
+
+      always @(posedge write_clk) begin
+        pair <= est_pair[group];
+        word <= est_word[group] & port_mask[group];
+      end
+
+      assign write_pair[group] = pair;
+      assign write_word[group] = word;
     end
-    if (est_valid[1]) begin
-      write_pair[1] <= est_pair_g1;
-      write_word[1] <= est_word_g1 & port_mask_g1;
-    end
-  end
+  endgenerate
 
   assign last_written = write_last;
 
