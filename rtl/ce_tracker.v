@@ -117,35 +117,60 @@ module ce_tracker (
     saturation_symbol[1] <= est_symbol[1];
   end
 
-  always @(posedge clk) begin
-    if (token_push) begin
-      table_mask[token_symbol] <= token_mask;
-    end
+  wire mask_clk;
+
+  ce_clock_gate u_mask_gate (
+    .clk     (clk),
+    .enable  (token_push),
+    .scan_en (scan_en),
+    .gclk    (mask_clk)
+  );
+
+  always @(posedge mask_clk) begin
+    table_mask[token_symbol] <= token_mask;
   end
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      table_aborted <= 8'd0;
-      table_saturated <= 8'd0;
       saturation_q <= 2'b00;
       token_symbol <= 3'd0;
       current_symbol <= 3'd0;
       current_open <= 1'b0;
     end else begin
       if (token_push) begin
-        table_aborted[token_symbol] <= 1'b0;
-        table_saturated[token_symbol] <= 1'b0;
         current_symbol <= token_symbol;
         token_symbol <= token_symbol + 3'd1;
         current_open <= 1'b1;
-      end
-      if (abandon) begin
-        table_aborted[current_symbol] <= 1'b1;
       end
       if (sym_start) begin
         current_open <= 1'b0;
       end
       saturation_q <= saturation;
+    end
+  end
+
+  // aborted and saturated flags
+  wire status_clk;
+
+  ce_clock_gate u_status_gate (
+    .clk     (clk),
+    .enable  (token_push | abandon | (saturation_q != 2'b00) | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (status_clk)
+  );
+
+  always @(posedge status_clk) begin
+    if (!rst_n) begin
+      table_aborted <= 8'd0;
+      table_saturated <= 8'd0;
+    end else begin
+      if (token_push) begin
+        table_aborted[token_symbol] <= 1'b0;
+        table_saturated[token_symbol] <= 1'b0;
+      end
+      if (abandon) begin
+        table_aborted[current_symbol] <= 1'b1;
+      end
       if (saturation_q[0]) begin
         table_saturated[saturation_symbol[0]] <= 1'b1;
       end
@@ -266,12 +291,19 @@ module ce_tracker (
   wire [8:0]  trigger_prb = trigger[0] ? symbol_prb_g0 : symbol_prb_g1;
   wire [9:0]  trigger_pairs = {1'b0, trigger_prb} + {trigger_prb, 1'b0};
 
-  always @(posedge clk) begin
-    if (trigger != 2'b00) begin
-      setting <= trigger_setting;
-      single_prb <= (trigger_prb == 9'd1);
-      pairs_total <= trigger_pairs;
-    end
+  wire setting_clk;
+
+  ce_clock_gate u_setting_gate (
+    .clk     (clk),
+    .enable  (trigger != 2'b00),
+    .scan_en (scan_en),
+    .gclk    (setting_clk)
+  );
+
+  always @(posedge setting_clk) begin
+    setting <= trigger_setting;
+    single_prb <= (trigger_prb == 9'd1);
+    pairs_total <= trigger_pairs;
   end
 
   // dof sum of the symbol
@@ -298,10 +330,17 @@ module ce_tracker (
   wire       dof_issue;
   wire       dof_result;
 
-  always @(posedge clk) begin
-    if (dof_load) begin
-      dof_value <= dof_sum;
-    end
+  wire dof_value_clk;
+
+  ce_clock_gate u_dof_value_gate (
+    .clk     (clk),
+    .enable  (dof_load),
+    .scan_en (scan_en),
+    .gclk    (dof_value_clk)
+  );
+
+  always @(posedge dof_value_clk) begin
+    dof_value <= dof_sum;
   end
 
   always @(posedge clk) begin
@@ -346,10 +385,23 @@ module ce_tracker (
     end
   end
 
+  wire product_clk;
+
+  ce_clock_gate u_product_gate (
+    .clk     (clk),
+    .enable  (product_phase),
+    .scan_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  always @(posedge product_clk) begin
+    product_high <= product;
+  end
+
+  // The low half loads in the other cycles and through reset, just over half
+  // of all, so it stays on the free clock.
   always @(posedge clk) begin
-    if (product_phase) begin
-      product_high <= product;
-    end else begin
+    if (!product_phase) begin
       product_low <= product;
     end
   end
@@ -358,11 +410,11 @@ module ce_tracker (
   wire [1:0] needed;
   wire [1:0] current;
   reg  [1:0] est_pending;
-  reg  [15:0] hold_a_re [0:1];
-  reg  [15:0] hold_a_im [0:1];
-  reg  [15:0] hold_b_re [0:1];
-  reg  [15:0] hold_b_im [0:1];
-  reg  [4:0]  hold_index [0:1];
+  wire [15:0] hold_a_re [0:1];
+  wire [15:0] hold_a_im [0:1];
+  wire [15:0] hold_b_re [0:1];
+  wire [15:0] hold_b_im [0:1];
+  wire [4:0]  hold_index [0:1];
   reg  [4:0]  write_index [0:1];
 
   generate
@@ -415,14 +467,21 @@ module ce_tracker (
     end
   end
 
-  always @(posedge clk) begin
-    if (take_a) begin
-      b_start <= take_start;
-      b_group <= take_group;
-      b_index <= live_index;
-      b_re <= take_start ? start_b_re[take_group] : live_b_re;
-      b_im <= take_start ? start_b_im[take_group] : live_b_im;
-    end
+  wire b_clk;
+
+  ce_clock_gate u_b_gate (
+    .clk     (clk),
+    .enable  (take_a),
+    .scan_en (scan_en),
+    .gclk    (b_clk)
+  );
+
+  always @(posedge b_clk) begin
+    b_start <= take_start;
+    b_group <= take_group;
+    b_index <= live_index;
+    b_re <= take_start ? start_b_re[take_group] : live_b_re;
+    b_im <= take_start ? start_b_im[take_group] : live_b_im;
   end
 
   always @(posedge clk) begin
@@ -434,20 +493,49 @@ module ce_tracker (
     end
   end
 
-  always @(posedge clk) begin
-    for (g = 0; g < 2; g = g + 1) begin
-      if (needed[g]) begin
-        hold_a_re[g] <= est_a_re[g];
-        hold_a_im[g] <= est_a_im[g];
-        hold_b_re[g] <= est_b_re[g];
-        hold_b_im[g] <= est_b_im[g];
-        hold_index[g] <= write_index[g];
+  generate
+    for (h = 0; h < 2; h = h + 1) begin : g_hold
+      reg  [15:0] held_a_re;
+      reg  [15:0] held_a_im;
+      reg  [15:0] held_b_re;
+      reg  [15:0] held_b_im;
+      reg  [4:0]  held_index;
+      wire        hold_clk;
+
+      ce_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (needed[h]),
+        .scan_en (scan_en),
+        .gclk    (hold_clk)
+      );
+
+      always @(posedge hold_clk) begin
+        held_a_re <= est_a_re[h];
+        held_a_im <= est_a_im[h];
+        held_b_re <= est_b_re[h];
+        held_b_im <= est_b_im[h];
+        held_index <= write_index[h];
       end
+
+      assign hold_a_re[h] = held_a_re;
+      assign hold_a_im[h] = held_a_im;
+      assign hold_b_re[h] = held_b_re;
+      assign hold_b_im[h] = held_b_im;
+      assign hold_index[h] = held_index;
     end
-  end
+  endgenerate
 
   // history slot of each estimate, in arrival order from pair 0
-  always @(posedge clk) begin
+  wire index_clk;
+
+  ce_clock_gate u_index_gate (
+    .clk     (clk),
+    .enable  ((trigger | needed) != 2'b00),
+    .scan_en (scan_en),
+    .gclk    (index_clk)
+  );
+
+  always @(posedge index_clk) begin
     for (g = 0; g < 2; g = g + 1) begin
       if (trigger[g]) begin
         write_index[g] <= 5'd0;
@@ -518,7 +606,7 @@ module ce_tracker (
   end
 
   // power stage 3: start value or smoothed power, written back
-  reg [26:0] power [0:3];
+  wire [26:0] power [0:3];
   reg        q3_valid;
   reg        q3_start;
   reg [1:0]  q3_port;
@@ -538,11 +626,25 @@ module ce_tracker (
   wire [26:0] next_power = power_sum[30:3];
   wire [26:0] stage_power = q2_start ? start_power : next_power;
 
-  always @(posedge clk) begin
-    if (q2_valid) begin
-      power[q2_port] <= stage_power;
+  generate
+    for (e = 0; e < 4; e = e + 1) begin : g_power
+      reg  [26:0] value;
+      wire        power_clk;
+
+      ce_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (q2_valid & (q2_port == e)),
+        .scan_en (scan_en),
+        .gclk    (power_clk)
+      );
+
+      always @(posedge power_clk) begin
+        value <= stage_power;
+      end
+
+      assign power[e] = value;
     end
-  end
+  endgenerate
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -608,16 +710,30 @@ module ce_tracker (
     .out_exponent (recip_exponent)
   );
 
-  reg [8:0] tag_entry [0:7];
-  reg [2:0] tag_read;
-  reg [2:0] tag_write;
+  wire [8:0] tag_entry [0:7];
+  reg  [2:0] tag_read;
+  reg  [2:0] tag_write;
   wire [8:0] tag_head = tag_entry[tag_read];
 
-  always @(posedge clk) begin
-    if (recip_in_valid) begin
-      tag_entry[tag_write] <= recip_tag;
+  generate
+    for (e = 0; e < 8; e = e + 1) begin : g_tag
+      reg  [8:0] tag;
+      wire       tag_clk;
+
+      ce_clock_gate u_gate (
+        .clk     (clk),
+        .enable  (recip_in_valid & (tag_write == e)),
+        .scan_en (scan_en),
+        .gclk    (tag_clk)
+      );
+
+      always @(posedge tag_clk) begin
+        tag <= recip_tag;
+      end
+
+      assign tag_entry[e] = tag;
     end
-  end
+  endgenerate
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -638,11 +754,18 @@ module ce_tracker (
 
   assign dof_result = recip_out_valid & (tag_head[8:7] == KIND_DOF);
 
-  always @(posedge clk) begin
-    if (dof_result) begin
-      dof_mantissa <= recip_mantissa;
-      dof_exponent <= recip_exponent;
-    end
+  wire dof_result_clk;
+
+  ce_clock_gate u_dof_result_gate (
+    .clk     (clk),
+    .enable  (dof_result),
+    .scan_en (scan_en),
+    .gclk    (dof_result_clk)
+  );
+
+  always @(posedge dof_result_clk) begin
+    dof_mantissa <= recip_mantissa;
+    dof_exponent <= recip_exponent;
   end
 
   // residual sum of the noise symbol
@@ -679,7 +802,18 @@ module ce_tracker (
   wire        noise_start = noise_pass | noise_begin;
   wire        noise_written;
 
-  always @(posedge clk) begin
+  // The sum keeps its value while no residual is counted, so it is clocked
+  // only to add, to clear and in reset.
+  wire residual_clk;
+
+  ce_clock_gate u_residual_gate (
+    .clk     (clk),
+    .enable  (noise_start | (res_counted != 2'b00) | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (residual_clk)
+  );
+
+  always @(posedge residual_clk) begin
     if (!rst_n) begin
       residual_sum <= 47'd0;
     end else begin
@@ -727,10 +861,22 @@ module ce_tracker (
   // 2^15, so the noise operand is held to 32 bits.
   wire [31:0] noise_operand = (residual_total[46:41] != 6'd0) ? 32'hFFFFFFFF : residual_total[40:9];
 
+  wire special_clk;
+
+  ce_clock_gate u_special_gate (
+    .clk     (clk),
+    .enable  (noise_begin),
+    .scan_en (scan_en),
+    .gclk    (special_clk)
+  );
+
+  always @(posedge special_clk) begin
+    special_factor <= dof_mantissa;
+    special_exponent <= dof_exponent;
+  end
+
   always @(posedge clk) begin
     if (noise_begin) begin
-      special_factor <= dof_mantissa;
-      special_exponent <= dof_exponent;
       multiplicand <= noise_operand;
     end else begin
       multiplicand <= {8'd0, product_low} + {product_high, 8'd0};
@@ -858,20 +1004,37 @@ module ce_tracker (
 
   assign noise_written = m3_valid & m3_special;
 
-  always @(posedge clk) begin
-    if (m3_lambda & ~m3_port_b) begin
-      first_term <= m3_result[13:0];
-    end
+  wire first_clk;
+
+  ce_clock_gate u_first_gate (
+    .clk     (clk),
+    .enable  (m3_lambda & ~m3_port_b),
+    .scan_en (scan_en),
+    .gclk    (first_clk)
+  );
+
+  always @(posedge first_clk) begin
+    first_term <= m3_result[13:0];
   end
 
-  always @(posedge clk) begin
+  wire noise_clk;
+
+  ce_clock_gate u_noise_gate (
+    .clk     (clk),
+    .enable  (noise_written | noise_pass | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (noise_clk)
+  );
+
+  always @(posedge noise_clk) begin
     if (!rst_n) begin
       noise <= 16'd0;
       noise_saturated <= 1'b0;
     end else if (noise_written) begin
       noise <= m3_result;
       noise_saturated <= (m3_result == 16'hFFFF);
-    end else if (noise_pass) begin
+    end else begin
+      // passed symbol
       noise_saturated <= 1'b0;
     end
   end
@@ -880,13 +1043,29 @@ module ce_tracker (
   wire       pair_written = m3_lambda & m3_port_b;
   wire [1:0] start_written;
   wire [1:0] history_written;
-  reg [27:0] start_terms [0:1];
+  wire [27:0] start_terms [0:1];
   wire [2*DELAY*28-1:0] history_entries;
 
   generate
     for (h = 0; h < 2; h = h + 1) begin : g_terms
       assign start_written[h] = pair_written & (m3_tag_kind == KIND_START) & (m3_group == h);
       assign history_written[h] = pair_written & (m3_tag_kind == KIND_HISTORY) & (m3_group == h);
+
+      reg  [27:0] start_term;
+      wire        start_clk;
+
+      ce_clock_gate u_start_gate (
+        .clk     (clk),
+        .enable  (start_written[h]),
+        .scan_en (scan_en),
+        .gclk    (start_clk)
+      );
+
+      always @(posedge start_clk) begin
+        start_term <= {first_term, m3_result[13:0]};
+      end
+
+      assign start_terms[h] = start_term;
 
       for (e = 0; e < DELAY; e = e + 1) begin : g_entry
         reg  [27:0] entry;
@@ -907,14 +1086,6 @@ module ce_tracker (
       end
     end
   endgenerate
-
-  always @(posedge clk) begin
-    for (g = 0; g < 2; g = g + 1) begin
-      if (start_written[g]) begin
-        start_terms[g] <= {first_term, m3_result[13:0]};
-      end
-    end
-  end
 
   // history read
   // The pointer's unused codes read zero, so the select stays inside the
@@ -958,7 +1129,6 @@ module ce_tracker (
       start_pending <= 2'b00;
       for (g = 0; g < 2; g = g + 1) begin
         active_symbol[g] <= 3'd7;
-        history_read[g] <= 5'd0;
       end
     end else begin
       for (g = 0; g < 2; g = g + 1) begin
@@ -967,7 +1137,6 @@ module ce_tracker (
           start_valid[g] <= 1'b0;
           start_pending[g] <= 1'b1;
           active_symbol[g] <= window_symbol[g];
-          history_read[g] <= 5'd0;
         end else begin
           if (start_now[g]) begin
             start_pending[g] <= 1'b0;
@@ -976,9 +1145,31 @@ module ce_tracker (
             start_busy[g] <= 1'b0;
             start_valid[g] <= 1'b1;
           end
-          if (history_taken[g]) begin
-            history_read[g] <= (history_read[g] == DELAY - 1) ? 5'd0 : history_read[g] + 5'd1;
-          end
+        end
+      end
+    end
+  end
+
+  wire history_clk;
+
+  ce_clock_gate u_history_gate (
+    .clk     (clk),
+    .enable  (((trigger | history_taken) != 2'b00) | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (history_clk)
+  );
+
+  always @(posedge history_clk) begin
+    if (!rst_n) begin
+      for (g = 0; g < 2; g = g + 1) begin
+        history_read[g] <= 5'd0;
+      end
+    end else begin
+      for (g = 0; g < 2; g = g + 1) begin
+        if (trigger[g]) begin
+          history_read[g] <= 5'd0;
+        end else if (history_taken[g]) begin
+          history_read[g] <= (history_read[g] == DELAY - 1) ? 5'd0 : history_read[g] + 5'd1;
         end
       end
     end
@@ -997,20 +1188,35 @@ module ce_tracker (
   always @(posedge clk) begin
     if (!rst_n) begin
       done_next <= 3'd0;
-      noise_out <= 16'd0;
       symbol_done <= 1'b0;
-      symbol_saturated <= 1'b0;
-      symbol_noise_saturated <= 1'b0;
     end else begin
       symbol_done <= done_kept & current_open & (current_symbol == done_next) & ~sym_start;
       if (done_ready) begin
         done_next <= done_next + 3'd1;
       end
-      if (done_kept) begin
-        noise_out <= noise;
-        symbol_saturated <= table_saturated[done_next];
-        symbol_noise_saturated <= noise_saturated;
-      end
+    end
+  end
+
+  // The gate opens for abandoned symbols too. With done_kept as its enable,
+  // synthesis estimated a setup miss at the gate of 61 ps.
+  wire result_clk;
+
+  ce_clock_gate u_result_gate (
+    .clk     (clk),
+    .enable  (done_ready | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  always @(posedge result_clk) begin
+    if (!rst_n) begin
+      noise_out <= 16'd0;
+      symbol_saturated <= 1'b0;
+      symbol_noise_saturated <= 1'b0;
+    end else if (done_kept) begin
+      noise_out <= noise;
+      symbol_saturated <= table_saturated[done_next];
+      symbol_noise_saturated <= noise_saturated;
     end
   end
 
