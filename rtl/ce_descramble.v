@@ -73,7 +73,16 @@ module ce_descramble (
     end
   end
 
-  always @(posedge clk) begin
+  wire count_clk;
+
+  ce_clock_gate u_count_gate (
+    .clk     (clk),
+    .enable  (re_sym_start | accept | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always @(posedge count_clk) begin
     if (!rst_n) begin
       seen_start <= 1'b0;
       expecting <= 1'b0;
@@ -82,7 +91,7 @@ module ce_descramble (
       seen_start <= 1'b1;
       expecting <= 1'b1;
       re_count <= 12'd0;
-    end else if (accept) begin
+    end else begin
       expecting <= (re_count != re_total - 12'd1);
       re_count <= re_count + 12'd1;
     end
@@ -132,8 +141,20 @@ module ce_descramble (
   wire       seq_store = seq_valid & ~owe_less;
   wire       seq_remove = re_legal & expecting & odd_re & seq_present;
 
+  // The entries and the tail are clocked for every arriving value and every
+  // odd RE of the symbol. This covers each store and remove, and keeps the
+  // gate off the wide nets of seq_store and seq_remove.
+  wire fifo_clk;
+
+  ce_clock_gate u_fifo_gate (
+    .clk     (clk),
+    .enable  (seq_valid | (re_legal & expecting & odd_re) | re_sym_start | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (fifo_clk)
+  );
+
   integer slot;
-  always @(posedge clk) begin
+  always @(posedge fifo_clk) begin
     for (slot = 0; slot < SEQ_DEPTH; slot = slot + 1) begin
       if (seq_store & (seq_remove ? seq_tail[slot+1] : seq_tail[slot])) begin
         seq_entry[slot] <= seq_bits;
@@ -143,24 +164,39 @@ module ce_descramble (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge fifo_clk) begin
     if (!rst_n || re_sym_start) begin
       seq_tail <= {{SEQ_DEPTH{1'b0}}, 1'b1};
-      seq_owed <= 11'd0;
-      seq_owing <= 1'b0;
     end else begin
       if (seq_store & ~seq_remove) begin
         seq_tail <= {seq_tail[SEQ_DEPTH-1:0], 1'b0};
       end else if (seq_remove & ~seq_store) begin
         seq_tail <= {1'b0, seq_tail[SEQ_DEPTH:1]};
       end
-      if (owe_more & ~owe_less) begin
-        seq_owed <= seq_owed + 11'd1;
-        seq_owing <= 1'b1;
-      end else if (owe_less & ~owe_more) begin
-        seq_owed <= seq_owed - 11'd1;
-        seq_owing <= (seq_owed != 11'd1);
-      end
+    end
+  end
+
+  // The debt is clocked only when it moves, so owe_more alone picks the
+  // direction.
+  wire owed_clk;
+
+  ce_clock_gate u_owed_gate (
+    .clk     (clk),
+    .enable  ((owe_more ^ owe_less) | re_sym_start | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (owed_clk)
+  );
+
+  always @(posedge owed_clk) begin
+    if (!rst_n || re_sym_start) begin
+      seq_owed <= 11'd0;
+      seq_owing <= 1'b0;
+    end else if (owe_more) begin
+      seq_owed <= seq_owed + 11'd1;
+      seq_owing <= 1'b1;
+    end else begin
+      seq_owed <= seq_owed - 11'd1;
+      seq_owing <= (seq_owed != 11'd1);
     end
   end
 

@@ -176,45 +176,67 @@ module ce_window_stats #(
 
   assign stage_taken = pair_step | token_now;
 
-  always @(posedge clk) begin
+  // The engine state loads on the same steps and tokens as the running sums,
+  // so it shares their gate.
+  wire sums_clk;
+
+  ce_clock_gate u_sums_gate (
+    .clk     (clk),
+    .enable  (advance | token_now | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (sums_clk)
+  );
+
+  always @(posedge sums_clk) begin
     if (!rst_n) begin
       active <= 1'b0;
       closing <= 1'b0;
       zero_steps <= 2'd0;
       step <= 10'd0;
-      held <= 1'b0;
       engine_symbol <= 3'd7;
+    end else if (token_now) begin
+      active <= 1'b1;
+      closing <= 1'b0;
+      zero_steps <= 2'd0;
+      step <= 10'd0;
+      engine_symbol <= engine_symbol + 3'd1;
     end else begin
-      if (token_now) begin
-        active <= 1'b1;
-        closing <= 1'b0;
-        zero_steps <= 2'd0;
-        step <= 10'd0;
-          engine_symbol <= engine_symbol + 3'd1;
-      end else if (advance) begin
-        step <= step + 10'd1;
-        if (pair_step & head_last) begin
-          closing <= 1'b1;
-        end
-        if (zero_step) begin
-          zero_steps <= zero_steps + 2'd1;
-          if (zero_steps == 2'd2) begin
-            active <= 1'b0;
-            closing <= 1'b0;
-          end
+      step <= step + 10'd1;
+      if (pair_step & head_last) begin
+        closing <= 1'b1;
+      end
+      if (zero_step) begin
+        zero_steps <= zero_steps + 2'd1;
+        if (zero_steps == 2'd2) begin
+          active <= 1'b0;
+          closing <= 1'b0;
         end
       end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+    end else begin
       held <= (advance & (step >= 10'd3)) | abandon_now | (held & ~window_accept);
     end
   end
 
   // symbol settings from the token
-  always @(posedge clk) begin
-    if (token_now) begin
-      symbol_setting <= head_s_re[15:0];
-      symbol_prb <= head_s_im[8:0];
-      symbol_mask <= head_t_re[3:0];
-    end
+  wire symbol_clk;
+
+  ce_clock_gate u_symbol_gate (
+    .clk     (clk),
+    .enable  (token_now),
+    .scan_en (scan_en),
+    .gclk    (symbol_clk)
+  );
+
+  always @(posedge symbol_clk) begin
+    symbol_setting <= head_s_re[15:0];
+    symbol_prb <= head_s_im[8:0];
+    symbol_mask <= head_t_re[3:0];
   end
 
   wire [1:0] enable = symbol_mask[2*GROUP+1 -: 2];
@@ -318,15 +340,6 @@ module ce_window_stats #(
   wire signed [21:0] step_s_im = 4 * out_s_im - level_s_im + in3_s_im;
   wire signed [21:0] step_t_re = 4 * out_t_re - level_t_re + in3_t_re;
   wire signed [21:0] step_t_im = 4 * out_t_im - level_t_im + in3_t_im;
-  wire               sums_clk;
-
-  ce_clock_gate u_sums_gate (
-    .clk     (clk),
-    .enable  (advance | token_now | ~rst_n),
-    .scan_en (scan_en),
-    .gclk    (sums_clk)
-  );
-
   always @(posedge sums_clk) begin
     if (token_now) begin
       level_s_re <= 21'sd0;
@@ -392,7 +405,16 @@ module ce_window_stats #(
   reg       held_terminator;
   reg [2:0] held_symbol;
 
-  always @(posedge clk) begin
+  wire held_clk;
+
+  ce_clock_gate u_held_gate (
+    .clk     (clk),
+    .enable  (abandon_now | advance),
+    .scan_en (scan_en),
+    .gclk    (held_clk)
+  );
+
+  always @(posedge held_clk) begin
     if (abandon_now) begin
       held_pair <= 10'd0;
       held_left <= 2'd3;
@@ -401,7 +423,7 @@ module ce_window_stats #(
       held_last <= 1'b1;
       held_terminator <= 1'b1;
       held_symbol <= engine_symbol;
-    end else if (advance) begin
+    end else begin
       held_pair <= step - 10'd3;
       held_left <= (step >= 10'd6) ? 2'd3 : step[1:0] - 2'd3;
       held_right <= zero_step ? 2'd2 - zero_steps : 2'd3;
