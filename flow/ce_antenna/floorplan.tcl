@@ -1,7 +1,7 @@
 # Partition floorplan: outline, rows, SRAM rows, ports and taps
 #
 # The outline follows from the synthesized area at the starting utilization,
-# in a 3:5 rectangle. The SRAMs of group 0 stand in a row along the north edge
+# in a 3:5 rectangle, unless the settings hold the core at a given size. The SRAMs of group 0 stand in a row along the north edge
 # and those of group 1 along the south edge, each row flush with the east edge.
 # Every SRAM keeps its pins on the west side, facing a channel that leaves
 # rows for the hold buffers inside the halos. The north row is mirrored top
@@ -22,10 +22,14 @@ run_hook floorplan
 
 # outline
 set cell_area [design_area]
-set core_target [expr {$cell_area / $::flow(utilization)}]
 set row_pair [expr {2 * $::kit(row_height)}]
-set core_width [snap_up [expr {sqrt($core_target / $::flow(aspect))}] $::kit(site_width)]
-set core_height [snap_up [expr {$core_target / $core_width}] $row_pair]
+if {[info exists ::flow(core_size)]} {
+    lassign $::flow(core_size) core_width core_height
+} else {
+    set core_target [expr {$cell_area / $::flow(utilization)}]
+    set core_width [snap_up [expr {sqrt($core_target / $::flow(aspect))}] $::kit(site_width)]
+    set core_height [snap_up [expr {$core_target / $core_width}] $row_pair]
+}
 set margin $::flow(core_margin)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

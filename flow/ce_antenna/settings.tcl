@@ -11,6 +11,10 @@ set ::flow(utilization) 0.53
 set ::flow(utilization_max) 0.60
 set ::flow(aspect) [expr {5.0 / 3.0}]
 set ::flow(core_margin) 1.08
+# The core of release 1.1 stays while the placed count is within 2% of its
+# 48,743 cells, so that the outline at the top and in the hand-off does not
+# move.
+set ::flow(core_size) {117.072 195.480}
 set ::flow(sram_master) fakeram_256x64
 # SRAM rows: edge, instances, orientation
 set ::flow(sram_rows) {
