@@ -331,7 +331,7 @@ doc/images/%.png: $(BUILD)/%/final.png
 	convert $< -resize 300x -colors 64 $@
 
 # Larger pictures, with the units and the clock tree in colour, and the
-# partition's hold buffers alone
+# partition's hold buffers alone and its clock gates with the tree
 picture_view = LEVEL=$(1) PARTITION_DIR=$(BUILD)/$(PARTITION) PICTURE_DEF=$(BUILD)/$(1)/final.def \
   PICTURE=$(BUILD)/$(1)/final_$(2).png PICTURE_VIEW=$(2) PICTURE_WIDTH=2000 QT_QPA_PLATFORM=offscreen \
   $(OPENROAD) scripts/picture.tcl > $(BUILD)/$(1)/picture_$(2).log 2>&1 \
@@ -345,8 +345,12 @@ doc/images/%_hold.png: $(BUILD)/%/final.def scripts/picture.tcl
 	$(call picture_view,$*,hold)
 	convert $(BUILD)/$*/final_hold.png -resize 1000x -colors 32 $@
 
+doc/images/%_gates.png: $(BUILD)/%/final.def scripts/picture.tcl
+	$(call picture_view,$*,gates)
+	convert $(BUILD)/$*/final_gates.png -resize 1000x -colors 32 $@
+
 pictures: $(foreach level,$(LEVELS),doc/images/$(level).png doc/images/$(level)_units.png) \
-          doc/images/$(PARTITION)_hold.png
+          doc/images/$(PARTITION)_hold.png doc/images/$(PARTITION)_gates.png
 .PHONY: pictures
 
 # testbench cases from the reference model

@@ -3,7 +3,8 @@
 #   LEVEL=ce_antenna PICTURE_DEF=build/ce_antenna/place.def PICTURE=out.png openroad -exit scripts/picture.tcl
 #
 # PICTURE_VIEW=units colours the units and the clock tree, PICTURE_VIEW=hold
-# only the hold buffers; either wants PICTURE_WIDTH=2000 or so.
+# only the hold buffers, PICTURE_VIEW=gates the clock gates and the tree;
+# each wants PICTURE_WIDTH=2000 or so.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 source [file join $root flow common kit.tcl]
@@ -13,8 +14,8 @@ set def $::env(PICTURE_DEF)
 set picture $::env(PICTURE)
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 800}]
 set view [expr {[info exists ::env(PICTURE_VIEW)] ? $::env(PICTURE_VIEW) : "plain"}]
-if {$view ni {plain units hold}} {
-    puts "PICTURE_VIEW must be plain, units or hold, not $view"
+if {$view ni {plain units hold gates}} {
+    puts "PICTURE_VIEW must be plain, units, hold or gates, not $view"
     exit 1
 }
 
@@ -43,6 +44,7 @@ if {$view eq "plain"} {
 set block [ord::get_db_block]
 set sizes [dict create]
 set hold_masters {}
+set gate_masters {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set dot [string first . $name]
@@ -52,6 +54,9 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match HB* $master] && $master ni $hold_masters} {
         lappend hold_masters $master
+    }
+    if {[string match ICG* $master]} {
+        dict incr gate_masters $master
     }
 }
 set units [lrange [lsort -stride 2 -index 1 -integer -decreasing $sizes] 0 13]
@@ -76,6 +81,15 @@ if {$view eq "units"} {
         append draw \n[list select -type Inst -name $unit.* -highlight $group]
         lappend legend "[lindex $colours $group] $unit ($count cells)"
         incr group
+    }
+    append draw \n[list select -type Inst -name clkbuf_* -highlight 7]
+    lappend legend "[lindex $colours 7] clock tree buffers"
+} elseif {$view eq "gates"} {
+    # The SRAMs' strong gates in red, the register gates in green
+    foreach {master count} $gate_masters {
+        set group [expr {[string match ICGx5p33DC* $master] ? 4 : 0}]
+        append draw \n[list select -type Inst -filter Master=$master -highlight $group]
+        lappend legend "[lindex $colours $group] $master clock gates ($count)"
     }
     append draw \n[list select -type Inst -name clkbuf_* -highlight 7]
     lappend legend "[lindex $colours 7] clock tree buffers"
