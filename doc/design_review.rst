@@ -575,3 +575,68 @@ The following were run on the changed RTL.
        change. The descrambler's worst endpoint is ``square_part`` at
        -75.5 ps by the timing of the unit alone. The layout was not run for
        this review.
+
+Release 1.2 plan
+----------------
+
+Release 1.2 cuts the power of release 1.1 at unchanged function: each SRAM's
+clock goes through a gate of its own, and register banks that load in at most
+half of the workload's cycles get gates too. Its plan was reviewed before any
+change, and four faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R7-1
+     - high
+     - The tree stage takes every SRAM clock pin off its net before the tree
+       is built and drives it from a new copy of the nearest ungated leaf
+       buffer. With gates in the RTL, each SRAM would then be clocked from
+       that buffer, its gate would drive nothing, and the workload would
+       charge 23.8 mW of SRAM clock pins again, with no check failing.
+     - The tree stage takes the gate's clock input off the tree instead,
+       and after the tree connects it to the net that feeds the nearest
+       ungated leaf and places the gate beside the SRAM's clock pin. It stops
+       when an SRAM clock pin is not driven by a clock gate. The floorplan
+       check fails when an SRAM clock pin is driven by anything but a clock
+       gate of its own, and now runs on the routed layout as well. It failed
+       on the 1.1 layout (0 of 8 pins gated) at both stages.
+     - Own checks ``ce_antenna-check-floorplan`` and
+       ``ce_antenna-check-final``, and the clock census of the 1.2 layout:
+       each SRAM's clock pin sees an edge in 5.25% of the workload's cycles,
+       its accesses, and its Liberty power fell from 24.86 to 2.31 mW.
+   * - R7-2
+     - high
+     - The project's gate wrapper uses the kit's ICGx1. Into the SRAM's
+       25 fF pin it gives about 330 ps of slew at SS, past the sign-off limit
+       and the SRAM view's last slew point, and a later SRAM clock at FF.
+     - The SRAMs get a wrapper of their own, ``ce_sram_clock_gate``, with the
+       kit's ICGx5p33DC.
+     - Sign-off ``clocks`` and ``slack``, and the clock census: 57 to 59 ps
+       of slew at the SRAM pins at SS and 25 to 27 ps at FF, every SRAM input
+       meeting hold by 24 ps or more at FF.
+   * - R7-3
+     - medium
+     - A spine target of no more than 5.67 mW is already missed by 1.1's own
+       spine (235.296 - 4 x 57.4053 = 5.675 mW).
+     - The binding targets are the partition (36.0 mW) and the top
+       (150 mW), held as goals at sign-off. The spine's figure is reported
+       beside 1.1's, and its registers are gated by the same rule as the
+       partition's.
+     - README power table.
+   * - R7-4
+     - low
+     - The interface left a read unspecified only when a write hits the bank
+       being read, but each group's banks share one address, so a request
+       during any write of the group returns another word (index 5 during the
+       write of pair 8 returns pair 9 for ports 1000 and 1001).
+     - The partition's interface states that a request while the partition
+       writes an estimate returns an unspecified word, and why the spine
+       never sends one.
+     - Document change (Partition interface, RE and request cases).

@@ -690,7 +690,22 @@ The clock enters on the south edge under the spine and is carried to the die
 centre before it branches to the four partitions, the north and south bands
 and the east channel. The partitions' insertion delay is taken from their
 timing views, and the top's tree is built to arrive at its own port registers
-within 30 ps of the mean arrival at the partitions' port registers.
+within 30 ps of the mean arrival at the partitions' port registers. The tree
+builder balances a partition at the latest register of its view, about 40 ps
+after the mean of its registers, so once the tree is built we delay each
+partition's clock pin with buffers until the partitions' registers lead the
+top's by no more than 12 ps.
+
+Registers are gated where they are idle. Each SRAM's clock passes a gate of
+its own (``ce_sram_clock_gate``, the kit's ICGx5p33DC, strong enough for the
+25 fF clock pin), enabled by the SRAM's ``ce_in`` of the same cycle. The SRAM
+holds ``rd_out`` while ``ce_in`` is low, so a stopped clock changes nothing
+that the logic sees. The layout places each of these gates beside its SRAM's
+clock pin, fed from the net that feeds the nearest leaf of the tree. Every
+register bank of eight flops or more that loads in at most half of the
+workload's cycles sits behind a gate of the generic wrapper
+(``ce_clock_gate``), and keeps its enable in its own always block, so the
+function does not depend on the gate.
 
 Registers use synchronous resets taken from ``ce_reset_sync``, because no
 ASAP7 scan flip-flop has an asynchronous reset. ``rst_n`` and ``ring_rst_n``
@@ -848,6 +863,12 @@ Power
 The supply is 0.63 V at the slow corner. The static drop limit of 2.5% is
 shared out as 0.5% (3.2 mV) inside the partition and 2.0% (12.6 mV) at the
 top, because the two levels' drops add. Each SRAM is counted at 2 mW.
+
+On the sign-off workload (three 273-PRB symbols, each followed by its
+819-word readout) the partition may draw at most 36.0 mW and the top, four
+partitions and the spine, at most 150 mW, both at TT. Figures that include the
+SRAMs are estimates, because the SRAM's view is typical only and charges its
+clock pin on every edge that reaches it.
 
 The partition's grid has M1 and M2 rails, M5 straps at 2.7 um, M6 straps at
 5.376 um and supply pins on M6. The top carries its mesh on M8 and M9 and joins the
