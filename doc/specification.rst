@@ -704,15 +704,18 @@ that the logic sees. The layout places each of these gates beside its SRAM's
 clock pin, fed from the net that feeds the nearest leaf of the tree. Every
 register bank of eight flops or more that loads in at most half of the
 workload's cycles sits behind a gate of the generic wrapper
-(``ce_clock_gate``), and keeps its enable in its own always block, so the
-function does not depend on the gate.
+(``ce_clock_gate``), whose enable is the bank's own, widened where that
+eases the gate's setup. A bank without a reset holds its value through a
+reset only where its gate stays closed, and no output reads such a bank
+before a symbol start has written it.
 
 Registers use synchronous resets taken from ``ce_reset_sync``, because no
 ASAP7 scan flip-flop has an asynchronous reset. ``rst_n`` and ``ring_rst_n``
 assert the synchronizer outputs at once and release them after two edges of
 their clock. In ``shift`` the synchronizers are bypassed, so the resets stay
-controllable from the pins. Every clock gate passes while its domain is in
-reset and in ``shift``, so gated registers see their reset (DR-7).
+controllable from the pins. Every clock gate in front of registers that
+have a reset passes while its domain is in reset, and every gate passes in
+``shift``, so gated registers see their reset (DR-7).
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
