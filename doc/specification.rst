@@ -705,9 +705,8 @@ clock pin, fed from the net that feeds the nearest leaf of the tree. Every
 register bank of eight flops or more that loads in at most half of the
 workload's cycles sits behind a gate of the generic wrapper
 (``ce_clock_gate``), whose enable is the bank's own, widened where that
-eases the gate's setup. A bank without a reset holds its value through a
-reset only where its gate stays closed, and no output reads such a bank
-before a symbol start has written it.
+eases the gate's setup. The benches compare every output with release 1.1
+in every cycle, and the function is unchanged.
 
 Registers use synchronous resets taken from ``ce_reset_sync``, because no
 ASAP7 scan flip-flop has an asynchronous reset. ``rst_n`` and ``ring_rst_n``
