@@ -705,8 +705,9 @@ clock pin, fed from the net that feeds the nearest leaf of the tree. Every
 register bank of eight flops or more that loads in at most half of the
 workload's cycles sits behind a gate of the generic wrapper
 (``ce_clock_gate``), whose enable is the bank's own, widened where that
-eases the gate's setup. The benches compare every output with release 1.1
-in every cycle, and the function is unchanged.
+eases the gate's setup. A gate is closed only in cycles in which its bank
+would hold, and where a gate is wider than its bank's enable, the bank keeps
+that enable in its own always block, so the function is unchanged.
 
 Registers use synchronous resets taken from ``ce_reset_sync``, because no
 ASAP7 scan flip-flop has an asynchronous reset. ``rst_n`` and ``ring_rst_n``
