@@ -787,8 +787,10 @@ row cannot be read at the ports, as described under `Extra bench`_.
 Surviving mutants
 -----------------
 
-The partition's draw leaves no survivor. The four survivors of the top's
-draw change nothing that a legal input can show at the top's pins:
+The partition's draw leaves no survivor. The five survivors of the top's
+draw on the gated RTL of release 1.2 (two in the 30 of the whole design,
+three in the 20 of control logic) change nothing that a legal input can show
+at the top's pins. Four are those of release 1.1:
 
 - ``scan_mode`` stuck at 0 at the inverter of the core reset synchronizer.
   The bypass then ORs the pin with the second stage in scan mode, but the
@@ -810,4 +812,18 @@ draw change nothing that a legal input can show at the top's pins:
   a stream that starts within a few cycles of the start, and the interface
   lets those REs go without their values. The bench's own partition meets it
   at every odd RE of its paced sequence, and fails on the fault in the table
-  above.
+  above. In release 1.2 the draw takes it at the write condition of the
+  gated FIFO block, ``seq_store & (seq_remove ? seq_tail[slot+1] :
+  seq_tail[slot])``, in antenna 3.
+
+The fifth is new with the clock gates:
+
+- The reset term of antenna 1's sequence FIFO gate stuck off (control,
+  ``rst_n_q`` stuck at 1 in ``~rst_n`` of ``u_fifo_gate``). The FIFO's tail
+  is then not cleared while the partition is in reset. The FIFO is read only
+  by REs of an open symbol, every symbol opens with ``re_sym_start``, which
+  clears the tail and opens the gate itself, and a value that arrives before
+  that start is discarded with the FIFO. The credits come from the debt
+  registers, whose own gate keeps its reset term. So after a reset nothing
+  reads the stale tail before a start has cleared it. No legal input can show
+  this fault, and none of the benches' runs does.
