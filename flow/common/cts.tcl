@@ -39,7 +39,7 @@ read_shift_mode {SS FF}
 # The tree builder balances each partition at the latest register of its
 # timing model, which left the partitions' registers about 40 ps ahead of
 # the top's. Buffers before the partitions' clock pins bring their mean
-# back to the top's.
+# back toward the top's.
 if {[info exists ::flow(partition_clock_delay)]} {
     estimate_parasitics -placement
     balance_partitions $::flow(clock_port) ss {*}$::flow(partition_clock_delay)

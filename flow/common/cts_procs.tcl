@@ -202,12 +202,19 @@ proc partition_lag {clock scene} {
 }
 
 # Delay every partition's clock pin by one more buffer of the given cell
-# while the partitions' registers come more than the given time (ps) ahead
-# of the top's own, at most a given number of times.
-proc balance_partitions {clock scene cell ahead limit} {
+# while that brings the partitions' lag behind the top's own registers (ps)
+# nearer the aim, at most a given number of times.
+proc balance_partitions {clock scene cell aim limit} {
     set lag [partition_lag $clock $scene]
+    set step 0.0
     set steps 0
-    while {$lag < -$ahead && $steps < $limit} {
+    while {$steps < $limit} {
+        if {$steps == 0 && $lag >= $aim} {
+            break
+        }
+        if {$steps > 0 && abs($lag + $step - $aim) >= abs($lag - $aim)} {
+            break
+        }
         incr steps
         foreach inst [partition_instances $::flow(partition_master)] {
             set name "[$inst getName]_clock_delay_$steps"
@@ -216,7 +223,9 @@ proc balance_partitions {clock scene cell ahead limit} {
             [[$inst findITerm $::flow(clock_port)] getNet] setSigType CLOCK
         }
         estimate_parasitics -placement
-        set lag [partition_lag $clock $scene]
+        set next [partition_lag $clock $scene]
+        set step [expr {$next - $lag}]
+        set lag $next
         puts [format "clock: partitions delayed by %d %s, their registers now %.1f ps after the top's" $steps $cell $lag]
     }
     return $lag

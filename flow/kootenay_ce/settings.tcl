@@ -104,9 +104,10 @@ set ::flow(clock_trunk_step) 60.0
 set ::flow(tree_buffers) {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set ::flow(tree_root) BUFx24_ASAP7_75t_L
 set ::flow(tree_max_skew) 30
-# cell, the lead of the partitions' registers (ps) that calls for one more,
-# and the most of them
-set ::flow(partition_clock_delay) {BUFx4_ASAP7_75t_L 12 3}
+# cell, the partitions' lag behind the top's registers (ps) to aim at after
+# the tree, and the most buffers. The lag grows by 11 to 18 ps from the tree
+# to the routed layout (runs 13 and 14), so the aim is a lead of 15 ps.
+set ::flow(partition_clock_delay) {BUFx4_ASAP7_75t_L -15 3}
 
 # timing repair, in ps
 set ::flow(slvt_share) 0.25
