@@ -354,17 +354,31 @@ figures as now.
      - Over all modules
      - In control logic
      - Bars
-   * - ``ce_antenna``
+   * - ``ce_antenna``, release 1.1
      - 30 of 30, one more proved equivalent
      - 20 of 20
      - 26 and 14
-   * - ``kootenay_ce``
+   * - ``kootenay_ce``, release 1.1
      - 28 of 30, two more proved equivalent
      - 18 of 20, one more proved equivalent
      - 26 and 14
+   * - ``ce_antenna``, release 1.2
+     - 30 of 30
+     - 20 of 20
+     - 26 and 14
+   * - ``kootenay_ce``, release 1.2
+     - 28 of 30
+     - 17 of 20
+     - 26 and 14
 
-The runs cover 96.5% of the partition's lines and 92.9% of its branches, and
-97.2% and 94.1% at the top, against 90%.
+On release 1.1 the runs covered 96.5% of the partition's lines and 92.9% of
+its branches, and 97.2% and 94.1% at the top, against 90%. On the gated RTL
+of release 1.2 they cover 96.6% and 92.7% (663 of 715 branches) of the
+partition, and 97.2% and 93.9% at the top. The uncovered lines and branches
+are the ones of 1.1. Each bank that moved behind a clock gate without an
+enable of its own in its always block took two covered branch points with
+it, which lowered the share. This is below the 1.1 figures, and listed in
+the README's open items.
 
 Each check of the bench was seen to fail on a broken copy of the bench, of
 its inputs or of the RTL.
