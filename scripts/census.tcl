@@ -1,7 +1,7 @@
 # Census of one level's layout by kind, unit, SLVT, hold-buffer class and power
 #
 #   LEVEL=ce_antenna BUILD_DIR=build/ce_antenna STAGE=final CENSUS_DIR=out [POWER_FROM=RUN_FOLDER] \
-#     laypnr -no_splash -exit -threads 4 -log census.log scripts/census.tcl
+#     $(PNR) -log census.log scripts/census.tcl   (PNR as tools/tools.mk sets it)
 
 source [file join [file dirname [info script]] .. flow common procs.tcl]
 

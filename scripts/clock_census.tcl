@@ -1,7 +1,7 @@
 # Clock census of one level's layout: SRAM clocks against the registers', gate enables and gating by unit
 #
 #   LEVEL=ce_antenna BUILD_DIR=build/ce_antenna CORNER=SS ACTIVITY_FROM=build/signoff/ce_antenna OUT=out.txt \
-#     laypnr -no_splash -exit -threads 4 scripts/clock_census.tcl
+#     $(PNR) scripts/clock_census.tcl   (PNR as tools/tools.mk sets it)
 #
 # Activity comes from the sign-off run's workload: its activity folder holds
 # each pin's toggle rate and the share of the time it is high.
