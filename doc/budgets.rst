@@ -198,9 +198,17 @@ through buffers and inverters alone.
 Measured
 --------
 
-The figures come from the flat report of run 9 in the run table, the layout
-of release 1.1 (partition 119.232 x 197.640 um, top 274.644 x 424.440 um).
-Every budget holds in every copy, in both modes and at both corners.
+The tables below come from the flat report of run 9 in the run table, the
+layout of release 1.1 (partition 119.232 x 197.640 um, top 274.644 x 424.440
+um). Every budget holds in every copy, in both modes and at both corners.
+On the layout of release 1.2 (runs 14 and 15, same outlines) every budget
+holds too: the least late margin is 125.6 ps (``u_ant1`` ``cfg_prb_count``)
+and the least early margin 21.5 ps (``u_ant2`` ``re_data``), with flat setup
+met by 14.0 ps and flat hold by 6.2 ps. The early margins are smaller than in
+1.1 because the partitions' registers are now clocked 16 ps later against
+the spine's (7.1 ps ahead of them instead of 22.8 ps), and an early margin is
+the time by which a change from the spine arrives after the partitions'
+capture edge.
 
 .. list-table:: Least margin to the budgets by placed context (ps)
    :header-rows: 1

@@ -618,9 +618,9 @@ change, and four faults were found.
        and the SRAM view's last slew point, and a later SRAM clock at FF.
      - The SRAMs get a wrapper of their own, ``ce_sram_clock_gate``, with the
        kit's ICGx5p33DC.
-     - Sign-off ``clocks`` and ``slack``, and the clock census: 57 to 59 ps
-       of slew at the SRAM pins at SS and 25 to 27 ps at FF, every SRAM input
-       meeting hold by 24 ps or more at FF.
+     - Sign-off ``clocks`` and ``slack``, and the clock census: 57 to 58 ps
+       of slew at the SRAM pins at SS and 25 to 26 ps at FF, every SRAM input
+       meeting hold by 13.0 ps or more at FF (14.4 ps in 1.1).
    * - R7-3
      - medium
      - A spine target of no more than 5.67 mW is already missed by 1.1's own

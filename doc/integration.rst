@@ -8,8 +8,8 @@ it from the south, the MIMO detector reads it from the north, the LDPC
 decoder's LLR bus passes through it from north to south, and the register ring
 enters from the east. What is seen at the ports is specified in the
 Kootenay-CE interface, and the order of every pin is in Pin order. The
-measured figures on this page are those of run 9 in the run table, the layout
-of release 1.1.
+measured figures on this page are those of runs 14 and 15 in the run table,
+the layout of release 1.2.
 
 Outline and orientation
 -----------------------
@@ -117,14 +117,14 @@ pins or the spine's cells. Each SRAM is counted at 2 mW.
      - What the figure counts
    * - ``ce_antenna``
      - 0.5%
-     - 0.232% (VDD) and 0.218% (VSS)
-     - the partition alone, at its own power of 57.4 mW, fed at
+     - 0.162% (VDD) and 0.158% (VSS)
+     - the partition alone, at its own power of 32.9 mW, fed at
        its M6 supply pins
    * - ``kootenay_ce``
      - 2.0%
-     - 1.261% (VDD) and 1.325% (VSS)
+     - 0.723% (VDD) and 0.727% (VSS)
      - the top's mesh from the bumps, carrying the spine's cells at
-       5.7 mW and each partition's own power drawn at its supply
+       5.5 mW and each partition's own power drawn at its supply
        pins, without the drop inside the partitions
 
 Sign-off takes both figures at the power of the testbench's sustained
@@ -169,14 +169,14 @@ and its reset synchronizer.
      - SS
      - FF
    * - spine on ``clk``
-     - 448 ps
-     - 275 ps
+     - 485 ps
+     - 290 ps
    * - partition on ``clk``, from the partition's own clock pin
-     - 233 ps
-     - 140 ps
+     - 258 ps
+     - 152 ps
    * - spine on ``ring_clk``
-     - 125 ps
-     - 82 ps
+     - 174 ps
+     - 105 ps
 
 The Liberty views carry the insertion delay as clock tree paths, so a chip
 that times the subsystem by its views needs no figure from this table.

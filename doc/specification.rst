@@ -798,11 +798,13 @@ Partition
 ~~~~~~~~~
 
 ``ce_antenna`` is a 3:5 rectangle, wide to tall, at 53% utilization counting
-cells and SRAMs. The partition synthesizes to 43,616 cells (6,488 um2) and
-eight SRAMs (5,504 um2 by their Liberty area). With scan flops in place of
-the plain ones that is 12,107 um2, so the core is 117.1 x 195.5 um (22,885
-um2) and the die 119.2 x 197.6 um (23,565 um2). The floorplan script derives
-the outline from the synthesized area, so the figure follows the netlist.
+cells and SRAMs. At release 1.1 the partition synthesized to 43,616 cells
+(6,488 um2) and eight SRAMs (5,504 um2 by their Liberty area). With scan
+flops in place of the plain ones that is 12,107 um2, so the core is 117.1 x
+195.5 um (22,885 um2) and the die 119.2 x 197.6 um (23,565 um2). The gated
+RTL of release 1.2 synthesizes to 42,851 cells (12,038 um2 with scan flops
+and SRAMs), and its placed count stays within 2% of 1.1's, so the settings
+hold the core at 1.1's size and the design starts at 52.6%.
 
 The SRAMs stand in two rows of four, group 0 along the north edge and group 1
 along the south edge, each row next to the solver of its group. Every SRAM

@@ -219,3 +219,91 @@ that decided something have a record beside this table.
      - 0
      - 13,262 and 95,890
      - `Release 1.1 <2026-12-23-release-1.1.rst>`_
+   * - 11
+     - 095d23a
+     - ``ce_antenna``
+     - GDS, sign-off power and timing
+     - +17.7
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 13,294
+     - `Layout of 1.2 <2026-12-24-layout-1.2.rst>`_
+   * - 12
+     - 89a3ead
+     - ``kootenay_ce``
+     - GDS, sign-off power and timing
+     - +59.2
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 95,890
+     - `Layout of 1.2 <2026-12-24-layout-1.2.rst>`_
+   * - 12a
+     - d0d8648
+     - ``kootenay_ce``
+     - global route
+     - +45.7
+     - 0
+     - +9.3
+     - 0
+     -
+     - 95,866
+     - `Layout of 1.2 <2026-12-24-layout-1.2.rst>`_
+   * - 13
+     - 1d6a738
+     - ``ce_antenna``
+     - GDS, sign-off
+     - +14.9
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 13,282
+     - `Layout of 1.2 <2026-12-24-layout-1.2.rst>`_
+   * - 13
+     - 1d6a738
+     - ``kootenay_ce``
+     - GDS, sign-off
+     - +38.8
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 95,299
+     - `Layout of 1.2 <2026-12-24-layout-1.2.rst>`_
+   * - 14
+     - 07ee393
+     - ``ce_antenna``
+     - GDS, sign-off
+     - +14.0
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 13,214
+     - `Layout of 1.2 <2026-12-24-layout-1.2.rst>`_
+   * - 14
+     - 07ee393
+     - ``kootenay_ce``
+     - GDS, sign-off
+     - +34.7
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 95,836
+     - `Layout of 1.2 <2026-12-24-layout-1.2.rst>`_
+   * - 15
+     - d6e65db
+     - ``kootenay_ce`` (partition of run 14)
+     - GDS, sign-off
+     - +36.0
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 95,850
+     - `Layout of 1.2 <2026-12-24-layout-1.2.rst>`_
