@@ -1,30 +1,30 @@
 name,figure,value
 ce_antenna,bench_readout_cycles,825
 ce_antenna,bench_symbol_cycles,6682
-ce_antenna,cell_area_um2,7644.4
+ce_antenna,cell_area_um2,7595.82
 ce_antenna,core_area_um2,22885.2
 ce_antenna,die_area_um2,23565
 ce_antenna,excepted_endpoints,0
 ce_antenna,exceptions,4
-ce_antenna,hold_slack_ns,0.008242
+ce_antenna,hold_slack_ns,0.007019
 ce_antenna,period_ns,0.9042
-ce_antenna,power_mw,57.4053
-ce_antenna,setup_slack_ns,0.019266
-ce_antenna,synth_cells,43608
-ce_antenna,timed_endpoints,39270
-ce_antenna,wire_length_um,278893
+ce_antenna,power_mw,32.8718
+ce_antenna,setup_slack_ns,0.019531
+ce_antenna,synth_cells,42851
+ce_antenna,timed_endpoints,39360
+ce_antenna,wire_length_um,284358
 kootenay_ce,bench_readout_cycles,825
 kootenay_ce,bench_symbol_cycles,6682
-kootenay_ce,cell_area_um2,1629.69
+kootenay_ce,cell_area_um2,1589.7
 kootenay_ce,core_area_um2,115065
 kootenay_ce,die_area_um2,116570
-kootenay_ce,excepted_endpoints,798
+kootenay_ce,excepted_endpoints,816
 kootenay_ce,exceptions,20
-kootenay_ce,hold_slack_ns,0.009812
+kootenay_ce,hold_slack_ns,0.006277
 kootenay_ce,max_delays_ns,14.9042
 kootenay_ce,period_ns,0.9042
-kootenay_ce,power_mw,235.296
-kootenay_ce,setup_slack_ns,0.044634
-kootenay_ce,synth_cells,6230
-kootenay_ce,timed_endpoints,11658
-kootenay_ce,wire_length_um,250192
+kootenay_ce,power_mw,137.03
+kootenay_ce,setup_slack_ns,0.041245
+kootenay_ce,synth_cells,6101
+kootenay_ce,timed_endpoints,11682
+kootenay_ce,wire_length_um,249305
