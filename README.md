@@ -22,8 +22,8 @@ holds every partition budget in all four placed contexts, and
 ## Targets and results
 
 Figures of 1.2 are from its release run (run 16 of [the run
-table](runs/README.rst), `make signoff` from a clean checkout of commit
-REL_COMMIT, which rebuilt the layout of runs 14 and 15 exactly), those of 1.1
+table](runs/README.rst), `make signoff` from a clean checkout of tag
+v1.2, which rebuilt the layout of runs 14 and 15 exactly), those of 1.1
 from its release run (run 10, commit 80d4c3d) and those of 1.0 from its
 release run (run 6, commit 68c39d1). The SRAM's timing and power views are
 typical only, so figures that touch the SRAMs are estimates, the power figures
