@@ -307,3 +307,14 @@ that decided something have a record beside this table.
      - 0
      - 95,850
      - `Layout of 1.2 <2026-12-24-layout-1.2.rst>`_
+   * - 16
+     - 40c6812
+     - both levels
+     - GDS, sign-off, release
+     - +14.0 and +36.0
+     - 0
+     - +7.4 and +8.6
+     - 0
+     - 0
+     - 13,214 and 95,850
+     - `Release 1.2 <2026-12-24-release-1.2.rst>`_

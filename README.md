@@ -11,7 +11,7 @@ generator, the ring node and the readout.
 
 <img src="doc/images/kootenay_ce.png" width="200">
 
-**Status: release 1.2, signed off.** Release 1.2 is tag v1.2. Both
+**Status: release 1.2, signed off.** Release 1.2 is commit 40c6812 (tag v1.2). Both
 levels pass their whole sign-off (SIGNOFF PASS, recorded in
 `runs/signoff.csv`) from one `make signoff` of a clean checkout, with the
 power goals held by sign-off, the project's own checks pass, flat timing
@@ -22,8 +22,8 @@ holds every partition budget in all four placed contexts, and
 ## Targets and results
 
 Figures of 1.2 are from its release run (run 16 of [the run
-table](runs/README.rst), `make signoff` from a clean checkout of tag
-v1.2, which rebuilt the layout of runs 14 and 15 exactly), those of 1.1
+table](runs/README.rst), `make signoff` from a clean checkout of commit
+40c6812, which rebuilt the layout of runs 14 and 15 exactly), those of 1.1
 from its release run (run 10, commit 80d4c3d) and those of 1.0 from its
 release run (run 6, commit 68c39d1). The SRAM's timing and power views are
 typical only, so figures that touch the SRAMs are estimates, the power figures
@@ -139,7 +139,7 @@ targets as goals ([census of 1.1](runs/2026-12-23-census-1.1.rst),
 [layout of 1.2](runs/2026-12-24-layout-1.2.rst), reviewed as R7-1 to R7-4 in
 doc/design_review.rst).
 
-Release 1.2 is tag v1.2. `make signoff THREADS=8` from a clean
+Release 1.2 is commit 40c6812 (tag v1.2). `make signoff THREADS=8` from a clean
 checkout of it, with an empty build folder, rebuilt the layout of runs 14 and
 15 to the cell and gave SIGNOFF PASS for `ce_antenna` (29 checks, `goals` and `record`
 among them) and `kootenay_ce` (30 checks, `levels`, `goals` and `record` among
