@@ -21,9 +21,12 @@ were judged in the same runs.
    hold +6.2 ps, 0 of 80 port buses missed) and port clocks (within 10.9 ps) all PASS; make signoff exit 0
    after 50 minutes
 
-``signoff run signoff/NAME.toml --release`` ran at both levels on the build
-folder of runs 14 and 15, whose layout the clean run rebuilt to the cell; the
-verdict of every check is in ``excerpts/2026-12-24-release-1.2.txt``. CI
+``signoff run signoff/NAME.toml --release`` passed at both levels on the
+build folder of runs 14 and 15, whose layout the clean run rebuilt to the
+cell (SIGNOFF PASS, 29 checks for the partition and 30 for the top). The
+verdict of every check of the clean run is in
+``excerpts/2026-12-24-release-1.2.txt``, and those of the release runs in
+``excerpts/2026-12-24-release-runs-1.2.txt``. CI
 passed on tag v1.2 in a clean clone with an empty home folder (7 passed,
 0 failed, 12.4 minutes).
 
