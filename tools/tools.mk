@@ -40,3 +40,8 @@ EQUIV_JOB := tools/equiv_job.py
 OPENROAD := openroad -no_splash -exit -threads $(THREADS)
 KLAYOUT := klayout -zz
 SIGNOFF := signoff
+
+# register-by-register compare of the frozen and the patched synthesis for
+# the functional ECO, with scan held off and both clocks counted
+ECO_COMPARE := tools/eco_compare.py
+ECO_COMPARE_OPTIONS := --clock clk --clock ring_clk --hold scan_en=0 --hold scan_mode=0 --blackbox ce_antenna
