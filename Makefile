@@ -4,6 +4,7 @@ include tools/tools.mk
 
 BUILD := build
 LEVELS := ce_antenna kootenay_ce
+TOP := kootenay_ce
 PYTHON := python3
 
 .DELETE_ON_ERROR:
@@ -79,6 +80,92 @@ PARTITION_VIEWS := $(BUILD)/ce_antenna/ce_antenna.lef \
 
 layout: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(PARTITION_VIEWS)
 
+# functional ECO of the top
+# The frozen release's sources, flow and databases stay as they are. The
+# patches in eco/ are applied to a copy of the sources, whose top is
+# synthesized with the same script and settings. The two netlists are
+# compared register by register, and the ECO stage copies the logic of the
+# registers that differ into the routed top, which then gets its own fill,
+# final views and GDS.
+ECO := $(BUILD)/eco
+ECO_TOP := $(ECO)/$(TOP)
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN := $(ECO)/design.json
+json_list = $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1) $(2)
+
+$(ECO_DESIGN): $(call hashed,$(ECO_PATCHES) eco/sources.py $(DESIGN_$(TOP)) $(call design_files,$(DESIGN_$(TOP))) \
+                 $(call design_headers,$(DESIGN_$(TOP))) tb/kootenay_ce_extra_tb.sv)
+	$(PYTHON) eco/sources.py --out $(ECO) $(ECO_PATCHES)
+
+$(ECO_TOP)/synth.v: $(ECO_DESIGN) $(call hashed,$(SYNTH_SCRIPT) tools/tools.mk constraints/$(TOP).func.sdc)
+	@mkdir -p $(ECO_TOP)
+	@$(call json_list,$(ECO_DESIGN),files) | tr ' ' '\n' > $(ECO_TOP)/files.txt
+	$(SYNTH) $(SYNTH_SCRIPT) $(TOP) $(ECO_TOP) $(THREADS) $(ECO_TOP)/files.txt "$(BLACK_BOXES_$(TOP))" \
+	  "$$($(call json_list,$(ECO_DESIGN),inc))" > $(ECO_TOP)/synth.log 2>&1 || { tail -20 $(ECO_TOP)/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(ECO_TOP)/synth.log
+
+# connectivity of both netlists, and the registers whose next state differs
+$(ECO_TOP)/frozen.cells: $(call hashed,$(BUILD)/$(TOP)/synth.v eco/netlist.tcl) $(PARTITION_VIEWS_FLOW)
+	@mkdir -p $(ECO_TOP)
+	$(call flow_env,$(TOP)) BUILD_DIR=$(ECO_TOP) NETLIST=$(BUILD)/$(TOP)/synth.v DUMP=$@ \
+	  $(PNR) -log $(ECO_TOP)/netlist_frozen.log eco/netlist.tcl > /dev/null 2>&1 || { tail -20 $(ECO_TOP)/netlist_frozen.log; exit 1; }
+
+$(ECO_TOP)/patched.cells: $(ECO_TOP)/synth.v $(call hashed,eco/netlist.tcl) $(PARTITION_VIEWS_FLOW)
+	$(call flow_env,$(TOP)) BUILD_DIR=$(ECO_TOP) NETLIST=$< DUMP=$@ \
+	  $(PNR) -log $(ECO_TOP)/netlist_patched.log eco/netlist.tcl > /dev/null 2>&1 || { tail -20 $(ECO_TOP)/netlist_patched.log; exit 1; }
+
+$(ECO_TOP)/differ.txt: $(ECO_TOP)/synth.v $(call hashed,$(BUILD)/$(TOP)/synth.v $(ECO_COMPARE))
+	$(PYTHON) $(ECO_COMPARE) --top $(TOP) --frozen $(BUILD)/$(TOP)/synth.v --patched $< \
+	  --files $(ECO_TOP)/files.txt $(foreach dir,$(shell test -f $(ECO_DESIGN) && $(call json_list,$(ECO_DESIGN),inc)),--include $(dir)) \
+	  --work $(ECO_TOP)/compare --out $@ --threads $(THREADS) $(ECO_COMPARE_OPTIONS)
+
+$(ECO_TOP)/plan.tsv: $(ECO_TOP)/frozen.cells $(ECO_TOP)/patched.cells $(ECO_TOP)/differ.txt $(call hashed,eco/plan.py)
+	$(PYTHON) eco/plan.py $(ECO_TOP)/frozen.cells $(ECO_TOP)/patched.cells --differ $(ECO_TOP)/differ.txt --plan $@
+
+# The ECO stage starts from the frozen top's routed database, and the fill
+# and final stages of the flow follow it in the ECO's folder.
+$(ECO_TOP)/start.odb: $(call hashed,$(BUILD)/$(TOP)/final.def)
+	@mkdir -p $(ECO_TOP)
+	cp $(BUILD)/$(TOP)/final.odb $@
+
+$(ECO_TOP)/eco.def: $(ECO_TOP)/start.odb $(ECO_TOP)/plan.tsv \
+                    $(call hashed,eco/patch.tcl eco/settings.tcl $(FLOW_COMMON) flow/$(TOP)/settings.tcl constraints/$(TOP).func.sdc) \
+                    $(PARTITION_VIEWS_FLOW)
+	$(call flow_env,$(TOP)) BUILD_DIR=$(ECO_TOP) ECO_PLAN=$(ECO_TOP)/plan.tsv \
+	  $(PNR) -log $(ECO_TOP)/eco.log eco/patch.tcl > /dev/null 2>&1 || { tail -20 $(ECO_TOP)/eco.log; exit 1; }
+	@tail -1 $(ECO_TOP)/reports/metrics.tsv
+
+$(ECO_TOP)/fill.def: $(call hashed,$(ECO_TOP)/eco.def flow/common/fill.tcl $(FLOW_COMMON) flow/$(TOP)/settings.tcl)
+	$(call flow_env,$(TOP)) BUILD_DIR=$(ECO_TOP) \
+	  $(PNR) -log $(ECO_TOP)/fill.log flow/common/fill.tcl > /dev/null 2>&1 || { tail -20 $(ECO_TOP)/fill.log; exit 1; }
+
+$(ECO_TOP)/final.def: $(call hashed,$(ECO_TOP)/fill.def flow/common/final.tcl $(FLOW_COMMON) flow/$(TOP)/settings.tcl \
+                        constraints/$(TOP).func.sdc) $(PARTITION_VIEWS_FLOW)
+	$(call flow_env,$(TOP)) BUILD_DIR=$(ECO_TOP) \
+	  $(PNR) -log $(ECO_TOP)/final.log flow/common/final.tcl > /dev/null 2>&1 || { tail -20 $(ECO_TOP)/final.log; exit 1; }
+	@tail -1 $(ECO_TOP)/reports/metrics.tsv
+
+$(ECO_TOP)/final.v $(ECO_TOP)/$(TOP).spef $(ECO_TOP)/gds_inputs.txt: $(ECO_TOP)/final.def
+	@test -s $@
+
+$(ECO_TOP)/final.gds: $(call hashed,$(ECO_TOP)/final.def flow/common/gds.py) $(ECO_TOP)/gds_inputs.txt \
+                      $(BUILD)/$(PARTITION)/final.gds
+	$(KLAYOUT) -r flow/common/gds.py -rd layout_def=$(ECO_TOP)/final.def -rd top=$(TOP) \
+	  -rd inputs=$(ECO_TOP)/gds_inputs.txt -rd out=$@ > $(ECO_TOP)/gds.log 2>&1 \
+	  || { tail -20 $(ECO_TOP)/gds.log; exit 1; }
+
+# The own checks read a build folder with a folder for each level: the ECO's
+# holds its top and the frozen partition.
+$(ECO)/$(PARTITION):
+	@mkdir -p $(ECO)
+	ln -s ../$(PARTITION) $@
+
+eco-sources: $(ECO_DESIGN)
+eco-synth: $(ECO_TOP)/synth.v
+eco-plan: $(ECO_TOP)/plan.tsv
+eco-layout: $(ECO_TOP)/final.gds $(ECO)/$(PARTITION)
+.PHONY: eco-sources eco-synth eco-plan eco-layout
+
 # hand-off views
 # The chip team gets one folder a level: GDS, netlist, abstract LEF, Liberty
 # and SPEF of each corner, and the constraints of both modes as read on the
@@ -87,7 +174,6 @@ layout: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(PARTITION_VIEWS
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
-TOP := kootenay_ce
 
 handoff: layout $(HANDOFF)/SHA256SUMS
 
