@@ -444,6 +444,7 @@ proc next_stage {net} {
 }
 
 set chained {}
+set chain_flops {}
 set chains 0
 set broken {}
 set inputs {}
@@ -455,7 +456,7 @@ foreach bterm [[block] getBTerms] {
 set inputs [lsort -dictionary $inputs]
 foreach input $inputs {
     set net [[[block] findBTerm $input] getNet]
-    set flops 0
+    set flops {}
     set end ""
     for {set step 0} {$step < 100000} {incr step} {
         set stage [next_stage $net]
@@ -475,9 +476,10 @@ foreach input $inputs {
             break
         }
         dict set chained $what 1
-        incr flops
+        lappend flops $what
         set net [output_net $what QN]
     }
+    dict set chain_flops $input $flops
     if {$end eq [string map {scan_in scan_out} $input]} {
         incr chains
     } else {
@@ -501,6 +503,79 @@ verdict scan_chains [expr {$chains == $wanted && $own <= [llength $inputs] && ![
     "$chains of $wanted chains run from scan_in to scan_out, broken: [lrange $broken 0 3]"
 verdict scan_flops [expr {[dict size $chained] == $scan_flops && $scan_flops > 0}] \
     "[dict size $chained] of $scan_flops scan flops on a chain"
+
+# clock domains of the own chains
+# The port behind a clock net, back through buffers, inverters and clock
+# gates. A net with more than one driver, or any other cell on the way,
+# leads to no port.
+proc clock_port {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set drivers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers $iterm
+            }
+        }
+        if {[llength $drivers] != 1} {
+            return ""
+        }
+        set inst [[lindex $drivers 0] getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set net [output_net $inst CLK]
+        } elseif {[passes $inst]} {
+            set net NULL
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set net [$iterm getNet]
+                }
+            }
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+set ports {}
+set off {}
+set total 0
+set stray 0
+foreach {clock bits} $::flow(scan_chain_bits) {
+    foreach bit $bits {
+        set input [format $::flow(scan_in) $bit]
+        set flops [expr {[dict exists $chain_flops $input] ? [dict get $chain_flops $input] : {}}]
+        if {![llength $flops]} {
+            lappend off "chain $bit empty"
+        }
+        set others {}
+        foreach flop $flops {
+            set net [output_net $flop CLK]
+            if {![dict exists $ports $net]} {
+                dict set ports $net [clock_port $net]
+            }
+            set port [dict get $ports $net]
+            if {$port ne $clock} {
+                set port [expr {$port eq "" ? "no port" : $port}]
+                dict incr others $port
+                incr stray
+                lappend off "[$flop getName] on $port in chain $bit"
+            }
+        }
+        incr total [llength $flops]
+        set text "chain $bit on $clock: [llength $flops] flops"
+        dict for {port count} $others {
+            append text ", $count on $port"
+        }
+        puts $text
+    }
+}
+verdict scan_domains [expr {![llength $off] && $total > 0}] \
+    "[expr {$total - $stray}] of $total flops of the own chains on their chain's clock, off: [join [lrange $off 0 3] {, }]"
 
 puts "$failures checks failed"
 exit [expr {$failures ? 1 : 0}]
