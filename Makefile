@@ -335,16 +335,21 @@ ci-report:
 	[ $$failed -eq 0 ]
 
 # sign-off
-# The partition runs first, because the top's run reads its verdict. Every
-# step runs, and the target fails if any of them failed.
+# The partition runs first, because the tops' runs read its verdict. The
+# released top is the ECO's, on the partition of the frozen release, so the
+# own checks run on the partition and on the ECO's top. Every step runs, and
+# the target fails if any of them failed.
 OWN_CHECKS := $(foreach level,$(LEVELS),vt-share-$(level) $(level)-check-floorplan $(level)-check-final scan-shift-$(level)) \
               reset-xprop flat-timing port-clocks
+RELEASE_CHECKS := vt-share-$(PARTITION) $(PARTITION)-check-floorplan $(PARTITION)-check-final scan-shift-$(PARTITION) \
+                  eco-own-checks
 
-signoff: layout
+signoff: layout eco-layout
 	@status=0; \
 	$(SIGNOFF) run signoff/ce_antenna.toml -j $(THREADS) || status=1; \
 	$(SIGNOFF) run signoff/kootenay_ce.toml -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(SIGNOFF) run signoff/kootenay_ce_eco.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k $(RELEASE_CHECKS) || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
@@ -387,16 +392,16 @@ activity: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
 # with exit code 0 and its own PASS line, so a log left from an earlier run is
 # removed first.
 define timing_sessions
-	@mkdir -p $(CHECKS); failed=0; \
+	@mkdir -p $(or $(5),$(BUILD))/checks; failed=0; \
 	for session in $(4); do \
-	  first=$${session%:*}; corner=$${session#*:}; log=$(CHECKS)/$(1)_$${first}_$$corner.log; \
+	  first=$${session%:*}; corner=$${session#*:}; log=$(or $(5),$(BUILD))/checks/$(1)_$${first}_$$corner.log; \
 	  rm -f $$log; \
-	  $(3)=$$first CORNER=$$corner BUILD_DIR=$(BUILD) $(PNR) -log $$log $(2) > /dev/null 2>&1 \
+	  $(3)=$$first CORNER=$$corner BUILD_DIR=$(or $(5),$(BUILD)) $(PNR) -log $$log $(2) > /dev/null 2>&1 \
 	    && grep -q '^PASS' $$log || failed=$$((failed + 1)); \
 	  grep -hE '^(PASS|FAIL|hword_ready)| (MISS|UNTIMED)' $$log 2>/dev/null || echo "FAIL $(1) $$first $$corner: no log"; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "PASS $(1): $(words $(4)) sessions"; \
-	else echo "FAIL $(1): $$failed of $(words $(4)) sessions failed, logs in $(CHECKS)"; exit 1; fi
+	else echo "FAIL $(1): $$failed of $(words $(4)) sessions failed, logs in $(or $(5),$(BUILD))/checks"; exit 1; fi
 endef
 
 LEVEL_TIMING := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v $(BUILD)/$(level)/$(level).spef)
@@ -408,6 +413,33 @@ port-clocks: $(LEVEL_TIMING) $(PARTITION_VIEWS)
 	$(call timing_sessions,port-clocks,scripts/port_clocks.tcl,CONTEXT,$(foreach context,$(LEVELS) flat,$(context):ss $(context):ff))
 
 .PHONY: reset-xprop flat-timing port-clocks
+
+# the own checks on the ECO's top, in its build folder with the frozen partition
+ECO_TIMING := $(ECO_TOP)/final.v $(ECO_TOP)/$(TOP).spef $(BUILD)/$(PARTITION)/final.v $(BUILD)/$(PARTITION)/$(PARTITION).spef \
+              $(ECO)/$(PARTITION)
+ECO_OWN_CHECKS := eco-vt-share eco-check-final eco-scan-shift eco-reset-xprop eco-flat-timing eco-port-clocks
+
+eco-vt-share: $(ECO_TOP)/final.def
+	$(PYTHON) scripts/vt_share.py $<
+
+eco-check-final: $(ECO_TOP)/final.def
+	LEVEL=$(TOP) PARTITION_DIR=$(BUILD)/$(PARTITION) DEF=$< $(PNR) scripts/check_floorplan.tcl
+
+eco-scan-shift: $(ECO_TIMING)
+	$(PYTHON) scripts/scan_shift.py $(ECO) --level $(TOP) --simulator "$(NETLIST_SIM)"
+
+eco-reset-xprop: $(ECO_TIMING)
+	$(PYTHON) scripts/reset_xprop.py $(ECO) --simulator "$(NETLIST_SIM)"
+
+eco-flat-timing: $(ECO_TIMING) $(ECO_TOP)/final.def
+	$(call timing_sessions,flat-timing,scripts/flat_timing.tcl,MODE,func:ss shift:ss func:ff shift:ff,$(ECO))
+
+eco-port-clocks: $(ECO_TIMING) $(PARTITION_VIEWS)
+	$(call timing_sessions,port-clocks,scripts/port_clocks.tcl,CONTEXT,$(foreach context,$(LEVELS) flat,$(context):ss $(context):ff),$(ECO))
+
+eco-own-checks: $(ECO_OWN_CHECKS)
+
+.PHONY: $(ECO_OWN_CHECKS) eco-own-checks
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(HASHES) $(CI) $(HANDOFF)
@@ -434,6 +466,22 @@ doc/images/%_hold.png: $(BUILD)/%/final.def scripts/picture.tcl
 doc/images/%_gates.png: $(BUILD)/%/final.def scripts/picture.tcl
 	$(call picture_view,$*,gates)
 	convert $(BUILD)/$*/final_gates.png -resize 1000x -colors 32 $@
+
+# the ECO's top, whole and in a window around the region of the change
+eco_picture = LEVEL=$(TOP) PARTITION_DIR=$(BUILD)/$(PARTITION) PICTURE_DEF=$(ECO_TOP)/final.def \
+  PICTURE=$(ECO_TOP)/final_$(1).png PICTURE_VIEW=eco PICTURE_WIDTH=$(2) PICTURE_AREA="$(3)" QT_QPA_PLATFORM=offscreen \
+  $(OPENROAD) scripts/picture.tcl > $(ECO_TOP)/picture_$(1).log 2>&1 || { tail -20 $(ECO_TOP)/picture_$(1).log; exit 1; }
+
+doc/images/$(TOP)_eco.png: $(ECO_TOP)/final.def scripts/picture.tcl
+	$(call eco_picture,eco,2000,)
+	convert $(ECO_TOP)/final_eco.png -resize 1000x -colors 32 $@
+
+doc/images/$(TOP)_eco_region.png: $(ECO_TOP)/final.def scripts/picture.tcl
+	$(call eco_picture,eco_region,1600,$$(awk '{print $$1 - 15, $$2 - 10, $$3 + 15, $$4 + 10}' $(ECO_TOP)/reports/eco_region.txt))
+	convert $(ECO_TOP)/final_eco_region.png -resize 1000x -colors 64 $@
+
+eco-pictures: doc/images/$(TOP)_eco.png doc/images/$(TOP)_eco_region.png
+.PHONY: eco-pictures
 
 pictures: $(foreach level,$(LEVELS),doc/images/$(level).png doc/images/$(level)_units.png) \
           doc/images/$(PARTITION)_hold.png doc/images/$(PARTITION)_gates.png

@@ -447,9 +447,35 @@ if {[llength $outside]} {
     error "eco: [llength $outside] new cells were legalized outside the region: [lrange $outside 0 4]"
 }
 # clocks and chains
-# Each new flop takes the clock leaf of the nearest flop on the same free
-# clock whose scan output feeds the next flop of its chain directly, and is
+# Each new flop takes the clock leaf of the nearest flop on the free clock
+# whose scan output feeds the next flop of its chain directly, and is
 # stitched between the two, so that the chain keeps one leaf and one domain.
+# A branch behind a clock gate would clock the new flop only in the gate's
+# cycles, which only equivalence with the patched netlist shows, so such
+# leaves are left out.
+proc free_clock {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        foreach bterm [$net getBTerms] {
+            return [expr {[$bterm getIoType] eq "INPUT" && [$bterm getName] eq "clk"}]
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return 0
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master] || [$inst findITerm A] eq "NULL"} {
+            return 0
+        }
+        set iterm [$inst findITerm A]
+    }
+    return 0
+}
+
 proc chain_pairs {} {
     set pairs {}
     foreach inst [[block] getInsts] {
@@ -458,11 +484,8 @@ proc chain_pairs {} {
         }
         set next [[iterm_of $inst QN] getNet]
         set clock [[iterm_of $inst CLK] getNet]
-        if {$next eq "NULL" || $clock eq "NULL" || [clock_root [iterm_of $inst CLK]] ne "clk"} {
-            continue
-        }
-        set driver [driver_of $clock]
-        if {$driver eq "" || [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        # a leaf of the free clock, with no clock gate above it
+        if {$next eq "NULL" || $clock eq "NULL" || ![free_clock [iterm_of $inst CLK]]} {
             continue
         }
         foreach iterm [$next getITerms] {

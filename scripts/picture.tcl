@@ -3,8 +3,9 @@
 #   LEVEL=ce_antenna PICTURE_DEF=build/ce_antenna/place.def PICTURE=out.png openroad -exit scripts/picture.tcl
 #
 # PICTURE_VIEW=units colours the units and the clock tree, PICTURE_VIEW=hold
-# only the hold buffers, PICTURE_VIEW=gates the clock gates and the tree;
-# each wants PICTURE_WIDTH=2000 or so.
+# only the hold buffers, PICTURE_VIEW=gates the clock gates and the tree,
+# PICTURE_VIEW=eco the functional ECO's cells beside the readout; each wants
+# PICTURE_WIDTH=2000 or so. PICTURE_AREA="x0 y0 x1 y1" (um) draws a window.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 source [file join $root flow common kit.tcl]
@@ -14,8 +15,8 @@ set def $::env(PICTURE_DEF)
 set picture $::env(PICTURE)
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 800}]
 set view [expr {[info exists ::env(PICTURE_VIEW)] ? $::env(PICTURE_VIEW) : "plain"}]
-if {$view ni {plain units hold gates}} {
-    puts "PICTURE_VIEW must be plain, units, hold or gates, not $view"
+if {$view ni {plain units hold gates eco}} {
+    puts "PICTURE_VIEW must be plain, units, hold, gates or eco, not $view"
     exit 1
 }
 
@@ -93,6 +94,28 @@ if {$view eq "units"} {
     }
     append draw \n[list select -type Inst -name clkbuf_* -highlight 7]
     lappend legend "[lindex $colours 7] clock tree buffers"
+} elseif {$view eq "eco"} {
+    # The ECO names its logic cells eco_cell_*, and its new registers keep
+    # their RTL names.
+    set added 0
+    set registers 0
+    set readout 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match eco_cell_* $name]} {
+            incr added
+        } elseif {[string match u_readout.close_* $name]} {
+            incr registers
+        } elseif {[string match u_readout.* $name]} {
+            incr readout
+        }
+    }
+    append draw \n[list select -type Inst -name u_readout.* -highlight 1]
+    append draw \n[list select -type Inst -name eco_cell_* -highlight 0]
+    append draw \n[list select -type Inst -name u_readout.close_* -highlight 4]
+    lappend legend "[lindex $colours 1] readout cells of the frozen layout ($readout)"
+    lappend legend "[lindex $colours 0] cells added by the ECO ($added)"
+    lappend legend "[lindex $colours 4] registers added by the ECO ($registers)"
 } else {
     # Hold repair names its buffers hold*, and also pads with plain buffers.
     foreach master $hold_masters {
@@ -101,9 +124,13 @@ if {$view eq "units"} {
     append draw \n[list select -type Inst -name hold* -highlight 0]
     lappend legend "[lindex $colours 0] hold buffers ([join $hold_masters {, }] and buffers named hold*)"
 }
+set area {}
+if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
+    set area [list -area $::env(PICTURE_AREA)]
+}
 append draw "
     gui::clear_selections
-    save_image -width $width [list $picture]
+    save_image -width $width $area [list $picture]
     gui::hide
 "
 gui::show $draw false
