@@ -43,11 +43,25 @@ def drop_outputs(text, top, ports):
     return text
 
 
+def add_inputs(text, top, ports):
+    """Give the top module of the reference inputs that nothing in it reads."""
+    start = re.search(rf"\bmodule\s+{re.escape(top)}\s*\(", text)
+    if not start:
+        sys.exit(f"equiv_job: module {top} not found in the reference")
+    end = text.index(");", start.end())
+    names = [name.strip() for name in text[start.end():end].split(",")]
+    for port in ports:
+        if port in names:
+            sys.exit(f"equiv_job: {port} is already a port of {top} in the reference")
+    declarations = "".join(f"\n  input {port};" for port in ports)
+    return text[:end] + "".join(f", {port}" for port in ports) + ");" + declarations + text[end + 2:]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--stages", required=True, help="the synthesis stages folder")
+    parser.add_argument("--stages", help="the synthesis stages folder, taken as hints")
     parser.add_argument("--files", required=True, help="file with one RTL source a line")
     parser.add_argument("--work", required=True, help="folder for the check, no symbolic link on its path")
     parser.add_argument("--clock", action="append", required=True)
@@ -56,6 +70,12 @@ def main():
     parser.add_argument("--remove-port", action="append", default=[], help="output that scan rewires")
     parser.add_argument("--blackbox", action="append", default=[])
     parser.add_argument("--include", action="append", default=[], help="folder of include files")
+    parser.add_argument("--add-input", action="append", default=[],
+                        help="input of the netlist that the reference lacks; held by --hold")
+    parser.add_argument("--gates-as-enables", action="store_true",
+                        help="library clock gates stand for the enables of their flip-flops")
+    parser.add_argument("--exact-x", action="store_true",
+                        help="the netlist must agree whatever an x of the reference holds")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=1800)
     args = parser.parse_args()
@@ -81,6 +101,17 @@ def main():
         command += ["--remove-port", port]
     subprocess.run(command + sources, check=True)
 
+    # inputs that only the netlist has, held at a constant
+    if args.add_input:
+        held = {pair.split("=")[0] for pair in args.hold}
+        if not set(args.add_input) <= held:
+            sys.exit("equiv_job: an added input must also be held")
+        reference = os.path.join(inputs, "ref.v")
+        with open(reference) as handle:
+            text = add_inputs(handle.read(), args.top, args.add_input)
+        with open(reference, "w") as handle:
+            handle.write(text)
+
     # candidate without the rewired outputs
     with open(args.netlist) as handle:
         netlist = handle.read()
@@ -88,12 +119,13 @@ def main():
         netlist = drop_outputs(netlist, args.top, args.remove_port)
     with open(os.path.join(inputs, "net.v"), "w") as handle:
         handle.write(netlist)
-    shutil.copytree(os.path.realpath(args.stages), os.path.join(inputs, "stages"))
+    if args.stages:
+        shutil.copytree(os.path.realpath(args.stages), os.path.join(inputs, "stages"))
 
     # The reference may hold x (undriven or open values); those then match any value.
     with open(os.path.join(inputs, "ref.findings")) as handle:
         kinds = {line.split()[0] for line in handle if line.strip()}
-    loose = kinds & {"x", "undriven", "full_case", "parallel_case"}
+    loose = bool(kinds & {"x", "undriven", "full_case", "parallel_case"}) and not args.exact_x
 
     def mapping(pairs):
         items = [f"{name}: {value}" for name, value in (pair.split("=") for pair in pairs)]
@@ -110,16 +142,19 @@ def main():
         f"golden_x: {'dont_care' if loose else 'free'}",
         "coarse_cells: true",
         "clock: [" + ", ".join(args.clock) + "]",
-        "hints: ['in/stages']",
         f"threads: {args.threads}",
         f"budget_wall_s: {args.wall}",
         "report_json: report.json",
         "log_file: eqcheck.log",
     ]
+    if args.stages:
+        job.append("hints: ['in/stages']")
     if args.reset:
         job.append(f"reset: {mapping(args.reset)}")
     if args.hold:
         job.append(f"constants: {mapping(args.hold)}")
+    if args.gates_as_enables:
+        job.append("clock_gates: as_enables")
     if len(args.clock) > 1:
         # glitches and crossings are left to the crossing check of sign-off
         job.append("control_rule: off")

@@ -1,6 +1,6 @@
 # Synthesis of one level at the slow corner
-# gatesyn tools/synth.tcl LEVEL OUT_DIR THREADS FILE_LIST [BLACK_BOXES] [INCLUDE_DIRS]
-lassign $argv level out threads file_list black_boxes include_dirs
+# gatesyn tools/synth.tcl LEVEL OUT_DIR THREADS FILE_LIST [BLACK_BOXES] [INCLUDE_DIRS] [SDC]
+lassign $argv level out threads file_list black_boxes include_dirs sdc
 
 set_thread_count $threads
 file mkdir $out
@@ -54,7 +54,11 @@ set_keep_hierarchy -all -across
 # reset bypass keep the form and names that the crossing check looks for.
 set_keep_hierarchy -ports ce_reset_sync* ce_sync* ce_clock_gate* ce_sram_256x64*
 
-read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
+# A unit of a level, synthesized alone, names its own constraints.
+if {$sdc eq ""} {
+  set sdc constraints/$level.func.sdc
+}
+read_sdc -read_dir /opt/signoff $sdc
 
 # SLVT cells are capped at a quarter of each level, and the default price of
 # the leakiest twin left the solver at 30%. A price of 0.1 brought it to 22%
