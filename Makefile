@@ -185,6 +185,84 @@ EQUIV_OPTIONS_kootenay_ce := --clock clk --clock ring_clk --hold scan_en=0 --hol
 $(foreach level,$(LEVELS),$(eval $(call equiv_rule,$(level),stitch)))
 $(foreach level,$(LEVELS),$(eval $(call equiv_rule,$(level),final)))
 
+# equivalence of the spine with release 1.1
+# Release 1.2 put clock gates into the spine without changing its function.
+# Each changed unit, and the spine as a whole with the partitions as black
+# boxes, is synthesized from SPINE_RTL and proved against the RTL of release
+# 1.1 in functional mode, with every clock gate taken as the enable of its
+# bank. The 1.1 sources are taken from git into the build folder. SPINE_RTL
+# names another folder only to see the check fail on a broken copy of rtl/.
+SPINE_BASE := 80d4c3d
+SPINE_RTL := rtl
+SPINE_EQUIV := $(BUILD)/spine_equiv
+SPINE_UNITS := ce_re_fanout ce_readout ce_ring_master kootenay_ce
+
+SPINE_FILES_ce_re_fanout := ce_clock_gate.v ce_re_fanout.v
+SPINE_FILES_ce_readout := ce_clock_gate.v ce_readout.v
+SPINE_FILES_ce_ring_master := ce_clock_gate.v ce_sync.v ce_ring_master.v
+SPINE_FILES_kootenay_ce := $(notdir $(call design_files,$(DESIGN_kootenay_ce)))
+SPINE_HEADERS_kootenay_ce := $(notdir $(call design_headers,$(DESIGN_kootenay_ce)))
+
+# The units alone take the constraints of spine units, and the whole spine
+# those of the top, which synthesis finds by the level's name.
+SPINE_UNIT_SDC := constraints/spine_units.func.sdc
+SPINE_SDC_ce_re_fanout := $(SPINE_UNIT_SDC)
+SPINE_SDC_ce_readout := $(SPINE_UNIT_SDC)
+SPINE_SDC_ce_ring_master := $(SPINE_UNIT_SDC)
+SPINE_BOXES_kootenay_ce := $(BLACK_BOXES_kootenay_ce)
+
+SPINE_OPTIONS := --hold scan_en=0 --gates-as-enables --exact-x
+SPINE_OPTIONS_ce_re_fanout := --clock clk
+SPINE_OPTIONS_ce_readout := --clock clk
+SPINE_OPTIONS_ce_ring_master := --clock clk --clock ring_clk
+SPINE_OPTIONS_kootenay_ce := --clock clk --clock ring_clk --hold scan_mode=0 $(addprefix --blackbox ,$(BLACK_BOXES_kootenay_ce))
+# The ring node's scan_en is new in 1.2, so the 1.1 reference gets it unread.
+SPINE_BASE_OPTIONS_ce_ring_master := --add-input scan_en
+
+# Each netlist is proved against its own RTL as well, so that the proof
+# against 1.1 speaks for the RTL of 1.2 and not for synthesis alone. Only that
+# job takes the synthesis stages as hints, since they lead from the 1.2 RTL to
+# the netlist and cannot guide a proof against 1.1. Each unit starts from an
+# empty folder, because SPINE_RTL may have changed since the last run without
+# any file becoming newer.
+define spine_equiv_rule
+spine-equiv-$(1):
+	@rm -rf $(SPINE_EQUIV)/$(1) && mkdir -p $(SPINE_EQUIV)/$(1)/1.1
+	@for file in $(SPINE_FILES_$(1)) $(SPINE_HEADERS_$(1)); do \
+	  git show $(SPINE_BASE):rtl/$$$$file > $(SPINE_EQUIV)/$(1)/1.1/$$$$file || exit 1; \
+	done
+	@printf '%s\n' $(addprefix $(SPINE_RTL)/,$(SPINE_FILES_$(1))) > $(SPINE_EQUIV)/$(1)/files.txt
+	@printf '%s\n' $(addprefix $(SPINE_EQUIV)/$(1)/1.1/,$(SPINE_FILES_$(1))) > $(SPINE_EQUIV)/$(1)/files_1.1.txt
+	@$(SYNTH) $(SYNTH_SCRIPT) $(1) $(SPINE_EQUIV)/$(1) $(THREADS) $(SPINE_EQUIV)/$(1)/files.txt \
+	  "$(SPINE_BOXES_$(1))" "$(SPINE_RTL)" "$(SPINE_SDC_$(1))" \
+	  > $(SPINE_EQUIV)/$(1)/synth.log 2>&1 || { tail -20 $(SPINE_EQUIV)/$(1)/synth.log; exit 1; }
+	@$(PYTHON) $(EQUIV_JOB) --top $(1) --netlist $(SPINE_EQUIV)/$(1)/synth.v --stages $(SPINE_EQUIV)/$(1)/stages \
+	  --files $(SPINE_EQUIV)/$(1)/files.txt --work $(SPINE_EQUIV)/$(1)/equiv_1.2 --threads $(THREADS) \
+	  --include $(SPINE_RTL) $(SPINE_OPTIONS) $(SPINE_OPTIONS_$(1)) \
+	  > $(SPINE_EQUIV)/$(1)/job_1.2.log 2>&1 || { tail -20 $(SPINE_EQUIV)/$(1)/job_1.2.log; exit 1; }
+	@$(PYTHON) $(EQUIV_JOB) --top $(1) --netlist $(SPINE_EQUIV)/$(1)/synth.v \
+	  --files $(SPINE_EQUIV)/$(1)/files_1.1.txt --work $(SPINE_EQUIV)/$(1)/equiv_1.1 --threads $(THREADS) \
+	  --include $(SPINE_EQUIV)/$(1)/1.1 $(SPINE_OPTIONS) $(SPINE_OPTIONS_$(1)) $(SPINE_BASE_OPTIONS_$(1)) \
+	  > $(SPINE_EQUIV)/$(1)/job_1.1.log 2>&1 || { tail -20 $(SPINE_EQUIV)/$(1)/job_1.1.log; exit 1; }
+	@echo "$(1): netlist of $(SPINE_RTL)/ against its RTL"
+	@$(EQUIV) $(SPINE_EQUIV)/$(1)/equiv_1.2
+	@echo "$(1): netlist of $(SPINE_RTL)/ against the RTL of release 1.1"
+	@$(EQUIV) $(SPINE_EQUIV)/$(1)/equiv_1.1
+
+.PHONY: spine-equiv-$(1)
+endef
+$(foreach unit,$(SPINE_UNITS),$(eval $(call spine_equiv_rule,$(unit))))
+
+spine-equiv:
+	@failed=0; \
+	for unit in $(SPINE_UNITS); do \
+	  $(MAKE) --no-print-directory spine-equiv-$$unit || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "PASS spine equivalence with release 1.1: $(words $(SPINE_UNITS)) of $(words $(SPINE_UNITS)) proved"; \
+	else echo "FAIL spine equivalence with release 1.1: $$failed of $(words $(SPINE_UNITS)) not proved"; exit 1; fi
+
+.PHONY: spine-equiv
+
 # continuous integration
 # Each step leaves a result line, so that ci-report can count them after a
 # run with -k.
