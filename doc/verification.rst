@@ -380,6 +380,20 @@ enable of its own in its always block took two covered branch points with
 it, which lowered the share. This is below the 1.1 figures, and listed in
 the README's open items.
 
+The clock gates that release 1.2 added to the spine are also proved to
+change nothing (``make spine-equiv``). The fan-out, the readout and the ring
+node, each alone, and the whole spine with the partitions as black boxes are
+synthesized from the 1.2 RTL, and each netlist is proved equal to its own RTL
+and to the RTL of release 1.1, in functional mode (``scan_en`` and
+``scan_mode`` at 0) and with every clock gate taken as the enable of its
+bank. Every output, and every pin of the four partitions, agrees in every
+cycle for every input sequence. The registers are matched by the proof and not
+paired by name, because the new gates have no twin in 1.1. Glitches and
+crossings of the two clocks are left to the crossing check, and scan to the
+scan simulation. The record "Equivalence of the spine with release 1.1" gives
+the figures, the run on a broken gate enable that fails, and what stays
+unproved.
+
 Each check of the bench was seen to fail on a broken copy of the bench, of
 its inputs or of the RTL.
 
