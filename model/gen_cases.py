@@ -9,10 +9,12 @@ files, and regenerate them all with ``make cases``, which runs
 
 ``--check`` regenerates in memory and fails if a committed file differs, and
 ``--out DIR`` writes elsewhere. ``--extra`` does the same for the cases of the
-extra bench, in tests/extra/. Each case draws its channels and noise from its
-own fixed seed, runs the reference model over its symbols, checks estimates and
-noise against the true channel and noise, and prints what it measured. Any
-check that fails stops the script with exit code 1 before a file is written.
+extra bench, in tests/extra/, where two cases also get the status words that
+the status model expects of their runs. Each case draws its channels and
+noise from its own fixed seed, runs the reference model over its symbols,
+checks estimates and noise against the true channel and noise, and prints
+what it measured. Any check that fails stops the script with exit code 1
+before a file is written.
 """
 
 import argparse
@@ -29,6 +31,7 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import ce_model as model  # noqa: E402
+import ce_status as status_model  # noqa: E402
 
 CASE_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 EXTRA_DIR = Path(__file__).resolve().parent.parent / "tests" / "extra"
@@ -857,12 +860,166 @@ def check_mid_re_start(outcomes):
                            ["the noise of symbol 0 (symbol 1 lost)", "the noise of the abandoned symbol 2"])
 
 
+def case_arrival():
+    # After a lead-in symbol, each strong symbol is abandoned on one antenna
+    # by its last RE, sent above the legal rate, and the symbol after it must
+    # keep that antenna's noise and powers from the symbol before.
+    case = Case("arrival", "a last RE above the legal rate from six cycles before the next start to one after", 205)
+    rng = random.Random(2051)
+    channels = multipath_set(rng, 30.0)
+    strong = [[Channel([(4.0 * gain, delay) for gain, delay in channel.paths]) for channel in row]
+              for row in multipath_set(rng, 30.0)]
+    case.symbols.append(Symbol(20, 0xF, 0x0100, dmrs_c_init(39, 2, 121), 10.0, channels))
+    plan = ((0x0800, 20.0), (0x1000, 15.0), (0x0400, 25.0), (0x0800, 10.0),
+            (0x1000, 20.0), (0x0400, 25.0), (0x0800, 15.0), (0x1000, 20.0))
+    for index, (setting, snr) in enumerate(plan):
+        case.symbols.append(Symbol(20, 0xF, setting, dmrs_c_init(40 + index, 2, 121), 35.0, strong,
+                                   abandoned=1 << (index % ANTENNAS)))
+        case.symbols.append(Symbol(20, 0xF, setting, dmrs_c_init(40 + index, 11, 121), snr, channels))
+    return case
+
+
+def case_second_start():
+    # Each strong symbol is abandoned by a last RE above the legal rate on the
+    # antennas of its mask. The start after it opens a symbol without REs, and
+    # a second start follows, whose symbol keeps those antennas' noise from
+    # the symbol before the strong one.
+    case = Case("second_start", "a second start one to twenty cycles after a start that abandons a symbol", 206)
+    rng = random.Random(2061)
+    channels = multipath_set(rng, 30.0)
+    strong = [[Channel([(4.0 * gain, delay) for gain, delay in channel.paths]) for channel in row]
+              for row in multipath_set(rng, 30.0)]
+    case.symbols.append(Symbol(20, 0xF, 0x0100, dmrs_c_init(49, 2, 232), 10.0, channels))
+    plan = ((0x0800, 20.0), (0x1000, 15.0), (0x0400, 25.0), (0x0800, 10.0), (0x1000, 20.0))
+    for index, ((setting, snr), mask) in enumerate(zip(plan, SECOND_START_MASKS)):
+        case.symbols.append(Symbol(20, 0xF, setting, dmrs_c_init(50 + index, 2, 232), 35.0, strong, abandoned=mask))
+        case.symbols.append(Symbol(20, 0xF, setting, dmrs_c_init(50 + index, 11, 232), snr, channels))
+    return case
+
+
 EXTRA_CASES = [
     (case_row, check_row),
     (case_abandon, check_abandon),
     (case_mid_re_reset, check_mid_re_reset),
     (case_mid_re_start, check_mid_re_start),
+    (case_arrival, check_abandon),
+    (case_second_start, check_abandon),
 ]
+
+
+# status cases of the extra bench
+
+# The extra bench sends RE k of a stream at its delay plus 2k cycles after the
+# symbol start, and from a fast RE on one cycle earlier. Its runs wait for
+# hword_ready after every symbol that completes, which the schedules below
+# take as the completion limit.
+BENCH_START_GAP = 32
+ARRIVAL_LAG = 4
+ARRIVAL_CYCLES = tuple(range(-6, 2))
+SECOND_START_GAPS = (1, 2, 3, 4, 20)
+SECOND_START_MASKS = (0x1, 0x6, 0x8, 0xB, 0x2)
+RELEASE_12_CUTOFF = 6
+
+
+class Schedule:
+    """Starts and RE cycles of one run of the extra bench."""
+
+    def __init__(self):
+        self.starts = []
+        self.streams = [[] for _ in range(ANTENNAS)]
+
+    def symbol(self, cycle, prb_count, delays, fast=0, length=None):
+        """Starts a symbol in the given cycle and sends its REs. The last RE of
+        each antenna in fast follows the one before it in the next cycle.
+        Returns each stream's last RE cycle."""
+        self.starts.append(status_model.Start(cycle, prb_count))
+        count = 12 * prb_count if length is None else length
+        lasts = []
+        for antenna in range(ANTENNAS):
+            fast_at = count - 1 if (fast >> antenna) & 1 else count
+            cycles = [cycle + delays[antenna] + 2 * k - (k >= fast_at) for k in range(count)]
+            self.streams[antenna] += cycles
+            lasts.append(cycles[-1] if cycles else cycle)
+        return lasts
+
+    def lead_in(self, symbol):
+        lasts = self.symbol(0, symbol.prb_count, [BENCH_START_GAP] * ANTENNAS)
+        return max(lasts) + status_model.COMPLETION_LIMIT
+
+    def statuses(self, cutoff=status_model.CLOSING_CUTOFF):
+        return status_model.statuses(self.starts, self.streams, cutoff)
+
+
+def antenna_list(mask):
+    return ", ".join(str(antenna) for antenna in range(ANTENNAS) if (mask >> antenna) & 1)
+
+
+def arrival_statuses(case):
+    """Each strong symbol's fast last RE arrives in cycle t of the next start.
+    The fast antenna's stream starts ARRIVAL_LAG cycles after the others, so
+    theirs end before the start whatever t is."""
+    schedule = Schedule()
+    cycle = schedule.lead_in(case.symbols[0])
+    steps = []
+    for index, offset in enumerate(ARRIVAL_CYCLES):
+        fast = case.symbols[1 + 2 * index]
+        after = case.symbols[2 + 2 * index]
+        antenna = (fast.abandoned & -fast.abandoned).bit_length() - 1
+        require(fast.abandoned == 1 << antenna, f"arrival step {index}: not one antenna abandoned")
+        delays = [BENCH_START_GAP + (ARRIVAL_LAG if a == antenna else 0) for a in range(ANTENNAS)]
+        lasts = schedule.symbol(cycle, fast.prb_count, delays, fast.abandoned)
+        start = lasts[antenna] - offset
+        cycle = max(schedule.symbol(start, after.prb_count, [BENCH_START_GAP] * ANTENNAS)) \
+            + status_model.COMPLETION_LIMIT
+        steps.append((fast.abandoned, offset, 2 + 2 * index))
+
+    statuses = schedule.statuses()
+    release_12 = schedule.statuses(RELEASE_12_CUTOFF)
+    words = [len(steps), statuses.after_start[0], statuses.after_symbol[0]]
+    lines = []
+    for mask, offset, start in steps:
+        words += [mask, offset, statuses.after_start[start], statuses.after_symbol[start]]
+        lines.append(f"t = {offset} on antenna {antenna_list(mask)}: {statuses.after_start[start]:04x} after the "
+                     f"start, {statuses.after_symbol[start]:04x} after the next symbol "
+                     f"(release 1.2's readout: {release_12.after_start[start]:04x} after the start)")
+    return words, lines
+
+
+def second_start_statuses(case):
+    """The start after each strong symbol comes in the cycle after its last
+    RE, which is the fast one on the antennas of its mask, and opens a
+    symbol without REs that the second start abandons."""
+    schedule = Schedule()
+    cycle = schedule.lead_in(case.symbols[0])
+    steps = []
+    for index, gap in enumerate(SECOND_START_GAPS):
+        fast = case.symbols[1 + 2 * index]
+        after = case.symbols[2 + 2 * index]
+        delays = [BENCH_START_GAP + ((fast.abandoned >> a) & 1) for a in range(ANTENNAS)]
+        first = max(schedule.symbol(cycle, fast.prb_count, delays, fast.abandoned)) + 1
+        schedule.symbol(first, after.prb_count, delays, length=0)
+        cycle = max(schedule.symbol(first + gap, after.prb_count, [BENCH_START_GAP] * ANTENNAS)) \
+            + status_model.COMPLETION_LIMIT
+        steps.append((fast.abandoned, gap, len(schedule.starts) - 2))
+
+    statuses = schedule.statuses()
+    release_12 = schedule.statuses(RELEASE_12_CUTOFF)
+    words = [len(steps), statuses.after_start[0], statuses.after_symbol[0]]
+    lines = []
+    for mask, gap, start in steps:
+        words += [mask, gap, statuses.after_start[start], statuses.after_start[start + 1],
+                  statuses.after_symbol[start + 1]]
+        lines.append(f"second start at +{gap}, fast RE on antenna {antenna_list(mask)}: "
+                     f"{statuses.after_start[start]:04x} after the first, {statuses.after_start[start + 1]:04x} "
+                     f"after the second, {statuses.after_symbol[start + 1]:04x} after the next symbol "
+                     f"(release 1.2's readout: {release_12.after_start[start]:04x} after the first)")
+    return words, lines
+
+
+STATUS_CASES = {
+    "arrival": arrival_statuses,
+    "second_start": second_start_statuses,
+}
 
 
 CASES = [
@@ -920,6 +1077,11 @@ def case_files(name, outcomes, header):
     }
 
 
+def status_file(name, words, header):
+    lines = header + [f"{word & 0xFFFFFFFF:08x}" for word in words]
+    return {f"{name}.status.hex": "\n".join(lines) + "\n"}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", type=Path)
@@ -940,15 +1102,21 @@ def main():
         print(f"{case.name}: {case.summary}")
         for index, outcome in enumerate(outcomes):
             print(f"  {index}: {describe(outcome)}")
+        header = EXTRA_HEADER if arguments.extra else HEADER
         try:
             for index, outcome in enumerate(outcomes):
                 check_masked_zero(index, outcome)
             for line in check(outcomes):
                 print(f"  {line}")
-        except CheckFailure as failure:
+            if case.name in STATUS_CASES:
+                words, lines = STATUS_CASES[case.name](case)
+                for line in lines:
+                    print(f"  {line}")
+                files.update(status_file(case.name, words, header))
+        except (CheckFailure, status_model.StatusModelError) as failure:
             print(f"  FAIL {failure}")
             failed = True
-        files.update(case_files(case.name, outcomes, EXTRA_HEADER if arguments.extra else HEADER))
+        files.update(case_files(case.name, outcomes, header))
     if failed:
         print("case checks failed, no file written", file=sys.stderr)
         return 1
