@@ -495,7 +495,8 @@ port-clocks: $(LEVEL_TIMING) $(PARTITION_VIEWS)
 # the own checks on the ECO's top, in its build folder with the frozen partition
 ECO_TIMING := $(ECO_TOP)/final.v $(ECO_TOP)/$(TOP).spef $(BUILD)/$(PARTITION)/final.v $(BUILD)/$(PARTITION)/$(PARTITION).spef \
               $(ECO)/$(PARTITION)
-ECO_OWN_CHECKS := eco-vt-share eco-check-final eco-scan-shift eco-reset-xprop eco-flat-timing eco-port-clocks
+ECO_OWN_CHECKS := eco-vt-share eco-check-final eco-scan-shift eco-reset-xprop eco-flat-timing eco-port-clocks \
+                  status-latency
 
 eco-vt-share: $(ECO_TOP)/final.def
 	$(PYTHON) scripts/vt_share.py $<
@@ -514,6 +515,18 @@ eco-flat-timing: $(ECO_TIMING) $(ECO_TOP)/final.def
 
 eco-port-clocks: $(ECO_TIMING) $(PARTITION_VIEWS)
 	$(call timing_sessions,port-clocks,scripts/port_clocks.tcl,CONTEXT,$(foreach context,$(LEVELS) flat,$(context):ss $(context):ff),$(ECO))
+
+# The fast RE's latency to the partitions' flag, on the final netlists of the
+# frozen top, whose arrival run must fail, and of the ECO's, where it must pass
+status-latency: $(LEVEL_TIMING) $(ECO_TIMING) $(ECO_DESIGN)
+	@status=0; \
+	$(PYTHON) scripts/status_latency.py $(BUILD) --bench $(ECO)/src/tb/kootenay_ce_extra_tb.sv --bench-result fail \
+	  --simulator "$(NETLIST_SIM)" --work $(CHECKS)/status_latency || status=1; \
+	$(PYTHON) scripts/status_latency.py $(ECO) --bench $(ECO)/src/tb/kootenay_ce_extra_tb.sv --bench-result pass \
+	  --simulator "$(NETLIST_SIM)" --work $(ECO)/checks/status_latency || status=1; \
+	exit $$status
+
+.PHONY: status-latency
 
 eco-own-checks: $(ECO_OWN_CHECKS)
 

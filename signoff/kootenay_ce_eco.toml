@@ -199,13 +199,20 @@ sources.VSS = [
 
 # Rows of 273-PRB symbols at the fastest legal rate, the symbols after an
 # abandoned one under regularization, and core resets, symbol starts and
-# abandons in the second cycle of an RE, against the cases in tests/extra/
+# abandons in the second cycle of an RE, against the cases in tests/extra/.
+# The patched bench adds the status fix's runs: an RE above the legal rate
+# arriving in every cycle from 6 before a start to 1 after it, a second start
+# 1 to 4 and 20 cycles after one that abandons a symbol, and the RE above the
+# legal rate 0, 1 and 2 REs from the end of its stream.
 [[extra_bench]]
 top = "kootenay_ce_extra_tb"
 files = ["build/eco/src/tb/kootenay_ce_extra_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=row +seed=1", "+test=row_read +seed=2", "+test=abandon +seed=3", "+test=abandon +seed=4",
-            "+test=mid_re_reset +seed=5", "+test=mid_re_start +seed=6", "+test=mid_re_abandon +seed=7"]
+            "+test=mid_re_reset +seed=5", "+test=mid_re_start +seed=6", "+test=mid_re_abandon +seed=7",
+            "+test=arrival +seed=13", "+test=second_start +seed=14",
+            "+test=mid_re_abandon +seed=7 +fast_from_end=0", "+test=mid_re_abandon +seed=7 +fast_from_end=1",
+            "+test=mid_re_abandon +seed=7 +fast_from_end=2"]
 
 # Power on the sign-off workload, the four partitions at their own runs'
 # figures and the spine. The SRAMs' figures in them are estimates.
