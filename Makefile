@@ -356,7 +356,7 @@ CI := $(BUILD)/ci
 CI_CHECKS := lock,design,bench,mutants
 ci_result = mkdir -p $(CI) && echo "$(1)" > $(CI)/$(2).result
 
-ci: ci-function ci-equiv ci-early ci-floorplan ci-pin-order
+ci: ci-function ci-function-eco ci-equiv ci-early ci-floorplan ci-pin-order
 
 ci-function: $(foreach level,$(LEVELS),ci-function-$(level))
 
@@ -368,6 +368,18 @@ ci-function-$(1):
 .PHONY: ci-function-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call ci_bench_rule,$(level))))
+
+# The ECO's function: the patches applied to a copy of the sources, and the
+# bench, the extra bench with its new runs, coverage and mutants on the
+# patched RTL
+CI_ECO_CHECKS := $(CI_CHECKS),coverage
+
+ci-function-eco: $(ECO_DESIGN)
+	@rm -f $(CI)/function-eco.result
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml --only $(CI_ECO_CHECKS) --out $(CI)/function-eco -j $(THREADS) \
+	  && $(call ci_result,PASS,function-eco) || { $(call ci_result,FAIL,function-eco); exit 1; }
+
+.PHONY: ci-function-eco
 
 ci-equiv: $(BUILD)/ce_antenna/stitch.def
 	@rm -f $(CI)/equiv.result
@@ -400,7 +412,7 @@ ci-pin-order:
 	$(MAKE) --no-print-directory check-pin-order \
 	  && $(call ci_result,PASS,pin-order) || { $(call ci_result,FAIL,pin-order); exit 1; }
 
-CI_STEPS := function-ce_antenna function-kootenay_ce equiv early-ce_antenna early-kootenay_ce floorplan pin-order
+CI_STEPS := function-ce_antenna function-kootenay_ce function-eco equiv early-ce_antenna early-kootenay_ce floorplan pin-order
 
 ci-report:
 	@passed=0; failed=0; \

@@ -640,3 +640,94 @@ change, and four faults were found.
        writes an estimate returns an unspecified word, and why the spine
        never sends one.
      - Document change (Partition interface, RE and request cases).
+
+Release 1.3 plan
+----------------
+
+Release 1.3 fixes the status of a symbol that an RE above the legal rate
+abandons in its last cycles, as a functional ECO on the routed top of release
+1.2, with the partition unchanged. The plan was reviewed before any change,
+cycle by cycle from ``fft_sym_start`` at the top's pin in cycle 0, and five
+faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R8-1
+     - high
+     - The fault was seen for fast REs up to five cycles before the start,
+       but only the partition's pin cycles 2 to 4 lie between the readout's
+       close and the partition's blanking in cycle 5. If the latency from an
+       RE at the pin to bit 1 were 7 cycles, an RE 1 or 2 cycles before the
+       start would flag only after the blanking, and no readout window could
+       recover it. Runs at ``+fast_from_end`` 0 to 2 cannot tell the cases
+       apart.
+     - The latency was measured on the routed netlists of 1.2: 5 cycles for
+       every arrival from -6 to -1, with bit 1 low from cycle 5. Every flag
+       of the closing symbol reaches ``flags_q`` by cycle 5, so the readout
+       closes each start's status in cycle 5 and the spine needs no RE
+       count of its own. The interface gives the outcome of every arrival
+       cycle.
+     - ``make status-latency`` on both netlists, and the extra bench's
+       ``arrival`` run (fails on 1.2 at t = -5 to -1, passes on the ECO).
+   * - R8-2
+     - high
+     - The readout's gated banks keep the enables of their 1.2 load
+       conditions. An ECO that copies only the cones of registers' D pins
+       keeps an old enable, and a new flop put under the nearest gate gets
+       no edge after a start without requests. Shift mode hides both, since
+       every gate is open there.
+     - The compare takes every clock gate's enable as a compare point, like
+       a register's input. The patch changes no enable, and the new
+       registers are on the free clock, so the ECO clocks them only from
+       leaves with no gate above them. A first ECO run that took the
+       nearest leaf put 11 of them behind a fan-out gate, and equivalence
+       with the patched netlist failed on exactly those registers.
+     - Sign-off ``equiv`` of the ECO's netlist against the patched
+       synthesis, ``gatesim`` and the extra bench on the ECO's netlist.
+   * - R8-3
+     - medium
+     - A second start inside the first one's window (S1 in cycle 0 abandons
+       symbol A with a late flag, S2 in cycle 1 abandons symbol B) would,
+       with one closing register, put A's flag into B's status or lose it.
+     - Each start has its own stage of the closing pipeline and its status
+       is formed from its own symbol, in the fifth cycle after it. The
+       interface gives the outcome of a second start 1 to 4 cycles after
+       the first.
+     - Extra-bench run ``second_start`` with a second start 1, 2, 3, 4 and
+       20 cycles after the first, the ring's status polled in every ring
+       cycle.
+   * - R8-4
+     - medium
+     - The routed 1.2 database is filled, so the new cells cannot be
+       legalized with every cell locked, and with all fillers removed the
+       frozen placement check and ``cells_removed`` would count every
+       filler, under names that no except list can give in advance.
+     - The ECO removes the fillers only in a region around the changed
+       registers, grown until its fillers give four times the new cells'
+       area (10.2 by 20.2 um, 761 fillers), and refills the gaps. The
+       sign-off command's frozen check and its cell figures leave fillers
+       out, so the except list names no filler pattern, which the command
+       would reject as matching no change.
+     - Sign-off ``frozen``: 41 removed cells and 27 new clock sinks, all
+       listed, and ``cells_added``, ``cells_removed`` within the plan's
+       bounds.
+   * - R8-5
+     - medium
+     - The readout's capture registers sit beside the east channel, where
+       the ring node's ``ring_clk`` flops sit too, so the nearest chain for a
+       new flop can be a ``ring_clk`` chain, and the shift path between the
+       trees is not timed.
+     - Each new flop is stitched between two flops of one free ``clk`` leaf
+       whose scan path runs directly, at most four new flops a leaf. The
+       floorplan check reports each chain's clock and fails on a flop of
+       another clock; it failed on a copy of the 1.2 layout with one flop
+       moved to the ``ring_clk`` tree.
+     - Own checks ``eco-check-final`` (verdict ``scan_domains``) and
+       ``eco-scan-shift``.

@@ -343,6 +343,55 @@ Unused bits of a register read 0.
 The core sends its status whenever it changes, after each symbol start and each
 completed symbol, and in full when the ring's out-of-reset level rises.
 
+Status of a symbol start
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``fft_sym_start`` sampled in cycle 0, the status that the start leaves is
+formed in cycle 5 and is final from cycle 6, when the core sends it. By then
+every event of the closing symbol has reached the status, however late its RE
+came. The status keeps the closing symbol's flags, or those of the abandoned
+symbol, together with the events of the symbol's last REs.
+
+The table gives the outcome for the last RE of antenna a's stream, which
+follows the RE before it in the next cycle (above the legal rate) and arrives
+in cycle t. The other streams are complete. Bit 0 is set throughout.
+
+.. list-table:: Last RE above the legal rate, by arrival cycle
+   :header-rows: 1
+
+   * - Arrival cycle t
+     - Status after the start
+     - Status after the next symbol
+   * - -1 or earlier
+     - bit 4+a set, bit 2 clear: the symbol is abandoned, and the spine counts
+       12P REs on the stream
+     - bit 4+a clear, count one higher
+   * - 0
+     - bits 2 and 4+a set: the RE comes with the start, is ignored and not
+       flagged, and the stream is one RE short
+     - bit 4+a clear, count one higher
+   * - +1
+     - bits 2 and 4+a set: the RE before it comes with the start and is
+       ignored, and this RE is the next symbol's first RE, so the stream of the
+       closing symbol is two REs short
+     - bit 4+a set, count one higher: the next symbol is completed on 12P+1 REs
+       of that stream, with a sequence error and an extra RE, and that
+       antenna's estimates of it are not valid
+
+A second start 1 to 4 cycles after the first abandons the symbol that the
+first one started, with missing REs on every antenna. Each start's status is
+formed from its own symbol, in the fifth cycle after that start, and is sent
+once, so a flag of the first start's symbol never lands in the second's
+status. The second status follows the first by as many cycles as the starts
+are apart. Whether the ring receives the first one depends on where its
+status transfer stands, as for any status change during a transfer: with the
+second start 1 cycle after the first, the transfer loads the second status,
+and the ring reads only that one.
+
+An RE of the new symbol in the 32 cycles after its start (see the RE cases)
+flags the new symbol. Its earliest flag reaches the readout in cycle 7, after
+the closing symbol's status has been formed.
+
 Resets
 ------
 

@@ -772,6 +772,39 @@ cycle inside the limit of 7.
 The LLR bus has exactly two register stages (``ce_llr_pipe``), both in the
 east channel. Each leg is about 180 um of M7, about 130 ps.
 
+Status of a symbol start
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A symbol start reaches the readout two cycles after ``fft_sym_start`` is
+sampled (``sym_accept`` from the RE fan-out), but the closing symbol's flags
+come later. An RE in cycle t at the top's pins is seen by the partition's
+descrambler in cycle t+3, its flag is registered in cycle t+4, and
+``est_status`` carries it at the partition's pin in cycle t+5. The partition
+gets the start in cycle 2 and holds bits 0 and 1 low from cycle 5, so the last
+RE that can flag the closing symbol arrives in cycle -1 and reaches the pin in
+cycle 4, and the readout's register ``flags_q`` in cycle 5. We measured the
+five cycles on the routed netlists of release 1.2 (record "Functional ECO of
+release 1.3").
+
+Each start's status therefore waits in a closing pipeline of three stages in
+the readout (``close_*``). At the start the pipeline takes the streams that
+are missing REs, the dropped streams and the flags gathered so far, because
+the fan-out and the sequence generator clear these for the new symbol. Three
+cycles later, in cycle 5, the status is formed with the flags that ``flags_q``
+holds in that cycle and is sent. Bits 0 and 1 are held until the partition
+blanks them, so their value in cycle 5 holds every event of the symbol. A
+second start takes the next free stage, so each start's status is formed from
+its own symbol. A new symbol's first flag reaches ``flags_q`` in cycle 7 at
+the earliest, from an RE in cycle 1.
+
+Release 1.2 closed the status at ``sym_accept`` and then ignored the flags for
+eight cycles, so an RE above the legal rate 1 to 5 cycles before the start
+abandoned the symbol without setting status bit 4+a. Release 1.3 fixes this as
+a functional ECO on the routed top of release 1.2: the RTL change is a patch
+of the readout alone, and the partition is that of release 1.2. The status is
+sent three cycles later than in release 1.2. The readout latency, the LLR
+latency, every H word and the sign-off workload are unchanged.
+
 Sequence FIFO depth
 ~~~~~~~~~~~~~~~~~~~
 
