@@ -170,12 +170,13 @@ eco-layout: $(ECO_TOP)/final.gds $(ECO)/$(PARTITION)
 # The chip team gets one folder a level: GDS, netlist, abstract LEF, Liberty
 # and SPEF of each corner, and the constraints of both modes as read on the
 # final layout. Each level's abstract script writes its own views, in one
-# session a corner and one a mode.
+# session a corner and one a mode. The released top is the ECO's, on the
+# partition of the frozen release.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 
-handoff: layout $(HANDOFF)/SHA256SUMS
+handoff: layout eco-layout $(HANDOFF)/SHA256SUMS
 
 # A stale SPEF of an earlier final layout would pass for the views of an early one.
 ifneq ($(filter handoff $(HANDOFF)/%,$(MAKECMDGOALS)),)
@@ -208,6 +209,25 @@ $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/$(1).$(mode).sdc): $(BUILD)/$(1)/$
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 
+# the same views of the ECO's top, from its own folder
+$(ECO_TOP)/$(TOP)_%.lib: $(call hashed,$(ECO_TOP)/final.def flow/$(TOP)/abstract.tcl $(FLOW_COMMON) \
+                           flow/$(TOP)/settings.tcl constraints/$(TOP).func.sdc) \
+                         $(BUILD)/$(PARTITION)/$(PARTITION)_%.lib
+	$(call flow_env,$(TOP)) BUILD_DIR=$(ECO_TOP) CORNER=$(shell echo $* | tr a-z A-Z) \
+	  $(PNR) -log $(ECO_TOP)/abstract_$*.log flow/$(TOP)/abstract.tcl \
+	  > /dev/null 2>&1 || { tail -20 $(ECO_TOP)/abstract_$*.log; exit 1; }
+
+$(ECO_TOP)/$(TOP).lef: $(ECO_TOP)/$(TOP)_ss.lib
+	@test -s $@
+
+$(foreach corner,$(HANDOFF_CORNERS),$(ECO_TOP)/$(TOP)_$(corner).spef): $(ECO_TOP)/$(TOP)_%.spef: $(ECO_TOP)/$(TOP)_%.lib
+	@test -s $@ || { echo "$@ is missing: the views are not of the final layout"; exit 1; }
+
+$(foreach mode,$(HANDOFF_MODES),$(ECO_TOP)/$(TOP).$(mode).sdc): $(ECO_TOP)/$(TOP).%.sdc: \
+    $(call hashed,constraints/$(TOP).%.sdc) $(ECO_TOP)/$(TOP)_ss.spef
+	$(call flow_env,$(TOP)) BUILD_DIR=$(ECO_TOP) MODE=$* $(PNR) -log $(ECO_TOP)/constraints_$*.log flow/$(TOP)/abstract.tcl \
+	  > /dev/null 2>&1 || { tail -20 $(ECO_TOP)/constraints_$*.log; exit 1; }
+
 # the folder, one sub-folder a level
 HANDOFF_FILES :=
 
@@ -220,10 +240,11 @@ endef
 
 handoff_views = $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
                 $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc)
+release_dir = $(if $(filter $(TOP),$(1)),$(ECO_TOP),$(BUILD)/$(1))
 $(foreach level,$(LEVELS), \
-  $(eval $(call handoff_copy,$(level)/$(level).gds,$(BUILD)/$(level)/final.gds)) \
-  $(eval $(call handoff_copy,$(level)/$(level).v,$(BUILD)/$(level)/final.v)) \
-  $(foreach view,$(call handoff_views,$(level)),$(eval $(call handoff_copy,$(level)/$(view),$(BUILD)/$(level)/$(view)))))
+  $(eval $(call handoff_copy,$(level)/$(level).gds,$(call release_dir,$(level))/final.gds)) \
+  $(eval $(call handoff_copy,$(level)/$(level).v,$(call release_dir,$(level))/final.v)) \
+  $(foreach view,$(call handoff_views,$(level)),$(eval $(call handoff_copy,$(level)/$(view),$(call release_dir,$(level))/$(view)))))
 
 # Checksums and the commit go with the files, and nothing of an earlier
 # hand-off stays in the folder.

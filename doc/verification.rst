@@ -753,19 +753,83 @@ bench or of the case generator, which was put back afterwards.
      - ``FAIL symbol 3: the noise of the abandoned symbol 2 changes only 0
        words on some antenna``
 
-Release 1.1 fails the interface in one case that these runs reach. An RE
+Release 1.2 fails the interface in one case that these runs reach. An RE
 above the legal rate that comes five cycles or less before the next
 ``fft_sym_start`` at the top's pins abandons the antenna's symbol as it
 should, but status bit 4+a stays clear. With ``+test=mid_re_abandon +seed=7
 +fast_from_end=0`` (and likewise 1 and 2) both simulators report ``after the
 start of symbol 4: status 0201, expected flags 91 and count 2``, while the
-words of symbol 4 equal the model's. The partition does flag the RE, with
-its ``est_status`` bit 1 high in the second cycle after ``re_sym_start``, as
-the partition's timing allows. The spine's status logic (``ce_readout``)
-closes the old symbol's flags when the start arrives and then ignores the
-flags for 8 cycles, so a flag that arrives later is lost. With the RE 7
-cycles before the start (``+fast_from_end=3``, the default) the bit is set.
-The sign-off runs keep that default until the RTL is mended.
+words of symbol 4 equal the model's. The spine's status logic closed the old
+symbol's flags when the start arrived and then ignored the flags for 8
+cycles. Release 1.3 mends it as a functional ECO (see the Kootenay-CE
+specification, Status of a symbol start), and the runs below cover it.
+
+Status runs of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's tests are a patch of the extra bench, ``eco/extra_bench.patch``,
+which make applies to a copy of the bench with the RTL patch. The expected
+status words come from the status model, ``model/ce_status.py``, which applies
+the interface's RE cases and status rules to the cycles of the starts and of
+each stream's REs. ``model/gen_cases.py --extra`` writes them into
+``tests/extra/`` beside the cases. The ECO's sign-off configuration runs every
+run of release 1.2 and these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it sends and checks
+   * - ``test=arrival``
+     - eight symbols in turn, each with the last RE of one antenna's stream
+       in the cycle after the RE before it, so above the legal rate, and the
+       next start placed so that this RE arrives in cycle t, for t = -6 to
+       +1. The status after each start and after the symbol that follows must
+       equal the model's, and so must the H words wherever the interface
+       defines them (not those of the symbol after t = +1, which takes the
+       stray RE).
+   * - ``test=second_start``
+     - a start that abandons a symbol with a late RE above the legal rate,
+       followed by a second start 1, 2, 3, 4 and 20 cycles later, which
+       abandons the symbol that the first one started. The ring reads the
+       status in every ring cycle from the first start until 48 ring cycles
+       after the second. Every word read must be the status before the first
+       start, the first start's or the second start's, in that order, ending
+       on the second's, and at 20 cycles the first start's must be read. A
+       clean symbol then follows.
+   * - ``test=mid_re_abandon`` with ``+fast_from_end`` 0, 1 and 2
+     - the run of release 1.2 with the late RE above the legal rate 0, 1 and
+       2 REs before the end of its stream.
+
+On the RTL and the netlists of release 1.2 the five new runs fail, and on
+the ECO's RTL and netlists every run passes (record "Functional ECO of
+release 1.3"). On 1.2 ``test=arrival`` fails at t = -5 to -1 (``t = -5, after
+the start of symbol 4: status 0201, the model gives 0221``) and passes at -6,
+0 and +1, and ``test=second_start`` fails at 20 cycles (``the first start's
+status 0521 was never read``). With the second start 1 cycle after the first,
+the ring reads only the second status on both releases, because the status
+transfer loads the later word, as the interface allows. At 2 to 4 cycles the
+1.2 run passes, because its wrong first status is the same word as the status
+before the first start.
+
+``make status-latency`` runs ``test=arrival`` on the routed netlists of both
+releases with a wrapper that watches the partitions' pins. On both, each
+fast RE from t = -6 to -1 raises ``est_status`` bit 1 five cycles after it
+arrives, and the partition holds the bit low from cycle 5 after the start.
+The wrapper fails unless the bench fails on 1.2 and passes on the ECO, and it
+failed once when told to expect a failure on the ECO.
+
+Each new check was seen to fail on bad input: ``test=arrival`` with its
+status file one word short, ``test=second_start`` with the first status of
+the 20-cycle step altered, and ``gen_cases.py --extra --check`` on the altered
+files. The status model refuses the cases that it does not time (an RE taken
+3 to 31 cycles after a start, streams more than 24 REs apart, starts out of
+order).
+
+On the patched RTL the top's draw catches 28 of 30 and 17 of 20 mutants, with
+the five survivors of release 1.2 below, and the runs cover 97.3% of the
+top's lines and 94.0% of its branches, against 97.2% and 93.9% in 1.2. The
+partition is unchanged and keeps its figures of 1.2.
 
 Not covered
 -----------
@@ -801,9 +865,9 @@ bench now drives all three against the model in its ``mid_re`` runs (see
   RE two cycles after the last one, the words equalled the model's and no
   assertion fired, but the window FIFO of group 1 reached its depth of 6
   pairs on every antenna, which the window monitor fails.
-- An RE above the legal rate five cycles or less before the next start, in
-  the sign-off runs, because release 1.1 then leaves the status bit clear
-  (see `Runs in mid-RE`_).
+- An extra RE after a completed symbol, in the last five cycles before the
+  next start. The closing rule adds its flag to the status that the start
+  leaves, as for an abandoned symbol, but no run sends one so late.
 
 In the locked bench the symbol after a rate error is tested only with a
 regularization of 0, so its independence from the tracker state of the

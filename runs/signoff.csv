@@ -28,3 +28,18 @@ kootenay_ce,setup_slack_ns,0.041245
 kootenay_ce,synth_cells,6101
 kootenay_ce,timed_endpoints,11682
 kootenay_ce,wire_length_um,249305
+kootenay_ce_eco,bench_readout_cycles,825
+kootenay_ce_eco,bench_symbol_cycles,6682
+kootenay_ce_eco,cell_area_um2,1606.12
+kootenay_ce_eco,core_area_um2,115065
+kootenay_ce_eco,die_area_um2,116570
+kootenay_ce_eco,excepted_endpoints,834
+kootenay_ce_eco,exceptions,20
+kootenay_ce_eco,hold_slack_ns,0.006277
+kootenay_ce_eco,max_delays_ns,14.9042
+kootenay_ce_eco,period_ns,0.9042
+kootenay_ce_eco,power_mw,137.081
+kootenay_ce_eco,setup_slack_ns,0.041063
+kootenay_ce_eco,synth_cells,6178
+kootenay_ce_eco,timed_endpoints,11790
+kootenay_ce_eco,wire_length_um,250159
