@@ -1,11 +1,17 @@
 # Top level of release 1.3: the functional ECO on the routed top of release 1.2
 include = "signoff/kootenay_ce.limits.toml"
+design = "$design"
+
+# The ECO's design and top by default. The status runs are seen to fail on
+# release 1.2 with -D design=design.json -D top=build/kootenay_ce.
+[vars]
 design = "build/eco/design.json"
+top = "build/eco/kootenay_ce"
 
 [files]
-synth = "build/eco/kootenay_ce/synth.v"
-def = "build/eco/kootenay_ce/final.def"
-gds = "build/eco/kootenay_ce/final.gds"
+synth = "$top/synth.v"
+def = "$top/final.def"
+gds = "$top/final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
