@@ -529,7 +529,7 @@ port-clocks: $(LEVEL_TIMING) $(PARTITION_VIEWS)
 ECO_TIMING := $(ECO_TOP)/final.v $(ECO_TOP)/$(TOP).spef $(BUILD)/$(PARTITION)/final.v $(BUILD)/$(PARTITION)/$(PARTITION).spef \
               $(ECO)/$(PARTITION)
 ECO_OWN_CHECKS := eco-vt-share eco-check-final eco-scan-shift eco-reset-xprop eco-flat-timing eco-port-clocks \
-                  status-latency
+                  status-latency netlist-bench
 
 eco-vt-share: $(ECO_TOP)/final.def
 	$(PYTHON) scripts/vt_share.py $<
@@ -560,6 +560,21 @@ status-latency: $(LEVEL_TIMING) $(ECO_TIMING) $(ECO_DESIGN)
 	exit $$status
 
 .PHONY: status-latency
+
+# The extra bench of the ECO's configuration on the final netlists: every run
+# passes on the ECO's top, and the status fix's runs fail on the frozen top.
+ECO_STATUS_RUNS := test=arrival,seed=13 test=second_start,seed=14 \
+                   $(foreach from,0 1 2,test=mid_re_abandon,seed=7,fast_from_end=$(from))
+
+netlist-bench: $(LEVEL_TIMING) $(ECO_TIMING) $(ECO_DESIGN)
+	@status=0; \
+	$(PYTHON) scripts/netlist_bench.py $(ECO) --config signoff/$(TOP)_eco.toml --simulator "$(NETLIST_SIM)" \
+	  --work $(ECO)/checks/netlist_bench || status=1; \
+	$(PYTHON) scripts/netlist_bench.py $(BUILD) --config signoff/$(TOP)_eco.toml --simulator "$(NETLIST_SIM)" \
+	  --work $(CHECKS)/netlist_bench $(foreach run,$(ECO_STATUS_RUNS),--expect $(run)=fail) || status=1; \
+	exit $$status
+
+.PHONY: netlist-bench
 
 eco-own-checks: $(ECO_OWN_CHECKS)
 
