@@ -318,3 +318,25 @@ that decided something have a record beside this table.
      - 0
      - 13,214 and 95,850
      - `Release 1.2 <2026-12-24-release-1.2.rst>`_
+   * - 17
+     - 7ce9d94
+     - ``kootenay_ce``, functional ECO on run 16
+     - GDS, sign-off
+     - +35.9
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 95,866
+     - `Functional ECO of 1.3 <2026-12-24-eco-1.3.rst>`_ (equivalence failed)
+   * - 18
+     - be2119a
+     - ``kootenay_ce``, functional ECO on run 16
+     - GDS, sign-off
+     - +36.0
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 95,866
+     - `Functional ECO of 1.3 <2026-12-24-eco-1.3.rst>`_
