@@ -208,7 +208,10 @@ met by 14.0 ps and flat hold by 6.2 ps. The early margins are smaller than in
 1.1 because the partitions' registers are now clocked 16 ps later against
 the spine's (7.1 ps ahead of them instead of 22.8 ps), and an early margin is
 the time by which a change from the spine arrives after the partitions'
-capture edge.
+capture edge. On the ECO's top of release 1.3 (runs 18 and 19) every budget
+still holds, with the least late margin at 120.8 ps on the same bus, whose
+repair buffer stands beside the ECO's new wires, the least early margin at
+21.5 ps, flat setup at 14.0 ps and flat hold at 6.2 ps.
 
 .. list-table:: Least margin to the budgets by placed context (ps)
    :header-rows: 1

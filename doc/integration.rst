@@ -8,8 +8,9 @@ it from the south, the MIMO detector reads it from the north, the LDPC
 decoder's LLR bus passes through it from north to south, and the register ring
 enters from the east. What is seen at the ports is specified in the
 Kootenay-CE interface, and the order of every pin is in Pin order. The
-measured figures on this page are those of runs 14 and 15 in the run table,
-the layout of release 1.2.
+measured figures on this page are those of release 1.3: the partition of
+runs 14 and 15 in the run table, and the ECO's top of run 18, which is the
+top of run 15 with the status fix in the readout.
 
 Outline and orientation
 -----------------------
@@ -300,9 +301,9 @@ from their pins.
    * - Chains
      - Flops per chain
    * - 0 to 31, in the partitions
-     - 1,191 (1,185 in chain 7 of each partition)
+     - 1,178 (1,174 in chain 7 of each partition)
    * - 32 to 34, spine on ``clk``
-     - 733, 733 and 731
+     - 760, 733 and 731
    * - 35, spine on ``ring_clk``
      - 153
 

@@ -473,7 +473,7 @@ Extra bench
 
 Release 1.1 keeps the testbench above and its cases locked, so the tests
 that the release adds stand in a second bench of the same top,
-``tb/kootenay_ce_extra_tb.sv`` (``kootenay_ce_extra_tb``). Both sign-off
+``tb/kootenay_ce_extra_tb.sv`` (``kootenay_ce_extra_tb``). The sign-off
 configurations list it under ``[[extra_bench]]``, so its runs count for
 coverage and mutants at both levels, but not at a release. It takes its cases
 from ``tests/extra/``, which ``model/gen_cases.py --extra`` writes (the

@@ -11,44 +11,55 @@ generator, the ring node and the readout.
 
 <img src="doc/images/kootenay_ce.png" width="200">
 
-**Status: release 1.2, signed off.** Release 1.2 is commit 40c6812 (tag v1.2). Both
-levels pass their whole sign-off (SIGNOFF PASS, recorded in
-`runs/signoff.csv`) from one `make signoff` of a clean checkout, with the
-power goals held by sign-off, the project's own checks pass, flat timing
-holds every partition budget in all four placed contexts, and
-`signoff run --release` passes at both levels. See
-[Release 1.2](#release-12).
+**Status: release 1.3, signed off.** Release 1.3 is the top of release 1.2
+with a functional ECO that fixes the status of a symbol abandoned by a late
+RE above the legal rate, on the partition of release 1.2. The partition and
+the ECO's top pass their whole sign-off (SIGNOFF PASS, recorded in
+`runs/signoff.csv`) from one `make signoff` of a clean checkout, which also
+rebuilds and signs off the top of 1.2, the project's own checks pass on the
+partition and on the ECO's top, flat timing holds every partition budget in
+all four placed contexts, and `signoff run --release` passes for the
+partition and the ECO's top. See [Release 1.3](#release-13).
 
 ## Targets and results
 
-Figures of 1.2 are from its release run (run 16 of [the run
-table](runs/README.rst), `make signoff` from a clean checkout of commit
-40c6812, which rebuilt the layout of runs 14 and 15 exactly), those of 1.1
+Figures of 1.3 are from its release run (run 19 of [the run
+table](runs/README.rst), `make signoff` from a clean checkout, which rebuilt
+the ECO of run 18 exactly); the partition of 1.3 is that of 1.2. Figures of
+1.2 are from its release run (run 16, `make signoff` from a clean checkout of
+commit 40c6812, which rebuilt the layout of runs 14 and 15 exactly), those of 1.1
 from its release run (run 10, commit 80d4c3d) and those of 1.0 from its
 release run (run 6, commit 68c39d1). The SRAM's timing and power views are
 typical only, so figures that touch the SRAMs are estimates, the power figures
 among them.
 
-| Target | Limit | 1.2 (run 16) | 1.1 (run 10) | 1.0 (run 6) | Source |
-|---|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 904.2 ps | setup slack: partition +19.5 ps, top +41.2 ps, flat +14.0 ps | +19.3, +44.6, +12.6 ps | +22.3, +46.3, +14.0 ps | sign-off and flat timing |
-| Hold at FF, both modes, 10 ps uncertainty | >= 0 | partition +7.0 ps, top +6.3 ps, flat +6.2 ps | +8.2, +9.8, +8.5 ps | +8.2, +11.2, +9.1 ps | sign-off and flat timing |
-| Partition port budgets in all four contexts, func and shift, SS and FF | every budget | 0 misses; least margins 125.6 ps late, 21.5 ps early | 0 misses; 102.0 and 31.6 ps | 0 misses; 112.0 and 25.1 ps | flat timing |
-| Clocks: skew, latency | 30 ps at port registers | partition skew 31.8 ps, port skew 17.1 ps, latency 258 ps; top skew 16.9 ps, port skew 8.8 ps; spine against partitions within 10.9 ps | partition 28.6, 12.5, 233 ps; top 12.5, 7.4 ps; 25.2 ps | partition 23.2, 9.1, 275 ps; top 23.0, 11.2 ps; 21.0 ps | sign-off and port clocks |
-| Readout latency, request pin to H word pin | <= 7 cycles | 6, every request | 6 | 6 | testbench |
-| LLR bus latency | exactly 2 cycles | 2, every beat | 2 | 2 | testbench |
-| 273-PRB symbol at one RE every second cycle, streams 24 REs apart, first RE to `hword_ready` | <= 6,800 cycles | 6,682 | 6,682 | 6,682 | testbench workload |
-| 819 back-to-back requests | <= 826 cycles | 825 | 825 | 825 | testbench workload |
-| SLVT share | <= 25% of cells | partition 17.4%, top 4.4% | 17.1%, 4.9% | 13.1%, 2.7% | own check |
-| Partition outline | 3:5, 53% start, die <= 25,500 um2 | 119.2 x 197.6 um (23,565 um2), kept from 1.1 | 119.2 x 197.6 um (23,565 um2) | 119.9 x 198.7 um (23,833 um2) | floorplan |
-| Top die and channels | channels <= 10 um, die <= 128,000 um2 | 274.6 x 424.4 um (116,570 um2), channel 6.648 um | the same | 276.0 x 425.5 um (117,464 um2), 5.568 um | floorplan check |
-| Static IR drop | 0.5% partition, 2.0% top | partition 0.162%; top 0.727% | 0.232%, 1.325% | 0.252%, 1.259% | sign-off |
-| Power on the workload, TT, partition | <= 36.0 mW (1.2) | 32.87 mW (SRAMs 18.31, clock 2.27, flops 5.12) | 57.41 mW (40.86, 3.02, 6.32) | 57.51 mW (40.9, 3.1) | sign-off goal |
-| Power on the workload, TT, top (four partitions and the spine) | <= 150 mW (1.2) | 137.03 mW, spine 5.54 mW | 235.30 mW, spine 5.67 mW | 235.7 mW, spine 5.69 mW | sign-off goal |
-| Mutants | 26 of 30, 14 of 20 control | partition 30 of 30 and 20 of 20, top 28 of 30 and 17 of 20 | 30, 20; 28, 18 | the same | sign-off |
-| Coverage | 90% lines and branches | partition 96.6% and 92.7%, top 97.2% and 93.9% | 96.6/92.8%, 97.2/93.9% | 96.5/93.0%, 97.2/94.1% | sign-off |
+| Target | Limit | 1.3 (run 19) | 1.2 (run 16) | 1.1 (run 10) | 1.0 (run 6) | Source |
+|---|---|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 904.2 ps | +19.5 ps (partition of 1.2), top +41.1 ps, flat +14.0 ps | setup slack: partition +19.5 ps, top +41.2 ps, flat +14.0 ps | +19.3, +44.6, +12.6 ps | +22.3, +46.3, +14.0 ps | sign-off and flat timing |
+| Hold at FF, both modes, 10 ps uncertainty | >= 0 | +7.0, +6.3, +6.2 ps | partition +7.0 ps, top +6.3 ps, flat +6.2 ps | +8.2, +9.8, +8.5 ps | +8.2, +11.2, +9.1 ps | sign-off and flat timing |
+| Partition port budgets in all four contexts, func and shift, SS and FF | every budget | 0 misses; 120.8 ps late, 21.5 ps early | 0 misses; least margins 125.6 ps late, 21.5 ps early | 0 misses; 102.0 and 31.6 ps | 0 misses; 112.0 and 25.1 ps | flat timing |
+| Clocks: skew, latency | 30 ps at port registers | partition as 1.2; top skew 16.9 ps, port skew 8.7 ps; within 10.9 ps | partition skew 31.8 ps, port skew 17.1 ps, latency 258 ps; top skew 16.9 ps, port skew 8.8 ps; spine against partitions within 10.9 ps | partition 28.6, 12.5, 233 ps; top 12.5, 7.4 ps; 25.2 ps | partition 23.2, 9.1, 275 ps; top 23.0, 11.2 ps; 21.0 ps | sign-off and port clocks |
+| Readout latency, request pin to H word pin | <= 7 cycles | 6, every request | 6, every request | 6 | 6 | testbench |
+| LLR bus latency | exactly 2 cycles | 2, every beat | 2, every beat | 2 | 2 | testbench |
+| 273-PRB symbol at one RE every second cycle, streams 24 REs apart, first RE to `hword_ready` | <= 6,800 cycles | 6,682 | 6,682 | 6,682 | 6,682 | testbench workload |
+| 819 back-to-back requests | <= 826 cycles | 825 | 825 | 825 | 825 | testbench workload |
+| SLVT share | <= 25% of cells | partition 17.4%, top 4.5% | partition 17.4%, top 4.4% | 17.1%, 4.9% | 13.1%, 2.7% | own check |
+| Partition outline | 3:5, 53% start, die <= 25,500 um2 | that of 1.2 | 119.2 x 197.6 um (23,565 um2), kept from 1.1 | 119.2 x 197.6 um (23,565 um2) | 119.9 x 198.7 um (23,833 um2) | floorplan |
+| Top die and channels | channels <= 10 um, die <= 128,000 um2 | that of 1.2 | 274.6 x 424.4 um (116,570 um2), channel 6.648 um | the same | 276.0 x 425.5 um (117,464 um2), 5.568 um | floorplan check |
+| Static IR drop | 0.5% partition, 2.0% top | partition 0.162%; top 0.727% | partition 0.162%; top 0.727% | 0.232%, 1.325% | 0.252%, 1.259% | sign-off |
+| Power on the workload, TT, partition | <= 36.0 mW (1.2) | 32.87 mW (partition of 1.2) | 32.87 mW (SRAMs 18.31, clock 2.27, flops 5.12) | 57.41 mW (40.86, 3.02, 6.32) | 57.51 mW (40.9, 3.1) | sign-off goal |
+| Power on the workload, TT, top (four partitions and the spine) | <= 150 mW (1.2) | 137.08 mW, spine 5.59 mW | 137.03 mW, spine 5.54 mW | 235.30 mW, spine 5.67 mW | 235.7 mW, spine 5.69 mW | sign-off goal |
+| Mutants | 26 of 30, 14 of 20 control | partition as 1.2, top 28 of 30 and 17 of 20 | partition 30 of 30 and 20 of 20, top 28 of 30 and 17 of 20 | 30, 20; 28, 18 | the same | sign-off |
+| Coverage | 90% lines and branches | partition as 1.2, top 97.3% and 94.0% | partition 96.6% and 92.7%, top 97.2% and 93.9% | 96.6/92.8%, 97.2/93.9% | 96.5/93.0%, 97.2/94.1% | sign-off |
+| Status bit 4+a of a symbol that an RE above the legal rate abandons, RE from 6 cycles before `fft_sym_start` to 1 after | the interface's RE cases | set at every arrival cycle, as the model gives; the five status runs pass | clear for an RE 1 to 5 cycles before the start | the same | the same | extra bench, RTL and netlists |
+| ECO on the 1.2 top: cells added, cells removed, nets rerouted | goals 170, 45, 420 from the plan | 165, 41, 300; no cell of 1.2 moved or resized | | | | sign-off `frozen` and goals |
 
-The partition's power fell by 24.5 mW: 22.6 mW at the SRAMs, whose clocks now
+Release 1.3 changes 8 registers of the readout and adds 27, in 165 cells
+beside the readout on the routed top of 1.2 with 41 of its cells removed, so
+its figures follow those of 1.2 closely. The least late port margin fell by
+4.8 ps, because the ECO's wires pass beside a repair buffer of that bus.
+
+In 1.2 the partition's power fell by 24.5 mW: 22.6 mW at the SRAMs, whose clocks now
 stop outside their accesses (5.25% of the workload's cycles), 1.2 mW at the
 flops and 0.7 mW in the clock tree, from register gating. The spine's figure
 is 5.54 mW against 5.67 mW in 1.1, lower from its own register gating and
@@ -56,16 +67,16 @@ the smaller hold repair.
 
 Cells and area by kind, partition and top:
 
-| Kind | Partition 1.2 | Partition 1.1 | Partition 1.0 | Top 1.2 | Top 1.1 | Top 1.0 |
-|---|---|---|---|---|---|---|
-| Synthesized cells | 42,851 | 43,608 | 44,698 | 6,101 | 6,230 | 6,230 |
-| Placed cells | 48,280 | 48,743 | 56,564 | 10,505 | 11,297 | 11,792 |
-| Flops | 9,420 | 9,420 | 9,522 | 2,354 | 2,354 | 2,354 |
-| Flop inverters | 4,236 | 4,687 | 4,368 | 1,846 | 1,873 | 1,496 |
-| Hold buffers | 2,455 | 2,227 | 8,811 | +6.3BUF | 2,413 | 3,039 |
-| Clock buffers and gates | 677 (137 gates) | 816 (90) | 694 | 240 (30) | 207 (18) | 240 |
-| Standard-cell area (um2) | 7,595.8 | 7,644.4 | 8,191.5 | 1,589.7 | 1,629.7 | 1,669.6 |
-| In all, four partitions and the top | 203,625 placed | 206,269 placed | 238,048 placed | | | |
+| Kind | Partition 1.2 and 1.3 | Partition 1.1 | Partition 1.0 | Top 1.3 | Top 1.2 | Top 1.1 | Top 1.0 |
+|---|---|---|---|---|---|---|---|
+| Synthesized cells | 42,851 | 43,608 | 44,698 | 6,178 | 6,101 | 6,230 | 6,230 |
+| Placed cells | 48,280 | 48,743 | 56,564 | 10,629 | 10,505 | 11,297 | 11,792 |
+| Flops | 9,420 | 9,420 | 9,522 | 2,381 | 2,354 | 2,354 | 2,354 |
+| Flop inverters | 4,236 | 4,687 | 4,368 | 1,884 | 1,846 | 1,873 | 1,496 |
+| Hold buffers | 2,455 | 2,227 | 8,811 | 2,040 | 2,040 (1,353 functional, 608 port, 75 shift) | 2,413 | 3,039 |
+| Clock buffers and gates | 677 (137 gates) | 816 (90) | 694 | 240 (30) | 240 (30) | 207 (18) | 240 |
+| Standard-cell area (um2) | 7,595.8 | 7,644.4 | 8,191.5 | 1,606.1 | 1,589.7 | 1,629.7 | 1,669.6 |
+| In all, four partitions and the top | 203,749 placed (1.3), 203,625 (1.2) | 206,269 placed | 238,048 placed | | | | |
 
 The requirements estimate 26,000 cells a partition, 13,000 in the spine and
 about 117,000 placed in all. At unchanged function the partition's floor is
@@ -80,7 +91,10 @@ clock and gating.
 
 ## RTL freeze
 
-The RTL is frozen at commit 1d6a738, the last change to `rtl/`: each SRAM's
+The RTL is frozen at commit 1d6a738, the last change to `rtl/`. Release 1.3
+changes the function only through its ECO, whose RTL change is the patch
+`eco/readout_status.patch`, applied to a copy of the sources, so that `rtl/`
+and the flow still build release 1.2. At 1d6a738 each SRAM's
 clock behind a gate of its own, and every idle register bank behind a gate,
 reopened for the reason in the [census of release 1.1](runs/2026-12-23-census-1.1.rst).
 From there on an RTL change needs a reason from a report, a review or a
@@ -97,15 +111,22 @@ with OpenROAD, Yosys, Verilator and KLayout. The test command, which CI runs:
 
     make ci
 
-It runs the function checks of both levels with mutants, the partition's flow
-through scan stitching, the equivalence of that netlist with the RTL, the early
-sign-off of both levels and the floorplan check, in about 14 minutes.
-`make signoff` rebuilds both levels from the RTL to GDS, the ECO stage after
-routing included, runs the whole sign-off of the partition and then of the
-top, and then the project's own checks (SLVT share, floorplan, scan shift
-through every chain, reset from unknown state, flat timing against the
-partition budgets, and clocks at the port registers). `make handoff` writes the
-views for the chip team into `build/handoff` (see doc/integration.rst), and
+It runs the function checks of both levels with mutants, the ECO's function
+checks on the patched sources (the bench, the extra bench with the status
+runs, coverage and mutants), the partition's flow through scan stitching, the
+equivalence of that netlist with the RTL, the early sign-off of both levels
+and the floorplan check, in about 20 minutes.
+`make signoff` rebuilds both levels of release 1.2 from the RTL to GDS, then
+the functional ECO on the routed 1.2 top (the patched synthesis, the compare
+by register, the ECO stage, fill, final views and GDS), runs the whole
+sign-off of the partition, of the 1.2 top and of the ECO's top, and then the
+project's own checks on the partition and the ECO's top (SLVT share,
+floorplan with each chain's clock, scan shift through every chain, reset from
+unknown state, flat timing against the partition budgets, clocks at the port
+registers, the fast RE's latency on both tops' netlists and the extra bench
+on both). `make eco-layout` builds the ECO alone. `make handoff` writes the
+views for the chip team into `build/handoff` (see doc/integration.rst), the
+ECO's top with the partition of 1.2, and
 `make check-pin-order` compares doc/pin_order.rst with the floorplans' pin
 lists. `make cases` regenerates the testbench's cases from the reference
 model, `make pictures` the pictures above.
@@ -119,13 +140,43 @@ model, `make pictures` the pictures above.
 | `model/` | bit-exact reference model, case generator and model check |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, scan, power grid, placement, clock tree, routing, ECO and abstract stages |
+| `eco/` | the functional ECO of release 1.3: RTL and bench patches, the copy of the sources, the compare plan and the ECO stage |
 | `tools/` | the tool layer: make include, synthesis script, equivalence job, tool check |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `scripts/` | the project's own checks and generators |
 | `doc/` | specification, interface, integration notes, pin order, budgets, review table, verification plan |
 | `runs/` | run table and run records |
 
-## Release 1.2
+## Release 1.3
+
+Release 1.3 fixes one fault of 1.2: an RE above the legal rate in the last
+five cycles before `fft_sym_start` abandoned the antenna's symbol but left
+status bit 4+a clear. The fast RE's flag reaches the partition's pin five
+cycles after the RE (measured on the routed netlists of 1.2), so each start's
+status now waits three cycles in a closing pipeline of the readout and takes
+the flags in cycle 5, the last cycle before the partition blanks them. Each
+start has its own stage, so a second start never closes the first one's
+symbol. The status is sent three cycles later than in 1.2, and nothing else
+that the ports show changes (doc/interface.rst, Status of a symbol start;
+reviewed as R8-1 to R8-5 in doc/design_review.rst).
+
+The change is a functional ECO on the routed top of release 1.2, and the
+partition is that of 1.2. The equivalence tool compares the patched and the
+frozen synthesis register by register (8 registers differ, 27 are new), and
+the ECO stage copies their cones into the routed top: 165 cells added and 41
+removed, all in a 10 by 20 um region of the spine, 300 nets rerouted, no cell
+of 1.2 moved. Sign-off's frozen check holds ports, pins, pin order, outline,
+placement and the clock tree to the 1.2 top, and its equivalence proves the
+ECO's netlist against the patched RTL. The status runs fail on 1.2 and pass
+on the ECO, on the RTL and on the final netlists, and the locked testbench
+passes unchanged ([record](runs/2026-12-24-eco-1.3.rst)).
+
+<img src="doc/images/kootenay_ce_eco_region.png" width="400">
+
+The ECO's cells in the spine: new cells green, new registers red, the
+readout of 1.2 yellow.
+
+## Release 1.2 (earlier)
 
 Release 1.2 cuts the power of 1.1 at unchanged function, against the locked
 testbench. Each SRAM's clock passes a gate of its own, a strong ICGx5p33DC
@@ -186,22 +237,27 @@ that go to the chip team.
 
 ## Open items
 
-- A rate error in the last five cycles before `fft_sym_start` (at the top's
-  pins) abandons the antenna's symbol, but status bit 4+a stays clear,
-  against the interface's table of RE cases. The partition does raise
-  `est_status` bit 1, two cycles after its `re_sym_start`, and the readout
-  has already closed the old symbol's flags by then. The H words are right.
-  Found by the extra bench (`+test=mid_re_abandon +seed=7 +fast_from_end=0`,
-  1 or 2 reproduce it); its sign-off run aims the fast RE seven cycles before
-  the start, where the flag is set, because release 1.2 keeps the function
-  of 1.1. The fix belongs to the readout in a later release.
+- The ECO's region is refilled with fillers, which sign-off's frozen check
+  does not compare, so the refill is judged by DRC and LVS alone, and the
+  except list holds no filler pattern (the check rejects an entry that
+  matches no change). The ECO copies each changed register's whole cone
+  (138 cells) rather than only the logic that differs.
+- The least late port margin is 120.8 ps, 4.8 ps below 1.2, on
+  `cfg_prb_count` of `u_ant1`, whose repair buffer stands in the ECO's region.
+- The extra bench runs on the final netlists only in the project's own
+  `make netlist-bench`, without delays, since sign-off runs it on the RTL.
+  The closing rule also adds an extra RE's flag to a completed symbol's
+  status in the last five cycles before the next start, which no run sends.
+- The spine's modules of 1.2 are proved equal to those of 1.1 with every
+  clock gate as an enable (`make spine-equiv`,
+  [record](runs/2026-12-24-spine-equivalence.rst)), on every output and
+  partition pin in every cycle, but not register by register: the tool
+  counts a gate's latch as a register and finds no partner for a new gate.
 - Branch coverage is 92.7% at the partition against 92.8% in 1.1, and the
   top's control mutants 17 of 20 against 18 of 20. Banks that moved behind a
   gate without an enable of their own took covered branch points with them,
   and the new surviving mutant (a gate's reset term) cannot be shown by any
   legal input (doc/verification.rst). Both stay above their bars.
-- The spine's register gating was checked by the benches, the crossings check
-  and the mutants, not by a cycle-by-cycle comparison with the RTL before it.
 - Four mutants of the top survived in 1.1 and stay, each shown to be invisible
   at the top's pins under legal input (doc/verification.rst).
 - The sign-off tool times the top on the partition's Liberty views, and the
