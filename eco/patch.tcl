@@ -316,8 +316,8 @@ foreach entry $pins {
             continue
         }
         set iterm [iterm_of [dict get $new_insts $cell] $pin]
-    } elseif {$pin in {CLK QN}} {
-        # a changed register keeps its clock and its output
+    } elseif {$pin eq "CLK" || $direction eq "OUTPUT"} {
+        # a changed register or clock gate keeps its clock and its output
         continue
     } else {
         set iterm [iterm_of [dict get $points [point_key $cell]] $pin]
