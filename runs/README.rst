@@ -340,3 +340,14 @@ that decided something have a record beside this table.
      - 0
      - 95,866
      - `Functional ECO of 1.3 <2026-12-24-eco-1.3.rst>`_
+   * - 19
+     - 5e9fc15
+     - both levels of 1.2 and the ECO's top
+     - GDS, sign-off, release
+     - +14.0, +36.0 and +36.0
+     - 0
+     - +7.4, +8.6 and +8.6
+     - 0
+     - 0
+     - 13,214, 95,850 and 95,866
+     - `Release 1.3 <2026-12-24-release-1.3.rst>`_

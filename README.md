@@ -115,7 +115,7 @@ It runs the function checks of both levels with mutants, the ECO's function
 checks on the patched sources (the bench, the extra bench with the status
 runs, coverage and mutants), the partition's flow through scan stitching, the
 equivalence of that netlist with the RTL, the early sign-off of both levels
-and the floorplan check, in about 20 minutes.
+and the floorplan check, in about 15 minutes.
 `make signoff` rebuilds both levels of release 1.2 from the RTL to GDS, then
 the functional ECO on the routed 1.2 top (the patched synthesis, the compare
 by register, the ECO stage, fill, final views and GDS), runs the whole
@@ -170,6 +170,16 @@ placement and the clock tree to the 1.2 top, and its equivalence proves the
 ECO's netlist against the patched RTL. The status runs fail on 1.2 and pass
 on the ECO, on the RTL and on the final netlists, and the locked testbench
 passes unchanged ([record](runs/2026-12-24-eco-1.3.rst)).
+
+Release 1.3 is commit 5e9fc15 (tag v1.3), the ECO's top with the partition
+of release 1.2. `make signoff THREADS=8` from a clean checkout of it, with an
+empty build folder, rebuilt release 1.2 and the ECO to the cell and gave
+SIGNOFF PASS for `ce_antenna` (29 checks), the 1.2 top `kootenay_ce` (30) and
+the ECO's top `kootenay_ce_eco` (31, `frozen`, `levels`, `goals` and `record`
+among them), and every own check passed. `signoff run signoff/NAME.toml
+--release` passed for the partition and the ECO's top
+([record](runs/2026-12-24-release-1.3.rst)). Later commits are documents and
+records only.
 
 <img src="doc/images/kootenay_ce_eco_region.png" width="400">
 
