@@ -36,3 +36,5 @@ records only.
 
    signoff run signoff/ce_antenna.toml --release
    SIGNOFF PASS ce_antenna: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/kootenay_ce_eco.toml --release
+   SIGNOFF PASS kootenay_ce_eco: 31 passed; not applicable: antenna, rebuilt, faults
