@@ -66,7 +66,7 @@ synth: $(foreach level,$(LEVELS),synth-$(level))
 # It gives a rule for $(BUILD)/LEVEL/STAGE.def of each stage below, for
 # final.gds, final.v and LEVEL.spef, and for the partition's LEF and Liberty
 # views of each corner.
-STAGES := floorplan scan grid global_place stitch place cts global_route route eco fill final
+STAGES := floorplan scan grid global_place spare stitch place cts global_route route eco fill final
 -include flow/flow.mk
 
 define stage_rule

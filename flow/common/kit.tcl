@@ -58,3 +58,12 @@ set ::kit(slvt_cells) {*_ASAP7_75t_SL}
 # Scan flop of each plain flop, by regular expression on the master name.
 # SDFH keeps the pins D, CLK and QN and adds SI and SE.
 set ::kit(scan_swap) {{^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} {SDFHx\1_ASAP7_75t_\2}}
+
+# Spare group, in two rows: kind, master, count. LVT at x1 or x2, with the
+# tie cells that hold every spare input.
+set ::kit(spare_rows) {
+    {sdfh SDFHx1_ASAP7_75t_L 1 inv INVx1_ASAP7_75t_L 2 buf BUFx2_ASAP7_75t_L 1 xor2 XOR2x1_ASAP7_75t_L 1
+     tiehi TIEHIx1_ASAP7_75t_L 1 tielo TIELOx1_ASAP7_75t_L 1}
+    {nand2 NAND2x1_ASAP7_75t_L 2 nor2 NOR2x1_ASAP7_75t_L 2 aoi21 AOI21x1_ASAP7_75t_L 1 oai21 OAI21x1_ASAP7_75t_L 1
+     and3 AND3x1_ASAP7_75t_L 1 or3 OR3x1_ASAP7_75t_L 1}
+}

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] procs.tcl]
 source [file join [file dirname [info script]] scan_procs.tcl]
 
-open_stage global_place
+open_stage spare
 run_hook stitch
 
 stitch_scan_chains $::flow(scan_chain_bits) $::flow(scan_band) $::flow(scan_out_buffer)

@@ -85,6 +85,11 @@ set ::flow(place_density) 0.55
 set ::flow(held_ports) {llr_in_* llr_out_*}
 set ::flow(port_buffer) BUFx4_ASAP7_75t_R
 
+# spare cells
+# One group at each point of a grid over every area of rows, so that any
+# cell has a group within about 15 um.
+set ::flow(spare_pitch) 20.0
+
 # scan
 set ::flow(scan_chain_bits) {clk {32 33 34} ring_clk {35}}
 set ::flow(scan_band) 10.0
@@ -94,7 +99,7 @@ set ::flow(scan_out) {scan_out[%d]}
 set ::flow(scan_enable) scan_en
 # ports that the modes hold by case analysis
 set ::flow(mode_ports) {scan_en scan_mode}
-set ::flow(scan_exclude) {}
+set ::flow(scan_exclude) {spare_*}
 
 # clock tree
 set ::flow(clock_port) clk
