@@ -310,6 +310,101 @@ from their pins.
 The kit's scan flops pass the chain through an inverting output, so a chain
 may hand its data out inverted. The test program must take each chain's polarity from the netlist, as the project's scan shift check does for every chain.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later fix of the size seen so far can
+be made in metal alone, with every cell left in its place. The spares stand in
+groups at the points of a regular grid. The grid is laid over each area of
+standard-cell rows, which is a rectangle of row segments with the same extent.
+An area of width W and height H gets ceil(W / 20 um) x ceil(H / 20 um) groups,
+one at the centre of each equal cell. Groups of an area are therefore never
+more than 20 um apart in x or in y, and no group stands in an SRAM halo or over
+a macro, since neither holds rows. The partition's groups come from its own
+layout, so they are the same in all four instances, mirrored with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Areas of rows
+     - Groups
+   * - ``ce_antenna``
+     - the core between the SRAM rows (117.1 x 106.9 um, 6 x 6), the strip west
+       of the SRAMs and the three channels between them in each SRAM row
+       (8 areas of 7.5 to 10.5 x 44.3 um, 1 x 3 each)
+     - 60
+   * - ``kootenay_ce``
+     - the spine north and south of the channel (29.9 x 198.7 um and 29.9 x
+       199.0 um, 2 x 10 each), the south band, the channel between the
+       partition rows and the north band (272.5 um long, 14 groups each)
+     - 82
+
+At the top the channel between the partition rows holds the LLR pipeline and
+the ring ports' cells, so it gets one row of 14 groups along its whole length.
+The spine is 29.9 um wide and needs two columns, which sets most of the top's
+spare area.
+
+A group holds the kinds that the status fix of release 1.3 needed once its
+logic is mapped to simple gates, all LVT at x1 or x2, in two adjacent rows
+around its grid point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a group
+   * - inverter, buffer
+     - ``INVx1``, ``BUFx2``
+     - 2, 1
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+   * - AOI21, OAI21
+     - ``AOI21x1``, ``OAI21x1``
+     - 1, 1
+   * - XOR2
+     - ``XOR2x1``
+     - 1
+   * - three-input AND, OR
+     - ``AND3x1``, ``OR3x1``
+     - 1, 1
+   * - scan flop
+     - ``SDFHx1``
+     - 1
+   * - tie cells
+     - ``TIEHIx1``, ``TIELOx1``
+     - 1, 1
+
+A group is 15 cells, 5.7 um of row in two rows and 1.55 um2. The spare area is
+therefore 92.7 um2 in the partition, about 1.2% of its placed standard cells,
+and 126.7 um2 at the top, about 8% of its thin logic. The worst place in the
+largest grid cell (19.5 x 17.8 um, in the partition's core) is 13.2 um from
+the group's point, and a cell of the group stands up to 1.5 um to the side of
+it, so every row site has a spare of every kind within 15 um. That is the
+limit of the spare check.
+
+A spare that a change uses is no longer free. Most kinds stand once in a
+group, so a used spare leaves its grid cell to the neighbouring groups, one
+pitch away, and a change that takes one kind from two neighbouring groups
+leaves the middle between them about 20 um from the next free one. After a
+change the spare check takes the used spares out and holds every row site
+within 30 um (one and a half pitches) of a free spare of each kind. A fix may
+so draw on the groups around it, but may not empty a whole neighbourhood of a
+kind.
+
+Every spare's name starts with ``spare_`` (``spare_NNN_KIND_N``, group NNN),
+and each group has its own tie nets, ``spare_NNN_lo`` and ``spare_NNN_hi``.
+The inputs of NAND2 and AND3 spares are tied high and the rest low, and their
+outputs are left open. The spares are fixed in place and marked dont_touch, so
+that neither repair nor legalization changes them. The spare flop's D, SI and
+SE are tied low, its QN is open and its clock pin is on the ungated ``clk``
+net before the clock tree is built, so the tree takes it as a sink and
+balances it with the others. A fix that uses a spare flop needs no clock wire.
+The scan stitch and the restitch after the tree leave ``spare_*`` out, so no
+spare flop is in a chain.
+
 Data interfaces
 ---------------
 
