@@ -486,6 +486,40 @@ $(foreach level,$(LEVELS),$(eval $(call scan_shift_rule,$(level))))
 reset-xprop: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v)
 	$(PYTHON) scripts/reset_xprop.py $(BUILD) --simulator "$(NETLIST_SIM)"
 
+# spare cells
+# Each level's final layout is held to the plan's reach from every row site
+# and to its kinds. The negative run takes one column of groups out of each
+# level's DEF and passes only where the check then fails on reach.
+SPARE_REACH ?= 15.0
+SPARE_KINDS ?= inv,buf,nand2,nor2,aoi21,oai21,xor2,and3,or3,sdfh,tiehi,tielo
+check_spares = $(PYTHON) scripts/check_spares.py $(1) --reach $(SPARE_REACH) --kinds $(SPARE_KINDS) \
+               --partition-dir $(BUILD)/$(PARTITION)
+
+define spare_check_rule
+spare-check-$(1): $(BUILD)/$(1)/final.def
+	$(call check_spares,$$<)
+.PHONY: spare-check-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call spare_check_rule,$(level))))
+
+spare-checks: $(foreach level,$(LEVELS),spare-check-$(level))
+
+spare-check-negative: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def)
+	@mkdir -p $(CHECKS); failed=0; \
+	for level in $(LEVELS); do \
+	  cut=$(CHECKS)/$${level}_spare_column_cut; \
+	  $(call check_spares,$(BUILD)/$$level/final.def) --drop-column centre --write-def $$cut.def || { failed=1; continue; }; \
+	  $(call check_spares,$$cut.def) > $$cut.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)|more than' $$cut.log || echo "$$level: the check printed no verdict"; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL spares' $$cut.log && grep -q ' um from the site at .*, more than ' $$cut.log; then \
+	    echo "$$level: the check fails on reach without the column, as it must"; \
+	  else echo "$$level: the check did not fail on reach without the column (exit $$status)"; failed=1; fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "PASS spare-check-negative: the spare check fails on both levels without a column of groups"; \
+	else echo "FAIL spare-check-negative: see $(CHECKS)/*_spare_column_cut.log"; exit 1; fi
+
+.PHONY: spare-checks spare-check-negative
+
 # activity census
 # The workload run of the bench drives the RTL and a flat copy of it, whose
 # registers show their enables. The synthesis netlists give the flops behind
