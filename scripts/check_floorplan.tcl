@@ -407,12 +407,14 @@ proc output_net {inst pin} {
     return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
 }
 
-# The next scan stage from a net: the SI of a scan flop, a block's scan
+# The scan stages that a net reaches: the SI of a scan flop, a block's scan
 # input, or a port, found through buffers and inverters. Hold buffers and
 # repair buffers can share a flop's output between its logic and the next
 # SI, so every branch is followed, and a net that reaches more than one
-# stage is a broken chain.
-proc next_stage {net} {
+# stage is a broken chain. The nets of the chains are kept in chain_nets.
+set chain_nets {}
+
+proc stages {net {record 0}} {
     set found {}
     set nets [list $net]
     set visited 0
@@ -422,6 +424,9 @@ proc next_stage {net} {
         incr visited
         if {$net eq "NULL"} {
             continue
+        }
+        if {$record} {
+            dict set ::chain_nets $net 1
         }
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
@@ -440,6 +445,11 @@ proc next_stage {net} {
             }
         }
     }
+    return $found
+}
+
+proc next_stage {net} {
+    set found [stages $net 1]
     return [expr {[llength $found] == 1 ? [lindex $found 0] : {}}]
 }
 
@@ -486,10 +496,28 @@ foreach input $inputs {
         lappend broken $input
     }
 }
+# Spare flops are kept off the chains by name, and counted apart. One is on
+# a chain when a chain passes through it, reaches its SI or takes its QN.
 set scan_flops 0
+set functional_chained 0
+set spares 0
+set spares_on_chain {}
 foreach inst [[block] getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {![string match spare_* [$inst getName]]} {
         incr scan_flops
+        if {[dict exists $chained $inst]} {
+            incr functional_chained
+        }
+        continue
+    }
+    incr spares
+    set si [output_net $inst SI]
+    if {[dict exists $chained $inst] || ($si ne "NULL" && [dict exists $chain_nets $si])
+            || [llength [stages [output_net $inst QN]]]} {
+        lappend spares_on_chain [$inst getName]
     }
 }
 # The partition's chains are its own. The top's are its own and those that
@@ -501,8 +529,10 @@ foreach {clock bits} $::flow(scan_chain_bits) {
 set wanted [expr {$level eq "ce_antenna" ? $own : [llength $inputs]}]
 verdict scan_chains [expr {$chains == $wanted && $own <= [llength $inputs] && ![llength $broken]}] \
     "$chains of $wanted chains run from scan_in to scan_out, broken: [lrange $broken 0 3]"
-verdict scan_flops [expr {[dict size $chained] == $scan_flops && $scan_flops > 0}] \
-    "[dict size $chained] of $scan_flops scan flops on a chain"
+verdict scan_flops [expr {$functional_chained == $scan_flops && $scan_flops > 0}] \
+    "$functional_chained of $scan_flops functional scan flops on a chain"
+verdict spare_flops [expr {![llength $spares_on_chain]}] \
+    "$spares spare flops, [llength $spares_on_chain] on a chain [lrange $spares_on_chain 0 3]"
 
 # clock domains of the own chains
 # The port behind a clock net, back through buffers, inverters and clock

@@ -30,6 +30,9 @@ BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDFH")
 
+# Spare flops stand apart from every chain, and are named so by the flow.
+SPARE = re.compile(r"^spare_")
+
 KIT_SUFFIX = re.compile(r"^(.*)_ASAP7_75t_(R|L|SL)$")
 
 
@@ -408,7 +411,7 @@ def kind_of(cell):
     return "other"
 
 
-def reached(design, outputs, ends, net):
+def reached(design, outputs, ends, net, seen=None):
     """Scan inputs and scan_out bits that a net reaches through buffers and inverters."""
     found = []
     stack = [(net, 0)]
@@ -418,6 +421,8 @@ def reached(design, outputs, ends, net):
         if current in visited:
             continue
         visited.add(current)
+        if seen is not None:
+            seen.add(current)
         if current in ends:
             found.append(("port", ends[current], inverted))
         for inst, cell, pin in design.loads.get(current, []):
@@ -433,7 +438,11 @@ def reached(design, outputs, ends, net):
     return found
 
 
-def trace_chains(design, outputs):
+def is_spare(inst):
+    return SPARE.match(inst.rsplit("/", 1)[-1]) is not None
+
+
+def trace_chains(design, outputs, seen=None):
     """Each chain from scan_in[i]: its flops, the scan_out bit it ends on and its inversions."""
     ends = {design.net(bit): bit for bit in design.top.bits("scan_out")}
     chains = []
@@ -443,7 +452,7 @@ def trace_chains(design, outputs):
         flops = []
         inversions = 0
         while True:
-            targets = reached(design, outputs, ends, net)
+            targets = reached(design, outputs, ends, net, seen)
             if len(targets) != 1:
                 where = flops[-1] if flops else start
                 names = ", ".join(target[1] for target in targets[:3]) or "nothing"
@@ -615,7 +624,8 @@ def check(args):
     modules.update(read_modules([SRAM_MODEL], header_only=True))
     design = Design(modules, args.level)
     outputs = cell_directions(modules, design.masters)
-    chains = trace_chains(design, outputs)
+    chain_nets = set()
+    chains = trace_chains(design, outputs, chain_nets)
     if not chains:
         raise Failure(f"{args.level} has no scan_in port")
 
@@ -628,11 +638,25 @@ def check(args):
             faults.append(f"chain {chain['index']} ends on {chain['end']}")
     lengths = [len(chain["flops"]) for chain in chains]
     chained = {flop for chain in chains for flop in chain["flops"]}
-    loose = [inst for inst, (cell, _) in design.cells.items() if kind_of(cell) == "flop" and inst not in chained]
+    flops = [inst for inst, (cell, _) in design.cells.items() if kind_of(cell) == "flop"]
+    spares = [inst for inst in flops if is_spare(inst)]
+    loose = [inst for inst in flops if inst not in chained and not is_spare(inst)]
     if loose:
-        faults.append(f"{len(loose)} scan flops lie on no chain, such as {', '.join(sorted(loose)[:3])}")
+        faults.append(f"{len(loose)} functional scan flops lie on no chain, such as {', '.join(sorted(loose)[:3])}")
+
+    # A spare is on a chain when a chain passes through it, reaches its SI,
+    # or takes its QN.
+    ends = {design.net(bit): bit for bit in design.top.bits("scan_out")}
+    on_chain = []
+    for inst in spares:
+        pins = design.cells[inst][1]
+        if inst in chained or pins.get("SI") in chain_nets or \
+                (pins.get("QN") is not None and reached(design, outputs, ends, pins["QN"])):
+            on_chain.append(inst)
+    if on_chain:
+        faults.append(f"{len(on_chain)} spare flops are on a chain, such as {', '.join(sorted(on_chain)[:3])}")
     print(f"{args.level}: {len(chains)} chains traced, {sum(lengths)} flops, "
-          f"{min(lengths)} to {max(lengths)} a chain")
+          f"{min(lengths)} to {max(lengths)} a chain; {len(spares)} spare flops, {len(on_chain)} on a chain")
 
     # The pattern covers the longest chain twice over, so every chain
     # returns at least its own length plus the margin.
@@ -661,7 +685,7 @@ def check(args):
     if summary is None or len(rows) != len(chains):
         faults.append(f"the simulation printed no result for every chain (see {os.path.join(work, 'sim.log')})")
 
-    figures = (f"{len(chains)} chains, {sum(lengths)} flops, {cycles} shift cycles, "
+    figures = (f"{len(chains)} chains, {sum(lengths)} flops, {len(spares)} spare flops apart, {cycles} shift cycles, "
                f"simulation {seconds:.1f} s, total {time.time() - started:.1f} s")
     if faults:
         for fault in faults[:20]:
