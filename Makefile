@@ -228,6 +228,13 @@ $(foreach mode,$(HANDOFF_MODES),$(ECO_TOP)/$(TOP).$(mode).sdc): $(ECO_TOP)/$(TOP
 	$(call flow_env,$(TOP)) BUILD_DIR=$(ECO_TOP) MODE=$* $(PNR) -log $(ECO_TOP)/constraints_$*.log flow/$(TOP)/abstract.tcl \
 	  > /dev/null 2>&1 || { tail -20 $(ECO_TOP)/constraints_$*.log; exit 1; }
 
+# Each level's spare cells, with their places and whether an ECO has used
+# them, as the final DEF of its release gives them
+define spare_list_rule
+$(call release_dir,$(1))/$(1).spares.csv: $(call hashed,$(call release_dir,$(1))/final.def scripts/spare_list.py scripts/spares.py)
+	$(PYTHON) scripts/spare_list.py $(call release_dir,$(1))/final.def --partition-dir $(BUILD)/$(PARTITION) --out $$@
+endef
+
 # the folder, one sub-folder a level
 HANDOFF_FILES :=
 
@@ -244,6 +251,8 @@ release_dir = $(if $(filter $(TOP),$(1)),$(ECO_TOP),$(BUILD)/$(1))
 $(foreach level,$(LEVELS), \
   $(eval $(call handoff_copy,$(level)/$(level).gds,$(call release_dir,$(level))/final.gds)) \
   $(eval $(call handoff_copy,$(level)/$(level).v,$(call release_dir,$(level))/final.v)) \
+  $(eval $(call spare_list_rule,$(level))) \
+  $(eval $(call handoff_copy,$(level)/$(level).spares.csv,$(call release_dir,$(level))/$(level).spares.csv)) \
   $(foreach view,$(call handoff_views,$(level)),$(eval $(call handoff_copy,$(level)/$(view),$(call release_dir,$(level))/$(view)))))
 
 # Checksums and the commit go with the files, and nothing of an earlier

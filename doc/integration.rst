@@ -360,6 +360,12 @@ built from (with ``-dirty`` when the checkout had changes).
      - parasitics of the final layout at each corner
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - constraints of each mode as read on the final layout
+   * - ``LEVEL.spares.csv``
+     - spare cells of the final layout, one a line below a comment line:
+       name, kind, master, placement point in um as the DEF gives it,
+       orientation, level, and ``yes`` where an ECO has used the cell. The
+       partition's list holds its spares once, and every instance of
+       ``ce_antenna`` contains them under its own instance name
    * - ``ce_antenna.*``
      - the same views of the partition, for flat timing
 
