@@ -631,8 +631,9 @@ doc/images/%.png: $(BUILD)/%/final.png
 	convert $< -resize 300x -colors 64 $@
 
 # Larger pictures, with the units and the clock tree in colour, and the
-# partition's hold buffers alone and its clock gates with the tree
-picture_view = LEVEL=$(1) PARTITION_DIR=$(BUILD)/$(PARTITION) PICTURE_DEF=$(BUILD)/$(1)/final.def \
+# partition's hold buffers alone and its clock gates with the tree. A third
+# argument names another DEF of the level.
+picture_view = LEVEL=$(1) PARTITION_DIR=$(BUILD)/$(PARTITION) PICTURE_DEF=$(or $(3),$(BUILD)/$(1)/final.def) \
   PICTURE=$(BUILD)/$(1)/final_$(2).png PICTURE_VIEW=$(2) PICTURE_WIDTH=2000 QT_QPA_PLATFORM=offscreen \
   $(OPENROAD) scripts/picture.tcl > $(BUILD)/$(1)/picture_$(2).log 2>&1 \
   || { tail -20 $(BUILD)/$(1)/picture_$(2).log; exit 1; }
@@ -648,6 +649,21 @@ doc/images/%_hold.png: $(BUILD)/%/final.def scripts/picture.tcl
 doc/images/%_gates.png: $(BUILD)/%/final.def scripts/picture.tcl
 	$(call picture_view,$*,gates)
 	convert $(BUILD)/$*/final_gates.png -resize 1000x -colors 32 $@
+
+# the spare cells by kind, and the spares that a rehearsed ECO used, from
+# the rehearsal's folder with one folder a level
+SPARE_REHEARSAL ?= $(BUILD)/rehearsal
+
+doc/images/%_spares.png: $(BUILD)/%/final.def scripts/picture.tcl
+	$(call picture_view,$*,spares)
+	convert $(BUILD)/$*/final_spares.png -resize 1000x -colors 32 $@
+
+doc/images/%_spare_use.png: $(SPARE_REHEARSAL)/%/final.def scripts/picture.tcl
+	$(call picture_view,$*,spare_use,$<)
+	convert $(BUILD)/$*/final_spare_use.png -resize 1000x -colors 32 $@
+
+spare-pictures: $(foreach level,$(LEVELS),doc/images/$(level)_spares.png)
+.PHONY: spare-pictures
 
 # the ECO's top, whole and in a window around the region of the change
 eco_picture = LEVEL=$(TOP) PARTITION_DIR=$(BUILD)/$(PARTITION) PICTURE_DEF=$(ECO_TOP)/final.def \

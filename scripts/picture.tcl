@@ -4,8 +4,10 @@
 #
 # PICTURE_VIEW=units colours the units and the clock tree, PICTURE_VIEW=hold
 # only the hold buffers, PICTURE_VIEW=gates the clock gates and the tree,
-# PICTURE_VIEW=eco the functional ECO's cells beside the readout; each wants
-# PICTURE_WIDTH=2000 or so. PICTURE_AREA="x0 y0 x1 y1" (um) draws a window.
+# PICTURE_VIEW=eco the functional ECO's cells beside the readout,
+# PICTURE_VIEW=spares the spare cells by kind, PICTURE_VIEW=spare_use the
+# spares that an ECO has used and their nets; each wants PICTURE_WIDTH=2000
+# or so. PICTURE_AREA="x0 y0 x1 y1" (um) draws a window.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 source [file join $root flow common kit.tcl]
@@ -15,8 +17,8 @@ set def $::env(PICTURE_DEF)
 set picture $::env(PICTURE)
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 800}]
 set view [expr {[info exists ::env(PICTURE_VIEW)] ? $::env(PICTURE_VIEW) : "plain"}]
-if {$view ni {plain units hold gates eco}} {
-    puts "PICTURE_VIEW must be plain, units, hold, gates or eco, not $view"
+if {$view ni {plain units hold gates eco spares spare_use}} {
+    puts "PICTURE_VIEW must be plain, units, hold, gates, eco, spares or spare_use, not $view"
     exit 1
 }
 
@@ -116,6 +118,87 @@ if {$view eq "units"} {
     lappend legend "[lindex $colours 1] readout cells of the frozen layout ($readout)"
     lappend legend "[lindex $colours 0] cells added by the ECO ($added)"
     lappend legend "[lindex $colours 4] registers added by the ECO ($registers)"
+} elseif {$view eq "spares"} {
+    # colour and kinds
+    set classes {
+        0 {inv buf} "inverters and buffers"
+        1 {nand2 nor2 and3 or3} "simple gates"
+        2 {aoi21 oai21 xor2} "complex gates"
+        4 {sdfh} "scan flops"
+        3 {tiehi tielo} "tie cells"
+    }
+    set counts [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_\d{3}_([a-z0-9]+)_\d+$} [$inst getName] -> kind]} {
+            dict incr counts $kind
+        }
+    }
+    if {![dict size $counts]} {
+        puts "no spare cells in $def"
+        exit 1
+    }
+    foreach {group kinds text} $classes {
+        set count 0
+        foreach kind $kinds {
+            if {[dict exists $counts $kind]} {
+                incr count [dict get $counts $kind]
+                append draw \n[list select -type Inst -name spare_*_${kind}_* -highlight $group]
+            }
+        }
+        lappend legend "[lindex $colours $group] spare $text ([join $kinds {, }]): $count"
+    }
+} elseif {$view eq "spare_use"} {
+    # A spare is used once an input leaves its group's tie nets or its output
+    # drives a load, as the spare check judges it. Its other nets are the
+    # ECO's.
+    set used {}
+    set nets [dict create]
+    set unused {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name]} {
+            continue
+        }
+        set rewired {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            set pin [[$iterm getMTerm] getName]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $pin eq "CLK"} {
+                continue
+            }
+            set tie [regexp {^spare_\d{3}_(lo|hi)$} [$net getName]]
+            if {([$iterm isInputSignal] && !$tie)
+                    || ([$iterm isOutputSignal] && !$tie && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1)} {
+                lappend rewired [$net getName]
+            }
+        }
+        if {[llength $rewired]} {
+            lappend used $name
+            foreach net $rewired {
+                dict set nets $net 1
+            }
+        } else {
+            lappend unused $name
+        }
+    }
+    if {![llength $used] && ![llength $unused]} {
+        puts "no spare cells in $def"
+        exit 1
+    }
+    # Spares are selected one by one, since a used one must not also fall
+    # into the group of the available ones.
+    foreach name $unused {
+        append draw \n[list select -type Inst -name $name -highlight 1]
+    }
+    foreach net [dict keys $nets] {
+        append draw \n[list select -type Net -name $net -highlight 0]
+    }
+    foreach name $used {
+        append draw \n[list select -type Inst -name $name -highlight 4]
+    }
+    lappend legend "[lindex $colours 1] spares still available ([llength $unused])"
+    lappend legend "[lindex $colours 4] spares used by the ECO ([llength $used]): [join [lrange $used 0 9] {, }]"
+    lappend legend "[lindex $colours 0] their nets off the tie nets ([dict size $nets])"
 } else {
     # Hold repair names its buffers hold*, and also pads with plain buffers.
     foreach master $hold_masters {
