@@ -169,9 +169,6 @@ def check(args):
         faults.append(f"{len(unplaced)} spares are not placed, such as {unplaced[0]}")
     spares = [spare for spare in spares if spare.component.placed]
     mark_used(layout, spares, masters)
-    if args.include_used:
-        for spare in spares:
-            spare.used = False
 
     # masters
     not_lvt = [spare for spare in spares if not LVT.search(spare.component.master)]
@@ -227,7 +224,7 @@ def check(args):
         master = names[0] if len(names) == 1 else f"{len(names)} masters" if names else "-"
         used = sum(spare.used for spare in cells)
         area = sum(masters[spare.component.master].width * masters[spare.component.master].height for spare in cells)
-        available = np.array([spare.centre for spare in cells if not spare.used])
+        available = np.array([spare.centre for spare in cells if args.include_used or not spare.used])
         reach = math.inf
         where = "-"
         if len(available):
@@ -251,7 +248,8 @@ def check(args):
     for spare in [spare for spare in spares if spare.used][:10]:
         print(f"  used: {spare.name}: {', '.join(spare.reasons[:3])}")
 
-    figures = (f"{len(spares)} spares in {len(groups)} groups, {used_total} used, {spare_area:.1f} um2 "
+    figures = (f"{len(spares)} spares in {len(groups)} groups, {used_total} used"
+               f"{' but counted as available' if args.include_used else ''}, {spare_area:.1f} um2 "
                f"({100 * share:.2f}% of standard cells), reach limit {args.reach:g} um over {len(kinds)} kinds, "
                f"{time.time() - started:.1f} s")
     if faults:
@@ -276,7 +274,6 @@ def main():
                         "(or of the centre column of the largest row area: centre), for the negative test")
     parser.add_argument("--write-def", help="DEF that --drop-column writes")
     args = parser.parse_args()
-    level = "spares"
     try:
         if args.drop_column:
             if not args.write_def:
@@ -284,10 +281,10 @@ def main():
             return drop_column(args)
         return check(args)
     except Failure as error:
-        print(f"FAIL {level}: {error}")
+        print(f"FAIL spares: {error}")
         return 1
     except Exception as error:
-        print(f"FAIL {level}: the check broke off ({type(error).__name__}: {error})")
+        print(f"FAIL spares: the check broke off ({type(error).__name__}: {error})")
         return 1
 
 
