@@ -228,6 +228,13 @@ $(foreach mode,$(HANDOFF_MODES),$(ECO_TOP)/$(TOP).$(mode).sdc): $(ECO_TOP)/$(TOP
 	$(call flow_env,$(TOP)) BUILD_DIR=$(ECO_TOP) MODE=$* $(PNR) -log $(ECO_TOP)/constraints_$*.log flow/$(TOP)/abstract.tcl \
 	  > /dev/null 2>&1 || { tail -20 $(ECO_TOP)/constraints_$*.log; exit 1; }
 
+# Each level's spare cells, with their places and whether an ECO has used
+# them, as the final DEF of its release gives them
+define spare_list_rule
+$(call release_dir,$(1))/$(1).spares.csv: $(call hashed,$(call release_dir,$(1))/final.def scripts/spare_list.py scripts/spares.py)
+	$(PYTHON) scripts/spare_list.py $(call release_dir,$(1))/final.def --partition-dir $(BUILD)/$(PARTITION) --out $$@
+endef
+
 # the folder, one sub-folder a level
 HANDOFF_FILES :=
 
@@ -244,6 +251,8 @@ release_dir = $(if $(filter $(TOP),$(1)),$(ECO_TOP),$(BUILD)/$(1))
 $(foreach level,$(LEVELS), \
   $(eval $(call handoff_copy,$(level)/$(level).gds,$(call release_dir,$(level))/final.gds)) \
   $(eval $(call handoff_copy,$(level)/$(level).v,$(call release_dir,$(level))/final.v)) \
+  $(eval $(call spare_list_rule,$(level))) \
+  $(eval $(call handoff_copy,$(level)/$(level).spares.csv,$(call release_dir,$(level))/$(level).spares.csv)) \
   $(foreach view,$(call handoff_views,$(level)),$(eval $(call handoff_copy,$(level)/$(view),$(call release_dir,$(level))/$(view)))))
 
 # Checksums and the commit go with the files, and nothing of an earlier
@@ -486,6 +495,40 @@ $(foreach level,$(LEVELS),$(eval $(call scan_shift_rule,$(level))))
 reset-xprop: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v)
 	$(PYTHON) scripts/reset_xprop.py $(BUILD) --simulator "$(NETLIST_SIM)"
 
+# spare cells
+# Each level's final layout is held to the plan's reach from every row site
+# and to its kinds. The negative run takes one column of groups out of each
+# level's DEF and passes only where the check then fails on reach.
+SPARE_REACH ?= 15.0
+SPARE_KINDS ?= inv,buf,nand2,nor2,aoi21,oai21,xor2,and3,or3,sdfh,tiehi,tielo
+check_spares = $(PYTHON) scripts/check_spares.py $(1) --reach $(SPARE_REACH) --kinds $(SPARE_KINDS) \
+               --partition-dir $(BUILD)/$(PARTITION)
+
+define spare_check_rule
+spare-check-$(1): $(BUILD)/$(1)/final.def
+	$(call check_spares,$$<)
+.PHONY: spare-check-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call spare_check_rule,$(level))))
+
+spare-checks: $(foreach level,$(LEVELS),spare-check-$(level))
+
+spare-check-negative: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def)
+	@mkdir -p $(CHECKS); failed=0; \
+	for level in $(LEVELS); do \
+	  cut=$(CHECKS)/$${level}_spare_column_cut; \
+	  $(call check_spares,$(BUILD)/$$level/final.def) --drop-column centre --write-def $$cut.def || { failed=1; continue; }; \
+	  $(call check_spares,$$cut.def) > $$cut.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)|more than' $$cut.log || echo "$$level: the check printed no verdict"; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL spares' $$cut.log && grep -q ' um from the site at .*, more than ' $$cut.log; then \
+	    echo "$$level: the check fails on reach without the column, as it must"; \
+	  else echo "$$level: the check did not fail on reach without the column (exit $$status)"; failed=1; fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "PASS spare-check-negative: the spare check fails on both levels without a column of groups"; \
+	else echo "FAIL spare-check-negative: see $(CHECKS)/*_spare_column_cut.log"; exit 1; fi
+
+.PHONY: spare-checks spare-check-negative
+
 # activity census
 # The workload run of the bench drives the RTL and a flat copy of it, whose
 # registers show their enables. The synthesis netlists give the flops behind
@@ -588,8 +631,9 @@ doc/images/%.png: $(BUILD)/%/final.png
 	convert $< -resize 300x -colors 64 $@
 
 # Larger pictures, with the units and the clock tree in colour, and the
-# partition's hold buffers alone and its clock gates with the tree
-picture_view = LEVEL=$(1) PARTITION_DIR=$(BUILD)/$(PARTITION) PICTURE_DEF=$(BUILD)/$(1)/final.def \
+# partition's hold buffers alone and its clock gates with the tree. A third
+# argument names another DEF of the level.
+picture_view = LEVEL=$(1) PARTITION_DIR=$(BUILD)/$(PARTITION) PICTURE_DEF=$(or $(3),$(BUILD)/$(1)/final.def) \
   PICTURE=$(BUILD)/$(1)/final_$(2).png PICTURE_VIEW=$(2) PICTURE_WIDTH=2000 QT_QPA_PLATFORM=offscreen \
   $(OPENROAD) scripts/picture.tcl > $(BUILD)/$(1)/picture_$(2).log 2>&1 \
   || { tail -20 $(BUILD)/$(1)/picture_$(2).log; exit 1; }
@@ -605,6 +649,21 @@ doc/images/%_hold.png: $(BUILD)/%/final.def scripts/picture.tcl
 doc/images/%_gates.png: $(BUILD)/%/final.def scripts/picture.tcl
 	$(call picture_view,$*,gates)
 	convert $(BUILD)/$*/final_gates.png -resize 1000x -colors 32 $@
+
+# the spare cells by kind, and the spares that a rehearsed ECO used, from
+# the rehearsal's folder with one folder a level
+SPARE_REHEARSAL ?= $(BUILD)/rehearsal
+
+doc/images/%_spares.png: $(BUILD)/%/final.def scripts/picture.tcl
+	$(call picture_view,$*,spares)
+	convert $(BUILD)/$*/final_spares.png -resize 1000x -colors 32 $@
+
+doc/images/%_spare_use.png: $(SPARE_REHEARSAL)/%/final.def scripts/picture.tcl
+	$(call picture_view,$*,spare_use,$<)
+	convert $(BUILD)/$*/final_spare_use.png -resize 1000x -colors 32 $@
+
+spare-pictures: $(foreach level,$(LEVELS),doc/images/$(level)_spares.png)
+.PHONY: spare-pictures
 
 # the ECO's top, whole and in a window around the region of the change
 eco_picture = LEVEL=$(TOP) PARTITION_DIR=$(BUILD)/$(PARTITION) PICTURE_DEF=$(ECO_TOP)/final.def \
