@@ -9,8 +9,8 @@ files, and regenerate them all with ``make cases``, which runs
 
 ``--check`` regenerates in memory and fails if a committed file differs, and
 ``--out DIR`` writes elsewhere. ``--extra`` does the same for the cases of the
-extra bench, in tests/extra/, where two cases also get the status words that
-the status model expects of their runs. Each case draws its channels and
+extra bench, in tests/extra/, where three cases also get the status words
+that the status model expects of their runs. Each case draws its channels and
 noise from its own fixed seed, runs the reference model over its symbols,
 checks estimates and noise against the true channel and noise, and prints
 what it measured. Any check that fails stops the script with exit code 1
@@ -897,6 +897,21 @@ def case_second_start():
     return case
 
 
+def case_late_extra():
+    # Every symbol completes. The first of each pair gets an extra RE on one
+    # antenna late before the next start, and both take the same settings,
+    # so the bench need not write them between the two.
+    case = Case("late_extra", "an extra RE after a completed symbol, one to six cycles before the next start", 207)
+    rng = random.Random(2071)
+    channels = multipath_set(rng, 30.0)
+    case.symbols.append(Symbol(20, 0xF, 0x0100, dmrs_c_init(57, 2, 343), 20.0, channels))
+    plan = ((0x0800, 25.0), (0x1000, 15.0), (0x0400, 30.0), (0x0800, 20.0), (0x1000, 25.0), (0x0400, 15.0))
+    for index, (setting, snr) in enumerate(plan):
+        case.symbols.append(Symbol(20, 0xF, setting, dmrs_c_init(58 + index, 2, 343), snr, channels))
+        case.symbols.append(Symbol(20, 0xF, setting, dmrs_c_init(58 + index, 11, 343), snr, channels))
+    return case
+
+
 EXTRA_CASES = [
     (case_row, check_row),
     (case_abandon, check_abandon),
@@ -904,6 +919,7 @@ EXTRA_CASES = [
     (case_mid_re_start, check_mid_re_start),
     (case_arrival, check_abandon),
     (case_second_start, check_abandon),
+    (case_late_extra, check_noise_all),
 ]
 
 
@@ -918,6 +934,7 @@ ARRIVAL_LAG = 4
 ARRIVAL_CYCLES = tuple(range(-6, 2))
 SECOND_START_GAPS = (1, 2, 3, 4, 20)
 SECOND_START_MASKS = (0x1, 0x6, 0x8, 0xB, 0x2)
+LATE_EXTRA_CYCLES = tuple(range(-6, 0))
 RELEASE_12_CUTOFF = 6
 
 
@@ -941,6 +958,12 @@ class Schedule:
             self.streams[antenna] += cycles
             lasts.append(cycles[-1] if cycles else cycle)
         return lasts
+
+    def extra(self, antenna, cycle):
+        """An RE of one stream after the REs of the symbol so far."""
+        if self.streams[antenna] and cycle <= self.streams[antenna][-1]:
+            raise status_model.StatusModelError(f"extra RE at cycle {cycle} before the stream's last RE")
+        self.streams[antenna].append(cycle)
 
     def lead_in(self, symbol):
         lasts = self.symbol(0, symbol.prb_count, [BENCH_START_GAP] * ANTENNAS)
@@ -1016,9 +1039,51 @@ def second_start_statuses(case):
     return words, lines
 
 
+def late_extra_statuses(case):
+    """The first symbol of each pair completes, and one antenna then sends an
+    extra RE in cycle t of the next start. A second schedule without the
+    extra REs gives the status that the bench reads before each of them."""
+    schedule = Schedule()
+    clean = Schedule()
+    cycle = schedule.lead_in(case.symbols[0])
+    clean.lead_in(case.symbols[0])
+    steps = []
+    for index, offset in enumerate(LATE_EXTRA_CYCLES):
+        first = case.symbols[1 + 2 * index]
+        after = case.symbols[2 + 2 * index]
+        require(not first.abandoned and not after.abandoned, f"late_extra step {index}: an abandoned symbol")
+        antenna = index % ANTENNAS
+        start = max(schedule.symbol(cycle, first.prb_count, [BENCH_START_GAP] * ANTENNAS)) \
+            + status_model.COMPLETION_LIMIT
+        clean.symbol(cycle, first.prb_count, [BENCH_START_GAP] * ANTENNAS)
+        schedule.extra(antenna, start + offset)
+        clean.symbol(start, after.prb_count, [BENCH_START_GAP] * ANTENNAS)
+        cycle = max(schedule.symbol(start, after.prb_count, [BENCH_START_GAP] * ANTENNAS)) \
+            + status_model.COMPLETION_LIMIT
+        steps.append((1 << antenna, offset, 1 + 2 * index))
+
+    statuses = schedule.statuses()
+    before = clean.statuses()
+    release_12 = schedule.statuses(RELEASE_12_CUTOFF)
+    words = [len(steps), statuses.after_start[0], statuses.after_symbol[0]]
+    lines = []
+    for mask, offset, start in steps:
+        flag = mask << status_model.ERROR_SHIFT
+        require(before.after_symbol[start] & flag == 0 and statuses.after_start[start + 1] & flag,
+                f"late_extra at t = {offset}: the model does not add the extra RE's flag at the start")
+        words += [mask, offset, before.after_symbol[start], statuses.after_start[start + 1],
+                  statuses.after_symbol[start + 1]]
+        lines.append(f"t = {offset} on antenna {antenna_list(mask)}: {before.after_symbol[start]:04x} before the "
+                     f"extra RE, {statuses.after_start[start + 1]:04x} after the start, "
+                     f"{statuses.after_symbol[start + 1]:04x} after the next symbol "
+                     f"(release 1.2's readout: {release_12.after_start[start + 1]:04x} after the start)")
+    return words, lines
+
+
 STATUS_CASES = {
     "arrival": arrival_statuses,
     "second_start": second_start_statuses,
+    "late_extra": late_extra_statuses,
 }
 
 

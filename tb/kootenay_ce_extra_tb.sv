@@ -1,4 +1,4 @@
-// Extra testbench of Kootenay-CE: rows of 273-PRB symbols, abandoned symbols, cuts in mid-RE and the status of starts close together
+// Extra testbench of Kootenay-CE: rows of 273-PRB symbols, abandoned symbols, cuts in mid-RE and the status that symbol starts leave
 module kootenay_ce_extra_tb;
 
   // bench constants
@@ -19,6 +19,7 @@ module kootenay_ce_extra_tb;
   localparam int STATUS_LOG = 256;
   localparam int ARRIVAL_LAG = 4;
   localparam int FIRST_SEEN_GAP = 20;
+  localparam int LATE_EXTRA_GAP = 1200;
   localparam int BIG = 32'h3fff_ffff;
 
   localparam logic [1:0] KIND_WRITE = 2'b01;
@@ -244,7 +245,9 @@ module kootenay_ce_extra_tb;
   int job_lead [0:JOB_MAX-1];
   int job_last_re [0:JOB_MAX-1];
   int job_next_at [0:JOB_MAX-1];
+  int job_extra_at [0:JOB_MAX-1][0:3];
   int job_posted;
+  int extras_sent;
   int job_done;
 
   // driver state
@@ -270,6 +273,7 @@ module kootenay_ce_extra_tb;
     job_now = 0;
     ready_may_rise = 1'b0;
     started_job = -1;
+    extras_sent = 0;
     carry_count = '{default: 0};
     carry_length = '{default: 0};
   end
@@ -325,6 +329,9 @@ module kootenay_ce_extra_tb;
             job_count[a] = job_count[a] + 1;
             job_wait[a] = 1;
           end
+        end else if (job_count[a] == job_length[job_now] && next == job_reference + job_extra_at[job_now][a]) begin
+          valid[a] = 1'b1;
+          extras_sent++;
         end
       end
 
@@ -344,6 +351,13 @@ module kootenay_ce_extra_tb;
       end
       if (!any_sent && highest - lowest > job_lead[job_now]) begin
         job_lead[job_now] = highest - lowest;
+      end
+
+      // A job that completes ahead of its scheduled start may raise
+      // hword_ready from its last RE on.
+      if (all_sent && job_completes[job_now] && !ready_may_rise) begin
+        job_last_re[job_now] = next;
+        ready_may_rise <= 1'b1;
       end
       // A scheduled start ends the job in its own cycle, whatever the
       // streams have sent, and the REs left go on after it at their pace.
@@ -392,7 +406,7 @@ module kootenay_ce_extra_tb;
   // the symbol start and send their first length REs, one every second
   // cycle, except that RE fast_at[a] of stream a follows the one before in
   // the next cycle. With next_at set, the next job starts exactly next_at
-  // cycles after this one.
+  // cycles after this one, and post_extra can add an extra RE before it.
   task automatic post_job(input int k, input int delay [0:3], input int fast_at [0:3], input bit completes, input int length,
                           input int next_at = -1);
     if (job_posted >= JOB_MAX) begin
@@ -407,7 +421,17 @@ module kootenay_ce_extra_tb;
     job_completes[job_posted] = completes;
     job_length[job_posted] = length;
     job_next_at[job_posted] = next_at;
+    for (int a = 0; a < 4; a++) begin
+      job_extra_at[job_posted][a] = -1;
+    end
     job_posted = job_posted + 1;
+  endtask
+
+  // One extra RE on stream a of the last job posted, the given number of
+  // cycles after its start, once the stream has sent its REs. Call it in the
+  // time step of the post, before the driver can start the job.
+  task automatic post_extra(input int a, input int at);
+    job_extra_at[job_posted - 1][a] = at;
   endtask
 
   task automatic post_symbol(input int k, input int delay [0:3], input int fast_at [0:3], input bit completes);
@@ -1640,6 +1664,84 @@ module kootenay_ce_extra_tb;
     check_events();
   endtask
 
+  // Case late_extra: the first symbol of each pair completes and is read,
+  // and then one antenna sends an extra RE that reaches the top's pins in
+  // cycle t of the next start, for t = -6 to -1. By the closing rule the
+  // start's status flags that antenna, as for the last REs of an abandoned
+  // symbol, and the next symbol's status is clean again.
+  task automatic test_late_extra();
+    logic [15:0] value;
+    logic [15:0] before_value;
+    logic [15:0] start_value;
+    int total;
+    int offset;
+    int antenna;
+    int extras;
+    logic [3:0] mask;
+    bit before_same;
+    bit start_same;
+    bit after_same;
+    string what;
+    load_case("late_extra");
+    load_statuses("late_extra", 5);
+    status_lead_in();
+    for (int step = 0; step < status_steps; step++) begin
+      int k;
+      k = 1 + 2 * step;
+      mask = status_mem[3 + 5 * step][3:0];
+      offset = int'(status_mem[4 + 5 * step]);
+      antenna = mask[0] ? 0 : mask[1] ? 1 : mask[2] ? 2 : 3;
+      if ($countones(mask) != 1 || offset < -6 || offset > -1 || case_abandoned[k] != 0 || case_abandoned[k + 1] != 0
+          || !same_settings(k, k + 1)) begin
+        fail($sformatf("step %0d of case late_extra does not match symbols %0d and %0d", step, k, k + 1));
+        finish_run();
+      end
+      what = $sformatf("t = %0d on antenna %0d", offset, antenna);
+      symbol_settings(k);
+
+      // the completed symbol, read before its extra RE
+      total = 12 * case_prb[k];
+      extras = extras_sent;
+      post_job(k, gap_delays, no_fast, 1'b1, total, LATE_EXTRA_GAP);
+      post_extra(antenna, LATE_EXTRA_GAP + offset);
+      count_job(no_fast);
+      // The event monitors count any RE, so an extra RE in the cycle before
+      // the start shows there as a start in mid-RE, although the partition
+      // takes none.
+      if (offset == -1) begin
+        expect_events(EVENT_START, mask);
+      end
+      wait (started_job == job_posted - 1);
+      read_symbol(case_prb[k]);
+      repeat (TRANSFER_RING_CYCLES) @(posedge ring_clk);
+      read_status(before_value);
+      check_word(before_value, status_mem[5 + 5 * step], $sformatf("%s, after symbol %0d", what, k), before_same);
+      if (extras_sent != extras || started_job != job_posted - 1) begin
+        fail($sformatf("%s: symbol %0d was not read before its extra RE", what, k));
+      end
+
+      // the start after the extra RE, and the next symbol
+      post_symbol(k + 1, gap_delays, no_fast, 1'b1);
+      count_job(no_fast);
+      wait (started_job == job_posted - 1);
+      if (extras_sent != extras + 1) begin
+        fail($sformatf("%s: %0d extra REs before the start of symbol %0d", what, extras_sent - extras, k + 1));
+      end
+      repeat (TRANSFER_RING_CYCLES) @(posedge ring_clk);
+      read_status(start_value);
+      check_word(start_value, status_mem[6 + 5 * step], $sformatf("%s, after the start of symbol %0d", what, k + 1), start_same);
+      wait_jobs();
+      read_symbol(case_prb[k + 1]);
+      repeat (TRANSFER_RING_CYCLES) @(posedge ring_clk);
+      read_status(value);
+      check_word(value, status_mem[7 + 5 * step], $sformatf("%s, after symbol %0d", what, k + 1), after_same);
+      $display("%s: status %h before the extra RE, %h after the start and %h after the next symbol, the model gives %h, %h and %h: %s",
+               what, before_value, start_value, value, status_mem[5 + 5 * step][15:0], status_mem[6 + 5 * step][15:0],
+               status_mem[7 + 5 * step][15:0], before_same && start_same && after_same ? "pass" : "FAIL");
+    end
+    check_events();
+  endtask
+
   // ------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------
@@ -1706,6 +1808,7 @@ module kootenay_ce_extra_tb;
       "mid_re_abandon": test_mid_re_abandon();
       "arrival": test_arrival();
       "second_start": test_second_start();
+      "late_extra": test_late_extra();
       default: fail($sformatf("unknown test %s", test));
     endcase
     repeat (16) @(posedge clk);
