@@ -55,7 +55,8 @@ what = "unread_input"
 names = ["scan_mode"]
 reason = "scan_mode belongs to the partition's test interface, but nothing inside needs it: the partition's reset arrives synchronous from the spine, whose reset synchronizers are the ones bypassed in scan mode"
 
-# The extra bench of the top, which holds the partition four times
+# The extra bench of the top, which holds the partition four times, with the
+# same runs as the top's configuration
 [[extra_bench]]
 top = "kootenay_ce_extra_tb"
 files = ["rtl/ce_sync.v", "rtl/ce_reset_sync.v", "rtl/ce_gold_gen.v", "rtl/ce_re_fanout.v", "rtl/ce_ring_master.v",
@@ -63,7 +64,10 @@ files = ["rtl/ce_sync.v", "rtl/ce_reset_sync.v", "rtl/ce_gold_gen.v", "rtl/ce_re
 inc = ["rtl"]
 timescale = "1ns/1ps"
 plusargs = ["+test=row +seed=1", "+test=row_read +seed=2", "+test=abandon +seed=3", "+test=abandon +seed=4",
-            "+test=mid_re_reset +seed=5", "+test=mid_re_start +seed=6", "+test=mid_re_abandon +seed=7"]
+            "+test=mid_re_reset +seed=5", "+test=mid_re_start +seed=6", "+test=mid_re_abandon +seed=7",
+            "+test=arrival +seed=13", "+test=second_start +seed=14",
+            "+test=mid_re_abandon +seed=7 +fast_from_end=0", "+test=mid_re_abandon +seed=7 +fast_from_end=1",
+            "+test=mid_re_abandon +seed=7 +fast_from_end=2", "+test=late_extra +seed=15"]
 
 # Power on the sign-off workload, with 2 mW a SRAM. The SRAMs' figures are
 # estimates, since their timing view is typical only and charges the clock

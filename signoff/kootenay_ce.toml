@@ -198,14 +198,18 @@ sources.VSS = [
 ]
 
 # Rows of 273-PRB symbols at the fastest legal rate, the symbols after an
-# abandoned one under regularization, and core resets, symbol starts and
-# abandons in the second cycle of an RE, against the cases in tests/extra/
+# abandoned one under regularization, core resets, symbol starts and
+# abandons in the second cycle of an RE, and the status that a start leaves
+# after a late RE or before a second start, against the cases in tests/extra/
 [[extra_bench]]
 top = "kootenay_ce_extra_tb"
 files = ["tb/kootenay_ce_extra_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=row +seed=1", "+test=row_read +seed=2", "+test=abandon +seed=3", "+test=abandon +seed=4",
-            "+test=mid_re_reset +seed=5", "+test=mid_re_start +seed=6", "+test=mid_re_abandon +seed=7"]
+            "+test=mid_re_reset +seed=5", "+test=mid_re_start +seed=6", "+test=mid_re_abandon +seed=7",
+            "+test=arrival +seed=13", "+test=second_start +seed=14",
+            "+test=mid_re_abandon +seed=7 +fast_from_end=0", "+test=mid_re_abandon +seed=7 +fast_from_end=1",
+            "+test=mid_re_abandon +seed=7 +fast_from_end=2", "+test=late_extra +seed=15"]
 
 # Power on the sign-off workload, the four partitions at their own runs'
 # figures and the spine. The SRAMs' figures in them are estimates.
