@@ -6,7 +6,8 @@ scan held off. Registers that only the patched netlist has are cut: their
 outputs become inputs of both designs, so every other register is still
 compared. The registers that differ are written one a line, in the
 database's form of the name, and the check fails on any verdict other than
-'equivalent' or a complete list of differences.
+'equivalent' or a complete list of differences. With --require-equal it also
+fails unless the two netlists pair every register and none differs.
 """
 import argparse
 import json
@@ -55,6 +56,8 @@ def main():
     parser.add_argument("--hold", action="append", default=[], help="NAME=VALUE of an input held constant")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=900)
+    parser.add_argument("--require-equal", action="store_true",
+                        help="fail on any register that differs, is new or is gone")
     args = parser.parse_args()
 
     work = os.path.realpath(args.work)
@@ -70,6 +73,7 @@ def main():
     old = registers(frozen)
     new = registers(patched)
     keys = {re.sub(r"\$_\w+_$", "", name) for name in old}
+    gone = sorted(keys - {re.sub(r"\$_\w+_$", "", name) for name in new})
     cuts = []
     assigns = []
     for name, (cell, pins) in sorted(new.items()):
@@ -156,6 +160,14 @@ def main():
             stream.write(register.replace("[", "\\[").replace("]", "\\]") + "\n")
     print(f"eco_compare: {len(set(differing))} registers differ, {len(cuts)} new registers cut, "
           f"{comparison_count(report)} points compared")
+    if args.require_equal:
+        summary = (f"{len(set(differing))} differ, {len(cuts)} new and {len(gone)} gone of {len(old)} registers "
+                   f"against {args.frozen}")
+        if differing or cuts or gone or status != 0:
+            for name in gone:
+                print(f"  gone: {name}")
+            sys.exit(f"FAIL register equivalence: {summary}")
+        print(f"PASS register equivalence: {summary}")
 
 
 def comparison_count(report):

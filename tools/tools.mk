@@ -45,3 +45,5 @@ SIGNOFF := signoff
 # the functional ECO, with scan held off and both clocks counted
 ECO_COMPARE := tools/eco_compare.py
 ECO_COMPARE_OPTIONS := --clock clk --clock ring_clk --hold scan_en=0 --hold scan_mode=0 --blackbox ce_antenna
+# the same compare for two netlists that must be equal, register for register
+MERGE_COMPARE_OPTIONS := $(ECO_COMPARE_OPTIONS) --require-equal
