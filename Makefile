@@ -370,6 +370,38 @@ spine-equiv:
 
 .PHONY: spine-equiv
 
+# equivalence of the merged RTL with release 1.3
+# Release 1.3 changed the status as a functional ECO, from patches applied to
+# a copy of the sources, and release 1.4 has the change in rtl/. Release
+# 1.3's patched top is rebuilt by its own make file from a copy of its
+# commit in the build folder, so this check needs nothing of the ECO's files
+# here, and the merged top's synthesis must equal it register by register:
+# none may differ, be new or be gone. MERGE_REFERENCE names another netlist
+# only to see the check fail on one.
+MERGE_BASE := 5e9fc15
+MERGE := $(BUILD)/merge
+MERGE_SOURCE := $(MERGE)/$(MERGE_BASE)
+MERGE_REFERENCE := $(MERGE_SOURCE)/build/eco/$(TOP)/synth.v
+
+$(MERGE_SOURCE)/Makefile:
+	rm -rf $(MERGE_SOURCE) && mkdir -p $(MERGE_SOURCE)
+	git archive $(MERGE_BASE) | tar -x -C $(MERGE_SOURCE)
+
+# the patched top of release 1.3, and its frozen top of release 1.2
+$(MERGE_SOURCE)/build/eco/$(TOP)/synth.v: $(MERGE_SOURCE)/Makefile
+	$(MAKE) --no-print-directory -C $(MERGE_SOURCE) eco-synth BUILD=build THREADS=$(THREADS)
+
+$(MERGE_SOURCE)/build/$(TOP)/synth.v: $(MERGE_SOURCE)/Makefile
+	$(MAKE) --no-print-directory -C $(MERGE_SOURCE) synth-$(TOP) BUILD=build THREADS=$(THREADS)
+
+merge-equiv: $(MERGE_REFERENCE) $(BUILD)/$(TOP)/synth.v
+	@rm -f $(MERGE)/differ.txt
+	$(PYTHON) $(ECO_COMPARE) --top $(TOP) --frozen $(MERGE_REFERENCE) --patched $(BUILD)/$(TOP)/synth.v \
+	  --files $(BUILD)/$(TOP)/files.txt $(addprefix --include ,$(call design_includes,$(DESIGN_$(TOP)))) \
+	  --work $(MERGE)/compare --out $(MERGE)/differ.txt --threads $(THREADS) $(MERGE_COMPARE_OPTIONS)
+
+.PHONY: merge-equiv
+
 # continuous integration
 # Each step leaves a result line, so that ci-report can count them after a
 # run with -k.
