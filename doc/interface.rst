@@ -378,6 +378,13 @@ in cycle t. The other streams are complete. Bit 0 is set throughout.
        of that stream, with a sequence error and an extra RE, and that
        antenna's estimates of it are not valid
 
+A start that follows a completed symbol keeps that symbol's count and flags
+in the same way. Every RE of a stream after the symbol's 12P REs is extra,
+so an extra RE that arrives in cycle -1 or earlier sets bit 4+a of the status
+that the start leaves, however late it came. The status after the next
+symbol no longer has it. An extra RE in cycle 0 is ignored without a flag,
+as is any RE in that cycle.
+
 A second start 1 to 4 cycles after the first abandons the symbol that the
 first one started, with missing REs on every antenna. Each start's status is
 formed from its own symbol, in the fifth cycle after that start, and is sent

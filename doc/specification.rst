@@ -793,17 +793,21 @@ the fan-out and the sequence generator clear these for the new symbol. Three
 cycles later, in cycle 5, the status is formed with the flags that ``flags_q``
 holds in that cycle and is sent. Bits 0 and 1 are held until the partition
 blanks them, so their value in cycle 5 holds every event of the symbol. A
+start after a completed symbol takes the same cycle-5 flags into the status
+that the symbol left. An extra RE sets the same bit 1 in the same register as
+an RE above the legal rate, so a late extra RE is caught in the same way. A
 second start takes the next free stage, so each start's status is formed from
 its own symbol. A new symbol's first flag reaches ``flags_q`` in cycle 7 at
 the earliest, from an RE in cycle 1.
 
 Release 1.2 closed the status at ``sym_accept`` and then ignored the flags for
 eight cycles, so an RE above the legal rate 1 to 5 cycles before the start
-abandoned the symbol without setting status bit 4+a. Release 1.3 fixes this as
-a functional ECO on the routed top of release 1.2: the RTL change is a patch
-of the readout alone, and the partition is that of release 1.2. The status is
-sent three cycles later than in release 1.2. The readout latency, the LLR
-latency, every H word and the sign-off workload are unchanged.
+abandoned the symbol without setting status bit 4+a. The closing pipeline
+mends this. It changes the readout alone, and the status is sent three
+cycles later than in release 1.2. The readout latency, the LLR latency,
+every H word and the sign-off workload are unchanged. Release 1.3 shipped the
+pipeline on the routed top of release 1.2 (record "Functional ECO of release
+1.3"), and from release 1.4 it is part of the readout's RTL.
 
 Sequence FIFO depth
 ~~~~~~~~~~~~~~~~~~~

@@ -370,6 +370,14 @@ figures as now.
      - 28 of 30
      - 17 of 20
      - 26 and 14
+   * - ``ce_antenna``, release 1.4
+     - 30 of 30
+     - 20 of 20
+     - 26 and 14
+   * - ``kootenay_ce``, release 1.4
+     - 28 of 30
+     - 17 of 20
+     - 26 and 14
 
 On release 1.1 the runs covered 96.5% of the partition's lines and 92.9% of
 its branches, and 97.2% and 94.1% at the top, against 90%. On the gated RTL
@@ -378,7 +386,13 @@ partition, and 97.2% and 93.9% at the top. The uncovered lines and branches
 are the ones of 1.1. Each bank that moved behind a clock gate without an
 enable of its own in its always block took two covered branch points with
 it, which lowered the share. This is below the 1.1 figures, and listed in
-the README's open items.
+the README's open items. On the merged RTL of release 1.4, with the status
+runs in both levels' configurations, the runs cover 96.6% and 92.7% (1,291 of
+1,337 lines, 663 of 715 branches) of the partition and 97.3% and 94.0%
+(1,636 of 1,682 lines, 808 of 860 branches) of the top. The 52 uncovered
+points are the same at both levels, so the spine is covered in full. The
+locked bench alone covers 92.6% of the partition's branches and 93.8% of the
+top's.
 
 The clock gates that release 1.2 added to the spine are also proved to
 change nothing (``make spine-equiv``). The fan-out, the readout and the ring
@@ -483,7 +497,9 @@ reads the design only at the top's ports.
 The bench sends each symbol as a job. A job's streams start 32 to 80 cycles
 after its symbol start and send one RE every second cycle, and a job that is
 posted while the one ahead is still sending starts in the cycle after that
-job's last RE, which is the earliest start that the interface allows. In a
+job's last RE, which is the earliest start that the interface allows. A job
+can instead start the next one in a fixed cycle after its own start, and
+``test=late_extra`` has it send one extra RE on a stream before then. In a
 row the four streams start 32, 48, 64 and 80 cycles after the start, so the
 first and the last are 24 REs apart, and the antenna that ends one symbol
 leads the next. Its first RE then comes 33 cycles after its last RE of the
@@ -761,19 +777,19 @@ should, but status bit 4+a stays clear. With ``+test=mid_re_abandon +seed=7
 start of symbol 4: status 0201, expected flags 91 and count 2``, while the
 words of symbol 4 equal the model's. The spine's status logic closed the old
 symbol's flags when the start arrived and then ignored the flags for 8
-cycles. Release 1.3 mends it as a functional ECO (see the Kootenay-CE
+cycles. The readout's closing pipeline mends it (see the Kootenay-CE
 specification, Status of a symbol start), and the runs below cover it.
 
-Status runs of release 1.3
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Status runs
+~~~~~~~~~~~
 
-The ECO's tests are a patch of the extra bench, ``eco/extra_bench.patch``,
-which make applies to a copy of the bench with the RTL patch. The expected
-status words come from the status model, ``model/ce_status.py``, which applies
-the interface's RE cases and status rules to the cycles of the starts and of
-each stream's REs. ``model/gen_cases.py --extra`` writes them into
-``tests/extra/`` beside the cases. The ECO's sign-off configuration runs every
-run of release 1.2 and these:
+The status runs came with release 1.3, whose record is "Functional ECO of
+release 1.3", and stand in the extra bench beside its other runs. The
+expected status words come from the status model, ``model/ce_status.py``,
+which applies the interface's RE cases and status rules to the cycles of the
+starts and of each stream's REs. ``model/gen_cases.py --extra`` writes them
+into ``tests/extra/`` beside the cases. Both levels' sign-off configurations
+run every run of release 1.2 and these:
 
 .. list-table::
    :header-rows: 1
@@ -800,10 +816,19 @@ run of release 1.2 and these:
    * - ``test=mid_re_abandon`` with ``+fast_from_end`` 0, 1 and 2
      - the run of release 1.2 with the late RE above the legal rate 0, 1 and
        2 REs before the end of its stream.
+   * - ``test=late_extra``
+     - six pairs of symbols that both complete. Once the first of a pair has
+       been read, one antenna (0 to 3 in turn) sends one extra RE that
+       arrives in cycle t of the next start, for t = -6 to -1, so the
+       closing rule applies to a completed symbol. The status before the
+       extra RE, after the start and after the second symbol must equal the
+       model's, and so must every H word.
 
-On the RTL and the netlists of release 1.2 the five new runs fail, and on
-the ECO's RTL and netlists every run passes (record "Functional ECO of
-release 1.3"). On 1.2 ``test=arrival`` fails at t = -5 to -1 (``t = -5, after
+On the RTL and the netlists of release 1.2 the first five runs fail, and
+with the closing pipeline every run passes, on the RTL of release 1.3 and
+on its netlists (record "Functional ECO of release 1.3") as on the merged
+RTL of release 1.4 (record "Merge of the status fix for release 1.4"). On
+1.2 ``test=arrival`` fails at t = -5 to -1 (``t = -5, after
 the start of symbol 4: status 0201, the model gives 0221``) and passes at -6,
 0 and +1, and ``test=second_start`` fails at 20 cycles (``the first start's
 status 0521 was never read``). With the second start 1 cycle after the first,
@@ -819,6 +844,15 @@ arrives, and the partition holds the bit low from cycle 5 after the start.
 The wrapper fails unless the bench fails on 1.2 and passes on the ECO, and it
 failed once when told to expect a failure on the ECO.
 
+``test=late_extra`` passes on the merged RTL at every t, so the closing
+rule holds for a completed symbol as it does for an abandoned one. The model
+sets bit 4+a after the start at each t and leaves it clear before the extra
+RE and after the next symbol. With the readout of release 1.2 in its place
+the run fails at the first t that 1.2 misses (``t = -5 on antenna 1, after
+the start of symbol 4: status 0401, the model gives 0421``). Its pass at
+t = -6 is as the model gives it for 1.2's readout too, because that flag
+reaches the readout while ``hword_ready`` is still high.
+
 Each new check was seen to fail on bad input: ``test=arrival`` with its
 status file one word short, ``test=second_start`` with the first status of
 the 20-cycle step altered, and ``gen_cases.py --extra --check`` on the altered
@@ -826,10 +860,11 @@ files. The status model refuses the cases that it does not time (an RE taken
 3 to 31 cycles after a start, streams more than 24 REs apart, starts out of
 order).
 
-On the patched RTL the top's draw catches 28 of 30 and 17 of 20 mutants, with
-the five survivors of release 1.2 below, and the runs cover 97.3% of the
-top's lines and 94.0% of its branches, against 97.2% and 93.9% in 1.2. The
-partition is unchanged and keeps its figures of 1.2.
+With the closing pipeline the top's draw catches 28 of 30 and 17 of 20
+mutants, with the five survivors of release 1.2 below, and the runs cover
+97.3% of the top's lines and 94.0% of its branches, against 97.2% and 93.9%
+in 1.2. The partition keeps its figures of 1.2, now with the status runs in
+its configuration too.
 
 Not covered
 -----------
@@ -865,9 +900,9 @@ bench now drives all three against the model in its ``mid_re`` runs (see
   RE two cycles after the last one, the words equalled the model's and no
   assertion fired, but the window FIFO of group 1 reached its depth of 6
   pairs on every antenna, which the window monitor fails.
-- An extra RE after a completed symbol, in the last five cycles before the
-  next start. The closing rule adds its flag to the status that the start
-  leaves, as for an abandoned symbol, but no run sends one so late.
+- An extra RE after a completed symbol in the cycle of the next start or
+  later, and more than one such RE before a start. ``test=late_extra``
+  sends one in each of the six cycles before it.
 
 In the locked bench the symbol after a rate error is tested only with a
 regularization of 0, so its independence from the tracker state of the

@@ -125,7 +125,8 @@ def statuses(starts, streams, cutoff=CLOSING_CUTOFF):
 
     for index, start in enumerate(starts):
         # A start after a completed symbol keeps its status, and one that
-        # abandons a symbol gives its flags and missing REs.
+        # abandons a symbol gives its flags and missing REs. Either way the
+        # closing rule adds every event up to the cycle before the start.
         if open_parts is not None:
             missing = 0
             for antenna, part in enumerate(open_parts):
@@ -149,6 +150,8 @@ def statuses(starts, streams, cutoff=CLOSING_CUTOFF):
         if end is not None and end < first + COMPLETION_LIMIT:
             raise StatusModelError(f"start at cycle {end} before the symbol of cycle {start.cycle} "
                                    f"is known to be complete: the model does not time the estimator")
+        # the completed symbol's status once settled, with the flags of its
+        # extra REs up to the next start
         count = (count + 1) % 256
         status = STATUS_SETTINGS | flagged(parts, end, cutoff) << ERROR_SHIFT | count << COUNT_SHIFT
         after_symbol[index] = status
