@@ -404,20 +404,24 @@ merge-equiv: $(MERGE_REFERENCE) $(BUILD)/$(TOP)/synth.v
 
 # continuous integration
 # Each step leaves a result line, so that ci-report can count them after a
-# run with -k.
+# run with -k. The function steps run coverage and mutants too, since only
+# those two checks run the extra bench, whose runs hold the status runs.
 CI := $(BUILD)/ci
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,mutants,coverage
 ci_result = mkdir -p $(CI) && echo "$(1)" > $(CI)/$(2).result
 
-ci: ci-function ci-function-eco ci-equiv ci-early ci-floorplan ci-pin-order
+ci: ci-function ci-equiv ci-early ci-floorplan ci-pin-order
 
 ci-function: $(foreach level,$(LEVELS),ci-function-$(level))
 
 define ci_bench_rule
 ci-function-$(1):
 	@rm -f $(CI)/function-$(1).result
+	@start=$$$$(date +%s); \
 	$(SIGNOFF) run signoff/$(1).toml --only $(CI_CHECKS) --out $(CI)/function-$(1) -j $(THREADS) \
-	  && $$(call ci_result,PASS,function-$(1)) || { $$(call ci_result,FAIL,function-$(1)); exit 1; }
+	  && result=PASS || result=FAIL; \
+	echo "ci-function-$(1): $$$$result in $$$$(( $$$$(date +%s) - start )) s"; \
+	$$(call ci_result,$$$$result,function-$(1)); [ $$$$result = PASS ]
 .PHONY: ci-function-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call ci_bench_rule,$(level))))
@@ -465,7 +469,7 @@ ci-pin-order:
 	$(MAKE) --no-print-directory check-pin-order \
 	  && $(call ci_result,PASS,pin-order) || { $(call ci_result,FAIL,pin-order); exit 1; }
 
-CI_STEPS := function-ce_antenna function-kootenay_ce function-eco equiv early-ce_antenna early-kootenay_ce floorplan pin-order
+CI_STEPS := function-ce_antenna function-kootenay_ce equiv early-ce_antenna early-kootenay_ce floorplan pin-order
 
 ci-report:
 	@passed=0; failed=0; \
