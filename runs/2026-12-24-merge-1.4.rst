@@ -62,9 +62,9 @@ The registers that differ are ``last_error[3:0]``, ``last_incomplete``,
 ECO's compare. The merged synthesis is also byte for byte the netlist of
 release 1.3's patched top (6,182 cells, 2,381 flops), since sources, script
 and settings are the same. With the two netlists swapped, so that the 27
-registers have no partner, the compare ends without an answer
-(``unmatched-registers``), which the check also takes as a failure. The
-verdict lines are kept with the tool notes.
+registers have no partner, the compare ends without an answer, which the
+check also takes as a failure. The verdict lines are kept with the tool
+notes.
 
 The closing rule after a completed symbol
 -----------------------------------------
