@@ -824,11 +824,11 @@ run every run of release 1.2 and these:
        extra RE, after the start and after the second symbol must equal the
        model's, and so must every H word.
 
-On the RTL and the netlists of release 1.2 the first five runs fail, and
-with the closing pipeline every run passes, on the RTL of release 1.3 and
-on its netlists (record "Functional ECO of release 1.3") as on the merged
-RTL of release 1.4 (record "Merge of the status fix for release 1.4"). On
-1.2 ``test=arrival`` fails at t = -5 to -1 (``t = -5, after
+On the RTL and the netlists of release 1.2 the first five runs fail. With
+the closing pipeline they pass on the RTL and the netlists of release 1.3
+(record "Functional ECO of release 1.3"), and all six pass on the merged RTL
+of release 1.4 (record "Merge of the status fix for release 1.4"). On 1.2
+``test=arrival`` fails at t = -5 to -1 (``t = -5, after
 the start of symbol 4: status 0201, the model gives 0221``) and passes at -6,
 0 and +1, and ``test=second_start`` fails at 20 cycles (``the first start's
 status 0521 was never read``). With the second start 1 cycle after the first,
@@ -845,7 +845,9 @@ The wrapper fails unless the bench fails on 1.2 and passes on the ECO, and it
 failed once when told to expect a failure on the ECO.
 
 ``test=late_extra`` passes on the merged RTL at every t, so the closing
-rule holds for a completed symbol as it does for an abandoned one. The model
+rule holds for a completed symbol as it does for an abandoned one. It takes
+15,561 cycles and passes under the sign-off command and in the four-state
+simulator with both monitors built in. The model
 sets bit 4+a after the start at each t and leaves it clear before the extra
 RE and after the next symbol. With the readout of release 1.2 in its place
 the run fails at the first t that 1.2 misses (``t = -5 on antenna 1, after
