@@ -380,9 +380,11 @@ in cycle t. The other streams are complete. Bit 0 is set throughout.
 
 A start that follows a completed symbol keeps that symbol's count and flags
 in the same way. Every RE of a stream after the symbol's 12P REs is extra,
-so an extra RE that arrives in cycle -1 or earlier sets bit 4+a of the status
-that the start leaves, however late it came. The status after the next
-symbol no longer has it. An extra RE in cycle 0 is ignored without a flag,
+and one that arrives in cycle -1 or earlier sets bit 4+a of the status that
+the start leaves. For example, an extra RE on antenna 1 in cycle -1 after
+the 12th completed symbol gives status 0x0C21 after the start (count 12,
+bits 5 and 0), and 0x0D01 once the next symbol has completed. An extra RE in
+cycle 0 is ignored without a flag, as is any RE in that cycle. An extra RE in cycle 0 is ignored without a flag,
 as is any RE in that cycle.
 
 A second start 1 to 4 cycles after the first abandons the symbol that the
