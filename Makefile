@@ -80,103 +80,16 @@ PARTITION_VIEWS := $(BUILD)/ce_antenna/ce_antenna.lef \
 
 layout: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(PARTITION_VIEWS)
 
-# functional ECO of the top
-# The frozen release's sources, flow and databases stay as they are. The
-# patches in eco/ are applied to a copy of the sources, whose top is
-# synthesized with the same script and settings. The two netlists are
-# compared register by register, and the ECO stage copies the logic of the
-# registers that differ into the routed top, which then gets its own fill,
-# final views and GDS.
-ECO := $(BUILD)/eco
-ECO_TOP := $(ECO)/$(TOP)
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_DESIGN := $(ECO)/design.json
-json_list = $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1) $(2)
-
-$(ECO_DESIGN): $(call hashed,$(ECO_PATCHES) eco/sources.py $(DESIGN_$(TOP)) $(call design_files,$(DESIGN_$(TOP))) \
-                 $(call design_headers,$(DESIGN_$(TOP))) tb/kootenay_ce_extra_tb.sv)
-	$(PYTHON) eco/sources.py --out $(ECO) $(ECO_PATCHES)
-
-$(ECO_TOP)/synth.v: $(ECO_DESIGN) $(call hashed,$(SYNTH_SCRIPT) tools/tools.mk constraints/$(TOP).func.sdc)
-	@mkdir -p $(ECO_TOP)
-	@$(call json_list,$(ECO_DESIGN),files) | tr ' ' '\n' > $(ECO_TOP)/files.txt
-	$(SYNTH) $(SYNTH_SCRIPT) $(TOP) $(ECO_TOP) $(THREADS) $(ECO_TOP)/files.txt "$(BLACK_BOXES_$(TOP))" \
-	  "$$($(call json_list,$(ECO_DESIGN),inc))" > $(ECO_TOP)/synth.log 2>&1 || { tail -20 $(ECO_TOP)/synth.log; exit 1; }
-	@$(SYNTH_SUMMARY) $(ECO_TOP)/synth.log
-
-# connectivity of both netlists, and the registers whose next state differs
-$(ECO_TOP)/frozen.cells: $(call hashed,$(BUILD)/$(TOP)/synth.v eco/netlist.tcl) $(PARTITION_VIEWS_FLOW)
-	@mkdir -p $(ECO_TOP)
-	$(call flow_env,$(TOP)) BUILD_DIR=$(ECO_TOP) NETLIST=$(BUILD)/$(TOP)/synth.v DUMP=$@ \
-	  $(PNR) -log $(ECO_TOP)/netlist_frozen.log eco/netlist.tcl > /dev/null 2>&1 || { tail -20 $(ECO_TOP)/netlist_frozen.log; exit 1; }
-
-$(ECO_TOP)/patched.cells: $(ECO_TOP)/synth.v $(call hashed,eco/netlist.tcl) $(PARTITION_VIEWS_FLOW)
-	$(call flow_env,$(TOP)) BUILD_DIR=$(ECO_TOP) NETLIST=$< DUMP=$@ \
-	  $(PNR) -log $(ECO_TOP)/netlist_patched.log eco/netlist.tcl > /dev/null 2>&1 || { tail -20 $(ECO_TOP)/netlist_patched.log; exit 1; }
-
-$(ECO_TOP)/differ.txt: $(ECO_TOP)/synth.v $(call hashed,$(BUILD)/$(TOP)/synth.v $(ECO_COMPARE))
-	$(PYTHON) $(ECO_COMPARE) --top $(TOP) --frozen $(BUILD)/$(TOP)/synth.v --patched $< \
-	  --files $(ECO_TOP)/files.txt $(foreach dir,$(shell test -f $(ECO_DESIGN) && $(call json_list,$(ECO_DESIGN),inc)),--include $(dir)) \
-	  --work $(ECO_TOP)/compare --out $@ --threads $(THREADS) $(ECO_COMPARE_OPTIONS)
-
-$(ECO_TOP)/plan.tsv: $(ECO_TOP)/frozen.cells $(ECO_TOP)/patched.cells $(ECO_TOP)/differ.txt $(call hashed,eco/plan.py)
-	$(PYTHON) eco/plan.py $(ECO_TOP)/frozen.cells $(ECO_TOP)/patched.cells --differ $(ECO_TOP)/differ.txt --plan $@
-
-# The ECO stage starts from the frozen top's routed database, and the fill
-# and final stages of the flow follow it in the ECO's folder.
-$(ECO_TOP)/start.odb: $(call hashed,$(BUILD)/$(TOP)/final.def)
-	@mkdir -p $(ECO_TOP)
-	cp $(BUILD)/$(TOP)/final.odb $@
-
-$(ECO_TOP)/eco.def: $(ECO_TOP)/start.odb $(ECO_TOP)/plan.tsv \
-                    $(call hashed,eco/patch.tcl eco/settings.tcl $(FLOW_COMMON) flow/$(TOP)/settings.tcl constraints/$(TOP).func.sdc) \
-                    $(PARTITION_VIEWS_FLOW)
-	$(call flow_env,$(TOP)) BUILD_DIR=$(ECO_TOP) ECO_PLAN=$(ECO_TOP)/plan.tsv \
-	  $(PNR) -log $(ECO_TOP)/eco.log eco/patch.tcl > /dev/null 2>&1 || { tail -20 $(ECO_TOP)/eco.log; exit 1; }
-	@tail -1 $(ECO_TOP)/reports/metrics.tsv
-
-$(ECO_TOP)/fill.def: $(call hashed,$(ECO_TOP)/eco.def flow/common/fill.tcl $(FLOW_COMMON) flow/$(TOP)/settings.tcl)
-	$(call flow_env,$(TOP)) BUILD_DIR=$(ECO_TOP) \
-	  $(PNR) -log $(ECO_TOP)/fill.log flow/common/fill.tcl > /dev/null 2>&1 || { tail -20 $(ECO_TOP)/fill.log; exit 1; }
-
-$(ECO_TOP)/final.def: $(call hashed,$(ECO_TOP)/fill.def flow/common/final.tcl $(FLOW_COMMON) flow/$(TOP)/settings.tcl \
-                        constraints/$(TOP).func.sdc) $(PARTITION_VIEWS_FLOW)
-	$(call flow_env,$(TOP)) BUILD_DIR=$(ECO_TOP) \
-	  $(PNR) -log $(ECO_TOP)/final.log flow/common/final.tcl > /dev/null 2>&1 || { tail -20 $(ECO_TOP)/final.log; exit 1; }
-	@tail -1 $(ECO_TOP)/reports/metrics.tsv
-
-$(ECO_TOP)/final.v $(ECO_TOP)/$(TOP).spef $(ECO_TOP)/gds_inputs.txt: $(ECO_TOP)/final.def
-	@test -s $@
-
-$(ECO_TOP)/final.gds: $(call hashed,$(ECO_TOP)/final.def flow/common/gds.py) $(ECO_TOP)/gds_inputs.txt \
-                      $(BUILD)/$(PARTITION)/final.gds
-	$(KLAYOUT) -r flow/common/gds.py -rd layout_def=$(ECO_TOP)/final.def -rd top=$(TOP) \
-	  -rd inputs=$(ECO_TOP)/gds_inputs.txt -rd out=$@ > $(ECO_TOP)/gds.log 2>&1 \
-	  || { tail -20 $(ECO_TOP)/gds.log; exit 1; }
-
-# The own checks read a build folder with a folder for each level: the ECO's
-# holds its top and the frozen partition.
-$(ECO)/$(PARTITION):
-	@mkdir -p $(ECO)
-	ln -s ../$(PARTITION) $@
-
-eco-sources: $(ECO_DESIGN)
-eco-synth: $(ECO_TOP)/synth.v
-eco-plan: $(ECO_TOP)/plan.tsv
-eco-layout: $(ECO_TOP)/final.gds $(ECO)/$(PARTITION)
-.PHONY: eco-sources eco-synth eco-plan eco-layout
-
 # hand-off views
 # The chip team gets one folder a level: GDS, netlist, abstract LEF, Liberty
 # and SPEF of each corner, and the constraints of both modes as read on the
 # final layout. Each level's abstract script writes its own views, in one
-# session a corner and one a mode. The released top is the ECO's, on the
-# partition of the frozen release.
+# session a corner and one a mode. Each level also lists its spare cells.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
 
-handoff: layout eco-layout $(HANDOFF)/SHA256SUMS
+handoff: layout $(HANDOFF)/SHA256SUMS
 
 # A stale SPEF of an earlier final layout would pass for the views of an early one.
 ifneq ($(filter handoff $(HANDOFF)/%,$(MAKECMDGOALS)),)
@@ -209,32 +122,6 @@ $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/$(1).$(mode).sdc): $(BUILD)/$(1)/$
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 
-# the same views of the ECO's top, from its own folder
-$(ECO_TOP)/$(TOP)_%.lib: $(call hashed,$(ECO_TOP)/final.def flow/$(TOP)/abstract.tcl $(FLOW_COMMON) \
-                           flow/$(TOP)/settings.tcl constraints/$(TOP).func.sdc) \
-                         $(BUILD)/$(PARTITION)/$(PARTITION)_%.lib
-	$(call flow_env,$(TOP)) BUILD_DIR=$(ECO_TOP) CORNER=$(shell echo $* | tr a-z A-Z) \
-	  $(PNR) -log $(ECO_TOP)/abstract_$*.log flow/$(TOP)/abstract.tcl \
-	  > /dev/null 2>&1 || { tail -20 $(ECO_TOP)/abstract_$*.log; exit 1; }
-
-$(ECO_TOP)/$(TOP).lef: $(ECO_TOP)/$(TOP)_ss.lib
-	@test -s $@
-
-$(foreach corner,$(HANDOFF_CORNERS),$(ECO_TOP)/$(TOP)_$(corner).spef): $(ECO_TOP)/$(TOP)_%.spef: $(ECO_TOP)/$(TOP)_%.lib
-	@test -s $@ || { echo "$@ is missing: the views are not of the final layout"; exit 1; }
-
-$(foreach mode,$(HANDOFF_MODES),$(ECO_TOP)/$(TOP).$(mode).sdc): $(ECO_TOP)/$(TOP).%.sdc: \
-    $(call hashed,constraints/$(TOP).%.sdc) $(ECO_TOP)/$(TOP)_ss.spef
-	$(call flow_env,$(TOP)) BUILD_DIR=$(ECO_TOP) MODE=$* $(PNR) -log $(ECO_TOP)/constraints_$*.log flow/$(TOP)/abstract.tcl \
-	  > /dev/null 2>&1 || { tail -20 $(ECO_TOP)/constraints_$*.log; exit 1; }
-
-# Each level's spare cells, with their places and whether an ECO has used
-# them, as the final DEF of its release gives them
-define spare_list_rule
-$(call release_dir,$(1))/$(1).spares.csv: $(call hashed,$(call release_dir,$(1))/final.def scripts/spare_list.py scripts/spares.py)
-	$(PYTHON) scripts/spare_list.py $(call release_dir,$(1))/final.def --partition-dir $(BUILD)/$(PARTITION) --out $$@
-endef
-
 # the folder, one sub-folder a level
 HANDOFF_FILES :=
 
@@ -247,7 +134,7 @@ endef
 
 handoff_views = $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
                 $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc)
-release_dir = $(if $(filter $(TOP),$(1)),$(ECO_TOP),$(BUILD)/$(1))
+release_dir = $(BUILD)/$(1)
 $(foreach level,$(LEVELS), \
   $(eval $(call handoff_copy,$(level)/$(level).gds,$(call release_dir,$(level))/final.gds)) \
   $(eval $(call handoff_copy,$(level)/$(level).v,$(call release_dir,$(level))/final.v)) \
@@ -435,18 +322,6 @@ ci-function-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call ci_bench_rule,$(level))))
 
-# The ECO's function: the patches applied to a copy of the sources, and the
-# bench, the extra bench with its new runs, coverage and mutants on the
-# patched RTL
-CI_ECO_CHECKS := $(CI_CHECKS),coverage
-
-ci-function-eco: $(ECO_DESIGN)
-	@rm -f $(CI)/function-eco.result
-	$(SIGNOFF) run signoff/$(TOP)_eco.toml --only $(CI_ECO_CHECKS) --out $(CI)/function-eco -j $(THREADS) \
-	  && $(call ci_result,PASS,function-eco) || { $(call ci_result,FAIL,function-eco); exit 1; }
-
-.PHONY: ci-function-eco
-
 ci-equiv: $(BUILD)/ce_antenna/stitch.def
 	@rm -f $(CI)/equiv.result
 	$(MAKE) --no-print-directory $(BUILD)/ce_antenna/stitch.equiv \
@@ -491,21 +366,17 @@ ci-report:
 	[ $$failed -eq 0 ]
 
 # sign-off
-# The partition runs first, because the tops' runs read its verdict. The
-# released top is the ECO's, on the partition of the frozen release, so the
-# own checks run on the partition and on the ECO's top. Every step runs, and
-# the target fails if any of them failed.
-OWN_CHECKS := $(foreach level,$(LEVELS),vt-share-$(level) $(level)-check-floorplan $(level)-check-final scan-shift-$(level)) \
-              reset-xprop flat-timing port-clocks
-RELEASE_CHECKS := vt-share-$(PARTITION) $(PARTITION)-check-floorplan $(PARTITION)-check-final scan-shift-$(PARTITION) \
-                  eco-own-checks
+# The partition runs first, because the top's run reads its verdict. Every
+# step runs, and the target fails if any of them failed.
+OWN_CHECKS := $(foreach level,$(LEVELS),vt-share-$(level) $(level)-check-floorplan $(level)-check-final scan-shift-$(level) \
+                spare-check-$(level)) \
+              spare-check-negative reset-xprop flat-timing port-clocks
 
-signoff: layout eco-layout
+signoff: layout
 	@status=0; \
 	$(SIGNOFF) run signoff/ce_antenna.toml -j $(THREADS) || status=1; \
 	$(SIGNOFF) run signoff/kootenay_ce.toml -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/kootenay_ce_eco.toml -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory -k $(RELEASE_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
@@ -604,61 +475,6 @@ port-clocks: $(LEVEL_TIMING) $(PARTITION_VIEWS)
 
 .PHONY: reset-xprop flat-timing port-clocks
 
-# the own checks on the ECO's top, in its build folder with the frozen partition
-ECO_TIMING := $(ECO_TOP)/final.v $(ECO_TOP)/$(TOP).spef $(BUILD)/$(PARTITION)/final.v $(BUILD)/$(PARTITION)/$(PARTITION).spef \
-              $(ECO)/$(PARTITION)
-ECO_OWN_CHECKS := eco-vt-share eco-check-final eco-scan-shift eco-reset-xprop eco-flat-timing eco-port-clocks \
-                  status-latency netlist-bench
-
-eco-vt-share: $(ECO_TOP)/final.def
-	$(PYTHON) scripts/vt_share.py $<
-
-eco-check-final: $(ECO_TOP)/final.def
-	LEVEL=$(TOP) PARTITION_DIR=$(BUILD)/$(PARTITION) DEF=$< $(PNR) scripts/check_floorplan.tcl
-
-eco-scan-shift: $(ECO_TIMING)
-	$(PYTHON) scripts/scan_shift.py $(ECO) --level $(TOP) --simulator "$(NETLIST_SIM)"
-
-eco-reset-xprop: $(ECO_TIMING)
-	$(PYTHON) scripts/reset_xprop.py $(ECO) --simulator "$(NETLIST_SIM)"
-
-eco-flat-timing: $(ECO_TIMING) $(ECO_TOP)/final.def
-	$(call timing_sessions,flat-timing,scripts/flat_timing.tcl,MODE,func:ss shift:ss func:ff shift:ff,$(ECO))
-
-eco-port-clocks: $(ECO_TIMING) $(PARTITION_VIEWS)
-	$(call timing_sessions,port-clocks,scripts/port_clocks.tcl,CONTEXT,$(foreach context,$(LEVELS) flat,$(context):ss $(context):ff),$(ECO))
-
-# The fast RE's latency to the partitions' flag, on the final netlists of the
-# frozen top, whose arrival run must fail, and of the ECO's, where it must pass
-status-latency: $(LEVEL_TIMING) $(ECO_TIMING) $(ECO_DESIGN)
-	@status=0; \
-	$(PYTHON) scripts/status_latency.py $(BUILD) --bench $(ECO)/src/tb/kootenay_ce_extra_tb.sv --bench-result fail \
-	  --simulator "$(NETLIST_SIM)" --work $(CHECKS)/status_latency || status=1; \
-	$(PYTHON) scripts/status_latency.py $(ECO) --bench $(ECO)/src/tb/kootenay_ce_extra_tb.sv --bench-result pass \
-	  --simulator "$(NETLIST_SIM)" --work $(ECO)/checks/status_latency || status=1; \
-	exit $$status
-
-.PHONY: status-latency
-
-# The extra bench of the ECO's configuration on the final netlists: every run
-# passes on the ECO's top, and the status fix's runs fail on the frozen top.
-ECO_STATUS_RUNS := test=arrival,seed=13 test=second_start,seed=14 \
-                   $(foreach from,0 1 2,test=mid_re_abandon,seed=7,fast_from_end=$(from))
-
-netlist-bench: $(LEVEL_TIMING) $(ECO_TIMING) $(ECO_DESIGN)
-	@status=0; \
-	$(PYTHON) scripts/netlist_bench.py $(ECO) --config signoff/$(TOP)_eco.toml --simulator "$(NETLIST_SIM)" \
-	  --work $(ECO)/checks/netlist_bench || status=1; \
-	$(PYTHON) scripts/netlist_bench.py $(BUILD) --config signoff/$(TOP)_eco.toml --simulator "$(NETLIST_SIM)" \
-	  --work $(CHECKS)/netlist_bench $(foreach run,$(ECO_STATUS_RUNS),--expect $(run)=fail) || status=1; \
-	exit $$status
-
-.PHONY: netlist-bench
-
-eco-own-checks: $(ECO_OWN_CHECKS)
-
-.PHONY: $(ECO_OWN_CHECKS) eco-own-checks
-
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(HASHES) $(CI) $(HANDOFF)
 
@@ -700,22 +516,6 @@ doc/images/%_spare_use.png: $(SPARE_REHEARSAL)/%/final.def scripts/picture.tcl
 
 spare-pictures: $(foreach level,$(LEVELS),doc/images/$(level)_spares.png)
 .PHONY: spare-pictures
-
-# the ECO's top, whole and in a window around the region of the change
-eco_picture = LEVEL=$(TOP) PARTITION_DIR=$(BUILD)/$(PARTITION) PICTURE_DEF=$(ECO_TOP)/final.def \
-  PICTURE=$(ECO_TOP)/final_$(1).png PICTURE_VIEW=eco PICTURE_WIDTH=$(2) PICTURE_AREA="$(3)" QT_QPA_PLATFORM=offscreen \
-  $(OPENROAD) scripts/picture.tcl > $(ECO_TOP)/picture_$(1).log 2>&1 || { tail -20 $(ECO_TOP)/picture_$(1).log; exit 1; }
-
-doc/images/$(TOP)_eco.png: $(ECO_TOP)/final.def scripts/picture.tcl
-	$(call eco_picture,eco,2000,)
-	convert $(ECO_TOP)/final_eco.png -resize 1000x -colors 32 $@
-
-doc/images/$(TOP)_eco_region.png: $(ECO_TOP)/final.def scripts/picture.tcl
-	$(call eco_picture,eco_region,1600,$$(awk '{print $$1 - 15, $$2 - 10, $$3 + 15, $$4 + 10}' $(ECO_TOP)/reports/eco_region.txt))
-	convert $(ECO_TOP)/final_eco_region.png -resize 1000x -colors 64 $@
-
-eco-pictures: doc/images/$(TOP)_eco.png doc/images/$(TOP)_eco_region.png
-.PHONY: eco-pictures
 
 pictures: $(foreach level,$(LEVELS),doc/images/$(level).png doc/images/$(level)_units.png) \
           doc/images/$(PARTITION)_hold.png doc/images/$(PARTITION)_gates.png
