@@ -126,9 +126,9 @@ proc has_port {net direction} {
 
 # kinds
 set kind_order {flop flop_inverter clock_gate clock_buffer hold_buffer port_buffer repair_buffer
-    repair_logic logic tie sram partition tap fill decap}
+    repair_logic logic tie spare sram partition tap fill decap}
 set placed_kinds {flop flop_inverter clock_gate clock_buffer hold_buffer port_buffer repair_buffer
-    repair_logic logic tie}
+    repair_logic logic tie spare}
 
 proc flop_output {iterm} {
     if {$iterm eq "NULL"} {
@@ -150,6 +150,9 @@ proc kind_of {inst} {
             return tap
         }
         return [expr {[string match DECAP* $name] ? "decap" : "fill"}]
+    }
+    if {[string match spare_* [$inst getName]]} {
+        return spare
     }
     if {[string match ICG* $name]} {
         return clock_gate
