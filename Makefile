@@ -580,6 +580,128 @@ eco-own-checks: $(ECO_OWN_CHECKS)
 
 .PHONY: $(ECO_OWN_CHECKS) eco-own-checks
 
+# metal-only ECO
+# A fix that keeps every cell where it is: the patch's gates take free
+# spares of their kind, and only the nets whose pins change are routed
+# again, in a scratch session that holds every other net as it is. Each
+# level's rehearsal rebuilds the next state of a few registers and clones
+# one, at unchanged function, from its routed base layout. The rehearsed
+# partition is never handed to the top, whose rehearsal runs on the base
+# partition.
+METAL := $(BUILD)/meco
+METAL_LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+METAL_SCRIPTS := eco/metal_procs.tcl eco/metal_settings.tcl $(FLOW_COMMON)
+METAL_PATCH_ce_antenna := eco/rehearsal/ce_antenna.txt
+METAL_PATCH_kootenay_ce := eco/rehearsal/kootenay_ce.txt
+metal_env = $(call flow_env,$(1)) BUILD_DIR=$(METAL)/$(1)
+
+define metal_rule
+$(METAL)/$(1)/cones.tsv: $(call hashed,$(BUILD)/$(1)/final.def $(METAL_PATCH_$(1)) eco/metal_cones.tcl $(METAL_SCRIPTS) \
+                           flow/$(1)/settings.tcl) $(call level_inputs,$(1))
+	@mkdir -p $(METAL)/$(1)
+	$(call metal_env,$(1)) BASE_ODB=$(BUILD)/$(1)/final.odb METAL_PATCH=$(METAL_PATCH_$(1)) CONES=$$@ \
+	  $(PNR) -log $(METAL)/$(1)/cones.log eco/metal_cones.tcl > /dev/null 2>&1 || { tail -20 $(METAL)/$(1)/cones.log; exit 1; }
+	@grep '^metal:' $(METAL)/$(1)/cones.log
+
+# the cones as modules, synthesized onto the spare kinds
+$(METAL)/$(1)/gates.tsv: $(METAL)/$(1)/cones.tsv $(call hashed,eco/metal_module.py $(METAL_SYNTH_SCRIPT) tools/tools.mk)
+	$(PYTHON) eco/metal_module.py module $$< --liberty-dir $(METAL_LIBERTY_DIR) --out $(METAL)/$(1)/patch
+	@for module in $$$$(cat $(METAL)/$(1)/patch/modules.txt); do \
+	  $(SYNTH) $(METAL_SYNTH_SCRIPT) $$$$module $(METAL)/$(1)/patch/$$$$module.v $(METAL)/$(1)/patch/$$$$module.synth.v $(THREADS) \
+	    > $(METAL)/$(1)/patch/$$$$module.synth.log 2>&1 || { tail -20 $(METAL)/$(1)/patch/$$$$module.synth.log; exit 1; }; \
+	done
+	$(PYTHON) eco/metal_module.py gates $(METAL)/$(1)/patch/modules.txt --folder $(METAL)/$(1)/patch --out $$@
+
+$(METAL)/$(1)/patched.def: $(METAL)/$(1)/gates.tsv $(call hashed,eco/metal_patch.tcl) $(call level_inputs,$(1))
+	$(call metal_env,$(1)) BASE_ODB=$(BUILD)/$(1)/final.odb METAL_PATCH=$(METAL_PATCH_$(1)) CONES=$(METAL)/$(1)/cones.tsv \
+	  GATES=$$< CHANGED_NETS=$(METAL)/$(1)/changed_nets.txt PATCHED_DEF=$$@ \
+	  $(PNR) -log $(METAL)/$(1)/patch.log eco/metal_patch.tcl > /dev/null 2>&1 || { tail -20 $(METAL)/$(1)/patch.log; exit 1; }
+	@grep -E '^metal: (clone|spares|[0-9]+ (nets|gates))' $(METAL)/$(1)/patch.log
+
+$(METAL)/$(1)/routed.def: $(METAL)/$(1)/patched.def $(call hashed,eco/metal_route.tcl) $(call level_inputs,$(1))
+	$(call metal_env,$(1)) PATCHED_DEF=$$< CHANGED_NETS=$(METAL)/$(1)/changed_nets.txt ROUTED_DEF=$$@ \
+	  $(PNR) -log $(METAL)/$(1)/route.log eco/metal_route.tcl > /dev/null 2>&1 || { tail -20 $(METAL)/$(1)/route.log; exit 1; }
+	@grep '^metal:' $(METAL)/$(1)/route.log
+
+$(METAL)/$(1)/spliced.def: $(METAL)/$(1)/routed.def $(call hashed,eco/metal_splice.py)
+	$(PYTHON) eco/metal_splice.py $(METAL)/$(1)/patched.def $$< --nets $(METAL)/$(1)/changed_nets.txt --out $$@
+
+# The compare fails where a net that the patch did not change was rerouted,
+# or a cell was added, moved or removed.
+$(METAL)/$(1)/final.def: $(METAL)/$(1)/spliced.def $(call hashed,eco/metal_final.tcl eco/metal_compare.py \
+                           constraints/$(1).func.sdc constraints/$(1).shift.sdc) $(call level_inputs,$(1))
+	$(call metal_env,$(1)) SPLICED_DEF=$$< \
+	  $(PNR) -log $(METAL)/$(1)/final.log eco/metal_final.tcl > /dev/null 2>&1 || { tail -20 $(METAL)/$(1)/final.log; exit 1; }
+	@tail -1 $(METAL)/$(1)/reports/metrics.tsv
+	$(PYTHON) eco/metal_compare.py $(BUILD)/$(1)/final.def $$@ --nets $(METAL)/$(1)/changed_nets.txt \
+	  --out $(METAL)/$(1)/rerouted.txt || { rm -f $$@; exit 1; }
+
+$(METAL)/$(1)/final.v $(METAL)/$(1)/$(1).spef $(METAL)/$(1)/gds_inputs.txt: $(METAL)/$(1)/final.def
+	@test -s $$@
+
+$(METAL)/$(1)/final.gds: $(call hashed,$(METAL)/$(1)/final.def flow/common/gds.py) $(METAL)/$(1)/gds_inputs.txt \
+                         $(if $(filter $(PARTITION),$(1)),,$(BUILD)/$(PARTITION)/final.gds)
+	$(KLAYOUT) -r flow/common/gds.py -rd layout_def=$(METAL)/$(1)/final.def -rd top=$(1) \
+	  -rd inputs=$(METAL)/$(1)/gds_inputs.txt -rd out=$$@ > $(METAL)/$(1)/gds.log 2>&1 \
+	  || { tail -20 $(METAL)/$(1)/gds.log; exit 1; }
+
+meco-$(1): $(METAL)/$(1)/final.gds
+.PHONY: meco-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call metal_rule,$(level))))
+
+# The own checks read a build folder with a folder for each level: the
+# partition's rehearsal alone, and the top's rehearsal beside the base
+# partition.
+METAL_TOP_CHECKS := $(METAL)/top
+$(METAL_TOP_CHECKS)/$(TOP) $(METAL_TOP_CHECKS)/$(PARTITION):
+	@mkdir -p $(METAL_TOP_CHECKS)
+	ln -sfn $(if $(filter $(TOP),$(notdir $@)),../$(TOP),../../$(PARTITION)) $@
+
+METAL_TOP_TIMING := $(METAL)/$(TOP)/final.v $(METAL)/$(TOP)/$(TOP).spef $(BUILD)/$(PARTITION)/final.v \
+                    $(BUILD)/$(PARTITION)/$(PARTITION).spef $(METAL_TOP_CHECKS)/$(TOP) $(METAL_TOP_CHECKS)/$(PARTITION)
+
+meco-scan-shift-$(PARTITION): $(METAL)/$(PARTITION)/final.v
+	$(PYTHON) scripts/scan_shift.py $(METAL) --level $(PARTITION) --simulator "$(NETLIST_SIM)" --work $(METAL)/checks/scan_shift_$(PARTITION)
+
+meco-scan-shift-$(TOP): $(METAL_TOP_TIMING)
+	$(PYTHON) scripts/scan_shift.py $(METAL_TOP_CHECKS) --level $(TOP) --simulator "$(NETLIST_SIM)" --work $(METAL)/checks/scan_shift_$(TOP)
+
+meco-flat-timing: $(METAL_TOP_TIMING) $(METAL)/$(TOP)/final.def
+	$(call timing_sessions,flat-timing,scripts/flat_timing.tcl,MODE,func:ss shift:ss func:ff shift:ff,$(METAL_TOP_CHECKS))
+
+meco-port-clocks: $(METAL_TOP_TIMING) $(PARTITION_VIEWS)
+	$(call timing_sessions,port-clocks,scripts/port_clocks.tcl,CONTEXT,$(foreach context,$(LEVELS) flat,$(context):ss $(context):ff),$(METAL_TOP_CHECKS))
+
+# The spare check of each rehearsal, on its final DEF, with the used spares
+# taken out of the available ones. SPARE_CHECK names the check's script.
+SPARE_CHECK := scripts/check_spares.py
+SPARE_REACH ?= 15.0
+SPARE_KINDS ?= inv,buf,nand2,nor2,aoi21,oai21,xor2,and3,or3,sdfh,tiehi,tielo
+
+define metal_spare_check
+meco-spare-check-$(1): $(METAL)/$(1)/final.def
+	@test -f $(SPARE_CHECK) || { echo "FAIL meco-spare-check-$(1): the spare check $(SPARE_CHECK) is missing"; exit 1; }
+	$(PYTHON) $(SPARE_CHECK) $$< --reach $(SPARE_REACH) --kinds $(SPARE_KINDS)
+.PHONY: meco-spare-check-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call metal_spare_check,$(level))))
+
+METAL_CHECKS := meco-scan-shift-$(PARTITION) meco-scan-shift-$(TOP) meco-flat-timing meco-port-clocks \
+                $(foreach level,$(LEVELS),meco-spare-check-$(level))
+
+# Both rehearsals are built and signed off, and every check runs; the target
+# fails if any of them failed.
+meco-rehearsal: $(foreach level,$(LEVELS),$(METAL)/$(level)/final.gds)
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$${level}_meco.toml -j $(THREADS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -k $(METAL_CHECKS) || status=1; \
+	exit $$status
+
+.PHONY: meco-rehearsal meco-flat-timing meco-port-clocks $(foreach level,$(LEVELS),meco-scan-shift-$(level))
+
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(HASHES) $(CI) $(HANDOFF)
 

@@ -1,0 +1,513 @@
+# Metal-only patch of a routed layout: the patch gates on spare cells
+#
+# Each gate of the synthesized patch takes the nearest free spare of its
+# kind, and each clone the nearest free spare flop. Cells are neither added,
+# removed, moved nor resized: only connections change. The nets whose pins
+# changed lose their wires and are listed for the scratch route.
+
+source [file join [file dirname [info script]] .. flow common procs.tcl]
+source [file join [file dirname [info script]] metal_procs.tcl]
+source [file join [file dirname [info script]] metal_settings.tcl]
+
+read_db $::env(BASE_ODB)
+
+# patch
+set moves {}
+set dead_registers {}
+set plan [open $::env(METAL_PATCH)]
+while {[gets $plan line] >= 0} {
+    set line [string trim [regsub {#.*} $line {}]]
+    set words [regexp -all -inline {\S+} $line]
+    switch [lindex $words 0] {
+        move { dict lappend moves [lindex $words 1] {*}[lrange $words 2 end] }
+        dead { lappend dead_registers [lindex $words 1] }
+    }
+}
+close $plan
+
+# A register may be both rebuilt and cloned, and only a rebuilt register's
+# old cone can be left dead.
+set clone_targets {}
+set rebuild_targets {}
+set cone_cells {}
+set cones [open $::env(CONES)]
+while {[gets $cones line] >= 0} {
+    set fields [split $line \t]
+    switch [lindex $fields 0] {
+        target { dict set [lindex $fields 1]_targets [lindex $fields 2] 1 }
+        cell { dict lappend cone_cells [lindex $fields 1] [lindex $fields 2] }
+    }
+}
+close $cones
+set clones [dict keys $clone_targets]
+set old_cells {}
+foreach name [dict keys $rebuild_targets] {
+    foreach cell [dict get $cone_cells $name] {
+        dict set old_cells $cell 1
+    }
+}
+
+set gates {}
+set outputs {}
+set table [open $::env(GATES)]
+while {[gets $table line] >= 0} {
+    if {[string match #* $line]} {
+        continue
+    }
+    set fields [split $line \t]
+    switch [lindex $fields 0] {
+        gate {
+            set pins {}
+            foreach pair [lrange $fields 3 end] {
+                set at [string first = $pair]
+                dict set pins [string range $pair 0 [expr {$at - 1}]] [string range $pair [expr {$at + 1}] end]
+            }
+            dict set gates [lindex $fields 1] [list [lindex $fields 2] $pins]
+        }
+        output { lappend outputs [lrange $fields 1 3] }
+    }
+}
+close $table
+
+set registers [register_table]
+
+# what each net connects before the change
+proc net_pins {} {
+    set result {}
+    foreach net [[block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set ends {}
+        foreach iterm [$net getITerms] {
+            lappend ends "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        foreach bterm [$net getBTerms] {
+            lappend ends [$bterm getName]
+        }
+        dict set result [$net getName] [lsort $ends]
+    }
+    return $result
+}
+set before [net_pins]
+
+# spares
+set free {}
+set ties {}
+foreach inst [[block] getInsts] {
+    set kind [spare_kind [$inst getName]]
+    if {$kind eq ""} {
+        continue
+    }
+    if {$kind in {tiehi tielo}} {
+        set net [[pin_of $inst [expr {$kind eq "tiehi" ? "H" : "L"}]] getNet]
+        if {$net ne "NULL"} {
+            dict lappend ties [expr {$kind eq "tiehi"}] [list $net {*}[instance_centre $inst]]
+        }
+    } elseif {[spare_is_free $inst]} {
+        dict lappend free $kind $inst
+    }
+}
+dict for {kind insts} $free {
+    puts "metal: [llength $insts] free spares of kind $kind"
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc take_spare {kind place} {
+    if {![dict exists $::free $kind] || ![llength [dict get $::free $kind]]} {
+        error "metal: no free spare of kind $kind is left"
+    }
+    set best ""
+    set best_distance 1e18
+    foreach inst [dict get $::free $kind] {
+        set length [distance [instance_centre $inst] $place]
+        if {$length < $best_distance} {
+            set best $inst
+            set best_distance $length
+        }
+    }
+    dict set ::free $kind [lsearch -all -inline -not -exact [dict get $::free $kind] $best]
+    return $best
+}
+
+proc nearest_tie {value place} {
+    set best ""
+    set best_distance 1e18
+    foreach tie [dict get $::ties $value] {
+        set length [distance [lrange $tie 1 2] $place]
+        if {$length < $best_distance} {
+            set best [lindex $tie 0]
+            set best_distance $length
+        }
+    }
+    return $best
+}
+
+proc net_place {net} {
+    set driver [driver_of $net]
+    if {$driver ne ""} {
+        return [instance_centre [$driver getInst]]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        return [list [$box xMin] [$box yMin]]
+    }
+    return {}
+}
+
+# A signal may reach its loads through repair buffers, so a new load joins
+# the copy of the net nearest to it. Buffers of the old cones are passed
+# over, since they are left dead.
+proc nearest_copy {net place} {
+    set best $net
+    set best_distance 1e18
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        if {[dict exists $seen [$current getName]]} {
+            continue
+        }
+        dict set seen [$current getName] 1
+        set location [net_place $current]
+        if {[llength $location] && [distance $location $place] < $best_distance} {
+            set best $current
+            set best_distance [distance $location $place]
+        }
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]
+                    && ![string match clk* [$inst getName]] && ![dict exists $::old_cells [plain_name [$inst getName]]]} {
+                set out [[pin_of $inst Y] getNet]
+                if {$out ne "NULL"} {
+                    lappend queue $out
+                }
+            }
+        }
+    }
+    return $best
+}
+
+proc signal_place {signal} {
+    lassign [split $signal :] kind what
+    if {$kind eq "in"} {
+        set net [[block] findNet $what]
+        if {$net eq "NULL"} {
+            error "metal: no net $what in the layout"
+        }
+        return [net_place $net]
+    }
+    return {}
+}
+
+# clone flops
+# Each clone takes the free spare flop nearest the loads that it takes over.
+set clone_flops {}
+foreach name $clones {
+    if {![dict exists $moves $name]} {
+        error "metal: the clone of $name takes over no loads"
+    }
+    set points {}
+    foreach load [dict get $moves $name] {
+        set slash [string last / $load]
+        set inst [[block] findInst [string range $load 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "metal: no instance for the load $load"
+        }
+        lappend points [instance_centre $inst]
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    set flop [take_spare sdfh [list $x $y]]
+    $flop setDoNotTouch 0
+    dict set clone_flops $name $flop
+}
+
+# where each gate belongs
+# Gates start at the registers that their module feeds, and move to the mean
+# of what they connect, four times over.
+set place {}
+set target_place {}
+foreach output $outputs {
+    lassign $output module name signal
+    if {[string match metal_clone_* $module]} {
+        set at [instance_centre [dict get $clone_flops $name]]
+    } else {
+        set at [instance_centre [find_register $registers $name]]
+    }
+    dict lappend target_place $module $at
+    dict lappend target_place $signal $at
+}
+dict for {gate entry} $gates {
+    set module [lindex [split $gate /] 0]
+    set points [dict get $target_place $module]
+    dict set place $gate [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+                               [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+    set next {}
+    dict for {gate entry} $gates {
+        lassign $entry kind pins
+        set points {}
+        dict for {pin signal} $pins {
+            set location [signal_place $signal]
+            if {[llength $location]} {
+                lappend points $location
+            }
+            if {[dict exists $target_place $signal]} {
+                lappend points {*}[dict get $target_place $signal]
+            }
+            dict for {other other_entry} $gates {
+                if {$other ne $gate && $signal in [dict values [lindex $other_entry 1]]} {
+                    lappend points [dict get $place $other]
+                }
+            }
+        }
+        if {[llength $points]} {
+            dict set next $gate [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+                                      [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+        } else {
+            dict set next $gate [dict get $place $gate]
+        }
+    }
+    set place $next
+}
+
+# spares for the gates
+set used {}
+dict for {gate entry} $gates {
+    set spare [take_spare [lindex $entry 0] [dict get $place $gate]]
+    dict set used $gate $spare
+    puts [format "metal: %s on %s, %.1f um from its place" $gate [$spare getName] \
+        [to_microns [distance [instance_centre $spare] [dict get $place $gate]]]]
+}
+
+# rewiring
+set untouched {}
+# The tie nets and the spares are dont_touch, which is lifted for the edit
+# and set again on whatever stays tied.
+foreach net [[block] getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend untouched $net
+    }
+}
+set new_nets {}
+proc signal_net {signal place} {
+    lassign [split $signal :] kind what
+    switch $kind {
+        in { return [nearest_copy [[block] findNet $what] $place] }
+        const { return [nearest_tie $what $place] }
+        net {
+            if {![dict exists $::new_nets $what]} {
+                dict set ::new_nets $what [odb::dbNet_create [block] metal_net_[expr {[dict size $::new_nets] + 1}]]
+            }
+            return [dict get $::new_nets $what]
+        }
+    }
+    error "metal: signal $signal not understood"
+}
+
+proc attach {iterm net} {
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+}
+
+dict for {gate spare} $used {
+    $spare setDoNotTouch 0
+    set at [instance_centre $spare]
+    dict for {pin signal} [lindex [dict get $gates $gate] 1] {
+        attach [pin_of $spare $pin] [signal_net $signal $at]
+    }
+}
+
+# next states
+set moved_inputs 0
+foreach output $outputs {
+    lassign $output module name signal
+    if {[string match metal_clone_* $module]} {
+        set flop [dict get $clone_flops $name]
+    } else {
+        set flop [find_register $registers $name]
+    }
+    attach [pin_of $flop D] [signal_net $signal [instance_centre $flop]]
+    incr moved_inputs
+}
+
+# clones
+# The spare flop's clock already sits on a leaf of the free clock. It is
+# stitched into the chain of that leaf between two flops whose scan path
+# runs directly, so that the chain keeps one leaf.
+proc chain_pairs {clock} {
+    set pairs {}
+    foreach iterm [$clock getITerms] {
+        set inst [$iterm getInst]
+        if {![string match SDFH* [[$inst getMaster] getName]] || [spare_kind [$inst getName]] ne ""} {
+            continue
+        }
+        set next [[pin_of $inst QN] getNet]
+        if {$next eq "NULL"} {
+            continue
+        }
+        foreach load [$next getITerms] {
+            set follower [$load getInst]
+            if {[[$load getMTerm] getName] eq "SI" && [[pin_of $follower CLK] getNet] eq $clock} {
+                lappend pairs [list $inst $follower]
+            }
+        }
+    }
+    return $pairs
+}
+
+dict for {name flop} $clone_flops {
+    set register [find_register $registers $name]
+    set clock [[pin_of $flop CLK] getNet]
+    set best ""
+    set best_distance 1e18
+    foreach pair [chain_pairs $clock] {
+        set length [distance [instance_centre [lindex $pair 0]] [instance_centre $flop]]
+        if {$length < $best_distance} {
+            set best $pair
+            set best_distance $length
+        }
+    }
+    if {$best eq ""} {
+        error "metal: no chain runs directly on the leaf [$clock getName] of [$flop getName]"
+    }
+    lassign $best previous follower
+    set output [odb::dbNet_create [block] metal_clone_[regsub -all {[^A-Za-z0-9_]} $name _]]
+    attach [pin_of $flop QN] $output
+    attach [pin_of $flop SE] [[pin_of $previous SE] getNet]
+    attach [pin_of $flop SI] [[pin_of $previous QN] getNet]
+    attach [pin_of $follower SI] $output
+
+    # Every moved load must read a copy of the register's output.
+    set copies [list [[pin_of $register QN] getNet]]
+    foreach net $copies {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+                lappend copies [[pin_of $inst Y] getNet]
+            }
+        }
+    }
+    foreach load [dict get $moves $name] {
+        set slash [string last / $load]
+        set iterm [pin_of [[block] findInst [string range $load 0 [expr {$slash - 1}]]] [string range $load [expr {$slash + 1}] end]]
+        if {[$iterm getNet] ni $copies} {
+            error "metal: $load does not read $name"
+        }
+        attach $iterm $output
+    }
+    puts [format "metal: clone of %s on %s, between %s and %s on %s, %d loads moved" $name [$flop getName] \
+        [plain_name [$previous getName]] [plain_name [$follower getName]] [$clock getName] [llength [dict get $moves $name]]]
+}
+
+# dead logic
+# Registers that the patch drops keep their clock and chain place, with D
+# tied low. Gates of the old cones that now drive nothing are cut from their
+# nets and tied low where they stand.
+foreach name $dead_registers {
+    set register [find_register $registers $name]
+    attach [pin_of $register D] [nearest_tie 0 [instance_centre $register]]
+}
+set dead {}
+set changed_again 1
+while {$changed_again} {
+    set changed_again 0
+    dict for {name flag} $old_cells {
+        if {[dict exists $dead $name]} {
+            continue
+        }
+        set inst [[block] findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [[block] findInst [regsub -all {([\[\]])} $name {\\\1}]]
+        }
+        set loaded 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+                incr loaded
+            }
+        }
+        if {$loaded} {
+            continue
+        }
+        set at [instance_centre $inst]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal]} {
+                if {$net ne "NULL"} {
+                    $iterm disconnect
+                    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+                        odb::dbNet_destroy $net
+                    }
+                }
+            } else {
+                attach $iterm [nearest_tie 0 $at]
+            }
+        }
+        dict set dead $name 1
+        set changed_again 1
+    }
+}
+puts "metal: [dict size $dead] gates of the old cones left dead and tied low"
+
+foreach net $untouched {
+    if {![catch {$net getName}]} {
+        $net setDoNotTouch 1
+    }
+}
+
+# changed nets
+set after [net_pins]
+set changed {}
+dict for {name ends} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $ends} {
+        set net [[block] findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend changed $name
+    }
+}
+set removed {}
+dict for {name ends} $before {
+    if {![dict exists $after $name]} {
+        lappend removed $name
+    }
+}
+set out [open $::env(CHANGED_NETS) w]
+puts $out [join [lsort [concat $changed $removed]] \n]
+close $out
+
+# report
+set by_kind {}
+set out [open [file join $::build metal_spares.txt] w]
+puts $out "# spare\tkind\tpatch gate"
+dict for {gate spare} $used {
+    dict incr by_kind [lindex [dict get $gates $gate] 0]
+    puts $out "[$spare getName]\t[lindex [dict get $gates $gate] 0]\t$gate"
+}
+dict for {name flop} $clone_flops {
+    dict incr by_kind sdfh
+    puts $out "[$flop getName]\tsdfh\tclone of $name"
+}
+close $out
+set out [open [file join $::build metal_dead.txt] w]
+puts $out [join [lsort [dict keys $dead]] \n]
+close $out
+set summary [join [lmap {kind count} $by_kind {format "%d %s" $count $kind}] ", "]
+puts "metal: spares used: $summary"
+puts "metal: [llength $changed] nets changed ([dict size $new_nets] new, [llength $removed] taken out), $moved_inputs register inputs moved"
+append_metrics "$::level\tmetal_patch\tspares [dict size $used] gates [dict size $clone_flops] flops\tchanged_nets [llength $changed]\tremoved_nets [llength $removed]\tdead [dict size $dead]"
+
+write_def $::env(PATCHED_DEF)
