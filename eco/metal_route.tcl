@@ -34,8 +34,11 @@ foreach net [[block] getNets] {
     if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
         continue
     }
+    # Nets without wires are held too, since the global router would
+    # otherwise take up pins that it cannot reach below the top layer.
     set wire [$net getWire]
     if {$wire eq "NULL"} {
+        $net setSpecial
         continue
     }
     set swire [odb::dbSWire_create $net ROUTED]
