@@ -379,6 +379,148 @@ and the committed constraints in the repository give the reasons for every
 exception. Times are in ps and capacitances in fF, the units of the kit's
 Liberty.
 
+Metal-only changes
+------------------
+
+From release 1.4 both levels carry spare cells, so that a late fix can be
+made in the metal masks alone. The spare stage places a group at each point
+of a grid no more than 20 um apart over every area of standard-cell rows,
+after global placement. A group stands in two adjacent rows and holds these
+LVT cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a group
+     - Unused inputs
+   * - ``inv``, ``buf``
+     - ``INVx1``, ``BUFx2``
+     - 2, 1
+     - low
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - high, low
+   * - ``aoi21``, ``oai21``, ``xor2``
+     - ``AOI21x1``, ``OAI21x1``, ``XOR2x1``
+     - 1 each
+     - low
+   * - ``and3``, ``or3``
+     - ``AND3x1``, ``OR3x1``
+     - 1 each
+     - high, low
+   * - ``sdfh``
+     - ``SDFHx1``
+     - 1
+     - D, SI and SE low, CLK on a leaf of the free ``clk`` tree
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - drive the group's ``spare_NNN_hi`` and ``spare_NNN_lo``
+
+Spares are named ``spare_NNN_KIND_N`` after their group, have their outputs
+unconnected and are dont_touch in the database. A spare flop is a balanced
+sink of the clock tree but lies on no scan chain.
+
+A fix's patch
+~~~~~~~~~~~~~
+
+A patch names the registers whose next state changes and the registers that
+it adds or drops, one line each:
+
+.. code-block:: text
+
+   rebuild u_descramble.s2_valid     # next state rebuilt from spares
+   clone u_descramble.s2_valid       # a spare flop with its own copy of the cone
+   move u_descramble.s2_valid u_descramble._3119_/B   # loads that the clone takes over
+   dead u_descramble.seq_error       # dropped: D tied low
+
+Every register that the patch touches must be clocked from the free clock,
+with no clock gate above it, because the spare flops sit on free leaves and
+a gated register's new cone would be seen through its gate's enable only by
+equivalence. The patch stage stops on a gated register. The committed
+rehearsals under ``eco/rehearsal`` are examples.
+
+Flow
+~~~~
+
+``make meco-LEVEL`` runs the steps below from the level's routed base in
+``build/LEVEL`` and writes everything into ``build/meco/LEVEL``.
+
+#. The next-state cone of each named register is read from the base layout,
+   back to registers, ports, blocks and tie cells, and written as a small
+   Verilog module with one output per register (``metal_rebuild``), and a
+   module of its own for each clone, so that the clone gets its own gates.
+   For a real fix these modules come from the new RTL's cones instead, with
+   the same port list.
+#. Each module is synthesized with only the nine gate kinds of a group
+   allowed, in their LVT views.
+#. Each patch gate takes the nearest free spare of its kind to where its
+   inputs and loads pull it, and each clone the free spare flop nearest its
+   moved loads. The spare loses its dont_touch and is rewired: cone inputs
+   to the existing nets (the nearest copy behind repair buffers), internal
+   nets new, and each register's D to its cone. A clone's SE joins the
+   scan enable of its leaf's chain, and it is stitched between two flops of
+   that leaf whose scan path runs directly. Gates of the old cones that drive
+   nothing afterwards are cut from their nets and tied to the nearest tie-low
+   net where they stand.
+#. The changed nets are routed in a scratch session read from the patched
+   DEF, in which every other net is held as special wiring with its own
+   shapes, so that the router can neither move nor rip it up. The router is
+   limited to M2 and M3, and only the changed nets' wiring is spliced back
+   into the patched DEF.
+#. The final stage reads the spliced DEF, gives the free spares back their
+   dont_touch, checks the wiring for opens and writes the database, DEF,
+   netlist without fill, SPEF and GDS as the flow's final stage does. A
+   compare with the base DEF fails if any cell was added, moved, resized or
+   removed, or if a net that the patch did not change was rerouted.
+
+Each level's rehearsal runs the whole flow in under a minute. Note that
+a new flop lengthens its chain by one and inverts it, since the scan flops
+have QN only, so the test patterns must be generated again from the patched
+netlist.
+
+What stays frozen
+~~~~~~~~~~~~~~~~~
+
+Sign-off compares the patched layout with its base (``[frozen]``): ports,
+pins, pin order, outline, clock tree and base layers stay as they were, and
+no cell is added, removed, moved or resized. The number of rerouted nets is
+bounded from the patch before the first sign-off run. Because the scratch
+route holds every other net, it equals the changed nets: those whose pins
+changed, the new ones among them, and the outputs of dead gates.
+
+Masks
+~~~~~
+
+The cells, fill and taps do not move, so the base layers are kept, the
+cells' own M1 shapes with them. A change still reaches every routing layer that its changed
+nets used before, because their old wires are taken out whole. The tie nets
+of the spare groups run on M1 to M4, and leaf nets of the logic reach M5 to
+M7, so the rehearsals changed these masks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - New wiring
+     - Masks changed
+     - Masks kept
+   * - ``ce_antenna``
+     - M1 to M3, V1 and V2
+     - M1 to M6, V1 to V5
+     - V6 and above
+   * - ``kootenay_ce``
+     - M1 to M3, V1 and V2
+     - M1 to M7, V1 to V6
+     - V7, M8, V8 and M9
+
+A fix that keeps to nets routed on low layers, and to spares whose tie nets
+stay on M1 to M3, changes fewer masks. The compare prints the changed layers
+of every run, and the figures above are those of the release 1.4 rehearsals.
+
 Estimates
 ---------
 
