@@ -56,7 +56,7 @@ foreach target $targets {
     puts $out [join [list target $kind $name [plain_name [$register getName]] [to_microns $x] [to_microns $y] \
         [plain_name [$data getName]]] \t]
 
-    set cells [fan_in_cone [pin_of $register D]]
+    set cells [fan_in_cone [pin_of $register D] $::metal(shared_fanout)]
     if {[llength $cells] > $::metal(max_cone_cells)} {
         error "metal: the cone of $name has [llength $cells] cells"
     }

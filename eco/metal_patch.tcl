@@ -228,7 +228,9 @@ foreach name $clones {
 
 # where each gate belongs
 # Gates start at the registers that their module feeds, and move to the mean
-# of what they connect, four times over.
+# of what they connect, four times over. A gate that drives a register's D
+# stays at the register, since a weak spare at the far end of a long wire
+# broke the slew limit there.
 set place {}
 set target_place {}
 foreach output $outputs {
@@ -252,6 +254,17 @@ for {set pass 0} {$pass < 4} {incr pass} {
     dict for {gate entry} $gates {
         lassign $entry kind pins
         set points {}
+        set drives {}
+        dict for {pin signal} $pins {
+            if {[dict exists $target_place $signal] && $pin in {Y}} {
+                lappend drives {*}[dict get $target_place $signal]
+            }
+        }
+        if {[llength $drives]} {
+            dict set next $gate [list [expr {[tcl::mathop::+ {*}[lmap point $drives {lindex $point 0}]] / [llength $drives]}] \
+                                      [expr {[tcl::mathop::+ {*}[lmap point $drives {lindex $point 1}]] / [llength $drives]}]]
+            continue
+        }
         dict for {pin signal} $pins {
             set location [signal_place $signal]
             if {[llength $location]} {

@@ -80,25 +80,37 @@ proc tie_value {master} {
     return ""
 }
 
-# The combinational cone behind a pin, back to registers, blocks, ports and
-# tie cells. Returns the cells, each once, nearest the pin first.
-proc fan_in_cone {iterm} {
+proc port_buffer {inst} {
+    set input [$inst findITerm A]
+    return [expr {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && $input ne "NULL"
+                  && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]]}]
+}
+
+# The combinational cone behind a pin, back to registers, blocks, ports, tie
+# cells and port buffers. Nets with more loads than the limit are shared
+# distribution, such as reset trees and their scan bypass, and stay inputs
+# of the cone. Returns the cells, each once, nearest the pin first.
+proc fan_in_cone {iterm {fanout_limit 1000000}} {
     set cells {}
     set seen {}
-    set queue [list [$iterm getNet]]
+    set root [$iterm getNet]
+    set queue [list $root]
     while {[llength $queue]} {
         set queue [lassign $queue net]
         if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
             continue
         }
         dict set seen [$net getName] 1
+        if {$net ne $root && ([llength [$net getBTerms]] || [llength [$net getITerms]] > $fanout_limit + 1)} {
+            continue
+        }
         set driver [driver_of $net]
         if {$driver eq ""} {
             continue
         }
         set inst [$driver getInst]
         set master [$inst getMaster]
-        if {[$master isSequential] || [$master isBlock] || [tie_value $master] ne ""} {
+        if {[$master isSequential] || [$master isBlock] || [tie_value $master] ne "" || [port_buffer $inst]} {
             continue
         }
         lappend cells $inst

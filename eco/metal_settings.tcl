@@ -9,5 +9,10 @@ set ::metal(route_layers,kootenay_ce) M2-M3
 # distance of where its pins pull it, in um, before the search widens.
 set ::metal(spare_reach) 30.0
 
+# A cone stops at nets with more loads than this, which are shared
+# distribution (reset trees and their scan bypass, wide enables) that a fix
+# reuses rather than copies.
+set ::metal(shared_fanout) 8
+
 # A cone that needs more gates than this is a redesign, not a metal fix.
 set ::metal(max_cone_cells) 40
