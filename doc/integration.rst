@@ -450,9 +450,12 @@ Flow
 ``build/LEVEL`` and writes everything into ``build/meco/LEVEL``.
 
 #. The next-state cone of each named register is read from the base layout,
-   back to registers, ports, blocks and tie cells, and written as a small
-   Verilog module with one output per register (``metal_rebuild``), and a
-   module of its own for each clone, so that the clone gets its own gates.
+   back to registers, blocks, tie cells and port buffers. It also stops at
+   nets of more than eight loads, such as the reset tree and its scan
+   bypass, which a fix reuses rather than copies. The cones are written as a
+   small Verilog module with one output per register (``metal_rebuild``),
+   and a module of its own for each clone, so that the clone gets its own
+   gates.
    For a real fix these modules come from the new RTL's cones instead, with
    the same port list.
 #. Each module is synthesized with only the nine gate kinds of a group
@@ -461,7 +464,9 @@ Flow
    inputs and loads pull it, and each clone the free spare flop nearest its
    moved loads. The spare loses its dont_touch and is rewired: cone inputs
    to the existing nets (the nearest copy behind repair buffers), internal
-   nets new, and each register's D to its cone. A clone's SE joins the
+   nets new, and each register's D to its cone. The gate that drives a D is
+   taken next to its register, since a weak spare at the end of a long wire
+   breaks the slew limit there. A clone's SE joins the
    scan enable of its leaf's chain, and it is stitched between two flops of
    that leaf whose scan path runs directly. Gates of the old cones that drive
    nothing afterwards are cut from their nets and tied to the nearest tie-low

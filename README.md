@@ -127,6 +127,10 @@ registers, the fast RE's latency on both tops' netlists and the extra bench
 on both). `make eco-layout` builds the ECO alone. `make handoff` writes the
 views for the chip team into `build/handoff` (see doc/integration.rst), the
 ECO's top with the partition of 1.2, and
+`make meco-rehearsal` rehearses a metal-only fix at both levels of release
+1.4: it rebuilds a few registers' next state from spare cells, clones one
+onto a spare flop, signs off both results against their base layouts and
+runs their own checks (see the metal-only section of doc/integration.rst).
 `make check-pin-order` compares doc/pin_order.rst with the floorplans' pin
 lists. `make cases` regenerates the testbench's cases from the reference
 model, `make pictures` the pictures above.
@@ -140,7 +144,7 @@ model, `make pictures` the pictures above.
 | `model/` | bit-exact reference model, case generator and model check |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, scan, power grid, placement, clock tree, routing, ECO and abstract stages |
-| `eco/` | the functional ECO of release 1.3: RTL and bench patches, the copy of the sources, the compare plan and the ECO stage |
+| `eco/` | the functional ECO of release 1.3: RTL and bench patches, the copy of the sources, the compare plan and the ECO stage; the metal-only flow on spare cells (`metal_*`) and its rehearsals' patches |
 | `tools/` | the tool layer: make include, synthesis script, equivalence job, tool check |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `scripts/` | the project's own checks and generators |
