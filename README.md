@@ -130,7 +130,7 @@ ECO's top with the partition of 1.2, and
 `make meco-rehearsal` rehearses a metal-only fix at both levels of release
 1.4: it rebuilds a few registers' next state from spare cells, clones one
 onto a spare flop, signs off both results against their base layouts and
-runs their own checks (see the metal-only section of doc/integration.rst).
+runs their own checks (see Kootenay-CE integration, section Metal-only changes).
 `make check-pin-order` compares doc/pin_order.rst with the floorplans' pin
 lists. `make cases` regenerates the testbench's cases from the reference
 model, `make pictures` the pictures above.
