@@ -47,5 +47,5 @@ ECO_COMPARE := tools/eco_compare.py
 ECO_COMPARE_OPTIONS := --clock clk --clock ring_clk --hold scan_en=0 --hold scan_mode=0 --blackbox ce_antenna
 
 # synthesis of a metal-only patch module onto the spare kinds:
-# $(SYNTH) $(METAL_SYNTH_SCRIPT) MODULE SOURCE NETLIST THREADS
+# $(SYNTH) $(METAL_SYNTH_SCRIPT) MODULE SOURCE NETLIST THREADS BARRED_CELLS_FILE
 METAL_SYNTH_SCRIPT := tools/metal_synth.tcl
