@@ -608,6 +608,7 @@ $(METAL)/$(1)/gates.tsv: $(METAL)/$(1)/cones.tsv $(call hashed,eco/metal_module.
 	$(PYTHON) eco/metal_module.py module $$< --liberty-dir $(METAL_LIBERTY_DIR) --out $(METAL)/$(1)/patch
 	@for module in $$$$(cat $(METAL)/$(1)/patch/modules.txt); do \
 	  $(SYNTH) $(METAL_SYNTH_SCRIPT) $$$$module $(METAL)/$(1)/patch/$$$$module.v $(METAL)/$(1)/patch/$$$$module.synth.v $(THREADS) \
+	    $(METAL)/$(1)/patch/barred.txt \
 	    > $(METAL)/$(1)/patch/$$$$module.synth.log 2>&1 || { tail -20 $(METAL)/$(1)/patch/$$$$module.synth.log; exit 1; }; \
 	done
 	$(PYTHON) eco/metal_module.py gates $(METAL)/$(1)/patch/modules.txt --folder $(METAL)/$(1)/patch --out $$@

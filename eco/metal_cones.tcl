@@ -10,6 +10,7 @@ read_db $::env(BASE_ODB)
 # patch
 set rebuilt {}
 set clones {}
+set barred {}
 set plan [open $::env(METAL_PATCH)]
 while {[gets $plan line] >= 0} {
     set line [string trim [regsub {#.*} $line {}]]
@@ -20,6 +21,7 @@ while {[gets $plan line] >= 0} {
     switch [lindex $words 0] {
         rebuild { lappend rebuilt [lindex $words 1] }
         clone { lappend clones [lindex $words 1] }
+        bar { lappend barred [lindex $words 1] }
         move - dead { }
         default { error "metal: patch line not understood: $line" }
     }
@@ -28,6 +30,9 @@ close $plan
 
 set registers [register_table]
 set out [open $::env(CONES) w]
+foreach kind $barred {
+    puts $out "bar\t$kind"
+}
 
 # One target a rebuilt register, and one a clone, which gets its own copy.
 set targets {}

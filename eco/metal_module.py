@@ -20,11 +20,14 @@ def read_cones(path):
     cells = {}
     pins = {}
     leaves = {}
+    barred = []
     with open(path) as stream:
         for line in stream:
             fields = line.rstrip("\n").split("\t")
             kind = fields[0]
-            if kind == "target":
+            if kind == "bar":
+                barred.append(fields[1])
+            elif kind == "target":
                 targets.append({"kind": fields[1], "name": fields[2], "data": fields[6]})
             elif kind == "cell":
                 cells.setdefault(fields[1], {})[fields[2]] = fields[3]
@@ -34,7 +37,7 @@ def read_cones(path):
                 leaves.setdefault(fields[1], {})[fields[2]] = fields[3]
             else:
                 raise SystemExit(f"error: cone line not understood: {line.strip()}")
-    return targets, cells, pins, leaves
+    return targets, cells, pins, leaves, barred
 
 
 # Liberty functions of the cone's cells, from the slow corner's files
@@ -146,7 +149,11 @@ def write_module(path, module, targets, cells, pins, leaves, functions):
 
 
 def command_module(args):
-    targets, cells, pins, leaves = read_cones(args.cones)
+    targets, cells, pins, leaves, barred = read_cones(args.cones)
+    masters_of_kind = {kind: master for master, kind in SPARE_KINDS.items()}
+    unknown = [kind for kind in barred if kind not in masters_of_kind]
+    if unknown:
+        raise SystemExit(f"error: the patch bars {', '.join(unknown)}, which are no gate kinds of a spare group")
     masters = {master for table in cells.values() for master in table.values()}
     functions = liberty_functions(masters, args.liberty_dir)
     os.makedirs(args.out, exist_ok=True)
@@ -160,6 +167,8 @@ def command_module(args):
         path = os.path.join(args.out, f"metal_clone_{index}.v")
         write_module(path, f"metal_clone_{index}", [target], cells, pins, leaves, functions)
         written.append(path)
+    with open(os.path.join(args.out, "barred.txt"), "w") as stream:
+        stream.write("".join(f"{masters_of_kind[kind]}_ASAP7_75t_L\n" for kind in barred))
     with open(os.path.join(args.out, "modules.txt"), "w") as stream:
         stream.write("\n".join(os.path.basename(path)[:-2] for path in written) + "\n")
     print(f"metal_module: {len(written)} modules from {sum(len(table) for table in cells.values())} cone cells")

@@ -42,6 +42,9 @@ close $cones
 set clones [dict keys $clone_targets]
 set old_cells {}
 foreach name [dict keys $rebuild_targets] {
+    if {![dict exists $cone_cells $name]} {
+        continue
+    }
     foreach cell [dict get $cone_cells $name] {
         dict set old_cells $cell 1
     }
@@ -160,9 +163,10 @@ proc net_place {net} {
 
 # A signal may reach its loads through repair buffers, so a new load joins
 # the copy of the net nearest to it. Buffers of the old cones are passed
-# over, since they are left dead.
+# over, since they are left dead, and so are copies that reach a port or a
+# block's pin, which the scratch route cannot reach on its layers.
 proc nearest_copy {net place} {
-    set best $net
+    set best ""
     set best_distance 1e18
     set queue [list $net]
     set seen {}
@@ -173,7 +177,7 @@ proc nearest_copy {net place} {
         }
         dict set seen [$current getName] 1
         set location [net_place $current]
-        if {[llength $location] && [distance $location $place] < $best_distance} {
+        if {[llength $location] && ![reaches_pin $current] && [distance $location $place] < $best_distance} {
             set best $current
             set best_distance [distance $location $place]
         }
@@ -187,6 +191,9 @@ proc nearest_copy {net place} {
                 }
             }
         }
+    }
+    if {$best eq ""} {
+        error "metal: [$net getName] reaches a port or a block's pin and has no buffered copy to tap"
     }
     return $best
 }
@@ -293,6 +300,11 @@ for {set pass 0} {$pass < 4} {incr pass} {
 set used {}
 dict for {gate entry} $gates {
     set spare [take_spare [lindex $entry 0] [dict get $place $gate]]
+    set length [to_microns [distance [instance_centre $spare] [dict get $place $gate]]]
+    if {$length > $::metal(spare_reach)} {
+        error [format "metal: the nearest free %s spare for %s is %.1f um away: bar %s from the patch" \
+            [lindex $entry 0] $gate $length [lindex $entry 0]]
+    }
     dict set used $gate $spare
     puts [format "metal: %s on %s, %.1f um from its place" $gate [$spare getName] \
         [to_microns [distance [instance_centre $spare] [dict get $place $gate]]]]

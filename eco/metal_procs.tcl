@@ -80,16 +80,61 @@ proc tie_value {master} {
     return ""
 }
 
-proc port_buffer {inst} {
-    set input [$inst findITerm A]
-    return [expr {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && $input ne "NULL"
-                  && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]]}]
+# Logic fed from ports or blocks alone, such as the reset's scan bypass and
+# its tree, is shared distribution: a fix reuses it, and its nets reach pins
+# above the layers that the change is routed on. A cell that reads a port or
+# a block's pin directly counts as such too, so that no such net gains a load.
+proc port_fed {inst} {
+    set name [$inst getName]
+    if {[info exists ::port_fed($name)]} {
+        return $::port_fed($name)
+    }
+    set ::port_fed($name) 0
+    set inputs 0
+    set fed 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} {
+            continue
+        }
+        incr inputs
+        if {[reaches_pin $net]} {
+            set ::port_fed($name) 1
+            return 1
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            continue
+        }
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if {![$master isSequential] && [tie_value $master] eq "" && [port_fed $source]} {
+            incr fed
+        }
+    }
+    set ::port_fed($name) [expr {$inputs > 0 && $fed == $inputs}]
+    return $::port_fed($name)
 }
 
-# The combinational cone behind a pin, back to registers, blocks, ports, tie
-# cells and port buffers. Nets with more loads than the limit are shared
-# distribution, such as reset trees and their scan bypass, and stay inputs
-# of the cone. Returns the cells, each once, nearest the pin first.
+# nets that the change cannot route on the lowest layers
+proc reaches_pin {net} {
+    if {[llength [$net getBTerms]]} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The combinational cone behind a pin, back to registers, tie cells, logic
+# fed from ports or blocks, and buffers. A buffer drives a long or wide net
+# that a weak spare could not, so the cone starts at its output. Nets with
+# more loads than the limit are shared too, such as wide enables and
+# selects, and stay inputs of the cone.
+# Returns the cells, each once, nearest the pin first.
 proc fan_in_cone {iterm {fanout_limit 1000000}} {
     set cells {}
     set seen {}
@@ -101,7 +146,7 @@ proc fan_in_cone {iterm {fanout_limit 1000000}} {
             continue
         }
         dict set seen [$net getName] 1
-        if {$net ne $root && ([llength [$net getBTerms]] || [llength [$net getITerms]] > $fanout_limit + 1)} {
+        if {$net ne $root && [llength [$net getITerms]] > $fanout_limit + 1} {
             continue
         }
         set driver [driver_of $net]
@@ -110,7 +155,8 @@ proc fan_in_cone {iterm {fanout_limit 1000000}} {
         }
         set inst [$driver getInst]
         set master [$inst getMaster]
-        if {[$master isSequential] || [$master isBlock] || [tie_value $master] ne "" || [port_buffer $inst]} {
+        if {[$master isSequential] || [$master isBlock] || [tie_value $master] ne "" || [port_fed $inst]
+                || ([regexp {^(BUF|HB)} [$master getName]] && $net ne $root)} {
             continue
         }
         lappend cells $inst
