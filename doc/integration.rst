@@ -436,6 +436,7 @@ it adds or drops, one line each:
    clone u_descramble.s2_valid       # a spare flop with its own copy of the cone
    move u_descramble.s2_valid u_descramble._3119_/B   # loads that the clone takes over
    dead u_descramble.seq_error       # dropped: D tied low
+   bar or3                           # a kind that ran out near the change
 
 Every register that the patch touches must be clocked from the free clock,
 with no clock gate above it, because the spare flops sit on free leaves and
@@ -450,23 +451,27 @@ Flow
 ``build/LEVEL`` and writes everything into ``build/meco/LEVEL``.
 
 #. The next-state cone of each named register is read from the base layout,
-   back to registers, blocks, tie cells and port buffers. It also stops at
-   nets of more than eight loads, such as the reset tree and its scan
-   bypass, which a fix reuses rather than copies. The cones are written as a
-   small Verilog module with one output per register (``metal_rebuild``),
-   and a module of its own for each clone, so that the clone gets its own
-   gates.
+   back to registers and tie cells. It also stops at shared logic, which a
+   fix reuses rather than copies: logic fed from ports or blocks alone (the
+   reset's scan bypass and its tree), buffers, which drive nets too long or
+   too wide for a spare, and nets of more than 24 loads. No port, block pin
+   or buffered net is then rerouted on the low layers. The cones are written
+   as a small Verilog module with one output per register
+   (``metal_rebuild``), and a module of its own for each clone, so that the
+   clone gets its own gates.
    For a real fix these modules come from the new RTL's cones instead, with
    the same port list.
 #. Each module is synthesized with only the nine gate kinds of a group
-   allowed, in their LVT views.
+   allowed, in their LVT views, less the kinds that the patch bars.
 #. Each patch gate takes the nearest free spare of its kind to where its
    inputs and loads pull it, and each clone the free spare flop nearest its
    moved loads. The spare loses its dont_touch and is rewired: cone inputs
    to the existing nets (the nearest copy behind repair buffers), internal
    nets new, and each register's D to its cone. The gate that drives a D is
    taken next to its register, since a weak spare at the end of a long wire
-   breaks the slew limit there. A clone's SE joins the
+   breaks the slew limit there. A gate whose nearest free spare lies more
+   than 40 um from its place stops the stage, and the patch then bars that
+   kind (``bar aoi21``), so that synthesis builds the cone from others. A clone's SE joins the
    scan enable of its leaf's chain, and it is stitched between two flops of
    that leaf whose scan path runs directly. Gates of the old cones that drive
    nothing afterwards are cut from their nets and tied to the nearest tie-low
@@ -503,8 +508,8 @@ Masks
 The cells, fill and taps do not move, so the base layers are kept, the
 cells' own M1 shapes with them. A change still reaches every routing layer that its changed
 nets used before, because their old wires are taken out whole. The tie nets
-of the spare groups run on M1 to M4, and leaf nets of the logic reach M5 to
-M7, so the rehearsals changed these masks:
+of the spare groups run on M1 to M4, and leaf nets of the logic reach M5 and
+M6, so the rehearsals changed these masks:
 
 .. list-table::
    :header-rows: 1
@@ -519,8 +524,8 @@ M7, so the rehearsals changed these masks:
      - V6 and above
    * - ``kootenay_ce``
      - M1 to M3, V1 and V2
-     - M1 to M7, V1 to V6
-     - V7, M8, V8 and M9
+     - M1 to M6, V1 to V5
+     - V6 and above
 
 A fix that keeps to nets routed on low layers, and to spares whose tie nets
 stay on M1 to M3, changes fewer masks. The compare prints the changed layers

@@ -102,10 +102,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Set from the rehearsal's patch before the first run. The scratch route
-# holds every net that the patch did not change, so the figure is the
-# changed nets: 49 whose pins changed (17 of them new) and 5 outputs of dead
-# gates taken out.
+# Set from the rehearsal's first patch before the first run. The scratch
+# route holds every net that the patch did not change, so the figure is the
+# changed nets: then 49 whose pins changed (17 of them new) and 5 outputs of
+# dead gates taken out. The cones now stop at shared logic and buffers, and
+# the patch changes 46 and takes out 5.
 [[goal]]
 figure = "nets_rerouted"
 max = 54

@@ -219,14 +219,14 @@ max = 150.0
 
 # Every cell of the base stays where it is, and only connections change.
 # The change is routed on M2 and M3, but the wires that it takes out of the
-# changed nets ran up to M7 (leaf nets of the readout and the tie nets of
-# the spare groups), so only the layers above the signal routing stay
-# untouched.
+# changed nets ran up to M6 (leaf nets of the readout and the tie nets of
+# the spare groups), so only the layers above them stay untouched. The first
+# patch reached M7 through a reset net, and its configuration held V7 and up.
 [frozen]
 start = "build/kootenay_ce/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "a metal-only change: spares are rewired in place, every other net is held as it was, and the changed nets reach down from M7"
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a metal-only change: spares are rewired in place, every other net is held as it was, and the changed nets reach down from M6"
 
 [[goal]]
 figure = "cells_added"
@@ -244,10 +244,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Set from the rehearsal's patch before the first run. The scratch route
-# holds every net that the patch did not change, so the figure is the
-# changed nets: 54 whose pins changed (24 of them new) and 11 outputs of
-# dead gates taken out.
+# Set from the rehearsal's first patch before the first run. The scratch
+# route holds every net that the patch did not change, so the figure is the
+# changed nets: then 54 whose pins changed (24 of them new) and 11 outputs of
+# dead gates taken out. The cones now stop at shared logic and buffers, and
+# the patch changes 44 and takes out 11.
 [[goal]]
 figure = "nets_rerouted"
 max = 65
