@@ -651,6 +651,21 @@ meco-$(1): $(METAL)/$(1)/final.gds
 endef
 $(foreach level,$(LEVELS),$(eval $(call metal_rule,$(level))))
 
+# The compare must fail on the partition's rehearsal with one spare moved
+# by a site.
+METAL_MOVED := $(METAL)/checks/moved_spare.def
+meco-compare-negative: $(METAL)/$(PARTITION)/final.def
+	@mkdir -p $(dir $(METAL_MOVED))
+	@$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  moved = re.sub(r"(- spare_\d+_inv_1 \S+ \+ FIXED \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 54), text, count=1); \
+	  open(sys.argv[2], "w").write(moved)' $< $(METAL_MOVED)
+	@if $(PYTHON) eco/metal_compare.py $(BUILD)/$(PARTITION)/final.def $(METAL_MOVED) \
+	     --nets $(METAL)/$(PARTITION)/changed_nets.txt; then \
+	  echo "FAIL meco-compare-negative: the compare passed a layout with a moved spare"; exit 1; \
+	else echo "PASS meco-compare-negative: the compare failed on a layout with a moved spare"; fi
+
+.PHONY: meco-compare-negative
+
 # The own checks read a build folder with a folder for each level: the
 # partition's rehearsal alone, and the top's rehearsal beside the base
 # partition.
@@ -688,7 +703,7 @@ meco-spare-check-$(1): $(METAL)/$(1)/final.def
 endef
 $(foreach level,$(LEVELS),$(eval $(call metal_spare_check,$(level))))
 
-METAL_CHECKS := meco-scan-shift-$(PARTITION) meco-scan-shift-$(TOP) meco-flat-timing meco-port-clocks \
+METAL_CHECKS := meco-compare-negative meco-scan-shift-$(PARTITION) meco-scan-shift-$(TOP) meco-flat-timing meco-port-clocks \
                 $(foreach level,$(LEVELS),meco-spare-check-$(level))
 
 # Both rehearsals are built and signed off, and every check runs; the target
