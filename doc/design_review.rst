@@ -731,3 +731,98 @@ faults were found.
        moved to the ``ring_clk`` tree.
      - Own checks ``eco-check-final`` (verdict ``scan_domains``) and
        ``eco-scan-shift``.
+
+Release 1.4 plan
+----------------
+
+Release 1.4 lays both levels out again with the status fix of release 1.3 in
+the RTL and with spare cells, and qualifies a metal-only ECO flow by a
+rehearsal at each level. The plan was reviewed before the layout run, and
+five faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R9-1
+     - high
+     - The plan kept spares out of the channels between the partition rows,
+       but the top's channel holds the LLR pipeline and the ring ports'
+       cells. Their nearest spares would stand in the spine or the bands,
+       about 100 um away, so the spare check would fail on the intact top
+       and a fix there would need new base layers.
+     - Each area of rows gets its own grid, so the channel holds one row of
+       14 groups along its length, as the bands do.
+     - Spare check on the 1.4 top (every row site within 13.3 um of every
+       kind).
+   * - R9-2
+     - high
+     - A rehearsal that moves a register onto a spare flop and leaves the
+       register dead with its inputs tied breaks equivalence against the
+       base netlist (the register is paired by name and its next state is
+       then a constant, as in the first ECO run of 1.3), loses a clock-tree
+       sink if its clock is tied, and leaves a functional flop outside every
+       chain.
+     - The rehearsal clones instead. The spare flop gets its own copy of the
+       register's next-state cone from spares and takes over part of its
+       loads, while the register stays live, clocked and in its chain. A
+       dead flop of a real fix keeps its clock pin and chain place, or is
+       named under except.
+     - Sign-off ``equiv`` and ``frozen`` of both rehearsal configurations,
+       and scan shift on each rehearsal.
+   * - R9-3
+     - high
+     - The plain incremental route moves neighbouring nets and clock trunks
+       (1.3 destroyed the wires of 254 nets and sign-off counted 300 as
+       rerouted), so a ``layers`` hold above the change fails wherever a
+       trunk moves, and a ``nets_rerouted`` goal counted from the changed
+       nets alone is exceeded.
+     - The changed nets are routed in a scratch session read from the DEF,
+       with every other net held as special wiring, and their wiring is
+       spliced into the patched DEF. The goal counts the changed nets of
+       that method.
+     - Sign-off ``frozen`` (``base_layers``, ``layers``) and the
+       ``nets_rerouted`` goal of both rehearsals.
+   * - R9-4
+     - medium
+     - Spare scan flops placed after global placement would be taken by the
+       scan stitch and by the restitch after the tree, whose exclusion list
+       was empty at both levels. With SE tied low, each chain holding a
+       spare would shift its tied D from that point on.
+     - Both levels exclude ``spare_*`` from stitch and restitch. The scan
+       checks count spare flops apart and fail when one is on a chain. The
+       metal-only flow stitches a spare flop it uses, SE included.
+     - Scan shift and the floorplan check of the 1.4 base (60 and 82 spare
+       flops apart, none on a chain), both seen to fail with a spare on a
+       chain.
+   * - R9-5
+     - medium
+     - A spare area fixed as a share of the cells and the 20 um grid
+       disagree. At the top the grid needs several times the share, and in
+       the partition a 2% share puts groups 10 to 12 um apart, so removing
+       one group leaves every site in reach and the check cannot be seen to
+       fail on the planned bad input.
+     - The grid pitch is the rule and the area follows from it (1.2% of the
+       partition's standard cells, 7.7% of the top's thin logic). The check
+       is qualified by removing a whole column of groups.
+     - Spare check, and ``make spare-check-negative`` on a DEF of each
+       level with a column removed (reach 21.4 um in the partition and
+       23.3 um at the top, against 15 um).
+
+Two points of the 1.3 review are closed here as well. The closing rule
+after a completed symbol, which no run sent, is the extra bench's run
+``late_extra``: an extra RE in each of the six cycles before the next start,
+against the status model. It passes on the merged RTL and fails on the
+readout of 1.2 at t = -5. The fillers of a rehearsal are held by sign-off's
+``base_layers``, which compares fill as well as cells.
+
+A spare gate is marked dont_touch so that repair and legalization leave it
+alone, and such a cell refuses new pin connections. The metal-only flow
+clears the flag on each spare that it uses before rewiring it. A spare flop
+is left free, because a dont_touch flop stops the tree builder from moving
+its clock pin to a leaf.

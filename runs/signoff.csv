@@ -1,45 +1,30 @@
 name,figure,value
 ce_antenna,bench_readout_cycles,825
 ce_antenna,bench_symbol_cycles,6682
-ce_antenna,cell_area_um2,7595.82
+ce_antenna,cell_area_um2,7677.01
 ce_antenna,core_area_um2,22885.2
 ce_antenna,die_area_um2,23565
 ce_antenna,excepted_endpoints,0
 ce_antenna,exceptions,4
-ce_antenna,hold_slack_ns,0.007019
+ce_antenna,hold_slack_ns,0.010533
 ce_antenna,period_ns,0.9042
-ce_antenna,power_mw,32.8718
-ce_antenna,setup_slack_ns,0.019531
+ce_antenna,power_mw,33.2701
+ce_antenna,setup_slack_ns,0.022601
 ce_antenna,synth_cells,42851
 ce_antenna,timed_endpoints,39360
-ce_antenna,wire_length_um,284358
+ce_antenna,wire_length_um,286290
 kootenay_ce,bench_readout_cycles,825
 kootenay_ce,bench_symbol_cycles,6682
-kootenay_ce,cell_area_um2,1589.7
+kootenay_ce,cell_area_um2,1770.83
 kootenay_ce,core_area_um2,115065
 kootenay_ce,die_area_um2,116570
-kootenay_ce,excepted_endpoints,816
+kootenay_ce,excepted_endpoints,834
 kootenay_ce,exceptions,20
-kootenay_ce,hold_slack_ns,0.006277
+kootenay_ce,hold_slack_ns,0.007965
 kootenay_ce,max_delays_ns,14.9042
 kootenay_ce,period_ns,0.9042
-kootenay_ce,power_mw,137.03
-kootenay_ce,setup_slack_ns,0.041245
-kootenay_ce,synth_cells,6101
-kootenay_ce,timed_endpoints,11682
-kootenay_ce,wire_length_um,249305
-kootenay_ce_eco,bench_readout_cycles,825
-kootenay_ce_eco,bench_symbol_cycles,6682
-kootenay_ce_eco,cell_area_um2,1606.12
-kootenay_ce_eco,core_area_um2,115065
-kootenay_ce_eco,die_area_um2,116570
-kootenay_ce_eco,excepted_endpoints,834
-kootenay_ce_eco,exceptions,20
-kootenay_ce_eco,hold_slack_ns,0.006277
-kootenay_ce_eco,max_delays_ns,14.9042
-kootenay_ce_eco,period_ns,0.9042
-kootenay_ce_eco,power_mw,137.081
-kootenay_ce_eco,setup_slack_ns,0.041063
-kootenay_ce_eco,synth_cells,6178
-kootenay_ce_eco,timed_endpoints,11790
-kootenay_ce_eco,wire_length_um,250159
+kootenay_ce,power_mw,139.181
+kootenay_ce,setup_slack_ns,0.050062
+kootenay_ce,synth_cells,6178
+kootenay_ce,timed_endpoints,11790
+kootenay_ce,wire_length_um,250176
