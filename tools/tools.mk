@@ -45,3 +45,19 @@ SIGNOFF := signoff
 # the functional ECO, with scan held off and both clocks counted
 ECO_COMPARE := tools/eco_compare.py
 ECO_COMPARE_OPTIONS := --clock clk --clock ring_clk --hold scan_en=0 --hold scan_mode=0 --blackbox ce_antenna
+
+# Gate-level netlists with the delays and timing checks of an SDF, one thread
+# a run, since the checks run several at once. The SRAM model has no specify
+# block, so it is timed at its pins. Violations are only reported, not turned
+# into X, because a synchronizer's first stage has them by design, and the
+# checks read the report. They fill in {sdf} with SIM_SDF_ANNOTATE once a
+# file and scope.
+SIM_SDF := poppy sim --threads 1
+SIM_SDF_OPTIONS := --timescale 1ns/1ps +neg_tchk -sdf_macro fakeram_256x64 -tchk_report {violations} \
+                   -f {files} --top {top} {sdf}
+SIM_SDF_ANNOTATE := -sdf {side}:{scope}={file}
+# The simulator prints a line for each SDF file annotated and one that closes
+# the timing checks. Its report has a header line and then one tab-separated
+# line a violation, with the time in ps first.
+SIM_SDF_ANNOTATED := ^\[sdf\] .*matched \(0 not found, 0 CELLTYPE mismatch\); IOPATH ([0-9]+) \(\1 applied\)
+SIM_SDF_CHECKED := ^\[tchk\] timing checks .*unit 1ps\)
