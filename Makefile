@@ -576,6 +576,45 @@ netlist-bench: $(LEVEL_TIMING) $(ECO_TIMING) $(ECO_DESIGN)
 
 .PHONY: netlist-bench
 
+# The extra bench of each level's sign-off configuration on the final
+# netlists with the delays of a corner: the partition's netlist in the top's
+# RTL, and the top's netlist with the partition's. The router's timer writes
+# one SDF a level and corner, the top's flat with the partition's parasitics
+# in each copy. The slow corner runs on the late delays, the fast one on the
+# early ones. DELAY_CORNERS=none runs both levels without delays.
+NETLIST_DELAYS := $(CHECKS)/netlist_bench_delays
+DELAY_CORNERS ?= ss ff
+sdf_inputs = $(BUILD)/$(PARTITION)/final.v $(BUILD)/$(PARTITION)/$(PARTITION).spef \
+             $(if $(filter $(TOP),$(1)),$(BUILD)/$(TOP)/final.v $(BUILD)/$(TOP)/$(TOP).spef)
+
+define sdf_rule
+$(NETLIST_DELAYS)/$(1)_$(2).sdf: $(call sdf_inputs,$(1)) $(call hashed,scripts/write_sdf.tcl constraints/$(1).func.sdc)
+	@mkdir -p $(NETLIST_DELAYS)
+	LEVEL=$(1) CORNER=$(2) BUILD_DIR=$(BUILD) SDF=$$@ $(PNR) -log $(NETLIST_DELAYS)/$(1)_$(2).log scripts/write_sdf.tcl \
+	  > /dev/null 2>&1 || { rm -f $$@; tail -5 $(NETLIST_DELAYS)/$(1)_$(2).log; exit 1; }
+	@grep -h '^PASS sdf' $(NETLIST_DELAYS)/$(1)_$(2).log
+endef
+$(foreach level,$(LEVELS),$(foreach corner,ss ff,$(eval $(call sdf_rule,$(level),$(corner)))))
+
+delay_sdfs = $(foreach corner,$(filter-out none,$(DELAY_CORNERS)),$(foreach level,$(LEVELS),$(NETLIST_DELAYS)/$(level)_$(corner).sdf))
+DELAY_JOBS ?= $(THREADS)
+
+netlist-bench-delays: $(LEVEL_TIMING) $(delay_sdfs)
+	@status=0; \
+	for corner in $(DELAY_CORNERS); do \
+	  simulator="$(SIM_SDF) $(SIM_SDF_OPTIONS)"; \
+	  [ $$corner != none ] || simulator="$(SIM_SDF) $(SIM_NETLIST_OPTIONS)"; \
+	  $(PYTHON) scripts/netlist_bench_delays.py $(BUILD) $(foreach level,$(LEVELS),--level $(level)) --corner $$corner \
+	    --sdf "$(NETLIST_DELAYS)/{level}_{corner}.sdf" --simulator "$$simulator" --annotate "$(SIM_SDF_ANNOTATE)" \
+	    --annotated "$(SIM_SDF_ANNOTATED)" --checked "$(SIM_SDF_CHECKED)" \
+	    --work $(NETLIST_DELAYS)/$$corner --jobs $(DELAY_JOBS) || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS netlist bench with delays: $(DELAY_CORNERS) at both levels"; \
+	else echo "FAIL netlist bench with delays: $(DELAY_CORNERS) at both levels"; fi; \
+	exit $$status
+
+.PHONY: netlist-bench-delays
+
 eco-own-checks: $(ECO_OWN_CHECKS)
 
 .PHONY: $(ECO_OWN_CHECKS) eco-own-checks

@@ -275,8 +275,12 @@ def kit_models():
     return cells, primitives
 
 
-def write_cell_models(masters, path):
-    """Model of every kit cell named in masters, from the RVT models, renamed for each flavour."""
+def write_cell_models(masters, path, flop_delay=True):
+    """Model of every kit cell named in masters, from the RVT models, renamed for each flavour.
+
+    Without flop_delay the flops keep the models' own outputs, for runs that
+    take every delay from SDF.
+    """
     cells, primitives = kit_models()
     parts = ["`timescale 1ns/1ps"]
     parts += primitives.values()
@@ -288,7 +292,7 @@ def write_cell_models(masters, path):
             missing.append(master)
             continue
         text = cells[source].replace(source, master, 1)
-        if re.search(r"\baltos_(dff|latch)", text) and not master.startswith("ICG"):
+        if flop_delay and re.search(r"\baltos_(dff|latch)", text) and not master.startswith("ICG"):
             text, count = re.subn(r"\bbuf\s*\((QN?),", rf"buf #({FLOP_DELAY_NS}) (\1,", text)
             if count != 1:
                 raise Failure(f"cannot give the model of {master} its output delay")

@@ -1,0 +1,311 @@
+#!/usr/bin/env python3
+"""Extra bench on the final netlists of each level, with the delays of one corner or none."""
+import argparse
+import concurrent.futures
+import json
+import os
+import re
+import sys
+import time
+import tomllib
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from scan_shift import Failure, SRAM_MODEL, read_modules, write_cell_models, run_simulator  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+PARTITION = "ce_antenna"
+TOP = "kootenay_ce"
+BENCH_INSTANCE = "dut"
+LAYOUT_INSTANCE = "u_layout"
+PERIOD_NS = 0.9042
+
+# The slow corner runs on the late delays, the fast one on the early ones.
+SIDES = {"ss": "max", "ff": "min"}
+
+# first flop of the two-flop synchronizers, in the names of the netlist
+FIRST_STAGE = re.compile(r"_sync\.stage1\$")
+
+# cycles of each test in the runs of release 1.3, to start the longest first
+LENGTH = {"test=row_read": 107721, "test=row": 54734, "test=arrival": 14694, "test=second_start": 9796}
+
+
+def design_files(path):
+    with open(path) as handle:
+        return json.load(handle)["files"]
+
+
+def read_clocks(path):
+    """Mean clock arrival in ns at the registers, by clock, as the SDF session measured it."""
+    arrivals = {}
+    try:
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                if not line.strip():
+                    continue
+                match = re.fullmatch(r"(\w+) (-?[\d.]+) (\d+)", line.strip())
+                if not match:
+                    raise Failure(f"{path} line {number} is not read: {line.strip()}")
+                arrivals[match.group(1)] = float(match.group(2)) / 1000.0
+    except OSError as error:
+        raise Failure(str(error))
+    if "clk" not in arrivals:
+        raise Failure(f"{path} gives no arrival of clk")
+    return arrivals
+
+
+def renamed_netlist(source, module, name, path):
+    """Copy of a netlist with its module renamed, so that a wrapper can take the old name."""
+    with open(source) as handle:
+        text = handle.read()
+    text, count = re.subn(rf"^module\s+{module}\b", f"module {name}", text, flags=re.M)
+    if count != 1:
+        raise Failure(f"{source} holds {count} modules named {module}")
+    with open(path, "w") as handle:
+        handle.write(text)
+
+
+def write_wrapper(path, module, inner, delays):
+    """Module that takes the netlist's place and delays each input by its clock's mean arrival.
+
+    The port budgets count from the mean clock arrival at the registers, but
+    the bench, and the RTL of the top at the partition level, change their
+    outputs at the clock pin's edge.
+    """
+    lines = ["`timescale 1ns/1ps", f"module {module} ("]
+    lines.append(",\n".join(f"  {port}" for port in inner.ports))
+    lines.append(");")
+    for port in inner.ports:
+        span = inner.ranges.get(port)
+        width = f"[{span[0]}:{span[1]}] " if span else ""
+        lines.append(f"  {inner.direction[port]} {width}{port};")
+    connections = []
+    for port in inner.ports:
+        if inner.direction[port] == "input" and port not in delays["clocks"]:
+            span = inner.ranges.get(port)
+            width = f"[{span[0]}:{span[1]}] " if span else ""
+            delay = delays["ring_clk"] if port.startswith("ring_") else delays["clk"]
+            lines.append(f"  wire {width}{port}_late;")
+            lines.append(f"  assign #({delay:.4f}) {port}_late = {port};")
+            connections.append(f"    .{port}({port}_late)")
+        else:
+            connections.append(f"    .{port}({port})")
+    lines.append(f"  {inner.name} {LAYOUT_INSTANCE} (")
+    lines.append(",\n".join(connections))
+    lines.append("  );")
+    lines.append("endmodule")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def violations_of(path, log, closing):
+    """Timing check violations that the simulator wrote, as (time in ps, line).
+
+    None when the report or the simulator's closing line of it is missing.
+    """
+    if re.search(closing, log, flags=re.M) is None or not os.path.exists(path):
+        return None
+    found = []
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if not line.strip() or fields[0] == "t":
+                continue
+            if not re.fullmatch(r"\d+", fields[0]):
+                raise Failure(f"{path}: the line '{line.strip()[:80]}' is not read")
+            found.append((int(fields[0]), line.strip()))
+    return found
+
+
+def level_job(args, level, sdf, clocks, work):
+    """Sources, SDF scopes and runs of one level."""
+    delays = args.corner != "none"
+    config = os.path.join(ROOT, "signoff", f"{level}.toml")
+    with open(config, "rb") as stream:
+        benches = tomllib.load(stream).get("extra_bench", [])
+    if not benches:
+        raise Failure(f"{config} has no extra bench")
+
+    partition_netlist = os.path.join(args.build, PARTITION, "final.v")
+    top_netlist = os.path.join(args.build, TOP, "final.v")
+    netlists = [partition_netlist] + ([top_netlist] if level == TOP else [])
+    for netlist in netlists:
+        if not os.path.isfile(netlist):
+            raise Failure(f"{netlist} is missing")
+    if delays and not os.path.isfile(sdf):
+        raise Failure(f"{sdf} is missing")
+    os.makedirs(work, exist_ok=True)
+
+    modules = read_modules(netlists)
+    modules.update(read_modules([SRAM_MODEL], header_only=True))
+    masters = {cell for module in modules.values() for cell, _, _ in module.instances} - set(modules)
+    cell_file = os.path.join(work, "cells.v")
+    write_cell_models(masters, cell_file, flop_delay=not delays)
+
+    # The level's own netlist takes a wrapper that delays its inputs, and
+    # the SDF goes to the netlist inside it.
+    sources = [cell_file, SRAM_MODEL]
+    if delays:
+        arrivals = read_clocks(clocks)
+        if level == TOP and "ring_clk" not in arrivals:
+            raise Failure(f"{clocks} gives no arrival of ring_clk")
+        arrivals["clocks"] = {"clk", "ring_clk"}
+        inner = f"{level}_layout"
+        renamed = os.path.join(work, f"{inner}.v")
+        renamed_netlist(netlists[-1], level, inner, renamed)
+        wrapper = os.path.join(work, f"{level}_wrapper.v")
+        layout = modules[level]
+        layout.name = inner
+        write_wrapper(wrapper, level, layout, arrivals)
+        sources += netlists[:-1] + [renamed, wrapper]
+    else:
+        sources += netlists
+
+    if level == PARTITION:
+        # The top's RTL holds the copies, and the partition's own RTL stays
+        # out, since its netlist takes its place.
+        files = design_files(os.path.join(ROOT, "designs", f"{PARTITION}.json"))
+        with open(os.path.join(ROOT, "rtl", f"{TOP}.v")) as handle:
+            copies = re.findall(rf"^\s*{PARTITION}\s+(\w+)\s*\(", handle.read(), flags=re.M)
+        if len(copies) != 4:
+            raise Failure(f"the top's RTL holds {len(copies)} copies of {PARTITION}, not 4")
+        sources += [os.path.join(ROOT, name) for name in files if name != f"rtl/{PARTITION}.v"]
+        scopes = [f"{BENCH_INSTANCE}.{copy}.{LAYOUT_INSTANCE}" for copy in copies]
+    else:
+        scopes = [f"{BENCH_INSTANCE}.{LAYOUT_INSTANCE}"]
+
+    runs = []
+    for bench in benches:
+        files = [os.path.join(ROOT, name) for name in bench["files"]]
+        includes = [f"+incdir+{os.path.join(ROOT, folder)}" for folder in bench.get("inc", [])]
+        for plusargs in bench["plusargs"]:
+            name = plusargs.replace("+", "").replace(" ", ",")
+            if args.only and name not in args.only:
+                continue
+            runs.append({"level": level, "name": name, "plusargs": plusargs, "top": bench["top"],
+                         "sources": sources + files, "includes": includes, "scopes": scopes, "sdf": sdf,
+                         "folder": os.path.join(work, name)})
+    return runs
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("build", help="build folder with the levels' final netlists")
+    parser.add_argument("--level", action="append", choices=(PARTITION, TOP), required=True)
+    parser.add_argument("--corner", choices=("ss", "ff", "none"), required=True)
+    parser.add_argument("--sdf", default="{level}_{corner}.sdf",
+                        help="SDF of each level at the corner, with the mean clock arrivals beside it in .clocks")
+    parser.add_argument("--simulator", required=True,
+                        help="simulator command, with {files} and {top}, and with a corner {violations} and {sdf}")
+    parser.add_argument("--annotate", default="",
+                        help="words for one SDF file, with {side}, {scope} and {file}, repeated for {sdf}")
+    parser.add_argument("--annotated", default="", help="pattern of the simulator's line for each SDF file annotated")
+    parser.add_argument("--checked", default="",
+                        help="pattern of the simulator's line that closes its timing check report, in ps")
+    parser.add_argument("--work", required=True, help="folder for the logs, a folder a level")
+    parser.add_argument("--jobs", type=int, default=1, help="runs at once")
+    parser.add_argument("--only", action="append", default=[], help="run only these runs, named as test=row,seed=1")
+    parser.add_argument("--timeout", type=int, default=7200)
+    args = parser.parse_args()
+    started = time.time()
+    delays = args.corner != "none"
+    corner = args.corner if delays else "zero delay"
+    if delays and ("{sdf}" not in args.simulator or not args.annotate or not args.annotated or not args.checked):
+        raise Failure("a corner needs {sdf} in the simulator command, --annotate, --annotated and --checked")
+    if delays and "{violations}" not in args.simulator:
+        raise Failure("a corner needs {violations} in the simulator command")
+
+    runs = []
+    for level in args.level:
+        sdf = args.sdf.format(level=level, corner=args.corner)
+        runs += level_job(args, level, sdf, os.path.splitext(sdf)[0] + ".clocks",
+                          os.path.abspath(os.path.join(args.work, level)))
+    if args.only:
+        missing = set(args.only) - {run["name"] for run in runs}
+        if missing:
+            raise Failure(f"no such runs: {', '.join(sorted(missing))}")
+    cases = os.path.join(ROOT, "tests", "extra")
+
+    def simulate(run):
+        os.makedirs(run["folder"], exist_ok=True)
+        command = args.simulator
+        violations = os.path.join(run["folder"], "violations.txt")
+        if os.path.exists(violations):
+            os.remove(violations)
+        if delays:
+            annotations = " ".join(
+                args.annotate.format(side=SIDES[args.corner], scope=f"{run['top']}.{scope}",
+                                     file=os.path.abspath(run["sdf"]))
+                for scope in run["scopes"])
+            command = command.replace("{sdf}", annotations).replace("{violations}", violations)
+        command += f" {' '.join(run['includes'])} {run['plusargs']} +cases={cases} +period_ns={PERIOD_NS}"
+        status, log, seconds = run_simulator(command, run["sources"], run["top"], run["folder"],
+                                             os.path.join(run["folder"], "sim.log"), args.timeout)
+        return status, log, seconds, violations
+
+    # The longest runs start first, so that the short ones fill in beside them.
+    faults = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        order = sorted(runs, key=lambda run: -LENGTH.get(run["name"].split(",")[0], 0))
+        futures = {pool.submit(simulate, run): run for run in order}
+        for future in concurrent.futures.as_completed(futures):
+            run = futures[future]
+            label = f"{run['level']} {corner}"
+            try:
+                status, log, seconds, violations = future.result()
+            except Failure as failure:
+                print(f"{'fail':<6} {label:<20} {run['plusargs']:<34} {failure}", flush=True)
+                faults.append(f"{label} {run['plusargs']}: {failure}")
+                continue
+            passed = status == 0 and re.search(r"^BENCH PASS", log, flags=re.M) is not None
+            first = next((line.strip() for line in log.splitlines()
+                          if re.search(r"\bERROR\b|\bError\b|BENCH FAIL", line)), "")
+            first = first.replace(ROOT + os.sep, "")
+            settled = ""
+            if delays:
+                found = violations_of(violations, log, args.checked)
+                annotated = re.findall(args.annotated, log, flags=re.M)
+                if found is None:
+                    passed = False
+                    first = first or "no timing check report"
+                else:
+                    # Violations in the first two cycles come from the bench's
+                    # values at time zero, which reach the flops with the
+                    # first edge, before any reset has been sampled. The first
+                    # stage of a synchronizer samples another clock's signal,
+                    # so its violations are the metastability it is there for.
+                    late = [line for moment, line in found if moment >= 2 * PERIOD_NS * 1000]
+                    crossing = [line for line in late if FIRST_STAGE.search(line)]
+                    late = [line for line in late if not FIRST_STAGE.search(line)]
+                    settled = f"{len(found) - len(late) - len(crossing)} at start-up"
+                    if crossing:
+                        settled += f", {len(crossing)} at synchronizers"
+                    if late:
+                        passed = False
+                        first = f"{len(late)} timing check violations, the first: {late[0]}"
+                if len(annotated) < len(run["scopes"]):
+                    passed = False
+                    first = first or f"SDF annotated in {len(annotated)} of {len(run['scopes'])} scopes"
+            cycles = re.search(r"^(\d+) cycles,", log, flags=re.M)
+            figures = f"{cycles.group(1) if cycles else '-':>7} cycles {seconds:7.1f} s"
+            if settled:
+                figures += f", {settled}"
+            print(f"{'pass' if passed else 'fail':<6} {label:<20} {run['plusargs']:<34} {figures}  {first[:160]}",
+                  flush=True)
+            if not passed:
+                faults.append(f"{label} {run['plusargs']}: {first or 'no verdict'}")
+
+    levels = " and ".join(args.level)
+    summary = f"{len(runs)} runs of the extra bench on {levels} in {args.build}, {time.time() - started:.0f} s"
+    if faults or not runs:
+        print(f"FAIL netlist bench {corner}: {len(faults)} of {len(runs)} runs failed, {summary}")
+        return 1
+    print(f"PASS netlist bench {corner}: {summary}")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except Failure as failure:
+        print(f"FAIL netlist bench: {failure}")
+        sys.exit(1)

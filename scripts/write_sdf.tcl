@@ -1,0 +1,125 @@
+# SDF of a level's final netlist at one corner, and the mean clock arrival at its registers
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : ""}]
+set corner [string tolower [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]]
+set out [expr {[info exists ::env(SDF)] ? $::env(SDF) : ""}]
+set partition ce_antenna
+set top kootenay_ce
+
+proc give_up {text} {
+    puts "FAIL sdf $::level $::corner: $text"
+    exit 1
+}
+
+if {$level ni [list $partition $top] || $corner ni {ss ff} || $out eq ""} {
+    give_up "LEVEL must be $partition or $top, CORNER ss or ff, and SDF the file to write"
+}
+# The slow corner is simulated with the late delays, the fast one with the early ones.
+set side [dict get {ss max ff min} $corner]
+
+# inputs
+set partition_netlist [file join $build $partition final.v]
+set partition_spef [file join $build $partition $partition.spef]
+set files [list $partition_netlist $partition_spef]
+if {$level eq $top} {
+    set top_netlist [file join $build $top final.v]
+    set top_spef [file join $build $top $top.spef]
+    lappend files $top_netlist $top_spef
+}
+set sdc [file join $root constraints $level.func.sdc]
+lappend files $sdc
+foreach file $files {
+    if {![file readable $file]} {
+        give_up "$file is missing"
+    }
+}
+if {![info exists ::env(FLOW_HOME)]} {
+    give_up "FLOW_HOME is not set, so the kit cannot be found"
+}
+
+# design
+if {[catch {
+    source [file join $root flow common kit.tcl]
+    foreach vt $::kit(vts) {
+        foreach template $::kit(liberty_templates) {
+            read_liberty [file join $::kit(liberty_dir) [format $template $vt [string toupper $corner]]]
+        }
+    }
+    foreach liberty $::kit(macro_liberty) {
+        read_liberty $liberty
+    }
+    if {$level eq $top} {
+        read_verilog $top_netlist
+    }
+    read_verilog $partition_netlist
+    link_design $level
+} message]} {
+    give_up "reading the design: $message"
+}
+if {abs([sta::time_sta_ui 1e-9] - 1000.0) > 1e-6} {
+    give_up "the session's time unit is not ps"
+}
+set macros [lmap liberty $::kit(macro_liberty) { file rootname [file tail $liberty] }]
+
+# parasitics
+# The top is timed flat, with the partition's own parasitics in each copy.
+if {[catch {
+    if {$level eq $top} {
+        read_spef $top_spef
+        foreach copy [get_cells -filter "ref_name == $partition"] {
+            read_spef -path [get_full_name $copy] $partition_spef
+        }
+    } else {
+        read_spef $partition_spef
+    }
+} message]} {
+    give_up "reading the parasitics: $message"
+}
+with_output_to_variable annotation { report_parasitic_annotation }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    give_up "the parasitic annotation report was not read"
+}
+
+# constraints
+# The simulator sees the delays as the timer computes them, so derating is
+# taken off before the clock arrivals are measured.
+set ::clock_tree_built 1
+if {[catch { read_sdc $sdc } message]} {
+    give_up "reading $sdc: $message"
+}
+unset_timing_derate
+
+# mean clock arrival
+# Registers' clock pins only, without the SRAMs and the clock gates, as the
+# port budgets count from this mean.
+set lines {}
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins -rise_clock $name -edge_triggered] {
+        if {[get_property [$pin instance] ref_name] in $macros} continue
+        set value [get_property $pin arrival_${side}_rise]
+        if {![string is double -strict $value]} continue
+        set sum [expr {$sum + $value}]
+        incr count
+    }
+    if {!$count} {
+        give_up "no register of $name has a clock arrival"
+    }
+    lappend lines [format "%s %.1f %d" $name [expr {$sum / $count}] $count]
+}
+
+# delays
+if {[catch { write_sdf -divider / -digits 2 -compute_unused_arcs $out } message]} {
+    give_up "writing $out: $message"
+}
+if {![file exists $out] || [file size $out] == 0} {
+    give_up "$out is empty"
+}
+set handle [open [file rootname $out].clocks w]
+puts $handle [join $lines \n]
+close $handle
+puts "PASS sdf $level $corner: $out, $unannotated drivers without parasitics, clock arrivals [join $lines {, }]"
