@@ -598,6 +598,10 @@ $(foreach level,$(LEVELS),$(foreach corner,ss ff,$(eval $(call sdf_rule,$(level)
 
 delay_sdfs = $(foreach corner,$(filter-out none,$(DELAY_CORNERS)),$(foreach level,$(LEVELS),$(NETLIST_DELAYS)/$(level)_$(corner).sdf))
 DELAY_JOBS ?= $(THREADS)
+# A run of 100,000 cycles takes close to two hours with delays.
+DELAY_TIMEOUT ?= 14400
+# Some of the runs alone, named as sign-off names them (test=abandon,seed=3)
+DELAY_RUNS ?=
 
 netlist-bench-delays: $(LEVEL_TIMING) $(delay_sdfs)
 	@status=0; \
@@ -607,10 +611,12 @@ netlist-bench-delays: $(LEVEL_TIMING) $(delay_sdfs)
 	  $(PYTHON) scripts/netlist_bench_delays.py $(BUILD) $(foreach level,$(LEVELS),--level $(level)) --corner $$corner \
 	    --sdf "$(NETLIST_DELAYS)/{level}_{corner}.sdf" --simulator "$$simulator" --annotate "$(SIM_SDF_ANNOTATE)" \
 	    --annotated "$(SIM_SDF_ANNOTATED)" --checked "$(SIM_SDF_CHECKED)" \
-	    --work $(NETLIST_DELAYS)/$$corner --jobs $(DELAY_JOBS) || status=1; \
+	    --work $(NETLIST_DELAYS)/$$corner --jobs $(DELAY_JOBS) --timeout $(DELAY_TIMEOUT) \
+	    $(foreach run,$(DELAY_RUNS),--only $(run)) || status=1; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "PASS netlist bench with delays: $(DELAY_CORNERS) at both levels"; \
-	else echo "FAIL netlist bench with delays: $(DELAY_CORNERS) at both levels"; fi; \
+	runs="$(if $(DELAY_RUNS),$(words $(DELAY_RUNS)) runs,every run)"; \
+	if [ $$status -eq 0 ]; then echo "PASS netlist bench with delays: $$runs at $(DELAY_CORNERS), both levels"; \
+	else echo "FAIL netlist bench with delays: $$runs at $(DELAY_CORNERS), both levels"; fi; \
 	exit $$status
 
 .PHONY: netlist-bench-delays

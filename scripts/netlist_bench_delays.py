@@ -18,12 +18,14 @@ TOP = "kootenay_ce"
 BENCH_INSTANCE = "dut"
 LAYOUT_INSTANCE = "u_layout"
 PERIOD_NS = 0.9042
+CLOCKS = {"clk": PERIOD_NS, "ring_clk": 4.0}
 
 # The slow corner runs on the late delays, the fast one on the early ones.
 SIDES = {"ss": "max", "ff": "min"}
 
 # first flop of the two-flop synchronizers, in the names of the netlist
 FIRST_STAGE = re.compile(r"_sync\.stage1\$")
+RESET_CHANGE = r"^asynchronous input (\w+) changes at ([\d.]+) ns$"
 
 # cycles of each test in the runs of release 1.3, to start the longest first
 LENGTH = {"test=row_read": 107721, "test=row": 54734, "test=arrival": 14694, "test=second_start": 9796}
@@ -64,12 +66,23 @@ def renamed_netlist(source, module, name, path):
         handle.write(text)
 
 
-def write_wrapper(path, module, inner, delays):
+def asynchronous_inputs(sdc):
+    """Inputs that the level's constraints time from the port alone, without hold."""
+    with open(sdc) as handle:
+        return set(re.findall(r"^\s*set_false_path\s+-hold\s+-from\s+\[get_ports\s+(\w+)\]", handle.read(), flags=re.M))
+
+
+def clock_of(port):
+    return "ring_clk" if port.startswith("ring_") else "clk"
+
+
+def write_wrapper(path, module, inner, arrivals, asynchronous):
     """Module that takes the netlist's place and delays each input by its clock's mean arrival.
 
     The port budgets count from the mean clock arrival at the registers, but
     the bench, and the RTL of the top at the partition level, change their
-    outputs at the clock pin's edge.
+    outputs at the clock pin's edge. Clocks and asynchronous inputs go
+    straight through, and each change of an asynchronous input is printed.
     """
     lines = ["`timescale 1ns/1ps", f"module {module} ("]
     lines.append(",\n".join(f"  {port}" for port in inner.ports))
@@ -80,12 +93,13 @@ def write_wrapper(path, module, inner, delays):
         lines.append(f"  {inner.direction[port]} {width}{port};")
     connections = []
     for port in inner.ports:
-        if inner.direction[port] == "input" and port not in delays["clocks"]:
+        if port in asynchronous:
+            lines.append(f'  always @({port}) $display("asynchronous input {port} changes at %0.3f ns", $realtime);')
+        if inner.direction[port] == "input" and port not in CLOCKS and port not in asynchronous:
             span = inner.ranges.get(port)
             width = f"[{span[0]}:{span[1]}] " if span else ""
-            delay = delays["ring_clk"] if port.startswith("ring_") else delays["clk"]
             lines.append(f"  wire {width}{port}_late;")
-            lines.append(f"  assign #({delay:.4f}) {port}_late = {port};")
+            lines.append(f"  assign #({arrivals[clock_of(port)]:.4f}) {port}_late = {port};")
             connections.append(f"    .{port}({port}_late)")
         else:
             connections.append(f"    .{port}({port})")
@@ -148,14 +162,14 @@ def level_job(args, level, sdf, clocks, work):
         arrivals = read_clocks(clocks)
         if level == TOP and "ring_clk" not in arrivals:
             raise Failure(f"{clocks} gives no arrival of ring_clk")
-        arrivals["clocks"] = {"clk", "ring_clk"}
         inner = f"{level}_layout"
         renamed = os.path.join(work, f"{inner}.v")
         renamed_netlist(netlists[-1], level, inner, renamed)
         wrapper = os.path.join(work, f"{level}_wrapper.v")
         layout = modules[level]
         layout.name = inner
-        write_wrapper(wrapper, level, layout, arrivals)
+        write_wrapper(wrapper, level, layout, arrivals,
+                      asynchronous_inputs(os.path.join(ROOT, "constraints", f"{level}.func.sdc")))
         sources += netlists[:-1] + [renamed, wrapper]
     else:
         sources += netlists
@@ -273,12 +287,22 @@ def main():
                     # first edge, before any reset has been sampled. The first
                     # stage of a synchronizer samples another clock's signal,
                     # so its violations are the metastability it is there for.
-                    late = [line for moment, line in found if moment >= 2 * PERIOD_NS * 1000]
-                    crossing = [line for line in late if FIRST_STAGE.search(line)]
-                    late = [line for line in late if not FIRST_STAGE.search(line)]
-                    settled = f"{len(found) - len(late) - len(crossing)} at start-up"
+                    late = [(moment, line) for moment, line in found if moment >= 2 * PERIOD_NS * 1000]
+                    crossing = [line for moment, line in late if FIRST_STAGE.search(line)]
+                    late = [(moment, line) for moment, line in late if not FIRST_STAGE.search(line)]
+                    # A reset asserts and releases at any point of a cycle, as
+                    # the interface allows, so the flops that it reaches may
+                    # see it inside their window in the two cycles after each
+                    # change. Whatever they take then, the reset overwrites.
+                    windows = [(1000 * float(at), 1000 * (float(at) + 2 * CLOCKS[clock_of(port)]))
+                               for port, at in re.findall(RESET_CHANGE, log, flags=re.M)]
+                    resets = [line for moment, line in late if any(low <= moment <= high for low, high in windows)]
+                    late = [line for moment, line in late if not any(low <= moment <= high for low, high in windows)]
+                    settled = f"{len(found) - len(late) - len(crossing) - len(resets)} at start-up"
                     if crossing:
                         settled += f", {len(crossing)} at synchronizers"
+                    if resets:
+                        settled += f", {len(resets)} after a reset edge"
                     if late:
                         passed = False
                         first = f"{len(late)} timing check violations, the first: {late[0]}"
