@@ -831,6 +831,230 @@ the five survivors of release 1.2 below, and the runs cover 97.3% of the
 top's lines and 94.0% of its branches, against 97.2% and 93.9% in 1.2. The
 partition is unchanged and keeps its figures of 1.2.
 
+Extra bench on the final netlists with delays
+---------------------------------------------
+
+Sign-off runs the extra bench on the RTL, and ``make netlist-bench`` runs the
+ECO's configuration on the final netlists without delays. ``make
+netlist-bench-delays`` runs the extra bench of each level's sign-off
+configuration on the final netlists with the delays and timing checks of the
+layout, at SS and at FF. At the partition level the bench drives the top's
+RTL with the partition's final netlist in all four copies, as the partition's
+configuration runs it on the RTL. At the top level both levels are final
+netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Under the bench
+     - SDF
+   * - ``ce_antenna``
+     - the top's RTL, with the partition's final netlist in ``u_ant0`` to
+       ``u_ant3``
+     - the partition's, annotated once in each copy
+   * - ``kootenay_ce``
+     - the top's final netlist with the partition's
+     - the top's, flat, annotated at the top's netlist
+
+The router's timer writes each SDF from the final netlist and the extracted
+parasitics, one level and corner a session. The top's is timed flat, with
+the partition's parasitics read into each copy, so it holds the clock tree
+from the top's pin down to every register inside the partitions. The clock
+is therefore propagated through the annotated delays at both levels, and no
+latency is set by hand. Derating is taken off before the SDF is written,
+because it is a margin of the timer and not a delay. The SS runs take the
+late values of the SS SDF, and the FF runs the early values of the FF SDF,
+so the slow corner stresses setup and the fast one hold. Cell arcs that start
+at an output pin, such as the full adder's ``CON`` to ``SN``, are left out,
+because a specify path cannot start there. The adder's paths from its inputs
+to ``SN`` are in the SDF.
+
+The cell models are the kit's Verilog models, which carry a specify block
+with every path and timing check set to zero. They are copied into the build
+folder at run time and renamed for the L and SL flavours, as for the scan
+simulation, but without the small flop delay that the runs without delays
+need. The SRAM's behavioural model has no specify block, so the simulator
+times it at its pins from the SRAM's Liberty.
+
+Input timing
+~~~~~~~~~~~~
+
+The bench changes its outputs at the edge of the clock pin, and at the
+partition level so does the top's RTL. The port budgets of both levels count
+from the mean clock arrival at the registers, which lies 145 to 490 ps after
+the pin's edge. An input that changed at the pin's edge would reach the
+first registers before their own clock edge, and they would take it a cycle
+early, although the layout meets its budgets. Each level's netlist therefore
+runs inside a wrapper that delays every input by the mean arrival of its
+clock, ``ring_clk``'s for the ``ring_*`` inputs and ``clk``'s for the rest.
+The clocks are not delayed, and neither are the top's ``rst_n`` and
+``ring_rst_n``, whose constraints time them from the port with no hold and
+no budget against the clock. In a first try they were delayed too, and the
+top then failed in cycle 1 at FF as well as at SS (see below). The
+partition's ``rst_n`` comes from the spine's registers and is delayed
+like any other input. The timer measures the means in the session that
+writes the SDF, with the same delays and without the SRAMs and clock gates.
+Outputs are not delayed. The bench samples them at the pin's next edge,
+which is earlier than the registers' by the mean arrival, so the late side
+of each output budget is only made harder.
+
+.. list-table:: Mean clock arrival at the registers, release 1.4 (ps)
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Registers
+     - SS, late
+     - FF, early
+   * - ``ce_antenna``
+     - ``clk``
+     - 9,480
+     - 261.7
+     - 145.1
+   * - ``kootenay_ce``
+     - ``clk``
+     - 40,228
+     - 488.6
+     - 284.8
+   * - ``kootenay_ce``
+     - ``ring_clk``
+     - 155
+     - 207.8
+     - 118.7
+
+Judging a run
+~~~~~~~~~~~~~
+
+A run passes when the bench prints ``BENCH PASS``, the simulator exits with
+0, every SDF was annotated with every cell and every path found, and the
+simulator's report lists no timing check violation that counts. Violations
+are reported and not turned into X, and three kinds are not counted.
+
+- Those in the first two cycles come from the bench's values at time zero,
+  which reach the flops together with the first clock edge, before any
+  reset has been sampled (``scan_en``, for example, reaches the SE pins
+  through its buffer tree just as that edge arrives).
+- Those at the first stage of a two-flop synchronizer (``*_sync.stage1``)
+  are the metastability that the stage is there for.
+- Those in the two cycles of its own clock after an edge of ``rst_n`` or
+  ``ring_rst_n`` at the top. A reset asserts and releases at any point of a
+  cycle, so the registers and clock gates that it reaches can see it inside
+  their window, and whatever they take then, the reset overwrites. The
+  wrapper prints each edge, so the window is taken from the run itself.
+
+The line of each run gives these numbers. A run that does not start, leaves
+no report or runs past its time-out (four hours) fails.
+
+``make netlist-bench-delays DELAY_CORNERS=none`` runs the same runs at both
+levels without delays, as ``make netlist-bench`` runs the top.
+
+Results on release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+The runs below are on the partition of release 1.4 and on the first layout
+of its top, which still has the readout RTL of release 1.2. The status runs
+of release 1.3 are not yet in the sign-off configurations, so they are not
+among them. Times are those of one run on one
+thread, with up to four runs at once on a shared machine. With delays the
+simulator takes about 16 to 50 cycles a second, slowest in the rows at the
+fastest legal rate, against 1,000 to 3,500 without them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - ``ce_antenna`` SS
+     - ``ce_antenna`` FF
+     - ``kootenay_ce`` SS
+     - ``kootenay_ce`` FF
+   * - ``test=row``
+     - 54,734
+     - pass, 31 min
+     - pass, 31 min
+     - fail in cycle 1, 36 min
+     - pass, 34 min
+   * - ``test=row_read``
+     - 107,721
+     - not finished
+     - not run
+     - not finished
+     - not run
+   * - ``test=abandon +seed=3``
+     - 7,252
+     - pass, 171 s
+     - pass, 171 s
+     - fail in cycle 1, 179 s
+     - pass, 212 s
+   * - ``test=abandon +seed=4``
+     - 7,230
+     - pass, 166 s
+     - pass, 158 s
+     - fail in cycle 1, 190 s
+     - pass, 203 s
+   * - ``test=mid_re_reset``
+     - 6,986
+     - pass, 161 s
+     - pass, 159 s
+     - fail in cycle 1, 185 s
+     - pass, 197 s
+   * - ``test=mid_re_start``
+     - 3,623
+     - pass, 75 s
+     - pass, 93 s
+     - fail in cycle 1, 95 s
+     - pass, 113 s
+   * - ``test=mid_re_abandon``
+     - 6,154
+     - pass, 151 s
+     - pass, 160 s
+     - fail in cycle 1, 173 s
+     - pass, 187 s
+
+Without delays all seven runs pass at both levels (14 runs in 154 s).
+Every cell and every cell delay of the SDFs found its place in the netlists,
+and so did every interconnect delay but 760 of 589,474 at the top and 158 of
+141,541 at the partition, which the simulator left out without naming them.
+At SS 4,412 violations at the partition and 2,939 at
+the top fall into the first two cycles, and at FF 0 and 2,642. The
+synchronizers' first stages had up to 7 in a run at SS and none at FF, and
+no run had a violation after a reset edge or any other that counts.
+
+Each top-level run at SS fails on one error, in cycle 1 and nowhere else::
+
+   ERROR: tb/kootenay_ce_extra_tb.sv:141: cycle 1: hword_valid x, hword_ready x and llr_out_valid x in a core reset
+
+The bench lets ``rst_n`` fall 226 ps after time zero, a quarter period
+before the first rising edge at the clock pin, and the interface promises
+``hword_valid`` and ``llr_out_valid`` low from the first ``clk`` edge of the
+reset. In the netlist the reset reaches the synchronizer's clear through
+four buffers (190 ps) and then fans out from the synchronizer's output to
+the spine's registers, whose reset is synchronous. That assertion path is
+not timed, since the constraints bound ``rst_n`` only to the synchronizer.
+At SS it reaches the readout's ``hword_valid`` register only after the
+register's first edge, so the register clears at the second edge (the net
+behind the output buffer falls at 1,941 ps), and the bench samples x in
+cycle 1. At FF it makes the
+first edge and every run passes. No later reset in these runs, which the
+bench asserts 15% to 85% into a cycle, drew an error. Either
+the interface should allow one more cycle after a reset that falls this
+close to an edge, or the assertion path from the synchronizer to the
+spine's registers should be timed.
+
+The check was seen to fail on a bad input. In a copy of the partition's SS
+SDF the clock-to-output delay of one descrambler flop
+(``u_descramble.expecting``) was raised from 61 ps to 1,000 ps, longer than
+the period, and ``test=mid_re_start`` at the partition level failed::
+
+   fail   ce_antenna ss        +test=mid_re_start +seed=6               - cycles    85.3 s, 4412 at start-up  ERROR: tb/kootenay_ce_extra_tb.sv:141: cycle 3289: H word of index 0 (request in cycle 3283) differs
+   FAIL netlist bench ss: 1 of 1 runs failed, 1 runs of the extra bench on ce_antenna in build, 88 s
+
+The runs of 100,000 cycles take close to two hours each with delays, so
+``test=row_read`` was stopped at both levels before it finished, a quarter
+of the way through at the partition, and it did not run at FF. The runs
+without delays stand in for it.
+
 Not covered
 -----------
 

@@ -124,7 +124,11 @@ project's own checks on the partition and the ECO's top (SLVT share,
 floorplan with each chain's clock, scan shift through every chain, reset from
 unknown state, flat timing against the partition budgets, clocks at the port
 registers, the fast RE's latency on both tops' netlists and the extra bench
-on both). `make eco-layout` builds the ECO alone. `make handoff` writes the
+on both). `make netlist-bench-delays` runs the extra bench of both levels on
+the final netlists with the layout's SDF delays and timing checks, at SS and
+FF, and is left out of `make signoff` for its run time (Kootenay-CE
+verification, "Extra bench on the final netlists with delays").
+`make eco-layout` builds the ECO alone. `make handoff` writes the
 views for the chip team into `build/handoff` (see doc/integration.rst), the
 ECO's top with the partition of 1.2, and
 `make check-pin-order` compares doc/pin_order.rst with the floorplans' pin
@@ -255,7 +259,14 @@ that go to the chip team.
 - The least late port margin is 120.8 ps, 4.8 ps below 1.2, on
   `cfg_prb_count` of `u_ant1`, whose repair buffer stands in the ECO's region.
 - The extra bench runs on the final netlists only in the project's own
-  `make netlist-bench`, without delays, since sign-off runs it on the RTL.
+  checks, since sign-off runs it on the RTL. With the layout's delays
+  (`make netlist-bench-delays`) the short runs and the row pass at both
+  corners at the partition of 1.4 and at FF at its first top. At SS every
+  top-level run fails in cycle 1 alone, because a core reset that falls a
+  quarter period before the first edge reaches the readout's output
+  registers one edge later than the interface promises. The reset's path
+  from the synchronizer into the spine is not timed. The runs of 100,000
+  cycles take about two hours with delays and were not finished.
   The closing rule also adds an extra RE's flag to a completed symbol's
   status in the last five cycles before the next start, which no run sends.
 - The spine's modules of 1.2 are proved equal to those of 1.1 with every
