@@ -1012,7 +1012,8 @@ fastest legal rate, against 1,000 to 3,500 without them.
      - fail in cycle 1, 173 s
      - pass, 187 s
 
-Without delays all seven runs pass at both levels (14 runs in 154 s).
+Without delays all seven runs pass at both levels (14 runs in 47 s, four at
+once).
 Every cell and every cell delay of the SDFs found its place in the netlists,
 and so did every interconnect delay but 760 of 589,474 at the top and 158 of
 141,541 at the partition, which the simulator left out without naming them.
