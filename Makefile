@@ -601,10 +601,18 @@ METAL_CHECKS := meco-compare-negative meco-scan-shift-$(PARTITION) meco-scan-shi
 
 # Both rehearsals are built and signed off, and every check runs; the target
 # fails if any of them failed.
+# The two sign-off runs go side by side, each with its own log.
 meco-rehearsal: $(foreach level,$(LEVELS),$(METAL)/$(level)/final.gds)
 	@status=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$${level}_meco.toml -j $(THREADS) || status=1; \
+	  rm -f $(METAL)/$${level}_signoff.status; \
+	  { $(SIGNOFF) run signoff/$${level}_meco.toml -j $(THREADS) > $(METAL)/$${level}_signoff.log 2>&1; \
+	    echo $$? > $(METAL)/$${level}_signoff.status; } & \
+	done; \
+	wait; \
+	for level in $(LEVELS); do \
+	  grep -E '^(PASS|FAIL|N/A|ERROR) |^ +fail|^SIGNOFF' $(METAL)/$${level}_signoff.log || echo "FAIL $${level}_meco: no verdict"; \
+	  [ "$$(cat $(METAL)/$${level}_signoff.status 2>/dev/null)" = 0 ] || status=1; \
 	done; \
 	$(MAKE) --no-print-directory -k $(METAL_CHECKS) || status=1; \
 	exit $$status

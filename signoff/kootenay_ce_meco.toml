@@ -219,14 +219,16 @@ max = 150.0
 
 # Every cell of the base stays where it is, and only connections change.
 # The change is routed on M2 and M3, but the wires that it takes out of the
-# changed nets ran up to M6 (leaf nets of the readout and the tie nets of
-# the spare groups), so only the layers above them stay untouched. The first
-# patch reached M7 through a reset net, and its configuration held V7 and up.
+# changed nets ran higher (leaf nets of the readout and the tie nets of the
+# spare groups up to M6). On the base of release 1.4 one input of the
+# patch's cones, an 18-load net of the readout routed on M6 and M7, gains a
+# spare's pin and is routed again whole, so only the layers above M7 stay
+# untouched.
 [frozen]
 start = "build/kootenay_ce/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "a metal-only change: spares are rewired in place, every other net is held as it was, and the changed nets reach down from M6"
+layers = ["V7", "M8", "V8", "M9"]
+reason = "a metal-only change: spares are rewired in place, every other net is held as it was, and the changed nets reach down from M7"
 
 [[goal]]
 figure = "cells_added"

@@ -21,6 +21,6 @@ rebuild u_readout.skipped
 rebuild u_readout.word_valid
 
 # holdoff[0] feeds its own count and the observe term. The clone takes the
-# observe term, and the register keeps the count and its chain place.
+# observe term's AOI21, and the register keeps the count and its chain place.
 clone u_readout.holdoff[0]
-move u_readout.holdoff[0] u_readout._3195_/C
+move u_readout.holdoff[0] u_readout._4579_/A2
