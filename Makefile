@@ -122,6 +122,13 @@ $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/$(1).$(mode).sdc): $(BUILD)/$(1)/$
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 
+# Each level's spare cells, with their places and whether an ECO has used
+# them, as the final DEF of its release gives them
+define spare_list_rule
+$(call release_dir,$(1))/$(1).spares.csv: $(call hashed,$(call release_dir,$(1))/final.def scripts/spare_list.py scripts/spares.py)
+	$(PYTHON) scripts/spare_list.py $(call release_dir,$(1))/final.def --partition-dir $(BUILD)/$(PARTITION) --out $$@
+endef
+
 # the folder, one sub-folder a level
 HANDOFF_FILES :=
 
