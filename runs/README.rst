@@ -351,3 +351,14 @@ that decided something have a record beside this table.
      - 0
      - 13,214, 95,850 and 95,866
      - `Release 1.3 <2026-12-24-release-1.3.rst>`_
+   * - 20
+     - e5ccae0
+     - both levels of 1.4, with spares
+     - GDS, sign-off
+     - +14.5 and +45.5
+     - 0
+     - +10.6 and +8.9
+     - 0
+     - 0
+     - 13,295 and 96,031
+     - `Layout of release 1.4 <2026-12-24-layout-1.4.rst>`_
