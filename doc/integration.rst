@@ -8,9 +8,8 @@ it from the south, the MIMO detector reads it from the north, the LDPC
 decoder's LLR bus passes through it from north to south, and the register ring
 enters from the east. What is seen at the ports is specified in the
 Kootenay-CE interface, and the order of every pin is in Pin order. The
-measured figures on this page are those of release 1.3: the partition of
-runs 14 and 15 in the run table, and the ECO's top of run 18, which is the
-top of run 15 with the status fix in the readout.
+measured figures on this page are those of release 1.4, run 20 in the run
+table, which its release run rebuilt exactly.
 
 Outline and orientation
 -----------------------
@@ -118,14 +117,14 @@ pins or the spine's cells. Each SRAM is counted at 2 mW.
      - What the figure counts
    * - ``ce_antenna``
      - 0.5%
-     - 0.162% (VDD) and 0.158% (VSS)
-     - the partition alone, at its own power of 32.9 mW, fed at
+     - 0.168% (VDD) and 0.211% (VSS)
+     - the partition alone, at its own power of 33.3 mW, fed at
        its M6 supply pins
    * - ``kootenay_ce``
      - 2.0%
-     - 0.723% (VDD) and 0.727% (VSS)
+     - 0.732% (VDD) and 0.779% (VSS)
      - the top's mesh from the bumps, carrying the spine's cells at
-       5.5 mW and each partition's own power drawn at its supply
+       6.1 mW and each partition's own power drawn at its supply
        pins, without the drop inside the partitions
 
 Sign-off takes both figures at the power of the testbench's sustained
@@ -170,14 +169,14 @@ and its reset synchronizer.
      - SS
      - FF
    * - spine on ``clk``
-     - 485 ps
-     - 290 ps
+     - 489 ps
+     - 297 ps
    * - partition on ``clk``, from the partition's own clock pin
-     - 258 ps
-     - 152 ps
+     - 253 ps
+     - 149 ps
    * - spine on ``ring_clk``
-     - 174 ps
-     - 105 ps
+     - 205 ps
+     - 124 ps
 
 The Liberty views carry the insertion delay as clock tree paths, so a chip
 that times the subsystem by its views needs no figure from this table.
@@ -303,7 +302,7 @@ from their pins.
    * - 0 to 31, in the partitions
      - 1,178 (1,174 in chain 7 of each partition)
    * - 32 to 34, spine on ``clk``
-     - 760, 733 and 731
+     - 742, 742 and 740
    * - 35, spine on ``ring_clk``
      - 153
 
@@ -483,47 +482,10 @@ Liberty.
 Metal-only changes
 ------------------
 
-From release 1.4 both levels carry spare cells, so that a late fix can be
-made in the metal masks alone. The spare stage places a group at each point
-of a grid no more than 20 um apart over every area of standard-cell rows,
-after global placement. A group stands in two adjacent rows and holds these
-LVT cells:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Kind
-     - Cell
-     - In a group
-     - Unused inputs
-   * - ``inv``, ``buf``
-     - ``INVx1``, ``BUFx2``
-     - 2, 1
-     - low
-   * - ``nand2``, ``nor2``
-     - ``NAND2x1``, ``NOR2x1``
-     - 2, 2
-     - high, low
-   * - ``aoi21``, ``oai21``, ``xor2``
-     - ``AOI21x1``, ``OAI21x1``, ``XOR2x1``
-     - 1 each
-     - low
-   * - ``and3``, ``or3``
-     - ``AND3x1``, ``OR3x1``
-     - 1 each
-     - high, low
-   * - ``sdfh``
-     - ``SDFHx1``
-     - 1
-     - D, SI and SE low, CLK on a leaf of the free ``clk`` tree
-   * - ``tiehi``, ``tielo``
-     - ``TIEHIx1``, ``TIELOx1``
-     - 1 each
-     - drive the group's ``spare_NNN_hi`` and ``spare_NNN_lo``
-
-Spares are named ``spare_NNN_KIND_N`` after their group, have their outputs
-unconnected and are dont_touch in the database. A spare flop is a balanced
-sink of the clock tree but lies on no scan chain.
+A fix made in the metal masks alone uses the spare cells of the level, as
+the section Spare cells places and names them. A spare that a fix uses loses
+its dont_touch and is rewired in place, and every other cell stays where it
+is.
 
 A fix's patch
 ~~~~~~~~~~~~~
@@ -625,12 +587,15 @@ M6, so the rehearsals changed these masks:
      - V6 and above
    * - ``kootenay_ce``
      - M1 to M3, V1 and V2
-     - M1 to M6, V1 to V5
-     - V6 and above
+     - M1 to M7, V1 to V6
+     - V7 and above
 
-A fix that keeps to nets routed on low layers, and to spares whose tie nets
-stay on M1 to M3, changes fewer masks. The compare prints the changed layers
-of every run, and the figures above are those of the release 1.4 rehearsals.
+At the top one input of the rehearsal's cones, an 18-load net of the readout
+routed on M6 and M7, gains a spare's pin and is routed again whole, which
+takes M7 and V6 into the change. A fix that keeps to nets routed on low
+layers, and to spares whose tie nets stay on M1 to M3, changes fewer masks.
+The compare prints the changed layers of every run, and the figures above
+are those of the release 1.4 rehearsals.
 
 Estimates
 ---------

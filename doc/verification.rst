@@ -1093,6 +1093,36 @@ The runs of 100,000 cycles take close to two hours each with delays, so
 of the way through at the partition, and it did not run at FF. The runs
 without delays stand in for it.
 
+Checks of the spare cells and of a metal-only change
+----------------------------------------------------
+
+The spare check (``make spare-checks``, ``scripts/check_spares.py``) reads a
+level's final DEF and counts the spares by kind and area. For each of the 12
+kinds it finds the largest distance from any site of any row to the nearest
+free spare of that kind, and it fails above the plan's 15 um, on a missing
+kind, on a spare that is not LVT and on a spare over a macro or its halo. A
+spare counts as free while its inputs are on its group's tie nets and its
+output is open. After a change the check runs with the plan's 30 um, with
+the used spares taken out. Each failure was seen once on a copy of a DEF:
+one spare given an RVT master, one moved onto an SRAM, a kind that no group
+holds, a tie net given a functional load. ``make spare-check-negative``
+takes one column of groups out of each level's DEF and passes only where the
+check then fails on reach (21.4 um in the partition and 23.3 um at the top
+on release 1.4).
+
+The scan checks count the spare flops apart. ``make scan-shift-LEVEL`` and
+the floorplan check fail when a spare flop is on a chain and when a
+functional scan flop is on none. Both were seen to fail on a netlist and a
+DEF with one spare's SI put into chain 4, with its QN alone put into a
+chain, and with one functional flop taken off its chain.
+
+The metal-only flow compares each rehearsal's final DEF with its base and
+fails if a cell was added, moved, resized or removed, or a net that the
+patch did not change has other wires. ``make meco-compare-negative`` moves
+one spare of the partition's rehearsal by a site and passes only where the
+compare then fails. Sign-off's ``frozen`` check and the goals on the cell
+figures judge the same from the outside.
+
 Not covered
 -----------
 

@@ -11,53 +11,62 @@ generator, the ring node and the readout.
 
 <img src="doc/images/kootenay_ce.png" width="200">
 
-**Status: release 1.3, signed off.** Release 1.3 is the top of release 1.2
-with a functional ECO that fixes the status of a symbol abandoned by a late
-RE above the legal rate, on the partition of release 1.2. The partition and
-the ECO's top pass their whole sign-off (SIGNOFF PASS, recorded in
-`runs/signoff.csv`) from one `make signoff` of a clean checkout, which also
-rebuilds and signs off the top of 1.2, the project's own checks pass on the
-partition and on the ECO's top, flat timing holds every partition budget in
-all four placed contexts, and `signoff run --release` passes for the
-partition and the ECO's top. See [Release 1.3](#release-13).
+**Status: release 1.4, signed off.** Release 1.4 is an ECO-ready base: both
+levels laid out again from the RTL with the status fix of release 1.3 merged
+into the readout, with spare cells on a grid of at most 20 um over every area
+of standard-cell rows at both levels, and with a metal-only ECO flow that a
+rehearsal at each level has qualified at unchanged function, with the base
+layers frozen. Both levels pass their whole sign-off (SIGNOFF PASS, recorded
+in `runs/signoff.csv`) from one `make signoff` of a clean checkout, the
+project's own checks pass with the spare check among them, flat timing holds
+every partition budget in all four placed contexts, `signoff run --release`
+passes at both levels, and both rehearsals pass their sign-off. See
+[Release 1.4](#release-14).
 
 ## Targets and results
 
-Figures of 1.3 are from its release run (run 19 of [the run
+Figures of 1.4 are from its release run (run 22 of [the run
 table](runs/README.rst), `make signoff` from a clean checkout, which rebuilt
-the ECO of run 18 exactly); the partition of 1.3 is that of 1.2. Figures of
-1.2 are from its release run (run 16, `make signoff` from a clean checkout of
-commit 40c6812, which rebuilt the layout of runs 14 and 15 exactly), those of 1.1
-from its release run (run 10, commit 80d4c3d) and those of 1.0 from its
-release run (run 6, commit 68c39d1). The SRAM's timing and power views are
-typical only, so figures that touch the SRAMs are estimates, the power figures
-among them.
+the layout of run 20 exactly). Figures of 1.3 are from its release run (run
+19, commit 5e9fc15), whose partition is that of 1.2. Figures of 1.2 are from
+its release run (run 16, commit 40c6812), those of 1.1 from its release run
+(run 10, commit 80d4c3d) and those of 1.0 from its release run (run 6,
+commit 68c39d1). The SRAM's timing and power views are typical only, so
+figures that touch the SRAMs are estimates, the power figures among them.
 
-| Target | Limit | 1.3 (run 19) | 1.2 (run 16) | 1.1 (run 10) | 1.0 (run 6) | Source |
-|---|---|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 904.2 ps | +19.5 ps (partition of 1.2), top +41.1 ps, flat +14.0 ps | setup slack: partition +19.5 ps, top +41.2 ps, flat +14.0 ps | +19.3, +44.6, +12.6 ps | +22.3, +46.3, +14.0 ps | sign-off and flat timing |
-| Hold at FF, both modes, 10 ps uncertainty | >= 0 | +7.0, +6.3, +6.2 ps | partition +7.0 ps, top +6.3 ps, flat +6.2 ps | +8.2, +9.8, +8.5 ps | +8.2, +11.2, +9.1 ps | sign-off and flat timing |
-| Partition port budgets in all four contexts, func and shift, SS and FF | every budget | 0 misses; 120.8 ps late, 21.5 ps early | 0 misses; least margins 125.6 ps late, 21.5 ps early | 0 misses; 102.0 and 31.6 ps | 0 misses; 112.0 and 25.1 ps | flat timing |
-| Clocks: skew, latency | 30 ps at port registers | partition as 1.2; top skew 16.9 ps, port skew 8.7 ps; within 10.9 ps | partition skew 31.8 ps, port skew 17.1 ps, latency 258 ps; top skew 16.9 ps, port skew 8.8 ps; spine against partitions within 10.9 ps | partition 28.6, 12.5, 233 ps; top 12.5, 7.4 ps; 25.2 ps | partition 23.2, 9.1, 275 ps; top 23.0, 11.2 ps; 21.0 ps | sign-off and port clocks |
-| Readout latency, request pin to H word pin | <= 7 cycles | 6, every request | 6, every request | 6 | 6 | testbench |
-| LLR bus latency | exactly 2 cycles | 2, every beat | 2, every beat | 2 | 2 | testbench |
-| 273-PRB symbol at one RE every second cycle, streams 24 REs apart, first RE to `hword_ready` | <= 6,800 cycles | 6,682 | 6,682 | 6,682 | 6,682 | testbench workload |
-| 819 back-to-back requests | <= 826 cycles | 825 | 825 | 825 | 825 | testbench workload |
-| SLVT share | <= 25% of cells | partition 17.4%, top 4.5% | partition 17.4%, top 4.4% | 17.1%, 4.9% | 13.1%, 2.7% | own check |
-| Partition outline | 3:5, 53% start, die <= 25,500 um2 | that of 1.2 | 119.2 x 197.6 um (23,565 um2), kept from 1.1 | 119.2 x 197.6 um (23,565 um2) | 119.9 x 198.7 um (23,833 um2) | floorplan |
-| Top die and channels | channels <= 10 um, die <= 128,000 um2 | that of 1.2 | 274.6 x 424.4 um (116,570 um2), channel 6.648 um | the same | 276.0 x 425.5 um (117,464 um2), 5.568 um | floorplan check |
-| Static IR drop | 0.5% partition, 2.0% top | partition 0.162%; top 0.727% | partition 0.162%; top 0.727% | 0.232%, 1.325% | 0.252%, 1.259% | sign-off |
-| Power on the workload, TT, partition | <= 36.0 mW (1.2) | 32.87 mW (partition of 1.2) | 32.87 mW (SRAMs 18.31, clock 2.27, flops 5.12) | 57.41 mW (40.86, 3.02, 6.32) | 57.51 mW (40.9, 3.1) | sign-off goal |
-| Power on the workload, TT, top (four partitions and the spine) | <= 150 mW (1.2) | 137.08 mW, spine 5.59 mW | 137.03 mW, spine 5.54 mW | 235.30 mW, spine 5.67 mW | 235.7 mW, spine 5.69 mW | sign-off goal |
-| Mutants | 26 of 30, 14 of 20 control | partition as 1.2, top 28 of 30 and 17 of 20 | partition 30 of 30 and 20 of 20, top 28 of 30 and 17 of 20 | 30, 20; 28, 18 | the same | sign-off |
-| Coverage | 90% lines and branches | partition as 1.2, top 97.3% and 94.0% | partition 96.6% and 92.7%, top 97.2% and 93.9% | 96.6/92.8%, 97.2/93.9% | 96.5/93.0%, 97.2/94.1% | sign-off |
-| Status bit 4+a of a symbol that an RE above the legal rate abandons, RE from 6 cycles before `fft_sym_start` to 1 after | the interface's RE cases | set at every arrival cycle, as the model gives; the five status runs pass | clear for an RE 1 to 5 cycles before the start | the same | the same | extra bench, RTL and netlists |
-| ECO on the 1.2 top: cells added, cells removed, nets rerouted | goals 170, 45, 420 from the plan | 165, 41, 300; no cell of 1.2 moved or resized | | | | sign-off `frozen` and goals |
+| Target | Limit | 1.4 (run 22) | 1.3 (run 19) | 1.2 (run 16) | 1.1 (run 10) | 1.0 (run 6) | Source |
+|---|---|---|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 904.2 ps | setup slack: partition +22.6 ps, top +50.1 ps, flat +14.5 ps | +19.5 ps (partition of 1.2), top +41.1 ps, flat +14.0 ps | setup slack: partition +19.5 ps, top +41.2 ps, flat +14.0 ps | +19.3, +44.6, +12.6 ps | +22.3, +46.3, +14.0 ps | sign-off and flat timing |
+| Hold at FF, both modes, 10 ps uncertainty | >= 0 | partition +10.5 ps, top +8.0 ps, flat +10.0 ps | +7.0, +6.3, +6.2 ps | partition +7.0 ps, top +6.3 ps, flat +6.2 ps | +8.2, +9.8, +8.5 ps | +8.2, +11.2, +9.1 ps | sign-off and flat timing |
+| Partition port budgets in all four contexts, func and shift, SS and FF | every budget | 0 misses; least margins 102.3 ps late, 23.6 ps early | 0 misses; 120.8 ps late, 21.5 ps early | 0 misses; least margins 125.6 ps late, 21.5 ps early | 0 misses; 102.0 and 31.6 ps | 0 misses; 112.0 and 25.1 ps | flat timing |
+| Clocks: skew, latency | 30 ps at port registers | partition skew 22.1 ps, port skew 11.0 ps, latency 253 ps; top skew 18.9 ps, port skew 9.1 ps; spine against partitions within 10.8 ps | partition as 1.2; top skew 16.9 ps, port skew 8.7 ps; within 10.9 ps | partition skew 31.8 ps, port skew 17.1 ps, latency 258 ps; top skew 16.9 ps, port skew 8.8 ps; spine against partitions within 10.9 ps | partition 28.6, 12.5, 233 ps; top 12.5, 7.4 ps; 25.2 ps | partition 23.2, 9.1, 275 ps; top 23.0, 11.2 ps; 21.0 ps | sign-off and port clocks |
+| Readout latency, request pin to H word pin | <= 7 cycles | 6, every request | 6, every request | 6, every request | 6 | 6 | testbench |
+| LLR bus latency | exactly 2 cycles | 2, every beat | 2, every beat | 2, every beat | 2 | 2 | testbench |
+| 273-PRB symbol at one RE every second cycle, streams 24 REs apart, first RE to `hword_ready` | <= 6,800 cycles | 6,682 | 6,682 | 6,682 | 6,682 | 6,682 | testbench workload |
+| 819 back-to-back requests | <= 826 cycles | 825 | 825 | 825 | 825 | 825 | testbench workload |
+| SLVT share | <= 25% of cells | partition 16.5%, top 3.0% | partition 17.4%, top 4.5% | partition 17.4%, top 4.4% | 17.1%, 4.9% | 13.1%, 2.7% | own check |
+| Partition outline | 3:5, 53% start, die <= 25,500 um2 | that of 1.2 | that of 1.2 | 119.2 x 197.6 um (23,565 um2), kept from 1.1 | 119.2 x 197.6 um (23,565 um2) | 119.9 x 198.7 um (23,833 um2) | floorplan |
+| Top die and channels | channels <= 10 um, die <= 128,000 um2 | that of 1.2 | that of 1.2 | 274.6 x 424.4 um (116,570 um2), channel 6.648 um | the same | 276.0 x 425.5 um (117,464 um2), 5.568 um | floorplan check |
+| Static IR drop | 0.5% partition, 2.0% top | partition 0.211%; top 0.779% | partition 0.162%; top 0.727% | partition 0.162%; top 0.727% | 0.232%, 1.325% | 0.252%, 1.259% | sign-off |
+| Power on the workload, TT, partition | <= 36.0 mW (1.2) | 33.27 mW (SRAMs 18.31, clock 2.59, flops 5.21) | 32.87 mW (partition of 1.2) | 32.87 mW (SRAMs 18.31, clock 2.27, flops 5.12) | 57.41 mW (40.86, 3.02, 6.32) | 57.51 mW (40.9, 3.1) | sign-off goal |
+| Power on the workload, TT, top (four partitions and the spine) | <= 150 mW (1.2) | 139.18 mW, spine 6.10 mW | 137.08 mW, spine 5.59 mW | 137.03 mW, spine 5.54 mW | 235.30 mW, spine 5.67 mW | 235.7 mW, spine 5.69 mW | sign-off goal |
+| Mutants | 26 of 30, 14 of 20 control | partition 30 of 30 and 20 of 20, top 28 of 30 and 17 of 20 | partition as 1.2, top 28 of 30 and 17 of 20 | partition 30 of 30 and 20 of 20, top 28 of 30 and 17 of 20 | 30, 20; 28, 18 | the same | sign-off |
+| Coverage | 90% lines and branches | partition 96.6% and 92.7%, top 97.3% and 94.0% | partition as 1.2, top 97.3% and 94.0% | partition 96.6% and 92.7%, top 97.2% and 93.9% | 96.6/92.8%, 97.2/93.9% | 96.5/93.0%, 97.2/94.1% | sign-off |
+| Status bit 4+a of a symbol that an RE above the legal rate abandons, RE from 6 cycles before `fft_sym_start` to 1 after | the interface's RE cases | set at every arrival cycle, as the model gives; the six status runs pass, `late_extra` among them | set at every arrival cycle, as the model gives; the five status runs pass | clear for an RE 1 to 5 cycles before the start | the same | the same | extra bench, RTL and netlists |
+| ECO on the 1.2 top: cells added, cells removed, nets rerouted | goals 170, 45, 420 from the plan | | 165, 41, 300; no cell of 1.2 moved or resized | | | | sign-off `frozen` and goals |
+| Spares: groups, area, largest distance from a row site to a spare of each kind | <= 20 um apart, 15 um reach (plan) | partition 60 groups, 92.7 um2, 14.2 um; top 82 groups, 126.7 um2, 13.3 um | | | | | own check |
+| Metal-only rehearsal: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; goals 54 and 65 | REHEARSAL_FIGURES | | | | | sign-off `frozen` and goals |
 
-Release 1.3 changes 8 registers of the readout and adds 27, in 165 cells
-beside the readout on the routed top of 1.2 with 41 of its cells removed, so
-its figures follow those of 1.2 closely. The least late port margin fell by
-4.8 ps, because the ECO's wires pass beside a repair buffer of that bus.
+Release 1.4 is laid out again from the RTL, so its figures differ from those
+of 1.2 by the layout's own variation and by the spares. The spares add 900
+cells to each partition and 1,230 to the top, and the spine's clock tree
+reaches 82 more sinks, which adds 0.51 mW. The least late port margin is
+102.3 ps against 125.6 ps in 1.2 and 120.8 ps in 1.3, on `cfg_prb_count` of
+the south partitions, whose wire from the spine took one repair buffer more
+([record](runs/2026-12-24-layout-1.4.rst)).
+
+Release 1.3 changed 8 registers of the readout and added 27, in 165 cells
+beside the readout on the routed top of 1.2 with 41 of its cells removed.
 
 In 1.2 the partition's power fell by 24.5 mW: 22.6 mW at the SRAMs, whose clocks now
 stop outside their accesses (5.25% of the workload's cycles), 1.2 mW at the
@@ -67,16 +76,17 @@ the smaller hold repair.
 
 Cells and area by kind, partition and top:
 
-| Kind | Partition 1.2 and 1.3 | Partition 1.1 | Partition 1.0 | Top 1.3 | Top 1.2 | Top 1.1 | Top 1.0 |
-|---|---|---|---|---|---|---|---|
-| Synthesized cells | 42,851 | 43,608 | 44,698 | 6,178 | 6,101 | 6,230 | 6,230 |
-| Placed cells | 48,280 | 48,743 | 56,564 | 10,629 | 10,505 | 11,297 | 11,792 |
-| Flops | 9,420 | 9,420 | 9,522 | 2,381 | 2,354 | 2,354 | 2,354 |
-| Flop inverters | 4,236 | 4,687 | 4,368 | 1,884 | 1,846 | 1,873 | 1,496 |
-| Hold buffers | 2,455 | 2,227 | 8,811 | 2,040 | 2,040 (1,353 functional, 608 port, 75 shift) | 2,413 | 3,039 |
-| Clock buffers and gates | 677 (137 gates) | 816 (90) | 694 | 240 (30) | 240 (30) | 207 (18) | 240 |
-| Standard-cell area (um2) | 7,595.8 | 7,644.4 | 8,191.5 | 1,606.1 | 1,589.7 | 1,629.7 | 1,669.6 |
-| In all, four partitions and the top | 203,749 placed (1.3), 203,625 (1.2) | 206,269 placed | 238,048 placed | | | | |
+| Kind | Partition 1.4 | Partition 1.2 and 1.3 | Partition 1.1 | Partition 1.0 | Top 1.4 | Top 1.3 | Top 1.2 | Top 1.1 | Top 1.0 |
+|---|---|---|---|---|---|---|---|---|---|
+| Synthesized cells | 42,851 | 42,851 | 43,608 | 44,698 | 6,178 | 6,178 | 6,101 | 6,230 | 6,230 |
+| Placed cells | 48,938 | 48,280 | 48,743 | 56,564 | 12,334 | 10,629 | 10,505 | 11,297 | 11,792 |
+| Spare cells | 900 (60 flops) | | | | 1,230 (82 flops) | | | | |
+| Flops | 9,420 | 9,420 | 9,420 | 9,522 | 2,381 | 2,381 | 2,354 | 2,354 | 2,354 |
+| Flop inverters | 4,288 | 4,236 | 4,687 | 4,368 | 1,894 | 1,884 | 1,846 | 1,873 | 1,496 |
+| Hold buffers | 2,391 | 2,455 | 2,227 | 8,811 | 2,236 | 2,040 | 2,040 (1,353 functional, 608 port, 75 shift) | 2,413 | 3,039 |
+| Clock buffers and gates | 756 (137 gates) | 677 (137 gates) | 816 (90) | 694 | 277 (30) | 240 (30) | 240 (30) | 207 (18) | 240 |
+| Standard-cell area (um2) | 7,677.0, of it 92.7 spares | 7,595.8 | 7,644.4 | 8,191.5 | 1,770.8, of it 126.7 spares | 1,606.1 | 1,589.7 | 1,629.7 | 1,669.6 |
+| In all, four partitions and the top | 208,086 placed (1.4) | 203,749 (1.3), 203,625 (1.2) | 206,269 placed | 238,048 placed | | | | | |
 
 The requirements estimate 26,000 cells a partition, 13,000 in the spine and
 about 117,000 placed in all. At unchanged function the partition's floor is
@@ -91,14 +101,16 @@ clock and gating.
 
 ## RTL freeze
 
-The RTL is frozen at commit 1d6a738, the last change to `rtl/`. Release 1.3
-changes the function only through its ECO, whose RTL change is the patch
-`eco/readout_status.patch`, applied to a copy of the sources, so that `rtl/`
-and the flow still build release 1.2. At 1d6a738 each SRAM's
-clock behind a gate of its own, and every idle register bank behind a gate,
-reopened for the reason in the [census of release 1.1](runs/2026-12-23-census-1.1.rst).
-From there on an RTL change needs a reason from a report, a review or a
-failing test, given in its commit and in a run record. The earlier freezes at
+RTL freeze 1.4 is commit 76bb53a, the last change to `rtl/`, which merges the
+status fix of release 1.3 into `rtl/ce_readout.v` for the reason in the
+[record of release 1.3](runs/2026-12-24-eco-1.3.rst). The merged top's
+synthesis is proved equal to the patched synthesis of 1.3 register by
+register (`make merge-equiv`, [record](runs/2026-12-24-merge-1.4.rst)). The
+new extra-bench run `late_extra` (an extra RE in each of the last six cycles
+before a start that follows a completed symbol) passed on the merged RTL
+before the freeze, so no further RTL change was needed. From here on an RTL
+change needs a reason from a report, a review or a failing test, given in its
+commit and in a run record. The earlier freezes at 1d6a738 (release 1.2),
 d6c34ea (release 1.1), b8a1802 (release 1.0) and a650436 (two solvers) stay
 in the history.
 
@@ -111,33 +123,38 @@ with OpenROAD, Yosys, Verilator and KLayout. The test command, which CI runs:
 
     make ci
 
-It runs the function checks of both levels with mutants, the ECO's function
-checks on the patched sources (the bench, the extra bench with the status
-runs, coverage and mutants), the partition's flow through scan stitching, the
-equivalence of that netlist with the RTL, the early sign-off of both levels
-and the floorplan check, in about 15 minutes.
-`make signoff` rebuilds both levels of release 1.2 from the RTL to GDS, then
-the functional ECO on the routed 1.2 top (the patched synthesis, the compare
-by register, the ECO stage, fill, final views and GDS), runs the whole
-sign-off of the partition, of the 1.2 top and of the ECO's top, and then the
-project's own checks on the partition and the ECO's top (SLVT share,
-floorplan with each chain's clock, scan shift through every chain, reset from
-unknown state, flat timing against the partition budgets, clocks at the port
-registers, the fast RE's latency on both tops' netlists and the extra bench
-on both). `make netlist-bench-delays` runs the extra bench of both levels on
-the final netlists with the layout's SDF delays and timing checks, at SS and
-FF, and is left out of `make signoff` for its run time (Kootenay-CE
-verification, "Extra bench on the final netlists with delays").
-`make eco-layout` builds the ECO alone. `make handoff` writes the
-views for the chip team into `build/handoff` (see doc/integration.rst), the
-ECO's top with the partition of 1.2, and
-`make meco-rehearsal` rehearses a metal-only fix at both levels of release
-1.4: it rebuilds a few registers' next state from spare cells, clones one
-onto a spare flop, signs off both results against their base layouts and
-runs their own checks (see Kootenay-CE integration, section Metal-only changes).
-`make check-pin-order` compares doc/pin_order.rst with the floorplans' pin
-lists. `make cases` regenerates the testbench's cases from the reference
-model, `make pictures` the pictures above.
+It runs the function checks of both levels with the locked testbench,
+coverage and mutants (the extra bench with its status runs among them), the
+partition's flow through scan stitching, the equivalence of that netlist with
+the RTL, the early sign-off of both levels, the floorplan check and the pin
+order check, in about 15 minutes.
+
+`make signoff` builds both levels of release 1.4 from the RTL to GDS, runs
+the whole sign-off of the partition and then of the top, and then the
+project's own checks: SLVT share, floorplan and routed layout with each
+chain's clock and the spare flops apart, scan shift through every chain, the
+spare check of each level and its run on a DEF without a column of groups,
+reset from unknown state, flat timing against the partition budgets and
+clocks at the port registers. `make meco-rehearsal` rehearses a metal-only fix
+at both levels on the routed base: it rebuilds a few registers' next state
+from spare cells, clones one onto a spare flop, signs off both results with
+the base layers frozen and runs their own checks (Kootenay-CE integration,
+Metal-only changes). `make netlist-bench-delays` runs the extra bench of both
+levels on the final netlists with the layout's SDF delays and timing checks,
+at SS and FF, and is left out of `make signoff` for its run time
+(Kootenay-CE verification, "Extra bench on the final netlists with delays").
+`make handoff` writes the views for the chip team into `build/handoff`, the
+spare list of each level among them (Kootenay-CE integration, Using the
+views). `make check-pin-order` compares doc/pin_order.rst with the
+floorplans' pin lists. `make cases` regenerates the testbench's cases from
+the reference model, `make pictures` and `make spare-pictures` the pictures.
+
+An earlier release is rebuilt from its own commit, in a clean checkout with
+an empty build folder: `git checkout 5e9fc15` (release 1.3) and
+`make signoff THREADS=8` rebuild release 1.2's layouts and the functional ECO
+of release 1.3 on its top, and sign off all three. The same command at
+40c6812 (release 1.2), 80d4c3d (release 1.1) and 68c39d1 (release 1.0)
+rebuilds those releases.
 
 ## Layout of the repository
 
@@ -147,15 +164,49 @@ model, `make pictures` the pictures above.
 | `tb/`, `tests/cases/` | testbench and the cases that the model writes |
 | `model/` | bit-exact reference model, case generator and model check |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, scan, power grid, placement, clock tree, routing, ECO and abstract stages |
-| `eco/` | the functional ECO of release 1.3: RTL and bench patches, the copy of the sources, the compare plan and the ECO stage; the metal-only flow on spare cells (`metal_*`) and its rehearsals' patches |
+| `flow/` | floorplan, scan, power grid, placement, spare, clock tree, routing, ECO and abstract stages |
+| `eco/` | the metal-only ECO flow on spare cells (`metal_*`) and the patches of its rehearsals |
 | `tools/` | the tool layer: make include, synthesis script, equivalence job, tool check |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `scripts/` | the project's own checks and generators |
 | `doc/` | specification, interface, integration notes, pin order, budgets, review table, verification plan |
 | `runs/` | run table and run records |
 
-## Release 1.3
+## Release 1.4
+
+Release 1.4 is the next base for fixes. The status fix of release 1.3 is part
+of `rtl/ce_readout.v`, and both levels are laid out again from the RTL with
+spare cells, so that a fix of the size seen so far can be made in metal
+alone. Each area of standard-cell rows holds groups of 15 LVT spares on a
+grid of at most 20 um (inverters and a buffer, NAND2, NOR2, AOI21, OAI21,
+XOR2, AND3, OR3, a scan flop and both tie cells), one row of them along the
+channel between the partition rows. Every row site has a spare of every kind
+within 14.2 um in the partition and 13.3 um at the top, against the plan's
+15 um (Kootenay-CE integration, Spare cells). The spare gates are fixed,
+tied and marked dont_touch, and the spare flops sit on leaves of the free
+`clk` tree, in no scan chain. The plan and its review are R9-1 to R9-5 in
+doc/design_review.rst.
+
+The metal-only flow in `eco/` takes a patch of registers' next states,
+synthesizes the cones onto the spare kinds, maps each gate to the nearest
+free spare of its kind, rewires by metal, stitches a used spare flop into the
+chain of its clock leaf and ties what the patch leaves dead. The changed nets
+are routed in a scratch session from the DEF with every other net held as
+special wiring, and their wires are spliced into the patched DEF, so that no
+other net moves. A rehearsal at each level rebuilds a few registers' next
+state from spares and clones one register onto a spare flop at unchanged
+function, and passes sign-off with cells, fill and the base layers frozen
+(Kootenay-CE integration, Metal-only changes;
+[record](runs/2026-12-24-meco-rehearsal.rst)).
+
+RELEASE_PARAGRAPH
+
+<img src="doc/images/ce_antenna_spares.png" width="300"> <img src="doc/images/kootenay_ce_spares.png" width="300">
+
+Spare groups of the partition and of the top, by kind over the dimmed
+layout.
+
+## Release 1.3 (earlier)
 
 Release 1.3 fixes one fault of 1.2: an RE above the legal rate in the last
 five cycles before `fft_sym_start` abandoned the antenna's symbol but left
@@ -192,7 +243,8 @@ records only.
 <img src="doc/images/kootenay_ce_eco_region.png" width="400">
 
 The ECO's cells in the spine: new cells green, new registers red, the
-readout of 1.2 yellow.
+readout of 1.2 yellow. Release 1.4 carries the same fix in its RTL, and the
+ECO's patches and configuration stay in commit 5e9fc15.
 
 ## Release 1.2 (earlier)
 
@@ -255,24 +307,41 @@ that go to the chip team.
 
 ## Open items
 
-- The ECO's region is refilled with fillers, which sign-off's frozen check
-  does not compare, so the refill is judged by DRC and LVS alone, and the
-  except list holds no filler pattern (the check rejects an entry that
-  matches no change). The ECO copies each changed register's whole cone
-  (138 cells) rather than only the logic that differs.
-- The least late port margin is 120.8 ps, 4.8 ps below 1.2, on
-  `cfg_prb_count` of `u_ant1`, whose repair buffer stands in the ECO's region.
+- The least late port margin is 102.3 ps, against 125.6 ps in 1.2 and
+  120.8 ps in 1.3, on `cfg_prb_count` of the south partitions, whose wire
+  from the spine took three repair buffers where 1.2 had two. Every budget
+  holds in all four contexts.
+- The top's spare area is 7.7% of its placed standard cells, above the
+  plan's first estimate of 3 to 6%, because the 29.9 um spine takes two
+  columns of groups at the 20 um pitch.
+- Most kinds stand once in a group, so a used spare leaves its grid cell to
+  the neighbouring groups. After a change the spare check holds every row
+  site within 30 um of a free spare of each kind instead of 15 um.
+- A metal-only change routes its changed nets anew, and the old wires of
+  those nets go with them. In both rehearsals the removed wires reached M6,
+  and at the top an input net of the cones with 18 loads, routed on M6 and
+  M7, gains a spare's pin and is routed again whole. So the held layers are
+  those above the partition's metal and above M7 at the top, and a fix
+  changes every signal mask up to there. A flow that adds a branch to a net
+  without rerouting it would hold more.
 - The extra bench runs on the final netlists only in the project's own
   checks, since sign-off runs it on the RTL. With the layout's delays
-  (`make netlist-bench-delays`) the short runs and the row pass at both
-  corners at the partition of 1.4 and at FF at its first top. At SS every
-  top-level run fails in cycle 1 alone, because a core reset that falls a
-  quarter period before the first edge reaches the readout's output
-  registers one edge later than the interface promises. The reset's path
-  from the synchronizer into the spine is not timed. The runs of 100,000
-  cycles take about two hours with delays and were not finished.
-  The closing rule also adds an extra RE's flag to a completed symbol's
-  status in the last five cycles before the next start, which no run sends.
+  (`make netlist-bench-delays`, Kootenay-CE verification, "Extra bench on
+  the final netlists with delays") the short runs and the row pass at both
+  corners at the partition and at FF at the top. At SS every top-level run
+  fails in cycle 1 alone, because a core reset that falls a quarter period
+  before the first edge reaches the readout's output registers one edge
+  later than the interface's "low from the first `clk` edge of the reset".
+  The reset's assertion path from the synchronizer into the spine is not
+  timed. Either the interface allows one more cycle or that path gets a
+  constraint; neither is done in 1.4. The runs of 100,000 cycles take about
+  two hours with delays and were not finished, and the simulator left 760
+  of the top's interconnect delays unapplied without naming them.
+- The stages pass databases to each other, while a stage is redone when the
+  content of its input DEF changes. A property that the DEF does not carry
+  (dont_touch) therefore changed no stamp, and the top's stages after the
+  spare stage had to be removed by hand once, when the spare flops' flag
+  was taken off.
 - The spine's modules of 1.2 are proved equal to those of 1.1 with every
   clock gate as an enable (`make spine-equiv`,
   [record](runs/2026-12-24-spine-equivalence.rst)), on every output and
@@ -293,10 +362,10 @@ that go to the chip team.
   gate stopping the clock.
 - The layout's repair does not price SLVT as synthesis does. It keeps SLVT
   out from global routing on and stops a stage whose SLVT cells pass a
-  quarter of the placed cells. The partition's share is 17.4%, most of it in
+  quarter of the placed cells. The partition's share is 16.5%, most of it in
   the solver.
-- The placed count, 203,625 in all, stays above the requirements' estimate of
-  117,000. What limits each unit is in the census of release 1.0.
+- The placed count, 208,086 in all with 4,830 spares, stays above the
+  requirements' estimate of 117,000. What limits each unit is in the census of release 1.0.
 - The extra bench now drives resets, starts and abandons in the second cycle
   of an RE (doc/verification.rst, Runs in mid-RE); resets in other cycles of
   an RE and streams in different cycles at the cut stay uncovered.
