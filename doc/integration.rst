@@ -427,8 +427,8 @@ sink of the clock tree but lies on no scan chain.
 A fix's patch
 ~~~~~~~~~~~~~
 
-A patch names the registers whose next state changes and the registers that
-it adds or drops, one line each:
+A patch names the registers whose next state changes, their clones and the
+registers that it drops, one line each:
 
 .. code-block:: text
 
@@ -458,9 +458,8 @@ Flow
    or buffered net is then rerouted on the low layers. The cones are written
    as a small Verilog module with one output per register
    (``metal_rebuild``), and a module of its own for each clone, so that the
-   clone gets its own gates.
-   For a real fix these modules come from the new RTL's cones instead, with
-   the same port list.
+   clone gets its own gates. For a real fix these modules come from the new
+   RTL's cones instead, with the same port list.
 #. Each module is synthesized with only the nine gate kinds of a group
    allowed, in their LVT views, less the kinds that the patch bars.
 #. Each patch gate takes the nearest free spare of its kind to where its
@@ -471,9 +470,9 @@ Flow
    taken next to its register, since a weak spare at the end of a long wire
    breaks the slew limit there. A gate whose nearest free spare lies more
    than 40 um from its place stops the stage, and the patch then bars that
-   kind (``bar aoi21``), so that synthesis builds the cone from others. A clone's SE joins the
-   scan enable of its leaf's chain, and it is stitched between two flops of
-   that leaf whose scan path runs directly. Gates of the old cones that drive
+   kind (``bar aoi21``), so that synthesis builds the cone from others. A
+   clone's SE joins the scan enable of its leaf's chain, and it is stitched
+   between two flops of that leaf whose scan path runs directly. Gates of the old cones that drive
    nothing afterwards are cut from their nets and tied to the nearest tie-low
    net where they stand.
 #. The changed nets are routed in a scratch session read from the patched
@@ -506,8 +505,9 @@ Masks
 ~~~~~
 
 The cells, fill and taps do not move, so the base layers are kept, the
-cells' own M1 shapes with them. A change still reaches every routing layer that its changed
-nets used before, because their old wires are taken out whole. The tie nets
+cells' own M1 shapes with them. A change still reaches every routing layer
+that its changed nets used before, because their old wires are taken out
+whole. The tie nets
 of the spare groups run on M1 to M4, and leaf nets of the logic reach M5 and
 M6, so the rehearsals changed these masks:
 
