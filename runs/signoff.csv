@@ -28,3 +28,17 @@ kootenay_ce,setup_slack_ns,0.050062
 kootenay_ce,synth_cells,6178
 kootenay_ce,timed_endpoints,11790
 kootenay_ce,wire_length_um,250176
+ce_antenna_meco,bench_readout_cycles,825
+ce_antenna_meco,bench_symbol_cycles,6682
+ce_antenna_meco,cell_area_um2,7677.01
+ce_antenna_meco,core_area_um2,22885.2
+ce_antenna_meco,die_area_um2,23565
+ce_antenna_meco,excepted_endpoints,0
+ce_antenna_meco,exceptions,4
+ce_antenna_meco,hold_slack_ns,0.010533
+ce_antenna_meco,period_ns,0.9042
+ce_antenna_meco,power_mw,33.2783
+ce_antenna_meco,setup_slack_ns,0.022601
+ce_antenna_meco,synth_cells,42851
+ce_antenna_meco,timed_endpoints,39364
+ce_antenna_meco,wire_length_um,286602
