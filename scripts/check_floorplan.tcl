@@ -506,7 +506,12 @@ foreach inst [[block] getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
     }
-    if {![string match spare_* [$inst getName]]} {
+    # A spare flop that a metal-only change took has its D on a functional
+    # net, and it must then be on a chain like any register.
+    set data [output_net $inst D]
+    set free [expr {[string match spare_* [$inst getName]] && $data ne "NULL"
+                    && [regexp {^spare_[0-9]+_(lo|hi)$} [$data getName]]}]
+    if {!$free} {
         incr scan_flops
         if {[dict exists $chained $inst]} {
             incr functional_chained

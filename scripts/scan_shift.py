@@ -442,8 +442,15 @@ def reached(design, outputs, ends, net, seen=None):
     return found
 
 
-def is_spare(inst):
-    return SPARE.match(inst.rsplit("/", 1)[-1]) is not None
+TIE_NET = re.compile(r"(^|/)spare_\d+_(lo|hi)$")
+
+
+def is_spare(design, inst):
+    """A free spare flop: named as a spare, with its D on its group's tie net.
+    One that a metal-only change took is a register like any other."""
+    if SPARE.match(inst.rsplit("/", 1)[-1]) is None:
+        return False
+    return TIE_NET.search(design.cells[inst][1].get("D") or "") is not None
 
 
 def trace_chains(design, outputs, seen=None):
@@ -643,8 +650,8 @@ def check(args):
     lengths = [len(chain["flops"]) for chain in chains]
     chained = {flop for chain in chains for flop in chain["flops"]}
     flops = [inst for inst, (cell, _) in design.cells.items() if kind_of(cell) == "flop"]
-    spares = [inst for inst in flops if is_spare(inst)]
-    loose = [inst for inst in flops if inst not in chained and not is_spare(inst)]
+    spares = [inst for inst in flops if is_spare(design, inst)]
+    loose = [inst for inst in flops if inst not in chained and not is_spare(design, inst)]
     if loose:
         faults.append(f"{len(loose)} functional scan flops lie on no chain, such as {', '.join(sorted(loose)[:3])}")
 

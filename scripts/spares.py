@@ -298,7 +298,8 @@ def find_spares(layout, masters):
 def mark_used(layout, spares, masters):
     """A spare is available while every input is on a spare tie net and its
     output drives nothing; the flop's clock may be on any net. A tie cell is
-    available while its net is a spare tie net that reaches spares alone."""
+    available while it drives its group's tie net, whatever else that net
+    ties, since a fix can tie more inputs to it."""
     for spare in spares:
         master = masters[spare.component.master]
         pins = layout.pins.get(spare.name, {})
@@ -309,9 +310,6 @@ def mark_used(layout, spares, masters):
                     continue
                 if not TIE_NET.match(net):
                     spare.reasons.append(f"{pin} on {net}")
-                others = [instance for instance, _ in layout.nets.get(net, []) if not instance.startswith("spare_")]
-                if others:
-                    spare.reasons.append(f"{net} reaches {others[0]}")
         else:
             for pin in sorted(master.inputs):
                 if pin == CLOCK_PIN and spare.kind == "sdfh":
