@@ -13,6 +13,20 @@ ce_antenna,setup_slack_ns,0.022601
 ce_antenna,synth_cells,42851
 ce_antenna,timed_endpoints,39360
 ce_antenna,wire_length_um,286290
+ce_antenna_meco,bench_readout_cycles,825
+ce_antenna_meco,bench_symbol_cycles,6682
+ce_antenna_meco,cell_area_um2,7677.01
+ce_antenna_meco,core_area_um2,22885.2
+ce_antenna_meco,die_area_um2,23565
+ce_antenna_meco,excepted_endpoints,0
+ce_antenna_meco,exceptions,4
+ce_antenna_meco,hold_slack_ns,0.010533
+ce_antenna_meco,period_ns,0.9042
+ce_antenna_meco,power_mw,33.2783
+ce_antenna_meco,setup_slack_ns,0.022601
+ce_antenna_meco,synth_cells,42851
+ce_antenna_meco,timed_endpoints,39364
+ce_antenna_meco,wire_length_um,286602
 kootenay_ce,bench_readout_cycles,825
 kootenay_ce,bench_symbol_cycles,6682
 kootenay_ce,cell_area_um2,1770.83
@@ -28,17 +42,18 @@ kootenay_ce,setup_slack_ns,0.050062
 kootenay_ce,synth_cells,6178
 kootenay_ce,timed_endpoints,11790
 kootenay_ce,wire_length_um,250176
-ce_antenna_meco,bench_readout_cycles,825
-ce_antenna_meco,bench_symbol_cycles,6682
-ce_antenna_meco,cell_area_um2,7677.01
-ce_antenna_meco,core_area_um2,22885.2
-ce_antenna_meco,die_area_um2,23565
-ce_antenna_meco,excepted_endpoints,0
-ce_antenna_meco,exceptions,4
-ce_antenna_meco,hold_slack_ns,0.010533
-ce_antenna_meco,period_ns,0.9042
-ce_antenna_meco,power_mw,33.2783
-ce_antenna_meco,setup_slack_ns,0.022601
-ce_antenna_meco,synth_cells,42851
-ce_antenna_meco,timed_endpoints,39364
-ce_antenna_meco,wire_length_um,286602
+kootenay_ce_meco,bench_readout_cycles,825
+kootenay_ce_meco,bench_symbol_cycles,6682
+kootenay_ce_meco,cell_area_um2,1770.83
+kootenay_ce_meco,core_area_um2,115065
+kootenay_ce_meco,die_area_um2,116570
+kootenay_ce_meco,excepted_endpoints,836
+kootenay_ce_meco,exceptions,20
+kootenay_ce_meco,hold_slack_ns,0.007959
+kootenay_ce_meco,max_delays_ns,14.9042
+kootenay_ce_meco,period_ns,0.9042
+kootenay_ce_meco,power_mw,139.182
+kootenay_ce_meco,setup_slack_ns,0.049293
+kootenay_ce_meco,synth_cells,6178
+kootenay_ce_meco,timed_endpoints,11794
+kootenay_ce_meco,wire_length_um,250687
