@@ -55,7 +55,7 @@ figures that touch the SRAMs are estimates, the power figures among them.
 | Status bit 4+a of a symbol that an RE above the legal rate abandons, RE from 6 cycles before `fft_sym_start` to 1 after | the interface's RE cases | set at every arrival cycle, as the model gives; the six status runs pass, `late_extra` among them | set at every arrival cycle, as the model gives; the five status runs pass | clear for an RE 1 to 5 cycles before the start | the same | the same | extra bench, RTL and netlists |
 | ECO on the 1.2 top: cells added, cells removed, nets rerouted | goals 170, 45, 420 from the plan | | 165, 41, 300; no cell of 1.2 moved or resized | | | | sign-off `frozen` and goals |
 | Spares: groups, area, largest distance from a row site to a spare of each kind | <= 20 um apart, 15 um reach (plan) | partition 60 groups, 92.7 um2, 14.2 um; top 82 groups, 126.7 um2, 13.3 um | | | | | own check |
-| Metal-only rehearsal: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; goals 54 and 65 | REHEARSAL_FIGURES | | | | | sign-off `frozen` and goals |
+| Metal-only rehearsal: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; goals 54 and 65 | partition 0, 0, 0, 0; 51 nets; top 0, 0, 0, 0; 65 nets; both SIGNOFF PASS with `frozen` and `goals` | | | | | sign-off `frozen` and goals |
 
 Release 1.4 is laid out again from the RTL, so its figures differ from those
 of 1.2 by the layout's own variation and by the spares. The spares add 900
@@ -199,7 +199,23 @@ function, and passes sign-off with cells, fill and the base layers frozen
 (Kootenay-CE integration, Metal-only changes;
 [record](runs/2026-12-24-meco-rehearsal.rst)).
 
-RELEASE_PARAGRAPH
+Release 1.4 is commit 8692f18 (tag v1.4). `make signoff THREADS=8` from a
+clean checkout of it, with an empty build folder, rebuilt the layout of run
+20 to the cell and gave SIGNOFF PASS for `ce_antenna` (28 checks) and
+`kootenay_ce` (29 checks, `levels`, `goals` and `record` among them), and
+every own check passed, the spare checks among them. `signoff run
+signoff/NAME.toml --release` passed at both levels, and `make
+meco-rehearsal` on the same build gave SIGNOFF PASS for both rehearsals
+([record](runs/2026-12-24-release-1.4.rst)). The rehearsal found that the
+scan and spare checks of the release commit count a spare flop that a change
+has taken as a spare on a chain, and a shared tie cell as used; the later
+commit 1367bf2 fixes both, and changes nothing that the base's checks see.
+Later commits are that fix, records and documents.
+
+<img src="doc/images/ce_antenna_spare_use.png" width="300"> <img src="doc/images/kootenay_ce_spare_use.png" width="300">
+
+The rehearsals' rewired spares (bright) and their nets, in the partition and
+at the top.
 
 <img src="doc/images/ce_antenna_spares.png" width="300"> <img src="doc/images/kootenay_ce_spares.png" width="300">
 
@@ -337,6 +353,16 @@ that go to the chip team.
   constraint; neither is done in 1.4. The runs of 100,000 cycles take about
   two hours with delays and were not finished, and the simulator left 760
   of the top's interconnect delays unapplied without naming them.
+- A spare flop that a change takes lengthens its chain by one and inverts
+  it, so the test patterns must be generated again after a metal-only fix.
+  The rehearsals' chains were flushed by the scan shift check, but no
+  patterns were generated. The top's rehearsal rerouted 65 nets, exactly its
+  goal, which was set from its first patch on the top before the RTL merge.
+- The scan and spare checks of the release commit take a spare flop that a
+  change has used for a spare on a chain, and a tie cell that ties dead
+  gates for a used spare. The rehearsal found both, and commit 1367bf2
+  fixed them after the release commit; the base's own checks give the same
+  verdicts with either version.
 - The stages pass databases to each other, while a stage is redone when the
   content of its input DEF changes. A property that the DEF does not carry
   (dont_touch) therefore changed no stamp, and the top's stages after the
