@@ -362,3 +362,25 @@ that decided something have a record beside this table.
      - 0
      - 13,295 and 96,031
      - `Layout of release 1.4 <2026-12-24-layout-1.4.rst>`_
+   * - 21
+     - 300a5f8
+     - metal-only rehearsals of both levels on run 20
+     - GDS, sign-off
+     - +14.5 and +45.5
+     - 0
+     - +10.6 and +8.9
+     - 0
+     - 0
+     - 13,295 and 96,031
+     - `Metal-only rehearsal of release 1.4 <2026-12-24-meco-rehearsal.rst>`_
+   * - 22
+     - 8692f18
+     - both levels of 1.4, and the rehearsals at bc8c184
+     - GDS, sign-off, release
+     - +14.5 and +45.5
+     - 0
+     - +10.6 and +8.9
+     - 0
+     - 0
+     - 13,295 and 96,031
+     - `Release 1.4 <2026-12-24-release-1.4.rst>`_
