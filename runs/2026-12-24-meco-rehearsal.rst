@@ -123,6 +123,11 @@ on the 1.4 base.
    PASS  levels       1 of 1 items passed
    SIGNOFF PASS kootenay_ce_meco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
+The release session ran ``make meco-rehearsal`` again on the release's build
+folder, which rebuilt both rehearsals and passed them with ``record``
+compared as well (``SIGNOFF PASS kootenay_ce_meco: 31 passed``, record
+"Release 1.4").
+
 Equivalence matches each clone as a copy of its register, with the base's
 synthesis as the reference. The frozen check found no change in ports,
 pins, pin order, outline, base layers (cells and fill), the clock tree or
