@@ -99,7 +99,7 @@ endif
 endif
 
 # the top's abstract for the chip
-$(BUILD)/$(TOP)/$(TOP)_%.lib: $(call hashed,$(BUILD)/$(TOP)/final.def flow/$(TOP)/abstract.tcl $(FLOW_COMMON) \
+$(BUILD)/$(TOP)/$(TOP)_%.lib: $(call hashed,$(BUILD)/$(TOP)/final.def $(BUILD)/$(TOP)/final.odb flow/$(TOP)/abstract.tcl $(FLOW_COMMON) \
                                 flow/$(TOP)/settings.tcl constraints/$(TOP).func.sdc) \
                               $(BUILD)/$(PARTITION)/$(PARTITION)_%.lib
 	$(call flow_env,$(TOP)) CORNER=$(shell echo $* | tr a-z A-Z) \
@@ -179,7 +179,7 @@ check-pin-order:
 # The check proves a layout netlist against the RTL in functional mode, with
 # scan held off and the rewired scan outputs left out.
 define equiv_rule
-$(BUILD)/$(1)/$(2).equiv: $(call hashed,$(BUILD)/$(1)/$(2).def $(BUILD)/$(1)/synth.v $(call design_files,$(DESIGN_$(1))) \
+$(BUILD)/$(1)/$(2).equiv: $(call hashed,$(BUILD)/$(1)/$(2).def $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/synth.v $(call design_files,$(DESIGN_$(1))) \
                             $(call design_headers,$(DESIGN_$(1))) $(EQUIV_JOB))
 	DB=$(BUILD)/$(1)/$(2).odb NETLIST=$(BUILD)/$(1)/$(2).v $(PNR) tools/equiv_netlist.tcl > $(BUILD)/$(1)/$(2).netlist.log 2>&1
 	$(PYTHON) $(EQUIV_JOB) --top $(1) --netlist $(BUILD)/$(1)/$(2).v --stages $(BUILD)/$(1)/stages \

@@ -25,8 +25,11 @@ PARTITION_VIEWS_FLOW := $(BUILD)/$(PARTITION)/$(PARTITION).lef \
 level_inputs = $(if $(filter $(PARTITION),$(1)),,$(PARTITION_VIEWS_FLOW))
 
 # stage rules
+# A stage reads the database of the one before, and the DEF beside it is only
+# written from it, so both are stamped: a property that only the database
+# holds, such as dont_touch, then redoes the stage too.
 first_input = $(BUILD)/$(1)/synth.v
-stage_input = $(if $(filter floorplan,$(2)),$(call first_input,$(1)),$(BUILD)/$(1)/$(3).def)
+stage_input = $(if $(filter floorplan,$(2)),$(call first_input,$(1)),$(BUILD)/$(1)/$(3).def $(BUILD)/$(1)/$(3).odb)
 
 define layout_stage
 $(BUILD)/$(1)/$(2).def: $(call hashed,$(call stage_input,$(1),$(2),$(3)) $(call stage_script,$(1),$(2)) \
@@ -71,7 +74,7 @@ $(foreach level,$(LEVELS),$(eval $(call layout_level,$(level))))
 # Abstract of the partition: the LEF comes with the slow view, and every
 # corner's view, with the mean latency of its registers, is written in a
 # session of its own.
-$(BUILD)/$(PARTITION)/$(PARTITION)_%.lib: $(call hashed,$(BUILD)/$(PARTITION)/$(ABSTRACT_FROM).def \
+$(BUILD)/$(PARTITION)/$(PARTITION)_%.lib: $(call hashed,$(BUILD)/$(PARTITION)/$(ABSTRACT_FROM).def $(BUILD)/$(PARTITION)/$(ABSTRACT_FROM).odb \
                                             flow/$(PARTITION)/abstract.tcl $(FLOW_COMMON) \
                                             flow/$(PARTITION)/settings.tcl constraints/$(PARTITION).func.sdc)
 	$(call flow_env,$(PARTITION)) CORNER=$(shell echo $* | tr a-z A-Z) ABSTRACT_FROM=$(ABSTRACT_FROM) \
