@@ -421,6 +421,31 @@ Resets
        accepted, the ring's half of both handshakes cleared
 
 Both resets assert asynchronously and release through two-stage synchronizers.
+The edge at which a reset is taken depends on how far its fall leads a clock
+edge at the pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Fall before edge k of its clock
+     - Outputs
+   * - ``rst_n``
+     - 226 ps (a quarter ``clk`` period) or more
+     - ``hword_valid``, ``hword_ready`` and ``llr_out_valid`` are low from
+       edge k on
+   * - ``rst_n``
+     - less than 226 ps
+     - each of the three outputs is low from edge k or from edge k+1, each on
+       its own, and their values in cycle k are not specified
+   * - ``ring_rst_n``
+     - 1 ns (a quarter ``ring_clk`` period) or more
+     - ``ring_out_valid`` is low from edge k on
+   * - ``ring_rst_n``
+     - less than 1 ns
+     - ``ring_out_valid`` is low from edge k or from edge k+1, and its value in
+       ring cycle k is not specified
+
 A reset of one domain alone leaves the other running. The other domain then
 completes or abandons its transfer and resends its data when the reset domain
 is out of reset again. A domain leaves reset at the second rising edge of its
@@ -472,7 +497,8 @@ order gives. Cases of a single RE stream are in the RE cases above.
        an address without a register)
    * - core reset with requests or LLR beats in flight
      - they are dropped: ``hword_valid`` and ``llr_out_valid`` are low from the
-       first ``clk`` edge of the reset, and no answer or beat follows
+       first ``clk`` edge that takes the reset (see `Resets`_), and no answer or
+       beat follows
    * - core reset during a symbol
      - the symbol is lost, and every symbol start after the reset is skipped
        (status bit 1) until a settings transfer has reached the core
