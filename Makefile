@@ -480,7 +480,14 @@ flat-timing: $(LEVEL_TIMING) $(BUILD)/kootenay_ce/final.def
 port-clocks: $(LEVEL_TIMING) $(PARTITION_VIEWS)
 	$(call timing_sessions,port-clocks,scripts/port_clocks.tcl,CONTEXT,$(foreach context,$(LEVELS) flat,$(context):ss $(context):ff))
 
-.PHONY: reset-xprop flat-timing port-clocks
+# Reset assertion at SS: each reset pin through its synchronizer's clear to
+# the interface registers that must be low on the edge a quarter period after
+# it falls. It times the layout as it stands and builds nothing, so that it
+# can judge a release's build folder.
+reset-path:
+	$(call timing_sessions,reset-path,scripts/reset_path.tcl,MODE,func:ss)
+
+.PHONY: reset-xprop flat-timing port-clocks reset-path
 
 # metal-only ECO
 # A fix that keeps every cell where it is: the patch's gates take free

@@ -11,8 +11,8 @@ proc give_up {text} {
     exit 1
 }
 
-if {$corner ne "ss"} {
-    give_up "the assertion paths are judged at SS only"
+if {$corner ne "ss" || ([info exists ::env(MODE)] && $::env(MODE) ne "func")} {
+    give_up "the assertion paths are judged in func at SS only"
 }
 
 # compare points
@@ -312,7 +312,7 @@ foreach point $points {
     set direct [expr {$port_delay + $into + $timed_arc + ($at_bypass - $at_qn) + $onward + $last_gate}]
 
     puts ""
-    puts "$output: $port to $register ([dict get $clock_of $port], period [format %.1f $period] ps)"
+    puts "Path to $output: $port to $register ([dict get $clock_of $port], period [format %.1f $period] ps)"
     puts [format "  %-44s %s, %s at %s, register at %s" "places" "pin $port [place_text $pin_place]" $flop [place_text $sync_place] [place_text $register_place]]
     puts [format "  %-44s %8.1f ps" "pin and driver" $port_delay]
     puts [format "  %-44s %8.1f ps  (%d cells: %s; wire %.1f ps; %.0f um to the synchronizer)" "buffers and wire to the clear pin" \
@@ -326,8 +326,8 @@ foreach point $points {
     puts [format "  %-44s %8.1f ps  (%.0f ahead + %.1f early clock - %.0f uncertainty - %.1f setup)" "required" \
               $required $lead $early $uncertainty $setup]
     puts [format "  %-44s %8.1f ps" "slack" $slack]
-    puts [format "  %-44s %8.1f ps  (slack %.1f ps; %s %.4f kohm/um, %.4f fF/um, %s, Elmore)" "direct branch on $branch_layer, estimate" \
-              $direct [expr {$required - $direct}] $branch_layer $wire_r $wire_c $repeater]
+    puts [format "  %-44s %8.1f ps  (slack %.1f ps; pin to synchronizer %.1f ps with two %s, bypass to the register's gate %.1f ps with one; %.4f kohm/um, %.4f fF/um)" \
+              "direct branch on $branch_layer, estimate" $direct [expr {$required - $direct}] $into $repeater $onward $wire_r $wire_c]
     lappend results [list $output $register $arrival $required $slack]
 }
 
