@@ -738,6 +738,157 @@ also needs to see the ring's out-of-reset level low, which takes three ``clk``
 cycles. We set the minimum at 8 ``ring_clk`` cycles (32 ns), which also covers
 the two-stage synchronizer release of the ring side.
 
+Reset assertion
+~~~~~~~~~~~~~~~
+
+A reset asserts through its synchronizer's clear. When ``rst_n`` falls, the
+clear of ``u_core_reset_sync`` raises stage 2's QN, and the inverter and the
+bypass AO22 (``u_bypass``) take the domain's reset low. The three interface
+registers below run on the ungated ``clk`` and take their reset value on the
+first edge that sees it at D. If ``rst_n`` falls a quarter period (226 ps)
+before a ``clk`` edge at the pins, they must be low from that edge on. The
+ring side has the same requirement for ``ring_out_valid`` against a quarter
+``ring_clk`` period (1000 ps).
+
+.. list-table:: Compare points
+   :header-rows: 1
+
+   * - Output
+     - Register
+     - Reset pin
+     - Lead
+   * - ``hword_valid``
+     - ``u_readout.word_valid``
+     - ``rst_n``
+     - 226 ps
+   * - ``hword_ready``
+     - ``u_readout.ready``
+     - ``rst_n``
+     - 226 ps
+   * - ``llr_out_valid``
+     - ``u_llr_pipe.second_valid``
+     - ``rst_n``
+     - 226 ps
+   * - ``ring_out_valid``
+     - ``u_ring_master.out_valid``
+     - ``ring_rst_n``
+     - 1000 ps
+
+At SS, the late arrival at D, counted from the fall at the pin, must be at
+most the lead plus the register's early clock arrival, less the 30 ps setup
+uncertainty and the register's setup time:
+
+.. math::
+
+   A_{pin \to clear} + 1.05\,t_{clear} + A_{QN \to D} \le
+   t_{lead} + T_{clk,early} - 30\ \mathrm{ps} - t_{setup}
+
+:math:`t_{clear}` is the clear-to-QN arc of the kit's Liberty view
+(DFFASRHQNx1) at the slew on the clear pin and the load on QN, taking the
+worst of its conditional arcs. The other delays carry the 5% late derate of
+the functional constraints, and :math:`T_{clk,early}` the 0.95 early derate.
+The lead and the clock are both measured at the pins, so the clock's
+insertion delay counts in our favour, as it does for any register.
+
+The timer skips clear and preset arcs by default. The functional constraints
+turn them on (``sta_preset_clear_arcs_enabled``, a timer variable of
+OpenROAD), so the assertion is one timed path from the pin to D, and each
+compare point gets one ``set_max_delay -ignore_clock_latency`` from its reset
+pin to its D pin:
+
+.. math::
+
+   B = t_{lead} - 30\ \mathrm{ps} + T_{clk,early}
+
+With ``-ignore_clock_latency`` the timer adds no clock latency and no
+uncertainty to this bound, and takes off only the library setup time at D, so
+a met bound is exactly the requirement above. :math:`T_{clk,early}` enters as
+a number from the clock tree of release 1.4, rounded down to 0.1 ps. Release
+1.5 is a metal-only ECO and leaves the tree as it is, but any change to the
+tree needs new bounds. ``make reset-path`` measures the clock arrival afresh
+and judges the requirement itself, so it catches a stale bound.
+
+.. list-table:: Bounds and the release 1.4 top at SS (ps)
+   :header-rows: 1
+
+   * - Output
+     - Pin to clear
+     - Clear to QN
+     - Inverter, AO22
+     - Fan-out to D
+     - Arrival
+     - Early clock
+     - Setup
+     - Required
+     - Bound
+     - Slack
+   * - ``hword_valid``
+     - 205.3
+     - 77.4
+     - 42.1
+     - 362.4
+     - 687.3
+     - 447.1
+     - 18.9
+     - 624.2
+     - 643.1
+     - -63.2
+   * - ``hword_ready``
+     - 205.3
+     - 77.4
+     - 42.1
+     - 349.0
+     - 674.0
+     - 447.2
+     - 17.0
+     - 626.2
+     - 643.2
+     - -47.8
+   * - ``llr_out_valid``
+     - 205.3
+     - 77.4
+     - 42.1
+     - 215.7
+     - 540.6
+     - 441.6
+     - 18.8
+     - 618.8
+     - 637.6
+     - 78.2
+   * - ``ring_out_valid``
+     - 155.5
+     - 78.3
+     - 76.6
+     - 160.0
+     - 470.3
+     - 185.8
+     - 18.7
+     - 1137.2
+     - 1155.8
+     - 666.8
+
+"Pin to clear" includes the port's driving cell. The clear arc is 73.8 ps in
+the Liberty view at 37.7 ps slew and 0.64 fF (74.6 ps at 41.8 ps and 0.67 fF
+on the ring side). On release 1.4 both ``hword_`` registers miss. The domain's reset
+reaches them through six or seven cells of its buffer tree (about 350 ps),
+and ``hword_valid``'s register sits 138 um north of the synchronizer.
+``llr_out_valid`` and the ring pass.
+
+Every bound is shorter than its period, so none of them relaxes a path and
+none needs a proof. The release edge keeps its own timing. Its paths start at
+stage 2's clock pin, not at the reset pin, so the bounds leave them alone. They
+keep their full-period setup check and their hold check, the latter judged at
+FF. The bounds of one period from each reset pin end at the pins it drives in
+the synchronizer (the clear pins and the bypass input), as they did before the
+clear arcs were timed. Without that ``-to``, the core bound would also cover
+the assertion into every register of the domain.
+
+A bound from stage 2's QN to the registers does not serve. The timer makes
+that pin a startpoint and cuts every other path through it, so the release
+edge would lose its setup and hold checks and five endpoints would be left
+unconstrained. A bound split at the clear pin cannot be checked either,
+because the falling edge at the clear pin has no timing check to end on.
+
 Readout latency
 ~~~~~~~~~~~~~~~
 
