@@ -79,16 +79,16 @@ set_output_delay {*}$ring -max 100 [get_ports {scan_out[35]}]
 
 # resets
 # rst_n and ring_rst_n assert asynchronously and release through the reset
-# synchronizers. Their delay to the synchronizer is bounded by one period of
+# synchronizers. Their delay to the clear pins is bounded by one period of
 # their own clock, and hold does not apply to an asynchronous input. The
-# bounds end at the pins that each reset drives (the clear pins and the bypass
-# input), so that they cover no more than before the clear arcs were timed.
-set core_reset_pins [get_pins {u_core_reset_sync.stage*/RESETN u_core_reset_sync.u_bypass/A2}]
-set ring_reset_pins [get_pins {u_ring_reset_sync.stage*/RESETN u_ring_reset_sync.u_bypass/A2}]
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_pins 904.2
-set_false_path -hold -from [get_ports rst_n] -to $core_reset_pins
-set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_pins 4000
-set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_pins
+# bounds end at the clear pins, so that they do not reach through the clear
+# arcs into every register of the domain.
+set core_clears [get_pins {u_core_reset_sync.stage*/RESETN}]
+set ring_clears [get_pins {u_ring_reset_sync.stage*/RESETN}]
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to $core_clears 904.2
+set_false_path -hold -from [get_ports rst_n] -to $core_clears
+set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_clears 4000
+set_false_path -hold -from [get_ports ring_rst_n] -to $ring_clears
 
 # reset assertion
 # Time paths through the synchronizers' clear arcs, which the timer skips by
