@@ -867,7 +867,8 @@ and judges the requirement itself, so it catches a stale bound.
      - 1155.8
      - 666.8
 
-"Pin to clear" includes the port's driving cell. The clear arc is 73.8 ps in
+The figures are those of ``make reset-path``. "Pin to clear" includes the
+port's driving cell. The clear arc is 73.8 ps in
 the Liberty view at 37.7 ps slew and 0.64 fF (74.6 ps at 41.8 ps and 0.67 fF
 on the ring side). On release 1.4 both ``hword_`` registers miss. The domain's reset
 reaches them through six or seven cells of its buffer tree (about 350 ps),
@@ -878,10 +879,9 @@ Every bound is shorter than its period, so none of them relaxes a path and
 none needs a proof. The release edge keeps its own timing. Its paths start at
 stage 2's clock pin, not at the reset pin, so the bounds leave them alone. They
 keep their full-period setup check and their hold check, the latter judged at
-FF. The bounds of one period from each reset pin end at the pins it drives in
-the synchronizer (the clear pins and the bypass input), as they did before the
-clear arcs were timed. Without that ``-to``, the core bound would also cover
-the assertion into every register of the domain.
+FF. The bounds of one period from each reset pin end at its synchronizer's
+clear pins. Without that ``-to`` they would reach through the clear arcs into
+every register that the domain's reset feeds directly.
 
 A bound from stage 2's QN to the registers does not serve. The timer makes
 that pin a startpoint and cuts every other path through it, so the release
