@@ -206,6 +206,11 @@ rising at SS instead of 20.4). OpenROAD, with the partition by its Liberty
 view as sign-off times it, gives 181.8 ps and 65.3 ps for the same two paths.
 ``check_setup`` reports nothing in either timer.
 
+The flat timing check judges the worst slack of its session, so on 1.4 it
+now fails at func SS on the same bound (``FAIL flat timing func ss: setup
+worst slack -63.2 ps``), with every port bus of the four copies met. At func
+FF it passes as before.
+
 Not checked
 -----------
 
@@ -213,4 +218,6 @@ The hand-off constraints are written by the timer, and we have not checked
 that they carry the clear-arc setting. Without it a reader of them sees four
 bounds that match no path. Synthesis reads the functional constraints too, and
 the register names in the new bounds only exist after layout, so it is
-expected to warn about them; synthesis was not run here.
+expected to warn about them; synthesis was not run here. The flat timing
+check in shift mode, the port clock check and the SDF delays of the
+netlist bench read the same constraints and were not run again.
