@@ -861,18 +861,18 @@ and judges the requirement itself, so it catches a stale bound.
      - 76.6
      - 160.0
      - 470.3
-     - 185.8
+     - 185.9
      - 18.7
      - 1137.2
      - 1155.8
      - 666.8
 
-The figures are those of ``make reset-path``. "Pin to clear" includes the
-port's driving cell. The clear arc is 73.8 ps in
-the Liberty view at 37.7 ps slew and 0.64 fF (74.6 ps at 41.8 ps and 0.67 fF
-on the ring side). On release 1.4 both ``hword_`` registers miss. The domain's reset
-reaches them through six or seven cells of its buffer tree (about 350 ps),
-and ``hword_valid``'s register sits 138 um north of the synchronizer.
+The figures are those of ``make reset-path``, and "Pin to clear" includes
+the port's driving cell. The clear arc is 73.8 ps in the Liberty view at
+37.7 ps slew and 0.64 fF (74.6 ps at 41.8 ps and 0.67 fF on the ring side).
+On release 1.4 both ``hword_`` registers miss. The domain's reset reaches
+them through six or seven cells of its buffer tree (about 350 ps), and
+``hword_valid``'s register sits 138 um north of the synchronizer.
 ``llr_out_valid`` and the ring pass.
 
 Every bound is shorter than its period, so none of them relaxes a path and
