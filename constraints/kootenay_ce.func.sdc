@@ -79,35 +79,12 @@ set_output_delay {*}$ring -max 100 [get_ports {scan_out[35]}]
 
 # resets
 # rst_n and ring_rst_n assert asynchronously and release through the reset
-# synchronizers. Their delay to the clear pins is bounded by one period of
-# their own clock, and hold does not apply to an asynchronous input. The
-# bounds end at the clear pins, so that they do not reach through the clear
-# arcs into every register of the domain.
-set core_clears [get_pins {u_core_reset_sync.stage*/RESETN}]
-set ring_clears [get_pins {u_ring_reset_sync.stage*/RESETN}]
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to $core_clears 904.2
-set_false_path -hold -from [get_ports rst_n] -to $core_clears
-set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_clears 4000
-set_false_path -hold -from [get_ports ring_rst_n] -to $ring_clears
-
-# reset assertion
-# Time paths through the synchronizers' clear arcs, which the timer skips by
-# default. The assertion then runs from the pin through the clear, the
-# inverter and the bypass AO22 to the interface registers in one path.
-set ::sta_preset_clear_arcs_enabled 1
-
-# A reset that falls a quarter period before an edge at the pins must clear
-# these registers on that edge. Each bound is that quarter period less the
-# 30 ps setup uncertainty, plus the register's early clock arrival at SS on
-# the frozen tree of release 1.4. The timer takes off the setup time itself.
-# hword_valid: 226 - 30 + 447.1
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_readout.word_valid$_SDFF_PP0_/D}] 643.1
-# hword_ready: 226 - 30 + 447.2
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_readout.ready$_SDFFE_PP0P_/D}] 643.2
-# llr_out_valid: 226 - 30 + 441.6
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_llr_pipe.second_valid$_SDFF_PP0_/D}] 637.6
-# ring_out_valid: 1000 - 30 + 185.8
-set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_pins {u_ring_master.out_valid$_SDFF_PP0_/D}] 1155.8
+# synchronizers. Their delay is bounded by one period of their own clock, and
+# hold does not apply to an asynchronous input.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 904.2
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 4000
+set_false_path -hold -from [get_ports ring_rst_n]
 
 # clock domain crossings
 # clk and ring_clk are asynchronous. Every path between them ends at the first

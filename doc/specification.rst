@@ -790,11 +790,14 @@ the functional constraints, and :math:`T_{clk,early}` the 0.95 early derate.
 The lead and the clock are both measured at the pins, so the clock's
 insertion delay counts in our favour, as it does for any register.
 
-The timer skips clear and preset arcs by default. The functional constraints
-turn them on (``sta_preset_clear_arcs_enabled``, a timer variable of
-OpenROAD), so the assertion is one timed path from the pin to D, and each
+The timer skips clear and preset arcs by default. The reset assertion
+constraints turn them on (``sta_preset_clear_arcs_enabled``, a timer variable
+of OpenROAD), so the assertion is one timed path from the pin to D, and each
 compare point gets one ``set_max_delay -ignore_clock_latency`` from its reset
-pin to its D pin:
+pin to its D pin. They are a file of their own, read after the functional
+mode's constraints by the configuration of the 1.5 top. The layout of release
+1.4 was built and signed off with the functional constraints as they were,
+and the 1.5 top keeps its base layers, so that file stays as it was.
 
 .. math::
 
@@ -879,9 +882,10 @@ Every bound is shorter than its period, so none of them relaxes a path and
 none needs a proof. The release edge keeps its own timing. Its paths start at
 stage 2's clock pin, not at the reset pin, so the bounds leave them alone. They
 keep their full-period setup check and their hold check, the latter judged at
-FF. The bounds of one period from each reset pin end at its synchronizer's
-clear pins. Without that ``-to`` they would reach through the clear arcs into
-every register that the domain's reset feeds directly.
+FF. The bounds of one period from each reset pin, which have no ``-to``, now
+reach through the clear arcs as well, and hold the assertion into every
+register that the domain's reset feeds directly to one period of its clock
+(on release 1.4, 246 core and 67 ring registers, least slack 42.5 ps).
 
 A bound from stage 2's QN to the registers does not serve. The timer makes
 that pin a startpoint and cuts every other path through it, so the release

@@ -26,8 +26,14 @@ set top_spef [file join $build $top $top.spef]
 set partition_spef [file join $build $partition $partition.spef]
 set top_def [file join $build $top final.def]
 set sdc [file join $root constraints $top.$mode.sdc]
+# A release may add constraints of its own to the functional mode (the reset
+# assertion of 1.5), read after the mode's file.
+set extra_sdc {}
+if {$mode eq "func" && [info exists ::env(FUNC_SDC_EXTRA)]} {
+    set extra_sdc [lmap file $::env(FUNC_SDC_EXTRA) { file join $root $file }]
+}
 set budgets [expr {[info exists ::env(BUDGETS)] ? $::env(BUDGETS) : [file join $root signoff $partition.toml]}]
-foreach file [list $top_netlist $partition_netlist $top_spef $partition_spef $top_def $sdc $budgets] {
+foreach file [list $top_netlist $partition_netlist $top_spef $partition_spef $top_def $sdc {*}$extra_sdc $budgets] {
     if {![file readable $file]} {
         give_up "$file is missing"
     }
@@ -191,8 +197,10 @@ if {[llength $loaded] || $partial} {
 
 # constraints
 set ::clock_tree_built 1
-if {[catch { read_sdc $sdc } message]} {
-    give_up "reading $sdc: $message"
+foreach file [concat [list $sdc] $extra_sdc] {
+    if {[catch { read_sdc $file } message]} {
+        give_up "reading $file: $message"
+    }
 }
 set clock [get_clocks -quiet clk]
 if {$clock eq "" || ![get_property $clock is_propagated]} {
