@@ -490,68 +490,82 @@ port-clocks: $(LEVEL_TIMING) $(PARTITION_VIEWS)
 # one, at unchanged function, from its routed base layout. The rehearsed
 # partition is never handed to the top, whose rehearsal runs on the base
 # partition.
+#
+# Each patch set has a folder of its own under the build folder, with a
+# folder a level: meco holds the rehearsals of both levels, split the
+# rehearsal of a net split at the top, and reset the core reset's fix.
 METAL := $(BUILD)/meco
+METAL_VARIANTS := meco split reset
+METAL_LEVELS_meco := $(LEVELS)
+METAL_LEVELS_split := $(TOP)
+METAL_LEVELS_reset := $(TOP)
+METAL_PATCH_meco_ce_antenna := eco/rehearsal/ce_antenna.txt
+METAL_PATCH_meco_kootenay_ce := eco/rehearsal/kootenay_ce.txt
+METAL_PATCH_split_kootenay_ce := eco/rehearsal/kootenay_ce_split.txt
+METAL_PATCH_reset_kootenay_ce := eco/reset/kootenay_ce.txt
 METAL_LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 METAL_SCRIPTS := eco/metal_procs.tcl eco/metal_settings.tcl $(FLOW_COMMON)
-METAL_PATCH_ce_antenna := eco/rehearsal/ce_antenna.txt
-METAL_PATCH_kootenay_ce := eco/rehearsal/kootenay_ce.txt
-metal_env = $(call flow_env,$(1)) BUILD_DIR=$(METAL)/$(1)
+metal_env = $(call flow_env,$(2)) BUILD_DIR=$(BUILD)/$(1)/$(2)
 
+# $(1) is the patch set and $(2) the level.
 define metal_rule
-$(METAL)/$(1)/cones.tsv: $(call hashed,$(BUILD)/$(1)/final.def $(METAL_PATCH_$(1)) eco/metal_cones.tcl $(METAL_SCRIPTS) \
-                           flow/$(1)/settings.tcl) $(call level_inputs,$(1))
-	@mkdir -p $(METAL)/$(1)
-	$(call metal_env,$(1)) BASE_ODB=$(BUILD)/$(1)/final.odb METAL_PATCH=$(METAL_PATCH_$(1)) CONES=$$@ \
-	  $(PNR) -log $(METAL)/$(1)/cones.log eco/metal_cones.tcl > /dev/null 2>&1 || { tail -20 $(METAL)/$(1)/cones.log; exit 1; }
-	@grep '^metal:' $(METAL)/$(1)/cones.log
+$(BUILD)/$(1)/$(2)/cones.tsv: $(call hashed,$(BUILD)/$(2)/final.def $(METAL_PATCH_$(1)_$(2)) eco/metal_cones.tcl $(METAL_SCRIPTS) \
+                           flow/$(2)/settings.tcl) $(call level_inputs,$(2))
+	@mkdir -p $(BUILD)/$(1)/$(2)
+	$(call metal_env,$(1),$(2)) BASE_ODB=$(BUILD)/$(2)/final.odb METAL_PATCH=$(METAL_PATCH_$(1)_$(2)) CONES=$$@ \
+	  $(PNR) -log $(BUILD)/$(1)/$(2)/cones.log eco/metal_cones.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/$(1)/$(2)/cones.log; exit 1; }
+	@grep '^metal:' $(BUILD)/$(1)/$(2)/cones.log
 
 # the cones as modules, synthesized onto the spare kinds
-$(METAL)/$(1)/gates.tsv: $(METAL)/$(1)/cones.tsv $(call hashed,eco/metal_module.py $(METAL_SYNTH_SCRIPT) tools/tools.mk)
-	$(PYTHON) eco/metal_module.py module $$< --liberty-dir $(METAL_LIBERTY_DIR) --out $(METAL)/$(1)/patch
-	@for module in $$$$(cat $(METAL)/$(1)/patch/modules.txt); do \
-	  $(SYNTH) $(METAL_SYNTH_SCRIPT) $$$$module $(METAL)/$(1)/patch/$$$$module.v $(METAL)/$(1)/patch/$$$$module.synth.v $(THREADS) \
-	    $(METAL)/$(1)/patch/barred.txt \
-	    > $(METAL)/$(1)/patch/$$$$module.synth.log 2>&1 || { tail -20 $(METAL)/$(1)/patch/$$$$module.synth.log; exit 1; }; \
+$(BUILD)/$(1)/$(2)/gates.tsv: $(BUILD)/$(1)/$(2)/cones.tsv $(call hashed,eco/metal_module.py $(METAL_SYNTH_SCRIPT) tools/tools.mk)
+	$(PYTHON) eco/metal_module.py module $$< --liberty-dir $(METAL_LIBERTY_DIR) --out $(BUILD)/$(1)/$(2)/patch
+	@for module in $$$$(cat $(BUILD)/$(1)/$(2)/patch/modules.txt); do \
+	  $(SYNTH) $(METAL_SYNTH_SCRIPT) $$$$module $(BUILD)/$(1)/$(2)/patch/$$$$module.v $(BUILD)/$(1)/$(2)/patch/$$$$module.synth.v $(THREADS) \
+	    $(BUILD)/$(1)/$(2)/patch/barred.txt \
+	    > $(BUILD)/$(1)/$(2)/patch/$$$$module.synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/$(2)/patch/$$$$module.synth.log; exit 1; }; \
 	done
-	$(PYTHON) eco/metal_module.py gates $(METAL)/$(1)/patch/modules.txt --folder $(METAL)/$(1)/patch --out $$@
+	$(PYTHON) eco/metal_module.py gates $(BUILD)/$(1)/$(2)/patch/modules.txt --folder $(BUILD)/$(1)/$(2)/patch --out $$@
 
-$(METAL)/$(1)/patched.def: $(METAL)/$(1)/gates.tsv $(call hashed,eco/metal_patch.tcl) $(call level_inputs,$(1))
-	$(call metal_env,$(1)) BASE_ODB=$(BUILD)/$(1)/final.odb METAL_PATCH=$(METAL_PATCH_$(1)) CONES=$(METAL)/$(1)/cones.tsv \
-	  GATES=$$< CHANGED_NETS=$(METAL)/$(1)/changed_nets.txt PATCHED_DEF=$$@ \
-	  $(PNR) -log $(METAL)/$(1)/patch.log eco/metal_patch.tcl > /dev/null 2>&1 || { tail -20 $(METAL)/$(1)/patch.log; exit 1; }
-	@grep -E '^metal: (clone|spares|[0-9]+ (nets|gates))' $(METAL)/$(1)/patch.log
+$(BUILD)/$(1)/$(2)/patched.def: $(BUILD)/$(1)/$(2)/gates.tsv $(call hashed,eco/metal_patch.tcl) $(call level_inputs,$(2))
+	$(call metal_env,$(1),$(2)) BASE_ODB=$(BUILD)/$(2)/final.odb METAL_PATCH=$(METAL_PATCH_$(1)_$(2)) CONES=$(BUILD)/$(1)/$(2)/cones.tsv \
+	  GATES=$$< CHANGED_NETS=$(BUILD)/$(1)/$(2)/changed_nets.txt PATCHED_DEF=$$@ \
+	  $(PNR) -log $(BUILD)/$(1)/$(2)/patch.log eco/metal_patch.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/$(1)/$(2)/patch.log; exit 1; }
+	@grep -E '^metal: (clone|spares|splits?|route layers|[0-9]+ (nets|gates))' $(BUILD)/$(1)/$(2)/patch.log
 
-$(METAL)/$(1)/routed.def: $(METAL)/$(1)/patched.def $(call hashed,eco/metal_route.tcl) $(call level_inputs,$(1))
-	$(call metal_env,$(1)) PATCHED_DEF=$$< CHANGED_NETS=$(METAL)/$(1)/changed_nets.txt ROUTED_DEF=$$@ \
-	  $(PNR) -log $(METAL)/$(1)/route.log eco/metal_route.tcl > /dev/null 2>&1 || { tail -20 $(METAL)/$(1)/route.log; exit 1; }
-	@grep '^metal:' $(METAL)/$(1)/route.log
+$(BUILD)/$(1)/$(2)/routed.def: $(BUILD)/$(1)/$(2)/patched.def $(call hashed,eco/metal_route.tcl) $(call level_inputs,$(2))
+	$(call metal_env,$(1),$(2)) PATCHED_DEF=$$< CHANGED_NETS=$(BUILD)/$(1)/$(2)/changed_nets.txt ROUTED_DEF=$$@ \
+	  $(PNR) -log $(BUILD)/$(1)/$(2)/route.log eco/metal_route.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/$(1)/$(2)/route.log; exit 1; }
+	@grep '^metal:' $(BUILD)/$(1)/$(2)/route.log
 
-$(METAL)/$(1)/spliced.def: $(METAL)/$(1)/routed.def $(call hashed,eco/metal_splice.py)
-	$(PYTHON) eco/metal_splice.py $(METAL)/$(1)/patched.def $$< --nets $(METAL)/$(1)/changed_nets.txt --out $$@
+$(BUILD)/$(1)/$(2)/spliced.def: $(BUILD)/$(1)/$(2)/routed.def $(call hashed,eco/metal_splice.py)
+	$(PYTHON) eco/metal_splice.py $(BUILD)/$(1)/$(2)/patched.def $$< --nets $(BUILD)/$(1)/$(2)/changed_nets.txt --out $$@
 
 # The compare fails where a net that the patch did not change was rerouted,
 # or a cell was added, moved or removed.
-$(METAL)/$(1)/final.def: $(METAL)/$(1)/spliced.def $(call hashed,eco/metal_final.tcl eco/metal_compare.py \
-                           constraints/$(1).func.sdc constraints/$(1).shift.sdc) $(call level_inputs,$(1))
-	$(call metal_env,$(1)) SPLICED_DEF=$$< \
-	  $(PNR) -log $(METAL)/$(1)/final.log eco/metal_final.tcl > /dev/null 2>&1 || { tail -20 $(METAL)/$(1)/final.log; exit 1; }
-	@tail -1 $(METAL)/$(1)/reports/metrics.tsv
-	$(PYTHON) eco/metal_compare.py $(BUILD)/$(1)/final.def $$@ --nets $(METAL)/$(1)/changed_nets.txt \
-	  --out $(METAL)/$(1)/rerouted.txt || { rm -f $$@; exit 1; }
+$(BUILD)/$(1)/$(2)/final.def: $(BUILD)/$(1)/$(2)/spliced.def $(call hashed,eco/metal_final.tcl eco/metal_compare.py \
+                           constraints/$(2).func.sdc constraints/$(2).shift.sdc) $(call level_inputs,$(2))
+	$(call metal_env,$(1),$(2)) SPLICED_DEF=$$< \
+	  $(PNR) -log $(BUILD)/$(1)/$(2)/final.log eco/metal_final.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/$(1)/$(2)/final.log; exit 1; }
+	@tail -1 $(BUILD)/$(1)/$(2)/reports/metrics.tsv
+	$(PYTHON) eco/metal_compare.py $(BUILD)/$(2)/final.def $$@ --nets $(BUILD)/$(1)/$(2)/changed_nets.txt \
+	  --out $(BUILD)/$(1)/$(2)/rerouted.txt || { rm -f $$@; exit 1; }
 
-$(METAL)/$(1)/final.v $(METAL)/$(1)/$(1).spef $(METAL)/$(1)/gds_inputs.txt: $(METAL)/$(1)/final.def
+$(BUILD)/$(1)/$(2)/final.v $(BUILD)/$(1)/$(2)/$(2).spef $(BUILD)/$(1)/$(2)/gds_inputs.txt: $(BUILD)/$(1)/$(2)/final.def
 	@test -s $$@
 
-$(METAL)/$(1)/final.gds: $(call hashed,$(METAL)/$(1)/final.def flow/common/gds.py) $(METAL)/$(1)/gds_inputs.txt \
-                         $(if $(filter $(PARTITION),$(1)),,$(BUILD)/$(PARTITION)/final.gds)
-	$(KLAYOUT) -r flow/common/gds.py -rd layout_def=$(METAL)/$(1)/final.def -rd top=$(1) \
-	  -rd inputs=$(METAL)/$(1)/gds_inputs.txt -rd out=$$@ > $(METAL)/$(1)/gds.log 2>&1 \
-	  || { tail -20 $(METAL)/$(1)/gds.log; exit 1; }
+$(BUILD)/$(1)/$(2)/final.gds: $(call hashed,$(BUILD)/$(1)/$(2)/final.def flow/common/gds.py) $(BUILD)/$(1)/$(2)/gds_inputs.txt \
+                         $(if $(filter $(PARTITION),$(2)),,$(BUILD)/$(PARTITION)/final.gds)
+	$(KLAYOUT) -r flow/common/gds.py -rd layout_def=$(BUILD)/$(1)/$(2)/final.def -rd top=$(2) \
+	  -rd inputs=$(BUILD)/$(1)/$(2)/gds_inputs.txt -rd out=$$@ > $(BUILD)/$(1)/$(2)/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/$(2)/gds.log; exit 1; }
 
-meco-$(1): $(METAL)/$(1)/final.gds
-.PHONY: meco-$(1)
+$(METAL_TARGET_$(1))$(2): $(BUILD)/$(1)/$(2)/final.gds
+.PHONY: $(METAL_TARGET_$(1))$(2)
 endef
-$(foreach level,$(LEVELS),$(eval $(call metal_rule,$(level))))
+METAL_TARGET_meco := meco-
+METAL_TARGET_split := meco-split-
+METAL_TARGET_reset := meco-reset-
+$(foreach variant,$(METAL_VARIANTS),$(foreach level,$(METAL_LEVELS_$(variant)),$(eval $(call metal_rule,$(variant),$(level)))))
 
 # The compare must fail on the partition's rehearsal with one spare moved
 # by a site.
@@ -625,6 +639,60 @@ meco-rehearsal: $(foreach level,$(LEVELS),$(METAL)/$(level)/final.gds)
 	exit $$status
 
 .PHONY: meco-rehearsal meco-flat-timing meco-port-clocks $(foreach level,$(LEVELS),meco-scan-shift-$(level))
+
+# Checks of a patch set of the top alone, which reads the base partition:
+# flat timing, the scan shift, the spare check and the split check.
+METAL_SPLIT_CHECK = $(PYTHON) eco/metal_split_check.py $(BUILD)/$(TOP)/final.def $(1) \
+                    $$(sed -n 's/^lef /--lef /p' $(BUILD)/$(2)/$(TOP)/gds_inputs.txt)
+
+define metal_top_checks
+$(BUILD)/$(1)/top/$(TOP) $(BUILD)/$(1)/top/$(PARTITION):
+	@mkdir -p $(BUILD)/$(1)/top
+	ln -sfn $$(if $$(filter $(TOP),$$(notdir $$@)),../$(TOP),../../$(PARTITION)) $$@
+
+METAL_TOP_TIMING_$(1) := $(BUILD)/$(1)/$(TOP)/final.v $(BUILD)/$(1)/$(TOP)/$(TOP).spef $(BUILD)/$(PARTITION)/final.v \
+                         $(BUILD)/$(PARTITION)/$(PARTITION).spef $(BUILD)/$(1)/top/$(TOP) $(BUILD)/$(1)/top/$(PARTITION)
+
+meco-$(1)-flat-timing: $$(METAL_TOP_TIMING_$(1)) $(BUILD)/$(1)/$(TOP)/final.def
+	$$(call timing_sessions,flat-timing,scripts/flat_timing.tcl,MODE,func:ss shift:ss func:ff shift:ff,$(BUILD)/$(1)/top)
+
+meco-$(1)-scan-shift: $$(METAL_TOP_TIMING_$(1))
+	$(PYTHON) scripts/scan_shift.py $(BUILD)/$(1)/top --level $(TOP) --simulator "$(NETLIST_SIM)" \
+	  --work $(BUILD)/$(1)/checks/scan_shift_$(TOP)
+
+meco-$(1)-spare-check: $(BUILD)/$(1)/$(TOP)/final.def
+	$(PYTHON) scripts/check_spares.py $$< --reach $(SPARE_REACH_USED) --kinds $(SPARE_KINDS) --partition-dir $(BUILD)/$(PARTITION)
+
+meco-$(1)-split-check: $(BUILD)/$(1)/$(TOP)/final.def
+	$$(call METAL_SPLIT_CHECK,$$<,$(1)) --patch $(METAL_PATCH_$(1)_$(TOP)) --settings eco/metal_settings.tcl
+
+meco-$(1)-checks:
+	@status=0; for check in flat-timing scan-shift spare-check split-check; do \
+	  $(MAKE) --no-print-directory meco-$(1)-$$$$check || status=1; done; exit $$$$status
+
+.PHONY: $(foreach check,flat-timing scan-shift spare-check split-check checks,meco-$(1)-$(check))
+endef
+$(foreach variant,split reset,$(eval $(call metal_top_checks,$(variant))))
+
+# The split check must fail on the split rehearsal with its inverted load
+# moved to the input of its inverter, and on a patch whose load lies outside
+# its driver's tree.
+METAL_SPLIT_NEGATIVE := $(BUILD)/split/checks
+meco-split-negative: $(BUILD)/split/$(TOP)/final.def
+	@mkdir -p $(METAL_SPLIT_NEGATIVE)
+	@$(call METAL_SPLIT_CHECK,$<,split) --flip u_readout._4600_/B2 --write-def $(METAL_SPLIT_NEGATIVE)/flipped.def
+	@printf 'split u_readout._4497_/Y u_re_fanout._1172_/B\n' > $(METAL_SPLIT_NEGATIVE)/outside.txt
+	@status=0; \
+	if $(call METAL_SPLIT_CHECK,$(METAL_SPLIT_NEGATIVE)/flipped.def,split) --patch $(METAL_PATCH_split_$(TOP)) \
+	     --settings eco/metal_settings.tcl; then \
+	  echo "FAIL meco-split-negative: the split check passed a load of the wrong polarity"; status=1; \
+	else echo "PASS meco-split-negative: the split check failed on a load of the wrong polarity"; fi; \
+	if $(call METAL_SPLIT_CHECK,$<,split) --patch $(METAL_SPLIT_NEGATIVE)/outside.txt --settings eco/metal_settings.tcl; then \
+	  echo "FAIL meco-split-negative: the split check passed a load outside its driver's tree"; status=1; \
+	else echo "PASS meco-split-negative: the split check failed on a load outside its driver's tree"; fi; \
+	exit $$status
+
+.PHONY: meco-split-negative
 
 # The extra bench of each level's sign-off configuration on the final
 # netlists with the delays of a corner: the partition's netlist in the top's

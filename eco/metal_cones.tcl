@@ -22,7 +22,7 @@ while {[gets $plan line] >= 0} {
         rebuild { lappend rebuilt [lindex $words 1] }
         clone { lappend clones [lindex $words 1] }
         bar { lappend barred [lindex $words 1] }
-        move - dead { }
+        move - dead - split { }
         default { error "metal: patch line not understood: $line" }
     }
 }
@@ -111,3 +111,4 @@ foreach target $targets {
     puts "metal: $kind $name, [llength $cells] cells, [dict size $leaves] inputs"
 }
 close $out
+puts "metal: [llength $targets] cones written"

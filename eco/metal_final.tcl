@@ -82,5 +82,22 @@ foreach line [split [string trim [read $cones]] \n] {
     }
 }
 close $cones
-report_checks -path_delay max -to $ends -group_path_count 3 -format full_clock_expanded
-report_checks -path_delay min -to $ends -group_path_count 3 -format full_clock_expanded
+if {[llength $ends]} {
+    report_checks -path_delay max -to $ends -group_path_count 3 -format full_clock_expanded
+    report_checks -path_delay min -to $ends -group_path_count 3 -format full_clock_expanded
+}
+
+# paths through the loads of the splits
+set loads {}
+set record [open [file join $::build metal_split.tsv]]
+foreach line [split [string trim [read $record]] \n] {
+    set fields [split $line \t]
+    if {[lindex $fields 0] eq "load"} {
+        lappend loads [get_pins [string map {[ \\[ ] \\]} [lindex $fields 1]]]
+    }
+}
+close $record
+foreach load $loads {
+    report_checks -path_delay max -through $load -format full_clock_expanded
+    report_checks -path_delay min -through $load -format full_clock_expanded
+}

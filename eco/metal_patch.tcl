@@ -1,7 +1,8 @@
 # Metal-only patch of a routed layout: the patch gates on spare cells
 #
 # Each gate of the synthesized patch takes the nearest free spare of its
-# kind, and each clone the nearest free spare flop. Cells are neither added,
+# kind, and each clone the nearest free spare flop. Each split builds a
+# branch of buffer and inverter spares. Cells are neither added,
 # removed, moved nor resized: only connections change. The nets whose pins
 # changed lose their wires and are listed for the scratch route.
 
@@ -14,6 +15,7 @@ read_db $::env(BASE_ODB)
 # patch
 set moves {}
 set dead_registers {}
+set splits {}
 set plan [open $::env(METAL_PATCH)]
 while {[gets $plan line] >= 0} {
     set line [string trim [regsub {#.*} $line {}]]
@@ -21,6 +23,12 @@ while {[gets $plan line] >= 0} {
     switch [lindex $words 0] {
         move { dict lappend moves [lindex $words 1] {*}[lrange $words 2 end] }
         dead { lappend dead_registers [lindex $words 1] }
+        split {
+            if {[llength $words] < 3} {
+                error "metal: a split names its driver pin and at least one load: $line"
+            }
+            lappend splits [lrange $words 1 end]
+        }
     }
 }
 close $plan
@@ -433,6 +441,230 @@ dict for {name flop} $clone_flops {
         [plain_name [$previous getName]] [plain_name [$follower getName]] [$clock getName] [llength [dict get $moves $name]]]
 }
 
+# splits
+# The loads leave their nets, which stay on the old tree, and join a new
+# branch from the driver pin. Each load keeps the polarity that it had, found
+# by counting the inverters between its net and the driver's. Loads are taken
+# farthest first, and each grows a chain from a cell of the branch, with a
+# spare near each ideal point along the way.
+proc find_pin {name} {
+    set slash [string last / $name]
+    set inst_name [string range $name 0 [expr {$slash - 1}]]
+    set inst [[block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [[block] findInst [regsub -all {([\[\]])} $inst_name {\\\1}]]
+    }
+    if {$slash < 1 || $inst eq "NULL"} {
+        error "metal: no pin $name in the layout"
+    }
+    return [pin_of $inst [string range $name [expr {$slash + 1}] end]]
+}
+
+proc polarity_from {net driver_net load} {
+    set inversions 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq $driver_net} {
+            return [expr {$inversions % 2}]
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            error "metal: $load is not reached from the split's driver: [$net getName] has no driver"
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV|HB|CKINV)} $master] || [string match clk* [$inst getName]]} {
+            error "metal: $load is reached from the split's driver through [plain_name [$inst getName]] ($master),\
+                not through buffers and inverters only"
+        }
+        if {[regexp {^(INV|CKINV)} $master]} {
+            incr inversions
+        }
+        set net [[pin_of $inst A] getNet]
+    }
+    error "metal: $load is more than 64 buffers and inverters from the split's driver"
+}
+
+proc nearest_free {kind place taken} {
+    set best ""
+    set best_distance 1e18
+    if {![dict exists $::free $kind]} {
+        return ""
+    }
+    foreach inst [dict get $::free $kind] {
+        if {$inst in $taken} {
+            continue
+        }
+        set length [distance [instance_centre $inst] $place]
+        if {$length < $best_distance} {
+            set best $inst
+            set best_distance $length
+        }
+    }
+    return $best
+}
+
+# Spares for a chain from one point to another: a buffer near each of the
+# points that cut the way into equal parts. Where the polarity must turn,
+# the last of them is an inverter, or a lone inverter stands at the end of a
+# short chain, since an inverter at the end of a long one would add a stage
+# that drives nothing. More parts are tried while a part is longer than the
+# spacing.
+proc chain_spares {from to invert} {
+    set spacing [to_dbu $::metal(repeater_spacing)]
+    set length [distance $from $to]
+    set parts [expr {max(1, int(ceil(double($length) / $spacing)))}]
+    for {set tries 0} {$tries < 4} {incr tries; incr parts} {
+        set wanted {}
+        for {set index 1} {$index < $parts} {incr index} {
+            lappend wanted [list buf [expr {double($index) / $parts}]]
+        }
+        if {$invert && $parts > 1} {
+            lset wanted end 0 inv
+        } elseif {$invert} {
+            lappend wanted [list inv 1.0]
+        }
+        set cells {}
+        set taken {}
+        foreach item $wanted {
+            lassign $item kind share
+            set point [list [expr {round([lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0]))}] \
+                            [expr {round([lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1]))}]]
+            set spare [nearest_free $kind $point $taken]
+            if {$spare eq ""} {
+                error "metal: no free $kind spare is left for a split"
+            }
+            lappend taken $spare
+            lappend cells [list $spare $kind $point]
+        }
+        set previous $from
+        set longest 0
+        foreach cell $cells {
+            set at [instance_centre [lindex $cell 0]]
+            set longest [expr {max($longest, [distance $previous $at])}]
+            set previous $at
+        }
+        set longest [expr {max($longest, [distance $previous $to])}]
+        if {$longest <= $spacing} {
+            return $cells
+        }
+    }
+    error [format "metal: no chain of free spares from (%.1f, %.1f) to (%.1f, %.1f) keeps its parts within %.1f um" \
+        [to_microns [lindex $from 0]] [to_microns [lindex $from 1]] [to_microns [lindex $to 0]] \
+        [to_microns [lindex $to 1]] $::metal(repeater_spacing)]
+}
+
+proc claim_spare {spare kind} {
+    dict set ::free $kind [lsearch -all -inline -not -exact [dict get $::free $kind] $spare]
+    $spare setDoNotTouch 0
+}
+
+set split_cells {}
+set split_nets 0
+set branch_reach 0
+set record [open [file join $::build metal_split.tsv] w]
+puts $record "# written by the patch stage: branches of the splits, their cells and loads"
+foreach split $splits {
+    set driver_name [lindex $split 0]
+    set driver_pin [find_pin $driver_name]
+    if {![$driver_pin isOutputSignal]} {
+        error "metal: the split's driver $driver_name is no output"
+    }
+    set driver_net [$driver_pin getNet]
+    set origin [instance_centre [$driver_pin getInst]]
+
+    set loads {}
+    foreach name [lrange $split 1 end] {
+        set iterm [find_pin $name]
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            error "metal: the split's load $name is no connected input"
+        }
+        if {[reaches_pin [$iterm getNet]]} {
+            error "metal: the net of $name reaches a port or a block's pin, which the scratch route does not take"
+        }
+        set at [instance_centre [$iterm getInst]]
+        lappend loads [list $name $iterm [polarity_from [$iterm getNet] $driver_net $name] $at [distance $origin $at]]
+    }
+    set loads [lsort -integer -decreasing -index 4 $loads]
+    set branch_reach [expr {max($branch_reach, [lindex $loads 0 4])}]
+
+    # root buffer at the driver
+    set root [nearest_free buf $origin {}]
+    if {$root eq "" || [distance [instance_centre $root] $origin] > [to_dbu $::metal(repeater_spacing)]} {
+        error "metal: no free buf spare within $::metal(repeater_spacing) um of $driver_name"
+    }
+    claim_spare $root buf
+    set net [odb::dbNet_create [block] metal_split_[incr split_nets]]
+    attach [pin_of $root A] $driver_net
+    attach [pin_of $root Y] $net
+    set nodes [list [list $root $net [instance_centre $root] 0 0]]
+    puts $record [join [list cell [$root getName] buf [plain_name [$driver_net getName]] [$net getName] 0 \
+        [to_microns [lindex $origin 0]] [to_microns [lindex $origin 1]]] \t]
+    lappend split_cells [list $root buf $driver_name]
+
+    foreach load $loads {
+        lassign $load name iterm polarity at
+        # The chain starts at the branch cell that leaves the fewest stages
+        # to the load plus new spares, counting a part for each spacing of
+        # the way. A tie goes to the later cell, which shares more of the
+        # branch.
+        set best ""
+        set best_cost 1e18
+        foreach node $nodes {
+            set parts [expr {max(1, int(ceil(double([distance [lindex $node 2] $at]) / [to_dbu $::metal(repeater_spacing)])))}]
+            set new_cells [expr {$parts - 1 + ($parts == 1 && $polarity != [lindex $node 3])}]
+            set cost [expr {[lindex $node 4] + $parts + $new_cells}]
+            if {$cost <= $best_cost} {
+                set best $node
+                set best_cost $cost
+            }
+        }
+        lassign $best inst net place branch_polarity depth
+        foreach cell [chain_spares $place $at [expr {$polarity != $branch_polarity}]] {
+            lassign $cell spare kind point
+            claim_spare $spare $kind
+            set next [odb::dbNet_create [block] metal_split_[incr split_nets]]
+            if {$kind eq "inv"} {
+                set branch_polarity [expr {1 - $branch_polarity}]
+            }
+            attach [pin_of $spare A] $net
+            attach [pin_of $spare Y] $next
+            puts $record [join [list cell [$spare getName] $kind [$net getName] [$next getName] $branch_polarity \
+                [to_microns [lindex $point 0]] [to_microns [lindex $point 1]]] \t]
+            lappend split_cells [list $spare $kind $driver_name]
+            set net $next
+            set place [instance_centre $spare]
+            lappend nodes [list $spare $net $place $branch_polarity [incr depth]]
+        }
+        puts $record [join [list load $name [plain_name [[$iterm getNet] getName]] [$net getName] $polarity] \t]
+        attach $iterm $net
+        puts [format "metal: split of %s: %s on %s, %s polarity, %.1f um from the driver" $driver_name $name \
+            [$net getName] [expr {$polarity ? "inverted" : "same"}] [to_microns [lindex $load 4]]]
+    }
+}
+close $record
+if {[llength $splits]} {
+    set counts {}
+    foreach cell $split_cells {
+        dict incr counts [lindex $cell 1]
+    }
+    puts [format "metal: splits: %d branches, %d nets, %s, farthest load %.1f um from its driver" [llength $splits] \
+        $split_nets [join [lmap {kind count} $counts {format "%d %s" $count $kind}] ", "] [to_microns $branch_reach]]
+}
+
+# route layers
+# The split's reach picks the layers, and a patch without splits keeps the
+# level's own.
+set route_layers $::metal(route_layers,$::level)
+if {[llength $splits]} {
+    lassign $::metal(branch_layers,$::level) near near_layers middle middle_layers far_layers
+    set reach [to_microns $branch_reach]
+    set route_layers [expr {$reach <= $near ? $near_layers : ($reach <= $middle ? $middle_layers : $far_layers)}]
+}
+set out [open [file join $::build route_layers.txt] w]
+puts $out $route_layers
+close $out
+puts "metal: route layers $route_layers"
+
 # dead logic
 # Registers that the patch drops keep their clock and chain place, with D
 # tied low. Gates of the old cones that now drive nothing are cut from their
@@ -526,13 +758,18 @@ dict for {name flop} $clone_flops {
     dict incr by_kind sdfh
     puts $out "[$flop getName]\tsdfh\tclone of $name"
 }
+foreach cell $split_cells {
+    lassign $cell spare kind driver
+    dict incr by_kind $kind
+    puts $out "[$spare getName]\t$kind\tsplit of $driver"
+}
 close $out
 set out [open [file join $::build metal_dead.txt] w]
 puts $out [join [lsort [dict keys $dead]] \n]
 close $out
 set summary [join [lmap {kind count} $by_kind {format "%d %s" $count $kind}] ", "]
 puts "metal: spares used: $summary"
-puts "metal: [llength $changed] nets changed ([dict size $new_nets] new, [llength $removed] taken out), $moved_inputs register inputs moved"
-append_metrics "$::level\tmetal_patch\tspares [dict size $used] gates [dict size $clone_flops] flops\tchanged_nets [llength $changed]\tremoved_nets [llength $removed]\tdead [dict size $dead]"
+puts "metal: [llength $changed] nets changed ([expr {[dict size $new_nets] + $split_nets}] new, [llength $removed] taken out), $moved_inputs register inputs moved"
+append_metrics "$::level\tmetal_patch\tspares [dict size $used] gates [dict size $clone_flops] flops [llength $split_cells] repeaters\tchanged_nets [llength $changed]\tremoved_nets [llength $removed]\tdead [dict size $dead]"
 
 write_def $::env(PATCHED_DEF)

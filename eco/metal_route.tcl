@@ -3,11 +3,11 @@
 # The patched DEF is read into a session of its own. Every net that the
 # patch left alone becomes special, with its wires and vias as special
 # shapes, so that the router treats them as fixed and can neither move nor
-# rip them up. Only the changed nets are routed, on the lowest layers, and
-# their wiring is then spliced back into the patched DEF.
+# rip them up. Only the changed nets are routed, on the layers that the
+# patch stage chose, and their wiring is then spliced back into the patched
+# DEF.
 
 source [file join [file dirname [info script]] .. flow common procs.tcl]
-source [file join [file dirname [info script]] metal_settings.tcl]
 
 # The database written by the flow crashes this conversion, so the session
 # starts from the DEF.
@@ -77,7 +77,17 @@ foreach name [dict keys $changed] {
 puts "metal: $routed changed nets to route"
 
 # route
-set layers $::metal(route_layers,$::level)
+set chosen [file join $::build route_layers.txt]
+if {![file readable $chosen]} {
+    error "metal: the patch stage wrote no route layers ($chosen)"
+}
+set handle [open $chosen]
+set layers [string trim [read $handle]]
+close $handle
+if {![regexp {^M\d-M\d$} $layers]} {
+    error "metal: route layers not understood: $layers"
+}
+puts "metal: routing [dict size $changed] changed nets on $layers"
 lassign [split $layers -] bottom top
 set_routing_layers -signal $layers
 global_route -congestion_report_file [file join $::reports metal_congestion.rpt]

@@ -13,6 +13,8 @@
 # clone REGISTER            a spare flop with its own copy of the cone
 # move REGISTER PIN...      loads of REGISTER that its clone takes over
 # dead REGISTER             dropped: D tied low, clock and chain place kept
+# split DRIVER LOAD...      loads moved to a new branch of buffer and
+#                           inverter spares from the driver's output pin
 
 rebuild u_descramble.re_taken
 rebuild u_descramble.s1_valid
