@@ -500,6 +500,7 @@ registers that it drops, one line each:
    move u_descramble.s2_valid u_descramble._3119_/B   # loads that the clone takes over
    dead u_descramble.seq_error       # dropped: D tied low
    bar or3                           # a kind that ran out near the change
+   split u_core_reset_sync.u_bypass/Y u_readout._4587_/B   # loads moved to a new branch
 
 Every register that the patch touches must be clocked from the free clock,
 with no clock gate above it, because the spare flops sit on free leaves and
@@ -507,11 +508,52 @@ a gated register's new cone would be seen through its gate's enable only by
 equivalence. The patch stage stops on a gated register. The committed
 rehearsals under ``eco/rehearsal`` are examples.
 
+A split takes a signal to far loads faster than its old tree does. The line
+names an output pin and the input pins to move, and each of those loads
+leaves its net, which stays on the old tree, for a new branch of buffer and
+inverter spares driven from the named pin. A load keeps its polarity: the
+patch stage counts the inverters between the load's net and the driver's
+net, and stops if the way back passes any cell other than a buffer or an
+inverter, or reaches a port or a block's pin.
+
+The branch starts at the free buffer spare nearest the driver. Loads are
+taken farthest first, and each grows a chain from the branch cell that
+leaves it the fewest stages and new spares. The chain cuts its way into
+equal parts of at most 60 um and takes the free ``BUFx2`` spare nearest each
+cut. Where the load's polarity differs from that of the cell it starts at,
+the last repeater is an ``INVx1`` spare instead, and a chain short enough to
+need no repeater gets an inverter next to its load. Only the spares used
+lose their dont_touch, and the rest of each group stays on its tie nets.
+
 Flow
 ~~~~
 
 ``make meco-LEVEL`` runs the steps below from the level's routed base in
-``build/LEVEL`` and writes everything into ``build/meco/LEVEL``.
+``build/LEVEL`` and writes everything into ``build/meco/LEVEL``. Every patch
+set has its own folder in the same form:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch set
+     - Patch file
+     - Target
+     - Folder
+   * - rehearsals of release 1.4
+     - ``eco/rehearsal/LEVEL.txt``
+     - ``meco-LEVEL``
+     - ``build/meco/LEVEL``
+   * - split rehearsal of the top
+     - ``eco/rehearsal/kootenay_ce_split.txt``
+     - ``meco-split-kootenay_ce``
+     - ``build/split/kootenay_ce``
+   * - core reset fix of the top
+     - ``eco/reset/kootenay_ce.txt``
+     - ``meco-reset-kootenay_ce``
+     - ``build/reset/kootenay_ce``
+
+``make meco-SET-checks`` runs the flat timing, scan shift, spare check and
+split check of the split and reset sets, each against the base partition.
 
 #. The next-state cone of each named register is read from the base layout,
    back to registers and tie cells. It also stops at shared logic, which a
@@ -538,16 +580,26 @@ Flow
    between two flops of that leaf whose scan path runs directly. Gates of the old cones that drive
    nothing afterwards are cut from their nets and tied to the nearest tie-low
    net where they stand.
+#. The splits are built as described above. The patch stage then chooses
+   the route layers: M2 and M3 for a patch without splits or with branches
+   that reach no farther than 40 um, M2 to M5 up to 100 um and M2 to M7
+   beyond (M2 to M6 in the partition).
 #. The changed nets are routed in a scratch session read from the patched
    DEF, in which every other net is held as special wiring with its own
    shapes, so that the router can neither move nor rip it up. The router is
-   limited to M2 and M3, and only the changed nets' wiring is spliced back
-   into the patched DEF.
+   limited to the chosen layers, and only the changed nets' wiring is
+   spliced back into the patched DEF.
 #. The final stage reads the spliced DEF, gives the free spares back their
    dont_touch, checks the wiring for opens and writes the database, DEF,
    netlist without fill, SPEF and GDS as the flow's final stage does. A
    compare with the base DEF fails if any cell was added, moved, resized or
-   removed, or if a net that the patch did not change was rerouted.
+   removed, or if a net that the patch did not change was rerouted. For a
+   patch with splits, the split check reads both DEFs and fails unless every
+   named load is on a branch of spares from its driver, with the polarity
+   it had on the base, and no part of a branch is longer than 60 um.
+   ``make meco-split-negative`` shows it failing on the split rehearsal with
+   its inverted load moved to its inverter's input, and on a load outside
+   its driver's tree.
 
 Each level's rehearsal runs the whole flow in under a minute. Note that
 a new flop lengthens its chain by one and inverts it, since the scan flops
@@ -560,7 +612,9 @@ What stays frozen
 Sign-off compares the patched layout with its base (``[frozen]``): ports,
 pins, pin order, outline, clock tree and base layers stay as they were, and
 no cell is added, removed, moved or resized. The number of rerouted nets is
-bounded from the patch before the first sign-off run. Because the scratch
+bounded from the patch before the first sign-off run. The frozen layers are
+those above every layer that the change reaches, which the compare prints,
+so a split routed up to M7 keeps V7 and above. Because the scratch
 route holds every other net, it equals the changed nets: those whose pins
 changed, the new ones among them, and the outputs of dead gates.
 
@@ -577,25 +631,35 @@ M6, so the rehearsals changed these masks:
 .. list-table::
    :header-rows: 1
 
-   * - Level
+   * - Change
      - New wiring
      - Masks changed
      - Masks kept
-   * - ``ce_antenna``
+   * - ``ce_antenna`` rehearsal
      - M1 to M3, V1 and V2
      - M1 to M6, V1 to V5
      - V6 and above
-   * - ``kootenay_ce``
+   * - ``kootenay_ce`` rehearsal
      - M1 to M3, V1 and V2
      - M1 to M7, V1 to V6
      - V7 and above
+   * - ``kootenay_ce`` split rehearsal
+     - M1 to M7, V1 to V6
+     - M1 to M7, V1 to V6
+     - V7 and above
+   * - ``kootenay_ce`` core reset fix
+     - M1 to M6, V1 to V5
+     - M1 to M6, V1 to V5
+     - V6 and above
 
 At the top one input of the rehearsal's cones, an 18-load net of the readout
 routed on M6 and M7, gains a spare's pin and is routed again whole, which
 takes M7 and V6 into the change. A fix that keeps to nets routed on low
 layers, and to spares whose tie nets stay on M1 to M3, changes fewer masks.
-The compare prints the changed layers of every run, and the figures above
-are those of the release 1.4 rehearsals.
+The branches of a split run 100 um and more, so their route may climb to
+M7, and the router took M6 and M7 for the longest parts. The compare prints
+the changed layers of every run, and the figures above are those of the
+runs on the release 1.4 base.
 
 Estimates
 ---------

@@ -87,7 +87,7 @@ close $handle
 if {![regexp {^M\d-M\d$} $layers]} {
     error "metal: route layers not understood: $layers"
 }
-puts "metal: routing [dict size $changed] changed nets on $layers"
+puts "metal: routing $routed changed nets on $layers"
 lassign [split $layers -] bottom top
 set_routing_layers -signal $layers
 global_route -congestion_report_file [file join $::reports metal_congestion.rpt]
