@@ -516,7 +516,7 @@ metal_env = $(call flow_env,$(2)) BUILD_DIR=$(BUILD)/$(1)/$(2)
 
 # $(1) is the patch set and $(2) the level.
 define metal_rule
-$(BUILD)/$(1)/$(2)/cones.tsv: $(call hashed,$(BUILD)/$(2)/final.def $(METAL_PATCH_$(1)_$(2)) eco/metal_cones.tcl $(METAL_SCRIPTS) \
+$(BUILD)/$(1)/$(2)/cones.tsv: $(call hashed,$(BUILD)/$(2)/final.def $(BUILD)/$(2)/final.odb $(METAL_PATCH_$(1)_$(2)) eco/metal_cones.tcl $(METAL_SCRIPTS) \
                            flow/$(2)/settings.tcl) $(call level_inputs,$(2))
 	@mkdir -p $(BUILD)/$(1)/$(2)
 	$(call metal_env,$(1),$(2)) BASE_ODB=$(BUILD)/$(2)/final.odb METAL_PATCH=$(METAL_PATCH_$(1)_$(2)) CONES=$$@ \
@@ -533,7 +533,7 @@ $(BUILD)/$(1)/$(2)/gates.tsv: $(BUILD)/$(1)/$(2)/cones.tsv $(call hashed,eco/met
 	done
 	$(PYTHON) eco/metal_module.py gates $(BUILD)/$(1)/$(2)/patch/modules.txt --folder $(BUILD)/$(1)/$(2)/patch --out $$@
 
-$(BUILD)/$(1)/$(2)/patched.def: $(BUILD)/$(1)/$(2)/gates.tsv $(call hashed,eco/metal_patch.tcl) $(call level_inputs,$(2))
+$(BUILD)/$(1)/$(2)/patched.def: $(BUILD)/$(1)/$(2)/gates.tsv $(call hashed,eco/metal_patch.tcl $(BUILD)/$(2)/final.odb) $(call level_inputs,$(2))
 	$(call metal_env,$(1),$(2)) BASE_ODB=$(BUILD)/$(2)/final.odb METAL_PATCH=$(METAL_PATCH_$(1)_$(2)) CONES=$(BUILD)/$(1)/$(2)/cones.tsv \
 	  GATES=$$< CHANGED_NETS=$(BUILD)/$(1)/$(2)/changed_nets.txt PATCHED_DEF=$$@ \
 	  $(PNR) -log $(BUILD)/$(1)/$(2)/patch.log eco/metal_patch.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/$(1)/$(2)/patch.log; exit 1; }

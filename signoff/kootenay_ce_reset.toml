@@ -224,13 +224,13 @@ figure = "power_mw"
 max = 150.0
 
 # Every cell of the base stays where it is, and only connections change. The
-# reset's new branch runs up to M7 and the changed nets' old wires reach M6,
-# so only the layers above M7 stay untouched.
+# branch may route up to M7 but reaches M6, as do the old wires of the nets
+# that it changes, so the layers from V6 up stay untouched.
 [frozen]
 start = "build/kootenay_ce/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "a metal-only change: spares are rewired in place, every other net is held as it was, and the changed nets reach no higher than M7"
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a metal-only change: spares are rewired in place, every other net is held as it was, and the changed nets reach no higher than M6"
 
 [[goal]]
 figure = "cells_added"
