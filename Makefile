@@ -98,29 +98,43 @@ $(error the hand-off takes the views of the final layout, not of ABSTRACT_FROM=$
 endif
 endif
 
-# the top's abstract for the chip
-$(BUILD)/$(TOP)/$(TOP)_%.lib: $(call hashed,$(BUILD)/$(TOP)/final.def $(BUILD)/$(TOP)/final.odb flow/$(TOP)/abstract.tcl $(FLOW_COMMON) \
-                                flow/$(TOP)/settings.tcl constraints/$(TOP).func.sdc) \
-                              $(BUILD)/$(PARTITION)/$(PARTITION)_%.lib
-	$(call flow_env,$(TOP)) CORNER=$(shell echo $* | tr a-z A-Z) \
-	  $(PNR) -log $(BUILD)/$(TOP)/abstract_$*.log flow/$(TOP)/abstract.tcl \
-	  > /dev/null 2>&1 || { tail -20 $(BUILD)/$(TOP)/abstract_$*.log; exit 1; }
+# The top of this release is the routed top of release 1.4 with the core
+# reset's metal-only fix, which the patch set reset builds in its own folder
+# beside the base partition. Its functional mode adds the reset assertion's
+# bounds.
+RESET := $(BUILD)/reset
+RESET_SDC := constraints/$(TOP).reset.sdc
+release_dir = $(if $(filter $(TOP),$(1)),$(RESET)/$(TOP),$(BUILD)/$(1))
 
-$(BUILD)/$(TOP)/$(TOP).lef: $(BUILD)/$(TOP)/$(TOP)_ss.lib
-	@test -s $@
+# the top's abstract for the chip
+define top_views
+$(1)/$(TOP)_%.lib: $(call hashed,$(1)/final.def $(1)/final.odb flow/$(TOP)/abstract.tcl $(FLOW_COMMON) \
+                     flow/$(TOP)/settings.tcl constraints/$(TOP).func.sdc) $(BUILD)/$(PARTITION)/$(PARTITION)_%.lib
+	$(call flow_env,$(TOP)) BUILD_DIR=$(1) CORNER=$$(shell echo $$* | tr a-z A-Z) \
+	  $(PNR) -log $(1)/abstract_$$*.log flow/$(TOP)/abstract.tcl \
+	  > /dev/null 2>&1 || { tail -20 $(1)/abstract_$$*.log; exit 1; }
+
+$(1)/$(TOP).lef: $(1)/$(TOP)_ss.lib
+	@test -s $$@
+endef
+$(eval $(call top_views,$(BUILD)/$(TOP)))
+$(eval $(call top_views,$(RESET)/$(TOP)))
 
 # The session of each corner writes that corner's SPEF beside its Liberty, and
-# the session of each mode writes that mode's constraints.
+# the session of each mode writes that mode's constraints, the functional
+# mode's with those that $(3) names read after its own.
 define handoff_level
-$(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).spef): $(BUILD)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/$(1)_%.lib
+$(foreach corner,$(HANDOFF_CORNERS),$(2)/$(1)_$(corner).spef): $(2)/$(1)_%.spef: $(2)/$(1)_%.lib
 	@test -s $$@ || { echo "$$@ is missing: the views are not of the final layout"; exit 1; }
 
-$(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/$(1).$(mode).sdc): $(BUILD)/$(1)/$(1).%.sdc: \
-    $(call hashed,constraints/$(1).%.sdc) $(BUILD)/$(1)/$(1)_ss.spef
-	$(call flow_env,$(1)) MODE=$$* $(PNR) -log $(BUILD)/$(1)/constraints_$$*.log flow/$(1)/abstract.tcl \
-	  > /dev/null 2>&1 || { tail -20 $(BUILD)/$(1)/constraints_$$*.log; exit 1; }
+$(foreach mode,$(HANDOFF_MODES),$(2)/$(1).$(mode).sdc): $(2)/$(1).%.sdc: \
+    $(call hashed,constraints/$(1).%.sdc $(3)) $(2)/$(1)_ss.spef
+	$(call flow_env,$(1)) BUILD_DIR=$(2) MODE=$$* FUNC_SDC_EXTRA="$(3)" \
+	  $(PNR) -log $(2)/constraints_$$*.log flow/$(1)/abstract.tcl \
+	  > /dev/null 2>&1 || { tail -20 $(2)/constraints_$$*.log; exit 1; }
 endef
-$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level),$(BUILD)/$(level))))
+$(eval $(call handoff_level,$(TOP),$(RESET)/$(TOP),$(RESET_SDC)))
 
 # Each level's spare cells, with their places and whether an ECO has used
 # them, as the final DEF of its release gives them
@@ -141,7 +155,6 @@ endef
 
 handoff_views = $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
                 $(foreach mode,$(HANDOFF_MODES),$(1).$(mode).sdc)
-release_dir = $(BUILD)/$(1)
 $(foreach level,$(LEVELS), \
   $(eval $(call handoff_copy,$(level)/$(level).gds,$(call release_dir,$(level))/final.gds)) \
   $(eval $(call handoff_copy,$(level)/$(level).v,$(call release_dir,$(level))/final.v)) \
@@ -373,20 +386,27 @@ ci-report:
 	[ $$failed -eq 0 ]
 
 # sign-off
-# The partition runs first, because the top's run reads its verdict. Every
-# step runs, and the target fails if any of them failed.
+# The base of release 1.4 is built and signed off at both levels, the core
+# reset's fix is applied to its routed top, and the fixed top is signed off
+# beside the base partition. The own checks then run on the base and on the
+# fixed top. The partition runs first, because the top's runs read its
+# verdict. Every step runs, and the target fails if any of them failed.
 OWN_CHECKS := $(foreach level,$(LEVELS),vt-share-$(level) $(level)-check-floorplan $(level)-check-final scan-shift-$(level) \
                 spare-check-$(level)) \
               spare-check-negative reset-xprop flat-timing port-clocks
+RESET_OWN_CHECKS := $(foreach check,vt-share check-final scan-shift spare-check split-check flat-timing port-clocks \
+                      reset-path xprop bench-delays,meco-reset-$(check))
 
 signoff: layout
 	@status=0; \
 	$(SIGNOFF) run signoff/ce_antenna.toml -j $(THREADS) || status=1; \
 	$(SIGNOFF) run signoff/kootenay_ce.toml -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory $(RESET)/$(TOP)/final.gds || status=1; \
+	$(SIGNOFF) run signoff/kootenay_ce_reset.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(RESET_OWN_CHECKS) || status=1; \
 	exit $$status
 
-own-checks: $(OWN_CHECKS)
+own-checks: $(OWN_CHECKS) $(RESET_OWN_CHECKS)
 
 define vt_share_rule
 vt-share-$(1): $(BUILD)/$(1)/final.def
@@ -488,6 +508,33 @@ reset-path:
 	$(call timing_sessions,reset-path,scripts/reset_path.tcl,MODE,func:ss)
 
 .PHONY: reset-xprop flat-timing port-clocks reset-path
+
+# checks of the fixed top
+# They read the folder of the reset patch set that holds the fixed top and
+# the base partition. The split check, flat timing, scan shift and spare
+# check come with the metal-only flow below. Flat timing reads the reset
+# assertion's bounds in the functional mode.
+RESET_FOLDER := $(RESET)/top
+
+meco-reset-flat-timing: export FUNC_SDC_EXTRA := $(RESET_SDC)
+
+meco-reset-vt-share: $(RESET)/$(TOP)/final.def
+	$(PYTHON) scripts/vt_share.py $<
+
+meco-reset-check-final: $(RESET)/$(TOP)/final.def
+	LEVEL=$(TOP) PARTITION_DIR=$(BUILD)/$(PARTITION) DEF=$< $(PNR) scripts/check_floorplan.tcl
+
+meco-reset-port-clocks: $(RESET)/$(TOP)/final.v $(RESET)/$(TOP)/$(TOP).spef $(RESET_FOLDER)/$(TOP) $(RESET_FOLDER)/$(PARTITION) \
+                        $(PARTITION_VIEWS)
+	$(call timing_sessions,port-clocks,scripts/port_clocks.tcl,CONTEXT,$(foreach context,$(LEVELS) flat,$(context):ss $(context):ff),$(RESET_FOLDER))
+
+meco-reset-reset-path: $(RESET)/$(TOP)/final.v $(RESET)/$(TOP)/$(TOP).spef $(RESET_FOLDER)/$(TOP) $(RESET_FOLDER)/$(PARTITION)
+	$(call timing_sessions,reset-path,scripts/reset_path.tcl,MODE,func:ss,$(RESET_FOLDER))
+
+meco-reset-xprop: $(RESET)/$(TOP)/final.v $(RESET_FOLDER)/$(TOP) $(RESET_FOLDER)/$(PARTITION)
+	$(PYTHON) scripts/reset_xprop.py $(RESET_FOLDER) --simulator "$(NETLIST_SIM)" --work $(RESET)/checks/reset_xprop
+
+.PHONY: $(foreach check,vt-share check-final port-clocks reset-path xprop,meco-reset-$(check))
 
 # metal-only ECO
 # A fix that keeps every cell where it is: the patch's gates take free

@@ -23,7 +23,25 @@ if {$mode ne ""} {
     read_spef [file join $::build $::flow(top)_$lower.spef]
     set ::clock_tree_built 1
     read_sdc [file join $::flow_root constraints $::level.$mode.sdc]
-    write_sdc [file join $::build $::flow(top).$mode.sdc]
+    if {$mode eq "func"} {
+        foreach file [env_or FUNC_SDC_EXTRA {}] {
+            read_sdc [file join $::flow_root $file]
+        }
+    }
+    set written [file join $::build $::flow(top).$mode.sdc]
+    write_sdc $written
+
+    # The reset assertion's bounds end at registers that the reset reaches
+    # only through the synchronizers' clear arcs. write_sdc leaves the timer
+    # setting that times those arcs out, so it heads the file.
+    if {[info exists ::sta_preset_clear_arcs_enabled] && $::sta_preset_clear_arcs_enabled} {
+        set text [read [set in [open $written]]]
+        close $in
+        set out [open $written w]
+        puts $out "set ::sta_preset_clear_arcs_enabled 1"
+        puts -nonewline $out $text
+        close $out
+    }
     exit
 }
 
