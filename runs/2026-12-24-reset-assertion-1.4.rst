@@ -1,9 +1,11 @@
 Reset assertion on the release 1.4 top
 ======================================
 
-Run: ``make reset-path`` and ``signoff run signoff/kootenay_ce.toml --only
-timing`` on the routed build of release 1.4 (run 22), with the functional
-constraints of this branch.
+Run: ``make reset-path`` on the routed build of release 1.4 (run 22), and
+``signoff run signoff/kootenay_ce_reset.toml --only timing`` with that
+configuration's layout pointed at the same top (run 23). The reset
+assertion's bounds are the file ``constraints/kootenay_ce.reset.sdc``, which
+the configuration reads after the functional constraints.
 
 The reset pins assert the domains through the synchronizers' clear, and until
 now no constraint bounded that path. When ``rst_n`` falls 226 ps (a quarter
@@ -137,14 +139,13 @@ its checks and five endpoints are left unconstrained. A split at the clear
 pin leaves the falling edge unchecked there, because the clear pin's only
 checks are recovery and removal on the rising edge.
 
-Timing the clear arcs would have stretched the bounds of one period from each
-reset pin through the clear into every register that the domain's reset
-feeds directly (246 endpoints of the core, the least slack 42.5 ps at
-``u_readout.flags_q[2]`` at SS, and 67 of the ring). Those bounds now end at
-the clear pins. In the router's timer they then also bound the falling edge
-there (205.4 ps against 904.2). The path from each reset pin to its bypass
-AO22's A2 input, which ``scan_mode`` blocks in this mode, is no longer a
-bounded endpoint. OpenROAD does not take that pin as an endpoint.
+With the clear arcs timed, the bounds of one period from each reset pin,
+which have no ``-to``, reach through the clear into every register that the
+domain's reset feeds directly (246 endpoints of the core, the least slack
+42.5 ps at ``u_readout.flags_q[2]`` at SS, and 67 of the ring). A first
+version ended them at the clear pins, but that meant changing the functional
+constraints that built release 1.4, so they stay as they were, and the
+assertion within one period into every such register is checked as well.
 
 Results in both timers
 ----------------------
@@ -177,24 +178,24 @@ Sign-off extracts its own parasitics, which puts its arrivals about 8 ps
 earlier. At FF all four bounds pass in the router's timer (289.4, 299.3, 352.5
 and 914.0 ps), and at TT and FF sign-off's setup items are unchanged, so the
 bounds are not the worst path there. Sign-off's timing group fails on this
-line alone:
+line alone (run 23):
 
 .. code-block:: text
 
-   FAIL  slack        41 of 42 items passed, 56 s
-           fail setup/func/SS: -0.054908 ns (at least 0), rst_n to u_readout.word_valid$_SDFF_PP0_/D; 2 of 5130 endpoints miss, by 0.09476 ns in all
+   FAIL  slack        41 of 42 items passed, 93 s
+           fail setup/func/SS: -0.054908 ns (at least 0), rst_n to u_readout.word_valid$_SDFF_PP0_/D; 2 of 5132 endpoints miss, by 0.09476 ns in all
+   PASS  exceptions   3 of 3 items passed, 191 s
+   PASS  clocks       16 of 16 items passed, 191 s
+   PASS  constrained  19 of 19 items passed, 191 s
+   PASS  sdc          21 of 21 items passed, 192 s
+   figures: period_ns=0.9042 setup_slack_ns=-0.054908 hold_slack_ns=0.007965 timed_endpoints=11790 exceptions=24 excepted_endpoints=1452 max_delays_ns=17.984
 
 Compared item by item with the sign-off report of release 1.4, nothing else
-changed. Every hold item, every other setup item, recovery, the clocks, the
-electrical checks, ``sdc`` (21 items) and ``constrained`` (19 items, with the
-unconstrained endpoints at 0) read the same. The exceptions check still passes
-with 24 exceptions instead of 20. The excepted endpoints stay at 834, with
-the four D pins in and the two bypass inputs out. A first run that still
-listed the bypass inputs in the ``-to`` of the release bounds gave 838, and
-OpenROAD warned that they are no valid endpoints. The timed endpoints go from 11,790 to 11,788, the two bypass
-inputs again, and ``max_delays_ns`` from 14.904 to 17.984 ns (the four new
-bounds). The ``record`` check will show the count of exceptions and
-``max_delays_ns`` until the next release run records them.
+changed: every hold item, every other setup item, recovery, the clocks, the
+electrical checks, ``sdc`` and ``constrained`` read the same. There are 24
+exceptions instead of 20, the four new bounds, and ``max_delays_ns`` goes
+from 14.904 to 17.984 ns. The excepted endpoints go from 834 to 1,452,
+because the bounds of one period now reach through the clear arcs.
 
 The release edge keeps its timing in both timers. Setup and hold paths
 through stage 2's QN are still reported to every register of the domain. In
@@ -207,17 +208,16 @@ view as sign-off times it, gives 181.8 ps and 65.3 ps for the same two paths.
 ``check_setup`` reports nothing in either timer.
 
 The flat timing check judges the worst slack of its session, so on 1.4 it
-now fails at func SS on the same bound (``FAIL flat timing func ss: setup
-worst slack -63.2 ps``), with every port bus of the four copies met. At func
-FF it passes as before.
+fails at func SS on the same bound when it reads the reset assertion's file
+(``FAIL flat timing func ss: setup worst slack -63.2 ps``), with every port
+bus of the four copies met. At func FF it passes as before. It reads that
+file only for the fixed top of 1.5, and the base's own checks time the
+functional constraints alone, as release 1.4 did.
 
-Not checked
------------
+Not checked here
+----------------
 
-The hand-off constraints are written by the timer, and we have not checked
-that they carry the clear-arc setting. Without it a reader of them sees four
-bounds that match no path. Synthesis reads the functional constraints too, and
-the register names in the new bounds only exist after layout, so it is
-expected to warn about them; synthesis was not run here. The flat timing
-check in shift mode, the port clock check and the SDF delays of the
-netlist bench read the same constraints and were not run again.
+The hand-off of the fixed top writes the functional constraints with the
+bounds and puts the clear-arc setting at the head of the file, since the
+timer's write leaves it out. Synthesis and the base layout read the
+functional constraints alone, so the new file changes neither.
