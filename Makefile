@@ -328,7 +328,7 @@ ci_result = mkdir -p $(CI) && echo "$(1)" > $(CI)/$(2).result
 
 ci: ci-function ci-equiv ci-early ci-floorplan ci-pin-order
 
-ci-function: $(foreach level,$(LEVELS),ci-function-$(level))
+ci-function: $(foreach level,$(LEVELS),ci-function-$(level)) ci-function-reset
 
 define ci_bench_rule
 ci-function-$(1):
@@ -341,6 +341,18 @@ ci-function-$(1):
 .PHONY: ci-function-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call ci_bench_rule,$(level))))
+
+# The fixed top of release 1.5 has the function of the base, so its
+# configuration adds only the reset runs of its extra bench to what the top's
+# step runs.
+ci-function-reset:
+	@rm -f $(CI)/function-reset.result
+	@start=$$(date +%s); \
+	$(SIGNOFF) run signoff/$(TOP)_reset.toml --only lock,design,bench --out $(CI)/function-reset -j $(THREADS) \
+	  && result=PASS || result=FAIL; \
+	echo "ci-function-reset: $$result in $$(( $$(date +%s) - start )) s"; \
+	$(call ci_result,$$result,function-reset); [ $$result = PASS ]
+.PHONY: ci-function-reset
 
 ci-equiv: $(BUILD)/ce_antenna/stitch.def
 	@rm -f $(CI)/equiv.result
@@ -373,7 +385,7 @@ ci-pin-order:
 	$(MAKE) --no-print-directory check-pin-order \
 	  && $(call ci_result,PASS,pin-order) || { $(call ci_result,FAIL,pin-order); exit 1; }
 
-CI_STEPS := function-ce_antenna function-kootenay_ce equiv early-ce_antenna early-kootenay_ce floorplan pin-order
+CI_STEPS := function-ce_antenna function-kootenay_ce function-reset equiv early-ce_antenna early-kootenay_ce floorplan pin-order
 
 ci-report:
 	@passed=0; failed=0; \
