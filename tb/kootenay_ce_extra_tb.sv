@@ -1,4 +1,5 @@
-// Extra testbench of Kootenay-CE: rows of 273-PRB symbols, abandoned symbols, cuts in mid-RE and the status that symbol starts leave
+// Extra testbench of Kootenay-CE: rows of 273-PRB symbols, abandoned symbols, cuts in mid-RE, the status that symbol starts leave
+// and resets that fall close to a clock edge
 module kootenay_ce_extra_tb;
 
   // bench constants
@@ -473,6 +474,35 @@ module kootenay_ce_extra_tb;
   int answer_count;
   int served_count;
 
+  // outputs around a core reset of the reset tests
+  bit late_fall;
+  bit reset_undefined;
+  int high_check_at;
+  bit high_seen [0:2];
+  int low_check_from;
+  int low_check_until;
+  int low_faults [0:2];
+  int low_checked;
+
+  // LLR beats of the reset tests, judged only there
+  bit llr_checking;
+  logic [1:0] llr_history;
+  logic [159:0] llr_data_history [0:1];
+  int llr_passed;
+
+  initial begin
+    late_fall = 1'b0;
+    reset_undefined = 1'b0;
+    high_check_at = -1;
+    low_check_from = BIG;
+    low_check_until = -1;
+    low_faults = '{default: 0};
+    low_checked = 0;
+    llr_checking = 1'b0;
+    llr_history = 2'b00;
+    llr_passed = 0;
+  end
+
   initial begin
     held_job = -1;
     core_low = 1'b1;
@@ -489,6 +519,8 @@ module kootenay_ce_extra_tb;
     end
   end
 
+  string core_output_name [0:2] = '{"hword_valid", "hword_ready", "llr_out_valid"};
+
   always @(posedge clk) begin : core_monitor
     int slot;
     bit live;
@@ -497,7 +529,7 @@ module kootenay_ce_extra_tb;
     live = !core_low && cycle >= core_live_from;
 
     // outputs from the first edge that samples the reset
-    if (reset_sampled && (hword_valid !== 1'b0 || hword_ready !== 1'b0 || llr_out_valid !== 1'b0)) begin
+    if (reset_sampled && !reset_undefined && (hword_valid !== 1'b0 || hword_ready !== 1'b0 || llr_out_valid !== 1'b0)) begin
       fail($sformatf("hword_valid %b, hword_ready %b and llr_out_valid %b in a core reset", hword_valid, hword_ready, llr_out_valid));
     end
 
@@ -552,6 +584,42 @@ module kootenay_ce_extra_tb;
       held_job = started_job;
     end
 
+    // A reset case names the one cycle in which all three outputs must be
+    // high without the reset, or the cycles in which they must be low.
+    if (cycle == high_check_at) begin
+      high_seen = '{hword_valid === 1'b1, hword_ready === 1'b1, llr_out_valid === 1'b1};
+    end
+    if (cycle >= low_check_from && cycle <= low_check_until) begin
+      logic outputs [0:2];
+      outputs = '{hword_valid, hword_ready, llr_out_valid};
+      low_checked++;
+      for (int i = 0; i < 3; i++) begin
+        if (outputs[i] !== 1'b0) begin
+          low_faults[i]++;
+          if (low_faults[i] == 1) begin
+            fail($sformatf("%s %b after the core reset, which must hold it low from cycle %0d", core_output_name[i], outputs[i], low_check_from));
+          end
+        end
+      end
+    end
+
+    // LLR beats two cycles through the spine
+    if (llr_checking && live) begin
+      if (llr_out_valid !== llr_history[1]) begin
+        fail($sformatf("llr_out_valid %b, a beat two cycles before: %b", llr_out_valid, llr_history[1]));
+      end else if (llr_history[1] && llr_out_data !== llr_data_history[1]) begin
+        fail($sformatf("LLR beat differs\n  got      %h\n  expected %h", llr_out_data, llr_data_history[1]));
+      end else if (llr_history[1]) begin
+        llr_passed++;
+      end
+    end
+    llr_history = {llr_history[0], live && llr_in_valid === 1'b1};
+    llr_data_history[1] = llr_data_history[0];
+    llr_data_history[0] = llr_in_data;
+
+    // The first edge after a fall that is too close to it may take the reset
+    // or not, so the outputs of the cycle after it are not judged.
+    reset_undefined = late_fall && rst_n !== 1'b1 && !reset_sampled;
     reset_sampled = rst_n !== 1'b1;
     if (rst_n !== 1'b1) begin
       core_low = 1'b1;
@@ -600,6 +668,27 @@ module kootenay_ce_extra_tb;
     end
     hreq_valid <= valid;
     hreq_index <= 10'(index);
+  end
+
+  // LLR beats, one a cycle while llr_left lasts. The data is a count of its
+  // own, so that the runs without beats draw the same random numbers as before.
+  int llr_left;
+  int llr_serial;
+
+  initial begin
+    llr_left = 0;
+    llr_serial = 0;
+  end
+
+  always @(posedge clk) begin : llr_driver
+    if (llr_left > 0) begin
+      llr_in_valid <= 1'b1;
+      llr_in_data <= {32'(llr_serial) ^ 32'h1b87_3593, 32'(llr_serial) * 32'h9e37_79b9, ~32'(llr_serial), 32'h0f0f_0f0f ^ 32'(3 * llr_serial), 32'(llr_serial)};
+      llr_serial = llr_serial + 1;
+      llr_left = llr_left - 1;
+    end else begin
+      llr_in_valid <= 1'b0;
+    end
   end
 
   // requests first .. first+count-1 back to back, every answer judged by the monitor
@@ -670,9 +759,40 @@ module kootenay_ce_extra_tb;
 
   // A response comes exactly two ring cycles after its frame. The status
   // value is taken as it comes, every other field is judged.
+  int ring_high_at;
+  bit ring_high_seen;
+  int ring_low_from;
+  int ring_low_until;
+  int ring_low_faults;
+  int ring_low_checked;
+
+  initial begin
+    ring_high_at = -1;
+    ring_high_seen = 1'b0;
+    ring_low_from = BIG;
+    ring_low_until = -1;
+    ring_low_faults = 0;
+    ring_low_checked = 0;
+  end
+
   always @(posedge ring_clk) begin : ring_monitor
     int slot;
     ring_cycle <= ring_cycle + 1;
+
+    // ring_out_valid around a ring reset of the reset tests
+    if (ring_cycle == ring_high_at) begin
+      ring_high_seen = ring_out_valid === 1'b1;
+    end
+    if (ring_cycle >= ring_low_from && ring_cycle <= ring_low_until) begin
+      ring_low_checked++;
+      if (ring_out_valid !== 1'b0) begin
+        ring_low_faults++;
+        if (ring_low_faults == 1) begin
+          fail($sformatf("ring cycle %0d: ring_out_valid %b after the ring reset, which must hold it low from ring cycle %0d", ring_cycle, ring_out_valid, ring_low_from));
+        end
+      end
+    end
+
     slot = ring_cycle % 4;
     if (frame_pending[slot]) begin
       if (ring_out_valid !== 1'b1) begin
@@ -691,7 +811,13 @@ module kootenay_ce_extra_tb;
       fail("ring_out_valid without a frame two ring cycles before");
     end
     frame_pending[slot] = 1'b0;
-    if (ring_in_valid === 1'b1) begin
+    // A ring reset drops the frames in flight, whose answers the reset cases judge.
+    if (ring_rst_n !== 1'b1) begin
+      for (int i = 0; i < 4; i++) begin
+        frame_pending[i] = 1'b0;
+      end
+    end
+    if (ring_in_valid === 1'b1 && ring_rst_n === 1'b1) begin
       slot = (ring_cycle + RING_LATENCY) % 4;
       frame_pending[slot] = 1'b1;
       frame_expect[slot] = {KIND_RESPONSE, 6'd0, ring_in_data[23:0]};
@@ -1743,6 +1869,238 @@ module kootenay_ce_extra_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Resets close to an edge
+  // ------------------------------------------------------------------
+
+  // A core reset whose rst_n falls at least a quarter clk period before an
+  // edge at the pins is taken at that edge, so hword_valid, hword_ready and
+  // llr_out_valid are low from there on. A later fall is taken at that edge
+  // or the next, by each output on its own, so the bench then judges them
+  // from the next edge on. The ring reset has the same rule with a quarter
+  // ring_clk period. Each case first runs without the reset, to see all
+  // outputs high in the cycle after the edge, and then again with it.
+  localparam int TRAFFIC_LEAD = 12;
+  localparam int RING_TRAFFIC_LEAD = 6;
+
+  function automatic string lead_words(input real lead_ns);
+    return $sformatf("%0.0f ps %s", 1000.0 * (lead_ns < 0.0 ? -lead_ns : lead_ns), lead_ns < 0.0 ? "after" : "before");
+  endfunction
+
+  // Requests and LLR beats, one a cycle, that leave an H word and a beat due
+  // at the edge TRAFFIC_LEAD cycles after the next one. The requests read
+  // indices of the held symbol, and the monitor judges their words.
+  task automatic core_traffic(input int prb, output int target);
+    @(negedge clk);
+    target = cycle + TRAFFIC_LEAD;
+    burst_first = random_below(3 * prb - TRAFFIC_LEAD);
+    burst_length = TRAFFIC_LEAD;
+    burst_serial = burst_serial + 1;
+    llr_left = TRAFFIC_LEAD;
+  endtask
+
+  // Case "early" lets rst_n fall lead_ns before the edge and demands that
+  // edge, case "late" demands the next one.
+  task automatic core_reset_case(input string name, input real lead_ns, input bit late, input int prb);
+    int target;
+    real fall_at;
+    real edge_at;
+    bit high;
+
+    // without the reset
+    core_traffic(prb, target);
+    high_check_at = target + 1;
+    wait (cycle == target + 2);
+    high = high_seen[0] && high_seen[1] && high_seen[2];
+    if (!high) begin
+      fail($sformatf("case %s: hword_valid %b, hword_ready %b and llr_out_valid %b after edge %0d without a reset, not all high",
+                     name, high_seen[0], high_seen[1], high_seen[2], target));
+    end
+    repeat (TRAFFIC_LEAD + READ_LATENCY) @(posedge clk);
+
+    // with the reset
+    core_traffic(prb, target);
+    low_faults = '{default: 0};
+    low_checked = 0;
+    low_check_from = target + 1 + late;
+    low_check_until = target + RESET_CYCLES - 1;
+    late_fall = late;
+    wait (cycle == target);
+    @(negedge clk);
+    fork
+      begin
+        #(period_ns / 2.0 - lead_ns);
+        rst_n = 1'b0;
+        fall_at = $realtime;
+      end
+      begin
+        @(posedge clk);
+        edge_at = $realtime;
+      end
+    join
+    #(real'(RESET_CYCLES) * period_ns - ($realtime - fall_at));
+    rst_n = 1'b1;
+    repeat (2) @(posedge clk);
+    late_fall = 1'b0;
+    low_check_from = BIG;
+    low_check_until = -1;
+    $display("core reset case %s: rst_n falls %s edge %0d, all three outputs high after that edge without the reset: %s",
+             name, lead_words(edge_at - fall_at), target, high ? "yes" : "NO");
+    $display("core reset case %s: low from edge %0d on, checked in cycles %0d to %0d: hword_valid %s, hword_ready %s, llr_out_valid %s",
+             name, target + late, target + 1 + late, target + RESET_CYCLES - 1, low_faults[0] == 0 ? "pass" : "FAIL",
+             low_faults[1] == 0 ? "pass" : "FAIL", low_faults[2] == 0 ? "pass" : "FAIL");
+    if (low_checked != RESET_CYCLES - 1 - late) begin
+      fail($sformatf("case %s: %0d cycles checked low, not %0d", name, low_checked, RESET_CYCLES - 1 - late));
+    end
+    repeat (TRANSFER_RING_CYCLES) @(posedge ring_clk);
+  endtask
+
+  // Case mid_re_reset without its cut symbols: symbol 0 is read, a core
+  // reset falls a quarter period before an edge with an H word, a beat and
+  // hword_ready due there, and symbols 2 and 3 are read from a fresh tracker.
+  // Then a reset falls an eighth of a period before the edge, and symbol 5
+  // is read. The status count starts again from 0 after each reset.
+  task automatic test_core_reset();
+    logic [15:0] value;
+    int count;
+    int lead_ps;
+    real early_ns;
+    real late_ns;
+    int target;
+    load_case("mid_re_reset");
+    if (case_symbols != 6 || !case_reset[1] || !case_reset[4] || case_reset[0] || case_reset[2] || case_reset[3] || case_reset[5]) begin
+      fail("case mid_re_reset does not have the symbols of the test");
+      finish_run();
+    end
+    early_ns = period_ns / 4.0;
+    late_ns = period_ns / 8.0;
+    if ($value$plusargs("reset_lead_ps=%d", lead_ps)) begin
+      early_ns = real'(lead_ps) / 1000.0;
+    end
+    if ($value$plusargs("late_lead_ps=%d", lead_ps)) begin
+      late_ns = real'(lead_ps) / 1000.0;
+    end
+    llr_checking = 1'b1;
+    symbol_settings(0);
+    read_status(value);
+    count = int'(value[15:8]);
+    single_symbol(0, count);
+    core_reset_case("early", early_ns, 1'b0, case_prb[0]);
+    count = 0;
+    check_status(8'h01, count, "after the early reset");
+    for (int k = 2; k <= 3; k++) begin
+      symbol_settings(k);
+      single_symbol(k, count);
+    end
+    core_reset_case("late", late_ns, 1'b1, case_prb[3]);
+    count = 0;
+    check_status(8'h01, count, "after the late reset");
+    symbol_settings(5);
+    single_symbol(5, count);
+    core_traffic(case_prb[5], target);
+    repeat (2 * TRAFFIC_LEAD) @(posedge clk);
+    $display("%0d LLR beats judged", llr_passed);
+  endtask
+
+  // Status reads, one a ring cycle, that leave an answer due at the ring
+  // edge RING_TRAFFIC_LEAD cycles after the next one.
+  task automatic ring_traffic(output int target);
+    @(negedge ring_clk);
+    target = ring_cycle + RING_TRAFFIC_LEAD;
+    status_polling = 1'b1;
+  endtask
+
+  task automatic ring_reset_case(input string name, input real lead_ns, input bit late);
+    int target;
+    real fall_at;
+    real edge_at;
+    bit high;
+
+    // without the reset
+    ring_traffic(target);
+    ring_high_at = target + 1;
+    wait (ring_cycle == target + 2);
+    status_polling = 1'b0;
+    high = ring_high_seen;
+    if (!high) begin
+      fail($sformatf("case %s: ring_out_valid %b after ring edge %0d without a reset, not high", name, ring_high_seen, target));
+    end
+    repeat (RING_LATENCY + 2) @(posedge ring_clk);
+
+    // with the reset
+    ring_traffic(target);
+    ring_low_faults = 0;
+    ring_low_checked = 0;
+    ring_low_from = target + 1 + late;
+    ring_low_until = target + RING_RESET_CYCLES - 1;
+    wait (ring_cycle == target);
+    @(negedge ring_clk);
+    fork
+      begin
+        #(RING_PERIOD_NS / 2.0 - lead_ns);
+        ring_rst_n = 1'b0;
+        fall_at = $realtime;
+      end
+      begin
+        @(posedge ring_clk);
+        edge_at = $realtime;
+        @(posedge ring_clk);
+      end
+    join
+    status_polling = 1'b0;
+    #(real'(RING_RESET_CYCLES) * RING_PERIOD_NS - ($realtime - fall_at));
+    ring_rst_n = 1'b1;
+    repeat (2) @(posedge ring_clk);
+    ring_low_from = BIG;
+    ring_low_until = -1;
+    $display("ring reset case %s: ring_rst_n falls %s ring edge %0d, ring_out_valid high after that edge without the reset: %s",
+             name, lead_words(edge_at - fall_at), target, high ? "yes" : "NO");
+    $display("ring reset case %s: ring_out_valid low from ring edge %0d on, checked in ring cycles %0d to %0d: %s",
+             name, target + late, target + 1 + late, target + RING_RESET_CYCLES - 1, ring_low_faults == 0 ? "pass" : "FAIL");
+    if (ring_low_checked != RING_RESET_CYCLES - 1 - late) begin
+      fail($sformatf("case %s: %0d ring cycles checked low, not %0d", name, ring_low_checked, RING_RESET_CYCLES - 1 - late));
+    end
+    repeat (TRANSFER_RING_CYCLES) @(posedge ring_clk);
+  endtask
+
+  // Case mid_re_start without its abandoned symbol: symbol 0 is read, a ring
+  // reset falls a quarter ring period before a ring edge with a status
+  // answer due there, and symbol 1 is read. Then a reset falls an eighth of
+  // a ring period before the edge, and symbol 3 is read, which takes the
+  // noise of symbol 1 as in the case. The settings are written again after
+  // each reset, and the core keeps its status count through them.
+  task automatic test_ring_reset();
+    logic [15:0] value;
+    int count;
+    int lead_ps;
+    real early_ns;
+    real late_ns;
+    load_case("mid_re_start");
+    if (case_symbols != 4 || case_abandoned[0] != 0 || case_abandoned[1] != 0 || case_abandoned[3] != 0
+        || case_prb[3] != case_prb[1] || case_reg[3] != case_reg[1]) begin
+      fail("case mid_re_start does not have the symbols of the test");
+      finish_run();
+    end
+    early_ns = RING_PERIOD_NS / 4.0;
+    late_ns = RING_PERIOD_NS / 8.0;
+    if ($value$plusargs("reset_lead_ps=%d", lead_ps)) begin
+      early_ns = real'(lead_ps) / 1000.0;
+    end
+    if ($value$plusargs("late_lead_ps=%d", lead_ps)) begin
+      late_ns = real'(lead_ps) / 1000.0;
+    end
+    symbol_settings(0);
+    read_status(value);
+    count = int'(value[15:8]);
+    single_symbol(0, count);
+    ring_reset_case("early", early_ns, 1'b0);
+    symbol_settings(1);
+    single_symbol(1, count);
+    ring_reset_case("late", late_ns, 1'b1);
+    symbol_settings(3);
+    single_symbol(3, count);
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------
 
@@ -1809,6 +2167,8 @@ module kootenay_ce_extra_tb;
       "arrival": test_arrival();
       "second_start": test_second_start();
       "late_extra": test_late_extra();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
       default: fail($sformatf("unknown test %s", test));
     endcase
     repeat (16) @(posedge clk);
