@@ -67,3 +67,7 @@ SIM_SDF_ANNOTATE := -sdf {side}:{scope}={file}
 # line a violation, with the time in ps first.
 SIM_SDF_ANNOTATED := ^\[sdf\] .*matched \(0 not found, 0 CELLTYPE mismatch\); IOPATH ([0-9]+) \(\1 applied\)
 SIM_SDF_CHECKED := ^\[tchk\] timing checks .*unit 1ps\)
+# Its count of the interconnect delays of one SDF file, with the total and the
+# applied ones as groups. It applies no delay whose load is a port of the
+# annotated scope, unless told to with -sdf_port_wires.
+SIM_SDF_INTERCONNECT := INTERCONNECT/PORT ([0-9]+) \(([0-9]+) applied
