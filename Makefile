@@ -671,6 +671,52 @@ netlist-bench-delays: $(LEVEL_TIMING) $(delay_sdfs)
 
 .PHONY: netlist-bench-delays
 
+# The extra bench with delays as a check of its own: the short runs of the
+# sign-off configuration and the reset runs, at SS and FF, at both levels, in
+# DELAY_JOBS jobs at once. The top's final netlist and SPEF come from
+# DELAY_TOP_DIR, so that a metal-only change can be checked in its own folder.
+# Every run must also leave unapplied exactly the interconnect delays that end
+# at a port of its level, which scripts/unapplied_delays.py lists.
+BENCH_DELAYS := $(CHECKS)/bench_delays
+DELAY_TOP_DIR ?= $(BUILD)/$(TOP)
+BENCH_DELAY_TIMEOUT ?= 3600
+BENCH_DELAY_RUNS ?= test=abandon,seed=3 test=abandon,seed=4 test=mid_re_reset,seed=5 test=mid_re_start,seed=6 \
+                    test=mid_re_abandon,seed=7 test=arrival,seed=13 test=second_start,seed=14 \
+                    test=mid_re_abandon,seed=7,fast_from_end=0 test=mid_re_abandon,seed=7,fast_from_end=1 \
+                    test=mid_re_abandon,seed=7,fast_from_end=2 test=late_extra,seed=15
+# runs that the configurations do not hold yet
+RESET_RUNS ?= test=core_reset,seed=16 test=ring_reset,seed=17
+comma := ,
+plusargs_of = +$(subst $(comma), +,$(1))
+
+bench_sdf_inputs = $(BUILD)/$(PARTITION)/final.v $(BUILD)/$(PARTITION)/$(PARTITION).spef \
+                   $(if $(filter $(TOP),$(1)),$(DELAY_TOP_DIR)/final.v $(DELAY_TOP_DIR)/$(TOP).spef $(BENCH_DELAYS)/top_dir.txt)
+
+# rewritten only when the folder changes, so that the top's SDF follows it
+$(BENCH_DELAYS)/top_dir.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(abspath $(DELAY_TOP_DIR))" | cmp -s - $@ || echo "$(abspath $(DELAY_TOP_DIR))" > $@
+
+define bench_sdf_rule
+$(BENCH_DELAYS)/$(1)_$(2).sdf: $(call bench_sdf_inputs,$(1)) $(call hashed,scripts/write_sdf.tcl constraints/$(1).func.sdc)
+	@mkdir -p $(BENCH_DELAYS)
+	LEVEL=$(1) CORNER=$(2) BUILD_DIR=$(BUILD) TOP_DIR=$(DELAY_TOP_DIR) SDF=$$@ \
+	  $(PNR) -log $(BENCH_DELAYS)/$(1)_$(2).log scripts/write_sdf.tcl \
+	  > /dev/null 2>&1 || { rm -f $$@; tail -5 $(BENCH_DELAYS)/$(1)_$(2).log; exit 1; }
+	@grep -h '^PASS sdf' $(BENCH_DELAYS)/$(1)_$(2).log
+endef
+$(foreach level,$(LEVELS),$(foreach corner,ss ff,$(eval $(call bench_sdf_rule,$(level),$(corner)))))
+
+bench-delays: $(foreach level,$(LEVELS),$(foreach corner,ss ff,$(BENCH_DELAYS)/$(level)_$(corner).sdf))
+	$(PYTHON) scripts/netlist_bench_delays.py $(BUILD) $(foreach level,$(LEVELS),--level $(level)) --corner ss --corner ff \
+	  --top-dir $(DELAY_TOP_DIR) --sdf "$(BENCH_DELAYS)/{level}_{corner}.sdf" --simulator "$(SIM_SDF) $(SIM_SDF_OPTIONS)" \
+	  --annotate "$(SIM_SDF_ANNOTATE)" --annotated "$(SIM_SDF_ANNOTATED)" --checked "$(SIM_SDF_CHECKED)" \
+	  --interconnect "$(SIM_SDF_INTERCONNECT)" --work $(BENCH_DELAYS) --jobs $(DELAY_JOBS) --timeout $(BENCH_DELAY_TIMEOUT) \
+	  $(foreach run,$(BENCH_DELAY_RUNS) $(RESET_RUNS),--only $(run)) \
+	  $(foreach run,$(RESET_RUNS),--run "$(call plusargs_of,$(run))")
+
+.PHONY: bench-delays
+
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(HASHES) $(CI) $(HANDOFF)
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Extra bench on the final netlists of each level, with the delays of one corner or none."""
+"""Extra bench on the final netlists of each level, with the delays of one or more corners, or none."""
 import argparse
 import concurrent.futures
 import json
@@ -11,6 +11,7 @@ import tomllib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_shift import Failure, SRAM_MODEL, read_modules, write_cell_models, run_simulator  # noqa: E402
+import unapplied_delays  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PARTITION = "ce_antenna"
@@ -28,7 +29,8 @@ FIRST_STAGE = re.compile(r"_sync\.stage1\$")
 RESET_CHANGE = r"^asynchronous input (\w+) changes at ([\d.]+) ns$"
 
 # cycles of each test in the runs of release 1.3, to start the longest first
-LENGTH = {"test=row_read": 107721, "test=row": 54734, "test=arrival": 14694, "test=second_start": 9796}
+LENGTH = {"test=row_read": 107721, "test=row": 54734, "test=arrival": 14694, "test=second_start": 9796,
+          "test=core_reset": 5714, "test=ring_reset": 4544}
 
 
 def design_files(path):
@@ -130,9 +132,9 @@ def violations_of(path, log, closing):
     return found
 
 
-def level_job(args, level, sdf, clocks, work):
-    """Sources, SDF scopes and runs of one level."""
-    delays = args.corner != "none"
+def level_job(args, level, corner, sdf, clocks, work):
+    """Sources, SDF scopes and runs of one level at one corner."""
+    delays = corner != "none"
     config = os.path.join(ROOT, "signoff", f"{level}.toml")
     with open(config, "rb") as stream:
         benches = tomllib.load(stream).get("extra_bench", [])
@@ -140,7 +142,7 @@ def level_job(args, level, sdf, clocks, work):
         raise Failure(f"{config} has no extra bench")
 
     partition_netlist = os.path.join(args.build, PARTITION, "final.v")
-    top_netlist = os.path.join(args.build, TOP, "final.v")
+    top_netlist = os.path.join(args.top_dir or os.path.join(args.build, TOP), "final.v")
     netlists = [partition_netlist] + ([top_netlist] if level == TOP else [])
     for netlist in netlists:
         if not os.path.isfile(netlist):
@@ -187,15 +189,21 @@ def level_job(args, level, sdf, clocks, work):
     else:
         scopes = [f"{BENCH_INSTANCE}.{LAYOUT_INSTANCE}"]
 
+    # Runs that the configuration does not hold yet take its first bench.
+    held = {plusargs for bench in benches for plusargs in bench["plusargs"]}
+    extra = [plusargs for plusargs in args.run if plusargs not in held]
+    if extra:
+        benches = benches + [dict(benches[0], plusargs=extra)]
+
     runs = []
     for bench in benches:
         files = [os.path.join(ROOT, name) for name in bench["files"]]
         includes = [f"+incdir+{os.path.join(ROOT, folder)}" for folder in bench.get("inc", [])]
         for plusargs in bench["plusargs"]:
             name = plusargs.replace("+", "").replace(" ", ",")
-            if args.only and name not in args.only:
+            if args.only and name not in args.only and plusargs not in args.run:
                 continue
-            runs.append({"level": level, "name": name, "plusargs": plusargs, "top": bench["top"],
+            runs.append({"level": level, "corner": corner, "name": name, "plusargs": plusargs, "top": bench["top"],
                          "sources": sources + files, "includes": includes, "scopes": scopes, "sdf": sdf,
                          "folder": os.path.join(work, name)})
     return runs
@@ -205,7 +213,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("build", help="build folder with the levels' final netlists")
     parser.add_argument("--level", action="append", choices=(PARTITION, TOP), required=True)
-    parser.add_argument("--corner", choices=("ss", "ff", "none"), required=True)
+    parser.add_argument("--corner", action="append", choices=("ss", "ff", "none"), required=True,
+                        help="corner, given once or more; the runs of all corners share the jobs")
     parser.add_argument("--sdf", default="{level}_{corner}.sdf",
                         help="SDF of each level at the corner, with the mean clock arrivals beside it in .clocks")
     parser.add_argument("--simulator", required=True,
@@ -215,24 +224,46 @@ def main():
     parser.add_argument("--annotated", default="", help="pattern of the simulator's line for each SDF file annotated")
     parser.add_argument("--checked", default="",
                         help="pattern of the simulator's line that closes its timing check report, in ps")
+    parser.add_argument("--interconnect", default="",
+                        help="pattern of the simulator's interconnect delays of one SDF file, with the total and "
+                             "the applied count as groups; every run must leave exactly those unapplied that "
+                             "end at a port of the level")
     parser.add_argument("--work", required=True, help="folder for the logs, a folder a level")
     parser.add_argument("--jobs", type=int, default=1, help="runs at once")
     parser.add_argument("--only", action="append", default=[], help="run only these runs, named as test=row,seed=1")
+    parser.add_argument("--run", action="append", default=[],
+                        help="plusargs of a run that the configuration does not hold, as +test=core_reset +seed=16")
+    parser.add_argument("--top-dir", default="", help="folder of the top's final netlist, if not the build folder's")
     parser.add_argument("--timeout", type=int, default=7200)
     args = parser.parse_args()
     started = time.time()
-    delays = args.corner != "none"
-    corner = args.corner if delays else "zero delay"
+    corners = list(dict.fromkeys(args.corner))
+    delays = any(corner != "none" for corner in corners)
+    if delays and "none" in corners:
+        raise Failure("runs with and without delays need calls of their own, since their simulator commands differ")
     if delays and ("{sdf}" not in args.simulator or not args.annotate or not args.annotated or not args.checked):
         raise Failure("a corner needs {sdf} in the simulator command, --annotate, --annotated and --checked")
     if delays and "{violations}" not in args.simulator:
         raise Failure("a corner needs {violations} in the simulator command")
 
+    # The unapplied interconnect delays that each level's SDF explains
     runs = []
-    for level in args.level:
-        sdf = args.sdf.format(level=level, corner=args.corner)
-        runs += level_job(args, level, sdf, os.path.splitext(sdf)[0] + ".clocks",
-                          os.path.abspath(os.path.join(args.work, level)))
+    explained = {}
+    for corner in corners:
+        for level in args.level:
+            sdf = args.sdf.format(level=level, corner=corner)
+            work = os.path.join(args.work, corner, level) if len(corners) > 1 else os.path.join(args.work, level)
+            runs += level_job(args, level, corner, sdf, os.path.splitext(sdf)[0] + ".clocks", os.path.abspath(work))
+            if delays and args.interconnect:
+                netlist = os.path.join(args.top_dir or os.path.join(args.build, TOP), "final.v") if level == TOP \
+                    else os.path.join(args.build, PARTITION, "final.v")
+                listing = os.path.join(work, f"unapplied_{level}_{corner}.txt")
+                try:
+                    count, total, summary = unapplied_delays.explain(sdf, netlist, level, listing)
+                except unapplied_delays.Failure as failure:
+                    raise Failure(str(failure))
+                explained[(level, corner)] = (count, total)
+                print(f"{level} {corner}: {summary}, listed in {listing}", flush=True)
     if args.only:
         missing = set(args.only) - {run["name"] for run in runs}
         if missing:
@@ -247,7 +278,7 @@ def main():
             os.remove(violations)
         if delays:
             annotations = " ".join(
-                args.annotate.format(side=SIDES[args.corner], scope=f"{run['top']}.{scope}",
+                args.annotate.format(side=SIDES[run["corner"]], scope=f"{run['top']}.{scope}",
                                      file=os.path.abspath(run["sdf"]))
                 for scope in run["scopes"])
             command = command.replace("{sdf}", annotations).replace("{violations}", violations)
@@ -263,7 +294,7 @@ def main():
         futures = {pool.submit(simulate, run): run for run in order}
         for future in concurrent.futures.as_completed(futures):
             run = futures[future]
-            label = f"{run['level']} {corner}"
+            label = f"{run['level']} {run['corner'] if delays else 'zero delay'}"
             try:
                 status, log, seconds, violations = future.result()
             except Failure as failure:
@@ -309,6 +340,15 @@ def main():
                 if len(annotated) < len(run["scopes"]):
                     passed = False
                     first = first or f"SDF annotated in {len(annotated)} of {len(run['scopes'])} scopes"
+                if args.interconnect:
+                    count, total = explained[(run["level"], run["corner"])]
+                    counts = [(int(whole), int(applied)) for whole, applied in re.findall(args.interconnect, log, flags=re.M)]
+                    wrong = [f"{whole - applied} of {whole}" for whole, applied in counts
+                             if whole != total or whole - applied != count]
+                    if len(counts) != len(run["scopes"]) or wrong:
+                        passed = False
+                        first = first or (f"interconnect delays unapplied: {', '.join(wrong) or 'no count'} "
+                                          f"in {len(counts)} scopes, {count} of {total} explained")
             cycles = re.search(r"^(\d+) cycles,", log, flags=re.M)
             figures = f"{cycles.group(1) if cycles else '-':>7} cycles {seconds:7.1f} s"
             if settled:
@@ -319,6 +359,7 @@ def main():
                 faults.append(f"{label} {run['plusargs']}: {first or 'no verdict'}")
 
     levels = " and ".join(args.level)
+    corner = " ".join(corners) if delays else "zero delay"
     summary = f"{len(runs)} runs of the extra bench on {levels} in {args.build}, {time.time() - started:.0f} s"
     if faults or not runs:
         print(f"FAIL netlist bench {corner}: {len(faults)} of {len(runs)} runs failed, {summary}")

@@ -23,9 +23,12 @@ set side [dict get {ss max ff min} $corner]
 set partition_netlist [file join $build $partition final.v]
 set partition_spef [file join $build $partition $partition.spef]
 set files [list $partition_netlist $partition_spef]
+# The top's netlist and parasitics may lie in a folder of their own, such as
+# that of a metal-only change.
+set top_dir [expr {[info exists ::env(TOP_DIR)] && $::env(TOP_DIR) ne "" ? $::env(TOP_DIR) : [file join $build $top]}]
 if {$level eq $top} {
-    set top_netlist [file join $build $top final.v]
-    set top_spef [file join $build $top $top.spef]
+    set top_netlist [file join $top_dir final.v]
+    set top_spef [file join $top_dir $top.spef]
     lappend files $top_netlist $top_spef
 }
 set sdc [file join $root constraints $level.func.sdc]
