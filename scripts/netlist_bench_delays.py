@@ -28,9 +28,10 @@ SIDES = {"ss": "max", "ff": "min"}
 FIRST_STAGE = re.compile(r"_sync\.stage1\$")
 RESET_CHANGE = r"^asynchronous input (\w+) changes at ([\d.]+) ns$"
 
-# cycles of each test in the runs of release 1.3, to start the longest first
-LENGTH = {"test=row_read": 107721, "test=row": 54734, "test=arrival": 14694, "test=second_start": 9796,
-          "test=core_reset": 5714, "test=ring_reset": 4544}
+# cycles of each test in the runs of releases 1.3 to 1.5, to start the longest first
+LENGTH = {"test=row_read": 107721, "test=row": 54734, "test=late_extra": 15561, "test=arrival": 14694,
+          "test=second_start": 9796, "test=abandon": 7252, "test=mid_re_reset": 6986, "test=mid_re_abandon": 6154,
+          "test=core_reset": 5714, "test=ring_reset": 4535, "test=mid_re_start": 3623}
 
 
 def design_files(path):
@@ -78,13 +79,22 @@ def clock_of(port):
     return "ring_clk" if port.startswith("ring_") else "clk"
 
 
-def write_wrapper(path, module, inner, arrivals, asynchronous):
+def constant_inputs(sdc):
+    """Inputs that the level's constraints hold constant in this mode."""
+    with open(sdc) as handle:
+        return set(re.findall(r"^\s*set_case_analysis\s+[01]\s+\[get_ports\s+(\w+)\]", handle.read(), flags=re.M))
+
+
+def write_wrapper(path, module, inner, arrivals, asynchronous, constant=frozenset()):
     """Module that takes the netlist's place and delays each input by its clock's mean arrival.
 
     The port budgets count from the mean clock arrival at the registers, but
     the bench, and the RTL of the top at the partition level, change their
     outputs at the clock pin's edge. Clocks and asynchronous inputs go
     straight through, and each change of an asynchronous input is printed.
+    So do the inputs that the mode holds constant (scan_en, scan_mode), which
+    the bench sets at time zero: delayed, they would still be unknown at the
+    first edges and reach the scan multiplexers of the output registers.
     """
     lines = ["`timescale 1ns/1ps", f"module {module} ("]
     lines.append(",\n".join(f"  {port}" for port in inner.ports))
@@ -97,7 +107,7 @@ def write_wrapper(path, module, inner, arrivals, asynchronous):
     for port in inner.ports:
         if port in asynchronous:
             lines.append(f'  always @({port}) $display("asynchronous input {port} changes at %0.3f ns", $realtime);')
-        if inner.direction[port] == "input" and port not in CLOCKS and port not in asynchronous:
+        if inner.direction[port] == "input" and port not in CLOCKS and port not in asynchronous and port not in constant:
             span = inner.ranges.get(port)
             width = f"[{span[0]}:{span[1]}] " if span else ""
             lines.append(f"  wire {width}{port}_late;")
@@ -170,8 +180,8 @@ def level_job(args, level, corner, sdf, clocks, work):
         wrapper = os.path.join(work, f"{level}_wrapper.v")
         layout = modules[level]
         layout.name = inner
-        write_wrapper(wrapper, level, layout, arrivals,
-                      asynchronous_inputs(os.path.join(ROOT, "constraints", f"{level}.func.sdc")))
+        sdc = os.path.join(ROOT, "constraints", f"{level}.func.sdc")
+        write_wrapper(wrapper, level, layout, arrivals, asynchronous_inputs(sdc), constant_inputs(sdc))
         sources += netlists[:-1] + [renamed, wrapper]
     else:
         sources += netlists
