@@ -818,7 +818,7 @@ BENCH_DELAY_RUNS ?= test=abandon,seed=3 test=abandon,seed=4 test=mid_re_reset,se
                     test=mid_re_abandon,seed=7 test=arrival,seed=13 test=second_start,seed=14 \
                     test=mid_re_abandon,seed=7,fast_from_end=0 test=mid_re_abandon,seed=7,fast_from_end=1 \
                     test=mid_re_abandon,seed=7,fast_from_end=2 test=late_extra,seed=15
-# runs that the configurations do not hold yet
+# the reset runs, which only the fixed top's configuration holds
 RESET_RUNS ?= test=core_reset,seed=16 test=ring_reset,seed=17
 comma := ,
 plusargs_of = +$(subst $(comma), +,$(1))
@@ -850,6 +850,12 @@ bench-delays: $(foreach level,$(LEVELS),$(foreach corner,ss ff,$(BENCH_DELAYS)/$
 	  $(foreach run,$(RESET_RUNS),--run "$(call plusargs_of,$(run))")
 
 .PHONY: bench-delays
+
+# the same on the fixed top of release 1.5
+meco-reset-bench-delays: $(RESET)/$(TOP)/final.v $(RESET)/$(TOP)/$(TOP).spef
+	$(MAKE) --no-print-directory bench-delays DELAY_TOP_DIR=$(RESET)/$(TOP)
+
+.PHONY: meco-reset-bench-delays
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(HASHES) $(CI) $(HANDOFF)
