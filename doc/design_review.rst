@@ -826,3 +826,88 @@ alone, and such a cell refuses new pin connections. The metal-only flow
 clears the flag on each spare that it uses before rewiring it. A spare flop
 is left free, because a dont_touch flop stops the tree builder from moving
 its clock pin to a leaf.
+
+Release 1.5 plan
+----------------
+
+Release 1.5 times the core reset's assertion into the interface registers
+and meets it on the routed top of release 1.4 with a metal-only change. The
+plan was reviewed before the change was written, and five faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R10-1
+     - high
+     - The first plan said that a fall later than 226 ps before edge k
+       counts at the next edge. The synchronizer clears at once and the
+       output registers reset synchronously, so in RTL and zero-delay runs a
+       fall 100 ps before k is taken at k, and at FF any fall more than about
+       80 ps before k is. A bench written from that sentence fails on the
+       RTL. Near the edge the three outputs can also split across k and k+1.
+     - A fall at least a quarter period before k is taken at k. A later fall
+       is taken at k or k+1 by each output on its own, and cycle k's values
+       are not specified. The bench checks the defined cases only.
+     - The interface's reset table, and the extra bench's runs
+       ``core_reset`` and ``ring_reset`` on the RTL and with delays at SS and
+       FF at both levels (``make meco-reset-bench-delays``).
+   * - R10-2
+     - high
+     - The metal-only flow knew register operations only. The
+       synchronizer's output is the bypass AO22, not a register, a rebuilt
+       cone stops at buffers and shared nets, and changed nets routed on M2
+       and M3 only, too slow for the 132 um from the synchronizer to
+       ``hword_valid``'s register.
+     - A net split: named loads move to a new branch of buffer and inverter
+       spares from a named pin, with repeaters at most 60 um apart and route
+       layers chosen from the branch's reach, up to M7. It was rehearsed on
+       its own first, and the frozen layers were set from the layers that
+       the fix used (M1 to M6).
+     - The split rehearsal, the split check and ``make
+       meco-split-negative``, and sign-off ``frozen`` of the reset
+       configuration.
+   * - R10-3
+     - medium
+     - Segments that end at the clear pin and start again at the
+       synchronizer's output leave out the flop's clear arc, its inverter
+       and the bypass AO22, and a clear arc picked from the table at one
+       slew can be low. A bound from stage 2's QN makes that pin a
+       startpoint and cuts the release edge's setup and hold checks.
+     - Both timers carry a path through the clear arc once
+       ``sta_preset_clear_arcs_enabled`` is set, so each compare point has
+       one bound from its reset pin, and the clear arc is timed at the
+       layout's slew and load with the 5% derate.
+     - Sign-off timing of the reset configuration, ``make
+       meco-reset-reset-path``, and the derivation in the specification.
+   * - R10-4
+     - medium
+     - The failing record of 1.4 ran on the first 1.4 top, which still had
+       the readout of 1.2, so "fails on 1.4, passes on the fix" could not be
+       shown from it.
+     - The cycle-1 runs with delays and the new bounds ran on the released
+       1.4 top first.
+     - The bounds on 1.4 (run 23, -54.9 ps), ``make reset-path`` on 1.4,
+       and the bench with delays on 1.4.
+   * - R10-5
+     - medium
+     - ``ring_rst_n`` kept 4 ns to the clear pins, and nothing bounded the
+       ring synchronizer to ``ring_out_valid``'s register.
+     - One bound from ``ring_rst_n`` to that register against a quarter
+       ``ring_clk`` period, in the functional mode only. It passes on 1.4,
+       so it is not listed as failing there.
+     - Sign-off timing of the reset configuration, and the run
+       ``ring_reset`` with delays.
+
+The three output registers run on the ungated ``clk``, so no clock gate's
+enable is a compare point. The derivation takes the early-derated clock
+arrival and the 30 ps setup uncertainty. The bounds are in the functional
+mode only, because in the shift mode the bypass lets ``rst_n`` reach every
+core register. The branch starts after the bypass AO22, so that the shift
+mode drives it too, and equivalence, which holds ``scan_mode`` at 0, sees a
+branch of the same logical reset.
