@@ -868,6 +868,66 @@ mutants, with the five survivors of release 1.2 below, and the runs cover
 in 1.2. The partition keeps its figures of 1.2, now with the status runs in
 its configuration too.
 
+Resets close to an edge
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface takes a core reset at edge k when ``rst_n`` falls at least a
+quarter ``clk`` period (226 ps) before that edge at the pins, so
+``hword_valid``, ``hword_ready`` and ``llr_out_valid`` are low from edge k
+on. A later fall is taken at k or at k+1, by each output on its own, and
+their values in cycle k are not defined. ``ring_rst_n`` has the same rule
+with a quarter ``ring_clk`` period (1 ns) and ``ring_out_valid``. Two runs
+check the defined cases in the middle of traffic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it sends and checks
+   * - ``test=core_reset +seed=16``
+     - case ``mid_re_reset`` without its two cut symbols. Symbol 0 is read,
+       and with its estimates held the bench sends twelve requests and
+       twelve LLR beats back to back, so that an H word, a beat and
+       ``hword_ready`` are all due high at edge k. ``rst_n`` falls a quarter
+       period before k, and all three outputs must be low from k until the
+       reset rises 32 cycles later. Symbols 2 and 3 are then read from a
+       fresh tracker, and the second case lets ``rst_n`` fall an eighth of a
+       period before k, with the outputs judged from k+1 on. Symbol 5 is
+       read last. The status count starts again from 0 after each reset.
+   * - ``test=ring_reset +seed=17``
+     - case ``mid_re_start`` without its abandoned symbol. Symbol 0 is read,
+       and while the ring reads the status in every ring cycle, so that an
+       answer is due at ring edge k, ``ring_rst_n`` falls 1 ns before k.
+       ``ring_out_valid`` must be low from k until the reset rises 8 ring
+       cycles later. Symbol 1 is read with the settings written again, the
+       second case falls 0.5 ns before k and is judged from k+1 on, and
+       symbol 3, which takes the noise of symbol 1, is read last.
+
+Each case first runs once without the reset, and all its outputs must then
+be high in the cycle after edge k, so that the case is seen to test every
+output. The bench places the fall from the clock's falling edge with its own
+period variable and prints the lead that it measured and the edge::
+
+   core reset case early: rst_n falls 226 ps before edge 1511, all three outputs high after that edge without the reset: yes
+   core reset case early: low from edge 1511 on, checked in cycles 1512 to 1542: hword_valid pass, hword_ready pass, llr_out_valid pass
+
+The core monitor leaves out its own reset check for the one cycle after the
+edge that a late fall precedes, and the ring monitor drops the frames in
+flight when a ring reset comes. Neither happens in the other runs. The LLR
+beats are judged only in ``test=core_reset``, where each must come out two
+cycles later with its data. ``+reset_lead_ps=N`` and ``+late_lead_ps=N``
+move the fall of the first and the second case to N ps before the edge, or
+after it for a negative N.
+
+Both runs pass on the RTL. Each check failed on a bad input: with
+``+reset_lead_ps=-100`` the first case of each run falls after edge k and
+fails on every output it judges, with ``+late_lead_ps=-1000`` (core) and
+``-5000`` (ring) the second case falls after edge k+1 and fails, and with the
+RTL's reset of ``word_valid`` taken out of the readout ``test=core_reset``
+fails on ``hword_valid`` in the first case (``cycle 1512: hword_valid 1 after
+the core reset``). The second case passes that copy, because the register's
+input stage is cleared at k, so ``hword_valid`` is low again from k+1.
+
 Extra bench on the final netlists with delays
 ---------------------------------------------
 
@@ -928,7 +988,11 @@ clock, ``ring_clk``'s for the ``ring_*`` inputs and ``clk``'s for the rest.
 The clocks are not delayed, and neither are the top's ``rst_n`` and
 ``ring_rst_n``, whose constraints time them from the port with no hold and
 no budget against the clock. In a first try they were delayed too, and the
-top then failed in cycle 1 at FF as well as at SS (see below). The
+top then failed in cycle 1 at FF as well as at SS (see below). Nor are
+``scan_en`` and ``scan_mode``, which the function constraints hold at 0. The
+bench sets them at time zero, and delayed by the mean arrival they were still
+unknown when the first edges reached the scan multiplexers of the top's
+output registers, which is what failed the top at SS in cycle 1. The
 partition's ``rst_n`` comes from the spine's registers and is delayed
 like any other input. The timer measures the means in the session that
 writes the SDF, with the same delays and without the SRAMs and clock gates.
@@ -1054,6 +1118,8 @@ once).
 Every cell and every cell delay of the SDFs found its place in the netlists,
 and so did every interconnect delay but 760 of 589,474 at the top and 158 of
 141,541 at the partition, which the simulator left out without naming them.
+They are the delays from each level's output buffers to its output ports
+(see "Unapplied interconnect delays" below).
 At SS 4,412 violations at the partition and 2,939 at
 the top fall into the first two cycles, and at FF 0 and 2,642. The
 synchronizers' first stages had up to 7 in a run at SS and none at FF, and
@@ -1080,6 +1146,16 @@ the interface should allow one more cycle after a reset that falls this
 close to an edge, or the assertion path from the synchronizer to the
 spine's registers should be timed.
 
+A later look found another cause for the failure in cycle 1. The wrapper
+delayed ``scan_en`` by the mean arrival (489 ps at SS), so the scan enable
+pins of the output registers were still unknown at the first edges, and the
+registers took x whatever the reset did. With ``scan_en`` passed straight
+through the top passes cycle 1 at SS, and with ``scan_mode`` alone passed
+through it still fails. The reset's assertion path is close to the limit all
+the same: in ``test=core_reset`` at SS the top takes a fall 226 ps before the
+edge at that edge, but not one 150 ps before it (see "Resets close to an
+edge" and the record of the reset runs).
+
 The check was seen to fail on a bad input. In a copy of the partition's SS
 SDF the clock-to-output delay of one descrambler flop
 (``u_descramble.expecting``) was raised from 61 ps to 1,000 ps, longer than
@@ -1092,6 +1168,75 @@ The runs of 100,000 cycles take close to two hours each with delays, so
 ``test=row_read`` was stopped at both levels before it finished, a quarter
 of the way through at the partition, and it did not run at FF. The runs
 without delays stand in for it.
+
+The check with delays
+~~~~~~~~~~~~~~~~~~~~~
+
+``make bench-delays`` is the extra bench with delays as a check of its own.
+It runs the short runs of the sign-off configurations (``test=abandon`` with
+seeds 3 and 4, ``mid_re_reset``, ``mid_re_start`` and ``mid_re_abandon``
+with seeds 5 to 7), the status runs (``arrival``, ``second_start``, the three
+``mid_re_abandon +fast_from_end`` runs and ``late_extra``) and the two reset
+runs, at SS and FF and at both levels, 52 runs in all. The runs of both
+corners share one pool of ``DELAY_JOBS`` jobs, the longest first. The rows
+are left out for their run time. The reset runs are given on the command
+line until the configurations hold them, and a run that a configuration
+already holds is not run twice.
+
+The top's final netlist and SPEF are taken from ``DELAY_TOP_DIR``, which is
+``build/kootenay_ce`` unless set, so that a metal-only change can be checked
+from its own folder. Its SDFs are written into ``build/checks/bench_delays``
+and are written again when that folder or its files change. The check fails
+when any run fails, cannot start, leaves no report or runs past
+``BENCH_DELAY_TIMEOUT`` (an hour).
+
+On release 1.4 all 52 runs pass, in 33 minutes with six jobs (1,974 s, of
+11,473 s of run time). The longest runs are ``late_extra`` and ``arrival``,
+7 to 9 minutes each, and the shortest ``mid_re_start`` and ``ring_reset``,
+under 2 minutes. The top takes a core reset that falls 226 ps before an edge
+at that edge at SS, but not one that falls 150 ps before it, and a ring
+reset 500 ps before a ring edge but not 200 ps before it.
+
+Unapplied interconnect delays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The simulator applies every interconnect delay of an SDF but those whose load
+is a port of the scope that it annotates. Such an entry runs from the output
+buffer of the level to the level's output port, and no wire inside the scope
+carries it. ``scripts/unapplied_delays.py`` sorts every ``INTERCONNECT``
+entry by its ends and lists the unapplied ones by net, with the driving cell,
+the delay and the port's role, in ``unapplied_LEVEL_CORNER.txt`` beside the
+runs. Every run must leave exactly that many unapplied in each scope that it
+annotates, and the same total, or it fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Entries
+     - From a port
+     - To a port (unapplied)
+     - Largest unapplied, SS
+   * - ``ce_antenna``
+     - 141,541
+     - 91
+     - 158
+     - 4.01 ps
+   * - ``kootenay_ce``
+     - 589,474
+     - 411
+     - 760
+     - 6.55 ps
+
+Every unapplied entry is driven by an output buffer (``outputNNNN/Y``). None
+lies on a clock or a reset net, since both are inputs. At the top, 724 are on
+the interface outputs that the bench judges (``hword_valid``, ``hword_ready``,
+``llr_out_valid``, ``ring_out_valid`` and their data) and 36 on
+``scan_out``. At the partition, 150 are on the outputs that the top's RTL
+takes (``hpart_data``, ``hpart_noise``, ``est_done``, ``est_status`` and
+``seq_credit``) and 8 on ``scan_out``. The largest, 6.55 ps on
+``llr_out_data``, is under 1% of the period, and the bench samples the
+outputs at the next edge, so leaving them out moves no sample.
 
 Checks of the spare cells and of a metal-only change
 ----------------------------------------------------
