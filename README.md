@@ -143,6 +143,9 @@ Metal-only changes). `make netlist-bench-delays` runs the extra bench of both
 levels on the final netlists with the layout's SDF delays and timing checks,
 at SS and FF, and is left out of `make signoff` for its run time
 (Kootenay-CE verification, "Extra bench on the final netlists with delays").
+`make bench-delays` runs its short runs, its status runs and the reset runs
+at both corners and levels as a check of its own, `DELAY_JOBS` at once, with
+the top's netlist and SPEF taken from `DELAY_TOP_DIR`.
 `make handoff` writes the views for the chip team into `build/handoff`, the
 spare list of each level among them (Kootenay-CE integration, Using the
 views). `make check-pin-order` compares doc/pin_order.rst with the
