@@ -896,6 +896,11 @@ doc/images/%_spare_use.png: $(SPARE_REHEARSAL)/%/final.def scripts/picture.tcl
 	$(call picture_view,$*,spare_use,$<)
 	convert $(BUILD)/$*/final_spare_use.png -resize 1000x -colors 32 $@
 
+# the spares that the core reset's fix took, on the fixed top
+doc/images/$(TOP)_reset_spares.png: $(RESET)/$(TOP)/final.def scripts/picture.tcl
+	$(call picture_view,$(TOP),spare_use,$<)
+	convert $(BUILD)/$(TOP)/final_spare_use.png -resize 1000x -colors 32 $@
+
 spare-pictures: $(foreach level,$(LEVELS),doc/images/$(level)_spares.png)
 .PHONY: spare-pictures
 
