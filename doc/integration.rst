@@ -429,7 +429,9 @@ Using the views
 ---------------
 
 ``make handoff`` builds one folder a level under ``handoff/`` in the build
-folder, from the final layout of the checkout. ``SHA256SUMS`` holds the
+folder, from the final layout of the checkout. The top of release 1.5 is the
+routed top of 1.4 with the core reset's metal-only fix, so its views come
+from that fix's folder (``build/reset/kootenay_ce``). ``SHA256SUMS`` holds the
 checksum of every file, and ``COMMIT`` names the commit that the folder was
 built from (with ``-dirty`` when the checkout had changes).
 
@@ -453,7 +455,10 @@ built from (with ``-dirty`` when the checkout had changes).
    * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
      - parasitics of the final layout at each corner
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - constraints of each mode as read on the final layout
+     - constraints of each mode as read on the final layout. The top's
+       functional constraints hold the reset assertion's bounds and begin
+       with ``set ::sta_preset_clear_arcs_enabled 1``, without which the
+       timer finds no path to those bounds' registers
    * - ``LEVEL.spares.csv``
      - spare cells of the final layout, one a line below a comment line:
        name, kind, master, placement point in um as the DEF gives it,

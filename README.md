@@ -11,17 +11,18 @@ generator, the ring node and the readout.
 
 <img src="doc/images/kootenay_ce.png" width="200">
 
-**Status: release 1.4, signed off.** Release 1.4 is an ECO-ready base: both
-levels laid out again from the RTL with the status fix of release 1.3 merged
-into the readout, with spare cells on a grid of at most 20 um over every area
-of standard-cell rows at both levels, and with a metal-only ECO flow that a
-rehearsal at each level has qualified at unchanged function, with the base
-layers frozen. Both levels pass their whole sign-off (SIGNOFF PASS, recorded
-in `runs/signoff.csv`) from one `make signoff` of a clean checkout, the
-project's own checks pass with the spare check among them, flat timing holds
-every partition budget in all four placed contexts, `signoff run --release`
-passes at both levels, and both rehearsals pass their sign-off. See
-[Release 1.4](#release-14).
+**Status: release 1.5, signed off.** Release 1.5 is the partition of
+release 1.4 and the routed top of release 1.4 with one metal-only change:
+the core reset now reaches the three interface registers that must be low on
+the edge after it falls (`hword_valid`, `hword_ready`, `llr_out_valid`) on a
+branch of four spare cells, and the constraints of the new top bound that
+assertion path. The partition, the 1.4 top and the fixed top pass their
+whole sign-off (SIGNOFF PASS, recorded in `runs/signoff.csv`) from one `make
+signoff` of a clean checkout, which builds the 1.4 base and applies the
+change to it, the project's own checks pass on the base and on the fixed top,
+the extra bench passes on the fixed top's netlists with the layout's delays
+at SS and FF, and `signoff run --release` passes for all three
+configurations. See [Release 1.5](#release-15).
 
 ## Targets and results
 
@@ -130,22 +131,28 @@ the RTL, the early sign-off of both levels, the floorplan check and the pin
 order check, in about 15 minutes.
 
 `make signoff` builds both levels of release 1.4 from the RTL to GDS, runs
-the whole sign-off of the partition and then of the top, and then the
-project's own checks: SLVT share, floorplan and routed layout with each
-chain's clock and the spare flops apart, scan shift through every chain, the
-spare check of each level and its run on a DEF without a column of groups,
-reset from unknown state, flat timing against the partition budgets and
-clocks at the port registers. `make meco-rehearsal` rehearses a metal-only fix
-at both levels on the routed base: it rebuilds a few registers' next state
-from spare cells, clones one onto a spare flop, signs off both results with
-the base layers frozen and runs their own checks (Kootenay-CE integration,
-Metal-only changes). `make netlist-bench-delays` runs the extra bench of both
-levels on the final netlists with the layout's SDF delays and timing checks,
-at SS and FF, and is left out of `make signoff` for its run time
-(Kootenay-CE verification, "Extra bench on the final netlists with delays").
-`make bench-delays` runs its short runs, its status runs and the reset runs
-at both corners and levels as a check of its own, `DELAY_JOBS` at once, with
-the top's netlist and SPEF taken from `DELAY_TOP_DIR`.
+the whole sign-off of the partition and then of the top, applies the core
+reset's metal-only fix to the routed top (`build/reset/kootenay_ce`), signs
+off that top of release 1.5 with its own configuration
+(`signoff/kootenay_ce_reset.toml`), and then runs the project's own checks.
+On the base they are as in 1.4: SLVT share, floorplan and routed layout with
+each chain's clock and the spare flops apart, scan shift through every
+chain, the spare check of each level and its run on a DEF without a column
+of groups, reset from unknown state, flat timing against the partition
+budgets and clocks at the port registers. On the fixed top they are SLVT
+share, the routed layout, scan shift, the spare check with the used spares
+taken out, the split check, flat timing with the reset assertion's bounds,
+clocks at the port registers, the reset assertion path (`make reset-path`
+judges it on any build folder), reset from unknown state, and the extra
+bench with the layout's delays at SS and FF at both levels (Kootenay-CE
+verification, "The check with delays"). `make meco-rehearsal` rehearses a
+metal-only fix at both levels on the routed base: it rebuilds a few
+registers' next state from spare cells, clones one onto a spare flop, signs
+off both results with the base layers frozen and runs their own checks, and
+`make meco-split-kootenay_ce` with `make meco-split-checks` rehearses a net
+split alone (Kootenay-CE integration, Metal-only changes). `make
+netlist-bench-delays` runs every run of the extra bench of both levels with
+delays, the rows of 100,000 cycles among them, which take about three hours.
 `make handoff` writes the views for the chip team into `build/handoff`, the
 spare list of each level among them (Kootenay-CE integration, Using the
 views). `make check-pin-order` compares doc/pin_order.rst with the
@@ -153,7 +160,10 @@ floorplans' pin lists. `make cases` regenerates the testbench's cases from
 the reference model, `make pictures` and `make spare-pictures` the pictures.
 
 An earlier release is rebuilt from its own commit, in a clean checkout with
-an empty build folder: `git checkout 5e9fc15` (release 1.3) and
+an empty build folder: `git checkout 8692f18` (release 1.4) and `make
+signoff THREADS=8` rebuild both levels of 1.4 and sign them off, and `make
+meco-rehearsal` then rehearses the metal-only flow on them. `git checkout
+5e9fc15` (release 1.3) and
 `make signoff THREADS=8` rebuild release 1.2's layouts and the functional ECO
 of release 1.3 on its top, and sign off all three. The same command at
 40c6812 (release 1.2), 80d4c3d (release 1.1) and 68c39d1 (release 1.0)
@@ -175,7 +185,82 @@ rebuilds those releases.
 | `doc/` | specification, interface, integration notes, pin order, budgets, review table, verification plan |
 | `runs/` | run table and run records |
 
-## Release 1.4
+## Release 1.5
+
+Release 1.5 states when a reset is taken and holds the core reset's
+assertion path to it. The interface now says that a fall of `rst_n` at
+least 226 ps (a quarter period) before a `clk` edge k at the pins is taken
+at k, so that `hword_valid`, `hword_ready` and `llr_out_valid` are low from
+k on, and that a later fall is taken at k or k+1 by each output on its own;
+the same holds for `ring_rst_n` and `ring_out_valid` with 1 ns. Until now no
+constraint bounded the path from the reset pin through the synchronizer's
+clear and the spine's reset tree to those registers, because the timer does
+not time through a clear arc by default. The new file
+`constraints/kootenay_ce.reset.sdc` turns those arcs on and bounds each
+compare point from its reset pin, with the derivation in the specification
+("Reset assertion"). The top's configuration of release 1.5,
+`signoff/kootenay_ce_reset.toml`, reads it after the functional constraints,
+which stay those that built the base. Timed so on the released 1.4 top, the
+bound missed by 54.9 ps at `hword_valid` and 39.9 ps at `hword_ready` in
+sign-off (run 23), and `make reset-path` found 63.2 and 47.8 ps. The
+domain's reset reached both registers through six or seven cells of its
+buffer tree, about 350 ps after the synchronizer
+([record](runs/2026-12-24-reset-assertion-1.4.rst)).
+
+The fix is metal-only. The metal-only flow gained a net split, which moves
+named loads of a net to a new branch of buffer and inverter spares from a
+named pin, with a repeater at most every 60 um and route layers chosen from
+the branch's reach (Kootenay-CE integration, Metal-only changes). It was
+rehearsed alone on two other nets of the 1.4 top first. The fix
+(`eco/reset/kootenay_ce.txt`) moves the reset pins of the three registers'
+next-state gates to a branch from the synchronizer's bypass AO22, so that
+the shift mode drives it too: two `BUFx2` and two `INVx1` spares, 179 um of
+wire, each load with the polarity that it had. No cell was added, removed,
+moved or resized, 12 nets were rerouted (the goal set before the first run),
+and the change reaches M6, so the masks M1 to M6 and V1 to V5 change and V6
+to M9 are held by sign-off's `frozen` check
+([record](runs/2026-12-24-meco-split-reset.rst)).
+
+| Reset assertion at SS | 1.4 | 1.5 |
+|---|---|---|
+| `hword_valid`, slack against the requirement (`make reset-path`) | -63.2 ps (run 22) | +59.9 ps (run 24) |
+| `hword_ready` | -47.8 ps | +178.7 ps |
+| `llr_out_valid` | +78.2 ps | +154.5 ps |
+| `ring_out_valid` | +666.8 ps | +666.8 ps |
+| Sign-off setup in the functional mode at SS, bounds included | -54.9 ps (run 23) | SETUP_SS (run 24) |
+| Extra bench with delays, 13 runs at SS and FF at both levels | 52 of 52 pass (run 22's layout) | 52 of 52 pass (run 24) |
+| Latest fall before an edge that the top takes at that edge, SS, simulated | between 150 and 226 ps | BENCH_MARGIN |
+
+The extra bench with the layout's delays is now an own check of `make
+signoff`, with two new runs, `core_reset` and `ring_reset`, that let a reset
+fall a quarter period before an edge with every output due high there and
+check each output low from that edge (Kootenay-CE verification, "Resets
+close to an edge"). Release 1.4's record of a top that failed in cycle 1 at
+SS came from the bench's wrapper, which delayed `scan_en` like a functional
+input, so that the output registers' scan multiplexers were unknown at the
+first edges; with `scan_en` and `scan_mode` passed through like the resets,
+every run passes on 1.4 too ([record](runs/2026-12-24-reset-runs-1.4.rst)).
+So the miss of 1.4 is shown by the bound, and the bench shows how near the
+edge the fixed top still takes a reset. The simulator leaves 760 of the
+top's interconnect delays and 158 of the partition's unapplied, exactly
+those from each level's output buffers to its output ports (up to 6.6 ps),
+none on a clock or reset net; the check lists them by net and fails if the
+count changes.
+
+The change slows the rest of the core reset's tree a little, since the
+AO22 drives one more load: the worst other assertion endpoint,
+`u_readout.flags_q[2]`, keeps 154.9 ps of setup slack (182.9 ps on 1.4), and
+the least late port margin in flat timing is 101.4 ps (102.3 ps on 1.4).
+Every 1.4 target holds on the fixed top (see the table above, column 1.5).
+
+Release 1.5 is commit RELEASE_COMMIT (tag v1.5). RELEASE_TEXT
+
+<img src="doc/images/kootenay_ce_reset_spares.png" width="300">
+
+The fixed top, with the four spares of the reset's branch and its wires in
+green, from the synchronizer in the middle of the spine to the readout.
+
+## Release 1.4 (earlier)
 
 Release 1.4 is the next base for fixes. The status fix of release 1.3 is part
 of `rtl/ce_readout.v`, and both levels are laid out again from the RTL with
