@@ -858,7 +858,8 @@ meco-reset-bench-delays: $(RESET)/$(TOP)/final.v $(RESET)/$(TOP)/$(TOP).spef
 .PHONY: meco-reset-bench-delays
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(HASHES) $(CI) $(HANDOFF)
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(foreach variant,$(METAL_VARIANTS),$(BUILD)/$(variant)) \
+	  $(HASHES) $(CI) $(HANDOFF) $(CHECKS)
 
 # small layout pictures for the README, made from the flow's pictures
 doc/images/%.png: $(BUILD)/%/final.png

@@ -384,3 +384,25 @@ that decided something have a record beside this table.
      - 0
      - 13,295 and 96,031
      - `Release 1.4 <2026-12-24-release-1.4.rst>`_
+   * - 23
+     - 8bcc0ba
+     - top of run 20 timed with the reset assertion's bounds
+     - sign-off timing
+     - -54.9 (the bound) and +45.5
+     -
+     - +8.0
+     -
+     -
+     - 96,031
+     - `Reset assertion on the release 1.4 top <2026-12-24-reset-assertion-1.4.rst>`_
+   * - 24
+     - 07380b4
+     - core reset fix on the top of run 20
+     - GDS, sign-off
+     - +45.5
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 96,031
+     - `Net split and the core reset fix <2026-12-24-meco-split-reset.rst>`_

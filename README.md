@@ -229,7 +229,7 @@ to M9 are held by sign-off's `frozen` check
 | `ring_out_valid` | +666.8 ps | +666.8 ps |
 | Sign-off setup in the functional mode at SS, bounds included | -54.9 ps (run 23) | SETUP_SS (run 24) |
 | Extra bench with delays, 13 runs at SS and FF at both levels | 52 of 52 pass (run 22's layout) | 52 of 52 pass (run 24) |
-| Latest fall before an edge that the top takes at that edge, SS, simulated | between 150 and 226 ps | BENCH_MARGIN |
+| Latest fall before an edge that the top takes at that edge, SS, simulated | between 150 and 226 ps | between 20 and 60 ps |
 
 The extra bench with the layout's delays is now an own check of `make
 signoff`, with two new runs, `core_reset` and `ring_reset`, that let a reset
@@ -424,23 +424,33 @@ that go to the chip team.
 - A metal-only change routes its changed nets anew, and the old wires of
   those nets go with them. In both rehearsals the removed wires reached M6,
   and at the top an input net of the cones with 18 loads, routed on M6 and
-  M7, gains a spare's pin and is routed again whole. So the held layers are
-  those above the partition's metal and above M7 at the top, and a fix
-  changes every signal mask up to there. A flow that adds a branch to a net
-  without rerouting it would hold more.
+  M7, gains a spare's pin and is routed again whole. The reset's fix in 1.5
+  reroutes the AO22's net and the three nets that lose a load whole, and
+  changes the masks M1 to M6 and V1 to V5. A flow that adds a branch to a
+  net without rerouting it would hold more.
 - The extra bench runs on the final netlists only in the project's own
-  checks, since sign-off runs it on the RTL. With the layout's delays
-  (`make netlist-bench-delays`, Kootenay-CE verification, "Extra bench on
-  the final netlists with delays") the short runs and the row pass at both
-  corners at the partition and at FF at the top. At SS every top-level run
-  fails in cycle 1 alone, because a core reset that falls a quarter period
-  before the first edge reaches the readout's output registers one edge
-  later than the interface's "low from the first `clk` edge of the reset".
-  The reset's assertion path from the synchronizer into the spine is not
-  timed. Either the interface allows one more cycle or that path gets a
-  constraint; neither is done in 1.4. The runs of 100,000 cycles take about
-  two hours with delays and were not finished, and the simulator left 760
-  of the top's interconnect delays unapplied without naming them.
+  checks, since sign-off runs it on the RTL. `make signoff` runs 13 of its
+  runs with the layout's delays at SS and FF at both levels on the fixed
+  top; the rows of 100,000 cycles run only in `make netlist-bench-delays`,
+  and ran once on the 1.4 layout (ROWREAD). The TT corner is not simulated.
+  The simulator leaves the interconnect delays from each level's output
+  buffers to its ports unapplied (760 at the top, 158 in the partition, up
+  to 6.6 ps); the check lists them and fails if their count changes. With
+  the simulator's option for port wires the partition still leaves 22 of
+  them out in each copy, which was not traced.
+- The bounds of the reset assertion take each register's early clock
+  arrival as a number from the clock tree of 1.4, which a metal-only change
+  keeps. A change to the tree needs new bounds; `make reset-path` measures
+  the arrival afresh and would show a stale bound.
+- The extra bench's run `mid_re_reset` lets its reset fall anywhere from 15%
+  to 85% into a cycle, so about one draw in seven falls less than 226 ps
+  before the next edge, and its check still demands that edge, which the
+  interface no longer promises there. It passes on the RTL and with delays
+  at every corner and level, so it was left as it is.
+- The fix slows the rest of the core reset's tree by up to 27.9 ps, because
+  the bypass AO22 drives one more load (least setup slack of those paths
+  154.9 ps against 182.9 ps), and the least late port margin in flat timing
+  is 101.4 ps against 102.3 ps on 1.4.
 - A spare flop that a change takes lengthens its chain by one and inverts
   it, so the test patterns must be generated again after a metal-only fix.
   The rehearsals' chains were flushed by the scan shift check, but no
@@ -451,11 +461,11 @@ that go to the chip team.
   gates for a used spare. The rehearsal found both, and commit 1367bf2
   fixed them after the release commit; the base's own checks give the same
   verdicts with either version.
-- The stages pass databases to each other, while a stage is redone when the
-  content of its input DEF changes. A property that the DEF does not carry
-  (dont_touch) therefore changed no stamp, and the top's stages after the
-  spare stage had to be removed by hand once, when the spare flops' flag
-  was taken off.
+- A stage is redone when the content of its input DEF or database changes.
+  Until 1.5 only the DEF was stamped, so a property that only the database
+  holds (dont_touch) changed no stamp, and the top's stages after the spare
+  stage had to be removed by hand once. The stamp now triggers on such a
+  change ([record](runs/2026-12-24-release-1.5.rst)).
 - The spine's modules of 1.2 are proved equal to those of 1.1 with every
   clock gate as an enable (`make spine-equiv`,
   [record](runs/2026-12-24-spine-equivalence.rst)), on every output and
