@@ -1179,9 +1179,11 @@ with seeds 5 to 7), the status runs (``arrival``, ``second_start``, the three
 ``mid_re_abandon +fast_from_end`` runs and ``late_extra``) and the two reset
 runs, at SS and FF and at both levels, 52 runs in all. The runs of both
 corners share one pool of ``DELAY_JOBS`` jobs, the longest first. The rows
-are left out for their run time. The reset runs are given on the command
-line until the configurations hold them, and a run that a configuration
-already holds is not run twice.
+are left out for their run time. The check reads the runs of each level's
+base configuration, which release 1.4 fixed, and adds the reset runs, which
+only the fixed top's configuration holds. A run that a configuration already
+holds is not run twice. ``make signoff`` runs the check on the fixed top
+(``make meco-reset-bench-delays``).
 
 The top's final netlist and SPEF are taken from ``DELAY_TOP_DIR``, which is
 ``build/kootenay_ce`` unless set, so that a metal-only change can be checked

@@ -155,10 +155,62 @@ split check failed on both bad inputs of ``make meco-split-negative``:
 Both rehearsals of release 1.4 were built again with the split code in place
 and gave the same final DEFs as before.
 
-Not checked
------------
+Sign-off and own checks (run 24)
+--------------------------------
 
-No whole sign-off run was made on either build, so power, drop, DRC, LVS and
-the structure check are open. The three paths have no bound of their own in
-the constraints yet. No flop changed, so the scan chains and test patterns
-stay as they were.
+The fix was built again from ``make meco-reset-kootenay_ce`` on a copy of
+the release 1.4 build, to the same final DEF, and signed off with its own
+configuration, ``signoff/kootenay_ce_reset.toml``, whose goals (no cell
+added, removed, moved or resized, at most 12 nets rerouted) and frozen
+layers were set before its first run. The frozen layers were first written
+as V7 and up, from the route's allowed layers, and narrowed to V6 and up
+once the compare showed that the change reaches M6 only, before any run
+judged them. The run with ``--record`` passed every check but ``levels``,
+which failed because a record run of the partition was emptying the
+partition's folder at the same time and had not yet judged its GDS. That run
+also took the partitions' power as zero, so its power figure (6.10 mW) was
+renewed by ``--record --only power,levels`` once the partition's run had
+passed (139.18 mW, ``levels`` passed).
+
+.. code-block:: text
+
+   PASS  frozen       12 of 12 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        9 of 9 items passed
+   figures: ... power_mw=6.1022 period_ns=0.9042 setup_slack_ns=0.030272 hold_slack_ns=0.007965 timed_endpoints=11790 exceptions=24 excepted_endpoints=1452 max_delays_ns=17.984
+   PASS  power        4 of 4 items passed, 95 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: power_mw=139.18
+
+The least setup slack in the functional mode at SS is 30.3 ps, on the
+bound of one period from ``rst_n`` through the clear arcs into
+``u_readout.flags_q``, which the reset assertion's file brings into the
+timing. Every own check of the fixed top passed:
+
+.. code-block:: text
+
+   PASS: SLVT share 3.0% of 12334 cells, limit 25%
+   PASS scan shift kootenay_ce: 36 chains, 40057 flops, 322 spare flops apart, 2388 shift cycles
+   PASS spares kootenay_ce: 1230 spares in 82 groups, 4 used, 126.7 um2 (7.16% of standard cells), reach limit 30 um over 12 kinds
+   PASS metal_split: 3 loads on 4 branch spares, longest part 49.1 um of 60.0 um
+   PASS flat timing func ss: setup worst slack 14.5 ps, total 0.0 ps, 80 port buses of 4 copies, 0 missed, least late margin 101.4 ps (u_ant3 cfg_prb_count[6])
+   PASS flat timing func ff: hold worst slack 10.0 ps, total 0.0 ps, 80 port buses of 4 copies, 0 missed, least early margin 23.6 ps (u_ant2 seq_bits[1])
+   PASS port clocks flat ff: 7 groups, 0 missed, nearest its limit spine legs at 10.8 ps against 30.0
+   PASS reset-path hword_valid: u_readout.word_valid$_SDFF_PP0_ D at 564.6 ps, required 624.5 ps, slack 59.9 ps
+   PASS reset-path hword_ready: u_readout.ready$_SDFFE_PP0P_ D at 447.3 ps, required 626.1 ps, slack 178.7 ps
+   PASS reset-path llr_out_valid: u_llr_pipe.second_valid$_SDFF_PP0_ D at 465.0 ps, required 619.6 ps, slack 154.5 ps
+   PASS reset-path ring_out_valid: u_ring_master.out_valid$_SDFF_PP0_ D at 470.3 ps, required 1137.2 ps, slack 666.8 ps
+   PASS reset X check: 12 control outputs
+   PASS netlist bench ss ff: 52 runs of the extra bench on ce_antenna and kootenay_ce in build, 2415 s
+
+The spare check after the change holds every row site within 21.2 um of a
+free ``BUFx2`` and within 13.4 um of every other kind, against 30 um.
+
+With the first case of ``test=core_reset`` moved nearer the edge
+(``+reset_lead_ps``), the fixed top at SS takes a fall 150, 100 and 60 ps
+before an edge at that edge, and not one 20 ps before it. On 1.4 the same
+runs took 226 ps but not 150 ps.
+
+No flop changed, so the scan chains and test patterns stay as they were.

@@ -57,3 +57,18 @@ kootenay_ce_meco,setup_slack_ns,0.049293
 kootenay_ce_meco,synth_cells,6178
 kootenay_ce_meco,timed_endpoints,11794
 kootenay_ce_meco,wire_length_um,250687
+kootenay_ce_reset,bench_readout_cycles,825
+kootenay_ce_reset,bench_symbol_cycles,6682
+kootenay_ce_reset,cell_area_um2,1770.83
+kootenay_ce_reset,core_area_um2,115065
+kootenay_ce_reset,die_area_um2,116570
+kootenay_ce_reset,excepted_endpoints,1452
+kootenay_ce_reset,exceptions,24
+kootenay_ce_reset,hold_slack_ns,0.007965
+kootenay_ce_reset,max_delays_ns,17.9839
+kootenay_ce_reset,period_ns,0.9042
+kootenay_ce_reset,power_mw,139.182
+kootenay_ce_reset,setup_slack_ns,0.030272
+kootenay_ce_reset,synth_cells,6178
+kootenay_ce_reset,timed_endpoints,11790
+kootenay_ce_reset,wire_length_um,250364

@@ -227,7 +227,7 @@ to M9 are held by sign-off's `frozen` check
 | `hword_ready` | -47.8 ps | +178.7 ps |
 | `llr_out_valid` | +78.2 ps | +154.5 ps |
 | `ring_out_valid` | +666.8 ps | +666.8 ps |
-| Sign-off setup in the functional mode at SS, bounds included | -54.9 ps (run 23) | SETUP_SS (run 24) |
+| Sign-off setup in the functional mode at SS, bounds included | -54.9 ps (run 23) | +30.3 ps (run 24), the least now on the bound of one period from `rst_n` into `u_readout.flags_q` |
 | Extra bench with delays, 13 runs at SS and FF at both levels | 52 of 52 pass (run 22's layout) | 52 of 52 pass (run 24) |
 | Latest fall before an edge that the top takes at that edge, SS, simulated | between 150 and 226 ps | between 20 and 60 ps |
 
@@ -253,7 +253,7 @@ AO22 drives one more load: the worst other assertion endpoint,
 the least late port margin in flat timing is 101.4 ps (102.3 ps on 1.4).
 Every 1.4 target holds on the fixed top (see the table above, column 1.5).
 
-Release 1.5 is commit RELEASE_COMMIT (tag v1.5). RELEASE_TEXT
+Release 1.5 is the commit tagged v1.5.
 
 <img src="doc/images/kootenay_ce_reset_spares.png" width="300">
 
@@ -432,7 +432,7 @@ that go to the chip team.
   checks, since sign-off runs it on the RTL. `make signoff` runs 13 of its
   runs with the layout's delays at SS and FF at both levels on the fixed
   top; the rows of 100,000 cycles run only in `make netlist-bench-delays`,
-  and ran once on the 1.4 layout (ROWREAD). The TT corner is not simulated.
+  and ran once on the 1.4 layout. The TT corner is not simulated.
   The simulator leaves the interconnect delays from each level's output
   buffers to its ports unapplied (760 at the top, 158 in the partition, up
   to 6.6 ps); the check lists them and fails if their count changes. With
