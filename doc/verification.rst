@@ -928,6 +928,13 @@ fails on ``hword_valid`` in the first case (``cycle 1512: hword_valid 1 after
 the core reset``). The second case passes that copy, because the register's
 input stage is cleared at k, so ``hword_valid`` is low again from k+1.
 
+With the layout's delays at SS the first case, moved nearer the edge with
+``+reset_lead_ps``, shows how much the reset's assertion leaves. The top of
+release 1.4 takes a fall 226 ps before the edge at that edge but not one
+150 ps before it (``hword_valid`` is still high in cycle k). The fixed top
+of release 1.5 takes falls 150, 100 and 60 ps before the edge at that edge,
+and not one 20 ps before it.
+
 Extra bench on the final netlists with delays
 ---------------------------------------------
 
