@@ -39,6 +39,11 @@ $(BUILD)/$(1)/$(2).def: $(call hashed,$(call stage_input,$(1),$(2),$(3)) $(call 
 	$(call flow_env,$(1)) $(PNR) -log $(BUILD)/$(1)/$(2).log $(call stage_script,$(1),$(2)) \
 	  > /dev/null 2>&1 || { tail -20 $(BUILD)/$(1)/$(2).log; exit 1; }
 	@tail -1 $(BUILD)/$(1)/reports/metrics.tsv 2>/dev/null | grep -w $(2) || true
+
+# The stage writes its database with the DEF, and the stamp of the next
+# stage needs it as a target of its own when make runs jobs side by side.
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).def
+	@test -s $$@
 endef
 
 define layout_level
