@@ -129,6 +129,7 @@ with OpenROAD, Yosys, Verilator and KLayout. The test command, which CI runs:
 
 It runs the function checks of both levels with the locked testbench,
 coverage and mutants (the extra bench with its status runs among them), the
+fixed top's configuration with the extra bench's reset runs, the
 partition's flow through scan stitching, the equivalence of that netlist with
 the RTL, the early sign-off of both levels, the floorplan check and the pin
 order check, in about 15 minutes.
