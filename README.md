@@ -180,9 +180,9 @@ rebuilds those releases.
 | `rtl/` | Verilog, one module per file |
 | `tb/`, `tests/cases/` | testbench and the cases that the model writes |
 | `model/` | bit-exact reference model, case generator and model check |
-| `constraints/` | SDC by level and mode |
+| `constraints/` | SDC by level and mode, and the reset assertion's bounds of the 1.5 top |
 | `flow/` | floorplan, scan, power grid, placement, spare, clock tree, routing, ECO and abstract stages |
-| `eco/` | the metal-only ECO flow on spare cells (`metal_*`) and the patches of its rehearsals |
+| `eco/` | the metal-only ECO flow on spare cells (`metal_*`), the patches of its rehearsals, and the core reset's fix of release 1.5 (`eco/reset/`) |
 | `tools/` | the tool layer: make include, synthesis script, equivalence job, tool check |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `scripts/` | the project's own checks and generators |
