@@ -252,9 +252,11 @@ none on a clock or reset net; the check lists them by net and fails if the
 count changes.
 
 The change slows the rest of the core reset's tree a little, since the
-AO22 drives one more load: the worst other assertion endpoint,
-`u_readout.flags_q[2]`, keeps 154.9 ps of setup slack (182.9 ps on 1.4), and
-the least late port margin in flat timing is 101.4 ps (102.3 ps on 1.4).
+AO22 drives one more load. The release edge's worst path through the
+synchronizer, to `u_readout.flags_q[2]`, keeps 154.9 ps of setup slack
+(182.9 ps on 1.4), the assertion into the same registers keeps 30.3 ps
+against the bound of one period, and the least late port margin in flat
+timing is 101.4 ps (102.3 ps on 1.4).
 Every 1.4 target holds on the fixed top (see the table above, column 1.5).
 
 Release 1.5 is the commit tagged v1.5.
