@@ -437,8 +437,11 @@ that go to the chip team.
 - The extra bench runs on the final netlists only in the project's own
   checks, since sign-off runs it on the RTL. `make signoff` runs 13 of its
   runs with the layout's delays at SS and FF at both levels on the fixed
-  top; the rows of 100,000 cycles run only in `make netlist-bench-delays`,
-  and ran once on the 1.4 layout. The TT corner is not simulated.
+  top; the rows of 100,000 cycles run only in `make netlist-bench-delays`.
+  `test=row_read` ran once with delays at SS and FF at both levels on the
+  1.4 layout, with the wrapper of 1.4 (every run passed but the top's at
+  SS, in cycle 1 alone, on the wrapper's delayed `scan_en`), and once at SS
+  on the fixed top with the corrected wrapper, where it passed. The TT corner is not simulated.
   The simulator leaves the interconnect delays from each level's output
   buffers to its ports unapplied (760 at the top, 158 in the partition, up
   to 6.6 ps); the check lists them and fails if their count changes. With
