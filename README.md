@@ -42,7 +42,7 @@ figures that touch the SRAMs are estimates, the power figures among them.
 | Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 904.2 ps | partition as 1.4; top +30.3 ps with the reset bounds, whose one-period bound now reaches `u_readout.flags_q`; flat +14.5 ps | setup slack: partition +22.6 ps, top +50.1 ps, flat +14.5 ps | +19.5 ps (partition of 1.2), top +41.1 ps, flat +14.0 ps | setup slack: partition +19.5 ps, top +41.2 ps, flat +14.0 ps | +19.3, +44.6, +12.6 ps | +22.3, +46.3, +14.0 ps | sign-off and flat timing |
 | Hold at FF, both modes, 10 ps uncertainty | >= 0 | partition as 1.4; top +8.0 ps, flat +10.0 ps | partition +10.5 ps, top +8.0 ps, flat +10.0 ps | +7.0, +6.3, +6.2 ps | partition +7.0 ps, top +6.3 ps, flat +6.2 ps | +8.2, +9.8, +8.5 ps | +8.2, +11.2, +9.1 ps | sign-off and flat timing |
 | Partition port budgets in all four contexts, func and shift, SS and FF | every budget | 0 misses; least margins 101.4 ps late, 23.6 ps early | 0 misses; least margins 102.3 ps late, 23.6 ps early | 0 misses; 120.8 ps late, 21.5 ps early | 0 misses; least margins 125.6 ps late, 21.5 ps early | 0 misses; 102.0 and 31.6 ps | 0 misses; 112.0 and 25.1 ps | flat timing |
-| Clocks: skew, latency | 30 ps at port registers | tree of 1.4; top port skew 6.8 ps; spine against partitions within 10.8 ps | partition skew 22.1 ps, port skew 11.0 ps, latency 253 ps; top skew 18.9 ps, port skew 9.1 ps; spine against partitions within 10.8 ps | partition as 1.2; top skew 16.9 ps, port skew 8.7 ps; within 10.9 ps | partition skew 31.8 ps, port skew 17.1 ps, latency 258 ps; top skew 16.9 ps, port skew 8.8 ps; spine against partitions within 10.9 ps | partition 28.6, 12.5, 233 ps; top 12.5, 7.4 ps; 25.2 ps | partition 23.2, 9.1, 275 ps; top 23.0, 11.2 ps; 21.0 ps | sign-off and port clocks |
+| Clocks: skew, latency | 30 ps at port registers | tree of 1.4; top skew 18.9 ps, port skew 9.1 ps; spine against partitions within 10.8 ps | partition skew 22.1 ps, port skew 11.0 ps, latency 253 ps; top skew 18.9 ps, port skew 9.1 ps; spine against partitions within 10.8 ps | partition as 1.2; top skew 16.9 ps, port skew 8.7 ps; within 10.9 ps | partition skew 31.8 ps, port skew 17.1 ps, latency 258 ps; top skew 16.9 ps, port skew 8.8 ps; spine against partitions within 10.9 ps | partition 28.6, 12.5, 233 ps; top 12.5, 7.4 ps; 25.2 ps | partition 23.2, 9.1, 275 ps; top 23.0, 11.2 ps; 21.0 ps | sign-off and port clocks |
 | Readout latency, request pin to H word pin | <= 7 cycles | 6, every request | 6, every request | 6, every request | 6, every request | 6 | 6 | testbench |
 | LLR bus latency | exactly 2 cycles | 2, every beat | 2, every beat | 2, every beat | 2, every beat | 2 | 2 | testbench |
 | 273-PRB symbol at one RE every second cycle, streams 24 REs apart, first RE to `hword_ready` | <= 6,800 cycles | 6,682 | 6,682 | 6,682 | 6,682 | 6,682 | 6,682 | testbench workload |
@@ -50,7 +50,7 @@ figures that touch the SRAMs are estimates, the power figures among them.
 | SLVT share | <= 25% of cells | partition 16.5%, top 3.0% | partition 16.5%, top 3.0% | partition 17.4%, top 4.5% | partition 17.4%, top 4.4% | 17.1%, 4.9% | 13.1%, 2.7% | own check |
 | Partition outline | 3:5, 53% start, die <= 25,500 um2 | that of 1.2 | that of 1.2 | that of 1.2 | 119.2 x 197.6 um (23,565 um2), kept from 1.1 | 119.2 x 197.6 um (23,565 um2) | 119.9 x 198.7 um (23,833 um2) | floorplan |
 | Top die and channels | channels <= 10 um, die <= 128,000 um2 | that of 1.2 | that of 1.2 | that of 1.2 | 274.6 x 424.4 um (116,570 um2), channel 6.648 um | the same | 276.0 x 425.5 um (117,464 um2), 5.568 um | floorplan check |
-| Static IR drop | 0.5% partition, 2.0% top | partition 0.211%; top IR_TOP | partition 0.211%; top 0.779% | partition 0.162%; top 0.727% | partition 0.162%; top 0.727% | 0.232%, 1.325% | 0.252%, 1.259% | sign-off |
+| Static IR drop | 0.5% partition, 2.0% top | partition 0.211%; top 0.779% | partition 0.211%; top 0.779% | partition 0.162%; top 0.727% | partition 0.162%; top 0.727% | 0.232%, 1.325% | 0.252%, 1.259% | sign-off |
 | Power on the workload, TT, partition | <= 36.0 mW (1.2) | 33.27 mW (partition of 1.4) | 33.27 mW (SRAMs 18.31, clock 2.59, flops 5.21) | 32.87 mW (partition of 1.2) | 32.87 mW (SRAMs 18.31, clock 2.27, flops 5.12) | 57.41 mW (40.86, 3.02, 6.32) | 57.51 mW (40.9, 3.1) | sign-off goal |
 | Power on the workload, TT, top (four partitions and the spine) | <= 150 mW (1.2) | 139.18 mW, spine 6.10 mW | 139.18 mW, spine 6.10 mW | 137.08 mW, spine 5.59 mW | 137.03 mW, spine 5.54 mW | 235.30 mW, spine 5.67 mW | 235.7 mW, spine 5.69 mW | sign-off goal |
 | Mutants | 26 of 30, 14 of 20 control | partition as 1.4, top 28 of 30 and 17 of 20 | partition 30 of 30 and 20 of 20, top 28 of 30 and 17 of 20 | partition as 1.2, top 28 of 30 and 17 of 20 | partition 30 of 30 and 20 of 20, top 28 of 30 and 17 of 20 | 30, 20; 28, 18 | the same | sign-off |
