@@ -406,3 +406,14 @@ that decided something have a record beside this table.
      - 0
      - 96,031
      - `Net split and the core reset fix <2026-12-24-meco-split-reset.rst>`_
+   * - 25
+     - a97c82c
+     - both levels of 1.4 and the fixed top of 1.5
+     - GDS, sign-off, release
+     - +14.5, +45.5 and +45.5
+     - 0
+     - +10.6, +8.9 and +8.9
+     - 0
+     - 0
+     - 13,295, 96,031 and 96,031
+     - `Release 1.5 <2026-12-24-release-1.5.rst>`_

@@ -259,7 +259,17 @@ against the bound of one period, and the least late port margin in flat
 timing is 101.4 ps (102.3 ps on 1.4).
 Every 1.4 target holds on the fixed top (see the table above, column 1.5).
 
-Release 1.5 is the commit tagged v1.5.
+Release 1.5 is commit a97c82c (tag v1.5). `make signoff THREADS=8` from a
+clean checkout of it, with an empty build folder, rebuilt both levels of 1.4
+to the same final DEFs as runs 20 and 22, applied the fix to the same final
+DEF as run 24, and gave SIGNOFF PASS for `ce_antenna` (28 checks),
+`kootenay_ce` (29) and `kootenay_ce_reset` (30, `frozen`, `goals`, `levels`
+and `record` among them), and every own check passed on the base and on the
+fixed top, the extra bench with delays among them (114 minutes). `signoff
+run --release` passed for all three configurations (29, 30 and 31 checks),
+and CI passed on the release commit
+([record](runs/2026-12-24-release-1.5.rst)). Later commits are records and
+documents.
 
 <img src="doc/images/kootenay_ce_reset_spares.png" width="300">
 
