@@ -7,6 +7,8 @@ its partition ``ce_antenna``. Cycle numbers count rising edges of ``clk`` (or of
 first rising edge that ends cycle 0, and an output "in cycle N" is the value that
 the Nth edge after that drives. A port is only sampled while its domain is out of
 reset, and no port accepts a transfer while the logic behind it is in reset.
+The full-rate derivative ``kootenay_ce_fr`` is given in the Kootenay-CE
+full-rate derivative interface.
 
 Top-level ports
 ---------------

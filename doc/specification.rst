@@ -10,7 +10,8 @@ estimate per port and pair. This page gives the arithmetic of that path to the
 bit. The reference model (``model/ce_model.py``) is the executable form of it,
 and where the two disagree the model is right and this page gets fixed. What is
 seen at the ports, including the H word and the readout timing, is in the
-Kootenay-CE interface.
+Kootenay-CE interface. The full-rate derivative is given in the Kootenay-CE
+full-rate derivative specification.
 
 Signal model
 ------------
