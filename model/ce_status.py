@@ -3,7 +3,9 @@
 The model takes the cycles of the symbol starts and of each stream's REs at
 the top's pins and gives the status word that each start and each completed
 symbol leaves, by the RE cases and the status rules of the interface. It
-covers a core that holds its settings throughout, with no antenna dropped.
+covers a core that holds its settings throughout, with no antenna dropped,
+at the RE rate of release 1.5 (half, one RE in two cycles a stream) or of the
+full-rate derivative (full, one RE in every cycle).
 """
 
 from dataclasses import dataclass, field
@@ -22,8 +24,16 @@ SEQUENCE_READY = 3
 # which a cut-off of 6 reproduces.
 CLOSING_CUTOFF = 1
 
+RATES = ("half", "full")
+
 # hword_ready rises within this many cycles of a symbol's first RE.
-COMPLETION_LIMIT = 6800
+COMPLETION_LIMITS = {"half": 6800, "full": 3400}
+
+# A symbol's last pairs still pass the windows, the solver and the tracker,
+# and hword_ready rose 65 cycles or more after the last RE in every extra
+# run at either rate. A start up to 8 cycles after the last RE therefore
+# finds the symbol unfinished.
+UNFINISHED_CYCLES = 8
 
 STATUS_SETTINGS = 0x0001
 STATUS_INCOMPLETE = 0x0004
@@ -57,7 +67,7 @@ class Statuses:
     after_symbol: dict
 
 
-def stream_symbol(cycles, start, end, prb_count):
+def stream_symbol(cycles, start, end, prb_count, rate="half"):
     """The REs of one stream between a start and the next one (end None for none)."""
     total = 12 * prb_count
     part = StreamSymbol()
@@ -70,7 +80,7 @@ def stream_symbol(cycles, start, end, prb_count):
         if part.taken == total:
             part.flag_cycles.append(cycle)
             continue
-        if part.taken_cycles and part.taken_cycles[-1] == cycle - 1:
+        if rate == "half" and part.taken_cycles and part.taken_cycles[-1] == cycle - 1:
             part.flag_cycles.append(cycle)
             continue
 
@@ -90,8 +100,11 @@ def check_skew(parts, total):
     """Fails where the streams drift further apart than the allowed skew."""
     events = sorted((cycle, antenna) for antenna, part in enumerate(parts) for cycle in part.taken_cycles)
     counts = [0] * len(parts)
-    for cycle, antenna in events:
+    for index, (cycle, antenna) in enumerate(events):
         counts[antenna] += 1
+        # compared once every RE of the cycle is counted
+        if index + 1 < len(events) and events[index + 1][0] == cycle:
+            continue
         if max(counts) < total and max(counts) - min(counts) > MAX_SKEW:
             raise StatusModelError(f"streams {max(counts) - min(counts)} REs apart at cycle {cycle}: "
                                    f"the model does not drop antennas")
@@ -106,13 +119,16 @@ def flagged(parts, cycle, cutoff):
     return bits
 
 
-def statuses(starts, streams, cutoff=CLOSING_CUTOFF):
+def statuses(starts, streams, cutoff=CLOSING_CUTOFF, rate="half"):
     """Status after each start, and after each completed symbol once settled.
 
     starts is a list of Start in cycle order, and streams holds each
     antenna's RE cycles. after_symbol is keyed by the index of the start that
     opened the symbol.
     """
+    if rate not in RATES:
+        raise StatusModelError(f"rate {rate}, not one of {', '.join(RATES)}")
+    limit = COMPLETION_LIMITS[rate]
     for before, after in zip(starts, starts[1:]):
         if after.cycle <= before.cycle:
             raise StatusModelError(f"start at cycle {after.cycle} not after the one at {before.cycle}")
@@ -139,15 +155,21 @@ def statuses(starts, streams, cutoff=CLOSING_CUTOFF):
 
         end = starts[index + 1].cycle if index + 1 < len(starts) else None
         total = 12 * start.prb_count
-        parts = [stream_symbol(streams[antenna], start.cycle, end, start.prb_count) for antenna in range(ANTENNAS)]
+        parts = [stream_symbol(streams[antenna], start.cycle, end, start.prb_count, rate)
+                 for antenna in range(ANTENNAS)]
         check_skew(parts, total)
         open_parts = parts
         open_total = total
         if not all(part.taken == total for part in parts):
             continue
 
+        # A start that finds the symbol unfinished closes it as it would an
+        # abandoned one, with no stream short.
         first = min(part.taken_cycles[0] for part in parts)
-        if end is not None and end < first + COMPLETION_LIMIT:
+        last = max(part.taken_cycles[-1] for part in parts)
+        if end is not None and end < first + limit:
+            if end - last <= UNFINISHED_CYCLES:
+                continue
             raise StatusModelError(f"start at cycle {end} before the symbol of cycle {start.cycle} "
                                    f"is known to be complete: the model does not time the estimator")
         # the completed symbol's status once settled, with the flags of its

@@ -967,7 +967,7 @@ class Schedule:
 
     def lead_in(self, symbol):
         lasts = self.symbol(0, symbol.prb_count, [BENCH_START_GAP] * ANTENNAS)
-        return max(lasts) + status_model.COMPLETION_LIMIT
+        return max(lasts) + status_model.COMPLETION_LIMITS["half"]
 
     def statuses(self, cutoff=status_model.CLOSING_CUTOFF):
         return status_model.statuses(self.starts, self.streams, cutoff)
@@ -993,7 +993,7 @@ def arrival_statuses(case):
         lasts = schedule.symbol(cycle, fast.prb_count, delays, fast.abandoned)
         start = lasts[antenna] - offset
         cycle = max(schedule.symbol(start, after.prb_count, [BENCH_START_GAP] * ANTENNAS)) \
-            + status_model.COMPLETION_LIMIT
+            + status_model.COMPLETION_LIMITS["half"]
         steps.append((fast.abandoned, offset, 2 + 2 * index))
 
     statuses = schedule.statuses()
@@ -1022,7 +1022,7 @@ def second_start_statuses(case):
         first = max(schedule.symbol(cycle, fast.prb_count, delays, fast.abandoned)) + 1
         schedule.symbol(first, after.prb_count, delays, length=0)
         cycle = max(schedule.symbol(first + gap, after.prb_count, [BENCH_START_GAP] * ANTENNAS)) \
-            + status_model.COMPLETION_LIMIT
+            + status_model.COMPLETION_LIMITS["half"]
         steps.append((fast.abandoned, gap, len(schedule.starts) - 2))
 
     statuses = schedule.statuses()
@@ -1054,12 +1054,12 @@ def late_extra_statuses(case):
         require(not first.abandoned and not after.abandoned, f"late_extra step {index}: an abandoned symbol")
         antenna = index % ANTENNAS
         start = max(schedule.symbol(cycle, first.prb_count, [BENCH_START_GAP] * ANTENNAS)) \
-            + status_model.COMPLETION_LIMIT
+            + status_model.COMPLETION_LIMITS["half"]
         clean.symbol(cycle, first.prb_count, [BENCH_START_GAP] * ANTENNAS)
         schedule.extra(antenna, start + offset)
         clean.symbol(start, after.prb_count, [BENCH_START_GAP] * ANTENNAS)
         cycle = max(schedule.symbol(start, after.prb_count, [BENCH_START_GAP] * ANTENNAS)) \
-            + status_model.COMPLETION_LIMIT
+            + status_model.COMPLETION_LIMITS["half"]
         steps.append((1 << antenna, offset, 1 + 2 * index))
 
     statuses = schedule.statuses()
