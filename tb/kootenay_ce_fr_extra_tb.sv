@@ -462,6 +462,7 @@ module kootenay_ce_fr_extra_tb;
   bit start_last;
   int ready_rise_cycle;
   int ready_rise_count;
+  int ready_rise_job;
 
   bit request_pending [0:7];
   int request_cycle [0:7];
@@ -508,6 +509,7 @@ module kootenay_ce_fr_extra_tb;
     start_last = 1'b0;
     ready_rise_cycle = -1;
     ready_rise_count = 0;
+    ready_rise_job = -1;
     answer_count = 0;
     served_count = 0;
     for (int i = 0; i < 8; i++) begin
@@ -549,6 +551,7 @@ module kootenay_ce_fr_extra_tb;
     if (live && hword_ready === 1'b1 && ready_last !== 1'b1) begin
       ready_rise_cycle <= cycle;
       ready_rise_count <= ready_rise_count + 1;
+      ready_rise_job <= started_job;
       if (!ready_may_rise) begin
         fail("hword_ready rose although no symbol can be complete");
       end
@@ -700,17 +703,17 @@ module kootenay_ce_fr_extra_tb;
     end
   endtask
 
-  // Waits for the estimates of the last job.
+  // Waits for the estimates of the last job. At one RE a cycle a short
+  // symbol can complete while a test still reads the status of its start,
+  // so a rise that came before the wait counts too.
   task automatic wait_ready(output bit risen);
     int waited;
-    int rises;
-    rises = ready_rise_count;
     waited = 0;
-    while (ready_rise_count == rises && waited < TAIL_LIMIT) begin
+    while (ready_rise_job != job_posted - 1 && waited < TAIL_LIMIT) begin
       @(posedge clk);
       waited = waited + 1;
     end
-    risen = ready_rise_count != rises;
+    risen = ready_rise_job == job_posted - 1;
     if (!risen) begin
       fail($sformatf("hword_ready did not rise within %0d cycles of the last RE", TAIL_LIMIT));
       return;
@@ -1337,10 +1340,15 @@ module kootenay_ce_fr_extra_tb;
       post_job(k, delay, length, case_abandoned[k] == 0);
       count_taken(length, total);
 
-      // the status after the start shows the antennas of an abandoned symbol
+      // The status after the start shows the antennas of an abandoned
+      // symbol. It is read before the symbol can complete, which a symbol
+      // of a few PRBs at one RE a cycle does not leave time for.
       wait (started_job == job_posted - 1);
       repeat (TRANSFER_RING_CYCLES) @(posedge ring_clk);
       check_status(flags, count % 256, $sformatf("after the start of symbol %0d", k));
+      if (ready_rise_job == job_posted - 1) begin
+        fail($sformatf("symbol %0d of %0d PRBs completed before the status of its start was read", k, case_prb[k]));
+      end
       wait_jobs();
       if (case_abandoned[k] != 0) begin
         repeat (300) @(posedge clk);
