@@ -64,7 +64,7 @@ files = ["rtl/ce_sync.v", "rtl/ce_reset_sync.v", "rtl/ce_gold_gen.v", "rtl/ce_re
 inc = ["rtl"]
 timescale = "1ns/1ps"
 plusargs = ["+test=row +seed=1", "+test=row_read +seed=2", "+test=abandon +seed=3", "+test=abandon +seed=4",
-            "+test=mid_re_reset +seed=5", "+test=mid_re_start +seed=6", "+test=mid_re_abandon +seed=7",
-            "+test=arrival +seed=13", "+test=second_start +seed=14",
-            "+test=mid_re_abandon +seed=7 +fast_from_end=0", "+test=mid_re_abandon +seed=7 +fast_from_end=1",
-            "+test=mid_re_abandon +seed=7 +fast_from_end=2", "+test=late_extra +seed=15"]
+            "+test=after_re_reset +seed=5", "+test=after_re_start +seed=6", "+test=after_re_abandon +seed=7",
+            "+test=after_re_abandon +seed=7 +short=24", "+test=arrival +seed=13", "+test=second_start +seed=14",
+            "+test=late_extra +seed=15", "+test=back_to_back +seed=18", "+test=core_reset +seed=16",
+            "+test=ring_reset +seed=17"]

@@ -113,16 +113,17 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 sources.VDD = []
 sources.VSS = []
 
-# Rows of 273-PRB symbols at the fastest legal rate, the symbols after an
-# abandoned one under regularization, core resets, symbol starts and
-# abandons in the second cycle of an RE, and the status that a start leaves
-# after a late RE or before a second start, against the cases in tests/extra/
+# Rows of 273-PRB symbols at one RE a cycle, the symbols after an abandoned
+# one under regularization, core resets, symbol starts and abandons in the
+# cycle after an RE, the status that a start leaves after a late RE or
+# before a second start, symbols back to back and resets close to an edge,
+# against the cases in tests/extra_fr/
 [[extra_bench]]
 top = "kootenay_ce_fr_extra_tb"
 files = ["tb/kootenay_ce_fr_extra_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=row +seed=1", "+test=row_read +seed=2", "+test=abandon +seed=3", "+test=abandon +seed=4",
-            "+test=mid_re_reset +seed=5", "+test=mid_re_start +seed=6", "+test=mid_re_abandon +seed=7",
-            "+test=arrival +seed=13", "+test=second_start +seed=14",
-            "+test=mid_re_abandon +seed=7 +fast_from_end=0", "+test=mid_re_abandon +seed=7 +fast_from_end=1",
-            "+test=mid_re_abandon +seed=7 +fast_from_end=2", "+test=late_extra +seed=15"]
+            "+test=after_re_reset +seed=5", "+test=after_re_start +seed=6", "+test=after_re_abandon +seed=7",
+            "+test=after_re_abandon +seed=7 +short=24", "+test=arrival +seed=13", "+test=second_start +seed=14",
+            "+test=late_extra +seed=15", "+test=back_to_back +seed=18", "+test=core_reset +seed=16",
+            "+test=ring_reset +seed=17"]
