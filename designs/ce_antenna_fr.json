@@ -52,7 +52,7 @@
       "+test=workload +seed=1",
       "+test=cases +seed=2",
       "+test=cases +seed=3",
-      "+test=rate +seed=4",
+      "+test=full_rate +seed=4",
       "+test=skew +seed=5",
       "+test=skew +seed=6",
       "+test=re_errors +seed=7",
