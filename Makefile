@@ -7,6 +7,12 @@ LEVELS := ce_antenna kootenay_ce
 TOP := kootenay_ce
 PYTHON := python3
 
+# The full-rate derivative is built beside release 1.5, with levels of its
+# own that none of release 1.5's targets reach.
+FR_PARTITION := ce_antenna_fr
+FR_TOP := kootenay_ce_fr
+FR_LEVELS := $(FR_PARTITION) $(FR_TOP)
+
 .DELETE_ON_ERROR:
 .PHONY: all synth layout handoff ci ci-function ci-equiv ci-early ci-floorplan ci-pin-order ci-report \
         signoff own-checks clean FORCE
@@ -29,6 +35,8 @@ FORCE:
 # design files, as the sign-off configurations name them
 DESIGN_ce_antenna := designs/ce_antenna.json
 DESIGN_kootenay_ce := design.json
+DESIGN_ce_antenna_fr := designs/ce_antenna_fr.json
+DESIGN_kootenay_ce_fr := designs/kootenay_ce_fr.json
 design_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]] or []))' $(1) $(2))
 design_files = $(call design_list,$(1),files)
 design_includes = $(call design_list,$(1),inc)
@@ -38,6 +46,8 @@ design_includes = $(call design_list,$(1),inc)
 # the partition's abstract.
 BLACK_BOXES_ce_antenna :=
 BLACK_BOXES_kootenay_ce := ce_antenna
+BLACK_BOXES_ce_antenna_fr :=
+BLACK_BOXES_kootenay_ce_fr := ce_antenna_fr
 
 # Include files are taken from the source folders and the include folders.
 design_headers = $(wildcard $(foreach dir,$(sort $(dir $(call design_files,$(1))) $(addsuffix /,$(call design_includes,$(1)))),$(dir)*.vh $(dir)*.svh))
@@ -57,15 +67,15 @@ $(BUILD)/$(1)/synth.v: $(call hashed,$(call synth_inputs,$(1)))
 synth-$(1): $(BUILD)/$(1)/synth.v
 .PHONY: synth-$(1)
 endef
-$(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
+$(foreach level,$(LEVELS) $(FR_LEVELS),$(eval $(call synth_rule,$(level))))
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 
 # layout
-# flow/flow.mk gets BUILD, THREADS, LEVELS, the tool variables and 'hashed'.
-# It gives a rule for $(BUILD)/LEVEL/STAGE.def of each stage below, for
-# final.gds, final.v and LEVEL.spef, and for the partition's LEF and Liberty
-# views of each corner.
+# flow/flow.mk gets BUILD, THREADS, LEVELS, FR_LEVELS, the tool variables and
+# 'hashed'. It gives a rule for $(BUILD)/LEVEL/STAGE.def of each stage below,
+# for final.gds, final.v and LEVEL.spef, and for each partition's LEF and
+# Liberty views of each corner.
 STAGES := floorplan scan grid global_place spare stitch place cts global_route route eco fill final
 -include flow/flow.mk
 
@@ -73,7 +83,7 @@ define stage_rule
 $(1)-$(2): $(BUILD)/$(1)/$(2).def
 .PHONY: $(1)-$(2)
 endef
-$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(level),$(stage)))))
+$(foreach level,$(LEVELS) $(FR_LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(level),$(stage)))))
 
 PARTITION_VIEWS := $(BUILD)/ce_antenna/ce_antenna.lef \
                    $(foreach corner,ss tt ff,$(BUILD)/ce_antenna/ce_antenna_$(corner).lib)
@@ -856,6 +866,26 @@ meco-reset-bench-delays: $(RESET)/$(TOP)/final.v $(RESET)/$(TOP)/$(TOP).spef
 	$(MAKE) --no-print-directory bench-delays DELAY_TOP_DIR=$(RESET)/$(TOP)
 
 .PHONY: meco-reset-bench-delays
+
+# full-rate derivative
+# Both levels are laid out beside release 1.5, from their own build folders.
+# The top reads the derivative's partition, whose views are written as
+# release 1.5's are.
+FR_VIEWS := $(call partition_views_flow,$(FR_PARTITION))
+
+fr-synth: $(foreach level,$(FR_LEVELS),synth-$(level))
+
+fr-layout: $(foreach level,$(FR_LEVELS),$(BUILD)/$(level)/final.gds) $(FR_VIEWS)
+
+fr-pictures: $(foreach level,$(FR_LEVELS),$(level)-picture)
+
+.PHONY: fr-synth fr-layout fr-pictures
+
+# The derivative's folders alone; make clean leaves them.
+fr-clean:
+	rm -rf $(foreach level,$(FR_LEVELS),$(BUILD)/$(level))
+
+.PHONY: fr-clean
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(foreach variant,$(METAL_VARIANTS),$(BUILD)/$(variant)) \

@@ -26,13 +26,12 @@ read_lef $::kit(tech_lef)
 foreach lef [concat $::kit(cell_lefs) $::kit(macro_lefs)] {
     read_lef $lef
 }
-# the top reads its partition as an abstract
-if {$level ne "ce_antenna"} {
-    if {[info exists ::env(PARTITION_DIR)]} {
-        read_lef [file join $::env(PARTITION_DIR) ce_antenna.lef]
-    } else {
-        read_lef [file join $root build ce_antenna ce_antenna.lef]
-    }
+# The top reads its partition as an abstract. The partition is the level
+# whose build folder PARTITION_DIR names, ce_antenna unless it names another.
+set partition_dir [expr {[info exists ::env(PARTITION_DIR)] ? $::env(PARTITION_DIR) : [file join $root build ce_antenna]}]
+set partition [file tail [file normalize $partition_dir]]
+if {$level ne $partition} {
+    read_lef [file join $partition_dir $partition.lef]
 }
 read_def $def
 

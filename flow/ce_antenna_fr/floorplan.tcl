@@ -1,0 +1,3 @@
+# Partition floorplan of the derivative, by the script of release 1.5
+
+source [file join [file dirname [info script]] .. ce_antenna floorplan.tcl]
