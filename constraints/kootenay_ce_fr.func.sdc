@@ -97,16 +97,17 @@ set ::sta_preset_clear_arcs_enabled 1
 # these registers on that edge (Kootenay-CE specification, Reset assertion).
 # Each bound is that quarter period less the 30 ps setup uncertainty, plus
 # the register's early clock arrival at SS, and the timer takes off the
-# setup time itself. The arrivals are those of release 1.5's tree, which the
-# derivative's first layout starts from.
-# hword_valid: 226 - 30 + 447.1
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_readout.word_valid$_SDFF_PP0_/D}] 643.1
-# hword_ready: 226 - 30 + 447.2
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_readout.ready$_SDFFE_PP0P_/D}] 643.2
-# llr_out_valid: 226 - 30 + 441.6
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_llr_pipe.second_valid$_SDFF_PP0_/D}] 637.6
-# ring_out_valid: 1000 - 30 + 185.8
-set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_pins {u_ring_master.out_valid$_SDFF_PP0_/D}] 1155.8
+# setup time itself. The derivative's first layout took the arrivals of
+# release 1.5's tree (447.1, 447.2, 441.6 and 185.8 ps). The arrivals below
+# are those that make fr-reset-path measured on the tree of that layout.
+# hword_valid: 226 - 30 + 456.7
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_readout.word_valid$_SDFF_PP0_/D}] 652.7
+# hword_ready: 226 - 30 + 452.3
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_readout.ready$_SDFFE_PP0P_/D}] 648.3
+# llr_out_valid: 226 - 30 + 449.0
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_llr_pipe.second_valid$_SDFF_PP0_/D}] 645.0
+# ring_out_valid: 1000 - 30 + 182.6
+set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_pins {u_ring_master.out_valid$_SDFF_PP0_/D}] 1152.6
 
 # clock domain crossings
 # clk and ring_clk are asynchronous. Every path between them ends at the first
