@@ -458,7 +458,7 @@ reset-xprop: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v)
 SPARE_REACH ?= 15.0
 SPARE_KINDS ?= inv,buf,nand2,nor2,aoi21,oai21,xor2,and3,or3,sdfh,tiehi,tielo
 check_spares = $(PYTHON) scripts/check_spares.py $(1) --reach $(SPARE_REACH) --kinds $(SPARE_KINDS) \
-               --partition-dir $(BUILD)/$(PARTITION)
+               --partition-dir $(BUILD)/$(or $(2),$(PARTITION))
 
 define spare_check_rule
 spare-check-$(1): $(BUILD)/$(1)/final.def
@@ -868,10 +868,12 @@ meco-reset-bench-delays: $(RESET)/$(TOP)/final.v $(RESET)/$(TOP)/$(TOP).spef
 .PHONY: meco-reset-bench-delays
 
 # full-rate derivative
-# Both levels are laid out beside release 1.5, from their own build folders.
-# The top reads the derivative's partition, whose views are written as
-# release 1.5's are.
+# Both levels are laid out and signed off beside release 1.5, from their own
+# build folders, and take the own checks of release 1.5 with their own level
+# names. The top reads the derivative's partition, whose views are written
+# as release 1.5's are.
 FR_VIEWS := $(call partition_views_flow,$(FR_PARTITION))
+FR_NAMES := --partition $(FR_PARTITION) --top $(FR_TOP)
 
 fr-synth: $(foreach level,$(FR_LEVELS),synth-$(level))
 
@@ -879,11 +881,90 @@ fr-layout: $(foreach level,$(FR_LEVELS),$(BUILD)/$(level)/final.gds) $(FR_VIEWS)
 
 fr-pictures: $(foreach level,$(FR_LEVELS),$(level)-picture)
 
-.PHONY: fr-synth fr-layout fr-pictures
+FR_OWN_CHECKS := $(foreach level,$(FR_LEVELS),vt-share-$(level) $(level)-check-floorplan $(level)-check-final \
+                   scan-shift-$(level) spare-check-$(level)) \
+                 fr-reset-xprop fr-flat-timing fr-port-clocks fr-reset-path fr-bench-delays
+
+# The partition runs first, because the top's runs read its verdict. Every
+# step runs, and the target fails if any of them failed.
+fr-signoff: fr-layout
+	@status=0; \
+	$(SIGNOFF) run signoff/$(FR_PARTITION).toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/$(FR_TOP).toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k $(FR_OWN_CHECKS) || status=1; \
+	exit $$status
+
+fr-own-checks: $(FR_OWN_CHECKS)
+
+.PHONY: fr-synth fr-layout fr-pictures fr-signoff fr-own-checks
+
+$(foreach level,$(FR_LEVELS),$(eval $(call vt_share_rule,$(level))))
+
+define fr_level_checks
+scan-shift-$(1): $(BUILD)/$(1)/final.v $(BUILD)/$(FR_PARTITION)/final.v
+	$(PYTHON) scripts/scan_shift.py $(BUILD) --level $(1) $(FR_NAMES) --simulator "$(NETLIST_SIM)"
+
+spare-check-$(1): $(BUILD)/$(1)/final.def
+	$(call check_spares,$$<,$(FR_PARTITION))
+
+.PHONY: scan-shift-$(1) spare-check-$(1)
+endef
+$(foreach level,$(FR_LEVELS),$(eval $(call fr_level_checks,$(level))))
+
+fr-reset-xprop: $(foreach level,$(FR_LEVELS),$(BUILD)/$(level)/final.v)
+	$(PYTHON) scripts/reset_xprop.py $(BUILD) $(FR_NAMES) --simulator "$(NETLIST_SIM)" --work $(CHECKS)/reset_xprop_fr
+
+# The timer's checks take the level names from the environment. Flat timing
+# holds the partition to the budgets of its own configuration, and the top's
+# functional constraints carry the reset assertion's bounds.
+FR_LEVEL_TIMING := $(foreach level,$(FR_LEVELS),$(BUILD)/$(level)/final.v $(BUILD)/$(level)/$(level).spef)
+FR_TIMING_CHECKS := fr-flat-timing fr-port-clocks fr-reset-path
+$(FR_TIMING_CHECKS): export PARTITION_LEVEL := $(FR_PARTITION)
+$(FR_TIMING_CHECKS): export TOP_LEVEL := $(FR_TOP)
+
+fr-flat-timing: $(FR_LEVEL_TIMING) $(BUILD)/$(FR_TOP)/final.def
+	$(call timing_sessions,fr-flat-timing,scripts/flat_timing.tcl,MODE,func:ss shift:ss func:ff shift:ff)
+
+fr-port-clocks: $(FR_LEVEL_TIMING) $(FR_VIEWS)
+	$(call timing_sessions,fr-port-clocks,scripts/port_clocks.tcl,CONTEXT,$(foreach context,$(FR_LEVELS) flat,$(context):ss $(context):ff))
+
+# As for release 1.5, it times the layout as it stands and builds nothing.
+fr-reset-path:
+	$(call timing_sessions,fr-reset-path,scripts/reset_path.tcl,MODE,func:ss)
+
+.PHONY: fr-reset-xprop $(FR_TIMING_CHECKS)
+
+# The extra bench of the derivative's configurations with the layout's delays
+# at SS and FF, at both levels, with the runs and reset runs of release 1.5's
+# check.
+FR_BENCH_DELAYS := $(CHECKS)/bench_delays_fr
+
+define fr_sdf_rule
+$(FR_BENCH_DELAYS)/$(1)_$(2).sdf: $(BUILD)/$(FR_PARTITION)/final.v $(BUILD)/$(FR_PARTITION)/$(FR_PARTITION).spef \
+                                 $(if $(filter $(FR_TOP),$(1)),$(BUILD)/$(FR_TOP)/final.v $(BUILD)/$(FR_TOP)/$(FR_TOP).spef) \
+                                 $(call hashed,scripts/write_sdf.tcl constraints/$(1).func.sdc)
+	@mkdir -p $(FR_BENCH_DELAYS)
+	PARTITION_LEVEL=$(FR_PARTITION) TOP_LEVEL=$(FR_TOP) LEVEL=$(1) CORNER=$(2) BUILD_DIR=$(BUILD) SDF=$$@ \
+	  $(PNR) -log $(FR_BENCH_DELAYS)/$(1)_$(2).log scripts/write_sdf.tcl \
+	  > /dev/null 2>&1 || { rm -f $$@; tail -5 $(FR_BENCH_DELAYS)/$(1)_$(2).log; exit 1; }
+	@grep -h '^PASS sdf' $(FR_BENCH_DELAYS)/$(1)_$(2).log
+endef
+$(foreach level,$(FR_LEVELS),$(foreach corner,ss ff,$(eval $(call fr_sdf_rule,$(level),$(corner)))))
+
+fr-bench-delays: $(foreach level,$(FR_LEVELS),$(foreach corner,ss ff,$(FR_BENCH_DELAYS)/$(level)_$(corner).sdf))
+	$(PYTHON) scripts/netlist_bench_delays.py $(BUILD) $(FR_NAMES) $(foreach level,$(FR_LEVELS),--level $(level)) \
+	  --corner ss --corner ff --sdf "$(FR_BENCH_DELAYS)/{level}_{corner}.sdf" --simulator "$(SIM_SDF) $(SIM_SDF_OPTIONS)" \
+	  --annotate "$(SIM_SDF_ANNOTATE)" --annotated "$(SIM_SDF_ANNOTATED)" --checked "$(SIM_SDF_CHECKED)" \
+	  --interconnect "$(SIM_SDF_INTERCONNECT)" --work $(FR_BENCH_DELAYS) --jobs $(DELAY_JOBS) --timeout $(BENCH_DELAY_TIMEOUT) \
+	  $(foreach run,$(BENCH_DELAY_RUNS) $(RESET_RUNS),--only $(run)) \
+	  $(foreach run,$(RESET_RUNS),--run "$(call plusargs_of,$(run))")
+
+.PHONY: fr-bench-delays
 
 # The derivative's folders alone; make clean leaves them.
 fr-clean:
-	rm -rf $(foreach level,$(FR_LEVELS),$(BUILD)/$(level))
+	rm -rf $(foreach level,$(FR_LEVELS),$(BUILD)/$(level)) $(FR_BENCH_DELAYS) $(CHECKS)/reset_xprop_fr \
+	  $(foreach level,$(FR_LEVELS),$(CHECKS)/scan_shift_$(level)) $(CHECKS)/fr-*.log
 
 .PHONY: fr-clean
 

@@ -14,9 +14,9 @@ sys.dont_write_bytecode = True
 from scan_shift import SRAM_MODEL, write_cell_models
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-TOP = "kootenay_ce"
+# release 1.5's top and partition, unless the caller names others
+DESIGN = "design.json"
 PARTITION = "ce_antenna"
-BENCH_TOP = "kootenay_ce_tb"
 SRAM_CELL = "fakeram_256x64"
 GATE_CELL = "ICGx1_ASAP7_75t_R"
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
@@ -228,12 +228,12 @@ def load_condition(words, target):
 class Elaborated:
     """Declarations and clocked assignments of the flat elaborated design."""
 
-    def __init__(self, path):
+    def __init__(self, path, top):
         with open(path) as handle:
             self.text = handle.read()
-        header = re.search(rf"^module\s+{TOP}\s*\((.*?)\);", self.text, flags=re.S | re.M)
+        header = re.search(rf"^module\s+{top}\s*\((.*?)\);", self.text, flags=re.S | re.M)
         if not header:
-            raise Failure(f"{path} holds no module {TOP}")
+            raise Failure(f"{path} holds no module {top}")
         self.ports = [port.strip() for port in header.group(1).split(",")]
         self.direction = {}
         self.width = {}
@@ -428,15 +428,15 @@ class Level:
 
 # simulation
 
-def harness(path, vcd, elaborated, probes, watched):
+def harness(path, vcd, elaborated, probes, watched, top, bench_top):
     inputs = [port for port in elaborated.ports if elaborated.direction.get(port) == "input"]
     outputs = [port for port in elaborated.ports if elaborated.direction.get(port) == "output"]
-    lines = ["`timescale 1ns/1ps", "module activity_tb;", "", f"  {BENCH_TOP} bench ();", ""]
+    lines = ["`timescale 1ns/1ps", "module activity_tb;", "", f"  {bench_top} bench ();", ""]
     for port in outputs:
         lines.append(f"  wire {elaborated.width[port]} shadow_{port};")
     connections = [f"    .{port}(bench.dut.{port})" for port in inputs]
     connections += [f"    .{port}(shadow_{port})" for port in outputs]
-    lines += ["", f"  {TOP}_activity shadow (", ",\n".join(connections), "  );", ""]
+    lines += ["", f"  {top}_activity shadow (", ",\n".join(connections), "  );", ""]
     lines += ["  // shadow against the RTL", "  int compared = 0;", "  int mismatches = 0;", "",
               "  always @(negedge bench.clk) begin", "    if (bench.rst_n === 1'b1) begin", "      compared++;"]
     for port in outputs:
@@ -654,31 +654,36 @@ def main():
     parser.add_argument("build")
     parser.add_argument("--simulator", required=True, help="simulator command with {files} and {top}")
     parser.add_argument("--elaborate", required=True, help="elaboration command with {include}, {top}, {out} and {files}")
+    parser.add_argument("--design", default=DESIGN, help="design description of the top, whose bench runs")
+    parser.add_argument("--partition", default=PARTITION, help="the partition's level")
+    parser.add_argument("--work", help="folder for the runs, by default activity in the build folder")
     parser.add_argument("--instance", default="u_ant0", help="the partition's instance in the top")
     parser.add_argument("--plusargs", default="+test=workload +seed=1")
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
 
     start = time.time()
-    work = os.path.abspath(os.path.join(args.build, "activity"))
+    work = os.path.abspath(args.work or os.path.join(args.build, "activity"))
     os.makedirs(work, exist_ok=True)
-    with open(os.path.join(ROOT, "design.json")) as handle:
+    with open(os.path.join(ROOT, args.design)) as handle:
         design = json.load(handle)
+    top = design["top"]
     files = [os.path.join(ROOT, file) for file in design["files"]]
     includes = [os.path.join(ROOT, folder) for folder in design["inc"]]
 
     # flat RTL with hold forms
     flat = os.path.join(work, "flat.sv")
-    status, log, seconds = run(fill(args.elaborate, include=includes, top=TOP, out=flat, files=files),
+    status, log, seconds = run(fill(args.elaborate, include=includes, top=top, out=flat, files=files),
                                os.path.join(work, "elaborate.log"), args.timeout, "elaboration")
     if status != 0 or not os.path.isfile(flat):
         raise Failure(f"the elaboration failed (exit {status}), see {work}/elaborate.log")
-    elaborated = Elaborated(flat)
-    print(f"elaborated {TOP}: {len(elaborated.registers)} registers, {len(elaborated.loads)} with clocked assignments ({seconds:.0f} s)")
+    elaborated = Elaborated(flat, top)
+    print(f"elaborated {top}: {len(elaborated.registers)} registers, {len(elaborated.loads)} with clocked assignments ({seconds:.0f} s)")
 
     prefix = args.instance + "."
-    levels = [Level(PARTITION, os.path.join(args.build, PARTITION, "synth.v"), prefix, f"dut.{args.instance}", elaborated),
-              Level(TOP, os.path.join(args.build, TOP, "synth.v"), "", "dut", elaborated)]
+    levels = [Level(args.partition, os.path.join(args.build, args.partition, "synth.v"), prefix, f"dut.{args.instance}",
+                    elaborated),
+              Level(top, os.path.join(args.build, top, "synth.v"), "", "dut", elaborated)]
     if not any(register.startswith(prefix) for register in elaborated.registers):
         raise Failure(f"the elaborated RTL has no register under the instance {args.instance}")
 
@@ -732,13 +737,13 @@ def main():
 
     # shadow copy, cell models and harness
     with open(os.path.join(work, "shadow.sv"), "w") as handle:
-        body = re.sub(rf"^module\s+{TOP}\b", f"module {TOP}_activity", elaborated.text, count=1, flags=re.M)
+        body = re.sub(rf"^module\s+{top}\b", f"module {top}_activity", elaborated.text, count=1, flags=re.M)
         cut = body.rindex("endmodule")
         handle.write("`timescale 1ns/1ps\n" + body[:cut] + "\n".join(definitions) + "\n" + body[cut:])
     masters = set(re.findall(r"\b(\w+_ASAP7_75t_\w+)\s+\\?\S+\s*\(", elaborated.text))
     write_cell_models(masters, os.path.join(work, "cells.v"))
     vcd = os.path.join(work, "activity.vcd")
-    harness(os.path.join(work, "activity_tb.sv"), vcd, elaborated, probes, watched)
+    harness(os.path.join(work, "activity_tb.sv"), vcd, elaborated, probes, watched, top, design["bench"]["top"])
 
     bench = design["bench"]
     listing = os.path.join(work, "files.f")

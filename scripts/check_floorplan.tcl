@@ -2,6 +2,8 @@
 #
 #   LEVEL=ce_antenna DEF=build/ce_antenna/stitch.def openroad -exit scripts/check_floorplan.tcl
 #
+# A level is a partition unless its settings name the partition it holds.
+#
 # Each check prints PASS or FAIL with its figure. The script exits 1 on any
 # failure, and also when an input is missing or cannot be read.
 
@@ -50,6 +52,7 @@ if {[catch {
 if {[block] eq "NULL" || [[block] getName] ne $::flow(top)} {
     give_up "$def holds no design $::flow(top)"
 }
+set is_partition [expr {![info exists ::flow(partition_master)]}]
 
 set die [[block] getDieArea]
 set core [[block] getCoreArea]
@@ -140,7 +143,7 @@ foreach inst $macros {
 verdict macros_legal [expr {![llength $outside] && ![llength $overlapping]}] \
     "[llength $macros] macros, [llength $outside] outside the die or not fixed, [llength $overlapping] overlapping"
 
-if {$level eq "ce_antenna"} {
+if {$is_partition} {
     set halo_x $::flow(sram_halo)
     set halo_y $::flow(sram_halo)
 } else {
@@ -188,7 +191,7 @@ if {$off_rows} {
 }
 
 # partition: SRAM rows, orientation, pin channels, outline and utilization
-if {$level eq "ce_antenna"} {
+if {$is_partition} {
     lassign [box_microns $core] cx1 cy1 cx2 cy2
     set middle [expr {($cy1 + $cy2) / 2}]
     set misplaced {}
@@ -261,7 +264,7 @@ if {$level eq "ce_antenna"} {
 }
 
 # top: partitions, channel and supply pitch
-if {$level eq "kootenay_ce"} {
+if {!$is_partition} {
     set misplaced {}
     set rows {}
     lassign [box_microns $die] dx1 dy1 dx2 dy2
@@ -338,8 +341,8 @@ foreach bterm [[block] getBTerms] {
         lappend unplaced [$bterm getName]
     }
 }
-if {$level eq "ce_antenna"} {
-    source [file join $root flow ce_antenna pin_order.tcl]
+if {$is_partition} {
+    source [file join $root flow $level pin_order.tcl]
     set sequence {}
     foreach {where patterns} $pin_groups {
         lappend sequence {*}[expand_group $patterns]
@@ -368,7 +371,7 @@ foreach {edge layers direction names} $groups {
         lassign [pin_place $name] x y
         set along [expr {$edge in {west east} ? $y : $x}]
         # the partition's order runs north to south, the top's by its groups
-        set rising [expr {$level eq "ce_antenna" ? 0 : ($direction ne "down")}]
+        set rising [expr {$is_partition ? 0 : ($direction ne "down")}]
         if {$last ne "" && [llength $layers] < 2 && (($rising && $along <= $last) || (!$rising && $along >= $last))} {
             lappend out_of_order $name
         }
@@ -531,7 +534,7 @@ set own 0
 foreach {clock bits} $::flow(scan_chain_bits) {
     incr own [llength $bits]
 }
-set wanted [expr {$level eq "ce_antenna" ? $own : [llength $inputs]}]
+set wanted [expr {$is_partition ? $own : [llength $inputs]}]
 verdict scan_chains [expr {$chains == $wanted && $own <= [llength $inputs] && ![llength $broken]}] \
     "$chains of $wanted chains run from scan_in to scan_out, broken: [lrange $broken 0 3]"
 verdict scan_flops [expr {$functional_chained == $scan_flops && $scan_flops > 0}] \

@@ -263,7 +263,7 @@ def check(args):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("def_file", metavar="DEF", help="placed or routed DEF of ce_antenna or kootenay_ce")
+    parser.add_argument("def_file", metavar="DEF", help="placed or routed DEF of a level")
     parser.add_argument("--reach", type=float, default=REACH_UM, help="largest distance from a row site to a spare (um)")
     parser.add_argument("--kinds", default=",".join(KINDS), help="kinds that must be present and within reach")
     parser.add_argument("--include-used", action="store_true", help="count used spares as available")

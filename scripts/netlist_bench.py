@@ -14,17 +14,18 @@ import time
 import tomllib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from scan_shift import (Failure, SRAM_MODEL, read_modules, level_netlists, write_cell_models,  # noqa: E402
-                        run_simulator)
+from scan_shift import (PARTITION, TOP, Failure, SRAM_MODEL, read_modules, level_netlists,  # noqa: E402
+                        write_cell_models, run_simulator)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-TOP = "kootenay_ce"
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("build", help="build folder with the top's and the partition's final netlists")
     parser.add_argument("--config", required=True, help="sign-off configuration whose extra bench runs")
+    parser.add_argument("--partition", default=PARTITION, help="the partition's level")
+    parser.add_argument("--top", default=TOP, help="the top's level")
     parser.add_argument("--bench-root", default=".", help="folder that the bench files are named from")
     parser.add_argument("--simulator", required=True, help="simulator command, with {files} and {top} to fill in")
     parser.add_argument("--work", required=True, help="folder for the logs")
@@ -42,7 +43,7 @@ def main():
         raise Failure(f"{args.config} has no extra bench")
     expected = dict(item.rsplit("=", 1) for item in args.expect)
 
-    netlists = level_netlists(args.build, TOP)
+    netlists = level_netlists(args.build, args.top, args.partition)
     os.makedirs(args.work, exist_ok=True)
     modules = read_modules(netlists)
     modules.update(read_modules([SRAM_MODEL], header_only=True))

@@ -14,6 +14,7 @@ from scan_shift import Failure, SRAM_MODEL, read_modules, write_cell_models, run
 import unapplied_delays  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+# the levels of release 1.5, unless the caller names others
 PARTITION = "ce_antenna"
 TOP = "kootenay_ce"
 BENCH_INSTANCE = "dut"
@@ -151,9 +152,9 @@ def level_job(args, level, corner, sdf, clocks, work):
     if not benches:
         raise Failure(f"{config} has no extra bench")
 
-    partition_netlist = os.path.join(args.build, PARTITION, "final.v")
-    top_netlist = os.path.join(args.top_dir or os.path.join(args.build, TOP), "final.v")
-    netlists = [partition_netlist] + ([top_netlist] if level == TOP else [])
+    partition_netlist = os.path.join(args.build, args.partition, "final.v")
+    top_netlist = os.path.join(args.top_dir or os.path.join(args.build, args.top), "final.v")
+    netlists = [partition_netlist] + ([top_netlist] if level == args.top else [])
     for netlist in netlists:
         if not os.path.isfile(netlist):
             raise Failure(f"{netlist} is missing")
@@ -172,7 +173,7 @@ def level_job(args, level, corner, sdf, clocks, work):
     sources = [cell_file, SRAM_MODEL]
     if delays:
         arrivals = read_clocks(clocks)
-        if level == TOP and "ring_clk" not in arrivals:
+        if level == args.top and "ring_clk" not in arrivals:
             raise Failure(f"{clocks} gives no arrival of ring_clk")
         inner = f"{level}_layout"
         renamed = os.path.join(work, f"{inner}.v")
@@ -186,15 +187,15 @@ def level_job(args, level, corner, sdf, clocks, work):
     else:
         sources += netlists
 
-    if level == PARTITION:
+    if level == args.partition:
         # The top's RTL holds the copies, and the partition's own RTL stays
         # out, since its netlist takes its place.
-        files = design_files(os.path.join(ROOT, "designs", f"{PARTITION}.json"))
-        with open(os.path.join(ROOT, "rtl", f"{TOP}.v")) as handle:
-            copies = re.findall(rf"^\s*{PARTITION}\s+(\w+)\s*\(", handle.read(), flags=re.M)
+        files = design_files(os.path.join(ROOT, "designs", f"{args.partition}.json"))
+        with open(os.path.join(ROOT, "rtl", f"{args.top}.v")) as handle:
+            copies = re.findall(rf"^\s*{args.partition}\s+(\w+)\s*\(", handle.read(), flags=re.M)
         if len(copies) != 4:
-            raise Failure(f"the top's RTL holds {len(copies)} copies of {PARTITION}, not 4")
-        sources += [os.path.join(ROOT, name) for name in files if name != f"rtl/{PARTITION}.v"]
+            raise Failure(f"the top's RTL holds {len(copies)} copies of {args.partition}, not 4")
+        sources += [os.path.join(ROOT, name) for name in files if name != f"rtl/{args.partition}.v"]
         scopes = [f"{BENCH_INSTANCE}.{copy}.{LAYOUT_INSTANCE}" for copy in copies]
     else:
         scopes = [f"{BENCH_INSTANCE}.{LAYOUT_INSTANCE}"]
@@ -222,7 +223,9 @@ def level_job(args, level, corner, sdf, clocks, work):
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("build", help="build folder with the levels' final netlists")
-    parser.add_argument("--level", action="append", choices=(PARTITION, TOP), required=True)
+    parser.add_argument("--level", action="append", required=True, help="the partition or the top, given once or twice")
+    parser.add_argument("--partition", default=PARTITION, help="the partition's level")
+    parser.add_argument("--top", default=TOP, help="the top's level")
     parser.add_argument("--corner", action="append", choices=("ss", "ff", "none"), required=True,
                         help="corner, given once or more; the runs of all corners share the jobs")
     parser.add_argument("--sdf", default="{level}_{corner}.sdf",
@@ -247,6 +250,9 @@ def main():
     parser.add_argument("--timeout", type=int, default=7200)
     args = parser.parse_args()
     started = time.time()
+    odd = [level for level in args.level if level not in (args.partition, args.top)]
+    if odd:
+        raise Failure(f"no such level: {', '.join(odd)}; the levels are {args.partition} and {args.top}")
     corners = list(dict.fromkeys(args.corner))
     delays = any(corner != "none" for corner in corners)
     if delays and "none" in corners:
@@ -265,8 +271,8 @@ def main():
             work = os.path.join(args.work, corner, level) if len(corners) > 1 else os.path.join(args.work, level)
             runs += level_job(args, level, corner, sdf, os.path.splitext(sdf)[0] + ".clocks", os.path.abspath(work))
             if delays and args.interconnect:
-                netlist = os.path.join(args.top_dir or os.path.join(args.build, TOP), "final.v") if level == TOP \
-                    else os.path.join(args.build, PARTITION, "final.v")
+                netlist = os.path.join(args.top_dir or os.path.join(args.build, args.top), "final.v") \
+                    if level == args.top else os.path.join(args.build, args.partition, "final.v")
                 listing = os.path.join(work, f"unapplied_{level}_{corner}.txt")
                 try:
                     count, total, summary = unapplied_delays.explain(sdf, netlist, level, listing)

@@ -4,8 +4,9 @@ set root [file normalize [file join [file dirname [info script]] ..]]
 set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
 set context [expr {[info exists ::env(CONTEXT)] ? $::env(CONTEXT) : ""}]
 set corner [string tolower [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]]
-set partition ce_antenna
-set top kootenay_ce
+# the levels, those of release 1.5 unless the environment names others
+set partition [expr {[info exists ::env(PARTITION_LEVEL)] ? $::env(PARTITION_LEVEL) : "ce_antenna"}]
+set top [expr {[info exists ::env(TOP_LEVEL)] ? $::env(TOP_LEVEL) : "kootenay_ce"}]
 
 proc give_up {text} {
     puts "FAIL port clocks $::context $::corner: $text"
@@ -26,14 +27,15 @@ proc allowance {period} {
 }
 
 # inputs
+set role [expr {$context eq $partition ? "partition" : $context eq $top ? "top" : "flat"}]
 set files {}
 set views {}
-switch $context {
-    ce_antenna {
+switch $role {
+    partition {
         lappend files [file join $build $partition final.v] [file join $build $partition $partition.spef] \
             [file join $root constraints $partition.func.sdc]
     }
-    kootenay_ce {
+    top {
         set views [list [file join $build $partition ${partition}_$corner.lib]]
         lappend files [file join $build $top final.v] [file join $build $top $top.spef] \
             [file join $root constraints $top.func.sdc] {*}$views
@@ -270,8 +272,8 @@ proc add_row {label group reference against limit} {
 }
 
 set clocks [lsort -unique [dict values $clock_of]]
-switch $context {
-    ce_antenna {
+switch $role {
+    partition {
         set ports [top_port_registers anywhere]
         foreach clock $clocks {
             set group [of_clock $ports $clock]
@@ -279,7 +281,7 @@ switch $context {
             add_row "$clock ports" $group [mean_of [all_of_clock $clock]] "all registers" [allowance $period]
         }
     }
-    kootenay_ce {
+    top {
         set ports [top_port_registers anywhere]
         foreach clock $clocks {
             set group [of_clock $ports $clock]

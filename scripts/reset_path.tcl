@@ -3,8 +3,9 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
 set build [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
 set corner [string tolower [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]]
-set partition ce_antenna
-set top kootenay_ce
+# the levels, those of release 1.5 unless the environment names others
+set partition [expr {[info exists ::env(PARTITION_LEVEL)] ? $::env(PARTITION_LEVEL) : "ce_antenna"}]
+set top [expr {[info exists ::env(TOP_LEVEL)] ? $::env(TOP_LEVEL) : "kootenay_ce"}]
 
 proc give_up {text} {
     puts "FAIL reset-path $::corner: $text"

@@ -8,10 +8,9 @@ import time
 
 # keep the shared module's byte code out of the checkout
 sys.dont_write_bytecode = True
-from scan_shift import (PARTITION, SRAM_MODEL, ZERO, Failure, level_netlists, read_modules, run_simulator,
+from scan_shift import (PARTITION, SRAM_MODEL, TOP, ZERO, Failure, level_netlists, read_modules, run_simulator,
                         write_cell_models)
 
-TOP = "kootenay_ce"
 CLOCK_NS = 0.9042
 RING_CLOCK_NS = 4.0
 # ring_clk starts out of step with clk, as the two are asynchronous
@@ -134,18 +133,18 @@ endmodule
 
 def check(args):
     started = time.time()
-    netlists = level_netlists(args.build, TOP)
+    netlists = level_netlists(args.build, args.top, args.partition)
     work = args.work or os.path.join(args.build, "checks", "reset_xprop")
     os.makedirs(work, exist_ok=True)
 
     modules = read_modules(netlists)
     modules.update(read_modules([SRAM_MODEL], header_only=True))
-    top = modules.get(TOP)
+    top = modules.get(args.top)
     if top is None:
-        raise Failure(f"no module {TOP} in {netlists[0]}")
-    copies = [name for cell, name, _ in top.instances if cell == PARTITION]
+        raise Failure(f"no module {args.top} in {netlists[0]}")
+    copies = [name for cell, name, _ in top.instances if cell == args.partition]
     if len(copies) != 4:
-        raise Failure(f"{TOP} holds {len(copies)} copies of {PARTITION}, not 4")
+        raise Failure(f"{args.top} holds {len(copies)} copies of {args.partition}, not 4")
     masters = {cell for module in modules.values() for cell, _, _ in module.instances} - set(modules)
     cell_file = os.path.join(work, "cells.v")
     write_cell_models(masters, cell_file)
@@ -191,6 +190,8 @@ def check(args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("build", nargs="?", default="build", help="build folder")
+    parser.add_argument("--partition", default=PARTITION, help="the partition's level")
+    parser.add_argument("--top", default=TOP, help="the top's level")
     parser.add_argument("--simulator", required=True, help="simulator command, with {files} and {top} to fill in")
     parser.add_argument("--work", help="folder for the bench and the log, by default under the build folder")
     parser.add_argument("--timeout", type=int, default=3600, help="longest simulation in seconds")

@@ -9,8 +9,9 @@ import sys
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+# the levels of release 1.5, unless the caller names others
 PARTITION = "ce_antenna"
-LEVELS = ("ce_antenna", "kootenay_ce")
+TOP = "kootenay_ce"
 SRAM_MODEL = os.path.join(ROOT, "models", "fakeram_256x64.v")
 
 # The chains run at the shift period of both clocks.
@@ -615,10 +616,10 @@ def run_simulator(command, files, top, work, log_path, timeout):
         return status, handle.read(), time.time() - start
 
 
-def level_netlists(build, level):
+def level_netlists(build, level, partition=PARTITION):
     files = [os.path.join(build, level, "final.v")]
-    if level != PARTITION:
-        files.append(os.path.join(build, PARTITION, "final.v"))
+    if level != partition:
+        files.append(os.path.join(build, partition, "final.v"))
     for file in files:
         if not os.path.isfile(file):
             raise Failure(f"{file} is missing")
@@ -627,7 +628,9 @@ def level_netlists(build, level):
 
 def check(args):
     started = time.time()
-    netlists = level_netlists(args.build, args.level)
+    if args.level not in (args.partition, args.top):
+        raise Failure(f"the level must be {args.partition} or {args.top}")
+    netlists = level_netlists(args.build, args.level, args.partition)
     work = args.work or os.path.join(args.build, "checks", f"scan_shift_{args.level}")
     os.makedirs(work, exist_ok=True)
 
@@ -710,7 +713,9 @@ def check(args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("build", nargs="?", default="build", help="build folder")
-    parser.add_argument("--level", choices=LEVELS, required=True)
+    parser.add_argument("--level", required=True, help="the partition or the top")
+    parser.add_argument("--partition", default=PARTITION, help="the partition's level")
+    parser.add_argument("--top", default=TOP, help="the top's level")
     parser.add_argument("--simulator", required=True, help="simulator command, with {files} and {top} to fill in")
     parser.add_argument("--work", help="folder for the bench and the log, by default under the build folder")
     parser.add_argument("--timeout", type=int, default=3600, help="longest simulation in seconds")

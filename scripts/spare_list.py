@@ -45,7 +45,7 @@ def write_list(args):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("def_file", metavar="DEF", help="final DEF of ce_antenna or kootenay_ce")
+    parser.add_argument("def_file", metavar="DEF", help="final DEF of a level")
     parser.add_argument("--out", required=True, help="CSV to write")
     parser.add_argument("--partition-dir", help="build folder of the partition, for the top's LEF")
     parser.add_argument("--lef", action="append", default=[], help="another LEF to read")
