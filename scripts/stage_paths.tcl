@@ -17,11 +17,18 @@ if {![string is integer -strict $count] || $count < 1} {
 }
 
 # The stage is timed as the flow reports it: the functional constraints at
-# SS, with the tree's clocks once it is built and placement wires before
-# routing.
+# SS, with placement wires before routing. Behind the tree the flow loads
+# both corners and the shift mode beside the functional one, so the search
+# keeps to the functional scene of the slow corner there.
 set built [expr {$stage ni {floorplan scan grid global_place spare stitch place}}]
-if {[catch { open_stage $stage SS $built } message]} {
+set corners [expr {$built ? {SS FF} : {SS}}]
+if {[catch { open_stage $stage $corners $built } message]} {
     give_up "opening $stage: $message"
+}
+set scene {}
+if {$built} {
+    sta::set_cmd_mode func
+    set scene [list -scenes ss]
 }
 set spef [file join $::build $stage.spef]
 if {$stage eq "final"} {
@@ -56,14 +63,19 @@ proc end_unit {pin} {
     return [unit_of $pin]
 }
 
-set ends [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
-if {![llength $ends]} {
+# The search gives up to the count in every path group, and the worst of
+# all groups are kept.
+set found [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack {*}$scene]
+if {![llength $found]} {
     give_up "no timed setup path in $stage"
 }
-set worst [sta::worst_slack_cmd max]
+set ends [lrange [lsort -real -command {apply {{a b} {
+    expr {[get_property $a slack] < [get_property $b slack] ? -1 : [get_property $a slack] > [get_property $b slack]}
+}}} $found] 0 [expr {$count - 1}]]
+set worst [get_property [lindex $ends 0] slack]
 set total [sta::total_negative_slack_cmd max]
 puts [format "%s %s at SS, wires %s: worst slack %.1f ps, TNS %.1f ps, %d paths below" \
-          $::level $stage $wires [expr {$worst / 1e-12}] [expr {$total / 1e-12}] [llength $ends]]
+          $::level $stage $wires $worst [expr {$total / 1e-12}] [llength $ends]]
 
 # A path's first point is the launching register's output, whose arrival is
 # the clock's latency and the clock-to-output delay, or an input port. Each
@@ -96,7 +108,7 @@ foreach end $ends {
               [end_unit $start] [end_unit $finish] [get_full_name $finish]]
 }
 
-# the paths in full
+# the paths in full, up to the count in every path group
 puts ""
-report_checks -path_delay max -group_path_count $count -endpoint_path_count 1 -format full \
+report_checks -path_delay max -group_path_count $count -endpoint_path_count 1 {*}$scene -format full \
     -fields {fanout cap slew} -digits 1
