@@ -417,3 +417,14 @@ that decided something have a record beside this table.
      - 0
      - 13,295, 96,031 and 96,031
      - `Release 1.5 <2026-12-24-release-1.5.rst>`_
+   * - 26
+     - 244ef44
+     - both levels of the full-rate derivative
+     - GDS, own checks, sign-off timing
+     - +16.4 and +43.5
+     - 0
+     - +5.7 and +7.7
+     - 0
+     - 0
+     - 15,713 and 111,598
+     - `First layout of the full-rate derivative <2026-12-25-layout-fr-first.rst>`_

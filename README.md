@@ -189,6 +189,46 @@ rebuilds those releases.
 | `doc/` | specification, interface, integration notes, pin order, budgets, review table, verification plan |
 | `runs/` | run table and run records |
 
+## Full-rate derivative
+
+The full-rate derivative takes an RE in every cycle. Its partition
+`ce_antenna_fr` has one `ce_solver` for each CDM group and a front end that
+descrambles an RE a cycle (`ce_descramble_fr`), with the ports and the eight
+SRAMs of `ce_antenna`. Its top `kootenay_ce_fr` is the spine of release 1.5
+around four of them. Both levels are built beside release 1.5, each in a
+build folder of its own (`build/ce_antenna_fr`, `build/kootenay_ce_fr`), and
+none of release 1.5's targets reaches them.
+
+The derivative runs release 1.5's flow. Its folders in `flow/` hold settings
+that take release 1.5's and change the level names and the partition's
+outline, and stage scripts that run release 1.5's floorplan, grid and
+abstract scripts, whose folders its stages hash too. The partition's outline
+follows from its synthesized area at 53% in a 3:5 rectangle, and the top's
+from the partition's abstract, as in release 1.5. Its constraints are
+release 1.5's with the names changed. The top's functional mode also bounds
+the reset assertion as release 1.5's fixed top does, with the early clock
+arrivals that `make fr-reset-path` measured on the derivative's own tree.
+
+| Target | What it does |
+|---|---|
+| `make fr-synth` | synthesis of both levels, the cells by unit in `build/LEVEL/units.txt` |
+| `make fr-layout` | both levels to GDS, and the partition's LEF, Liberty and latency at SS, TT and FF |
+| `make fr-signoff` | the layout, sign-off of the partition and then of the top, then every own check |
+| `make fr-own-checks` | the own checks of release 1.5 on the derivative's folders (SLVT share, floorplan and routed layout, scan shift, spares, reset X, flat timing against the partition's budgets, port clocks, reset path, extra bench with delays) |
+| `make fr-pictures` | a picture of each level's final layout |
+| `make LEVEL-paths` | the worst setup paths of a stage (`PATHS_STAGE`, global placement by default) by unit, with their cell and net delays |
+
+The first layout (run 26 of the run table) reached GDS at both levels with
+no router violation. The partition has 58,718 synthesized cells against
+42,859 in release 1.5, so its die is 128.736 x 213.300 um and the top's
+293.652 x 456.300 um with 7.116 um channels. At global placement the
+partition was 35.5 ps short of the period, and after routing it has +16.4 ps
+of setup and +5.7 ps of hold, the top +43.5 and +7.7 ps. Sign-off's timing
+checks pass at both levels, and every own check passes but the extra bench
+with delays, whose bench is still to come. The whole sign-off needs the
+derivative's benches and documents, which are not in the repository yet
+([record](runs/2026-12-25-layout-fr-first.rst)).
+
 ## Release 1.5
 
 Release 1.5 states when a reset is taken and holds the core reset's
