@@ -34,7 +34,7 @@
       "rtl/ce_gold_gen.v",
       "rtl/ce_re_fanout.v",
       "rtl/ce_ring_master.v",
-      "rtl/ce_readout.v",
+      "rtl/ce_readout_fr.v",
       "rtl/ce_llr_pipe.v",
       "rtl/kootenay_ce_fr.v",
       "tb/kootenay_ce_fr_tb.sv"

@@ -241,7 +241,7 @@ module kootenay_ce_fr (
     .settings_regularization (settings_regularization)
   );
 
-  ce_readout u_readout (
+  ce_readout_fr u_readout (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),

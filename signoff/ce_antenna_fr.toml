@@ -60,7 +60,7 @@ reason = "scan_mode belongs to the partition's test interface, but nothing insid
 [[extra_bench]]
 top = "kootenay_ce_fr_extra_tb"
 files = ["rtl/ce_sync.v", "rtl/ce_reset_sync.v", "rtl/ce_gold_gen.v", "rtl/ce_re_fanout.v", "rtl/ce_ring_master.v",
-         "rtl/ce_readout.v", "rtl/ce_llr_pipe.v", "rtl/kootenay_ce_fr.v", "tb/kootenay_ce_fr_extra_tb.sv"]
+         "rtl/ce_readout_fr.v", "rtl/ce_llr_pipe.v", "rtl/kootenay_ce_fr.v", "tb/kootenay_ce_fr_extra_tb.sv"]
 inc = ["rtl"]
 timescale = "1ns/1ps"
 plusargs = ["+test=row +seed=1", "+test=row_read +seed=2", "+test=abandon +seed=3", "+test=abandon +seed=4",
