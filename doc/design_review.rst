@@ -911,3 +911,71 @@ mode only, because in the shift mode the bypass lets ``rst_n`` reach every
 core register. The branch starts after the bypass AO22, so that the shift
 mode drives it too, and equivalence, which holds ``scan_mode`` at 0, sees a
 branch of the same logical reset.
+
+Full-rate derivative plan
+-------------------------
+
+The full-rate derivative builds two solvers in each partition, one per CDM
+group, and takes one RE a cycle on every stream, beside release 1.5 as a
+product of its own (Kootenay-CE full-rate derivative specification). Its plan
+was reviewed before the RTL was written, and four faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R11-1
+     - high
+     - The first plan put the derivative's logic behind parameters in
+       shared files (the descrambler and the solver). Synthesis names cells
+       and generate blocks by the text that it reads, so an edit gives new
+       1.5 netlists even at equal logic, new partition views and a new 1.4
+       top. Release 1.5's metal-only fix names the base's numbered pins
+       (``u_readout._4596_/B`` and two more), holds V6 to M9 and allows 12
+       rerouted nets, so it would no longer apply.
+     - No shared file changes. The derivative has units of its own where it
+       differs (``ce_antenna_fr``, ``ce_descramble_fr``, ``ce_readout_fr``,
+       ``kootenay_ce_fr``) and uses the others as they are, and release
+       1.5's synthesis reads only its own file list.
+     - Run 26: 1.5's synthesis netlists and final DEFs of both levels,
+       rebuilt with the derivative's flow in the tree, are byte-equal to
+       those of release 1.5's release build (run 25).
+   * - R11-2
+     - medium
+     - The plan kept 1.5's tail budget of 120 cycles, so 3,276 + 24 + 120 =
+       3,420 cycles against the goal of 3,400.
+     - The derivative's tail budget is at most 100 cycles, derived in the
+       derivative's specification from the end burst on two solvers.
+     - The derivative's workload at one RE a cycle with the streams 24 REs
+       apart: ``FIGURE symbol_cycles 3366``.
+   * - R11-3
+     - medium
+     - The status model drops and flags any RE in the cycle after a taken
+       RE and stops at a start less than 6,800 cycles after a symbol's
+       first RE, so full-rate cases built from it would expect missing REs
+       and flags on every antenna, and symbols back to back at full rate
+       could not be generated.
+     - The status model takes a rate. At ``full`` no RE is dropped or
+       flagged for its timing and the completion limit is 3,400 cycles; the
+       default ``half`` leaves every 1.5 case unchanged.
+     - ``gen_cases.py --extra --check`` (1.5's cases unchanged, byte for
+       byte) and the derivative's extra bench (``arrival``,
+       ``second_start``, ``back_to_back``).
+   * - R11-4
+     - medium
+     - The plan asked for placement within about 5% of the period, but the
+       only two-solver placement (the first layout) missed by 102.9 ps at
+       SS against 36.0 ps for one solver, and the plan named no cause.
+     - That placement was rebuilt and its paths read: all five failing
+       endpoints lie in the Newton step of the second solver's reciprocal,
+       where a full adder of size 1 drove a 4.5 fF net, before any repair.
+       The derivative's placement has no such path. The top's request
+       compare, which the longer spine pushed 78 ps short, moved one cycle
+       later in the derivative's own readout.
+     - Runs 26 and 27: placement of both levels, with the worst paths in
+       their records.

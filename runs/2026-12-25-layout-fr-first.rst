@@ -126,6 +126,50 @@ record of the one-solver synthesis saw at -13.9 ps. The second solver's
 worst endpoint is at +4.5 ps. The repair behind the clock tree closes all
 of them (+9.5 ps after the tree).
 
+The first two-solver placement
+------------------------------
+
+The only earlier two-solver placement, that of the first layout, missed by
+102.9 ps after global placement where one solver missed by 36.0 ps. It was
+built again from its commit (a650436) at 4 threads, and gave the same
+figures: -102.9 ps (TNS -395.1 ps) after global placement and -119.0 ps
+after port buffers and electrical repair. All five failing endpoints at
+global placement, and the five worst after repair, are bits of
+``mantissa_3`` in the Newton step of the second solver's reciprocal
+(``u_solver_g1.u_recip``):
+
+::
+
+   u_solver_g1.u_recip.g_short.correction_2[1]$_DFF_P_/QN  fanout 18  12.86 fF  slew 165.5  125.1 ps
+   u_solver_g1.u_recip._2121_/Y (INVx1)                     fanout 16  10.23 fF  slew 129.1   93.8 ps
+   ... 17 gates of the carry-save product ...
+   u_solver_g1.u_recip._2378_/SN (FAx1)                     fanout  1   4.80 fF  slew 232.0  177.4 ps
+   u_solver_g1.u_recip.g_short.mantissa_3[2]$_DFF_P_/D                          slack -102.94
+
+The logic is that of the one-solver partition's worst path (-36.0 ps, the
+same register driving 15 loads into the carry-save stages). What the second
+solver added is the last full adder, of size 1, driving a 4.8 fF net to a
+register that global placement had put away from it, and the unbuffered
+fan-out of the correction register. Both are repairs of drive and wire, which
+the flow makes behind the clock tree. They are not a cost of the second
+solver's logic, so no RTL change follows from them. In the derivative's own
+placement the reciprocal is not among the 40 worst endpoints, and the worst
+paths are the first solver's residual product (see above), within the 5% of
+the period.
+
+Solver regions were tried once, since the plan puts each solver between its
+group's SRAM row and the middle of the partition: an inclusive region for
+each solver from 24 um inside the port edge to the east edge, group 0's from
+the middle to the north SRAM row's halo and group 1's from the south row's
+halo to the middle. Global placement then missed by 149.4 ps (TNS -24,759
+ps) and the place stage by 180.1 ps, with the front end's power sum and the
+second solver's level registers on top, since both solvers were pushed away
+from the windows and the tracker that feed and read them. Without regions
+the placement already follows the data flow: the front end lies along the
+port edge (x 3 to 28 um), the tracker north-west, solver 0 in the north half
+(median y 132 um of 213) and solver 1 in the south half (median y 88 um).
+The regions were dropped, and the flow keeps the placer's arrangement.
+
 Stages
 ------
 
