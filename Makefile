@@ -338,7 +338,8 @@ ci_result = mkdir -p $(CI) && echo "$(1)" > $(CI)/$(2).result
 
 ci: ci-function ci-equiv ci-early ci-floorplan ci-pin-order
 
-ci-function: $(foreach level,$(LEVELS),ci-function-$(level)) ci-function-reset
+# The longest steps come first, so that parallel jobs start them first.
+ci-function: $(foreach level,$(FR_TOP) $(FR_PARTITION) $(LEVELS),ci-function-$(level)) ci-function-reset
 
 define ci_bench_rule
 ci-function-$(1):
@@ -350,7 +351,8 @@ ci-function-$(1):
 	$$(call ci_result,$$$$result,function-$(1)); [ $$$$result = PASS ]
 .PHONY: ci-function-$(1)
 endef
-$(foreach level,$(LEVELS),$(eval $(call ci_bench_rule,$(level))))
+# The full-rate derivative's levels take the same checks.
+$(foreach level,$(LEVELS) $(FR_LEVELS),$(eval $(call ci_bench_rule,$(level))))
 
 # The fixed top of release 1.5 has the function of the base, so its
 # configuration adds only the reset runs of its extra bench to what the top's
@@ -395,13 +397,14 @@ ci-pin-order:
 	$(MAKE) --no-print-directory check-pin-order \
 	  && $(call ci_result,PASS,pin-order) || { $(call ci_result,FAIL,pin-order); exit 1; }
 
-CI_STEPS := function-ce_antenna function-kootenay_ce function-reset equiv early-ce_antenna early-kootenay_ce floorplan pin-order
+CI_STEPS := function-ce_antenna function-kootenay_ce function-reset function-ce_antenna_fr function-kootenay_ce_fr \
+            equiv early-ce_antenna early-kootenay_ce floorplan pin-order
 
 ci-report:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  result=$$(cat $(CI)/$$step.result 2>/dev/null || echo "NOT RUN"); \
-	  printf '%-22s %s\n' $$step "$$result"; \
+	  printf '%-24s %s\n' $$step "$$result"; \
 	  if [ "$$result" = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -1024,4 +1027,5 @@ pictures: $(foreach level,$(LEVELS),doc/images/$(level).png doc/images/$(level)_
 cases:
 	$(PYTHON) model/gen_cases.py
 	$(PYTHON) model/gen_cases.py --extra
+	$(PYTHON) model/gen_cases.py --extra --rate full
 .PHONY: cases
