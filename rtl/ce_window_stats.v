@@ -105,11 +105,19 @@ module ce_window_stats #(
   end
 
   // A pair must never find the FIFO full, since the RE input cannot stall.
+  // The checks start at the first reset, because the state before it is
+  // arbitrary in a simulation from random registers.
+`ifndef SYNTHESIS
+  reg reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       fifo_room: assert (!(pair_valid && fifo_count == DEPTH && !fifo_pop));
     end
   end
+`endif
 
   // staging register in front of the engine
   reg              stage_valid;
@@ -435,11 +443,13 @@ module ce_window_stats #(
   end
 
   // A window on offer stays as it is until the solver takes it.
+`ifndef SYNTHESIS
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       window_kept: assert (!(held && !window_accept && (advance || token_now)));
     end
   end
+`endif
 
   // window offered to the solver
   assign window_valid = held & ~slope_pending;
