@@ -80,7 +80,10 @@ if {$view eq "units"} {
     set group 0
     foreach {unit count} $units {
         if {$group > 6} break
-        append draw \n[list select -type Inst -name $unit.* -highlight $group]
+        # A generate block's name holds escaped brackets, and the viewer's
+        # glob only matches them with the backslash as any character.
+        set pattern [string map [list "\\\[" "?\\\[" "\\\]" "?\\\]"] $unit]
+        append draw \n[list select -type Inst -name $pattern.* -highlight $group]
         lappend legend "[lindex $colours $group] $unit ($count cells)"
         incr group
     }
