@@ -938,9 +938,14 @@ fr-reset-path:
 .PHONY: fr-reset-xprop $(FR_TIMING_CHECKS)
 
 # The extra bench of the derivative's configurations with the layout's delays
-# at SS and FF, at both levels, with the runs and reset runs of release 1.5's
-# check.
+# at SS and FF, at both levels: every run but the rows, whose symbols the
+# back-to-back run repeats at one RE a cycle. The configurations hold the
+# reset runs.
 FR_BENCH_DELAYS := $(CHECKS)/bench_delays_fr
+FR_BENCH_DELAY_RUNS ?= test=abandon,seed=3 test=abandon,seed=4 test=after_re_reset,seed=5 test=after_re_start,seed=6 \
+                       test=after_re_abandon,seed=7 test=after_re_abandon,seed=7,short=24 test=arrival,seed=13 \
+                       test=second_start,seed=14 test=late_extra,seed=15 test=back_to_back,seed=18 \
+                       test=core_reset,seed=16 test=ring_reset,seed=17
 
 define fr_sdf_rule
 $(FR_BENCH_DELAYS)/$(1)_$(2).sdf: $(BUILD)/$(FR_PARTITION)/final.v $(BUILD)/$(FR_PARTITION)/$(FR_PARTITION).spef \
@@ -959,8 +964,7 @@ fr-bench-delays: $(foreach level,$(FR_LEVELS),$(foreach corner,ss ff,$(FR_BENCH_
 	  --corner ss --corner ff --sdf "$(FR_BENCH_DELAYS)/{level}_{corner}.sdf" --simulator "$(SIM_SDF) $(SIM_SDF_OPTIONS)" \
 	  --annotate "$(SIM_SDF_ANNOTATE)" --annotated "$(SIM_SDF_ANNOTATED)" --checked "$(SIM_SDF_CHECKED)" \
 	  --interconnect "$(SIM_SDF_INTERCONNECT)" --work $(FR_BENCH_DELAYS) --jobs $(DELAY_JOBS) --timeout $(BENCH_DELAY_TIMEOUT) \
-	  $(foreach run,$(BENCH_DELAY_RUNS) $(RESET_RUNS),--only $(run)) \
-	  $(foreach run,$(RESET_RUNS),--run "$(call plusargs_of,$(run))")
+	  --cases tests/extra_fr $(foreach run,$(FR_BENCH_DELAY_RUNS),--only $(run))
 
 .PHONY: fr-bench-delays
 

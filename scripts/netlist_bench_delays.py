@@ -29,10 +29,13 @@ SIDES = {"ss": "max", "ff": "min"}
 FIRST_STAGE = re.compile(r"_sync\.stage1\$")
 RESET_CHANGE = r"^asynchronous input (\w+) changes at ([\d.]+) ns$"
 
-# cycles of each test in the runs of releases 1.3 to 1.5, to start the longest first
-LENGTH = {"test=row_read": 107721, "test=row": 54734, "test=late_extra": 15561, "test=arrival": 14694,
-          "test=second_start": 9796, "test=abandon": 7252, "test=mid_re_reset": 6986, "test=mid_re_abandon": 6154,
-          "test=core_reset": 5714, "test=ring_reset": 4535, "test=mid_re_start": 3623}
+# cycles of each test in the runs of releases 1.3 to 1.5, to start the longest first; only
+# the order depends on them. The derivative's after_re tests take the length of the mid_re
+# test they replace, and back_to_back that of six 273-PRB symbols at one RE a cycle.
+LENGTH = {"test=row_read": 107721, "test=row": 54734, "test=back_to_back": 20400, "test=late_extra": 15561,
+          "test=arrival": 14694, "test=second_start": 9796, "test=abandon": 7252, "test=mid_re_reset": 6986,
+          "test=after_re_reset": 6986, "test=mid_re_abandon": 6154, "test=after_re_abandon": 6154,
+          "test=core_reset": 5714, "test=ring_reset": 4535, "test=mid_re_start": 3623, "test=after_re_start": 3623}
 
 
 def design_files(path):
@@ -242,6 +245,7 @@ def main():
                              "the applied count as groups; every run must leave exactly those unapplied that "
                              "end at a port of the level")
     parser.add_argument("--work", required=True, help="folder for the logs, a folder a level")
+    parser.add_argument("--cases", default=os.path.join("tests", "extra"), help="folder of the extra bench's cases")
     parser.add_argument("--jobs", type=int, default=1, help="runs at once")
     parser.add_argument("--only", action="append", default=[], help="run only these runs, named as test=row,seed=1")
     parser.add_argument("--run", action="append", default=[],
@@ -284,7 +288,7 @@ def main():
         missing = set(args.only) - {run["name"] for run in runs}
         if missing:
             raise Failure(f"no such runs: {', '.join(sorted(missing))}")
-    cases = os.path.join(ROOT, "tests", "extra")
+    cases = os.path.join(ROOT, args.cases)
 
     def simulate(run):
         os.makedirs(run["folder"], exist_ok=True)
