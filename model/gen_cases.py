@@ -72,6 +72,7 @@ DELAY_CHANGED_WORDS = 700
 NOISE_CHANGED_WORDS = 600
 ABANDON_CHANGED_WORDS = 40
 CUT_CHANGED_WORDS = 40
+SIX_PAIR_CHANGED_WORDS = 6
 
 
 def db(ratio):
@@ -975,6 +976,84 @@ def case_back_to_back_full():
     return case
 
 
+def case_six_pair():
+    # Symbol 0 has one group of two PRBs at a high SNR, so antenna 0's noise
+    # comes from three windows, and the one of pair 2 spans six pairs. The
+    # random seed was picked so that this noise lies within reach of a
+    # rounding step of the check below, which fails without it. Symbol 1
+    # takes the noise under the largest regularization.
+    case = Case("six_pair", "a noise that one unit in the centred squares of a six-pair window moves, "
+                "then the largest regularization", 385)
+    rng = random.Random(3851)
+    channels = multipath_set(rng, 30.0)
+    strong = [[Channel([(5.0 * gain, delay) for gain, delay in channel.paths]) for channel in row]
+              for row in multipath_set(rng, 30.0)]
+    case.symbols.append(Symbol(2, 0x3, 0x0100, dmrs_c_init(73, 2, 515), 30.0, strong))
+    case.symbols.append(Symbol(2, 0x3, 0xFFFF, dmrs_c_init(73, 3, 515), 20.0, channels))
+    return case
+
+
+def explained_with_carry(sums, left, right, mask):
+    """The explained energy with one unit added to each centred square of a
+    six-pair window.
+
+    The solver squares B3 + c b0 and B1 + c b2, real and imaginary parts, and
+    adds 16 L (V_c - 2c^2) / 32 to them, which gives Q / 2c. One unit more in
+    each part adds 2c (2x + 1) to Q for each part x.
+    """
+    if mask == 0:
+        return 0
+    constants = model.CUT_TABLE[(left, right)]
+    b0, big1, b2, big3 = model.centred_sums(sums, constants, mask & 1, mask >> 1)
+    count = constants.count
+    levels = b0[0] * b0[0] + b0[1] * b0[1] + b2[0] * b2[0] + b2[1] * b2[1]
+    cross = b0[0] * big3[0] + b0[1] * big3[1] + big1[0] * b2[0] + big1[1] * b2[1]
+    slopes = big1[0] * big1[0] + big1[1] * big1[1] + big3[0] * big3[0] + big3[1] * big3[1]
+    numerator = count * constants.spread * levels + 2 * constants.res * count * cross + constants.res * slopes
+    if count == 6:
+        parts = [big3[part] + count * b0[part] for part in range(2)] + [big1[part] + count * b2[part] for part in range(2)]
+        numerator += 2 * count * sum(2 * part + 1 for part in parts)
+    mantissa, shift = constants.inverse[mask]
+    return ((numerator >> model.EXPLAINED_PRE_SHIFT) * mantissa) >> (shift - model.EXPLAINED_PRE_SHIFT)
+
+
+def check_six_pair(outcomes):
+    # A two-PRB group counts three even windows, 18 degrees of freedom an
+    # antenna, so its noise scatters about as much as that of a one-PRB symbol.
+    for index, outcome in enumerate(outcomes):
+        check_noise(index, outcome, SMALL_NOISE_TOLERANCE_DB)
+
+    # Antenna 0 again, with the carry, in both symbols. Without it the
+    # function must give the model's explained energy on every window.
+    exact = model.explained_energy
+    for outcome in outcomes:
+        for group in (0, 1):
+            mask = (outcome.symbol.port_mask >> (2 * group)) & 3
+            for sums, energy, left, right in group_windows(outcome, 0, group):
+                if (left + right + 1) != 6:
+                    require(explained_with_carry(sums, left, right, mask) == exact(sums, left, right, mask),
+                            "the explained energy with the carry differs from the model's off the six-pair windows")
+    state = model.AntennaState()
+    changed = 0
+    noises = []
+    model.explained_energy = explained_with_carry
+    try:
+        for outcome in outcomes:
+            symbol = outcome.symbol
+            result = model.process_symbol(state, outcome.res[0], symbol.seed, symbol.prb_count,
+                                          symbol.port_mask, symbol.regularization)
+            results = [result] + outcome.results[1:]
+            changed += sum(1 for pair in range(3 * symbol.prb_count)
+                           if model.h_word(results, pair) != model.h_word(outcome.results, pair))
+            noises.append(result.noise)
+    finally:
+        model.explained_energy = exact
+    require(changed >= SIX_PAIR_CHANGED_WORDS,
+            f"one unit in the centred squares of the six-pair windows of antenna 0 changes only {changed} words")
+    return [f"one unit in the centred squares of the six-pair windows of antenna 0 moves its noise from "
+            f"{outcomes[0].results[0].noise} to {noises[0]} and changes {changed} of "
+            f"{sum(3 * outcome.symbol.prb_count for outcome in outcomes)} words"]
+
 EXTRA_CASES = [
     (case_row, check_row),
     (case_abandon, check_abandon),
@@ -986,7 +1065,8 @@ EXTRA_CASES = [
 ]
 
 # The same cases for the full-rate derivative, the mid-RE ones renamed, with
-# the arrival of the last RE at one RE a cycle and the back-to-back symbols.
+# the arrival of the last RE at one RE a cycle, the back-to-back symbols and
+# a noise that a six-pair window decides.
 EXTRA_FR_CASES = [
     (case_row, check_row),
     (case_abandon, check_abandon),
@@ -996,6 +1076,7 @@ EXTRA_FR_CASES = [
     (case_second_start, check_abandon),
     (case_late_extra, check_noise_all),
     (case_back_to_back_full, check_row),
+    (case_six_pair, check_six_pair),
 ]
 
 
