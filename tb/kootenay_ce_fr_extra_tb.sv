@@ -1929,6 +1929,25 @@ module kootenay_ce_fr_extra_tb;
     check_events();
   endtask
 
+  // Case six_pair: each symbol alone, read in full. The noise that antenna 0
+  // reads from symbol 0 depends on one unit in the centred squares of its
+  // six-pair window, and symbol 1 takes it under the largest regularization,
+  // so both symbols' words show a fault there.
+  task automatic test_six_pair();
+    logic [15:0] value;
+    int count;
+    load_case("six_pair");
+    symbol_settings(0);
+    read_status(value);
+    count = int'(value[15:8]);
+    for (int k = 0; k < case_symbols; k++) begin
+      if (k > 0) begin
+        symbol_settings(k);
+      end
+      single_symbol(k, count);
+    end
+  endtask
+
   // Case back_to_back: 273-PRB symbols at one RE a cycle with the streams at
   // the skew limit. The status file gives for each symbol how the next one
   // starts: in the cycle after its last RE (0), before it can complete, or
@@ -2313,6 +2332,7 @@ module kootenay_ce_fr_extra_tb;
       "second_start": test_second_start();
       "late_extra": test_late_extra();
       "back_to_back": test_back_to_back();
+      "six_pair": test_six_pair();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       default: fail($sformatf("unknown test %s", test));
