@@ -1365,3 +1365,496 @@ The fifth is new with the clock gates:
   registers, whose own gate keeps its reset term. So after a reset nothing
   reads the stale tail before a start has cleared it. No legal input can show
   this fault, and none of the benches' runs does.
+
+Full-rate derivative
+--------------------
+
+The full-rate derivative ``kootenay_ce_fr`` has two benches of its own, made
+from release 1.5's and judging the same ports by the same rules. The main
+bench, ``tb/kootenay_ce_fr_tb.sv`` (``kootenay_ce_fr_tb``), runs the model's
+cases of ``tests/cases/`` and the error, reset and settings runs, and drives
+a fifth ``ce_antenna_fr`` of its own, which it judges at the partition's
+pins. Its twelve runs are those of both levels' design files. The extra
+bench, ``tb/kootenay_ce_fr_extra_tb.sv`` (``kootenay_ce_fr_extra_tb``), takes
+its cases from ``tests/extra_fr/``, which ``model/gen_cases.py --extra --rate
+full`` writes, and both configurations list its 15 runs under
+``[[extra_bench]]``. This section gives what differs from release 1.5.
+
+Stimulus at one RE a cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every stream sends one RE in every cycle unless a run draws gaps for it. No
+RE is ignored for its timing, so the benches send no RE above a legal rate.
+The main bench changes these rules of release 1.5's.
+
+* The case, full-rate, skew and RE-error runs fail unless every stream sent
+  REs in consecutive cycles, and the partition's cases unless its own stream
+  did.
+* The driver works on its own copy of a symbol job, so that the next job can
+  be posted while one runs. Its start then goes out in the cycle after the
+  last RE, and a chain posted too late fails the run.
+* ``hword_ready`` must rise within 3,400 cycles of the first RE of every
+  symbol sent at one RE a cycle without gaps, and ``est_done`` of the bench's
+  partition too.
+* The case ``rate_error`` runs without gaps, and all three of its symbols
+  must give the model's words and status 01. With one to four extra REs on
+  one stream of its first symbol, that antenna's bit rises for that symbol
+  alone, and at the bench's partition ``est_status`` bit 1 is expected for
+  the extra REs and nowhere else.
+* The watchdog is 120 us, about twice the longest run.
+
+In the extra bench each stream sends one RE in every cycle from its delay
+on, with a length of its own, so that an antenna whose symbol release 1.5
+abandoned with an RE above the legal rate here sends fewer REs. Its
+``after_re`` runs aim a core reset or a symbol start at the cycle after an
+RE, and count the events at the top's pins and, with
+``+define+CE_PARTITION_MONITOR``, at the partitions' pins, as the ``mid_re``
+runs of release 1.5 do.
+
+.. list-table:: Runs of the main bench
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``test=workload``
+     - three 273-PRB symbols with the streams 24 REs apart at one RE a cycle
+       and a burst of 819 requests after each. It prints ``FIGURE
+       symbol_cycles`` and ``FIGURE readout_cycles`` and fails above 3,400
+       and 826, or unless the streams were 24 REs apart
+   * - ``test=cases`` (two seeds)
+     - the model's cases as in release 1.5, with gaps, early settings and
+       symbols started in the cycle after the last RE as the seed draws
+       them. The bench's partition then runs ``small_prb`` with a paced
+       sequence, ``saturation``, ``noise_kept``, ``seq_late`` and
+       ``rate_error``, whose first symbol has one to four extra REs
+   * - ``test=full_rate``
+     - ``rate_gaps`` three times from a core reset, at one RE a cycle, with
+       random gaps and skew, and at one RE every second cycle, which must
+       all give the model's words. Then ``small_prb``, and ``back_to_back``
+       and ``workload`` as chains of symbols, each started in the cycle
+       after the last RE of the one before
+   * - ``test=skew`` (two seeds)
+     - DR-8 as in release 1.5, at one RE a cycle
+   * - ``test=re_errors``
+     - release 1.5's error cases at one RE a cycle, then ``rate_error`` on
+       antennas 1 and 3, the second with one to four extra REs
+   * - ``test=resets`` and the four sweeps
+     - as in release 1.5
+
+.. list-table:: Runs of the extra bench
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``test=row``, ``test=row_read``
+     - the eight 273-PRB symbols of ``row`` at the skew limit, each started
+       in the cycle after the last RE of the one before, and every symbol of
+       the row read as in release 1.5
+   * - ``test=abandon`` (two seeds)
+     - abandoned streams 1 to 12 REs short with up to 12 REs of skew, and
+       the status ``{antennas, 0x5}`` after the next start
+   * - ``test=after_re_reset``, ``test=after_re_start``
+     - a core reset and a start in the cycle after an RE on all four
+       antennas, with the cases ``after_re_reset`` and ``after_re_start``
+   * - ``test=after_re_abandon``, also with ``+short=24``
+     - each abandoned symbol followed at once by the next, the shortfall
+       random or 24 REs
+   * - ``test=arrival``, ``test=second_start``, ``test=late_extra``
+     - the status words of ``tests/extra_fr/``, with the last RE from six
+       cycles before the next start to one after, second starts 1 to 20
+       cycles later and extra REs from six cycles to one cycle before
+   * - ``test=back_to_back``
+     - six 273-PRB symbols at the skew limit. Two start in the cycle after
+       the last RE of the one before and three 3,400 cycles after its first
+       RE, by which ``hword_ready`` must have risen. The words requested in
+       between are judged, and the ring's status reads, one a ring cycle,
+       must pass through the model's statuses in order
+   * - ``test=core_reset``, ``test=ring_reset``
+     - the reset runs of release 1.5 on the renamed cases
+   * - ``test=six_pair``
+     - both symbols of ``six_pair`` alone, each read in full. The noise
+       that antenna 0 reads from the first depends on one unit in the
+       centred squares of its six-pair window, and the second takes it
+       under the largest regularization (see `Surviving mutants of the
+       derivative`_)
+
+Results of the derivative's benches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All 27 runs pass at ``c17460e`` under the sign-off command and in the
+project's four-state simulator with the window and partition monitors and
+the probe built in. Some runs of the main bench take other cycle counts in
+the two simulators, by up to 906 cycles, and pass in both. The sign-off
+times are those of the bench check for the main bench and of the mutant
+check's runs without a mutant for the extra bench, on a machine shared with
+other runs. The main
+bench takes 15.0 s of simulation for its twelve runs and the extra bench
+17.0 s for its 15. In the four-state simulator, which builds each run before
+it starts, a run takes 0.6 to 4.0 s, and all 27 take 13 s four at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles, sign-off and four-state
+     - Sign-off
+   * - ``test=workload``
+     - 13,455
+     - 1.1 s
+   * - ``test=cases``
+     - 23,778 and 25,598, four-state 24,684 and 25,070
+     - 1.4 and 1.7 s
+   * - ``test=full_rate``
+     - 41,061
+     - 2.6 s
+   * - ``test=skew``
+     - 6,960 and 6,827, four-state 7,035 and 6,876
+     - 0.5 and 0.3 s
+   * - ``test=re_errors``
+     - 13,796
+     - 0.6 s
+   * - ``test=resets``
+     - 10,092, four-state 10,128
+     - 0.9 s
+   * - ``test=sweep_ring_settings``
+     - 21,393, four-state 21,389
+     - 1.1 s
+   * - ``test=sweep_core_settings``
+     - 60,269, four-state 60,570
+     - 2.9 s
+   * - ``test=sweep_ring_status``
+     - 12,650
+     - 0.7 s
+   * - ``test=sweep_core_status``
+     - 22,022
+     - 1.3 s
+   * - ``test=row``
+     - 28,327
+     - 2.5 s
+   * - ``test=row_read``
+     - 58,119, four-state 58,092
+     - 6.9 s
+   * - ``test=abandon``
+     - 5,557 and 5,566
+     - 0.6 and 0.4 s
+   * - ``test=after_re_reset``
+     - 5,331
+     - 0.5 s
+   * - ``test=after_re_start``
+     - 2,513
+     - 0.2 s
+   * - ``test=after_re_abandon``
+     - 4,566, also with ``+short=24``
+     - 0.3 and 0.4 s
+   * - ``test=arrival``
+     - 10,517
+     - 0.8 s
+   * - ``test=second_start``
+     - 7,079
+     - 0.5 s
+   * - ``test=late_extra``
+     - 13,796
+     - 1.1 s
+   * - ``test=back_to_back``
+     - 22,004
+     - 1.9 s
+   * - ``test=core_reset``
+     - 4,613
+     - 0.3 s
+   * - ``test=ring_reset``
+     - 3,699
+     - 0.4 s
+   * - ``test=six_pair``
+     - 1,575
+     - 0.1 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Goal
+     - Measured
+   * - cycles from the first RE of a 273-PRB symbol to ``hword_ready``, the
+       streams 24 REs apart (``FIGURE symbol_cycles``)
+     - ``test=workload``
+     - 3,400
+     - 3,366
+   * - cycles from the first of 819 back-to-back requests to the last H word
+       (``FIGURE readout_cycles``)
+     - ``test=workload``
+     - 826
+     - 825
+   * - cycles from the last RE to ``hword_ready``
+     - ``test=row``, ``test=row_read``, ``test=back_to_back``
+     -
+     - 66, 65 or 66, 68
+   * - highest window FIFO fill, of 6 pairs, symbols back to back
+     - ``test=full_rate``, ``test=row``, ``test=row_read``
+     -
+     - 4
+   * - highest window FIFO fill, of 6 pairs, symbols back to back and
+       started after completion
+     - ``test=back_to_back``
+     -
+     - 5
+   * - highest window FIFO fill, of 6 pairs, the other runs
+     - ``test=cases``, ``test=re_errors`` and the extra runs with an
+       abandoned symbol, a reset or a status case
+     -
+     - 5
+
+The main bench first measured 3,366 and 825 cycles at ``187f5ca``, and
+they are the same at ``a273fe9``, whose readout compares the index a cycle
+later, and at ``c17460e``. The specification expects a backlog of four or
+five pairs at the start of every symbol, which is what the window FIFOs
+show. In ``test=back_to_back`` the fill of 5 first came in group 0 of
+antenna 0 at symbol 1 and of antenna 1 at symbol 2, the two symbols that
+start right after the last RE of the one before, and in group 1 of every
+antenna at symbol 0. No run filled a FIFO or pushed a pair into a full one.
+
+Coverage and mutants of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both benches cover 96.5% of the partition's lines (1,271 of 1,317) and 93.3%
+of its branches (656 of 703), and 97.2% (1,618 of 1,664) and 94.5% (801 of
+848) of the top's, against 90%. The main bench alone reaches the same
+figures at both levels. The sign-off command's draws did not move with the
+readout change of ``a273fe9``, and its survivors there were those that the
+runs before that change had left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Commit
+     - Over all modules
+     - In control logic
+     - Survivors
+   * - ``ce_antenna_fr``
+     - ``a273fe9``
+     - 30 of 30
+     - 19 of 20
+     - 109
+   * - ``kootenay_ce_fr``
+     - ``a273fe9``
+     - 28 of 30
+     - 17 of 20
+     - 1, 6, 97, 98 and 103
+   * - ``ce_antenna_fr``
+     - ``c17460e``
+     - 30 of 30
+     - 19 of 20
+     - 109
+   * - ``kootenay_ce_fr``
+     - ``c17460e``
+     - 29 of 30
+     - 17 of 20
+     - 6, 97, 98 and 103
+
+The bars are 26 of 30 and 14 of 20. At the top one mutant in each draw was
+set aside by the sign-off command's rules, without proof, and drawn again.
+Without the extra bench the top's draw catches 28 of 30, since survivor 1
+is caught by ``test=six_pair`` alone.
+
+Surviving mutants of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each survivor was applied by hand to the instance that the draw names, in a
+copy of the RTL in the build folder, and all 27 runs of both benches were
+run on that copy in the four-state simulator. Unless the text says
+otherwise, every pin of the top and of the five partitions then had the
+same value as on the RTL in every cycle of every run. The probe described
+below counts the conditions that the arguments need.
+
+- Survivor 1 (top, all modules): bit 1 of ``3'd6`` inverted in the
+  ``times_count`` of ``centred_square`` in group 0's solver of antenna 0. In
+  the netlist that the draw mutates each variable of that case has a compare
+  of its own, and the mutant changes the carry's alone, so a count of 6 keeps
+  the default item's carry. Every centred square of a six-pair window is then
+  one unit too high. In ``test=cases`` and ``test=full_rate`` that moved the
+  residual of pair 2 by 4 to 458 units, in residuals of 6.6 x 10^3 to 3.4 x
+  10^8. No noise of the runs rounded differently, so no word changed. The case
+  ``six_pair`` puts antenna 0's noise within that reach of a rounding step
+  (Reference model, Test cases), and ``test=six_pair`` now fails on all 12
+  words of the case with the mutant applied by hand. The noise field of symbol
+  0 reads 0x0010 against the model's 0x0011, and symbol 1's estimates differ
+  under the largest regularization. Without the mutant the run passes, and the
+  mutant check at ``c17460e`` catches the mutant with it.
+- Survivor 6 (top, all modules): ``scan_mode`` stuck at 0 at the inverter of
+  the core reset synchronizer, as in release 1.5. The bypass then ORs the pin
+  with the second stage in scan mode, but the second stage is cleared at once
+  while the pin is low, so the output is still the pin in scan mode and the
+  second stage otherwise. The mutant is equivalent. The sign-off proof cannot
+  show it because it cuts out the kit cells of the bypass, and no run raises
+  ``scan_mode``.
+- Survivor 97 (top, control): ``written_symbol[0] != done_next`` stuck at 1 in
+  antenna 0's tracker, so that completion no longer waits for group 0's last
+  estimate write. Release 1.5's reason, that one solver takes the groups in
+  turn, does not hold with two solvers, but group 0's last write still never
+  comes after group 1's. Both solvers leave reset together and take windows in
+  the same phase of their counters. Pair n of group 0 closes one RE before
+  pair n of group 1. A window waits for its own symbol's start terms alone,
+  and the power pipeline writes group 0's two cycles ahead of group 1's. A
+  window with residual work waits a slot only behind another one with work,
+  and two windows in a row of one group never both have work, because even and
+  odd pairs alternate and a terminator has no ports. A window of a masked
+  group still passes through its solver, and an abandon cuts both groups at
+  the same token. So group 0's window n is never taken after group 1's, in any
+  mask, abandon, wait for the residual slot or wait for the start terms.
+  Besides, the noise of a symbol is final only after group 0's last residual,
+  three cycles after its last estimate, except where the noise order passes a
+  symbol at once (abandoned, which never completes, or with mask 0000). Over
+  all 27 runs the probe saw 2,116 symbol ends on the four antennas, with group
+  0's last write first 921 times and in the same cycle as group 1's 1,195
+  times, and no cycle in which the noise was final and group 1's last estimate
+  written but not group 0's.
+- Survivor 98 (top, control): the reset term of antenna 1's sequence FIFO gate
+  stuck off, as in release 1.5. The FIFO's tail is then not cleared while the
+  partition is in reset. The FIFO is read only by REs of an open symbol, and
+  every symbol opens with ``re_sym_start``, which clears the tail and opens
+  the gate itself, while the credits come from the debt registers, whose own
+  gate keeps its reset term. So after a reset nothing reads the stale tail
+  before a start has cleared it. The probe saw no cycle between a reset and
+  the next start in which the front end expected or took an RE.
+- Survivor 103 (top, control): the write of entry 0 of antenna 3's sequence
+  FIFO lost while the FIFO holds one value and is read in the same cycle,
+  where the shift from entry 1 then wins. At one RE a cycle a stream takes a
+  value every second cycle and the spine can send one in every cycle, so once
+  a FIFO has filled after a start it keeps at least 9 values at the skew limit
+  (Kootenay-CE full-rate derivative specification, Sequence credits). It holds
+  a single value as it is written and read only while it is first filled, on a
+  stream whose first RE comes within a few cycles of its start. The 32-cycle
+  rule forbids that timing, and the interface gives those REs no sequence
+  value. The probe counted the event 8 times, each at RE 1 or 3 of a stream of
+  ``test=re_errors`` that starts 1 to 4 cycles after its start, whose first 32
+  REs the bench sends as zeros, and never on a stream that kept the rule. A
+  dropped antenna drains the others further. The drop comes when a leading
+  credit count reaches 20, and the next value reaches the leading FIFOs after
+  three more of their reads, which leaves them 2 values. In the drop case of
+  ``test=re_errors`` antenna 3 is the one held back, and a copy of the bench
+  that holds antenna 0 instead did not meet the event either. The bench's own
+  partition meets it at every odd RE of its paced sequence, and with the
+  mutant in every copy of the partition ``test=cases`` fails there on both
+  seeds (``partition: est_status x000, expected 0000``), because entry 0 takes
+  the unset entry 1.
+- Survivor 109 (partition, control): ``table_aborted[est_symbol[h]]`` stuck at
+  0 in the tracker's ``needed``. Estimates of an abandoned symbol then enter
+  the power pipeline as those of a live one. They write that symbol's port
+  powers and history entries, which the next symbol's start terms and its own
+  first 20 estimates overwrite before any window reads them, so no word, noise
+  or flag changes. Only the timing does. When a symbol is abandoned, each
+  window unit puts a terminator window in its place as the next symbol's first
+  pair arrives, and the terminators' estimates leave the solvers about when
+  the next symbol's first windows are offered. With the mutant their four
+  operations go ahead of that symbol's start terms, and it completes four
+  cycles later. In the copy with the mutant, the symbol after an abandoned one
+  completed four cycles later on some antennas in ``test=abandon`` with both
+  seeds, ``test=after_re_start`` and ``test=after_re_abandon +short=24``.
+  ``hword_ready`` rose four cycles later in all of them but ``test=abandon``
+  with seed 3, where another antenna completed later still. Every H word,
+  noise and status was the RTL's. The probe counted 114 estimates of abandoned
+  symbols that would feed a term, in seven runs. The interface bounds
+  completion only from above, and a 273-PRB symbol at the skew limit completes
+  34 cycles inside its 3,400. The four cycles add at most one pair to a window
+  FIFO that held 5 of its 6 at most in every run, and the copy with the mutant
+  reached the same fills. So no legal input shows this mutant other than as a
+  completion four cycles later, which the interface allows.
+
+The probe, ``tb/kootenay_ce_fr_probe.sv``, is built as a second top module
+beside either bench, with ``+define+PROBE_BENCH=kootenay_ce_fr_extra_tb``
+for the extra bench. It reads the four partitions inside the design, so
+sign-off never builds it. At the end of a run it prints a line for each
+antenna and one for the order of the groups' last writes, and it fails the
+run with ``$error`` on a completion that group 0's last write would still
+hold back, on a last write of group 0 after group 1's, on a one-value write
+and read in a stream that kept the 32-cycle rule (``+probe_early_gap=N``
+moves that limit), on a FIFO read between a reset and the next start, and
+on any cycle with ``scan_mode`` high. It passes all 27 runs at ``c17460e``.
+
+Checks of the derivative seen to fail
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each check of the derivative's benches, case generator, status model and
+probe was seen to fail on a broken copy of the RTL, of the bench or of its
+inputs, which was kept out of the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Result
+   * - release 1.5's rate rule put back into ``ce_descramble_fr``
+     - every run of the main bench fails, mostly with ``hword_ready`` not
+       rising after the last RE
+   * - an RE in the cycle after another flagged as extra
+     - eleven runs fail on a status of x1 with every antenna's bit set
+   * - extra REs not flagged
+     - ``test=cases`` (``partition: est_status 0000, expected 0010``) and
+       ``test=re_errors`` (status 0101, expected flags 21)
+   * - ``est_done`` 40 cycles late
+     - the workload fails, 3,405 cycles against 3,400
+   * - the first front-end stage flushed by a start
+     - only ``test=cases`` and ``test=full_rate`` fail, with H words that
+       differ after a start in the cycle after the last RE
+   * - H words one cycle late, or a third LLR stage
+     - every run fails at the first request or beat
+   * - the main bench at one RE in two cycles
+     - cases, full_rate, skew, re_errors and the workload fail, and the
+       bench's partition at that rate fails both runs of ``test=cases``
+   * - a completion limit of 60 cycles
+     - the top's and the partition's completion checks fire
+   * - the next symbol posted only after the last RE
+     - ``test=cases`` and ``test=full_rate`` fail on the chain check
+   * - the extra bench on release 1.5's cases (``+cases=tests/extra``)
+     - ``test=arrival`` fails (``step 0 ... does not match``)
+   * - a status file that starts the next symbol 3,360 cycles after the
+       first RE
+     - ``test=back_to_back`` fails (``hword_ready did not rise within 3360
+       cycles``)
+   * - one status word changed
+     - the ring's sequence fails (``status 0281 of the model never read``)
+   * - ``+short=25``
+     - refused
+   * - the reset of ``test=after_re_reset`` a cycle later
+     - 0 of 2 resets counted at the top's and at the partitions' pins
+   * - release 1.5's top under the derivative's name
+     - row, arrival, back_to_back and after_re_abandon fail, since its rate
+       rule drops every second RE (status 0x00f1 where the model gives
+       0x0101)
+   * - ``small_prb`` under ``test=abandon``
+     - ``symbol 0 of 1 PRBs completed before the status of its start was
+       read``
+   * - one status word changed in a copy of ``tests/extra_fr/``
+     - ``gen_cases.py --extra --rate full --check`` fails (``differs from the
+       generator's output``)
+   * - ``arrival`` with no regularization after the finished strong symbols
+     - ``the noise from before the strong symbol changes only 0 words``
+   * - release 1.5's ``arrival`` under full-rate status words
+     - ``abandoned on 0001, not 0000``
+   * - back-to-back starts 3,399 cycles after the first RE
+     - the status model stops, where 3,400 gives 0x0101 and then 0x0201
+   * - a start 9 cycles after a full symbol's last RE, and streams 25 REs
+       apart
+     - the status model stops, where 8 cycles and 24 REs pass
+   * - one RE a cycle under the half rate
+     - every antenna flagged (0x00f1 after the start)
+   * - ``six_pair`` with the random seed 386 in place of 385
+     - ``one unit in the centred squares of the six-pair windows of antenna 0
+       changes only 0 words``
+   * - the carry of ``six_pair``'s check added to five-pair windows too
+     - ``the explained energy with the carry differs from the model's off
+       the six-pair windows``
+   * - survivor 1 applied by hand
+     - ``test=six_pair`` fails on all 12 words (``H word of index 0 ...
+       differs``)
+   * - group 0's last write reported 16 cycles late by the estimate store
+     - the probe counts 82 completions without it and 36 later last writes
+       in ``test=skew``
+   * - ``expecting`` kept through a reset
+     - the probe counts 507 FIFO reads before a start on antenna 0 in
+       ``test=resets``
+   * - ``+probe_early_gap=1``, which takes the early streams as legal
+     - the probe counts 8 one-value writes and reads in ``test=re_errors``
+   * - ``scan_mode`` held high in a copy of the extra bench
+     - the probe counts 3,703 cycles in ``test=ring_reset``

@@ -229,6 +229,14 @@ with delays, whose bench is still to come. The whole sign-off needs the
 derivative's benches and documents, which are not in the repository yet
 ([record](runs/2026-12-25-layout-fr-first.rst)).
 
+The derivative's own benches, `tb/kootenay_ce_fr_tb.sv` and
+`tb/kootenay_ce_fr_extra_tb.sv`, send every stream at one RE a cycle. Their
+27 runs pass on the RTL, a 273-PRB symbol at the skew limit completes in
+3,366 cycles against 3,400, and the partition's mutant draw catches 30 of 30
+and 19 of 20, the top's 29 of 30 and 17 of 20. Every survivor's reason and
+the probe that backs it are in the Kootenay-CE verification, section
+Full-rate derivative.
+
 ## Release 1.5
 
 Release 1.5 states when a reset is taken and holds the core reset's
