@@ -1822,7 +1822,8 @@ inputs, which was kept out of the repository.
      - row, arrival, back_to_back and after_re_abandon fail, since its rate
        rule drops every second RE (status 0x00f1 where the model gives
        0x0101)
-   * - ``small_prb`` under ``test=abandon``
+   * - the main bench's case ``small_prb`` under the extra bench's
+       ``test=abandon``
      - ``symbol 0 of 1 PRBs completed before the status of its start was
        read``
    * - one status word changed in a copy of ``tests/extra_fr/``
