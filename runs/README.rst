@@ -428,3 +428,14 @@ that decided something have a record beside this table.
      - 0
      - 15,713 and 111,598
      - `First layout of the full-rate derivative <2026-12-25-layout-fr-first.rst>`_
+   * - 27
+     - a273fe9
+     - both levels of the full-rate derivative, the top with its own readout
+     - GDS, sign-off, own checks
+     - +16.4 and +29.9
+     - 0
+     - +5.7 and +5.1
+     - 0
+     - 0
+     - 15,713 and 111,583
+     - `First full pass of the full-rate derivative <2026-12-25-fr-first-pass.rst>`_
