@@ -24,6 +24,10 @@ the extra bench passes on the fixed top's netlists with the layout's delays
 at SS and FF, and `signoff run --release` passes for all three
 configurations. See [Release 1.5](#release-15).
 
+Beside it, the [full-rate derivative](#full-rate-derivative) (`kootenay_ce_fr`,
+two solvers in each partition, one RE a cycle on every stream) has reached
+its first full pass and its RTL freeze, and is not yet signed off.
+
 ## Targets and results
 
 Figures of 1.5 are from run 24, which built the fixed top on a copy of the
@@ -105,7 +109,17 @@ clock and gating.
 
 ## RTL freeze
 
-RTL freeze 1.4 is commit 76bb53a, the last change to `rtl/`, which merges the
+The full-rate derivative's RTL freeze is commit e82a716, after its first
+full pass (run 27). Its last RTL changes came from that pass: the readout's
+index compare off the request path from the north ports (a273fe9, from the
+top's placement) and the window checks that start at the first reset
+(e82a716, from the top's simulation from random registers, no netlist
+changed). Its units of its own are `rtl/ce_antenna_fr.v`,
+`rtl/ce_descramble_fr.v`, `rtl/ce_readout_fr.v` and `rtl/kootenay_ce_fr.v`.
+
+RTL freeze 1.4 is commit 76bb53a, the last change to release 1.5's RTL
+but for the derivative's edit of the window checks (e82a716), which
+changes neither of its netlists. Commit 76bb53a merges the
 status fix of release 1.3 into `rtl/ce_readout.v` for the reason in the
 [record of release 1.3](runs/2026-12-24-eco-1.3.rst). The merged top's
 synthesis is proved equal to the patched synthesis of 1.3 register by
@@ -191,51 +205,77 @@ rebuilds those releases.
 
 ## Full-rate derivative
 
-The full-rate derivative takes an RE in every cycle. Its partition
-`ce_antenna_fr` has one `ce_solver` for each CDM group and a front end that
-descrambles an RE a cycle (`ce_descramble_fr`), with the ports and the eight
-SRAMs of `ce_antenna`. Its top `kootenay_ce_fr` is the spine of release 1.5
-around four of them. Both levels are built beside release 1.5, each in a
-build folder of its own (`build/ce_antenna_fr`, `build/kootenay_ce_fr`), and
-none of release 1.5's targets reaches them.
+The full-rate derivative is a second product beside release 1.5. Each
+partition `ce_antenna_fr` has one `ce_solver` for each CDM group, so every
+antenna stream may carry one RE in every cycle and a 273-PRB symbol
+completes within 3,400 cycles of its first RE, half of release 1.5's. Its
+top `kootenay_ce_fr` is the spine of release 1.5 around four of them, with a
+readout of its own. Ports, clocks, modes, the readout latency of 6, the LLR
+latency of 2 and the estimates bit for bit are those of release 1.5. The
+[derivative's interface](doc/interface_fr.rst) and
+[specification](doc/specification_fr.rst) give what differs. Its limits are
+`signoff/ce_antenna_fr.limits.toml` and `signoff/kootenay_ce_fr.limits.toml`.
 
-The derivative runs release 1.5's flow. Its folders in `flow/` hold settings
-that take release 1.5's and change the level names and the partition's
-outline, and stage scripts that run release 1.5's floorplan, grid and
-abstract scripts, whose folders its stages hash too. The partition's outline
-follows from its synthesized area at 53% in a 3:5 rectangle, and the top's
-from the partition's abstract, as in release 1.5. Its constraints are
-release 1.5's with the names changed. The top's functional mode also bounds
-the reset assertion as release 1.5's fixed top does, with the early clock
-arrivals that `make fr-reset-path` measured on the derivative's own tree.
+**Status: first full pass and RTL freeze; not signed off.** Both levels
+reach GDS and ran their whole sign-off (run 27). Release 1.5 builds as
+before: none of its sources changes its netlists, and its synthesis
+netlists and final DEFs rebuild byte for byte (run 26, and again at the
+freeze). Closure and the derivative's release are the next job.
+
+| Figure (run 27) | `ce_antenna_fr` | `kootenay_ce_fr` | Release 1.5 |
+|---|---|---|---|
+| symbol_cycles, 273 PRBs at the skew limit (goal 3,400) | 3,366 | 3,366 | 6,682 |
+| readout_cycles (goal 826) | 825 | 825 | 825 |
+| synthesized cells (ceiling) | 58,718 (120,000) | 6,182 (26,000) | 42,859 / 6,182 |
+| die (um) | 128.736 x 213.300 | 293.652 x 456.300 | 119.232 x 197.640 / 274.644 x 424.440 |
+| setup at SS, hold at FF (ps) | +23.0, +5.2 | +21.3, +5.7 | +22.6, +10.5 / +50.1, +8.0 |
+| power on the workload (mW) | 42.90 | 178.0 | 33.27 / 139.18 |
+| IR drop (limit) | 0.14% (0.5%) | 0.95% (2.0%) | 0.211% / 0.779% |
+| lines / branches covered | 96.5% / 93.3% | 97.2% / 94.5% | |
+| mutants, all / control (bars 26 / 14) | 30 / 19 | 29 / 17 | |
+
+What is closed: the derivative's benches (`tb/kootenay_ce_fr_tb.sv`, 12 runs,
+and `tb/kootenay_ce_fr_extra_tb.sv`, 15 runs) pass on the RTL with both fixed
+latencies checked on every transfer; the status model takes a rate and
+leaves release 1.5's cases unchanged; placement at both levels is within 5%
+of the period (partition -35.5 ps, top +6.7 ps after global placement);
+sign-off passes every check at both levels but `record`, which has no row
+before the freeze run, and the top's `levels`, which follows the
+partition's verdict; the top's simulation from random registers passes
+after the window checks were made to start at the first reset. Flat timing
+against the partition's budgets finds no miss in any of the four contexts
+(least late margin 99.1 ps, least early 10.3 ps). The derivative's function
+checks run in CI at both levels.
+
+What is open: port clocks at SS are 28.2 ps against 30 ps, hold at FF and
+the least early budget margin are about half of release 1.5's, the window
+FIFO fills to 5 of its 6 entries in the back-to-back and abandon runs (2 to
+3 in release 1.5), the power goals are still to be set, and the partition's
+remaining mutant survivor and four of the top's are explained rather than
+caught (Kootenay-CE verification, Full-rate derivative). Records:
+[first layout](runs/2026-12-25-layout-fr-first.rst) (run 26, with the first
+two-solver placement rebuilt and the solver regions tried) and
+[first full pass](runs/2026-12-25-fr-first-pass.rst) (run 27).
 
 | Target | What it does |
 |---|---|
 | `make fr-synth` | synthesis of both levels, the cells by unit in `build/LEVEL/units.txt` |
 | `make fr-layout` | both levels to GDS, and the partition's LEF, Liberty and latency at SS, TT and FF |
 | `make fr-signoff` | the layout, sign-off of the partition and then of the top, then every own check |
-| `make fr-own-checks` | the own checks of release 1.5 on the derivative's folders (SLVT share, floorplan and routed layout, scan shift, spares, reset X, flat timing against the partition's budgets, port clocks, reset path, extra bench with delays) |
+| `make fr-own-checks` | the own checks on the derivative's folders (SLVT share, floorplan and routed layout, scan shift, spares, reset X, flat timing against the partition's budgets, port clocks, reset path, extra bench with delays at SS and FF) |
 | `make fr-pictures` | a picture of each level's final layout |
 | `make LEVEL-paths` | the worst setup paths of a stage (`PATHS_STAGE`, global placement by default) by unit, with their cell and net delays |
 
-The first layout (run 26 of the run table) reached GDS at both levels with
-no router violation. The partition has 58,718 synthesized cells against
-42,859 in release 1.5, so its die is 128.736 x 213.300 um and the top's
-293.652 x 456.300 um with 7.116 um channels. At global placement the
-partition was 35.5 ps short of the period, and after routing it has +16.4 ps
-of setup and +5.7 ps of hold, the top +43.5 and +7.7 ps. Sign-off's timing
-checks pass at both levels, and every own check passes but the extra bench
-with delays, whose bench is still to come. The whole sign-off needs the
-derivative's benches and documents, which are not in the repository yet
-([record](runs/2026-12-25-layout-fr-first.rst)).
+The derivative runs release 1.5's flow from settings of its own in
+`flow/ce_antenna_fr` and `flow/kootenay_ce_fr`, in build folders of its own,
+and none of release 1.5's targets reaches them. The partition's outline
+follows from its synthesized area at 53% in a 3:5 rectangle, and the top's
+from the partition's abstract, as in release 1.5. The top's functional
+constraints bound the reset assertion as release 1.5's fixed top does, with
+the early clock arrivals that `make fr-reset-path` measured on the
+derivative's own tree.
 
-The derivative's own benches, `tb/kootenay_ce_fr_tb.sv` and
-`tb/kootenay_ce_fr_extra_tb.sv`, send every stream at one RE a cycle. Their
-27 runs pass on the RTL, a 273-PRB symbol at the skew limit completes in
-3,366 cycles against 3,400, and the partition's mutant draw catches 30 of 30
-and 19 of 20, the top's 29 of 30 and 17 of 20. Every survivor's reason and
-the probe that backs it are in the Kootenay-CE verification, section
-Full-rate derivative.
+<img src="doc/images/ce_antenna_fr_units.png" width="200"> <img src="doc/images/kootenay_ce_fr.png" width="200">
 
 ## Release 1.5
 
