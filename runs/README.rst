@@ -439,3 +439,14 @@ that decided something have a record beside this table.
      - 0
      - 15,713 and 111,583
      - `First full pass of the full-rate derivative <2026-12-25-fr-first-pass.rst>`_
+   * - 28
+     - e1cd182
+     - both levels of the full-rate derivative at its RTL freeze, the layout of run 27
+     - sign-off with record, bench with delays
+     - +23.0 and +21.3 (sign-off)
+     - 0
+     - +5.2 and +5.7 (sign-off)
+     - 0
+     - 0
+     - 15,713 and 111,583
+     - `Freeze run of the full-rate derivative <2026-12-25-fr-freeze.rst>`_

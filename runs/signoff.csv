@@ -13,6 +13,20 @@ ce_antenna,setup_slack_ns,0.022601
 ce_antenna,synth_cells,42851
 ce_antenna,timed_endpoints,39360
 ce_antenna,wire_length_um,286290
+ce_antenna_fr,bench_readout_cycles,825
+ce_antenna_fr,bench_symbol_cycles,3366
+ce_antenna_fr,cell_area_um2,10095.3
+ce_antenna_fr,core_area_um2,26725.3
+ce_antenna_fr,die_area_um2,27459.4
+ce_antenna_fr,excepted_endpoints,0
+ce_antenna_fr,exceptions,4
+ce_antenna_fr,hold_slack_ns,0.005155
+ce_antenna_fr,period_ns,0.9042
+ce_antenna_fr,power_mw,42.9011
+ce_antenna_fr,setup_slack_ns,0.02298
+ce_antenna_fr,synth_cells,58710
+ce_antenna_fr,timed_endpoints,45674
+ce_antenna_fr,wire_length_um,364018
 ce_antenna_meco,bench_readout_cycles,825
 ce_antenna_meco,bench_symbol_cycles,6682
 ce_antenna_meco,cell_area_um2,7677.01
@@ -42,6 +56,21 @@ kootenay_ce,setup_slack_ns,0.050062
 kootenay_ce,synth_cells,6178
 kootenay_ce,timed_endpoints,11790
 kootenay_ce,wire_length_um,250176
+kootenay_ce_fr,bench_readout_cycles,825
+kootenay_ce_fr,bench_symbol_cycles,3366
+kootenay_ce_fr,cell_area_um2,1745.75
+kootenay_ce_fr,core_area_um2,132378
+kootenay_ce_fr,die_area_um2,133993
+kootenay_ce_fr,excepted_endpoints,1452
+kootenay_ce_fr,exceptions,24
+kootenay_ce_fr,hold_slack_ns,0.005748
+kootenay_ce_fr,max_delays_ns,18.0028
+kootenay_ce_fr,period_ns,0.9042
+kootenay_ce_fr,power_mw,177.999
+kootenay_ce_fr,setup_slack_ns,0.021309
+kootenay_ce_fr,synth_cells,6194
+kootenay_ce_fr,timed_endpoints,11870
+kootenay_ce_fr,wire_length_um,264788
 kootenay_ce_meco,bench_readout_cycles,825
 kootenay_ce_meco,bench_symbol_cycles,6682
 kootenay_ce_meco,cell_area_um2,1770.83
