@@ -216,11 +216,14 @@ latency of 2 and the estimates bit for bit are those of release 1.5. The
 [specification](doc/specification_fr.rst) give what differs. Its limits are
 `signoff/ce_antenna_fr.limits.toml` and `signoff/kootenay_ce_fr.limits.toml`.
 
-**Status: first full pass and RTL freeze; not signed off.** Both levels
-reach GDS and ran their whole sign-off (run 27). Release 1.5 builds as
-before: none of its sources changes its netlists, and its synthesis
-netlists and final DEFs rebuild byte for byte (run 26, and again at the
-freeze). Closure and the derivative's release are the next job.
+**Status: first full pass and RTL freeze, not released.** Both levels
+reach GDS and ran their whole sign-off in the first full pass (run 27), and
+at the RTL freeze both give SIGNOFF PASS with their record rows written
+(run 28). The extra bench passes on the final netlists with the layout's
+delays at SS and FF at both levels. Release 1.5 builds as before: none of
+its sources changes its netlists, and its synthesis netlists and final DEFs
+rebuild byte for byte (runs 26 and 28). Closure and the derivative's
+release are the next job.
 
 | Figure (run 27) | `ce_antenna_fr` | `kootenay_ce_fr` | Release 1.5 |
 |---|---|---|---|
@@ -238,11 +241,11 @@ What is closed: the derivative's benches (`tb/kootenay_ce_fr_tb.sv`, 12 runs,
 and `tb/kootenay_ce_fr_extra_tb.sv`, 15 runs) pass on the RTL with both fixed
 latencies checked on every transfer; the status model takes a rate and
 leaves release 1.5's cases unchanged; placement at both levels is within 5%
-of the period (partition -35.5 ps, top +6.7 ps after global placement);
-sign-off passes every check at both levels but `record`, which has no row
-before the freeze run, and the top's `levels`, which follows the
-partition's verdict; the top's simulation from random registers passes
-after the window checks were made to start at the first reset. Flat timing
+of the period after global placement (partition -35.5 ps, top +6.7 ps); the
+whole sign-off passes at both levels (run 28), after the window checks were
+made to start at the first reset for the top's simulation from random
+registers (run 27 failed there); the extra bench passes with delays in 52
+runs (13 runs at SS and FF at both levels, the rows aside); flat timing
 against the partition's budgets finds no miss in any of the four contexts
 (least late margin 99.1 ps, least early 10.3 ps). The derivative's function
 checks run in CI at both levels.
@@ -252,10 +255,13 @@ the least early budget margin are about half of release 1.5's, the window
 FIFO fills to 5 of its 6 entries in the back-to-back and abandon runs (2 to
 3 in release 1.5), the power goals are still to be set, and the partition's
 remaining mutant survivor and four of the top's are explained rather than
-caught (Kootenay-CE verification, Full-rate derivative). Records:
+caught (Kootenay-CE verification, Full-rate derivative). The rows of eight
+273-PRB symbols did not run with delays, and the limits have no die goals
+yet: the outlines derived here are 27,459 um2 and 133,993 um2. Records:
 [first layout](runs/2026-12-25-layout-fr-first.rst) (run 26, with the first
-two-solver placement rebuilt and the solver regions tried) and
-[first full pass](runs/2026-12-25-fr-first-pass.rst) (run 27).
+two-solver placement rebuilt and the solver regions tried),
+[first full pass](runs/2026-12-25-fr-first-pass.rst) (run 27) and
+[freeze run](runs/2026-12-25-fr-freeze.rst) (run 28).
 
 | Target | What it does |
 |---|---|
