@@ -1613,6 +1613,18 @@ antenna 0 at symbol 1 and of antenna 1 at symbol 2, the two symbols that
 start right after the last RE of the one before, and in group 1 of every
 antenna at symbol 0. No run filled a FIFO or pushed a pair into a full one.
 
+Extra bench of the derivative with delays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make fr-bench-delays`` runs the derivative's extra bench on the final
+netlists of both levels with the layout's delays at SS and FF, in the same
+way as release 1.5's check: every run of the configuration but the two
+rows, whose 273-PRB symbols at one RE a cycle ``back_to_back`` repeats, with
+the derivative's own cases in ``tests/extra_fr``. At the freeze run (run 28)
+all 13 runs passed at both corners and both levels, 52 in all, and each
+left unapplied only the interconnect delays from its level's output buffers
+to its ports (158 in the partition, 760 at the top).
+
 Coverage and mutants of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
