@@ -864,6 +864,29 @@ bench-delays: $(foreach level,$(LEVELS),$(foreach corner,ss ff,$(BENCH_DELAYS)/$
 
 .PHONY: bench-delays
 
+# The same check on a bad input: the top's slow SDF with stage 2 of the core
+# reset's synchronizer RELEASE_DELAY_PS slower from its clock, so that the
+# release reaches registers of the domain inside their window. Only the
+# synchronizers' flops are excused at a release, so the core reset run must
+# fail on those registers.
+RELEASE_DELAY_PS ?= 400
+BENCH_NEGATIVE := $(CHECKS)/bench_delays_negative
+
+bench-delays-negative: $(BENCH_DELAYS)/$(PARTITION)_ss.sdf $(BENCH_DELAYS)/$(TOP)_ss.sdf
+	@mkdir -p $(BENCH_NEGATIVE)
+	$(PYTHON) scripts/slow_release.py $(BENCH_DELAYS)/$(TOP)_ss.sdf $(BENCH_NEGATIVE)/$(TOP)_ss.sdf --add-ps $(RELEASE_DELAY_PS)
+	@$(PYTHON) scripts/netlist_bench_delays.py $(BUILD) --level $(TOP) --corner ss --top-dir $(DELAY_TOP_DIR) \
+	  --sdf "$(BENCH_NEGATIVE)/{level}_{corner}.sdf" --simulator "$(SIM_SDF) $(SIM_SDF_OPTIONS)" \
+	  --annotate "$(SIM_SDF_ANNOTATE)" --annotated "$(SIM_SDF_ANNOTATED)" --checked "$(SIM_SDF_CHECKED)" \
+	  --interconnect "$(SIM_SDF_INTERCONNECT)" --work $(BENCH_NEGATIVE) --timeout $(BENCH_DELAY_TIMEOUT) \
+	  --only test=core_reset,seed=16 --run "+test=core_reset +seed=16" > $(BENCH_NEGATIVE)/run.log 2>&1; status=$$?; \
+	cat $(BENCH_NEGATIVE)/run.log; \
+	if [ $$status -eq 1 ] && grep -q '^fail .*core_reset.* timing check violations, the first: ' $(BENCH_NEGATIVE)/run.log; then \
+	  echo "PASS bench-delays-negative: the core reset run fails on a release $(RELEASE_DELAY_PS) ps late"; \
+	else echo "FAIL bench-delays-negative: the core reset run did not fail on violations (exit $$status)"; exit 1; fi
+
+.PHONY: bench-delays-negative
+
 # the same on the fixed top of release 1.5
 meco-reset-bench-delays: $(RESET)/$(TOP)/final.v $(RESET)/$(TOP)/$(TOP).spef
 	$(MAKE) --no-print-directory bench-delays DELAY_TOP_DIR=$(RESET)/$(TOP)

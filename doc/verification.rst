@@ -1045,14 +1045,31 @@ are reported and not turned into X, and three kinds are not counted.
   through its buffer tree just as that edge arrives).
 - Those at the first stage of a two-flop synchronizer (``*_sync.stage1``)
   are the metastability that the stage is there for.
-- Those in the two cycles of its own clock after an edge of ``rst_n`` or
-  ``ring_rst_n`` at the top. A reset asserts and releases at any point of a
-  cycle, so the registers and clock gates that it reaches can see it inside
-  their window, and whatever they take then, the reset overwrites. The
-  wrapper prints each edge, so the window is taken from the run itself.
+- Those in the two cycles of its own clock after a fall of ``rst_n`` or
+  ``ring_rst_n`` at the top, at a register or clock gate of that pin's
+  domain that the fall reaches through the synchronizer's clear. A reset
+  asserts at any point of a cycle, so these can take it inside their window,
+  and whatever they take then, the reset overwrites. The session that
+  writes each SDF lists these cells beside it (``.reached``), from the
+  timer's fan-out of the pin through the clear arcs.
+- Those in the two cycles after a release of ``rst_n`` or ``ring_rst_n``,
+  at the two flops of that pin's own synchronizer (``u_core_reset_sync`` or
+  ``u_ring_reset_sync``), whose clear pins see the pin itself. Every other
+  register takes a release from stage 2 on an edge of its clock, as on any
+  other path, so a violation there counts.
 
-The line of each run gives these numbers. A run that does not start, leaves
-no report or runs past its time-out (four hours) fails.
+The wrapper prints each edge of a reset pin with its new value, so the
+windows are taken from the run itself. The line of each run gives these
+numbers, and each violation excused by a reset edge is printed below it with
+its register, check and edge, and kept in ``excused.txt`` in the run's
+folder. A run that does not start, leaves no report or runs past its
+time-out (four hours) fails.
+
+``make bench-delays-negative`` gives the check a bad input: the top's SS
+SDF with stage 2 of the core reset's synchronizer 400 ps slower from its
+clock, so that the release reaches registers of the domain inside their
+window. The core reset run must then fail on those violations, and the
+target passes only if it does.
 
 ``make netlist-bench-delays DELAY_CORNERS=none`` runs the same runs at both
 levels without delays, as ``make netlist-bench`` runs the top.

@@ -27,7 +27,13 @@ SIDES = {"ss": "max", "ff": "min"}
 
 # first flop of the two-flop synchronizers, in the names of the netlist
 FIRST_STAGE = re.compile(r"_sync\.stage1\$")
-RESET_CHANGE = r"^asynchronous input (\w+) changes at ([\d.]+) ns$"
+RESET_CHANGE = r"^asynchronous input (\w+) changes to ([01xz]) at ([\d.]+) ns$"
+
+# The flops whose clear pins see each reset pin itself, and so may take its
+# release inside their window. Every other register takes the release from
+# stage 2 on an edge of its clock, as any other path.
+SYNCHRONIZERS = {"rst_n": ("u_core_reset_sync.stage1$", "u_core_reset_sync.stage2$"),
+                 "ring_rst_n": ("u_ring_reset_sync.stage1$", "u_ring_reset_sync.stage2$")}
 
 # cycles of each test in the runs of releases 1.3 to 1.5, to start the longest first; only
 # the order depends on them. The derivative's after_re tests take the length of the mid_re
@@ -60,6 +66,56 @@ def read_clocks(path):
     if "clk" not in arrivals:
         raise Failure(f"{path} gives no arrival of clk")
     return arrivals
+
+
+def read_reached(path, synchronizers):
+    """Registers of each reset pin's own domain that its fall reaches, by pin, as the SDF session found them."""
+    reached = {}
+    try:
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                if not line.strip():
+                    continue
+                match = re.fullmatch(r"(\w+) (\w+) (\S+)", line.strip())
+                if not match or CLOCKS.get(match.group(2)) is None or clock_of(match.group(1)) != match.group(2):
+                    raise Failure(f"{path} line {number} is not read: {line.strip()}")
+                reached.setdefault(match.group(1), set()).add(match.group(3).replace("/", "."))
+    except OSError as error:
+        raise Failure(str(error))
+    for port, names in SYNCHRONIZERS.items() if synchronizers else ():
+        for name in names:
+            if port in reached and not any(register.startswith(name) for register in reached[port]):
+                raise Failure(f"{path}: the synchronizer flop {name} is not reached from {port}")
+    return reached
+
+
+def register_of(line, scopes):
+    """Instance of a violation line, as the netlist inside the level's scope names it."""
+    fields = line.split("\t")
+    if len(fields) < 4:
+        raise Failure(f"the violation line '{line[:80]}' is not read")
+    for scope in scopes:
+        if fields[1].startswith(scope + "."):
+            return fields[1][len(scope) + 1:], fields[3]
+    return fields[1], fields[3]
+
+
+def excused_by_reset(moment, register, changes, reached):
+    """The reset edge that excuses a violation, or None.
+
+    A fall may reach every register behind the pin's synchronizer inside its
+    window, and a release only the synchronizer's own flops, in the two
+    cycles of the pin's own clock that follow the change.
+    """
+    for port, value, at in changes:
+        low = 1000 * at
+        if not low <= moment <= low + 1000 * 2 * CLOCKS[clock_of(port)]:
+            continue
+        if value == "0" and register in reached.get(port, ()):
+            return f"{port} fall at {at:.3f} ns"
+        if value == "1" and any(register.startswith(name) for name in SYNCHRONIZERS.get(port, ())):
+            return f"{port} release at {at:.3f} ns"
+    return None
 
 
 def renamed_netlist(source, module, name, path):
@@ -110,7 +166,7 @@ def write_wrapper(path, module, inner, arrivals, asynchronous, constant=frozense
     connections = []
     for port in inner.ports:
         if port in asynchronous:
-            lines.append(f'  always @({port}) $display("asynchronous input {port} changes at %0.3f ns", $realtime);')
+            lines.append(f'  always @({port}) $display("asynchronous input {port} changes to %b at %0.3f ns", {port}, $realtime);')
         if inner.direction[port] == "input" and port not in CLOCKS and port not in asynchronous and port not in constant:
             span = inner.ranges.get(port)
             width = f"[{span[0]}:{span[1]}] " if span else ""
@@ -174,8 +230,10 @@ def level_job(args, level, corner, sdf, clocks, work):
     # The level's own netlist takes a wrapper that delays its inputs, and
     # the SDF goes to the netlist inside it.
     sources = [cell_file, SRAM_MODEL]
+    reached = {}
     if delays:
         arrivals = read_clocks(clocks)
+        reached = read_reached(os.path.splitext(clocks)[0] + ".reached", level == args.top)
         if level == args.top and "ring_clk" not in arrivals:
             raise Failure(f"{clocks} gives no arrival of ring_clk")
         inner = f"{level}_layout"
@@ -219,7 +277,7 @@ def level_job(args, level, corner, sdf, clocks, work):
                 continue
             runs.append({"level": level, "corner": corner, "name": name, "plusargs": plusargs, "top": bench["top"],
                          "sources": sources + files, "includes": includes, "scopes": scopes, "sdf": sdf,
-                         "folder": os.path.join(work, name)})
+                         "reached": reached, "folder": os.path.join(work, name)})
     return runs
 
 
@@ -326,6 +384,7 @@ def main():
                           if re.search(r"\bERROR\b|\bError\b|BENCH FAIL", line)), "")
             first = first.replace(ROOT + os.sep, "")
             settled = ""
+            resets = []
             if delays:
                 found = violations_of(violations, log, args.checked)
                 annotated = re.findall(args.annotated, log, flags=re.M)
@@ -341,19 +400,30 @@ def main():
                     late = [(moment, line) for moment, line in found if moment >= 2 * PERIOD_NS * 1000]
                     crossing = [line for moment, line in late if FIRST_STAGE.search(line)]
                     late = [(moment, line) for moment, line in late if not FIRST_STAGE.search(line)]
-                    # A reset asserts and releases at any point of a cycle, as
-                    # the interface allows, so the flops that it reaches may
-                    # see it inside their window in the two cycles after each
-                    # change. Whatever they take then, the reset overwrites.
-                    windows = [(1000 * float(at), 1000 * (float(at) + 2 * CLOCKS[clock_of(port)]))
-                               for port, at in re.findall(RESET_CHANGE, log, flags=re.M)]
-                    resets = [line for moment, line in late if any(low <= moment <= high for low, high in windows)]
-                    late = [line for moment, line in late if not any(low <= moment <= high for low, high in windows)]
+                    # A reset asserts at any point of a cycle, as the interface
+                    # allows, so the registers that its fall reaches may take it
+                    # inside their window in the two cycles after it, and only
+                    # the synchronizers' flops may so take a release. Whatever
+                    # they take then, the reset overwrites. Each excused line is
+                    # listed with its register and edge.
+                    changes = [(port, value, float(at)) for port, value, at in re.findall(RESET_CHANGE, log, flags=re.M)]
+                    resets = []
+                    kept = []
+                    for moment, line in late:
+                        register, check = register_of(line, [f"{run['top']}.{scope}" for scope in run["scopes"]])
+                        edge = excused_by_reset(moment, register, changes, run["reached"])
+                        if edge:
+                            resets.append(f"{moment / 1000:.3f} ns {register} {check}, {edge}")
+                        else:
+                            kept.append(line)
+                    late = kept
+                    with open(os.path.join(run["folder"], "excused.txt"), "w") as handle:
+                        handle.write("".join(f"{entry}\n" for entry in resets))
                     settled = f"{len(found) - len(late) - len(crossing) - len(resets)} at start-up"
                     if crossing:
                         settled += f", {len(crossing)} at synchronizers"
                     if resets:
-                        settled += f", {len(resets)} after a reset edge"
+                        settled += f", {len(resets)} excused by a reset edge"
                     if late:
                         passed = False
                         first = f"{len(late)} timing check violations, the first: {late[0]}"
@@ -375,6 +445,8 @@ def main():
                 figures += f", {settled}"
             print(f"{'pass' if passed else 'fail':<6} {label:<20} {run['plusargs']:<34} {figures}  {first[:160]}",
                   flush=True)
+            for entry in resets:
+                print(f"       excused {label} {run['plusargs']}: {entry}", flush=True)
             if not passed:
                 faults.append(f"{label} {run['plusargs']}: {first or 'no verdict'}")
 

@@ -126,4 +126,55 @@ if {![file exists $out] || [file size $out] == 0} {
 set handle [open [file rootname $out].clocks w]
 puts $handle [join $lines \n]
 close $handle
-puts "PASS sdf $level $corner: $out, $unannotated drivers without parasitics, clock arrivals [join $lines {, }]"
+
+# registers that a falling reset reaches
+# A reset pin asserts through its synchronizer's clear at any point of a
+# cycle, so every register behind it may take the fall inside its window. The
+# bench with delays excuses those at a fall, and only in the pin's own domain.
+# The walk stops at a register's clear, so it goes on from the outputs of each
+# register whose clear or preset it reached.
+set asynchronous [dict create]
+foreach pin [all_registers -async_pins] {
+    dict set asynchronous [get_full_name $pin] 1
+}
+set reached {}
+set counts {}
+foreach {port clock} {rst_n clk ring_rst_n ring_clk} {
+    if {![llength [get_ports -quiet $port]] || ![llength [get_clocks -quiet $clock]]} continue
+    # every cell on the clock's tree, its registers and clock gates among them
+    set domain [dict create]
+    foreach pin [get_fanout -from [get_property [get_clocks $clock] sources] -flat] {
+        if {[$pin instance] ne ""} {
+            dict set domain [get_full_name [$pin instance]] 1
+        }
+    }
+    set names [dict create]
+    set passed [dict create]
+    set sources [get_ports $port]
+    while {[llength $sources]} {
+        set next {}
+        foreach pin [get_fanout -from $sources -flat -endpoints_only] {
+            set cell [$pin instance]
+            set name [get_full_name $cell]
+            if {[dict exists $domain $name]} {
+                dict set names $name 1
+            }
+            if {[dict exists $asynchronous [get_full_name $pin]] && ![dict exists $passed $name]} {
+                dict set passed $name 1
+                lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
+            }
+        }
+        set sources $next
+    }
+    if {![dict size $names]} {
+        give_up "no register of $clock is reached from $port"
+    }
+    foreach name [lsort [dict keys $names]] {
+        lappend reached "$port $clock $name"
+    }
+    lappend counts "$port [dict size $names]"
+}
+set handle [open [file rootname $out].reached w]
+puts $handle [join $reached \n]
+close $handle
+puts "PASS sdf $level $corner: $out, $unannotated drivers without parasitics, clock arrivals [join $lines {, }], registers reached from the resets [join $counts {, }]"
