@@ -830,7 +830,7 @@ BENCH_DELAY_TIMEOUT ?= 3600
 BENCH_DELAY_RUNS ?= test=abandon,seed=3 test=abandon,seed=4 test=mid_re_reset,seed=5 test=mid_re_start,seed=6 \
                     test=mid_re_abandon,seed=7 test=arrival,seed=13 test=second_start,seed=14 \
                     test=mid_re_abandon,seed=7,fast_from_end=0 test=mid_re_abandon,seed=7,fast_from_end=1 \
-                    test=mid_re_abandon,seed=7,fast_from_end=2 test=late_extra,seed=15
+                    test=mid_re_abandon,seed=7,fast_from_end=2 test=late_extra,seed=15 test=completion_tie,seed=20
 # the reset runs, which only the fixed top's configuration holds
 RESET_RUNS ?= test=core_reset,seed=16 test=ring_reset,seed=17
 comma := ,
@@ -968,7 +968,7 @@ FR_BENCH_DELAYS := $(CHECKS)/bench_delays_fr
 FR_BENCH_DELAY_RUNS ?= test=abandon,seed=3 test=abandon,seed=4 test=after_re_reset,seed=5 test=after_re_start,seed=6 \
                        test=after_re_abandon,seed=7 test=after_re_abandon,seed=7,short=24 test=arrival,seed=13 \
                        test=second_start,seed=14 test=late_extra,seed=15 test=back_to_back,seed=18 \
-                       test=six_pair,seed=19 test=core_reset,seed=16 test=ring_reset,seed=17
+                       test=six_pair,seed=19 test=core_reset,seed=16 test=ring_reset,seed=17 test=completion_tie,seed=20
 
 define fr_sdf_rule
 $(FR_BENCH_DELAYS)/$(1)_$(2).sdf: $(BUILD)/$(FR_PARTITION)/final.v $(BUILD)/$(FR_PARTITION)/$(FR_PARTITION).spef \

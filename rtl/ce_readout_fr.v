@@ -204,7 +204,10 @@ module ce_readout_fr (
   end
 
   assign observe = holdoff == 3'd0 && !sym_start_in && !sym_accept && !sym_skip;
-  assign complete_now = collecting && observe && &done_q;
+  // A completion on the edge that samples fft_sym_start gives way to the
+  // start, as hword_ready does: the start closes the symbol as one processed
+  // in full, and it is neither counted nor reported as completed.
+  assign complete_now = collecting && observe && &done_q && !fft_sym_start;
 
   always @(posedge clk) begin
     if (!rst_n) begin

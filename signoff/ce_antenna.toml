@@ -67,7 +67,8 @@ plusargs = ["+test=row +seed=1", "+test=row_read +seed=2", "+test=abandon +seed=
             "+test=mid_re_reset +seed=5", "+test=mid_re_start +seed=6", "+test=mid_re_abandon +seed=7",
             "+test=arrival +seed=13", "+test=second_start +seed=14",
             "+test=mid_re_abandon +seed=7 +fast_from_end=0", "+test=mid_re_abandon +seed=7 +fast_from_end=1",
-            "+test=mid_re_abandon +seed=7 +fast_from_end=2", "+test=late_extra +seed=15"]
+            "+test=mid_re_abandon +seed=7 +fast_from_end=2", "+test=late_extra +seed=15",
+            "+test=completion_tie +seed=20"]
 
 # Power on the sign-off workload, with 2 mW a SRAM. The SRAMs' figures are
 # estimates, since their timing view is typical only and charges the clock

@@ -67,4 +67,4 @@ plusargs = ["+test=row +seed=1", "+test=row_read +seed=2", "+test=abandon +seed=
             "+test=after_re_reset +seed=5", "+test=after_re_start +seed=6", "+test=after_re_abandon +seed=7",
             "+test=after_re_abandon +seed=7 +short=24", "+test=arrival +seed=13", "+test=second_start +seed=14",
             "+test=late_extra +seed=15", "+test=back_to_back +seed=18", "+test=core_reset +seed=16",
-            "+test=ring_reset +seed=17", "+test=six_pair +seed=19"]
+            "+test=ring_reset +seed=17", "+test=six_pair +seed=19", "+test=completion_tie +seed=20"]

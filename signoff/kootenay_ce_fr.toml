@@ -229,8 +229,9 @@ sources.VSS = [
 # Rows of 273-PRB symbols at one RE a cycle, the symbols after an abandoned
 # one under regularization, core resets, symbol starts and abandons in the
 # cycle after an RE, the status that a start leaves after a late RE or
-# before a second start, symbols back to back and resets close to an edge,
-# against the cases in tests/extra_fr/
+# before a second start, symbols back to back, resets close to an edge and
+# the next start swept across a symbol's completion, against the cases in
+# tests/extra_fr/
 [[extra_bench]]
 top = "kootenay_ce_fr_extra_tb"
 files = ["tb/kootenay_ce_fr_extra_tb.sv"]
@@ -239,4 +240,4 @@ plusargs = ["+test=row +seed=1", "+test=row_read +seed=2", "+test=abandon +seed=
             "+test=after_re_reset +seed=5", "+test=after_re_start +seed=6", "+test=after_re_abandon +seed=7",
             "+test=after_re_abandon +seed=7 +short=24", "+test=arrival +seed=13", "+test=second_start +seed=14",
             "+test=late_extra +seed=15", "+test=back_to_back +seed=18", "+test=core_reset +seed=16",
-            "+test=ring_reset +seed=17", "+test=six_pair +seed=19"]
+            "+test=ring_reset +seed=17", "+test=six_pair +seed=19", "+test=completion_tie +seed=20"]

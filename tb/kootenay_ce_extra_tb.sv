@@ -1,5 +1,5 @@
-// Extra testbench of Kootenay-CE: rows of 273-PRB symbols, abandoned symbols, cuts in mid-RE, the status that symbol starts leave
-// and resets that fall close to a clock edge
+// Extra testbench of Kootenay-CE: rows of 273-PRB symbols, abandoned symbols, cuts in mid-RE, the status that symbol starts leave,
+// also on the edge of a completion, and resets that fall close to a clock edge
 module kootenay_ce_extra_tb;
 
   // bench constants
@@ -15,7 +15,7 @@ module kootenay_ce_extra_tb;
   localparam int SYM_MAX = 20;
   localparam int RE_WORDS = 8 * 3276;
   localparam int H_WORDS = 8 * 819;
-  localparam int JOB_MAX = 32;
+  localparam int JOB_MAX = 48;
   localparam int STATUS_WORDS = 64;
   localparam int STATUS_LOG = 256;
   localparam int ARRIVAL_LAG = 4;
@@ -297,6 +297,13 @@ module kootenay_ce_extra_tb;
     start = 1'b0;
     begin_job = 1'b0;
 
+    // hword_ready may still rise for the symbol before a start in the
+    // start's own cycle, so ready_may_rise is cleared on the edge that
+    // samples the start, not on the one that drives it.
+    if (fft_sym_start) begin
+      ready_may_rise <= 1'b0;
+    end
+
     // REs of the job before a scheduled start
     for (int a = 0; a < 4; a++) begin
       if (carry_count[a] < carry_length[a]) begin
@@ -394,7 +401,6 @@ module kootenay_ce_extra_tb;
         job_wait[a] = 0;
       end
       started_job <= job_now;
-      ready_may_rise <= 1'b0;
     end
 
     fft_valid <= valid;
@@ -1869,6 +1875,138 @@ module kootenay_ce_extra_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Completion on the edge of the next start
+  // ------------------------------------------------------------------
+
+  localparam int TIE_FIRST = -4;
+  localparam int TIE_LAST = 1;
+  localparam int TIE_NEXT_GAP = 400;
+
+  int tie_next_delays [0:3] = '{TIE_NEXT_GAP, TIE_NEXT_GAP, TIE_NEXT_GAP, TIE_NEXT_GAP};
+
+  // Waits for the falling edge after which a job posted at once starts in a
+  // cycle of the given phase modulo 4, and gives that cycle. The driver
+  // must be idle, so that it starts the job at the next rising edge.
+  task automatic phase_start(input int phase, output int start);
+    @(negedge clk);
+    while ((cycle + 1) % 4 != phase) begin
+      @(negedge clk);
+    end
+    start = cycle + 1;
+  endtask
+
+  // The status count must have risen by the given number of hword_ready
+  // rises, with no flag set. The count read is the base of the next check,
+  // so that each step is judged on its own.
+  task automatic check_tie_status(inout int count, input int rises, input string what);
+    check_status(8'h01, (count + rises) % 256, what);
+    count = int'(status_last[15:8]);
+  endtask
+
+  function automatic string tie_words(input int offset);
+    if (offset == 0) begin
+      return "R";
+    end
+    return $sformatf("R%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+  endfunction
+
+  // Symbols of 1, 2 and 3 PRBs on all four antennas, made of the first 12P
+  // REs of symbol 0 of case late_extra, at one RE every second cycle from
+  // START_GAP on. A reference symbol gives R, the first cycle after its
+  // start in which hword_ready reads high. R depends on the start cycle
+  // modulo 4, so all symbols of a sweep start in one phase, drawn for each
+  // P. The next start then comes in cycle R-4 to R+1 of the symbol. At R-1
+  // it is sampled on the edge that would raise hword_ready, and the start
+  // wins: hword_ready stays low and the symbol is not counted. The REs of
+  // the next symbol start TIE_NEXT_GAP cycles after it, so that the status
+  // of the start is read before that symbol completes. The status count
+  // must rise by the rises of hword_ready at every step. The model has no
+  // H words for these symbols, so none are read.
+  task automatic test_completion_tie();
+    logic [15:0] value;
+    int count;
+    int rises;
+    int phase;
+    int start;
+    int ready_at;
+    int last_re;
+    int tie_rises;
+    int tie_rise_cycle;
+    int errors_before;
+    logic [15:0] start_value;
+    bit risen;
+    string what;
+    load_case("late_extra");
+    if (case_prb[0] < 3 || case_mask[0] != 4'hf || case_reg[0] != 16'h0100) begin
+      fail("symbol 0 of case late_extra does not have the settings of the test");
+      finish_run();
+    end
+    for (int prb = 1; prb <= 3; prb++) begin
+      phase = random_below(4);
+      program_settings(prb, 4'hf, 16'h0100);
+      read_status(value);
+      count = int'(value[15:8]);
+
+      // reference symbol
+      rises = ready_rise_count;
+      phase_start(phase, start);
+      post_job(0, gap_delays, no_fast, 1'b1, 12 * prb);
+      count_job(no_fast);
+      wait_jobs();
+      wait_ready(risen);
+      if (!risen) begin
+        finish_run();
+      end
+      ready_at = ready_rise_cycle - start;
+      last_re = job_last_re[job_posted - 1] - start;
+      $display("P = %0d, start phase %0d: hword_ready high from cycle R = %0d, %0d cycles after the last RE", prb, phase, ready_at, ready_at - last_re);
+      if (ready_at + TIE_FIRST <= last_re) begin
+        fail($sformatf("P = %0d: R = %0d leaves no room for a start at %s after the last RE in cycle %0d", prb, ready_at, tie_words(TIE_FIRST), last_re));
+        finish_run();
+      end
+      repeat (TRANSFER_RING_CYCLES) @(posedge ring_clk);
+      check_tie_status(count, ready_rise_count - rises, $sformatf("P = %0d, after the reference symbol", prb));
+
+      for (int offset = TIE_FIRST; offset <= TIE_LAST; offset++) begin
+        what = $sformatf("P = %0d, next start in cycle %s", prb, tie_words(offset));
+        errors_before = errors;
+        rises = ready_rise_count;
+        phase_start(phase, start);
+        post_job(0, gap_delays, no_fast, offset >= 0, 12 * prb, ready_at + offset);
+        count_job(no_fast);
+        post_job(0, tie_next_delays, no_fast, 1'b1, 12 * prb);
+        count_job(no_fast);
+
+        // status of the start, before the next symbol can complete
+        wait (started_job == job_posted - 1);
+        repeat (TRANSFER_RING_CYCLES) @(posedge ring_clk);
+        tie_rises = ready_rise_count - rises;
+        tie_rise_cycle = ready_rise_cycle - start;
+        if (tie_rises != (offset >= 0 ? 1 : 0)) begin
+          fail($sformatf("%s: hword_ready rose %0d times for the symbol, expected %0d", what, tie_rises, offset >= 0 ? 1 : 0));
+        end else if (tie_rises == 1 && tie_rise_cycle != ready_at) begin
+          fail($sformatf("%s: hword_ready rose in cycle %0d, not in R = %0d", what, tie_rise_cycle, ready_at));
+        end
+        check_tie_status(count, tie_rises, $sformatf("%s, after the start", what));
+        start_value = status_last;
+        if (ready_rise_count != rises + tie_rises) begin
+          fail($sformatf("%s: the next symbol completed before the status of its start was read", what));
+        end
+
+        // the next symbol
+        rises = ready_rise_count;
+        wait_jobs();
+        wait_ready(risen);
+        repeat (TRANSFER_RING_CYCLES) @(posedge ring_clk);
+        check_tie_status(count, ready_rise_count - rises, $sformatf("%s, after the next symbol", what));
+        $display("%s: hword_ready rose %0d times, status %h after the start and %h after the next symbol: %s",
+                 what, tie_rises, start_value, status_last, errors == errors_before ? "pass" : "FAIL");
+      end
+    end
+    check_events();
+  endtask
+
+  // ------------------------------------------------------------------
   // Resets close to an edge
   // ------------------------------------------------------------------
 
@@ -2167,6 +2305,7 @@ module kootenay_ce_extra_tb;
       "arrival": test_arrival();
       "second_start": test_second_start();
       "late_extra": test_late_extra();
+      "completion_tie": test_completion_tie();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       default: fail($sformatf("unknown test %s", test));

@@ -1,5 +1,6 @@
 // Extra testbench of the full-rate derivative: rows of 273-PRB symbols at one RE a cycle, abandoned symbols, starts
-// and core resets in the cycle after an RE, the status that symbol starts leave and resets that fall close to an edge
+// and core resets in the cycle after an RE, the status that symbol starts leave, also on the edge of a completion, and resets
+// that fall close to an edge
 module kootenay_ce_fr_extra_tb;
 
   // bench constants
@@ -15,7 +16,7 @@ module kootenay_ce_fr_extra_tb;
   localparam int SYM_MAX = 20;
   localparam int RE_WORDS = 8 * 3276;
   localparam int H_WORDS = 8 * 819;
-  localparam int JOB_MAX = 32;
+  localparam int JOB_MAX = 64;
   localparam int STATUS_WORDS = 64;
   localparam int STATUS_LOG = 256;
   localparam int STATUS_SEQUENCE = 16;
@@ -249,6 +250,7 @@ module kootenay_ce_fr_extra_tb;
   int job_last_re [0:JOB_MAX-1];
   int job_next_at [0:JOB_MAX-1];
   int job_extra_at [0:JOB_MAX-1][0:3];
+  int job_spacing [0:JOB_MAX-1];
   int job_posted;
   int extras_sent;
   int job_done;
@@ -258,6 +260,7 @@ module kootenay_ce_fr_extra_tb;
   int job_now;
   int job_reference;
   int job_count [0:3];
+  int job_wait [0:3];
   bit ready_may_rise;
   int started_job;
 
@@ -265,6 +268,8 @@ module kootenay_ce_fr_extra_tb;
   int carry_base [0:3];
   int carry_count [0:3];
   int carry_length [0:3];
+  int carry_wait [0:3];
+  int carry_spacing;
 
   initial begin
     job_posted = 0;
@@ -276,10 +281,13 @@ module kootenay_ce_fr_extra_tb;
     extras_sent = 0;
     carry_count = '{default: 0};
     carry_length = '{default: 0};
+    carry_wait = '{default: 0};
+    carry_spacing = 1;
   end
 
-  // Every stream sends one RE in each cycle from its delay on, until it has
-  // sent the length of its job.
+  // Every stream sends one RE every spacing cycles of its job, one a cycle
+  // unless posted otherwise, from its delay on, until it has sent the
+  // length of its job.
   always @(posedge clk) begin : fft_driver
     int next;
     logic [3:0] valid;
@@ -297,12 +305,24 @@ module kootenay_ce_fr_extra_tb;
     start = 1'b0;
     begin_job = 1'b0;
 
+    // hword_ready may still rise for the symbol before a start in the
+    // start's own cycle, so ready_may_rise is cleared on the edge that
+    // samples the start, not on the one that drives it.
+    if (fft_sym_start) begin
+      ready_may_rise <= 1'b0;
+    end
+
     // REs of the job before a scheduled start
     for (int a = 0; a < 4; a++) begin
       if (carry_count[a] < carry_length[a]) begin
-        valid[a] = 1'b1;
-        data[32 * a +: 32] = re_mem[carry_base[a] + carry_count[a]][32 * a +: 32];
-        carry_count[a] = carry_count[a] + 1;
+        if (carry_wait[a] > 0) begin
+          carry_wait[a] = carry_wait[a] - 1;
+        end else begin
+          valid[a] = 1'b1;
+          data[32 * a +: 32] = re_mem[carry_base[a] + carry_count[a]][32 * a +: 32];
+          carry_count[a] = carry_count[a] + 1;
+          carry_wait[a] = carry_spacing - 1;
+        end
       end
     end
 
@@ -315,11 +335,16 @@ module kootenay_ce_fr_extra_tb;
           if (carry_count[a] < carry_length[a] || valid[a]) begin
             fail($sformatf("symbol job %0d: stream %0d is due while the job before still sends on it", job_now, a));
           end
-          valid[a] = 1'b1;
-          data[32 * a +: 32] = re_mem[base + job_count[a]][32 * a +: 32];
-          job_count[a] = job_count[a] + 1;
-          if (job_first_re[job_now] < 0) begin
-            job_first_re[job_now] = next;
+          if (job_wait[a] > 0) begin
+            job_wait[a] = job_wait[a] - 1;
+          end else begin
+            valid[a] = 1'b1;
+            data[32 * a +: 32] = re_mem[base + job_count[a]][32 * a +: 32];
+            job_count[a] = job_count[a] + 1;
+            job_wait[a] = job_spacing[job_now] - 1;
+            if (job_first_re[job_now] < 0) begin
+              job_first_re[job_now] = next;
+            end
           end
         end else if (job_count[a] == job_length[job_now][a] && next == job_reference + job_extra_at[job_now][a]) begin
           valid[a] = 1'b1;
@@ -358,7 +383,9 @@ module kootenay_ce_fr_extra_tb;
           carry_base[a] = base;
           carry_count[a] = job_count[a];
           carry_length[a] = job_length[job_now][a];
+          carry_wait[a] = job_wait[a];
         end
+        carry_spacing = job_spacing[job_now];
         job_last_re[job_now] = next;
         ready_may_rise <= job_completes[job_now];
         job_running = 1'b0;
@@ -381,9 +408,9 @@ module kootenay_ce_fr_extra_tb;
       job_first_re[job_now] = -1;
       for (int a = 0; a < 4; a++) begin
         job_count[a] = 0;
+        job_wait[a] = 0;
       end
       started_job <= job_now;
-      ready_may_rise <= 1'b0;
     end
 
     fft_valid <= valid;
@@ -393,11 +420,11 @@ module kootenay_ce_fr_extra_tb;
   end
 
   // Posts symbol k of the case. Stream a starts delay[a] cycles after the
-  // symbol start and sends the first length[a] REs of the symbol. With
-  // next_at set, the next job starts exactly next_at cycles after this one,
-  // and post_extra can add an extra RE before it.
+  // symbol start and sends the first length[a] REs of the symbol, one every
+  // spacing cycles. With next_at set, the next job starts exactly next_at
+  // cycles after this one, and post_extra can add an extra RE before it.
   task automatic post_job(input int k, input int delay [0:3], input int length [0:3], input bit completes,
-                          input int next_at = -1);
+                          input int next_at = -1, input int spacing = 1);
     if (job_posted >= JOB_MAX) begin
       fail("too many symbol jobs for the bench");
       finish_run();
@@ -410,6 +437,7 @@ module kootenay_ce_fr_extra_tb;
     end
     job_completes[job_posted] = completes;
     job_next_at[job_posted] = next_at;
+    job_spacing[job_posted] = spacing;
     job_posted = job_posted + 1;
   endtask
 
@@ -551,7 +579,9 @@ module kootenay_ce_fr_extra_tb;
     if (live && hword_ready === 1'b1 && ready_last !== 1'b1) begin
       ready_rise_cycle <= cycle;
       ready_rise_count <= ready_rise_count + 1;
-      ready_rise_job <= started_job;
+      // A rise in the cycle of a start belongs to the symbol before it,
+      // whose estimates are still held.
+      ready_rise_job <= held_job;
       if (!ready_may_rise) begin
         fail("hword_ready rose although no symbol can be complete");
       end
@@ -2033,6 +2063,153 @@ module kootenay_ce_fr_extra_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Completion on the edge of the next start
+  // ------------------------------------------------------------------
+
+  localparam int TIE_FIRST = -4;
+  localparam int TIE_LAST = 1;
+  localparam int TIE_NEXT_GAP = 400;
+  localparam int TIE_SWEEPS = 4;
+
+  int tie_next_delays [0:3] = '{TIE_NEXT_GAP, TIE_NEXT_GAP, TIE_NEXT_GAP, TIE_NEXT_GAP};
+  int tie_prb [0:TIE_SWEEPS-1] = '{1, 2, 3, 3};
+  int tie_spacing [0:TIE_SWEEPS-1] = '{2, 2, 2, 1};
+
+  // Waits for the falling edge after which a job posted at once starts in a
+  // cycle of the given phase modulo 4, and gives that cycle. The driver
+  // must be idle, so that it starts the job at the next rising edge.
+  task automatic phase_start(input int phase, output int start);
+    @(negedge clk);
+    while ((cycle + 1) % 4 != phase) begin
+      @(negedge clk);
+    end
+    start = cycle + 1;
+  endtask
+
+  // The status count must have risen by the given number of hword_ready
+  // rises, with no flag set. The count read is the base of the next check,
+  // so that each step is judged on its own.
+  task automatic check_tie_status(inout int count, input int rises, input string what);
+    check_status(8'h01, (count + rises) % 256, what);
+    count = int'(status_last[15:8]);
+  endtask
+
+  function automatic string tie_words(input int offset);
+    if (offset == 0) begin
+      return "R";
+    end
+    return $sformatf("R%s%0d", offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+  endfunction
+
+  // Symbols of 1, 2 and 3 PRBs on all four antennas, made of the first 12P
+  // REs of symbol 0 of case late_extra, at one RE every second cycle from
+  // START_GAP on as in release 1.5, and those of 3 PRBs once more at one RE
+  // a cycle. A reference symbol gives R, the first cycle after its start in
+  // which hword_ready reads high. R depends on the start cycle modulo 4, so
+  // all symbols of a sweep start in one phase, drawn for each sweep. The
+  // next start then comes in cycle R-4 to R+1 of the symbol. At R-1 it is
+  // sampled on the edge that would raise hword_ready, and the start wins:
+  // hword_ready stays low and the symbol is not counted. The REs of the
+  // next symbol start TIE_NEXT_GAP cycles after it, so that the status of
+  // the start is read before that symbol completes. The status count must
+  // rise by the rises of hword_ready at every step. The model has no H
+  // words for these symbols, so none are read.
+  task automatic test_completion_tie();
+    logic [15:0] value;
+    int prb;
+    int spacing;
+    int count;
+    int rises;
+    int phase;
+    int start;
+    int ready_at;
+    int last_re;
+    int tie_rises;
+    int tie_rise_cycle;
+    int errors_before;
+    int length [0:3];
+    logic [15:0] start_value;
+    bit risen;
+    string sweep_name;
+    string what;
+    load_case("late_extra");
+    if (case_prb[0] < 3 || case_mask[0] != 4'hf || case_reg[0] != 16'h0100) begin
+      fail("symbol 0 of case late_extra does not have the settings of the test");
+      finish_run();
+    end
+    for (int sweep = 0; sweep < TIE_SWEEPS; sweep++) begin
+      prb = tie_prb[sweep];
+      spacing = tie_spacing[sweep];
+      sweep_name = $sformatf("P = %0d at one RE every second cycle", prb);
+      if (spacing == 1) begin
+        sweep_name = $sformatf("P = %0d at one RE a cycle", prb);
+      end
+      length = '{default: 12 * prb};
+      phase = random_below(4);
+      program_settings(prb, 4'hf, 16'h0100);
+      read_status(value);
+      count = int'(value[15:8]);
+
+      // reference symbol
+      rises = ready_rise_count;
+      phase_start(phase, start);
+      post_job(0, gap_delays, length, 1'b1, -1, spacing);
+      count_taken(length, 12 * prb);
+      wait_jobs();
+      wait_ready(risen);
+      if (!risen) begin
+        finish_run();
+      end
+      ready_at = ready_rise_cycle - start;
+      last_re = job_last_re[job_posted - 1] - start;
+      $display("%s, start phase %0d: hword_ready high from cycle R = %0d, %0d cycles after the last RE", sweep_name, phase, ready_at, ready_at - last_re);
+      if (ready_at + TIE_FIRST <= last_re) begin
+        fail($sformatf("%s: R = %0d leaves no room for a start at %s after the last RE in cycle %0d", sweep_name, ready_at, tie_words(TIE_FIRST), last_re));
+        finish_run();
+      end
+      repeat (TRANSFER_RING_CYCLES) @(posedge ring_clk);
+      check_tie_status(count, ready_rise_count - rises, $sformatf("%s, after the reference symbol", sweep_name));
+
+      for (int offset = TIE_FIRST; offset <= TIE_LAST; offset++) begin
+        what = $sformatf("%s, next start in cycle %s", sweep_name, tie_words(offset));
+        errors_before = errors;
+        rises = ready_rise_count;
+        phase_start(phase, start);
+        post_job(0, gap_delays, length, offset >= 0, ready_at + offset, spacing);
+        count_taken(length, 12 * prb);
+        post_job(0, tie_next_delays, length, 1'b1, -1, spacing);
+        count_taken(length, 12 * prb);
+
+        // status of the start, before the next symbol can complete
+        wait (started_job == job_posted - 1);
+        repeat (TRANSFER_RING_CYCLES) @(posedge ring_clk);
+        tie_rises = ready_rise_count - rises;
+        tie_rise_cycle = ready_rise_cycle - start;
+        if (tie_rises != (offset >= 0 ? 1 : 0)) begin
+          fail($sformatf("%s: hword_ready rose %0d times for the symbol, expected %0d", what, tie_rises, offset >= 0 ? 1 : 0));
+        end else if (tie_rises == 1 && tie_rise_cycle != ready_at) begin
+          fail($sformatf("%s: hword_ready rose in cycle %0d, not in R = %0d", what, tie_rise_cycle, ready_at));
+        end
+        check_tie_status(count, tie_rises, $sformatf("%s, after the start", what));
+        start_value = status_last;
+        if (ready_rise_count != rises + tie_rises) begin
+          fail($sformatf("%s: the next symbol completed before the status of its start was read", what));
+        end
+
+        // the next symbol
+        rises = ready_rise_count;
+        wait_jobs();
+        wait_ready(risen);
+        repeat (TRANSFER_RING_CYCLES) @(posedge ring_clk);
+        check_tie_status(count, ready_rise_count - rises, $sformatf("%s, after the next symbol", what));
+        $display("%s: hword_ready rose %0d times, status %h after the start and %h after the next symbol: %s",
+                 what, tie_rises, start_value, status_last, errors == errors_before ? "pass" : "FAIL");
+      end
+    end
+    check_events();
+  endtask
+
+  // ------------------------------------------------------------------
   // Resets close to an edge
   // ------------------------------------------------------------------
 
@@ -2331,6 +2508,7 @@ module kootenay_ce_fr_extra_tb;
       "arrival": test_arrival();
       "second_start": test_second_start();
       "late_extra": test_late_extra();
+      "completion_tie": test_completion_tie();
       "back_to_back": test_back_to_back();
       "six_pair": test_six_pair();
       "core_reset": test_core_reset();
