@@ -108,13 +108,8 @@ $(error the hand-off takes the views of the final layout, not of ABSTRACT_FROM=$
 endif
 endif
 
-# The top of this release is the routed top of release 1.4 with the core
-# reset's metal-only fix, which the patch set reset builds in its own folder
-# beside the base partition. Its functional mode adds the reset assertion's
-# bounds.
-RESET := $(BUILD)/reset
-RESET_SDC := constraints/$(TOP).reset.sdc
-release_dir = $(if $(filter $(TOP),$(1)),$(RESET)/$(TOP),$(BUILD)/$(1))
+# Each level is handed off from its own layout.
+release_dir = $(BUILD)/$(1)
 
 # the top's abstract for the chip
 define top_views
@@ -128,7 +123,6 @@ $(1)/$(TOP).lef: $(1)/$(TOP)_ss.lib
 	@test -s $$@
 endef
 $(eval $(call top_views,$(BUILD)/$(TOP)))
-$(eval $(call top_views,$(RESET)/$(TOP)))
 
 # The session of each corner writes that corner's SPEF beside its Liberty, and
 # the session of each mode writes that mode's constraints, the functional
@@ -144,7 +138,6 @@ $(foreach mode,$(HANDOFF_MODES),$(2)/$(1).$(mode).sdc): $(2)/$(1).%.sdc: \
 	  > /dev/null 2>&1 || { tail -20 $(2)/constraints_$$*.log; exit 1; }
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level),$(BUILD)/$(level))))
-$(eval $(call handoff_level,$(TOP),$(RESET)/$(TOP),$(RESET_SDC)))
 
 # Each level's spare cells, with their places and whether an ECO has used
 # them, as the final DEF of its release gives them
@@ -339,7 +332,7 @@ ci_result = mkdir -p $(CI) && echo "$(1)" > $(CI)/$(2).result
 ci: ci-function ci-equiv ci-early ci-floorplan ci-pin-order
 
 # The longest steps come first, so that parallel jobs start them first.
-ci-function: $(foreach level,$(FR_TOP) $(FR_PARTITION) $(LEVELS),ci-function-$(level)) ci-function-reset
+ci-function: $(foreach level,$(FR_TOP) $(FR_PARTITION) $(LEVELS),ci-function-$(level))
 
 define ci_bench_rule
 ci-function-$(1):
@@ -354,17 +347,6 @@ endef
 # The full-rate derivative's levels take the same checks.
 $(foreach level,$(LEVELS) $(FR_LEVELS),$(eval $(call ci_bench_rule,$(level))))
 
-# The fixed top of release 1.5 has the function of the base, so its
-# configuration adds only the reset runs of its extra bench to what the top's
-# step runs.
-ci-function-reset:
-	@rm -f $(CI)/function-reset.result
-	@start=$$(date +%s); \
-	$(SIGNOFF) run signoff/$(TOP)_reset.toml --only lock,design,bench --out $(CI)/function-reset -j $(THREADS) \
-	  && result=PASS || result=FAIL; \
-	echo "ci-function-reset: $$result in $$(( $$(date +%s) - start )) s"; \
-	$(call ci_result,$$result,function-reset); [ $$result = PASS ]
-.PHONY: ci-function-reset
 
 ci-equiv: $(BUILD)/ce_antenna/stitch.def
 	@rm -f $(CI)/equiv.result
@@ -397,7 +379,7 @@ ci-pin-order:
 	$(MAKE) --no-print-directory check-pin-order \
 	  && $(call ci_result,PASS,pin-order) || { $(call ci_result,FAIL,pin-order); exit 1; }
 
-CI_STEPS := function-ce_antenna function-kootenay_ce function-reset function-ce_antenna_fr function-kootenay_ce_fr \
+CI_STEPS := function-ce_antenna function-kootenay_ce function-ce_antenna_fr function-kootenay_ce_fr \
             equiv early-ce_antenna early-kootenay_ce floorplan pin-order
 
 ci-report:
@@ -411,27 +393,21 @@ ci-report:
 	[ $$failed -eq 0 ]
 
 # sign-off
-# The base of release 1.4 is built and signed off at both levels, the core
-# reset's fix is applied to its routed top, and the fixed top is signed off
-# beside the base partition. The own checks then run on the base and on the
-# fixed top. The partition runs first, because the top's runs read its
-# verdict. Every step runs, and the target fails if any of them failed.
+# Both levels are built and signed off, and the own checks then run on them.
+# The partition runs first, because the top's runs read its verdict. Every
+# step runs, and the target fails if any of them failed.
 OWN_CHECKS := $(foreach level,$(LEVELS),vt-share-$(level) $(level)-check-floorplan $(level)-check-final scan-shift-$(level) \
                 spare-check-$(level)) \
-              spare-check-negative reset-xprop flat-timing port-clocks
-RESET_OWN_CHECKS := $(foreach check,vt-share check-final scan-shift spare-check split-check flat-timing port-clocks \
-                      reset-path xprop bench-delays,meco-reset-$(check))
+              spare-check-negative reset-xprop flat-timing port-clocks reset-path bench-delays bench-delays-negative
 
 signoff: layout
 	@status=0; \
 	$(SIGNOFF) run signoff/ce_antenna.toml -j $(THREADS) || status=1; \
 	$(SIGNOFF) run signoff/kootenay_ce.toml -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory $(RESET)/$(TOP)/final.gds || status=1; \
-	$(SIGNOFF) run signoff/kootenay_ce_reset.toml -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(RESET_OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
-own-checks: $(OWN_CHECKS) $(RESET_OWN_CHECKS)
+own-checks: $(OWN_CHECKS)
 
 define vt_share_rule
 vt-share-$(1): $(BUILD)/$(1)/final.def
@@ -534,32 +510,6 @@ reset-path:
 
 .PHONY: reset-xprop flat-timing port-clocks reset-path
 
-# checks of the fixed top
-# They read the folder of the reset patch set that holds the fixed top and
-# the base partition. The split check, flat timing, scan shift and spare
-# check come with the metal-only flow below. Flat timing reads the reset
-# assertion's bounds in the functional mode.
-RESET_FOLDER := $(RESET)/top
-
-meco-reset-flat-timing: export FUNC_SDC_EXTRA := $(RESET_SDC)
-
-meco-reset-vt-share: $(RESET)/$(TOP)/final.def
-	$(PYTHON) scripts/vt_share.py $<
-
-meco-reset-check-final: $(RESET)/$(TOP)/final.def
-	LEVEL=$(TOP) PARTITION_DIR=$(BUILD)/$(PARTITION) DEF=$< $(PNR) scripts/check_floorplan.tcl
-
-meco-reset-port-clocks: $(RESET)/$(TOP)/final.v $(RESET)/$(TOP)/$(TOP).spef $(RESET_FOLDER)/$(TOP) $(RESET_FOLDER)/$(PARTITION) \
-                        $(PARTITION_VIEWS)
-	$(call timing_sessions,port-clocks,scripts/port_clocks.tcl,CONTEXT,$(foreach context,$(LEVELS) flat,$(context):ss $(context):ff),$(RESET_FOLDER))
-
-meco-reset-reset-path: $(RESET)/$(TOP)/final.v $(RESET)/$(TOP)/$(TOP).spef $(RESET_FOLDER)/$(TOP) $(RESET_FOLDER)/$(PARTITION)
-	$(call timing_sessions,reset-path,scripts/reset_path.tcl,MODE,func:ss,$(RESET_FOLDER))
-
-meco-reset-xprop: $(RESET)/$(TOP)/final.v $(RESET_FOLDER)/$(TOP) $(RESET_FOLDER)/$(PARTITION)
-	$(PYTHON) scripts/reset_xprop.py $(RESET_FOLDER) --simulator "$(NETLIST_SIM)" --work $(RESET)/checks/reset_xprop
-
-.PHONY: $(foreach check,vt-share check-final port-clocks reset-path xprop,meco-reset-$(check))
 
 # metal-only ECO
 # A fix that keeps every cell where it is: the patch's gates take free
@@ -574,14 +524,12 @@ meco-reset-xprop: $(RESET)/$(TOP)/final.v $(RESET_FOLDER)/$(TOP) $(RESET_FOLDER)
 # folder a level: meco holds the rehearsals of both levels, split the
 # rehearsal of a net split at the top, and reset the core reset's fix.
 METAL := $(BUILD)/meco
-METAL_VARIANTS := meco split reset
+METAL_VARIANTS := meco split
 METAL_LEVELS_meco := $(LEVELS)
 METAL_LEVELS_split := $(TOP)
-METAL_LEVELS_reset := $(TOP)
 METAL_PATCH_meco_ce_antenna := eco/rehearsal/ce_antenna.txt
 METAL_PATCH_meco_kootenay_ce := eco/rehearsal/kootenay_ce.txt
 METAL_PATCH_split_kootenay_ce := eco/rehearsal/kootenay_ce_split.txt
-METAL_PATCH_reset_kootenay_ce := eco/reset/kootenay_ce.txt
 METAL_LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 METAL_SCRIPTS := eco/metal_procs.tcl eco/metal_settings.tcl $(FLOW_COMMON)
 metal_env = $(call flow_env,$(2)) BUILD_DIR=$(BUILD)/$(1)/$(2)
@@ -643,7 +591,6 @@ $(METAL_TARGET_$(1))$(2): $(BUILD)/$(1)/$(2)/final.gds
 endef
 METAL_TARGET_meco := meco-
 METAL_TARGET_split := meco-split-
-METAL_TARGET_reset := meco-reset-
 $(foreach variant,$(METAL_VARIANTS),$(foreach level,$(METAL_LEVELS_$(variant)),$(eval $(call metal_rule,$(variant),$(level)))))
 
 # The compare must fail on the partition's rehearsal with one spare moved
@@ -751,7 +698,7 @@ meco-$(1)-checks:
 
 .PHONY: $(foreach check,flat-timing scan-shift spare-check split-check checks,meco-$(1)-$(check))
 endef
-$(foreach variant,split reset,$(eval $(call metal_top_checks,$(variant))))
+$(foreach variant,split,$(eval $(call metal_top_checks,$(variant))))
 
 # The split check must fail on the split rehearsal with its inverted load
 # moved to the input of its inverter, and on a patch whose load lies outside
@@ -831,7 +778,7 @@ BENCH_DELAY_RUNS ?= test=abandon,seed=3 test=abandon,seed=4 test=mid_re_reset,se
                     test=mid_re_abandon,seed=7 test=arrival,seed=13 test=second_start,seed=14 \
                     test=mid_re_abandon,seed=7,fast_from_end=0 test=mid_re_abandon,seed=7,fast_from_end=1 \
                     test=mid_re_abandon,seed=7,fast_from_end=2 test=late_extra,seed=15 test=completion_tie,seed=20
-# the reset runs, which only the fixed top's configuration holds
+# the reset runs, which the partition's configuration does not hold
 RESET_RUNS ?= test=core_reset,seed=16 test=ring_reset,seed=17
 comma := ,
 plusargs_of = +$(subst $(comma), +,$(1))
@@ -887,11 +834,6 @@ bench-delays-negative: $(BENCH_DELAYS)/$(PARTITION)_ss.sdf $(BENCH_DELAYS)/$(TOP
 
 .PHONY: bench-delays-negative
 
-# the same on the fixed top of release 1.5
-meco-reset-bench-delays: $(RESET)/$(TOP)/final.v $(RESET)/$(TOP)/$(TOP).spef
-	$(MAKE) --no-print-directory bench-delays DELAY_TOP_DIR=$(RESET)/$(TOP)
-
-.PHONY: meco-reset-bench-delays
 
 # full-rate derivative
 # Both levels are laid out and signed off beside release 1.5, from their own
@@ -1038,10 +980,6 @@ doc/images/%_spare_use.png: $(SPARE_REHEARSAL)/%/final.def scripts/picture.tcl
 	$(call picture_view,$*,spare_use,$<)
 	convert $(BUILD)/$*/final_spare_use.png -resize 1000x -colors 32 $@
 
-# the spares that the core reset's fix took, on the fixed top
-doc/images/$(TOP)_reset_spares.png: $(RESET)/$(TOP)/final.def scripts/picture.tcl
-	$(call picture_view,$(TOP),spare_use,$<)
-	convert $(BUILD)/$(TOP)/final_spare_use.png -resize 1000x -colors 32 $@
 
 spare-pictures: $(foreach level,$(LEVELS),doc/images/$(level)_spares.png)
 .PHONY: spare-pictures

@@ -95,3 +95,26 @@ set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 904.2
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# reset assertion
+# The timer skips the synchronizers' clear arcs by default. Timed, the
+# assertion runs from the pin through the clear, the inverter and the bypass
+# AO22 to the interface registers in one path, and the one-period bounds
+# above reach through the clear arcs into every register of each domain.
+set ::sta_preset_clear_arcs_enabled 1
+
+# A reset that falls a quarter period before an edge at the pins must clear
+# these registers on that edge (Kootenay-CE specification, Reset assertion).
+# Each bound is that quarter period less the 30 ps setup uncertainty, plus
+# the register's early clock arrival at SS, and the timer takes off the
+# setup time itself. The arrivals are those that make reset-path measured on
+# the tree of release 1.4's top, whose floorplan and tree settings this
+# layout keeps.
+# hword_valid: 226 - 30 + 447.1
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_readout.word_valid$_SDFF_PP0_/D}] 643.1
+# hword_ready: 226 - 30 + 447.2
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_readout.ready$_SDFFE_PP0P_/D}] 643.2
+# llr_out_valid: 226 - 30 + 441.6
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_llr_pipe.second_valid$_SDFF_PP0_/D}] 637.6
+# ring_out_valid: 1000 - 30 + 185.8
+set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_pins {u_ring_master.out_valid$_SDFF_PP0_/D}] 1155.8

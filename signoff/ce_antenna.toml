@@ -56,7 +56,7 @@ names = ["scan_mode"]
 reason = "scan_mode belongs to the partition's test interface, but nothing inside needs it: the partition's reset arrives synchronous from the spine, whose reset synchronizers are the ones bypassed in scan mode"
 
 # The extra bench of the top, which holds the partition four times, with the
-# same runs as the top's configuration
+# runs of the top's configuration other than the two reset runs
 [[extra_bench]]
 top = "kootenay_ce_extra_tb"
 files = ["rtl/ce_sync.v", "rtl/ce_reset_sync.v", "rtl/ce_gold_gen.v", "rtl/ce_re_fanout.v", "rtl/ce_ring_master.v",

@@ -200,8 +200,9 @@ sources.VSS = [
 # Rows of 273-PRB symbols at the fastest legal rate, the symbols after an
 # abandoned one under regularization, core resets, symbol starts and
 # abandons in the second cycle of an RE, the status that a start leaves
-# after a late RE or before a second start, and the next start swept across
-# a symbol's completion, against the cases in tests/extra/
+# after a late RE or before a second start, resets close to an edge, and
+# the next start swept across a symbol's completion, against the cases in
+# tests/extra/
 [[extra_bench]]
 top = "kootenay_ce_extra_tb"
 files = ["tb/kootenay_ce_extra_tb.sv"]
@@ -211,7 +212,7 @@ plusargs = ["+test=row +seed=1", "+test=row_read +seed=2", "+test=abandon +seed=
             "+test=arrival +seed=13", "+test=second_start +seed=14",
             "+test=mid_re_abandon +seed=7 +fast_from_end=0", "+test=mid_re_abandon +seed=7 +fast_from_end=1",
             "+test=mid_re_abandon +seed=7 +fast_from_end=2", "+test=late_extra +seed=15",
-            "+test=completion_tie +seed=20"]
+            "+test=core_reset +seed=16", "+test=ring_reset +seed=17", "+test=completion_tie +seed=20"]
 
 # Power on the sign-off workload, the four partitions at their own runs'
 # figures and the spine. The SRAMs' figures in them are estimates.
