@@ -165,7 +165,8 @@ sampled (see `Settings`_).
      - the antenna's symbol is abandoned, its estimates are not completed,
        ``hword_ready`` does not rise for that symbol, and the incomplete flag is set
    * - Symbol start before the settings are valid after a core reset
-     - the symbol is skipped: no estimates, ``hword_ready`` stays low, skipped flag set
+     - the symbol is skipped: its REs are ignored and set no flag, no
+       estimates, ``hword_ready`` stays low, skipped flag set
    * - Second symbol start while REs of a symbol are still expected
      - as missing REs; the new symbol starts normally
 
@@ -207,7 +208,8 @@ have all arrived is still processed in full when the next symbol starts before
 its estimates are complete, so its noise reaches the next symbol, but it is not
 counted as completed and ``hword_ready`` does not rise for it. From the first RE of a
 273-PRB symbol, with every stream at one RE every second cycle and the streams
-skewed by up to 24 REs, it rises within 6,800 cycles.
+skewed by up to 24 REs, it rises within 6,800 cycles. ``hword_ready`` rises
+within 120 cycles of the symbol's last RE on every stream.
 
 Estimates
 ---------
@@ -239,8 +241,8 @@ takes the settings that the core has captured by the edge that samples its
 ``fft_sym_start``.
 
 While both domains are out of reset, a write reaches the core within 16
-``ring_clk`` cycles (64 ns) of the cycle in which its frame is at
-``ring_in_*``, even when it has to wait for a transfer in progress. Writes of
+``ring_clk`` cycles (64 ns) of the ``ring_clk`` edge that captures its frame,
+even when it has to wait for a transfer in progress. Writes of
 several registers that should apply to one symbol must therefore all enter
 the ring at least 16 ``ring_clk`` cycles before its ``fft_sym_start``. Each
 transfer carries the three registers as they stand when it starts, so writes
@@ -251,7 +253,9 @@ out of reset. When the core's level rises, the ring side sends a full transfer
 of its settings. When the ring's level rises, the core sends a full status
 transfer. After a core reset the core holds no settings until a transfer
 completes. After a ring reset the ring registers hold their reset values, which
-then reach the core by a transfer.
+then reach the core by a transfer. After a reset of either domain, the settings
+reach the core within 48 ``ring_clk`` cycles of the edge at which the later of
+the two domains leaves reset.
 
 Ring
 ----
@@ -343,7 +347,9 @@ Unused bits of a register read 0.
      - count of completed symbols, modulo 256
 
 The core sends its status whenever it changes, after each symbol start and each
-completed symbol, and in full when the ring's out-of-reset level rises.
+completed symbol, and in full when the ring's out-of-reset level rises. While
+both domains are out of reset, the ``status`` register holds a new status
+within 48 ``ring_clk`` cycles of the cycle in which the core forms it.
 
 Status of a symbol start
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -386,8 +392,7 @@ and one that arrives in cycle -1 or earlier sets bit 4+a of the status that
 the start leaves. For example, an extra RE on antenna 1 in cycle -1 after
 the 12th completed symbol gives status 0x0C21 after the start (count 12,
 bits 5 and 0), and 0x0D01 once the next symbol has completed. An extra RE in
-cycle 0 is ignored without a flag, as is any RE in that cycle. An extra RE in cycle 0 is ignored without a flag,
-as is any RE in that cycle.
+cycle 0 is ignored without a flag, as is any RE in that cycle.
 
 A second start 1 to 4 cycles after the first abandons the symbol that the
 first one started, with missing REs on every antenna. Each start's status is
@@ -470,6 +475,10 @@ order gives. Cases of a single RE stream are in the RE cases above.
      - served from the estimates held, with the PRB count of their symbol, if
        ``hword_ready`` is high in that cycle, because it falls only in the
        next one
+   * - symbol completes in the cycle in which the next ``fft_sym_start`` is
+       sampled
+     - the start comes first: the symbol is processed in full, is not counted
+       as completed, and ``hword_ready`` does not rise for it
    * - request and an estimate write
      - cannot meet: reads are made only while ``hword_ready`` is high, and the
        first estimate of the next symbol is written more than 32 cycles after
@@ -622,8 +631,9 @@ flight from the previous symbol. The generator sends each value to all four
 partitions in one cycle when every partition that is still live has a credit.
 A partition whose credit count is 0 while another live partition's count is 20
 or more cannot be within the allowed skew. The generator drops that partition
-for the rest of the symbol, and the partition's symbol is flagged. The other
-antennas are not affected.
+for the rest of the symbol. The partition's symbol completes with the REs it
+gets and is flagged, and its estimates are not valid. The other antennas are
+not affected.
 
 Scan
 ----

@@ -92,10 +92,11 @@ set).
 Readout
 -------
 
-The completion bound of the Kootenay-CE interface, section Readout, is
-replaced by this one. From the first RE of a 273-PRB symbol, with every stream
-at one RE a cycle and the streams skewed by up to 24 REs, ``hword_ready``
-rises within 3,400 cycles. The readout itself is unchanged, and every
+The completion bounds of the Kootenay-CE interface, section Readout, are
+replaced by these. From the first RE of a 273-PRB symbol, with every stream at
+one RE a cycle and the streams skewed by up to 24 REs, ``hword_ready`` rises
+within 3,400 cycles. It rises within 100 cycles of the symbol's last RE on
+every stream. The readout itself is unchanged, and every
 accepted request is answered exactly six cycles later.
 
 Status

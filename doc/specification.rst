@@ -596,7 +596,8 @@ Limits of the model
 A level and a slope describe the channel well only while it bends little over a
 window of 28 subcarriers. The table gives the error of the noise reading and of
 the estimates for a single path per port, delayed against the FFT timing, at 30
-dB SNR and 30 kHz subcarrier spacing. Each figure is the mean over three
+dB SNR (the power of one port's channel over E|n|^2 of the RE noise) and 30
+kHz subcarrier spacing. Each figure is the mean over three
 symbols after a reset and over four draws of phases and noise, with 50 PRBs,
 four antennas, four ports of equal power and a regularization of 1.0. The plain
 length-2 cover, which fits a level only, is shown for comparison.
