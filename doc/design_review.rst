@@ -979,3 +979,47 @@ was reviewed before the RTL was written, and four faults were found.
        later in the derivative's own readout.
      - Runs 26 and 27: placement of both levels, with the worst paths in
        their records.
+
+Release 1.6
+-----------
+
+The readout was read again against the interface's rule that ``hword_ready``
+falls in the cycle after a sampled start, and the bench with delays against
+the reason it gives for excusing violations near a reset edge. Two faults
+were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R12-1
+     - medium
+     - A symbol that completes on the edge that samples the next
+       ``fft_sym_start`` keeps ``hword_ready`` low, but the readout counted
+       it in status bits 15 to 8, sent a completion status and left the
+       start nothing to close. The count then ran one ahead of the rises of
+       ``hword_ready``, at both tops.
+     - The completion gives way to a start on the same edge, in both
+       readouts. The interface's table of requests that meet has a row for
+       the tie.
+     - Extra-bench run ``completion_tie`` at both tops, which failed at R-1
+       on the readout of release 1.5 and passes now; runs 30 and 31.
+   * - R12-2
+     - medium
+     - The bench with delays dropped every violation of every register in
+       the two periods after any edge of either reset pin. A setup or hold
+       violation that a register takes from a late release of stage 2, an
+       ordinary ``clk`` path, could not fail a run, and an edge of
+       ``ring_rst_n`` hid the core domain's violations for 8 ns.
+     - A violation near a reset edge is excused only at a register or clock
+       gate of the pin's own domain that a fall reaches through the
+       synchronizer's clear, or at the synchronizer's own flops after a
+       release, and each excused line is printed with its register and
+       edge.
+     - ``make bench-delays-negative`` (a release 400 ps late fails
+       ``core_reset``); run 29 on release 1.5's layouts and runs 30 and 31.

@@ -429,9 +429,7 @@ Using the views
 ---------------
 
 ``make handoff`` builds one folder a level under ``handoff/`` in the build
-folder, from the final layout of the checkout. The top of release 1.5 is the
-routed top of 1.4 with the core reset's metal-only fix, so its views come
-from that fix's folder (``build/reset/kootenay_ce``). ``SHA256SUMS`` holds the
+folder, from the final layout of the checkout. ``SHA256SUMS`` holds the
 checksum of every file, and ``COMMIT`` names the commit that the folder was
 built from (with ``-dirty`` when the checkout had changes).
 
@@ -552,13 +550,20 @@ set has its own folder in the same form:
      - ``eco/rehearsal/kootenay_ce_split.txt``
      - ``meco-split-kootenay_ce``
      - ``build/split/kootenay_ce``
-   * - core reset fix of the top
-     - ``eco/reset/kootenay_ce.txt``
-     - ``meco-reset-kootenay_ce``
-     - ``build/reset/kootenay_ce``
 
-``make meco-SET-checks`` runs the flat timing, scan shift, spare check and
-split check of the split and reset sets, each against the base partition.
+``make meco-split-checks`` runs the flat timing, scan shift, spare check and
+split check of the split set against the base partition.
+
+The patch files name cells of release 1.4's netlists. The partition has not
+changed since, so its rehearsal runs on the current base. The top of release
+1.6 is laid out anew, so the top's rehearsal and split run at commit 8692f18
+(release 1.4) or a97c82c (release 1.5). The core reset fix of release 1.5
+(patch ``eco/reset/kootenay_ce.txt``, configuration
+``signoff/kootenay_ce_reset.toml``, constraints
+``constraints/kootenay_ce.reset.sdc``, target ``meco-reset-kootenay_ce``,
+folder ``build/reset/kootenay_ce``) runs at a97c82c. Release 1.6 meets the
+reset assertion in its own layout, so the current tree has no make rules for
+that set.
 
 #. The next-state cone of each named register is read from the base layout,
    back to registers and tie cells. It also stops at shared logic, which a

@@ -823,6 +823,14 @@ run every run of release 1.2 and these:
        closing rule applies to a completed symbol. The status before the
        extra RE, after the start and after the second symbol must equal the
        model's, and so must every H word.
+   * - ``test=completion_tie``
+     - for P = 1, 2 and 3, a reference symbol of one start phase gives R,
+       the first cycle in which ``hword_ready`` reads high. The same symbol
+       is then sent again with the next start in cycle R-4 to R+1, so at R-1
+       the start is sampled on the edge that would raise ``hword_ready``.
+       ``hword_ready`` must rise only for a start at R or R+1, in cycle R,
+       the status count must rise by exactly the rises of ``hword_ready``,
+       and no flag may be set.
 
 On the RTL and the netlists of release 1.2 the first five runs fail. With
 the closing pipeline they pass on the RTL and the netlists of release 1.3
@@ -854,6 +862,14 @@ the run fails at the first t that 1.2 misses (``t = -5 on antenna 1, after
 the start of symbol 4: status 0401, the model gives 0421``). Its pass at
 t = -6 is as the model gives it for 1.2's readout too, because that flag
 reaches the readout while ``hword_ready`` is still high.
+
+``test=completion_tie`` takes 18,774 cycles. On the readout of release 1.5
+it fails at R-1 for every P (``P = 1, next start in cycle R-1, after the
+start: status 0501, expected flags 01 and count 4``), because the
+completion was counted although the start kept ``hword_ready`` low, and it
+passes on the readout of release 1.6 at seeds 20 to 25. It needed two
+monitor fixes of the bench, which had cleared its permission for a rise one
+cycle early and so failed a correct rise in the start's own cycle.
 
 Each new check was seen to fail on bad input: ``test=arrival`` with its
 status file one word short, ``test=second_start`` with the first status of
@@ -1200,14 +1216,14 @@ The check with delays
 It runs the short runs of the sign-off configurations (``test=abandon`` with
 seeds 3 and 4, ``mid_re_reset``, ``mid_re_start`` and ``mid_re_abandon``
 with seeds 5 to 7), the status runs (``arrival``, ``second_start``, the three
-``mid_re_abandon +fast_from_end`` runs and ``late_extra``) and the two reset
-runs, at SS and FF and at both levels, 52 runs in all. The runs of both
-corners share one pool of ``DELAY_JOBS`` jobs, the longest first. The rows
-are left out for their run time. The check reads the runs of each level's
-base configuration, which release 1.4 fixed, and adds the reset runs, which
-only the fixed top's configuration holds. A run that a configuration already
-holds is not run twice. ``make signoff`` runs the check on the fixed top
-(``make meco-reset-bench-delays``).
+``mid_re_abandon +fast_from_end`` runs and ``late_extra``), ``completion_tie``
+and the two reset runs, at SS and FF and at both levels, 56 runs in all. The
+runs of both corners share one pool of ``DELAY_JOBS`` jobs, the longest
+first. The rows are left out for their run time. The check reads the runs
+of each level's configuration and adds the reset runs, which the partition's
+configuration does not hold. A run that a configuration already holds is not
+run twice. ``make signoff`` runs the check on the top of its build and
+``make bench-delays-negative`` on a bad input (see `Judging a run`_).
 
 The top's final netlist and SPEF are taken from ``DELAY_TOP_DIR``, which is
 ``build/kootenay_ce`` unless set, so that a metal-only change can be checked
@@ -1222,6 +1238,14 @@ On release 1.4 all 52 runs pass, in 33 minutes with six jobs (1,974 s, of
 under 2 minutes. The top takes a core reset that falls 226 ps before an edge
 at that edge at SS, but not one that falls 150 ps before it, and a ring
 reset 500 ps before a ring edge but not 200 ps before it.
+
+On release 1.6, judged as described under `Judging a run`_, all 56 runs
+pass (2,675 s with six jobs). Eight lines are excused, all in
+``core_reset`` at the top at SS and all within 0.6 ns of a fall of
+``rst_n``, at clock gates of ``u_re_fanout`` and at its ``leg_rst_n``
+registers. None comes after a release. Release 1.5's layouts, judged the
+same way, pass all 52 of their runs with 27 excused lines, all at a fall
+(run 29).
 
 Unapplied interconnect delays
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1488,6 +1512,10 @@ runs of release 1.5 do.
        must pass through the model's statuses in order
    * - ``test=core_reset``, ``test=ring_reset``
      - the reset runs of release 1.5 on the renamed cases
+   * - ``test=completion_tie``
+     - the sweep of the next start across a completion, as in release 1.6,
+       and once more for P = 3 at one RE a cycle. Before the readout's fix
+       it failed at R-1 in all four sweeps
    * - ``test=six_pair``
      - both symbols of ``six_pair`` alone, each read in full. The noise
        that antenna 0 reads from the first depends on one unit in the
@@ -1584,6 +1612,9 @@ it starts, a run takes 0.6 to 4.0 s, and all 27 take 13 s four at once.
    * - ``test=six_pair``
      - 1,575
      - 0.1 s
+   * - ``test=completion_tie``
+     - 23,756
+     - about 1.5 s
 
 .. list-table::
    :header-rows: 1

@@ -43,19 +43,19 @@ ce_antenna_meco,timed_endpoints,39364
 ce_antenna_meco,wire_length_um,286602
 kootenay_ce,bench_readout_cycles,825
 kootenay_ce,bench_symbol_cycles,6682
-kootenay_ce,cell_area_um2,1770.83
+kootenay_ce,cell_area_um2,1771.91
 kootenay_ce,core_area_um2,115065
 kootenay_ce,die_area_um2,116570
-kootenay_ce,excepted_endpoints,834
-kootenay_ce,exceptions,20
-kootenay_ce,hold_slack_ns,0.007965
-kootenay_ce,max_delays_ns,14.9042
+kootenay_ce,excepted_endpoints,1452
+kootenay_ce,exceptions,24
+kootenay_ce,hold_slack_ns,0.009933
+kootenay_ce,max_delays_ns,17.9839
 kootenay_ce,period_ns,0.9042
-kootenay_ce,power_mw,139.181
-kootenay_ce,setup_slack_ns,0.050062
-kootenay_ce,synth_cells,6178
+kootenay_ce,power_mw,139.155
+kootenay_ce,setup_slack_ns,0.037373
+kootenay_ce,synth_cells,6172
 kootenay_ce,timed_endpoints,11790
-kootenay_ce,wire_length_um,250176
+kootenay_ce,wire_length_um,249515
 kootenay_ce_fr,bench_readout_cycles,825
 kootenay_ce_fr,bench_symbol_cycles,3366
 kootenay_ce_fr,cell_area_um2,1745.75
