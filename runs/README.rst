@@ -450,3 +450,36 @@ that decided something have a record beside this table.
      - 0
      - 15,713 and 111,583
      - `Freeze run of the full-rate derivative <2026-12-25-fr-freeze.rst>`_
+   * - 29
+     - 1cea514 and 40d0ad6
+     - release 1.5's partition and fixed top, rebuilt to run 25's layout
+     - bench with delays, corrected reset filter
+     - as run 25
+     - 0
+     - as run 25
+     - 0
+     - 0
+     - 13,295 and 96,031
+     - `Bench with delays on release 1.5 with the corrected reset filter <2026-12-25-bench-filter-1.5.rst>`_
+   * - 30
+     - 195f356
+     - ``kootenay_ce`` of release 1.6 laid out anew with the readout fix, beside the partition of 1.5
+     - GDS, sign-off with record, own checks
+     - +14.5 and +39.1
+     - 0
+     - +10.6 and +12.0
+     - 0
+     - 0
+     - 13,295 and 96,032
+     - `Readout fix: release 1.6 and the derivative's top <2026-12-25-readout-fix.rst>`_
+   * - 31
+     - 195f356
+     - ``kootenay_ce_fr`` laid out anew with the readout fix, beside the derivative's partition
+     - GDS, sign-off with record, own checks, bench with delays (reset runs and ``completion_tie``)
+     - +16.4 and +54.9
+     - 0
+     - +5.7 and +9.1
+     - 0
+     - 0
+     - 15,713 and 111,598
+     - `Readout fix: release 1.6 and the derivative's top <2026-12-25-readout-fix.rst>`_

@@ -58,19 +58,19 @@ kootenay_ce,timed_endpoints,11790
 kootenay_ce,wire_length_um,249515
 kootenay_ce_fr,bench_readout_cycles,825
 kootenay_ce_fr,bench_symbol_cycles,3366
-kootenay_ce_fr,cell_area_um2,1745.75
+kootenay_ce_fr,cell_area_um2,1760.97
 kootenay_ce_fr,core_area_um2,132378
 kootenay_ce_fr,die_area_um2,133993
 kootenay_ce_fr,excepted_endpoints,1452
 kootenay_ce_fr,exceptions,24
-kootenay_ce_fr,hold_slack_ns,0.005748
+kootenay_ce_fr,hold_slack_ns,0.007189
 kootenay_ce_fr,max_delays_ns,18.0028
 kootenay_ce_fr,period_ns,0.9042
-kootenay_ce_fr,power_mw,177.999
-kootenay_ce_fr,setup_slack_ns,0.021309
+kootenay_ce_fr,power_mw,178.168
+kootenay_ce_fr,setup_slack_ns,0.041791
 kootenay_ce_fr,synth_cells,6194
 kootenay_ce_fr,timed_endpoints,11870
-kootenay_ce_fr,wire_length_um,264788
+kootenay_ce_fr,wire_length_um,264284
 kootenay_ce_meco,bench_readout_cycles,825
 kootenay_ce_meco,bench_symbol_cycles,6682
 kootenay_ce_meco,cell_area_um2,1770.83

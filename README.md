@@ -11,26 +11,28 @@ generator, the ring node and the readout.
 
 <img src="doc/images/kootenay_ce.png" width="200">
 
-**Status: release 1.5, signed off.** Release 1.5 is the partition of
-release 1.4 and the routed top of release 1.4 with one metal-only change:
-the core reset now reaches the three interface registers that must be low on
-the edge after it falls (`hword_valid`, `hword_ready`, `llr_out_valid`) on a
-branch of four spare cells, and the constraints of the new top bound that
-assertion path. The partition, the 1.4 top and the fixed top pass their
-whole sign-off (SIGNOFF PASS, recorded in `runs/signoff.csv`) from one `make
-signoff` of a clean checkout, which builds the 1.4 base and applies the
-change to it, the project's own checks pass on the base and on the fixed top,
-the extra bench passes on the fixed top's netlists with the layout's delays
-at SS and FF, and `signoff run --release` passes for all three
-configurations. See [Release 1.5](#release-15).
+**Status: release 1.6, signed off.** Release 1.6 mends the readout: a
+symbol whose completion falls on the edge that samples the next
+`fft_sym_start` is no longer counted in the status while `hword_ready` stays
+low for it. The partition is that of releases 1.4 and 1.5, byte for byte.
+The top is laid out anew from the mended RTL, and its functional constraints
+now hold the reset assertion's bounds that release 1.5 met with a metal-only
+fix, so its own layout meets them. Both levels pass their whole sign-off
+(SIGNOFF PASS, recorded in `runs/signoff.csv`) from one `make signoff`, the
+project's own checks pass, the extra bench passes on the final netlists with
+the layout's delays at SS and FF, now judged by a check that excuses a
+violation near a reset edge only where that edge can cause it. See
+[Release 1.6](#release-16).
 
 Beside it, the [full-rate derivative](#full-rate-derivative) (`kootenay_ce_fr`,
-two solvers in each partition, one RE a cycle on every stream) has reached
-its first full pass and its RTL freeze, and is not yet signed off.
+two solvers in each partition, one RE a cycle on every stream) takes the
+same readout fix, with its top laid out anew; both its levels give SIGNOFF
+PASS, and it is not yet released.
 
 ## Targets and results
 
-Figures of 1.5 are from run 24, which built the fixed top on a copy of the
+Figures of 1.6 are from run 30, the sign-off of its layout with the record
+rows written; its partition is that of 1.4 and 1.5. Figures of 1.5 are from run 24, which built the fixed top on a copy of the
 1.4 build, and from its release run (run 25, `make signoff` from a clean
 checkout); its partition is that of 1.4. Figures of 1.4 are from its release
 run (run 22 of [the run table](runs/README.rst), `make signoff` from a clean
@@ -41,29 +43,29 @@ its release run (run 16, commit 40c6812), those of 1.1 from its release run
 commit 68c39d1). The SRAM's timing and power views are typical only, so
 figures that touch the SRAMs are estimates, the power figures among them.
 
-| Target | Limit | 1.5 (runs 24, 25) | 1.4 (run 22) | 1.3 (run 19) | 1.2 (run 16) | 1.1 (run 10) | 1.0 (run 6) | Source |
-|---|---|---|---|---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 904.2 ps | partition as 1.4; top +30.3 ps with the reset bounds, whose one-period bound now reaches `u_readout.flags_q`; flat +14.5 ps | setup slack: partition +22.6 ps, top +50.1 ps, flat +14.5 ps | +19.5 ps (partition of 1.2), top +41.1 ps, flat +14.0 ps | setup slack: partition +19.5 ps, top +41.2 ps, flat +14.0 ps | +19.3, +44.6, +12.6 ps | +22.3, +46.3, +14.0 ps | sign-off and flat timing |
-| Hold at FF, both modes, 10 ps uncertainty | >= 0 | partition as 1.4; top +8.0 ps, flat +10.0 ps | partition +10.5 ps, top +8.0 ps, flat +10.0 ps | +7.0, +6.3, +6.2 ps | partition +7.0 ps, top +6.3 ps, flat +6.2 ps | +8.2, +9.8, +8.5 ps | +8.2, +11.2, +9.1 ps | sign-off and flat timing |
-| Partition port budgets in all four contexts, func and shift, SS and FF | every budget | 0 misses; least margins 101.4 ps late, 23.6 ps early | 0 misses; least margins 102.3 ps late, 23.6 ps early | 0 misses; 120.8 ps late, 21.5 ps early | 0 misses; least margins 125.6 ps late, 21.5 ps early | 0 misses; 102.0 and 31.6 ps | 0 misses; 112.0 and 25.1 ps | flat timing |
-| Clocks: skew, latency | 30 ps at port registers | tree of 1.4; top skew 18.9 ps, port skew 9.1 ps; spine against partitions within 10.8 ps | partition skew 22.1 ps, port skew 11.0 ps, latency 253 ps; top skew 18.9 ps, port skew 9.1 ps; spine against partitions within 10.8 ps | partition as 1.2; top skew 16.9 ps, port skew 8.7 ps; within 10.9 ps | partition skew 31.8 ps, port skew 17.1 ps, latency 258 ps; top skew 16.9 ps, port skew 8.8 ps; spine against partitions within 10.9 ps | partition 28.6, 12.5, 233 ps; top 12.5, 7.4 ps; 25.2 ps | partition 23.2, 9.1, 275 ps; top 23.0, 11.2 ps; 21.0 ps | sign-off and port clocks |
-| Readout latency, request pin to H word pin | <= 7 cycles | 6, every request | 6, every request | 6, every request | 6, every request | 6 | 6 | testbench |
-| LLR bus latency | exactly 2 cycles | 2, every beat | 2, every beat | 2, every beat | 2, every beat | 2 | 2 | testbench |
-| 273-PRB symbol at one RE every second cycle, streams 24 REs apart, first RE to `hword_ready` | <= 6,800 cycles | 6,682 | 6,682 | 6,682 | 6,682 | 6,682 | 6,682 | testbench workload |
-| 819 back-to-back requests | <= 826 cycles | 825 | 825 | 825 | 825 | 825 | 825 | testbench workload |
-| SLVT share | <= 25% of cells | partition 16.5%, top 3.0% | partition 16.5%, top 3.0% | partition 17.4%, top 4.5% | partition 17.4%, top 4.4% | 17.1%, 4.9% | 13.1%, 2.7% | own check |
-| Partition outline | 3:5, 53% start, die <= 25,500 um2 | that of 1.2 | that of 1.2 | that of 1.2 | 119.2 x 197.6 um (23,565 um2), kept from 1.1 | 119.2 x 197.6 um (23,565 um2) | 119.9 x 198.7 um (23,833 um2) | floorplan |
-| Top die and channels | channels <= 10 um, die <= 128,000 um2 | that of 1.2 | that of 1.2 | that of 1.2 | 274.6 x 424.4 um (116,570 um2), channel 6.648 um | the same | 276.0 x 425.5 um (117,464 um2), 5.568 um | floorplan check |
-| Static IR drop | 0.5% partition, 2.0% top | partition 0.211%; top 0.779% | partition 0.211%; top 0.779% | partition 0.162%; top 0.727% | partition 0.162%; top 0.727% | 0.232%, 1.325% | 0.252%, 1.259% | sign-off |
-| Power on the workload, TT, partition | <= 36.0 mW (1.2) | 33.27 mW (partition of 1.4) | 33.27 mW (SRAMs 18.31, clock 2.59, flops 5.21) | 32.87 mW (partition of 1.2) | 32.87 mW (SRAMs 18.31, clock 2.27, flops 5.12) | 57.41 mW (40.86, 3.02, 6.32) | 57.51 mW (40.9, 3.1) | sign-off goal |
-| Power on the workload, TT, top (four partitions and the spine) | <= 150 mW (1.2) | 139.18 mW, spine 6.10 mW | 139.18 mW, spine 6.10 mW | 137.08 mW, spine 5.59 mW | 137.03 mW, spine 5.54 mW | 235.30 mW, spine 5.67 mW | 235.7 mW, spine 5.69 mW | sign-off goal |
-| Mutants | 26 of 30, 14 of 20 control | partition as 1.4, top 28 of 30 and 17 of 20 | partition 30 of 30 and 20 of 20, top 28 of 30 and 17 of 20 | partition as 1.2, top 28 of 30 and 17 of 20 | partition 30 of 30 and 20 of 20, top 28 of 30 and 17 of 20 | 30, 20; 28, 18 | the same | sign-off |
-| Coverage | 90% lines and branches | partition as 1.4, top 97.3% and 94.0% | partition 96.6% and 92.7%, top 97.3% and 94.0% | partition as 1.2, top 97.3% and 94.0% | partition 96.6% and 92.7%, top 97.2% and 93.9% | 96.6/92.8%, 97.2/93.9% | 96.5/93.0%, 97.2/94.1% | sign-off |
-| Status bit 4+a of a symbol that an RE above the legal rate abandons, RE from 6 cycles before `fft_sym_start` to 1 after | the interface's RE cases | as 1.4 | set at every arrival cycle, as the model gives; the six status runs pass, `late_extra` among them | set at every arrival cycle, as the model gives; the five status runs pass | clear for an RE 1 to 5 cycles before the start | the same | the same | extra bench, RTL and netlists |
-| ECO on the 1.2 top: cells added, cells removed, nets rerouted | goals 170, 45, 420 from the plan |  | | 165, 41, 300; no cell of 1.2 moved or resized | | | | sign-off `frozen` and goals |
-| Spares: groups, area, largest distance from a row site to a spare of each kind | <= 20 um apart, 15 um reach (plan) | as 1.4, 4 used at the top; after the change every row site within 21.2 um of a free `BUFx2` and 13.4 um of every other kind (30 um after a change) | partition 60 groups, 92.7 um2, 14.2 um; top 82 groups, 126.7 um2, 13.3 um | | | | | own check |
-| Metal-only rehearsal: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; goals 54 and 65 | the reset fix: 0, 0, 0, 0; 12 nets (goal 12); SIGNOFF PASS with `frozen` and `goals` | partition 0, 0, 0, 0; 51 nets; top 0, 0, 0, 0; 65 nets; both SIGNOFF PASS with `frozen` and `goals` | | | | | sign-off `frozen` and goals |
-| Core reset assertion: `rst_n` falling 226 ps before an edge, the three outputs low from that edge, SS | every compare point | met, least slack +59.9 ps at `hword_valid` | missed by 63.2 ps at `hword_valid` and 47.8 ps at `hword_ready` (not bounded then) | | | | | `make reset-path`, sign-off timing |
+| Target | Limit | 1.6 (run 30) | 1.5 (runs 24, 25) | 1.4 (run 22) | 1.3 (run 19) | 1.2 (run 16) | 1.1 (run 10) | 1.0 (run 6) | Source |
+|---|---|---|---|---|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 904.2 ps | partition as 1.4; top +37.4 ps with the reset bounds; flat +14.5 ps | partition as 1.4; top +30.3 ps with the reset bounds, whose one-period bound now reaches `u_readout.flags_q`; flat +14.5 ps | setup slack: partition +22.6 ps, top +50.1 ps, flat +14.5 ps | +19.5 ps (partition of 1.2), top +41.1 ps, flat +14.0 ps | setup slack: partition +19.5 ps, top +41.2 ps, flat +14.0 ps | +19.3, +44.6, +12.6 ps | +22.3, +46.3, +14.0 ps | sign-off and flat timing |
+| Hold at FF, both modes, 10 ps uncertainty | >= 0 | partition as 1.4; top +9.9 ps, flat +10.6 ps | partition as 1.4; top +8.0 ps, flat +10.0 ps | partition +10.5 ps, top +8.0 ps, flat +10.0 ps | +7.0, +6.3, +6.2 ps | partition +7.0 ps, top +6.3 ps, flat +6.2 ps | +8.2, +9.8, +8.5 ps | +8.2, +11.2, +9.1 ps | sign-off and flat timing |
+| Partition port budgets in all four contexts, func and shift, SS and FF | every budget | 0 misses; least margins 113.2 ps late, 16.9 ps early | 0 misses; least margins 101.4 ps late, 23.6 ps early | 0 misses; least margins 102.3 ps late, 23.6 ps early | 0 misses; 120.8 ps late, 21.5 ps early | 0 misses; least margins 125.6 ps late, 21.5 ps early | 0 misses; 102.0 and 31.6 ps | 0 misses; 112.0 and 25.1 ps | flat timing |
+| Clocks: skew, latency | 30 ps at port registers | partition as 1.4; top skew 19.5 ps, port skew 12.2 ps; spine against partitions within 15.5 ps | tree of 1.4; top skew 18.9 ps, port skew 9.1 ps; spine against partitions within 10.8 ps | partition skew 22.1 ps, port skew 11.0 ps, latency 253 ps; top skew 18.9 ps, port skew 9.1 ps; spine against partitions within 10.8 ps | partition as 1.2; top skew 16.9 ps, port skew 8.7 ps; within 10.9 ps | partition skew 31.8 ps, port skew 17.1 ps, latency 258 ps; top skew 16.9 ps, port skew 8.8 ps; spine against partitions within 10.9 ps | partition 28.6, 12.5, 233 ps; top 12.5, 7.4 ps; 25.2 ps | partition 23.2, 9.1, 275 ps; top 23.0, 11.2 ps; 21.0 ps | sign-off and port clocks |
+| Readout latency, request pin to H word pin | <= 7 cycles | 6, every request | 6, every request | 6, every request | 6, every request | 6, every request | 6 | 6 | testbench |
+| LLR bus latency | exactly 2 cycles | 2, every beat | 2, every beat | 2, every beat | 2, every beat | 2, every beat | 2 | 2 | testbench |
+| 273-PRB symbol at one RE every second cycle, streams 24 REs apart, first RE to `hword_ready` | <= 6,800 cycles | 6,682 | 6,682 | 6,682 | 6,682 | 6,682 | 6,682 | 6,682 | testbench workload |
+| 819 back-to-back requests | <= 826 cycles | 825 | 825 | 825 | 825 | 825 | 825 | 825 | testbench workload |
+| SLVT share | <= 25% of cells | partition 16.5%, top 3.1% | partition 16.5%, top 3.0% | partition 16.5%, top 3.0% | partition 17.4%, top 4.5% | partition 17.4%, top 4.4% | 17.1%, 4.9% | 13.1%, 2.7% | own check |
+| Partition outline | 3:5, 53% start, die <= 25,500 um2 | that of 1.2 | that of 1.2 | that of 1.2 | that of 1.2 | 119.2 x 197.6 um (23,565 um2), kept from 1.1 | 119.2 x 197.6 um (23,565 um2) | 119.9 x 198.7 um (23,833 um2) | floorplan |
+| Top die and channels | channels <= 10 um, die <= 128,000 um2 | that of 1.2 | that of 1.2 | that of 1.2 | that of 1.2 | 274.6 x 424.4 um (116,570 um2), channel 6.648 um | the same | 276.0 x 425.5 um (117,464 um2), 5.568 um | floorplan check |
+| Static IR drop | 0.5% partition, 2.0% top | partition 0.211%; top 0.735% | partition 0.211%; top 0.779% | partition 0.211%; top 0.779% | partition 0.162%; top 0.727% | partition 0.162%; top 0.727% | 0.232%, 1.325% | 0.252%, 1.259% | sign-off |
+| Power on the workload, TT, partition | <= 36.0 mW (1.2) | 33.27 mW (partition of 1.4) | 33.27 mW (partition of 1.4) | 33.27 mW (SRAMs 18.31, clock 2.59, flops 5.21) | 32.87 mW (partition of 1.2) | 32.87 mW (SRAMs 18.31, clock 2.27, flops 5.12) | 57.41 mW (40.86, 3.02, 6.32) | 57.51 mW (40.9, 3.1) | sign-off goal |
+| Power on the workload, TT, top (four partitions and the spine) | <= 150 mW (1.2) | 139.15 mW, spine 6.07 mW | 139.18 mW, spine 6.10 mW | 139.18 mW, spine 6.10 mW | 137.08 mW, spine 5.59 mW | 137.03 mW, spine 5.54 mW | 235.30 mW, spine 5.67 mW | 235.7 mW, spine 5.69 mW | sign-off goal |
+| Mutants | 26 of 30, 14 of 20 control | partition as 1.4, top 28 of 30 and 17 of 20 | partition as 1.4, top 28 of 30 and 17 of 20 | partition 30 of 30 and 20 of 20, top 28 of 30 and 17 of 20 | partition as 1.2, top 28 of 30 and 17 of 20 | partition 30 of 30 and 20 of 20, top 28 of 30 and 17 of 20 | 30, 20; 28, 18 | the same | sign-off |
+| Coverage | 90% lines and branches | partition 96.6% and 92.6%, top 97.3% and 93.8% | partition as 1.4, top 97.3% and 94.0% | partition 96.6% and 92.7%, top 97.3% and 94.0% | partition as 1.2, top 97.3% and 94.0% | partition 96.6% and 92.7%, top 97.2% and 93.9% | 96.6/92.8%, 97.2/93.9% | 96.5/93.0%, 97.2/94.1% | sign-off |
+| Status bit 4+a of a symbol that an RE above the legal rate abandons, RE from 6 cycles before `fft_sym_start` to 1 after | the interface's RE cases | as 1.4; the count agrees with the rises of `hword_ready` when a completion meets the next start (`completion_tie`) | as 1.4 | set at every arrival cycle, as the model gives; the six status runs pass, `late_extra` among them | set at every arrival cycle, as the model gives; the five status runs pass | clear for an RE 1 to 5 cycles before the start | the same | the same | extra bench, RTL and netlists |
+| ECO on the 1.2 top: cells added, cells removed, nets rerouted | goals 170, 45, 420 from the plan | |  | | 165, 41, 300; no cell of 1.2 moved or resized | | | | sign-off `frozen` and goals |
+| Spares: groups, area, largest distance from a row site to a spare of each kind | <= 20 um apart, 15 um reach (plan) | as 1.4, none used | as 1.4, 4 used at the top; after the change every row site within 21.2 um of a free `BUFx2` and 13.4 um of every other kind (30 um after a change) | partition 60 groups, 92.7 um2, 14.2 um; top 82 groups, 126.7 um2, 13.3 um | | | | | own check |
+| Metal-only rehearsal: cells added, removed, moved, resized; nets rerouted | 0, 0, 0, 0; goals 54 and 65 | not needed, the top is laid out anew | the reset fix: 0, 0, 0, 0; 12 nets (goal 12); SIGNOFF PASS with `frozen` and `goals` | partition 0, 0, 0, 0; 51 nets; top 0, 0, 0, 0; 65 nets; both SIGNOFF PASS with `frozen` and `goals` | | | | | sign-off `frozen` and goals |
+| Core reset assertion: `rst_n` falling 226 ps before an edge, the three outputs low from that edge, SS | every compare point | met in the layout, least slack +172.9 ps at `hword_valid` | met, least slack +59.9 ps at `hword_valid` | missed by 63.2 ps at `hword_valid` and 47.8 ps at `hword_ready` (not bounded then) | | | | | `make reset-path`, sign-off timing |
 
 Release 1.4 is laid out again from the RTL, so its figures differ from those
 of 1.2 by the layout's own variation and by the spares. The spares add 900
@@ -109,11 +111,17 @@ clock and gating.
 
 ## RTL freeze
 
-The full-rate derivative's RTL freeze is commit e82a716, after its first
-full pass (run 27). Its last RTL changes came from that pass: the readout's
-index compare off the request path from the north ports (a273fe9, from the
-top's placement) and the window checks that start at the first reset
-(e82a716, from the top's simulation from random registers, no netlist
+RTL freeze 1.6 is commit 9b82e0b, the readout fix, in `rtl/ce_readout.v`
+and in the derivative's `rtl/ce_readout_fr.v`. It changes only the tops'
+netlists, and it is the freeze of both release 1.6 and the derivative. Its
+reason is in its commit and in the
+[record of the fix](runs/2026-12-25-readout-fix.rst).
+
+The derivative's earlier freeze was commit e82a716, after its first full
+pass (run 27). Its last RTL changes before that came from that pass: the
+readout's index compare off the request path from the north ports (a273fe9,
+from the top's placement) and the window checks that start at the first
+reset (e82a716, from the top's simulation from random registers, no netlist
 changed). Its units of its own are `rtl/ce_antenna_fr.v`,
 `rtl/ce_descramble_fr.v`, `rtl/ce_readout_fr.v` and `rtl/kootenay_ce_fr.v`.
 
@@ -141,34 +149,30 @@ with OpenROAD, Yosys, Verilator and KLayout. The test command, which CI runs:
 
     make ci
 
-It runs the function checks of both levels with the locked testbench,
-coverage and mutants (the extra bench with its status runs among them), the
-fixed top's configuration with the extra bench's reset runs, the
-partition's flow through scan stitching, the equivalence of that netlist with
-the RTL, the early sign-off of both levels, the floorplan check and the pin
-order check, in about 15 minutes.
+It runs the function checks of both levels of release 1.6 and of the
+derivative with the locked testbench, coverage and mutants (the extra bench
+with its status and reset runs among them), the partition's flow through
+scan stitching, the equivalence of that netlist with the RTL, the early
+sign-off of both levels, the floorplan check and the pin order check, in
+about 15 minutes.
 
-`make signoff` builds both levels of release 1.4 from the RTL to GDS, runs
-the whole sign-off of the partition and then of the top, applies the core
-reset's metal-only fix to the routed top (`build/reset/kootenay_ce`), signs
-off that top of release 1.5 with its own configuration
-(`signoff/kootenay_ce_reset.toml`), and then runs the project's own checks.
-On the base they are as in 1.4: SLVT share, floorplan and routed layout with
-each chain's clock and the spare flops apart, scan shift through every
-chain, the spare check of each level and its run on a DEF without a column
-of groups, reset from unknown state, flat timing against the partition
-budgets and clocks at the port registers. On the fixed top they are SLVT
-share, the routed layout, scan shift, the spare check with the used spares
-taken out, the split check, flat timing with the reset assertion's bounds,
-clocks at the port registers, the reset assertion path (`make reset-path`
-judges it on any build folder), reset from unknown state, and the extra
-bench with the layout's delays at SS and FF at both levels (Kootenay-CE
-verification, "The check with delays"). `make meco-rehearsal` rehearses a
+`make signoff` builds both levels of release 1.6 from the RTL to GDS, runs
+the whole sign-off of the partition and then of the top, and then runs the
+project's own checks: SLVT share, floorplan and routed layout with each
+chain's clock and the spare flops apart, scan shift through every chain, the
+spare check of each level and its run on a DEF without a column of groups,
+reset from unknown state, flat timing against the partition budgets, clocks
+at the port registers, the reset assertion path (`make reset-path` judges it
+on any build folder), and the extra bench with the layout's delays at SS and
+FF at both levels with its run on a bad input (Kootenay-CE verification,
+"The check with delays"). `make meco-rehearsal` rehearses a
 metal-only fix at both levels on the routed base: it rebuilds a few
 registers' next state from spare cells, clones one onto a spare flop, signs
 off both results with the base layers frozen and runs their own checks, and
 `make meco-split-kootenay_ce` with `make meco-split-checks` rehearses a net
-split alone (Kootenay-CE integration, Metal-only changes). `make
+split alone (Kootenay-CE integration, Metal-only changes). Their patches name
+cells of release 1.4's netlists, so the top's rehearsals run at 8692f18 or
+a97c82c, and the partition's on the current base too. `make
 netlist-bench-delays` runs every run of the extra bench of both levels with
 delays, the rows of 100,000 cycles among them, which take about three hours.
 `make handoff` writes the views for the chip team into `build/handoff`, the
@@ -178,7 +182,9 @@ floorplans' pin lists. `make cases` regenerates the testbench's cases from
 the reference model, `make pictures` and `make spare-pictures` the pictures.
 
 An earlier release is rebuilt from its own commit, in a clean checkout with
-an empty build folder: `git checkout 8692f18` (release 1.4) and `make
+an empty build folder: `git checkout a97c82c` (release 1.5) and `make
+signoff THREADS=8` rebuild the 1.4 base, apply the core reset's metal-only
+fix to its top and sign off all three configurations. `git checkout 8692f18` (release 1.4) and `make
 signoff THREADS=8` rebuild both levels of 1.4 and sign them off, and `make
 meco-rehearsal` then rehearses the metal-only flow on them. `git checkout
 5e9fc15` (release 1.3) and
@@ -194,9 +200,9 @@ rebuilds those releases.
 | `rtl/` | Verilog, one module per file |
 | `tb/`, `tests/cases/` | testbench and the cases that the model writes |
 | `model/` | bit-exact reference model, case generator and model check |
-| `constraints/` | SDC by level and mode, and the reset assertion's bounds of the 1.5 top |
+| `constraints/` | SDC by level and mode, and the reset assertion's bounds of release 1.5's fixed top |
 | `flow/` | floorplan, scan, power grid, placement, spare, clock tree, routing, ECO and abstract stages |
-| `eco/` | the metal-only ECO flow on spare cells (`metal_*`), the patches of its rehearsals, and the core reset's fix of release 1.5 (`eco/reset/`) |
+| `eco/` | the metal-only ECO flow on spare cells (`metal_*`), the patches of its rehearsals, and the core reset's fix of release 1.5 (`eco/reset/`, run at a97c82c) |
 | `tools/` | the tool layer: make include, synthesis script, equivalence job, tool check |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `scripts/` | the project's own checks and generators |
@@ -205,7 +211,7 @@ rebuilds those releases.
 
 ## Full-rate derivative
 
-The full-rate derivative is a second product beside release 1.5. Each
+The full-rate derivative is a second product beside release 1.6. Each
 partition `ce_antenna_fr` has one `ce_solver` for each CDM group, so every
 antenna stream may carry one RE in every cycle and a 273-PRB symbol
 completes within 3,400 cycles of its first RE, half of release 1.5's. Its
@@ -216,52 +222,55 @@ latency of 2 and the estimates bit for bit are those of release 1.5. The
 [specification](doc/specification_fr.rst) give what differs. Its limits are
 `signoff/ce_antenna_fr.limits.toml` and `signoff/kootenay_ce_fr.limits.toml`.
 
-**Status: first full pass and RTL freeze, not released.** Both levels
-reach GDS and ran their whole sign-off in the first full pass (run 27), and
-at the RTL freeze both give SIGNOFF PASS with their record rows written
-(run 28). The extra bench passes on the final netlists with the layout's
-delays at SS and FF at both levels. Release 1.5 builds as before: none of
-its sources changes its netlists, and its synthesis netlists and final DEFs
-rebuild byte for byte (runs 26 and 28). Closure and the derivative's
-release are the next job.
+**Status: signed off at its RTL freeze, not released.** Both levels
+reached GDS and ran their whole sign-off in the first full pass (run 27) and
+gave SIGNOFF PASS at the first RTL freeze (run 28). The readout fix of
+release 1.6 (commit 9b82e0b) is in the derivative's own readout too, so its
+top was laid out again and signed off with its record rows (run 31); the
+partition is unchanged. The extra bench passes on the final netlists with
+the layout's delays at SS and FF at both levels. Closure and the
+derivative's release are the next job.
 
-| Figure (run 27) | `ce_antenna_fr` | `kootenay_ce_fr` | Release 1.5 |
+| Figure | `ce_antenna_fr` (runs 27, 28) | `kootenay_ce_fr` (run 31) | Release 1.6 |
 |---|---|---|---|
 | symbol_cycles, 273 PRBs at the skew limit (goal 3,400) | 3,366 | 3,366 | 6,682 |
 | readout_cycles (goal 826) | 825 | 825 | 825 |
-| synthesized cells (ceiling) | 58,718 (120,000) | 6,182 (26,000) | 42,859 / 6,182 |
+| synthesized cells (ceiling) | 58,710 (120,000) | 6,194 (26,000) | 42,851 / 6,172 |
 | die (um) | 128.736 x 213.300 | 293.652 x 456.300 | 119.232 x 197.640 / 274.644 x 424.440 |
-| setup at SS, hold at FF (ps) | +23.0, +5.2 | +21.3, +5.7 | +22.6, +10.5 / +50.1, +8.0 |
-| power on the workload (mW) | 42.90 | 178.0 | 33.27 / 139.18 |
-| IR drop (limit) | 0.14% (0.5%) | 0.95% (2.0%) | 0.211% / 0.779% |
-| lines / branches covered | 96.5% / 93.3% | 97.2% / 94.5% | |
-| mutants, all / control (bars 26 / 14) | 30 / 19 | 29 / 17 | |
+| setup at SS, hold at FF (ps) | +23.0, +5.2 | +41.8, +7.2 | +22.6, +10.5 / +37.4, +9.9 |
+| power on the workload (mW) | 42.90 | 178.17 | 33.27 / 139.15 |
+| IR drop (limit) | 0.14% (0.5%) | 0.95% (2.0%) | 0.211% / 0.735% |
+| lines / branches covered | 96.5% / 93.2% | 97.2% / 94.3% | 96.6% / 92.6%, 97.3% / 93.8% |
+| mutants, all / control (bars 26 / 14) | 30 / 19 | 29 / 17 | 30 / 20, 28 / 17 |
 
 What is closed: the derivative's benches (`tb/kootenay_ce_fr_tb.sv`, 12 runs,
-and `tb/kootenay_ce_fr_extra_tb.sv`, 15 runs) pass on the RTL with both fixed
-latencies checked on every transfer; the status model takes a rate and
-leaves release 1.5's cases unchanged; placement at both levels is within 5%
-of the period after global placement (partition -35.5 ps, top +6.7 ps); the
-whole sign-off passes at both levels (run 28), after the window checks were
-made to start at the first reset for the top's simulation from random
-registers (run 27 failed there); the extra bench passes with delays in 52
-runs (13 runs at SS and FF at both levels, the rows aside); flat timing
+and `tb/kootenay_ce_fr_extra_tb.sv`, 16 runs with `completion_tie`) pass on
+the RTL with both fixed latencies checked on every transfer; the status
+model takes a rate and leaves release 1.5's cases unchanged; the partition's
+placement is within 5% of the period after global placement (-35.5 ps) and
+the top's new one is +0.7 ps; the whole sign-off passes at both levels; the
+extra bench passes with delays in its reset runs and `completion_tie` on the
+new top (16 runs); flat timing
 against the partition's budgets finds no miss in any of the four contexts
-(least late margin 99.1 ps, least early 10.3 ps). The derivative's function
-checks run in CI at both levels.
+(least late margin 114.4 ps, least early 6.8 ps); the reset assertion holds
+with at least 170.4 ps to spare. The derivative's function checks run in CI
+at both levels.
 
-What is open: port clocks at SS are 28.2 ps against 30 ps, hold at FF and
-the least early budget margin are about half of release 1.5's, the window
-FIFO fills to 5 of its 6 entries in the back-to-back and abandon runs (2 to
-3 in release 1.5), the power goals are still to be set, and the partition's
-remaining mutant survivor and four of the top's are explained rather than
-caught (Kootenay-CE verification, Full-rate derivative). The rows of eight
-273-PRB symbols did not run with delays, and the limits have no die goals
-yet: the outlines derived here are 27,459 um2 and 133,993 um2. Records:
+What is open: port clocks at SS are 29.2 ps against 30 ps on the new top
+(28.2 ps on the top of run 27), hold at FF is +5.2 ps in the partition and
++5.7 ps flat, and the least early budget margin is 6.8 ps, less than half
+of release 1.6's 16.9 ps; the window FIFO fills to 5 of its 6 entries in
+the back-to-back and abandon runs (2 to 3 in release 1.5), the power goals
+are still to be set, and the partition's remaining mutant survivor and four
+of the top's are explained rather than caught (Kootenay-CE verification,
+Full-rate derivative). The rows of eight 273-PRB symbols did not run with
+delays, and the limits have no die goals yet: the outlines derived here are
+27,459 um2 and 133,993 um2. Records:
 [first layout](runs/2026-12-25-layout-fr-first.rst) (run 26, with the first
 two-solver placement rebuilt and the solver regions tried),
-[first full pass](runs/2026-12-25-fr-first-pass.rst) (run 27) and
-[freeze run](runs/2026-12-25-fr-freeze.rst) (run 28).
+[first full pass](runs/2026-12-25-fr-first-pass.rst) (run 27),
+[freeze run](runs/2026-12-25-fr-freeze.rst) (run 28) and
+[readout fix](runs/2026-12-25-readout-fix.rst) (run 31).
 
 | Target | What it does |
 |---|---|
@@ -272,18 +281,69 @@ two-solver placement rebuilt and the solver regions tried),
 | `make fr-pictures` | a picture of each level's final layout |
 | `make LEVEL-paths` | the worst setup paths of a stage (`PATHS_STAGE`, global placement by default) by unit, with their cell and net delays |
 
-The derivative runs release 1.5's flow from settings of its own in
+The derivative runs release 1.6's flow from settings of its own in
 `flow/ce_antenna_fr` and `flow/kootenay_ce_fr`, in build folders of its own,
-and none of release 1.5's targets reaches them. The partition's outline
+and none of release 1.6's targets reaches them. The partition's outline
 follows from its synthesized area at 53% in a 3:5 rectangle, and the top's
 from the partition's abstract, as in release 1.5. The top's functional
-constraints bound the reset assertion as release 1.5's fixed top does, with
-the early clock arrivals that `make fr-reset-path` measured on the
-derivative's own tree.
+constraints bound the reset assertion as release 1.6's do, with the early
+clock arrivals that `make fr-reset-path` measured on the derivative's first
+tree.
 
 <img src="doc/images/ce_antenna_fr_units.png" width="200"> <img src="doc/images/kootenay_ce_fr.png" width="200">
 
-## Release 1.5
+## Release 1.6
+
+Release 1.6 mends one count. When a symbol completed on the same `clk` edge
+that sampled the next `fft_sym_start`, `hword_ready` stayed low, as the
+interface requires, but the readout still counted the symbol in status bits
+15 to 8, sent a completion status and left the start nothing to close. The
+readout's completion now gives way to a start on the same edge, so the
+start closes the symbol as one processed in full, uncounted and without a
+flag, and the count agrees with the rises of `hword_ready` (Kootenay-CE
+interface, Requests that meet). The new extra-bench run `completion_tie`
+sweeps the next start from four cycles before the completion to one after
+it for 1, 2 and 3 PRBs, and failed at the tie on release 1.5's readout
+(Kootenay-CE verification, Extra bench).
+
+The fix changes the top's netlist, so the top is laid out again from the RTL
+rather than patched, with the floorplan, tree settings and spares of 1.4. The
+reset assertion's bounds, which release 1.5 read from a second constraint
+file on its metal-fixed top, are now part of the top's functional
+constraints, so the flow meets them in the layout. The partition is
+untouched, and its final DEF is byte-equal to that of release 1.5.
+
+| Top, release 1.6 against release 1.5 | 1.5 (runs 24, 25) | 1.6 (run 30) |
+|---|---|---|
+| Setup at SS, sign-off (functional mode with the reset bounds) | +30.3 ps | +37.4 ps |
+| Hold at FF, sign-off | +8.0 ps | +9.9 ps |
+| Reset assertion, least slack against the requirement (`make reset-path`) | +59.9 ps (`hword_valid`) | +172.9 ps (`hword_valid`) |
+| Flat timing: setup, hold, least late and early port margins | +14.5, +10.0, 101.4, 23.6 ps | +14.5, +10.6, 113.2, 16.9 ps |
+| Port clocks, flat, nearest the 30 ps limit | 10.8 ps | 15.5 ps |
+| Extra bench with delays, SS and FF, both levels | 52 of 52 | 56 of 56 (`completion_tie` added) |
+
+The extra bench with delays (an own check of `make signoff`) used to drop
+every timing check violation in the two periods after any edge of either
+reset pin, so it could not fail on the release paths that 1.5 changed. It
+now excuses a violation only at a register or clock gate of the pin's own
+domain that a fall reaches through the synchronizer's clear, or at the
+synchronizer's own flops after a release, and it prints each excused line
+with its register and edge (Kootenay-CE verification, Judging a run). `make
+bench-delays-negative` shows it failing on a top whose synchronizer
+releases 400 ps late. Run again on release 1.5's layouts, all 52 runs still
+pass, with 27 excused lines, all at a fall
+([record](runs/2026-12-25-bench-filter-1.5.rst)).
+
+The metal-only fix of release 1.5 (`eco/reset/`,
+`signoff/kootenay_ce_reset.toml`, `constraints/kootenay_ce.reset.sdc`) is
+not needed by this layout and is no longer built; it stays in the tree and
+runs at commit a97c82c, as do the top's metal-only rehearsals of release 1.4
+(Kootenay-CE integration, Metal-only changes).
+
+Records: [readout fix and layouts](runs/2026-12-25-readout-fix.rst) (runs
+30 and 31).
+
+## Release 1.5 (earlier)
 
 Release 1.5 states when a reset is taken and holds the core reset's
 assertion path to it. The interface now says that a fall of `rst_n` at
@@ -521,10 +581,13 @@ that go to the chip team.
 
 ## Open items
 
-- The least late port margin is 102.3 ps, against 125.6 ps in 1.2 and
-  120.8 ps in 1.3, on `cfg_prb_count` of the south partitions, whose wire
-  from the spine took three repair buffers where 1.2 had two. Every budget
-  holds in all four contexts.
+- The top of release 1.6 was 76.6 ps short at global placement, more than
+  5% of the period, on the readout's request compare from the north ports
+  (release 1.5's base was +29.4 ps there). The repair behind the clock tree
+  closed it (+34.3 ps at global route), and no path through the readout
+  fix's new term was among the worst. The least early port margin is 16.9 ps
+  (23.6 ps in 1.5) and the flat port clock spread 15.5 ps (10.8 ps); every
+  budget holds in all four contexts.
 - The top's spare area is 7.7% of its placed standard cells, above the
   plan's first estimate of 3 to 6%, because the 29.9 um spine takes two
   columns of groups at the 20 um pitch.
@@ -536,12 +599,13 @@ that go to the chip team.
   and at the top an input net of the cones with 18 loads, routed on M6 and
   M7, gains a spare's pin and is routed again whole. The reset's fix in 1.5
   reroutes the AO22's net and the three nets that lose a load whole, and
-  changes the masks M1 to M6 and V1 to V5. A flow that adds a branch to a
-  net without rerouting it would hold more.
+  changed the masks M1 to M6 and V1 to V5. A flow that adds a branch to a
+  net without rerouting it would hold more. Release 1.6 is laid out anew, so
+  its masks all change.
 - The extra bench runs on the final netlists only in the project's own
-  checks, since sign-off runs it on the RTL. `make signoff` runs 13 of its
-  runs with the layout's delays at SS and FF at both levels on the fixed
-  top; the rows of 100,000 cycles run only in `make netlist-bench-delays`.
+  checks, since sign-off runs it on the RTL. `make signoff` runs 14 of its
+  runs with the layout's delays at SS and FF at both levels; the rows of
+  100,000 cycles run only in `make netlist-bench-delays`.
   `test=row_read` ran once with delays at SS and FF at both levels on the
   1.4 layout, with the wrapper of 1.4 (every run passed but the top's at
   SS, in cycle 1 alone, on the wrapper's delayed `scan_en`), and once at SS
@@ -552,18 +616,24 @@ that go to the chip team.
   the simulator's option for port wires the partition still leaves 22 of
   them out in each copy, which was not traced.
 - The bounds of the reset assertion take each register's early clock
-  arrival as a number from the clock tree of 1.4, which a metal-only change
-  keeps. A change to the tree needs new bounds; `make reset-path` measures
-  the arrival afresh and would show a stale bound.
+  arrival as a number from the clock tree of 1.4, and release 1.6's tree is
+  new. The bounds were not derived again from it; `make reset-path` measures
+  the arrival afresh and judges the requirement itself, which 1.6 meets with
+  at least 172.9 ps to spare.
 - The extra bench's run `mid_re_reset` lets its reset fall anywhere from 15%
   to 85% into a cycle, so about one draw in seven falls less than 226 ps
   before the next edge, and its check still demands that edge, which the
   interface no longer promises there. It passes on the RTL and with delays
   at every corner and level, so it was left as it is.
-- The fix slows the rest of the core reset's tree by up to 27.9 ps, because
-  the bypass AO22 drives one more load (least setup slack of those paths
-  154.9 ps against 182.9 ps), and the least late port margin in flat timing
-  is 101.4 ps against 102.3 ps on 1.4.
+- `completion_tie` shows that the start lands on the completing edge only
+  through its R and R+1 steps (a rise exactly in cycle R) and through the
+  old readout failing at R-1. It reads the status twice a step, so a wrong
+  status that lasts less than one transfer between the two reads would not
+  be seen.
+- The extra bench with delays excuses a violation at a fall of a reset pin
+  at any register or clock gate that the fall reaches through the
+  synchronizer's clear (244 at the top for `rst_n`), in the two cycles after
+  it, without judging whether the register's value then matters.
 - A spare flop that a change takes lengthens its chain by one and inverts
   it, so the test patterns must be generated again after a metal-only fix.
   The rehearsals' chains were flushed by the scan shift check, but no
