@@ -483,3 +483,14 @@ that decided something have a record beside this table.
      - 0
      - 15,713 and 111,598
      - `Readout fix: release 1.6 and the derivative's top <2026-12-25-readout-fix.rst>`_
+   * - 32
+     - a5af508
+     - release 1.6, both levels from a clean checkout
+     - GDS, sign-off, own checks, release runs
+     - +14.5 and +39.1
+     - 0
+     - +10.6 and +12.0
+     - 0
+     - 0
+     - 13,295 and 96,032
+     - `Release 1.6 <2026-12-25-release-1.6.rst>`_

@@ -340,8 +340,17 @@ not needed by this layout and is no longer built; it stays in the tree and
 runs at commit a97c82c, as do the top's metal-only rehearsals of release 1.4
 (Kootenay-CE integration, Metal-only changes).
 
+Release 1.6 is commit a5af508 (tag v1.6). `make signoff THREADS=4` from a
+clean checkout of it, with an empty build folder, rebuilt both levels to the
+same final DEFs as run 30 and gave SIGNOFF PASS for `ce_antenna` (28 checks)
+and `kootenay_ce` (29, `record` and `levels` among them); its own checks,
+stopped once to be run again with eight simulation jobs, all passed, the
+bench with delays with 56 of 56 runs and its negative run among them. `signoff run --release` passed for both configurations (29 and
+30 checks, `lock` and `record` among them). CI passed on aaf6277, and the
+later commits are records and documents.
+
 Records: [readout fix and layouts](runs/2026-12-25-readout-fix.rst) (runs
-30 and 31).
+30 and 31), [release run](runs/2026-12-25-release-1.6.rst) (run 32).
 
 ## Release 1.5 (earlier)
 
