@@ -1668,10 +1668,16 @@ Extra bench of the derivative with delays
 netlists of both levels with the layout's delays at SS and FF, in the same
 way as release 1.5's check: every run of the configuration but the two
 rows, whose 273-PRB symbols at one RE a cycle ``back_to_back`` repeats, with
-the derivative's own cases in ``tests/extra_fr``. At the freeze run (run 28)
-all 13 runs passed at both corners and both levels, 52 in all, and each
-left unapplied only the interconnect delays from its level's output buffers
-to its ports (158 in the partition, 760 at the top).
+the derivative's own cases in ``tests/extra_fr``, judged as described under
+`Judging a run`_: 14 runs, ``completion_tie`` among them, at both corners
+and both levels, 56 in all. On the current layout, the partition of run 27
+and the top of run 31, all 56 pass (run 33), and each leaves unapplied only
+the interconnect delays from its level's output buffers to its ports (158
+in the partition, 760 at the top). Six lines are excused, all at the top at
+SS in the two cycles after a fall of ``rst_n``: two hold lines of
+``u_ring_master.holds_settings`` in ``after_re_reset`` and four setup lines
+of two clock gates of ``u_re_fanout`` in ``core_reset``. The two rows did
+not run with delays.
 
 Coverage and mutants of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

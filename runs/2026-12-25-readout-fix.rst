@@ -217,7 +217,8 @@ derivative's whole set of 56 runs was started too and stopped for time
 after six had passed (``late_extra`` at SS at both levels and
 ``back_to_back`` at SS and FF at both levels, 1,100 to 3,100 s each on a
 loaded machine), so the other runs of that set did not run with delays on
-this layout.
+this layout here; the whole set ran on it later, in run 33 (`Bench with
+delays on the derivative's current layout <2026-12-25-fr-bench-delays.rst>`_).
 
 The freeze layout of run 28, rebuilt from 1cea514 and judged by the
 corrected check, passes its reset runs (``after_re_reset``, ``core_reset``

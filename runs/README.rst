@@ -494,3 +494,14 @@ that decided something have a record beside this table.
      - 0
      - 13,295 and 96,032
      - `Release 1.6 <2026-12-25-release-1.6.rst>`_
+   * - 33
+     - 1a77372
+     - both levels of the full-rate derivative, the layouts of runs 27 and 31
+     - bench with delays, all 56 runs
+     - as runs 28 and 31
+     - 0
+     - as runs 28 and 31
+     - 0
+     - 0
+     - 15,713 and 111,598
+     - `Bench with delays on the derivative's current layout <2026-12-25-fr-bench-delays.rst>`_

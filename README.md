@@ -227,9 +227,8 @@ reached GDS and ran their whole sign-off in the first full pass (run 27) and
 gave SIGNOFF PASS at the first RTL freeze (run 28). The readout fix of
 release 1.6 (commit 9b82e0b) is in the derivative's own readout too, so its
 top was laid out again and signed off with its record rows (run 31); the
-partition is unchanged. The extra bench passes on the final netlists with
-the layout's delays at SS and FF at both levels. Closure and the
-derivative's release are the next job.
+partition is unchanged. Closure and the derivative's release are the next
+job.
 
 | Figure | `ce_antenna_fr` (runs 27, 28) | `kootenay_ce_fr` (run 31) | Release 1.6 |
 |---|---|---|---|
@@ -249,8 +248,11 @@ the RTL with both fixed latencies checked on every transfer; the status
 model takes a rate and leaves release 1.5's cases unchanged; the partition's
 placement is within 5% of the period after global placement (-35.5 ps) and
 the top's new one is +0.7 ps; the whole sign-off passes at both levels; the
-extra bench passes with delays in its reset runs and `completion_tie` on the
-new top (16 runs); flat timing
+extra bench with the layout's delays (`make fr-bench-delays`: every run
+but the two rows, 14 runs at SS and FF at both levels, 56 in all) passes on
+the current layout, the partition of run 27 and the top of run 31 (run 33),
+with 6 lines excused, all in the two cycles after a fall of `rst_n` at the
+top at SS; flat timing
 against the partition's budgets finds no miss in any of the four contexts
 (least late margin 114.4 ps, least early 6.8 ps); the reset assertion holds
 with at least 170.4 ps to spare. The derivative's function checks run in CI
@@ -269,8 +271,9 @@ delays, and the limits have no die goals yet: the outlines derived here are
 [first layout](runs/2026-12-25-layout-fr-first.rst) (run 26, with the first
 two-solver placement rebuilt and the solver regions tried),
 [first full pass](runs/2026-12-25-fr-first-pass.rst) (run 27),
-[freeze run](runs/2026-12-25-fr-freeze.rst) (run 28) and
-[readout fix](runs/2026-12-25-readout-fix.rst) (run 31).
+[freeze run](runs/2026-12-25-fr-freeze.rst) (run 28),
+[readout fix](runs/2026-12-25-readout-fix.rst) (run 31) and
+[bench with delays on the current layout](runs/2026-12-25-fr-bench-delays.rst) (run 33).
 
 | Target | What it does |
 |---|---|
